@@ -1,0 +1,2 @@
+include = "signoff/ddc_top.limits.toml"
+design = "design.json"
