@@ -47,9 +47,9 @@ Reset           Effect
 ``reg_rst_n``   Clears the register port front end and, synchronised into
                 ``core_clk``, the core end of the register handshake. The front
                 end leaves reset only when the core end is idle with its
-                acknowledge low, so a request in flight at the reset is either
-                completed before the reset or never performed, and no late
-                acknowledge can complete the next request. Control and status
+                acknowledge low. A request in flight at the reset is performed
+                in full or not at all, and is never acknowledged after the
+                reset, so no late acknowledge can complete the next request. Control and status
                 registers keep their values.
 =============== ================================================================
 
