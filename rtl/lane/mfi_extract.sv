@@ -1,0 +1,294 @@
+// Per-member lane state: overhead, MFI lock, arming and buffer entries.
+// Each member's record sits in flip-flops behind its own clock gate and is
+// read, updated and written back in the cycle its byte arrives. A J1 or V5
+// becomes a marker entry with the time stamp, the next two overhead bytes
+// carry the MFI, and payload bytes are written only while the member is
+// armed and writing. Configuration operations and lane alarms use the
+// cycles in which no member byte arrives.
+module mfi_extract (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        map_valid,
+  input  logic [5:0]  map_member,
+  input  logic [1:0]  map_type,
+  input  logic [1:0]  map_class,
+  input  logic [7:0]  map_data,
+  input  logic        map_j1v1,
+  input  logic [7:0]  time_low,
+  input  logic        frame_lost,
+  input  logic        op_valid,
+  input  logic [1:0]  op_code,
+  input  logic [5:0]  op_member,
+  input  logic        op_arm,
+  input  logic [11:0] op_target,
+  output logic        op_done,
+  output logic [15:0] op_ctrl,
+  output logic [15:0] op_state,
+  input  logic        ebuf_full,
+  output logic        entry_valid,
+  output logic [15:0] entry
+);
+
+  localparam logic [1:0] TYPE_VC12 = 2'd2;
+
+  localparam logic [1:0] CLASS_PAYLOAD = 2'd0;
+
+  localparam logic [1:0] OP_ARM = 2'd0;
+  localparam logic [1:0] OP_ENABLE = 2'd1;
+  localparam logic [1:0] OP_READ = 2'd3;
+
+  localparam logic [1:0] KIND_BYTE = 2'd0;
+  localparam logic [1:0] KIND_MARKER = 2'd1;
+  localparam logic [1:0] KIND_MFI_HIGH = 2'd2;
+  localparam logic [1:0] KIND_MFI_LOW = 2'd3;
+
+  localparam logic [5:0] EVENT_MEMBER = 6'd63;
+
+  // phase counts the member's bytes since its J1 or V5, plus one, so that 0
+  // means no J1 or V5 seen yet. VC-4 and VC-3 count POH bytes (1 to 9) and
+  // VC-12 counts every VC-12 byte (1 to 140). PHASE_LOST marks a missed
+  // multiframe start. history holds the MFI2 high nibble (VC-4, VC-3) or
+  // the MFAS run and the frame count bits (VC-12). miss means one
+  // disagreement while locked, and a count loaded from the overhead while
+  // not locked.
+  localparam logic [7:0] PHASE_LOST = 8'd255;
+
+  typedef struct packed {
+    logic [7:0]  phase;
+    logic [11:0] mfi;
+    logic [11:0] target;
+    logic [8:0]  history;
+    logic        locked;
+    logic        miss;
+    logic        waiting;
+    logic        writing;
+    logic        jump;
+    logic        continuity;
+    logic        continuity_seen;
+  } record_t;
+
+  record_t records [63];
+
+  // Record read
+  logic    execute_op;
+  logic    op_writes;
+  logic    op_has_event;
+  logic [5:0] index;
+  record_t current;
+
+  assign op_has_event = op_code != OP_READ;
+  assign execute_op = op_valid && !map_valid && !(op_has_event && ebuf_full);
+  assign op_writes = op_code == OP_ARM || op_code == OP_ENABLE;
+  assign index = map_valid ? map_member : op_member;
+
+  always_comb begin
+    current = '0;
+    if (index != 6'd63) begin
+      current = records[index];
+    end
+  end
+
+  // Byte roles
+  logic        is_vc12;
+  logic        is_start;
+  logic        phase_known;
+  logic        phase_at_end;
+  logic [7:0]  phase_step;
+  logic [11:0] mfi_mask;
+  logic [11:0] mfi_next;
+  logic        boundary_next;
+  logic        at_mfi_high;
+  logic        at_mfi_low;
+  logic        at_check;
+
+  assign is_vc12 = map_type == TYPE_VC12;
+  assign is_start = map_j1v1 && map_class != CLASS_PAYLOAD;
+  assign phase_at_end = current.phase == (is_vc12 ? 8'd140 : 8'd9);
+  assign phase_known = current.phase != 8'd0 && current.phase != PHASE_LOST && !phase_at_end;
+  assign phase_step = phase_known ? current.phase + 8'd1 : (current.phase == 8'd0 ? 8'd0 : PHASE_LOST);
+  assign mfi_mask = is_vc12 ? 12'h3ff : 12'hfff;
+  assign mfi_next = (current.mfi + 12'd1) & mfi_mask;
+  assign boundary_next = is_vc12 || !mfi_next[0];
+  assign at_mfi_high = phase_known && current.phase == (is_vc12 ? 8'd35 : 8'd1);
+  assign at_mfi_low = phase_known && current.phase == (is_vc12 ? 8'd70 : 8'd2);
+  assign at_check = phase_known && current.phase == (is_vc12 ? 8'd105 : 8'd5);
+
+  // Overhead MFI
+  // H4 bits 5 to 8 are MFI1 and bits 1 to 4 a nibble of MFI2, high nibble
+  // first. For VC-12 the MFAS 0111 1111 110 in K4 bit 1 ends at position
+  // 10, and the frame count is K4 bit 2 at positions 0 to 4.
+  logic        read_complete;
+  logic [11:0] read_mfi;
+  logic [8:0]  history_next;
+  logic [3:0]  run;
+  logic [4:0]  frame_count;
+
+  assign run = current.history[3:0];
+  assign frame_count = current.history[8:4];
+
+  always_comb begin
+    read_complete = 1'b0;
+    read_mfi = '0;
+    history_next = current.history;
+    if (is_vc12) begin
+      read_mfi = {2'b00, frame_count, 5'd10};
+      if (map_data[7]) begin
+        history_next[3:0] = run == 4'd15 ? run : run + 4'd1;
+        if (run < 4'd4) begin
+          history_next[8:4] = {frame_count[3:0], map_data[6]};
+        end
+      end else begin
+        read_complete = run == 4'd9;
+        history_next = {4'b0000, map_data[6], 4'd0};
+      end
+    end else begin
+      read_mfi = {current.history[3:0], map_data[7:4], 4'd1};
+      read_complete = map_data[3:0] == 4'd1;
+      if (map_data[3:0] == 4'd0) begin
+        history_next[3:0] = map_data[7:4];
+      end
+    end
+  end
+
+  // Record update and entry
+  record_t next;
+  logic    record_write;
+  logic    byte_entry;
+  logic    op_entry;
+  logic    alarm_entry;
+  logic [1:0] entry_kind;
+  logic [5:0] entry_member;
+  logic [7:0] entry_data;
+  logic    continuity_error;
+  logic    overflow_pending;
+  logic    lost_pending;
+
+  assign continuity_error = current.phase != 8'd0 && (!phase_at_end || current.jump);
+
+  always_comb begin
+    next = current;
+    record_write = 1'b0;
+    byte_entry = 1'b0;
+    entry_kind = KIND_BYTE;
+    entry_member = map_member;
+    entry_data = map_data;
+
+    if (map_valid) begin
+      record_write = map_class != CLASS_PAYLOAD;
+      if (is_start) begin
+        next.phase = 8'd1;
+        next.mfi = mfi_next;
+        next.jump = 1'b0;
+        next.continuity = continuity_error;
+        next.continuity_seen = current.continuity_seen | continuity_error;
+        if (current.waiting && mfi_next == (current.target & mfi_mask) && boundary_next) begin
+          next.waiting = 1'b0;
+          next.writing = 1'b1;
+        end
+        byte_entry = 1'b1;
+        entry_kind = KIND_MARKER;
+        entry_data = time_low;
+      end else if (map_class == CLASS_PAYLOAD) begin
+        byte_entry = current.writing;
+      end else begin
+        next.phase = phase_step;
+        if (at_mfi_high) begin
+          byte_entry = 1'b1;
+          entry_kind = KIND_MFI_HIGH;
+          entry_data = {map_type, current.locked, current.continuity, current.mfi[11:8]};
+        end else if (at_mfi_low) begin
+          byte_entry = 1'b1;
+          entry_kind = KIND_MFI_LOW;
+          entry_data = current.mfi[7:0];
+        end else if (at_check) begin
+          next.history = history_next;
+          if (read_complete) begin
+            if (read_mfi == current.mfi) begin
+              next.locked = current.locked | current.miss;
+              next.miss = !(current.locked | current.miss);
+            end else if (current.locked && !current.miss) begin
+              next.miss = 1'b1;
+            end else begin
+              next.locked = 1'b0;
+              next.miss = 1'b1;
+              next.mfi = read_mfi;
+              next.jump = 1'b1;
+            end
+          end
+        end else if (is_vc12 && phase_known) begin
+          byte_entry = current.writing;
+        end
+      end
+    end else if (execute_op) begin
+      record_write = op_writes;
+      if (op_code == OP_ENABLE) begin
+        next = '0;
+      end else begin
+        next.target = op_target;
+        next.waiting = op_arm;
+        next.writing = 1'b0;
+        next.continuity_seen = 1'b0;
+      end
+    end
+  end
+
+  assign op_done = execute_op;
+  assign op_ctrl = {current.waiting | current.writing, 3'b000, current.target};
+  assign op_state = {current.continuity_seen, current.writing, current.waiting, current.locked, current.mfi};
+
+  // Lane events
+  // A configuration operation on a member restarts its word in the
+  // assembler, so the event is written in the cycle the operation takes
+  // effect and stays in order with the member's bytes.
+  assign op_entry = execute_op && op_has_event;
+  assign alarm_entry = !map_valid && !execute_op && !ebuf_full && (overflow_pending || lost_pending);
+
+  always_comb begin
+    entry_valid = byte_entry | op_entry | alarm_entry;
+    entry = {entry_kind, entry_member, entry_data};
+    if (op_entry) begin
+      entry = {KIND_BYTE, EVENT_MEMBER, 2'b01, index};
+    end else if (alarm_entry) begin
+      entry = {KIND_BYTE, EVENT_MEMBER, 5'b00000, lost_pending, overflow_pending, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      overflow_pending <= 1'b0;
+      lost_pending <= 1'b0;
+    end else begin
+      overflow_pending <= (overflow_pending & ~alarm_entry) | (byte_entry & ebuf_full);
+      lost_pending <= (lost_pending & ~alarm_entry) | frame_lost;
+    end
+  end
+
+  // Records, one clock gate per member
+  for (genvar m = 0; m < 63; m++) begin : g_member
+    logic member_clk;
+
+    ddc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (record_write && index == 6'(m)),
+      .scan_en   (scan_en),
+      .gated_clk (member_clk)
+    );
+
+    record_t record;
+
+    always_ff @(posedge member_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        record <= '0;
+      end else begin
+        record <= next;
+      end
+    end
+
+    assign records[m] = record;
+  end
+
+  // Write port: at most one entry per lane cycle
+  write_port_single : assert property (@(posedge clk) $onehot0({byte_entry, op_entry, alarm_entry}));
+
+endmodule
