@@ -1,0 +1,394 @@
+// Round engine. The read side picks a group whose every listed member has a
+// word ready (round-robin by group number) and requests one word per member
+// in sequence order, to be loaded into a free half of the staging buffer. It
+// moves on to the next group once the last request is taken, while the words
+// of the previous round still arrive. The first round of a group walks the
+// sequence list through the page manager and keeps the order, so the same
+// group's next rounds present a request in every cycle the page manager can
+// take one. The send side empties the loaded rounds in order.
+module align_round #(
+  parameter int NUM_GROUPS = 32
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  input  logic [NUM_GROUPS-1:0]      candidate,
+  input  logic [NUM_GROUPS-1:0][7:0] group_head,
+  input  logic [NUM_GROUPS-1:0][6:0] group_count,
+  input  logic                       order_flush,
+
+  output logic [NUM_GROUPS-1:0]      round_active,
+  output logic                       round_start,
+  output logic [5:0]                 round_group,
+  output logic                       round_done,
+  output logic [5:0]                 done_group,
+  output logic [5:0]                 load_group,
+
+  output logic                       rr_valid,
+  input  logic                       rr_ready,
+  output logic [7:0]                 rr_member,
+  input  logic                       rr_next_valid,
+  input  logic [7:0]                 rr_next_member,
+  input  logic                       rr_data_valid,
+  input  logic [63:0]                rr_data,
+
+  output logic                       out_valid,
+  input  logic                       out_ready,
+  output logic [31:0]                out_data,
+  output logic [5:0]                 out_group
+);
+
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_START,
+    READ_ISSUE
+  } read_state_t;
+
+  read_state_t state;
+  logic [5:0]  last_group;
+  logic [5:0]  pick;
+  logic        pick_found;
+  logic [5:0]  picked_group;
+  logic        picked;
+  logic        picked_free;
+  logic [NUM_GROUPS-1:0] group_busy;
+  logic [6:0]  issue_count;
+  logic [6:0]  issued;
+  logic        member_known;
+  logic [2:0]  next_outstanding;
+  logic        from_order;
+  logic [1:0]  half_busy;
+
+  // member order of the last group walked
+  logic        order_valid;
+  logic [5:0]  order_group;
+  logic [7:0]  order [64];
+
+  // rounds in flight, slot 0 the oldest; a slot lives from its first
+  // request until its last word is sent
+  logic [1:0]      slot_valid;
+  logic [1:0]      slot_loaded;
+  logic [1:0]      slot_base;
+  logic [1:0][6:0] slot_count;
+  logic [1:0][5:0] slot_group;
+  logic [1:0][1:0] slot_settle;
+  logic            load_slot;
+  logic [6:0]      received;
+  logic            load_valid;
+  logic            load_last;
+  logic            append;
+  logic            pop;
+
+  logic        sending;
+  logic [7:0]  words_left;
+  logic        emit_start;
+  logic        emit_step;
+  logic [31:0] stage_word;
+
+  // round-robin pick, first candidate above the last group served
+  always_comb begin
+    logic found_above;
+    logic [5:0] lowest_above;
+    logic [5:0] lowest;
+    found_above = 1'b0;
+    lowest_above = '0;
+    lowest = '0;
+    pick_found = 1'b0;
+    for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
+      if (candidate[g] && !group_busy[g]) begin
+        lowest = 6'(g);
+        pick_found = 1'b1;
+        if (6'(g) > last_group) begin
+          lowest_above = 6'(g);
+          found_above = 1'b1;
+        end
+      end
+    end
+    pick = found_above ? lowest_above : lowest;
+  end
+
+  // The pick is registered to keep the arbiter out of the round state
+  // logic, and checked again against the rounds in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picked <= 1'b0;
+      picked_group <= '0;
+    end else begin
+      picked <= pick_found;
+      picked_group <= pick;
+    end
+  end
+
+  // A group is busy from its start until its words have landed and its
+  // round position has settled.
+  always_comb begin
+    picked_free = 1'b1;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      group_busy[g] = (state != READ_IDLE && round_group == 6'(g))
+                      || (slot_valid[0] && slot_group[0] == 6'(g) && (!slot_loaded[0] || slot_settle[0] != 2'd0))
+                      || (slot_valid[1] && slot_group[1] == 6'(g) && (!slot_loaded[1] || slot_settle[1] != 2'd0));
+      round_active[g] = group_busy[g] || (picked && picked_group == 6'(g));
+      if (picked_group == 6'(g) && group_busy[g]) begin
+        picked_free = 1'b0;
+      end
+    end
+  end
+
+  assign round_start = state == READ_START;
+  assign append = state == READ_START && (group_count[round_group] > 7'd32 ? half_busy == 2'b00 : half_busy != 2'b11);
+
+  // request side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= READ_IDLE;
+      last_group <= '0;
+      round_group <= '0;
+      issue_count <= '0;
+      issued <= '0;
+      member_known <= 1'b0;
+      from_order <= 1'b0;
+      rr_valid <= 1'b0;
+      rr_member <= '0;
+      order_valid <= 1'b0;
+      order_group <= '0;
+    end else begin
+      case (state)
+        READ_IDLE: begin
+          if (picked && picked_free && half_busy != 2'b11 && slot_valid != 2'b11) begin
+            round_group <= picked_group;
+            last_group <= picked_group;
+            state <= READ_START;
+          end
+        end
+
+        // a round of more than 32 members takes both halves
+        READ_START: begin
+          issue_count <= group_count[round_group];
+          rr_member <= group_head[round_group];
+          issued <= '0;
+          member_known <= 1'b1;
+          from_order <= order_valid && order_group == round_group;
+          if (append) begin
+            rr_valid <= 1'b1;
+            state <= READ_ISSUE;
+            if (!(order_valid && order_group == round_group)) begin
+              order_valid <= 1'b0;
+            end
+          end
+        end
+
+        READ_ISSUE: begin
+          if (rr_valid && rr_ready) begin
+            issued <= issued + 7'd1;
+            if (issued + 7'd1 == issue_count) begin
+              rr_valid <= 1'b0;
+              state <= READ_IDLE;
+              if (!from_order) begin
+                order_valid <= 1'b1;
+                order_group <= round_group;
+              end
+            end else if (from_order) begin
+              rr_member <= order[6'(issued + 7'd1)];
+            end else begin
+              rr_valid <= 1'b0;
+              member_known <= 1'b0;
+            end
+          end else if (!rr_valid && member_known) begin
+            rr_valid <= 1'b1;
+          end
+
+          // Next pointers of the previous round may still be on their way, so a
+          // walk takes only the answer to its own last request.
+          if (rr_next_valid && !member_known && !from_order && next_outstanding == 3'd1) begin
+            rr_member <= rr_next_member;
+            member_known <= 1'b1;
+          end
+        end
+
+        default: state <= READ_IDLE;
+      endcase
+
+      if (order_flush) begin
+        order_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_outstanding <= '0;
+    end else begin
+      next_outstanding <= next_outstanding + 3'(rr_valid && rr_ready) - 3'(rr_next_valid);
+    end
+  end
+
+  // order record, written by walked rounds
+  always_ff @(posedge clk) begin
+    if (state == READ_ISSUE && !from_order && rr_valid && rr_ready) begin
+      order[issued[5:0]] <= rr_member;
+    end
+  end
+
+  // load side: words arrive in request order, so they belong to the oldest
+  // slot that is not loaded yet
+  assign load_slot = slot_valid[0] && slot_loaded[0] ? 1'b1 : 1'b0;
+  assign load_valid = rr_data_valid;
+  assign load_last = load_valid && received + 7'd1 == slot_count[load_slot];
+
+  assign load_group = slot_group[load_slot];
+
+  // The round position moves in the cycle after the last word. The group
+  // stays busy for three more cycles, until the hold has seen the new
+  // position, so it is never picked past its boundary.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_done <= 1'b0;
+      done_group <= '0;
+    end else begin
+      round_done <= load_last;
+      done_group <= load_group;
+    end
+  end
+  assign emit_start = !sending && slot_valid[0] && slot_loaded[0];
+  assign emit_step = sending && (!out_valid || out_ready);
+  assign pop = emit_step && words_left == 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    logic [1:0]      valid_next;
+    logic [1:0]      loaded_next;
+    logic [1:0]      base_next;
+    logic [1:0][6:0] count_next;
+    logic [1:0][5:0] group_next;
+    logic [1:0][1:0] settle_next;
+    logic [1:0]      busy_next;
+    logic            entry;
+    logic            base;
+    valid_next = '0;
+    loaded_next = '0;
+    base_next = '0;
+    count_next = '0;
+    group_next = '0;
+    settle_next = '0;
+    busy_next = '0;
+    entry = '0;
+    base = '0;
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_loaded <= '0;
+      slot_base <= '0;
+      slot_count <= '0;
+      slot_group <= '0;
+      slot_settle <= '0;
+      received <= '0;
+      half_busy <= '0;
+    end else begin
+      valid_next = slot_valid;
+      loaded_next = slot_loaded;
+      base_next = slot_base;
+      count_next = slot_count;
+      group_next = slot_group;
+      settle_next = slot_settle;
+      busy_next = half_busy;
+
+      for (int e = 0; e < 2; e++) begin
+        if (settle_next[e] != 2'd0) begin
+          settle_next[e] = settle_next[e] - 2'd1;
+        end
+      end
+
+      if (load_valid) begin
+        received <= received + 7'd1;
+        if (load_last) begin
+          received <= '0;
+          loaded_next[load_slot] = 1'b1;
+          settle_next[load_slot] = 2'd3;
+        end
+      end
+
+      if (pop) begin
+        if (slot_count[0] > 7'd32) begin
+          busy_next = 2'b00;
+        end else begin
+          busy_next[slot_base[0]] = 1'b0;
+        end
+        valid_next = {1'b0, valid_next[1]};
+        loaded_next = {1'b0, loaded_next[1]};
+        base_next = {1'b0, base_next[1]};
+        count_next = {7'd0, count_next[1]};
+        group_next = {6'd0, group_next[1]};
+        settle_next = {2'd0, settle_next[1]};
+      end
+
+      if (append) begin
+        entry = valid_next[0];
+        base = group_count[round_group] > 7'd32 ? 1'b0 : half_busy[0];
+        valid_next[entry] = 1'b1;
+        loaded_next[entry] = 1'b0;
+        base_next[entry] = base;
+        count_next[entry] = group_count[round_group];
+        group_next[entry] = round_group;
+        settle_next[entry] = 2'd0;
+        if (group_count[round_group] > 7'd32) begin
+          busy_next = 2'b11;
+        end else begin
+          busy_next[base] = 1'b1;
+        end
+      end
+
+      slot_valid <= valid_next;
+      slot_loaded <= loaded_next;
+      slot_base <= base_next;
+      slot_count <= count_next;
+      slot_group <= group_next;
+      slot_settle <= settle_next;
+      half_busy <= busy_next;
+    end
+  end
+
+  // send side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      words_left <= '0;
+    end else if (emit_start) begin
+      sending <= 1'b1;
+      words_left <= {slot_count[0], 1'b0};
+    end else if (emit_step) begin
+      words_left <= words_left - 8'd1;
+      if (words_left == 8'd1) begin
+        sending <= 1'b0;
+      end
+    end
+  end
+
+  align_stage u_stage (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .load_valid (load_valid),
+    .load_row   ({slot_base[load_slot] | received[5], received[4:0]}),
+    .load_data  (rr_data),
+    .emit_start (emit_start),
+    .emit_base  (slot_base[0]),
+    .emit_count (slot_count[0]),
+    .emit_step  (emit_step),
+    .word       (stage_word)
+  );
+
+  // output register ahead of the skid buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_group <= '0;
+    end else if (!out_valid || out_ready) begin
+      out_valid <= emit_step;
+      if (emit_step) begin
+        out_data <= stage_word;
+        out_group <= slot_group[0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+// Pool bank: one 1024x64 SRAM with registered inputs and read capture
+module pool (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [9:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        enable_q;
+  logic        write_q;
+  logic [9:0]  addr_q;
+  logic [63:0] wdata_q;
+  logic        read_done;
+  logic [63:0] sram_rdata;
+
+  // Input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+      addr_q <= '0;
+      wdata_q <= '0;
+    end else begin
+      enable_q <= enable;
+      write_q <= write;
+      if (enable) begin
+        addr_q <= addr;
+        wdata_q <= wdata;
+      end
+    end
+  end
+
+  ddc_sram_1024x64 u_bank (
+    .clk    (clk),
+    .enable (enable_q),
+    .write  (write_q),
+    .addr   (addr_q),
+    .wdata  (wdata_q),
+    .wmask  ({64{1'b1}}),
+    .rdata  (sram_rdata)
+  );
+
+  // The macro output has about 1.2 ns of slack left, so it goes straight
+  // into this register with no logic in front of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+      rdata <= '0;
+    end else begin
+      read_done <= enable_q && !write_q;
+      if (read_done) begin
+        rdata <= sram_rdata;
+      end
+    end
+  end
+
+endmodule
