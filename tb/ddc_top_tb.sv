@@ -1,0 +1,1864 @@
+// Self-checking top-level testbench of ddc_top
+`timescale 1ns/1ps
+
+module ddc_top_tb;
+
+  localparam int GROUPS = 32;
+  localparam int FIFO_DEPTH = 512;
+  localparam int MAX_PENDING = 8;
+  localparam int FRAME_BYTES = 2430;
+
+  localparam int VC4 = 0;
+  localparam int VC3 = 1;
+  localparam int VC12 = 2;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h001;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h003;
+  localparam logic [11:0] ADDR_ROUND_LIMIT = 12'h004;
+  localparam logic [11:0] ADDR_FREE_PAGES = 12'h005;
+  localparam logic [11:0] ADDR_TIME = 12'h006;
+  localparam logic [11:0] ADDR_CMD = 12'h010;
+  localparam logic [11:0] ADDR_CMD_STATUS = 12'h011;
+  localparam logic [11:0] ADDR_GROUP_CTRL = 12'h100;
+  localparam logic [11:0] ADDR_GROUP_STATUS = 12'h140;
+  localparam logic [11:0] ADDR_MEMBER_STATUS = 12'h200;
+  localparam logic [11:0] ADDR_LANE_CFG = 12'h400;
+
+  localparam int CFG_LANE_CTRL = 'h00;
+  localparam int CFG_LANE_STATUS = 'h01;
+  localparam int CFG_PARITY_COUNT = 'h02;
+  localparam int CFG_SLOT = 'h40;
+  localparam int CFG_MEMBER_STATE = 'hC0;
+
+  localparam int OP_ADD = 1;
+  localparam int OP_REMOVE = 2;
+
+  // Ports
+  logic [3:0] lane_clk;
+  logic [3:0] lane_rst_n;
+  logic [7:0] tbus_data [4];
+  logic [3:0] tbus_spe;
+  logic [3:0] tbus_j1v1;
+  logic [3:0] tbus_par;
+  logic core_clk;
+  logic core_rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic [31:0] dfr_data;
+  logic [5:0] dfr_group;
+  logic dfr_valid;
+  logic dfr_ready;
+  logic reg_req;
+  logic reg_wr;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_irq;
+  logic scan_en;
+  logic scan_mode;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
+
+  ddc_top dut (
+    .lane_clk0(lane_clk[0]),
+    .lane_clk1(lane_clk[1]),
+    .lane_clk2(lane_clk[2]),
+    .lane_clk3(lane_clk[3]),
+    .lane_rst_n0(lane_rst_n[0]),
+    .lane_rst_n1(lane_rst_n[1]),
+    .lane_rst_n2(lane_rst_n[2]),
+    .lane_rst_n3(lane_rst_n[3]),
+    .tbus0_data(tbus_data[0]),
+    .tbus0_spe(tbus_spe[0]),
+    .tbus0_j1v1(tbus_j1v1[0]),
+    .tbus0_par(tbus_par[0]),
+    .tbus1_data(tbus_data[1]),
+    .tbus1_spe(tbus_spe[1]),
+    .tbus1_j1v1(tbus_j1v1[1]),
+    .tbus1_par(tbus_par[1]),
+    .tbus2_data(tbus_data[2]),
+    .tbus2_spe(tbus_spe[2]),
+    .tbus2_j1v1(tbus_j1v1[2]),
+    .tbus2_par(tbus_par[2]),
+    .tbus3_data(tbus_data[3]),
+    .tbus3_spe(tbus_spe[3]),
+    .tbus3_j1v1(tbus_j1v1[3]),
+    .tbus3_par(tbus_par[3]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .dfr_data(dfr_data),
+    .dfr_group(dfr_group),
+    .dfr_valid(dfr_valid),
+    .dfr_ready(dfr_ready),
+    .reg_req(reg_req),
+    .reg_wr(reg_wr),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_irq(reg_irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run control
+  string test_name;
+  real core_period_ns;
+  int errors;
+  int errors_printed;
+  bit finished;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors_printed < 12) begin
+      $display("%0.3f us ERROR %s", $realtime / 1000.0, text);
+      errors_printed++;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.3f us %s", $realtime / 1000.0, text);
+  endfunction
+
+  // Payload generator, the same as the reference model's
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [7:0] payload_byte(int member, int mfi, int index);
+    logic [31:0] key;
+    key = (32'(member) << 24) | (32'(mfi) << 12) | 32'(index);
+    return mix32(key)[7:0];
+  endfunction
+
+  function automatic int multiframe_bytes(int kind);
+    return kind == VC4 ? 2340 : kind == VC3 ? 756 : 136;
+  endfunction
+
+  function automatic int mfi_range(int kind);
+    return kind == VC12 ? 1024 : 4096;
+  endfunction
+
+  function automatic int boundary_step(int kind);
+    return kind == VC12 ? 1 : 2;
+  endfunction
+
+  function automatic int wrap(int value, int range);
+    return ((value % range) + range) % range;
+  endfunction
+
+  // Framer configuration and faults
+  bit lane_vc4 [4];
+  logic [2:0] lane_tu12 [4];
+  int lane_start [4];
+  int mfi_offset [4][63];
+  int pointer [4][63];
+  int j1_row [4];
+  real lane_ppm [4];
+  real lane_duty [4];
+  bit lane_run [4];
+  int lane_frame [4];
+  int parity_inject [4];
+  bit h4_corrupt [4];
+
+  function automatic int slot_type(int lane, int slot);
+    int tug;
+    if (lane_vc4[lane]) return slot == 0 ? VC4 : -1;
+    tug = slot / 21;
+    if (tug > 2) return -1;
+    if (lane_tu12[lane][tug]) return VC12;
+    return slot % 21 == 0 ? VC3 : -1;
+  endfunction
+
+  function automatic int member_mfi(int lane, int slot, int multiframe);
+    return wrap(mfi_offset[lane][slot] + multiframe, mfi_range(slot_type(lane, slot)));
+  endfunction
+
+  function automatic logic [7:0] h4_byte(int mfi);
+    int mfi1;
+    int mfi2;
+    mfi1 = mfi & 15;
+    mfi2 = mfi >> 4;
+    if (mfi1 == 0) return 8'(((mfi2 >> 4) << 4) | mfi1);
+    if (mfi1 == 1) return 8'(((mfi2 & 15) << 4) | mfi1);
+    return 8'(mfi1);
+  endfunction
+
+  // K4 bit 1 carries the G.707 MFAS 0111 1111 110 at positions 0 to 10
+  function automatic logic [7:0] k4_byte(int mfi);
+    int position;
+    int count;
+    logic mfas;
+    logic count_bit;
+    position = mfi & 31;
+    count = mfi >> 5;
+    mfas = position >= 1 && position <= 9;
+    count_bit = position < 5 ? count[4 - position] : 1'b0;
+    return {mfas, count_bit, 6'b0};
+  endfunction
+
+  function automatic logic [8:0] path_overhead(int lane, int slot, int frame, int row);
+    int mfi;
+    mfi = member_mfi(lane, slot, frame);
+    if (row == 0) return {1'b1, 8'h00};
+    if (row == 5) return {1'b0, h4_corrupt[lane] ? h4_byte(mfi) ^ 8'h5A : h4_byte(mfi)};
+    return {1'b0, row == 2 ? 8'h1B : 8'h00};
+  endfunction
+
+  // {par, j1v1, spe, data} of bus byte `count`
+  function automatic logic [10:0] bus_byte(int lane, int count);
+    int n;
+    int frame;
+    int position;
+    int row;
+    int column;
+    int v;
+    int tug;
+    int tug_column;
+    int slot;
+    int tu_byte;
+    int vc_row;
+    int container;
+    int offset;
+    int mfi;
+    int index;
+    logic [7:0] data;
+    logic spe;
+    logic j1v1;
+    logic [8:0] overhead;
+    n = count + lane_start[lane];
+    frame = n / FRAME_BYTES;
+    position = n % FRAME_BYTES;
+    row = position / 270;
+    column = position % 270;
+    spe = 1'b0;
+    j1v1 = 1'b0;
+    data = 8'h00;
+    if (column < 9) begin
+      data = 8'(row * 9 + column);
+      j1v1 = position == 0;
+    end else begin
+      spe = 1'b1;
+      v = column - 9;
+      if (lane_vc4[lane]) begin
+        vc_row = frame * 9 + row + 9 - j1_row[lane];
+        if (v == 0) begin
+          overhead = path_overhead(lane, 0, vc_row / 9 - 1, vc_row % 9);
+          {j1v1, data} = overhead;
+        end else begin
+          data = payload_byte(lane * 64, member_mfi(lane, 0, vc_row / 9 - 1), vc_row % 9 * 260 + v - 1);
+        end
+      end else if (v == 0) begin
+        data = row == 5 ? 8'(frame & 3) : 8'h00;
+        j1v1 = row == 0;
+      end else if (v >= 3) begin
+        tug = (v - 3) % 3;
+        tug_column = (v - 3) / 3;
+        if (!lane_tu12[lane][tug]) begin
+          slot = 21 * tug;
+          if (tug_column == 1) begin
+            overhead = path_overhead(lane, slot, frame, row);
+            {j1v1, data} = overhead;
+          end else if (tug_column > 1) begin
+            data = payload_byte(lane * 64 + slot, member_mfi(lane, slot, frame), row * 84 + tug_column - 2);
+          end
+        end else if (tug_column >= 2) begin
+          slot = 21 * tug + (tug_column - 2) % 21;
+          tu_byte = row * 4 + (tug_column - 2) / 21;
+          if (tu_byte != 0) begin
+            container = frame * 35 + tu_byte - 1 + 140 - pointer[lane][slot];
+            offset = container % 140;
+            mfi = member_mfi(lane, slot, container / 140 - 1);
+            if (offset == 0) begin
+              data = 8'h0A;
+              j1v1 = 1'b1;
+            end else if (offset == 105) begin
+              data = k4_byte(mfi);
+            end else if (offset != 35 && offset != 70) begin
+              index = offset - 1 - int'(offset > 35) - int'(offset > 70) - int'(offset > 105);
+              data = payload_byte(lane * 64 + slot, mfi, index);
+            end
+          end
+        end
+      end
+    end
+    return {~^data, j1v1, spe, data};
+  endfunction
+
+  // Clocks. While the members' MFIs lock (32 frames for VC-4 and VC-3, 64
+  // VC-12 multiframes) and members are added to disabled groups, no member
+  // is armed and only the lane byte count matters. In this warm-up all
+  // lanes share one clock of warm_lane_ns (10 ns), the core clock is just
+  // faster than it and the register clock runs at 40 ns, which cuts
+  // simulator events per lane byte by about four. Every check of the link
+  // runs with the specified clocks.
+  bit warm_mode;
+  real warm_lane_ns;
+  real warm_core_ns;
+  real warm_reg_ns;
+  logic warm_clk;
+  logic [3:0] own_clk;
+
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #((warm_mode ? warm_core_ns : core_period_ns) / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    forever begin
+      #((warm_mode ? warm_reg_ns : 20.0) / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    warm_clk = 1'b0;
+    forever begin
+      wait (warm_mode);
+      while (warm_mode) begin
+        #(warm_lane_ns / 2.0);
+        warm_clk = 1'b1;
+        #(warm_lane_ns / 2.0);
+        warm_clk = 1'b0;
+      end
+    end
+  end
+
+  // Each lane clock keeps its own edge times in real, so the ppm offset
+  // does not get lost in the 1 ps rounding of every delay.
+  for (genvar i = 0; i < 4; i++) begin : lane_gen
+    real edge_time;
+    real period;
+
+    assign lane_clk[i] = warm_mode ? warm_clk : own_clk[i];
+
+    initial begin
+      own_clk[i] = 1'b0;
+      edge_time = 0.0;
+      #1.0;
+      forever begin
+        if (!lane_run[i] || warm_mode) begin
+          own_clk[i] = 1'b0;
+          wait (lane_run[i] && !warm_mode);
+          edge_time = $realtime;
+        end
+        period = 51.44 / (1.0 + lane_ppm[i] * 1.0e-6);
+        own_clk[i] = 1'b1;
+        edge_time = edge_time + period * lane_duty[i];
+        #(edge_time - $realtime);
+        own_clk[i] = 1'b0;
+        edge_time = edge_time + period * (1.0 - lane_duty[i]);
+        #(edge_time - $realtime);
+      end
+    end
+
+    // Telecom bus, launched on the falling edge
+    logic [10:0] bus_q;
+    int count_q;
+    int injected;
+
+    assign tbus_par[i] = bus_q[10];
+    assign tbus_j1v1[i] = bus_q[9];
+    assign tbus_spe[i] = bus_q[8];
+    assign tbus_data[i] = bus_q[7:0];
+    assign lane_frame[i] = (count_q + lane_start[i]) / FRAME_BYTES;
+
+    initial begin
+      bus_q = 11'h400;
+      count_q = 0;
+      injected = 0;
+    end
+
+    always @(negedge lane_clk[i]) begin
+      logic [10:0] bus;
+      bus = bus_byte(i, count_q);
+      if (injected < parity_inject[i] && count_q % 97 == 0) begin
+        bus[10] = ~bus[10];
+        injected++;
+      end
+      bus_q <= bus;
+      count_q <= count_q + 1;
+    end
+  end
+
+  // Register port
+  int reg_timeout_ns;
+
+  // One process runs the handshake, so the many register accesses of the
+  // tests stay small after Verilator inlines them.
+  bit host_write;
+  logic [11:0] host_address;
+  logic [31:0] host_wdata;
+  logic [31:0] host_rdata;
+  bit host_busy;
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    host_write = write;
+    host_address = address;
+    host_wdata = wdata;
+    host_busy = 1'b1;
+    wait (!host_busy);
+    rdata = host_rdata;
+  endtask
+
+  initial begin : host
+    real start;
+    host_busy = 1'b0;
+    forever begin
+      wait (host_busy);
+      @(negedge reg_clk);
+      reg_wr = host_write;
+      reg_addr = host_address;
+      reg_wdata = host_wdata;
+      reg_req = 1'b1;
+      start = $realtime;
+      do begin
+        @(posedge reg_clk);
+        if ($realtime - start > reg_timeout_ns) begin
+          fail($sformatf("no reg_ack for address 0x%03x", host_address));
+          break;
+        end
+      end while (reg_ack !== 1'b1);
+      host_rdata = reg_rdata;
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      start = $realtime;
+      do begin
+        @(posedge reg_clk);
+        if ($realtime - start > reg_timeout_ns) begin
+          fail($sformatf("reg_ack stuck high for address 0x%03x", host_address));
+          break;
+        end
+      end while (reg_ack !== 1'b0);
+      @(posedge reg_clk);
+      host_busy = 1'b0;
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect_body(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== value)
+      fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x", address, data, value, mask));
+  endtask
+
+  function automatic logic [11:0] lane_cfg_address(int lane, int word);
+    return ADDR_LANE_CFG | 12'(lane << 8) | 12'(word);
+  endfunction
+
+  task automatic lane_cfg_write(input int lane, input int word, input logic [15:0] data);
+    reg_write(lane_cfg_address(lane, word), {16'h0, data});
+  endtask
+
+  task automatic lane_cfg_read(input int lane, input int word, output logic [15:0] data);
+    logic [31:0] value;
+    reg_read(lane_cfg_address(lane, word), value);
+    data = value[15:0];
+  endtask
+
+  // Deframer link
+  bit ready_stall;
+  int ready_percent;
+
+
+  // Scoreboard. Per group it keeps the member list in sequence order, each
+  // member's start MFI and the round it joined, and checks every round as
+  // byte j of every member for j = 0..7.
+  int sb_type [GROUPS];
+  int sb_count [GROUPS];
+  int sb_member [GROUPS][64];
+  int sb_seq [GROUPS][64];
+  int sb_start [GROUPS][64];
+  int sb_join [GROUPS][64];
+  int sb_round [GROUPS];
+  bit sb_synced [GROUPS];
+  bit sb_resync_ok [GROUPS];
+  int sb_syncs [GROUPS];
+  int sb_tolerated [GROUPS];
+  int sb_rounds [GROUPS];
+  longint sb_words [GROUPS];
+  real sb_last_time [GROUPS];
+
+  int pend_count [GROUPS];
+  int pend_op [GROUPS][MAX_PENDING];
+  int pend_member [GROUPS][MAX_PENDING];
+  int pend_seq [GROUPS][MAX_PENDING];
+  int pend_boundary [GROUPS][MAX_PENDING];
+
+  logic [31:0] fifo_word [GROUPS][FIFO_DEPTH];
+  real fifo_time [GROUPS][FIFO_DEPTH];
+  int fifo_head [GROUPS];
+  int fifo_len [GROUPS];
+
+  // Round completion times of one group, to see when a backlog has drained
+  int pace_group;
+  real pace_time [16];
+  int pace_count;
+
+  int tl_count;
+  int tl_type;
+  int tl_member [64];
+  int tl_seq [64];
+  int tl_start [64];
+  int tl_join [64];
+
+  function automatic void tl_load(int g);
+    tl_count = sb_count[g];
+    tl_type = sb_type[g];
+    for (int i = 0; i < tl_count; i++) begin
+      tl_member[i] = sb_member[g][i];
+      tl_seq[i] = sb_seq[g][i];
+      tl_start[i] = sb_start[g][i];
+      tl_join[i] = sb_join[g][i];
+    end
+  endfunction
+
+  function automatic void tl_store(int g);
+    sb_count[g] = tl_count;
+    for (int i = 0; i < tl_count; i++) begin
+      sb_member[g][i] = tl_member[i];
+      sb_seq[g][i] = tl_seq[i];
+      sb_start[g][i] = tl_start[i];
+      sb_join[g][i] = tl_join[i];
+    end
+  endfunction
+
+  function automatic void tl_insert(int member, int seq, int start, int join_round);
+    int i;
+    i = tl_count;
+    while (i > 0 && tl_seq[i - 1] > seq) begin
+      tl_member[i] = tl_member[i - 1];
+      tl_seq[i] = tl_seq[i - 1];
+      tl_start[i] = tl_start[i - 1];
+      tl_join[i] = tl_join[i - 1];
+      i--;
+    end
+    tl_member[i] = member;
+    tl_seq[i] = seq;
+    tl_start[i] = start;
+    tl_join[i] = join_round;
+    tl_count++;
+  endfunction
+
+  function automatic void tl_remove(int member);
+    int k;
+    k = 0;
+    for (int i = 0; i < tl_count; i++) begin
+      if (tl_member[i] != member) begin
+        tl_member[k] = tl_member[i];
+        tl_seq[k] = tl_seq[i];
+        tl_start[k] = tl_start[i];
+        tl_join[k] = tl_join[i];
+        k++;
+      end
+    end
+    tl_count = k;
+  endfunction
+
+  function automatic logic [31:0] tl_word(int round_index, int w);
+    logic [31:0] word;
+    int p;
+    int i;
+    int n;
+    int size;
+    size = multiframe_bytes(tl_type);
+    for (int q = 0; q < 4; q++) begin
+      p = 4 * w + q;
+      i = p % tl_count;
+      n = 8 * (round_index - tl_join[i]) + p / tl_count;
+      word = {word[23:0], payload_byte(tl_member[i], wrap(tl_start[i] + n / size, mfi_range(tl_type)), n % size)};
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] fifo_at(int g, int i);
+    return fifo_word[g][(fifo_head[g] + i) % FIFO_DEPTH];
+  endfunction
+
+  function automatic void fifo_drop(int g, int n);
+    fifo_head[g] = (fifo_head[g] + n) % FIFO_DEPTH;
+    fifo_len[g] = fifo_len[g] - n;
+  endfunction
+
+  // While a remove is pending, the rounds take filler (0x00) for the
+  // member's missing words, and a word that lands later is read a round
+  // late, so none of that member's bytes are checked until it leaves.
+  function automatic bit tl_leaving(int g, int i);
+    for (int p = 0; p < pend_count[g]; p++)
+      if (pend_op[g][p] == OP_REMOVE && pend_member[g][p] == tl_member[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Index of the first word of the round that differs from the list, or -1
+  function automatic int tl_mismatch(int g, int round_index);
+    logic [31:0] got;
+    logic [31:0] expected;
+    int p;
+    for (int w = 0; w < 2 * tl_count; w++) begin
+      got = fifo_at(g, w);
+      expected = tl_word(round_index, w);
+      if (got === expected) continue;
+      for (int q = 0; q < 4; q++) begin
+        p = 4 * w + q;
+        if (got[31 - 8 * q -: 8] !== expected[31 - 8 * q -: 8] && !tl_leaving(g, p % tl_count))
+          return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Members of the list joined at this round are at a word boundary
+  function automatic bit tl_at_boundary(int round_index);
+    int n;
+    if (tl_count == 0) return 1'b0;
+    n = 8 * (round_index - tl_join[0]);
+    return n % (multiframe_bytes(tl_type) * boundary_step(tl_type)) == 0;
+  endfunction
+
+  function automatic int tl_mfi_at(int round_index);
+    return wrap(tl_start[0] + 8 * (round_index - tl_join[0]) / multiframe_bytes(tl_type), mfi_range(tl_type));
+  endfunction
+
+  function automatic int tl_round_of(int mfi);
+    int span;
+    span = wrap(mfi - tl_start[0], mfi_range(tl_type));
+    return tl_join[0] + span * multiframe_bytes(tl_type) / 8;
+  endfunction
+
+  function automatic void tl_apply(int g, int p, int start, int join_round);
+    if (pend_op[g][p] == OP_ADD) tl_insert(pend_member[g][p], pend_seq[g][p], start, join_round);
+    else tl_remove(pend_member[g][p]);
+  endfunction
+
+  function automatic void pend_delete(int g, int p);
+    for (int i = p; i < pend_count[g] - 1; i++) begin
+      pend_op[g][i] = pend_op[g][i + 1];
+      pend_member[g][i] = pend_member[g][i + 1];
+      pend_seq[g][i] = pend_seq[g][i + 1];
+      pend_boundary[g][i] = pend_boundary[g][i + 1];
+    end
+    pend_count[g]--;
+  endfunction
+
+  // Look for the start MFI that makes the words a round 0, with the
+  // current list or with every pending change applied. Returns 0 while
+  // more words are needed, 1 when synchronised and 2 on no match.
+  function automatic int sb_try_sync(int g);
+    bit need_more;
+    int variants;
+    int mfi;
+    logic [31:0] first;
+    logic [31:0] word;
+    int i;
+    need_more = 1'b0;
+    variants = pend_count[g] > 0 ? 2 : 1;
+    for (int variant = 0; variant < variants; variant++) begin
+      tl_load(g);
+      if (variant == 1)
+        for (int p = 0; p < pend_count[g]; p++) tl_apply(g, p, 0, 0);
+      if (tl_count == 0) continue;
+      if (fifo_len[g] < 2 * tl_count) begin
+        need_more = 1'b1;
+        continue;
+      end
+      first = fifo_at(g, 0);
+      for (mfi = 0; mfi < mfi_range(tl_type); mfi++) begin
+        if (payload_byte(tl_member[0], mfi, 0) != first[31:24]) continue;
+        for (int q = 0; q < 4; q++) begin
+          i = q % tl_count;
+          word = {word[23:0], payload_byte(tl_member[i], mfi, q / tl_count)};
+        end
+        if (word !== first) continue;
+        for (int m = 0; m < tl_count; m++) begin
+          tl_start[m] = mfi;
+          tl_join[m] = 0;
+        end
+        if (tl_mismatch(g, 0) >= 0) continue;
+        if (mfi % boundary_step(tl_type) != 0)
+          fail($sformatf("group %0d starts at MFI %0d, which is not a word boundary", g, mfi));
+        tl_store(g);
+        if (variant == 1) begin
+          pend_count[g] = 0;
+        end
+        fifo_drop(g, 2 * tl_count);
+        sb_round[g] = 1;
+        sb_synced[g] = 1'b1;
+        sb_syncs[g]++;
+        sb_rounds[g]++;
+        note($sformatf("group %0d aligned at MFI %0d with %0d members", g, mfi, tl_count));
+        return 1;
+      end
+    end
+    return need_more ? 0 : 2;
+  endfunction
+
+  function automatic void sb_process(int g);
+    int result;
+    int r;
+    int due;
+    int w;
+    bit alt;
+    for (int guard = 0; guard < 64 && fifo_len[g] > 0; guard++) begin
+      if (!sb_synced[g]) begin
+        result = sb_try_sync(g);
+        if (result == 0) return;
+        if (result == 2) begin
+          if (!sb_resync_ok[g]) begin
+            fail($sformatf("group %0d word 0x%08x at %0.3f us matches no round start", g, fifo_at(g, 0),
+                           fifo_time[g][fifo_head[g]] / 1000.0));
+            sb_resync_ok[g] = 1'b1;
+          end
+          sb_tolerated[g]++;
+          fifo_drop(g, 1);
+        end
+        continue;
+      end
+
+      // changes due at this round
+      r = sb_round[g];
+      tl_load(g);
+      for (int p = pend_count[g] - 1; p >= 0; p--) begin
+        if (pend_boundary[g][p] < 0) continue;
+        due = tl_round_of(pend_boundary[g][p]);
+        if (due > r) continue;
+        if (due < r)
+          fail($sformatf("group %0d: change for boundary MFI %0d known only after the rounds passed it",
+                         g, pend_boundary[g][p]));
+        tl_apply(g, p, pend_boundary[g][p], r);
+        pend_delete(g, p);
+      end
+      tl_store(g);
+
+      if (tl_count == 0) begin
+        fail($sformatf("group %0d sends words with no member listed", g));
+        fifo_drop(g, fifo_len[g]);
+        return;
+      end
+      if (fifo_len[g] < 2 * tl_count) return;
+      w = tl_mismatch(g, r);
+      if (w < 0) begin
+        fifo_drop(g, 2 * tl_count);
+        sb_round[g]++;
+        sb_rounds[g]++;
+        if (g == pace_group) begin
+          pace_time[pace_count % 16] = sb_last_time[g];
+          pace_count++;
+        end
+        continue;
+      end
+
+      // changes whose boundary is not known yet
+      alt = 1'b0;
+      if (tl_at_boundary(r)) begin
+        for (int p = 0; p < pend_count[g]; p++)
+          if (pend_boundary[g][p] < 0) begin
+            tl_apply(g, p, tl_mfi_at(r), r);
+            alt = 1'b1;
+          end
+      end
+      if (alt) begin
+        if (fifo_len[g] < 2 * tl_count) return;
+        if (tl_mismatch(g, r) < 0) begin
+          for (int p = pend_count[g] - 1; p >= 0; p--)
+            if (pend_boundary[g][p] < 0) pend_delete(g, p);
+          tl_store(g);
+          fifo_drop(g, 2 * tl_count);
+          sb_round[g]++;
+          sb_rounds[g]++;
+          continue;
+        end
+        tl_load(g);
+      end
+
+      if (sb_resync_ok[g]) begin
+        sb_synced[g] = 1'b0;
+        continue;
+      end
+      // After the first mismatch the group is realigned rather than
+      // reported round by round
+      fail($sformatf("group %0d round %0d word %0d at %0.3f us: expected 0x%08x, got 0x%08x",
+                     g, r, w, fifo_time[g][(fifo_head[g] + w) % FIFO_DEPTH] / 1000.0, tl_word(r, w), fifo_at(g, w)));
+      sb_resync_ok[g] = 1'b1;
+      sb_synced[g] = 1'b0;
+    end
+  endfunction
+
+  // Link monitor
+  bit link_checked;
+  bit hold_pending;
+  logic [37:0] hold_word;
+  longint link_words;
+
+  always @(posedge core_clk) begin
+    int g;
+    if (core_rst_n !== 1'b1) begin
+      if (link_checked && dfr_valid === 1'b1) fail("dfr_valid high during core reset");
+      hold_pending <= 1'b0;
+    end else if (link_checked) begin
+      if (hold_pending && (dfr_valid !== 1'b1 || {dfr_group, dfr_data} !== hold_word))
+        fail($sformatf("offered word changed before it moved: 0x%02x/0x%08x to valid %b 0x%02x/0x%08x",
+                       hold_word[37:32], hold_word[31:0], dfr_valid, dfr_group, dfr_data));
+      hold_pending <= dfr_valid === 1'b1 && dfr_ready !== 1'b1;
+      if (ready_stall) dfr_ready <= 1'b0;
+      else if (ready_percent >= 100) dfr_ready <= 1'b1;
+      else dfr_ready <= ($urandom % 100) < ready_percent;
+      hold_word <= {dfr_group, dfr_data};
+      if (dfr_valid === 1'b1 && dfr_ready === 1'b1) begin
+        g = int'(dfr_group);
+        link_words++;
+        if ($isunknown({dfr_group, dfr_data})) begin
+          fail($sformatf("unknown bits on the link: 0x%02x/0x%08x", dfr_group, dfr_data));
+        end else if (g >= GROUPS || sb_count[g] == 0) begin
+          fail($sformatf("word 0x%08x for group %0d, which has no members", dfr_data, g));
+        end else if (fifo_len[g] >= FIFO_DEPTH) begin
+          fail($sformatf("group %0d: words pile up unchecked", g));
+        end else begin
+          fifo_word[g][(fifo_head[g] + fifo_len[g]) % FIFO_DEPTH] = dfr_data;
+          fifo_time[g][(fifo_head[g] + fifo_len[g]) % FIFO_DEPTH] = $realtime;
+          fifo_len[g]++;
+          sb_words[g]++;
+          sb_last_time[g] = $realtime;
+          sb_process(g);
+        end
+      end
+    end
+  end
+
+  // Register port rules: no acknowledge while either end is in reset
+  always @(posedge reg_clk) begin
+    if (link_checked && (reg_rst_n !== 1'b1 || core_rst_n !== 1'b1) && reg_ack === 1'b1)
+      fail("reg_ack high while a reset is asserted");
+  end
+
+  // Scoreboard set-up
+  function automatic int member_number(int lane, int slot);
+    return lane * 64 + slot;
+  endfunction
+
+  function automatic void sb_clear(int g);
+    sb_count[g] = 0;
+    sb_synced[g] = 1'b0;
+    sb_round[g] = 0;
+    pend_count[g] = 0;
+    fifo_len[g] = 0;
+  endfunction
+
+  function automatic void sb_add_now(int g, int lane, int slot, int seq);
+    tl_load(g);
+    tl_type = slot_type(lane, slot);
+    sb_type[g] = tl_type;
+    tl_insert(member_number(lane, slot), seq, 0, 0);
+    tl_store(g);
+    sb_synced[g] = 1'b0;
+  endfunction
+
+  function automatic void sb_remove_now(int g, int member);
+    tl_load(g);
+    tl_remove(member);
+    tl_store(g);
+    sb_synced[g] = 1'b0;
+  endfunction
+
+  // Commands
+  logic [31:0] cmd_status;
+
+  task automatic wait_not_busy(input real limit_ns);
+    real start;
+    start = $realtime;
+    reg_read(ADDR_CMD_STATUS, cmd_status);
+    while (cmd_status[0] === 1'b1) begin
+      if ($realtime - start > limit_ns) begin
+        fail("CMD_STATUS stays busy");
+        return;
+      end
+      #2000.0;
+      reg_read(ADDR_CMD_STATUS, cmd_status);
+    end
+  endtask
+
+  // Posts a command and returns once it is no longer busy. A refusal must
+  // match `reason` (0 for none). An accepted command to an enabled group is
+  // handed to the scoreboard with its boundary.
+  task automatic command_body(input int op, input int lane, input int slot, input int g, input int seq,
+                              input bit enabled, input int reason);
+    int member;
+    int p;
+    real posted;
+    member = member_number(lane, slot);
+    wait_not_busy(4.0e6);
+
+    // The scoreboard learns of a change to a running group before it is
+    // posted, because filler for a pending remove can start at once.
+    p = -1;
+    if (enabled && reason == 0) begin
+      p = pend_count[g];
+      pend_op[g][p] = op;
+      pend_member[g][p] = member;
+      pend_seq[g][p] = seq;
+      pend_boundary[g][p] = -1;
+      pend_count[g]++;
+    end
+    reg_write(ADDR_CMD, {6'h0, 2'(op), 4'h0, 6'(seq), 6'(g), 8'(member)});
+    posted = $realtime;
+    wait_not_busy(4.0e6);
+    note($sformatf("%s member %0d group %0d sequence %0d: status 0x%08x after %0.1f us",
+                   op == OP_ADD ? "add" : "remove", member, g, seq, cmd_status, ($realtime - posted) / 1000.0));
+    if (reason != 0) begin
+      if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != reason)
+        fail($sformatf("command on member %0d: expected refusal %0d, status 0x%08x", member, reason, cmd_status));
+      return;
+    end
+    if (cmd_status[0] === 1'b1) return;
+    if (cmd_status[2] === 1'b1) begin
+      fail($sformatf("command on member %0d refused, status 0x%08x", member, cmd_status));
+      for (int i = pend_count[g] - 1; i >= 0; i--)
+        if (pend_member[g][i] == member && pend_boundary[g][i] < 0) pend_delete(g, i);
+      return;
+    end
+    if (!enabled) begin
+      if (cmd_status[1] !== 1'b1) fail($sformatf("command on disabled group %0d not done", g));
+      if (op == OP_ADD) sb_add_now(g, lane, slot, seq);
+      else sb_remove_now(g, member);
+      return;
+    end
+
+    // still pending unless the rounds have already applied it
+    for (int i = 0; i < pend_count[g]; i++)
+      if (pend_member[g][i] == member && pend_boundary[g][i] < 0) pend_boundary[g][i] = int'(cmd_status[19:8]);
+    if (int'(cmd_status[19:8]) % boundary_step(sb_type[g]) != 0)
+      fail($sformatf("boundary MFI %0d is not a word boundary", cmd_status[19:8]));
+  endtask
+
+  task automatic wait_done_body(input real limit_ns);
+    real start;
+    start = $realtime;
+    reg_read(ADDR_CMD_STATUS, cmd_status);
+    while (cmd_status[1] !== 1'b1) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("command not done, status 0x%08x", cmd_status));
+        return;
+      end
+      #5000.0;
+      reg_read(ADDR_CMD_STATUS, cmd_status);
+    end
+  endtask
+
+  // Set-up tasks
+  task automatic start_clocks_and_resets();
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+    reg_wr = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    ready_stall = 1'b0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    lane_rst_n = 4'b0;
+    for (int i = 0; i < 4; i++) lane_run[i] = 1'b1;
+    #200.0;
+    link_checked = 1'b1;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      if ($realtime - start > 200000.0) begin
+        fail("STATUS init done never set");
+        return;
+      end
+    end while (data[0] !== 1'b1);
+  endtask
+
+  task automatic configure_lane_body(input int lane);
+    logic [15:0] control;
+    control = lane_vc4[lane] ? 16'h0001 : {12'h0, lane_tu12[lane], 1'b0};
+    lane_cfg_write(lane, CFG_LANE_CTRL, control);
+    for (int s = 0; s < 63; s++)
+      if (slot_type(lane, s) >= 0) lane_cfg_write(lane, CFG_SLOT + s, 16'h8000 | 16'(s));
+  endtask
+
+  task automatic wait_locked_body(input int lane, input int slot, input real limit_ns);
+    logic [15:0] state;
+    real start;
+    start = $realtime;
+    lane_cfg_read(lane, CFG_MEMBER_STATE + slot, state);
+    while (state[12] !== 1'b1) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("member %0d never locks its MFI", member_number(lane, slot)));
+        return;
+      end
+      #20000.0;
+      lane_cfg_read(lane, CFG_MEMBER_STATE + slot, state);
+    end
+    note($sformatf("member %0d locked, last MFI %0d", member_number(lane, slot), state[11:0]));
+  endtask
+
+  task automatic enable_group(input int g);
+    warm_end();
+    sb_synced[g] = 1'b0;
+    sb_resync_ok[g] = 1'b0;
+    fifo_len[g] = 0;
+    reg_write(ADDR_GROUP_CTRL + 12'(g), 32'h1);
+  endtask
+
+  // Words still on their way when the group stops are not checked
+  task automatic disable_group(input int g);
+    sb_resync_ok[g] = 1'b1;
+    reg_write(ADDR_GROUP_CTRL + 12'(g), 32'h0);
+  endtask
+
+  task automatic wait_running_body(input int g, input real limit_ns);
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    reg_read(ADDR_GROUP_STATUS + 12'(g), data);
+    while (data[1:0] !== 2'd2 || !sb_synced[g]) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("group %0d not running, GROUP_STATUS 0x%08x, %0d words seen", g, data, sb_words[g]));
+        return;
+      end
+      #10000.0;
+      reg_read(ADDR_GROUP_STATUS + 12'(g), data);
+    end
+    note($sformatf("group %0d running, GROUP_STATUS 0x%08x", g, data));
+    sb_resync_ok[g] = 1'b0;
+  endtask
+
+  task automatic expect_group_body(input int g, input int members, input int loa_min, input int loa_max);
+    logic [31:0] data;
+    reg_read(ADDR_GROUP_STATUS + 12'(g), data);
+    if (data[1:0] !== 2'd2) fail($sformatf("group %0d state %0d, expected running", g, data[1:0]));
+    if (int'(data[15:8]) != members) fail($sformatf("group %0d lists %0d members, expected %0d", g, data[15:8], members));
+    if (int'(data[23:16]) < loa_min || int'(data[23:16]) > loa_max)
+      fail($sformatf("group %0d loss of alignment count %0d, expected %0d to %0d", g, data[23:16], loa_min, loa_max));
+  endtask
+
+  task automatic expect_group_loss(input int g);
+    logic [31:0] data;
+    reg_read(ADDR_GROUP_STATUS + 12'(g), data);
+    if (data[23:16] == 8'd0) fail($sformatf("group %0d shows no loss of alignment, GROUP_STATUS 0x%08x", g, data));
+  endtask
+
+  task automatic expect_member_body(input int lane, input int slot, input int g, input int seq);
+    logic [31:0] data;
+    reg_read(ADDR_MEMBER_STATUS + 12'(member_number(lane, slot)), data);
+    if (int'(data[5:0]) != g || int'(data[11:6]) != seq || data[13:12] !== 2'd2)
+      fail($sformatf("MEMBER_STATUS of %0d is 0x%08x, expected group %0d sequence %0d active",
+                     member_number(lane, slot), data, g, seq));
+  endtask
+
+  task automatic print_free_pages_body(string label);
+    logic [31:0] data;
+    reg_read(ADDR_FREE_PAGES, data);
+    $display("FIGURE free_pages_%s %0d", label, data[7:0]);
+    $display("FIGURE reserve_%s %0d", label, data[15:8]);
+  endtask
+
+
+  // Task server. The tests call the tasks below through one process,
+  // for the same reason as the register port.
+  localparam int JOB_COMMAND = 1;
+  localparam int JOB_WAIT_DONE = 2;
+  localparam int JOB_WAIT_LOCKED = 3;
+  localparam int JOB_WAIT_RUNNING = 4;
+  localparam int JOB_EXPECT_GROUP = 5;
+  localparam int JOB_EXPECT_MEMBER = 6;
+  localparam int JOB_REG_EXPECT = 7;
+  localparam int JOB_FREE_PAGES = 8;
+  localparam int JOB_CONFIGURE_LANE = 9;
+
+  int job_kind;
+  int job_arg [7];
+  real job_limit;
+  string job_label;
+  bit job_busy;
+
+  task automatic job(input int kind, input int a0, input int a1, input int a2, input int a3,
+                     input int a4, input int a5, input int a6, input real limit_ns);
+    job_kind = kind;
+    job_arg = '{a0, a1, a2, a3, a4, a5, a6};
+    job_limit = limit_ns;
+    job_busy = 1'b1;
+    wait (!job_busy);
+  endtask
+
+  initial begin : task_server
+    job_busy = 1'b0;
+    forever begin
+      wait (job_busy);
+      case (job_kind)
+        JOB_COMMAND: command_body(job_arg[0], job_arg[1], job_arg[2], job_arg[3], job_arg[4], job_arg[5] != 0, job_arg[6]);
+        JOB_WAIT_DONE: wait_done_body(job_limit);
+        JOB_WAIT_LOCKED: wait_locked_body(job_arg[0], job_arg[1], job_limit);
+        JOB_WAIT_RUNNING: wait_running_body(job_arg[0], job_limit);
+        JOB_EXPECT_GROUP: expect_group_body(job_arg[0], job_arg[1], job_arg[2], job_arg[3]);
+        JOB_EXPECT_MEMBER: expect_member_body(job_arg[0], job_arg[1], job_arg[2], job_arg[3]);
+        JOB_REG_EXPECT: reg_expect_body(12'(job_arg[0]), 32'(job_arg[1]), 32'(job_arg[2]));
+        JOB_FREE_PAGES: print_free_pages_body(job_label);
+        JOB_CONFIGURE_LANE: configure_lane_body(job_arg[0]);
+        default: fail("unknown task request");
+      endcase
+      job_busy = 1'b0;
+    end
+  end
+
+  task automatic command(input int op, input int lane, input int slot, input int g, input int seq,
+                         input bit enabled, input int reason);
+    job(JOB_COMMAND, op, lane, slot, g, seq, int'(enabled), reason, 0.0);
+  endtask
+
+  task automatic wait_done(input real limit_ns);
+    job(JOB_WAIT_DONE, 0, 0, 0, 0, 0, 0, 0, limit_ns);
+  endtask
+
+  task automatic wait_locked(input int lane, input int slot, input real limit_ns);
+    job(JOB_WAIT_LOCKED, lane, slot, 0, 0, 0, 0, 0, limit_ns);
+  endtask
+
+  task automatic wait_running(input int g, input real limit_ns);
+    job(JOB_WAIT_RUNNING, g, 0, 0, 0, 0, 0, 0, limit_ns);
+  endtask
+
+  task automatic expect_group(input int g, input int members, input int loa_min, input int loa_max);
+    job(JOB_EXPECT_GROUP, g, members, loa_min, loa_max, 0, 0, 0, 0.0);
+  endtask
+
+  task automatic expect_member(input int lane, input int slot, input int g, input int seq);
+    job(JOB_EXPECT_MEMBER, lane, slot, g, seq, 0, 0, 0, 0.0);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    job(JOB_REG_EXPECT, int'(address), int'(mask), int'(value), 0, 0, 0, 0, 0.0);
+  endtask
+
+  task automatic print_free_pages(input string label);
+    job_label = label;
+    job(JOB_FREE_PAGES, 0, 0, 0, 0, 0, 0, 0, 0.0);
+  endtask
+
+  task automatic configure_lane(input int lane);
+    job(JOB_CONFIGURE_LANE, lane, 0, 0, 0, 0, 0, 0, 0.0);
+  endtask
+
+  // Waits for the lane's next frame start, so a path change lands on it
+  task automatic wait_frame(input int lane);
+    int frame;
+    frame = lane_frame[lane];
+    wait (lane_frame[lane] != frame);
+  endtask
+
+  task automatic run_for(input real ns);
+    #(ns);
+  endtask
+
+  // Scoreboard drained and every listed group checked
+  task automatic final_checks();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (sb_words[g] > 0)
+        note($sformatf("group %0d: %0d words, %0d rounds checked, %0d alignments, %0d words skipped in restarts",
+                       g, sb_words[g], sb_rounds[g], sb_syncs[g], sb_tolerated[g]));
+      if (fifo_len[g] >= 2 * sb_count[g] && sb_count[g] > 0 && sb_synced[g])
+        fail($sformatf("group %0d has %0d words left unchecked", g, fifo_len[g]));
+    end
+  endtask
+
+  // Generator agreement with the reference model
+  logic [31:0] model_rounds [4800];
+  logic [10:0] model_bus [12150];
+
+  task automatic check_model_vectors();
+    int saved_start;
+    bit saved_vc4;
+    logic [2:0] saved_tu12;
+    int saved_offset [63];
+    int saved_pointer [63];
+    int bad;
+    $readmemh("tests/cases/rounds_vc4_4v.hex", model_rounds);
+    $readmemh("tests/cases/tbus_lane2_mixed.hex", model_bus);
+
+    tl_type = VC4;
+    tl_count = 0;
+    tl_insert(member_number(3, 0), 0, 4094, 0);
+    tl_insert(member_number(0, 0), 1, 4094, 0);
+    tl_insert(member_number(1, 0), 2, 4094, 0);
+    tl_insert(member_number(2, 0), 3, 4094, 0);
+    bad = 0;
+    for (int w = 0; w < 4800; w++)
+      if (tl_word(w / 8, w % 8) !== model_rounds[w]) bad++;
+    if (bad != 0) fail($sformatf("round generator disagrees with the model in %0d words", bad));
+
+    saved_start = lane_start[2];
+    saved_vc4 = lane_vc4[2];
+    saved_tu12 = lane_tu12[2];
+    for (int s = 0; s < 63; s++) begin
+      saved_offset[s] = mfi_offset[2][s];
+      saved_pointer[s] = pointer[2][s];
+      mfi_offset[2][s] = 100 + s;
+      pointer[2][s] = s * 7 % 140;
+    end
+    lane_start[2] = 1000;
+    lane_vc4[2] = 1'b0;
+    lane_tu12[2] = 3'b110;
+    bad = 0;
+    for (int n = 0; n < 12150; n++)
+      if (bus_byte(2, n) !== model_bus[n]) bad++;
+    if (bad != 0) fail($sformatf("bus generator disagrees with the model in %0d bytes", bad));
+    lane_start[2] = saved_start;
+    lane_vc4[2] = saved_vc4;
+    lane_tu12[2] = saved_tu12;
+    for (int s = 0; s < 63; s++) begin
+      mfi_offset[2][s] = saved_offset[s];
+      pointer[2][s] = saved_pointer[s];
+    end
+  endtask
+
+  task automatic warm(input bit on);
+    warm_mode = on && warm_lane_ns > 0.0;
+  endtask
+
+  task automatic bring_up();
+    start_clocks_and_resets();
+    wait_init();
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h4444_4301);
+    reg_expect(ADDR_ROUND_LIMIT, 32'h0000_FFFF, 32'h0000_1000);
+    for (int i = 0; i < 4; i++) configure_lane(i);
+  endtask
+
+  // Warm-up lasts until the next group is enabled, so the adds to disabled
+  // groups, which wait for markers, also run on the fast lane clock.
+  task automatic lock_members(input int lanes [], input int slots [], input real limit_ns);
+    warm(1'b1);
+    for (int i = 0; i < lanes.size(); i++) wait_locked(lanes[i], slots[i], limit_ns);
+  endtask
+
+  // A member left armed in warm-up (a remove that never completed) can
+  // overflow its elastic buffer at the fast lane clock, which the
+  // specification does not cover, so this is reported and cleared only.
+  task automatic warm_end();
+    logic [15:0] status;
+    if (!warm_mode) return;
+    warm(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      lane_cfg_read(i, CFG_LANE_STATUS, status);
+      if (status[2] === 1'b1) begin
+        note($sformatf("lane %0d elastic buffer overflowed in warm-up, LANE_STATUS 0x%04x", i, status));
+        lane_cfg_write(i, CFG_LANE_STATUS, 16'h0004);
+      end
+    end
+  endtask
+
+  // Four VC-4 members in one VC-4-4v group, the slowest at sequence 0
+  task automatic test_workload();
+    longint words_before;
+    int rounds_before;
+    real figure;
+    real round_period;
+    real release_time;
+    real drain_ns;
+    mfi_offset[0][0] = 100;
+    mfi_offset[1][0] = 96;
+    mfi_offset[2][0] = 98;
+    mfi_offset[3][0] = 99;
+    lane_start = '{0, 500, 1700, 1200};
+    lane_ppm = '{20.0, -20.0, 10.0, -5.0};
+    lane_duty = '{0.45, 0.55, 0.50, 0.47};
+    bring_up();
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
+    command(OP_ADD, 3, 0, 0, 1, 1'b0, 0);
+    command(OP_ADD, 0, 0, 0, 2, 1'b0, 0);
+    command(OP_ADD, 2, 0, 0, 3, 1'b0, 0);
+    enable_group(0);
+    wait_running(0, 3.0e6);
+    run_for(125000.0);
+
+    // payload rate over four whole frames
+    words_before = sb_words[0];
+    rounds_before = sb_rounds[0];
+    $display("FIGURE window_start_ns %0.0f", $realtime);
+    run_for(4 * 125000.0);
+    $display("FIGURE window_end_ns %0.0f", $realtime);
+    figure = real'(sb_words[0] - words_before) * 32.0 / (4 * 125000.0) * 1000.0;
+    $display("FIGURE payload_mbps %0.2f", figure);
+    if (figure < 595.0) fail($sformatf("payload rate %0.2f Mbit/s is below 595", figure));
+    round_period = 4 * 125000.0 / real'(sb_rounds[0] - rounds_before);
+    pace_group = 0;
+    expect_group(0, 4, 0, 0);
+    expect_member(1, 0, 0, 0);
+    expect_member(2, 0, 0, 3);
+    print_free_pages("workload");
+
+    // dfr_ready low for 1 us in every 100 us
+    for (int i = 0; i < 3; i++) begin
+      run_for(99000.0);
+      ready_stall = 1'b1;
+      run_for(1000.0);
+      ready_stall = 1'b0;
+    end
+
+    // 200 us stall. The backlog has drained once 16 rounds in a row come at
+    // the arrival pace again rather than back to back.
+    ready_stall = 1'b1;
+    run_for(200000.0);
+    ready_stall = 1'b0;
+    release_time = $realtime;
+    pace_count = 0;
+    drain_ns = -1.0;
+    while (drain_ns < 0.0 && $realtime - release_time < 300000.0) begin
+      run_for(500.0);
+      if (pace_count >= 16 && pace_time[(pace_count - 1) % 16] - pace_time[pace_count % 16] > 15 * 0.75 * round_period)
+        drain_ns = pace_time[pace_count % 16] - release_time;
+    end
+    $display("FIGURE drain_us %0.1f", drain_ns / 1000.0);
+    if (drain_ns < 0.0 || drain_ns > 60000.0)
+      fail($sformatf("backlog of a 200 us stall not drained within 60 us (%0.1f us)", drain_ns / 1000.0));
+    run_for(100000.0);
+    expect_group(0, 4, 0, 0);
+    print_free_pages("after_stall");
+  endtask
+
+  // 4 x 63 VC-12 at full load in four groups across the lanes, small skew,
+  // equal pointers on lane 0, and one member per lane a multiframe ahead
+  task automatic test_vc12();
+    logic [31:0] pages_before;
+    logic [31:0] pages_after;
+    int next_seq [4];
+    int g;
+    longint words_before;
+    real figure;
+    logic [15:0] state;
+    lane_start = '{0, 200, 500, 800};
+    lane_ppm = '{5.0, -5.0, 10.0, -10.0};
+    lane_duty = '{0.50, 0.45, 0.55, 0.50};
+    for (int i = 0; i < 4; i++) begin
+      lane_vc4[i] = 1'b0;
+      lane_tu12[i] = 3'b111;
+      for (int s = 0; s < 63; s++) begin
+        pointer[i][s] = i == 0 ? 20 : 15 + (s * 3) % 10;
+        mfi_offset[i][s] = s == 5 ? 601 : 600;
+      end
+    end
+    bring_up();
+    lock_members('{0, 1, 2, 3}, '{62, 62, 62, 62}, 60.0e6);
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 63; s++) begin
+        lane_cfg_read(i, CFG_MEMBER_STATE + s, state);
+        if (state[12] !== 1'b1) fail($sformatf("member %0d not locked", member_number(i, s)));
+      end
+    next_seq = '{0, 0, 0, 0};
+    for (int s = 0; s < 63; s++)
+      for (int i = 3; i >= 0; i--) begin
+        g = (s + i) % 4;
+        command(OP_ADD, i, s, g, next_seq[g], 1'b0, 0);
+        next_seq[g]++;
+      end
+    for (int k = 0; k < 4; k++) enable_group(k);
+    for (int k = 0; k < 4; k++) wait_running(k, 4.0e6);
+    print_free_pages("vc12_start");
+
+    words_before = 0;
+    for (int k = 0; k < 4; k++) words_before += sb_words[k];
+    run_for(4.0e6);
+    figure = 0.0;
+    for (int k = 0; k < 4; k++) figure += real'(sb_words[k]);
+    figure = (figure - real'(words_before)) * 32.0 / 4.0e6 * 1000.0;
+    $display("FIGURE vc12_payload_mbps %0.2f", figure);
+    if (figure < 545.0) fail($sformatf("VC-12 payload rate %0.2f Mbit/s, expected 548.35", figure));
+    reg_read(ADDR_FREE_PAGES, pages_before);
+
+    // a 60 us stall pushes the members with the largest lead out of their
+    // rings, and they return once their chains drain
+    ready_stall = 1'b1;
+    run_for(60000.0);
+    ready_stall = 1'b0;
+    run_for(2.2e6);
+    for (int k = 0; k < 4; k++) expect_group(k, 63, 0, 0);
+    reg_read(ADDR_FREE_PAGES, pages_after);
+    if (pages_after[7:0] != pages_before[7:0])
+      fail($sformatf("%0d pages free after the stall, %0d before", pages_after[7:0], pages_before[7:0]));
+    print_free_pages("vc12_end");
+  endtask
+
+  // VC-3 groups within and across lanes, a mixed TUG-3 lane, random
+  // dfr_ready and parity errors
+  task automatic test_vc3();
+    logic [15:0] count;
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    logic [15:0] time_steps;
+    for (int i = 0; i < 4; i++) begin
+      lane_vc4[i] = 1'b0;
+      lane_tu12[i] = i == 3 ? 3'b110 : 3'b000;
+    end
+    mfi_offset[0] = '{default: 200};
+    mfi_offset[0][42] = 199;
+    mfi_offset[1] = '{default: 203};
+    mfi_offset[2][0] = 200;
+    mfi_offset[2][21] = 201;
+    mfi_offset[2][42] = 202;
+    mfi_offset[3] = '{default: 50};
+    mfi_offset[3][0] = 204;
+    for (int s = 21; s < 63; s++) pointer[3][s] = s * 5 % 140;
+    lane_start = '{0, 900, 1800, 2300};
+    lane_ppm = '{-15.0, 15.0, 0.0, 5.0};
+    lane_duty = '{0.46, 0.54, 0.50, 0.52};
+    ready_percent = 70;
+    bring_up();
+    lock_members('{0, 0, 0, 1, 1, 1, 2, 2, 2, 3}, '{0, 21, 42, 0, 21, 42, 0, 21, 42, 0}, 8.0e6);
+    command(OP_ADD, 0, 21, 0, 0, 1'b0, 0);
+    command(OP_ADD, 0, 42, 0, 1, 1'b0, 0);
+    command(OP_ADD, 0, 0, 0, 2, 1'b0, 0);
+    command(OP_ADD, 1, 0, 1, 0, 1'b0, 0);
+    command(OP_ADD, 2, 0, 1, 1, 1'b0, 0);
+    command(OP_ADD, 1, 21, 1, 2, 1'b0, 0);
+    command(OP_ADD, 2, 21, 1, 3, 1'b0, 0);
+    command(OP_ADD, 2, 42, 2, 0, 1'b0, 0);
+    command(OP_ADD, 3, 0, 2, 1, 1'b0, 0);
+    command(OP_ADD, 1, 42, 3, 0, 1'b0, 0);
+    for (int k = 0; k < 4; k++) enable_group(k);
+    for (int k = 0; k < 4; k++) wait_running(k, 3.0e6);
+
+    // parity errors count and do not disturb the payload
+    parity_inject[2] = 37;
+    reg_read(ADDR_TIME, time_before);
+    run_for(400000.0);
+    reg_read(ADDR_TIME, time_after);
+    time_steps = time_after[15:0] - time_before[15:0];
+    if (time_steps < 16'd2500 || time_steps > 16'd2700)
+      fail($sformatf("TIME advanced by %0d steps in 400 us", time_steps));
+    lane_cfg_read(2, CFG_PARITY_COUNT, count);
+    if (count != 37) fail($sformatf("PARITY_COUNT of lane 2 is %0d, expected 37", count));
+    lane_cfg_read(0, CFG_PARITY_COUNT, count);
+    if (count != 0) fail($sformatf("PARITY_COUNT of lane 0 is %0d, expected 0", count));
+    lane_cfg_write(2, CFG_PARITY_COUNT, 16'h0001);
+    lane_cfg_read(2, CFG_PARITY_COUNT, count);
+    if (count != 0) fail($sformatf("PARITY_COUNT of lane 2 is %0d after a write", count));
+    lane_cfg_read(3, CFG_LANE_STATUS, count);
+    if (count[0] !== 1'b1) fail("lane 3 frame not locked");
+
+    run_for(600000.0);
+    expect_group(0, 3, 0, 0);
+    expect_group(1, 4, 0, 0);
+    expect_group(2, 2, 0, 0);
+    expect_group(3, 1, 0, 0);
+    expect_member(0, 0, 0, 2);
+    expect_member(2, 21, 1, 3);
+    expect_member(3, 0, 2, 1);
+    print_free_pages("vc3");
+  endtask
+
+  // LCAS on a VC-3-3v group whose third member is 1 ms behind: adds on the
+  // fast path and the remove of the slow member at one boundary, refusals,
+  // a remove and add again, and admission of a skewed group
+  task automatic test_lcas();
+    int boundary;
+    for (int i = 0; i < 4; i++) begin
+      lane_vc4[i] = 1'b0;
+      lane_tu12[i] = 3'b000;
+      mfi_offset[i] = '{default: 300};
+    end
+    mfi_offset[2][0] = 292;
+    mfi_offset[1][21] = 260;
+    mfi_offset[1][42] = 270;
+    mfi_offset[0][42] = 330;
+    lane_start = '{0, 600, 1300, 2000};
+    lane_ppm = '{10.0, -10.0, 5.0, -5.0};
+    lane_duty = '{0.50, 0.53, 0.47, 0.55};
+    bring_up();
+    lock_members('{0, 1, 2, 3, 3, 3, 1, 1, 0}, '{0, 0, 0, 0, 21, 42, 21, 42, 42}, 8.0e6);
+    command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
+    command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
+    command(OP_ADD, 2, 0, 0, 2, 1'b0, 0);
+    enable_group(0);
+    wait_running(0, 3.0e6);
+    print_free_pages("lcas_start");
+
+    // refusals
+    command(OP_ADD, 0, 0, 0, 7, 1'b1, 3);
+    command(OP_ADD, 0, 21, 0, 1, 1'b1, 4);
+    command(OP_REMOVE, 1, 21, 0, 0, 1'b1, 3);
+
+    // an add on the fast path and two more adds posted together apply at
+    // one boundary, and the slow member leaves
+    // The newest MFI is known 27.8 us after J1 of the leading lane (3), so
+    // the batch goes out 40 us after it, well before the next step.
+    wait_frame(3);
+    run_for(40000.0);
+    command(OP_ADD, 3, 0, 0, 3, 1'b1, 0);
+    boundary = pend_count[0] > 0 ? pend_boundary[0][pend_count[0] - 1] : -1;
+    command(OP_ADD, 3, 21, 0, 4, 1'b1, 0);
+    command(OP_ADD, 3, 42, 0, 5, 1'b1, 0);
+    for (int p = 0; p < pend_count[0]; p++)
+      if (pend_boundary[0][p] != boundary)
+        fail($sformatf("adds posted together got boundaries %0d and %0d", boundary, pend_boundary[0][p]));
+    command(OP_REMOVE, 2, 0, 0, 2, 1'b1, 0);
+    wait_done(4.0e6);
+    run_for(50000.0);
+    expect_group(0, 5, 0, 0);
+    print_free_pages("lcas_five");
+
+    // a member leaves and comes back
+    command(OP_REMOVE, 1, 0, 0, 1, 1'b1, 0);
+    wait_done(4.0e6);
+    command(OP_ADD, 1, 0, 0, 1, 1'b1, 0);
+    wait_done(4.0e6);
+    run_for(50000.0);
+    expect_group(0, 5, 0, 0);
+    print_free_pages("lcas_removed");
+
+    // admission: 1.25 ms of lead fits, 8.75 ms does not
+    command(OP_ADD, 1, 21, 1, 0, 1'b0, 0);
+    enable_group(1);
+    wait_running(1, 3.0e6);
+    command(OP_ADD, 1, 42, 1, 1, 1'b1, 0);
+    wait_done(4.0e6);
+    print_free_pages("lcas_admitted");
+    command(OP_ADD, 0, 42, 1, 2, 1'b1, 2);
+    run_for(200000.0);
+    expect_group(0, 5, 0, 0);
+    expect_group(1, 2, 0, 0);
+  endtask
+
+  // Each lane reset alone in mid-traffic, removal of a member whose lane
+  // has failed, and a register reset during a pending read
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [15:0] state;
+    for (int i = 0; i < 4; i++) begin
+      lane_vc4[i] = 1'b0;
+      lane_tu12[i] = 3'b000;
+      mfi_offset[i] = '{default: 400};
+    end
+    mfi_offset[0][21] = 401;
+    mfi_offset[2][42] = 399;
+    lane_start = '{0, 700, 1400, 2100};
+    lane_ppm = '{-8.0, 8.0, 16.0, -16.0};
+    lane_duty = '{0.45, 0.50, 0.55, 0.50};
+    bring_up();
+    lock_members('{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3}, '{0, 21, 42, 0, 21, 42, 0, 21, 42, 0, 21, 42}, 8.0e6);
+    for (int i = 0; i < 4; i++) begin
+      command(OP_ADD, i, 0, i, 0, 1'b0, 0);
+      command(OP_ADD, i, 21, i, 1, 1'b0, 0);
+      command(OP_ADD, i, 42, 4, i, 1'b0, 0);
+    end
+    reg_write(ADDR_ROUND_LIMIT, 32'h0000_0800);
+    for (int k = 0; k < 5; k++) enable_group(k);
+    for (int k = 0; k < 5; k++) wait_running(k, 3.0e6);
+
+    // lane resets, one lane at a time
+    for (int i = 0; i < 3; i++) begin
+      sb_resync_ok[i] = 1'b1;
+      sb_resync_ok[4] = 1'b1;
+      @(negedge lane_clk[i]);
+      lane_rst_n[i] = 1'b0;
+      reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h1 | (32'h10 << i));
+      lane_cfg_read(i, CFG_MEMBER_STATE + 0, state);
+      if (state !== 16'h0) fail($sformatf("MEMBER_STATE of lane %0d reads 0x%04x in reset", i, state));
+      run_for(2000.0);
+      @(negedge lane_clk[i]);
+      lane_rst_n[i] = 1'b1;
+      lane_cfg_read(i, CFG_LANE_STATUS, state);
+      note($sformatf("lane %0d LANE_STATUS 0x%04x right after reset", i, state));
+      run_for(150000.0);
+    end
+    expect_group(3, 2, 0, 0);
+
+    // lane 3 fails and its member of group 4 is removed
+    sb_resync_ok[3] = 1'b1;
+    lane_rst_n[3] = 1'b0;
+    run_for(50000.0);
+    command(OP_REMOVE, 3, 42, 4, 3, 1'b1, 0);
+    wait_done(4.0e6);
+
+    // register reset while a read waits for its acknowledge
+    reg_write(ADDR_ROUND_LIMIT, 32'h0000_0900);
+    @(negedge reg_clk);
+    reg_wr = 1'b0;
+    reg_addr = ADDR_STATUS;
+    reg_req = 1'b1;
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    run_for(100.0);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_000B);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_000F, 32'h0000_000B);
+    reg_expect(ADDR_ROUND_LIMIT, 32'h0000_FFFF, 32'h0000_0900);
+
+    reg_expect(ADDR_IRQ_STATUS, 32'h0000_000A, 32'h0000_000A);
+    if (reg_irq !== 1'b1) fail("reg_irq low with loss of alignment and lane alarm enabled");
+    for (int k = 0; k < 3; k++) expect_group_loss(k);
+    expect_group_loss(4);
+    reg_read(ADDR_GROUP_STATUS + 12'd3, data);
+    if (data[1:0] == 2'd2) fail("group 3 runs while its lane is in reset");
+    reg_read(ADDR_GROUP_STATUS + 12'd4, data);
+    if (int'(data[15:8]) != 3) fail($sformatf("group 4 lists %0d members after the remove", data[15:8]));
+
+    @(negedge lane_clk[3]);
+    lane_rst_n[3] = 1'b1;
+    reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h0000_0001);
+
+    // the groups are disabled while the lanes lock again, then restart
+    for (int k = 0; k < 5; k++) disable_group(k);
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    for (int k = 0; k < 5; k++) enable_group(k);
+    for (int k = 0; k < 5; k++) wait_running(k, 3.0e6);
+    run_for(100000.0);
+    expect_group(4, 3, 1, 255);
+  endtask
+
+  // Core reset in mid-traffic, an access in the first cycle after it,
+  // and the block brought up again
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [15:0] slot;
+    mfi_offset[0][0] = 700;
+    mfi_offset[1][0] = 702;
+    lane_start = '{0, 1000, 0, 0};
+    lane_ppm = '{12.0, -12.0, 0.0, 0.0};
+    bring_up();
+    lock_members('{0, 1}, '{0, 0}, 8.0e6);
+    command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
+    command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
+    reg_write(ADDR_ROUND_LIMIT, 32'h0000_2000);
+    enable_group(0);
+    wait_running(0, 3.0e6);
+    run_for(100000.0);
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    run_for(1000.0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    sb_clear(0);
+    reg_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) fail($sformatf("first STATUS read after core reset returns 0x%08x", data));
+    reg_expect(ADDR_ROUND_LIMIT, 32'h0000_FFFF, 32'h0000_1000);
+    reg_expect(ADDR_GROUP_CTRL, 32'h0000_0001, 32'h0);
+    reg_expect(ADDR_GROUP_STATUS, 32'h0000_FF03, 32'h0);
+    reg_expect(ADDR_FREE_PAGES, 32'h0000_00FF, 32'd112);
+    lane_cfg_read(0, CFG_SLOT + 0, slot);
+    if (slot[15] !== 1'b0) fail("slot still enabled after core reset");
+
+    configure_lane(0);
+    configure_lane(1);
+    lock_members('{0, 1}, '{0, 0}, 8.0e6);
+    command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
+    command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
+    enable_group(0);
+    wait_running(0, 3.0e6);
+    run_for(200000.0);
+    expect_group(0, 2, 0, 0);
+  endtask
+
+  // Pool exhaustion, a path delay jump, loss of alignment by the round
+  // limit, removal of a member that stopped sending and loss of multiframe
+  task automatic test_errors();
+    logic [31:0] data;
+    logic [15:0] state;
+    real start;
+    int count;
+    mfi_offset[0][0] = 500;
+    mfi_offset[1][0] = 500;
+    mfi_offset[2][0] = 520;
+    mfi_offset[3][0] = 500;
+    lane_start = '{0, 400, 800, 1200};
+    lane_ppm = '{3.0, -3.0, 6.0, -6.0};
+    bring_up();
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_000F);
+    reg_write(ADDR_ROUND_LIMIT, 32'h0000_FFFF);
+    command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
+    command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
+    command(OP_ADD, 3, 0, 1, 0, 1'b0, 0);
+    command(OP_ADD, 2, 0, 1, 1, 1'b0, 0);
+    enable_group(0);
+    enable_group(1);
+    wait_running(0, 3.0e6);
+    wait_running(1, 4.0e6);
+    print_free_pages("errors_start");
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+
+    // lane 3 stops, so group 1's other member fills the pool
+    sb_resync_ok[1] = 1'b1;
+    lane_run[3] = 1'b0;
+    start = $realtime;
+    do begin
+      run_for(20000.0);
+      reg_read(ADDR_IRQ_STATUS, data);
+    end while (data[2] !== 1'b1 && $realtime - start < 3.0e6);
+    if (data[2] !== 1'b1) fail("pool never reported exhausted");
+    if (reg_irq !== 1'b1) fail("reg_irq low with pool exhausted enabled");
+    expect_group_loss(1);
+    disable_group(1);
+    lane_run[3] = 1'b1;
+    run_for(20000.0);
+    reg_read(ADDR_FREE_PAGES, data);
+    if (data[7:0] < 8'd100) fail($sformatf("only %0d pages free after group 1 is disabled", data[7:0]));
+    expect_group(0, 2, 0, 0);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[2] !== 1'b0) fail("pool exhausted does not clear");
+
+    // J1 of lane 0 moves down four rows (a 56 us longer path), which
+    // repeats payload and shows as a continuity error
+    reg_read(ADDR_GROUP_STATUS, data);
+    count = int'(data[23:16]);
+    sb_resync_ok[0] = 1'b1;
+    wait_frame(0);
+    j1_row[0] = 4;
+    start = $realtime;
+    do begin
+      run_for(20000.0);
+      reg_read(ADDR_GROUP_STATUS, data);
+    end while (int'(data[23:16]) == count && $realtime - start < 1.0e6);
+    if (int'(data[23:16]) == count) fail("no loss of alignment after a path delay jump");
+    lane_cfg_read(0, CFG_MEMBER_STATE + 0, state);
+    if (state[15] !== 1'b1) fail($sformatf("no continuity error seen on lane 0, MEMBER_STATE 0x%04x", state));
+    wait_running(0, 3.0e6);
+
+    // lane 1 pauses longer than the round limit
+    reg_write(ADDR_ROUND_LIMIT, 32'h0000_0200);
+    sb_resync_ok[0] = 1'b1;
+    lane_run[1] = 1'b0;
+    run_for(200000.0);
+    expect_group_loss(0);
+    reg_read(ADDR_GROUP_STATUS, data);
+    count = int'(data[23:16]);
+    lane_run[1] = 1'b1;
+    wait_running(0, 3.0e6);
+
+    // lane 1 stops and its member is removed: filler rounds until the
+    // boundary, then one-member rounds, and the member is added again
+    reg_write(ADDR_ROUND_LIMIT, 32'h0000_FFFF);
+    lane_run[1] = 1'b0;
+    run_for(20000.0);
+    command(OP_REMOVE, 1, 0, 0, 1, 1'b1, 0);
+    if (cmd_status[0] !== 1'b1) begin
+      wait_done(1.0e6);
+      run_for(50000.0);
+      expect_group(0, 1, count, count);
+      lane_run[1] = 1'b1;
+      command(OP_ADD, 1, 0, 0, 1, 1'b1, 0);
+      wait_done(2.0e6);
+      run_for(50000.0);
+      expect_group(0, 2, count, count);
+    end
+    lane_run[1] = 1'b1;
+
+    // H4 corrupted on lane 1 while group 0 is disabled; the lanes run in
+    // warm-up until the lock is lost and found again
+    disable_group(0);
+    lane_cfg_read(1, CFG_LANE_STATUS, state);
+    note($sformatf("lane 1 LANE_STATUS 0x%04x before warm-up", state));
+    warm(1'b1);
+    h4_corrupt[1] = 1'b1;
+    start = $realtime;
+    do begin
+      run_for(50000.0);
+      lane_cfg_read(1, CFG_MEMBER_STATE + 0, state);
+    end while (state[12] === 1'b1 && $realtime - start < 2.0e6);
+    if (state[12] === 1'b1) fail("lane 1 keeps its MFI lock with a corrupted H4");
+    h4_corrupt[1] = 1'b0;
+    lock_members('{0, 1}, '{0, 0}, 8.0e6);
+    enable_group(0);
+    wait_running(0, 3.0e6);
+    run_for(100000.0);
+  endtask
+
+  // Main sequence
+  real watchdog_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 9.645;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("warm_lane_ns=%f", warm_lane_ns)) warm_lane_ns = 10.0;
+    if (!$value$plusargs("warm_core_ns=%f", warm_core_ns)) warm_core_ns = 8.0;
+    if (!$value$plusargs("warm_reg_ns=%f", warm_reg_ns)) warm_reg_ns = 40.0;
+    reg_timeout_ns = 400000;
+    ready_percent = 100;
+    pace_group = -1;
+    for (int i = 0; i < 4; i++) begin
+      lane_vc4[i] = 1'b1;
+      lane_tu12[i] = 3'b000;
+      lane_start[i] = 0;
+      j1_row[i] = 0;
+      lane_ppm[i] = 0.0;
+      lane_duty[i] = 0.5;
+      for (int s = 0; s < 63; s++) begin
+        mfi_offset[i][s] = 0;
+        pointer[i][s] = 0;
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) sb_clear(g);
+    dfr_ready = 1'b0;
+    check_model_vectors();
+    note($sformatf("test %s, core clock period %0.3f ns", test_name, core_period_ns));
+
+    case (test_name)
+      "workload": test_workload();
+      "vc12": test_vc12();
+      "vc3": test_vc3();
+      "lcas": test_lcas();
+      "resets": test_resets();
+      "core_reset": test_core_reset();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_checks();
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) watchdog_ns = 60000.0;
+    watchdog_ns = watchdog_ns * 1000.0;
+    #(watchdog_ns);
+    if (!finished) begin
+      $display("BENCH FAIL watchdog at %0.3f us, %0d errors before", $realtime / 1000.0, errors);
+      $finish;
+    end
+  end
+
+endmodule
