@@ -1,6 +1,6 @@
 // Differential-delay compensation buffer, four lane partitions and the page engine
 module ddc_top #(
-  parameter int NUM_GROUPS = 32
+  parameter int NUM_GROUPS = 16
 ) (
   // Telecom buses
   input  logic [7:0]  tbus0_data,
