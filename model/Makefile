@@ -5,9 +5,9 @@ RUMUR ?= rumur
 CC ?= gcc
 CFLAGS ?= -O2 -mcx16
 
-MODELS = lcas_messages
+MODELS = lcas_messages page_pipeline
 
-.PHONY: model faults clean
+.PHONY: model faults page_faults clean
 .SECONDARY:
 
 model: $(MODELS:%=$(BUILD)/%.log)
@@ -36,6 +36,26 @@ $(BUILD)/fault_%.m: lcas_messages.m
 	sed 's/^  $*: true;/  $*: false;/' $< > $@
 
 $(BUILD)/fault_%.log: $(BUILD)/fault_%
+	! timeout 300 $< > $@ 2>&1
+	grep -A2 "error trace for" $@
+
+# The pipeline model shares the machine, so its verifier takes six threads
+$(BUILD)/page_pipeline.c: page_pipeline.m
+	mkdir -p $(BUILD)
+	$(RUMUR) --threads 6 --deadlock-detection stuck --output $@ $<
+
+PAGE_FIXES = LINK_LANDS_WITH_GRANT SPLICE_WAITS RETURN_TO_RING
+
+page_faults: $(PAGE_FIXES:%=$(BUILD)/page_fault_%.log)
+
+$(BUILD)/page_fault_%.m: page_pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+
+$(BUILD)/page_fault_%.c: $(BUILD)/page_fault_%.m
+	$(RUMUR) --threads 6 --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/page_fault_%.log: $(BUILD)/page_fault_%
 	! timeout 300 $< > $@ 2>&1
 	grep -A2 "error trace for" $@
 
