@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, by reading and arithmetic only. Every finding below changed the plan. No test or run covers any of them yet, because the RTL and testbench are not written. The last column names the test that is planned for each.
+The plan was reviewed before design work, by reading and arithmetic only. Every finding below changed the plan. Findings R10 to R15 came from a second review of the plan, made the same way. No test or run covers any of them yet, because the RTL and testbench are still being written. The last column names the test that is planned for each.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,27 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - medium
      - A blockage on every layer covers the keep-out and its halo before the grid is built.
      - Floorplan check after the power-grid stage that counts shapes inside the keep-out.
+   * - R10. A path change upstream (a protection switch adding 50 us, or a pointer jump) repeats 936 bytes of one VC-4 member. The lane keeps writing at the same rate, the aligner pairs words only by order, and the group runs on 117 words out of step with no alarm.
+     - high
+     - At every marker the lane checks that the MFI advanced by one and that one multiframe of payload (2340, 756 or 136 bytes) was written since the last. Otherwise the marker carries a continuity error and the group loses alignment and restarts.
+     - A 50 us path jump and a pointer jump on one member of a running VC-4-4v group, with loss of alignment, restart and every byte after the new release checked.
+   * - R11. A member whose lane has failed never has another word, so no round reaches the boundary of its remove. The wait limit restarts the group with the member still listed, and the group never releases again.
+     - high
+     - While a remove is pending, rounds take zero filler for the member's missing words and keep their length. A remove for a group that is not running applies at once, before the restart.
+     - A running VC-4-4v whose lane 2 stops, with a remove that completes and three-member rounds after the boundary, a remove while the group is aligning, and the message model with a member that stops sending.
+   * - R12. The wrap reserve covers only the largest group. Two VC-12 groups of 30 members leading by 40 words hold two pages each for more than half of every page time, so they need 120 pages of 112 while admission counts 90.
+     - high
+     - Admission counts one extra page for every paged member of every group.
+     - Two VC-12 groups of 30 at 40 words lead, with the 27th paged member of the second refused and no loss of alignment past a page time.
+   * - R13. After a short stall, members with a small lead keep using pages, because their chain is never empty at a page end. At the next wrap 59 such members of a VC-12 group need 118 pages.
+     - high
+     - A write that takes offset 63 while the member has at most four unread words sends the next write to the empty home ring, and the reader follows after that page.
+     - Full VC-12 load with a 150 us ``dfr_ready`` stall, then two page times with every page back on the free list, and ring to chain to ring in the cycle model.
+   * - R14. A VC-12 MFI is complete only at N2, 250 us into the multiframe, so a start or command posted before then picks a boundary that has already begun. The member is armed too late and the group times out, and a remove misses its boundary.
+     - high
+     - The boundary is at least two multiframes past the newest MFI seen, rounded up to a word boundary. The block confirms that every lane is armed and that the rounds have not passed it, or chooses again.
+     - Group starts and commands posted just before and just after N2 of a VC-12 group, each releasing or completing at the first try.
+   * - R15. The deframer output budget of 5.045 ns counts from the clock at the block port, but the link registers balanced to 4.9 ns of insertion leave 0.145 ns for the register and the output buffer.
+     - high
+     - The link registers get their own early clock branch of at most 4.2 ns, every other sink stays within the 0.8 ns skew, and the launch latency is counted in the output budget.
+     - The top's clock tree report, with the link registers at 4.2 ns or less and the link outputs timed from the port after clock tree synthesis.

@@ -26,32 +26,32 @@ reset synchroniser is bypassed from its pin.
 
 A reset of one domain alone does the following.
 
-=============== ================================================================
-Reset           Effect
-=============== ================================================================
+================= ================================================================
+Reset             Effect
+================= ================================================================
 ``lane_rst_n<i>`` Clears lane i's ``lane_clk`` logic: frame and MFI tracking,
-                the elastic buffer's write side and the lane copy of the slot
-                enables and arm state. The lane's configuration (held in
-                ``core_clk``) is kept and reloaded into the lane when the reset
-                ends. The lane reports a lane alarm on its pool write stream,
-                and every group with a member on lane i loses alignment. Groups
-                without a member on lane i keep running without a byte lost.
-``core_rst_n``  Clears every ``core_clk`` register at both levels and flushes
-                each lane's elastic buffer. After the reset ends the page
-                manager links pages 0 to 111 into the free list, writes every
-                descriptor row idle and fills the prefetch FIFO (init, about 300
-                cycles). Until init is done ``pw_ready`` is low, no ``cfg_``
-                request and no register request is acknowledged. All groups
-                and the LCAS state return to idle. Lane configuration is
-                cleared, so slots are disabled.
-``reg_rst_n``   Clears the register port front end and, synchronised into
-                ``core_clk``, the core end of the register handshake. The front
-                end leaves reset only when the core end is idle with its
-                acknowledge low. A request in flight at the reset is performed
-                in full or not at all, and is never acknowledged after the
-                reset, so no late acknowledge can complete the next request. Control and status
-                registers keep their values.
-=============== ================================================================
+                  the elastic buffer's write side and the lane copy of the slot
+                  enables and arm state. The lane's configuration (held in
+                  ``core_clk``) is kept and reloaded into the lane when the reset
+                  ends. The lane reports a lane alarm on its pool write stream,
+                  and every group with a member on lane i loses alignment. Groups
+                  without a member on lane i keep running without a byte lost.
+``core_rst_n``    Clears every ``core_clk`` register at both levels and flushes
+                  each lane's elastic buffer. After the reset ends the page
+                  manager links pages 0 to 111 into the free list, writes every
+                  descriptor row idle and fills the prefetch FIFO (init, about 300
+                  cycles). Until init is done ``pw_ready`` is low, no ``cfg_``
+                  request and no register request is acknowledged. All groups
+                  and the LCAS state return to idle. Lane configuration is
+                  cleared, so slots are disabled.
+``reg_rst_n``     Clears the register port front end and, synchronised into
+                  ``core_clk``, the core end of the register handshake. The front
+                  end leaves reset only when the core end is idle with its
+                  acknowledge low. A request in flight at the reset is performed
+                  in full or not at all, and is never acknowledged after the
+                  reset, so no late acknowledge can complete the next request. Control and status
+                  registers keep their values.
+================= ================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low while either end of the register handshake is in reset
@@ -61,16 +61,16 @@ samples nothing from its Telecom bus.
 Telecom bus
 -----------
 
-============== === =========================================================
-Port           Dir Description
-============== === =========================================================
+===================== === =====================================================
+Port                  Dir Description
+===================== === =====================================================
 ``tbus<i>_data[7:0]`` in  Byte, bit 7 first on the line
-``tbus<i>_spe``   in  High on bytes of the AU-4 (columns 9 to 269)
-``tbus<i>_j1v1``  in  With ``spe`` low: first byte of the frame (row 0,
-                      column 0). With ``spe`` high: the J1 byte of a VC-4 or
-                      VC-3, or the V5 byte of a VC-12
-``tbus<i>_par``   in  Odd parity over ``data[7:0]``
-============== === =========================================================
+``tbus<i>_spe``       in  High on bytes of the AU-4 (columns 9 to 269)
+``tbus<i>_j1v1``      in  With ``spe`` low: first byte of the frame (row 0,
+                          column 0). With ``spe`` high: the J1 byte of a VC-4
+                          or VC-3, or the V5 byte of a VC-12
+``tbus<i>_par``       in  Odd parity over ``data[7:0]``
+===================== === =====================================================
 
 The bus carries one byte per ``lane_clk`` cycle, 2430 bytes per 125 us frame
 (9 rows of 270 columns). It is launched on the falling edge and sampled on
@@ -129,7 +129,8 @@ Port               Dir Description
 
 A word moves in each ``core_clk`` cycle in which ``dfr_valid`` and
 ``dfr_ready`` are both high. While ``dfr_valid`` is high and the word has not
-moved, data and group hold. ``dfr_ready`` may be low for any time. The block
+moved, data and group hold. ``dfr_ready`` may be low for any time, but a stall longer than the pool's
+uncommitted pages can hold ends in loss of alignment. The block
 sends rounds. A round of a group with ``k`` members is ``2k`` words: byte 0 of
 every member in sequence order, then byte 1 of every member, up to byte 7,
 packed four bytes to a word. The words of one round are contiguous on the
@@ -166,7 +167,7 @@ Address  Register         Type Fields
                                [2] pool exhausted, [3] lane alarm
 0x003    IRQ_ENABLE       RW   Same bits as IRQ_STATUS, reset 0
 0x004    ROUND_LIMIT      RW   [15:0] round wait limit in time base steps,
-                               reset 0x1000 (631 us)
+                               reset 0x1000 (632 us)
 0x005    FREE_PAGES       RO   [7:0] free pages, [15:8] reserve
 0x006    TIME             RO   [15:0] time base, binary
 0x010    CMD              RW   [7:0] member, [13:8] group, [19:14] sequence,
@@ -191,12 +192,13 @@ Commands
 
 A write to CMD posts a command when CMD_STATUS shows not busy, and is
 ignored while busy. The command clears done and refused and sets busy. For
-a disabled group an add or remove applies at once. For an enabled group the
+a group that is not running an add or remove applies at once. For an enabled group the
 block picks a boundary MFI at least two multiframes past the newest MFI seen
 from any member of the group, the new one included, rounded up to a word
 boundary. The lanes arm added members for it, the rounds change their
-sequence list when they reach it, and done is set. Commands for one
-boundary apply together. Refusal reasons:
+sequence list when they reach it. Busy drops when the command is
+scheduled, with the boundary in [19:8], and done is set when it applies.
+Commands for one boundary apply together. Refusal reasons:
 
 ===== =======================================================================
 Code  Reason
@@ -210,9 +212,10 @@ Code  Reason
 ===== =======================================================================
 
 A remove of a member that sends no words (its lane failed) still completes.
-While it is pending the rounds take filler for that member's missing words
-and drop them, so that they reach the boundary. If the group is not running,
-the remove applies before it restarts.
+While it is pending the rounds take filler for that failed member's missing
+words, eight 0x00 bytes in its place, so every round keeps its 2k words and
+the rounds reach the boundary. If the group is not running, the remove
+applies before it restarts.
 
 Concurrent accesses
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,896 @@
+Specification
+=============
+
+Mundilfari-DDC is the differential-delay compensation buffer of a four-port
+STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2. The members of a virtual
+concatenation group (VCG) reach the mapper over different paths, so the same
+multiframe of two members arrives at different times. We store every member's
+payload in a shared page pool until the slowest member of its group has caught
+up, and then send the group's payload in sequence order to the GFP deframer.
+LCAS adds and removes members at a multiframe boundary without losing or
+repeating a byte of any other member.
+
+The block has two levels. Four identical hardened lane partitions
+(``ddc_lane``) each take one Telecom bus and write tagged 64-bit words of up to
+63 members. The top (``ddc_top``) holds the page pool, the page manager, the
+read aligner, the LCAS control and the register port. Ports, registers, formats
+and the outcome of concurrent requests are given in the Interface document,
+and the rules and sizes behind them here.
+
+Design
+------
+
+========= ========== ============================== ============================ ===============
+Level     Copies     Clocks                         SRAMs                        Cells
+========= ========== ============================== ============================ ===============
+ddc_lane  4, all R0  ``lane_clk``, ``core_clk``     two-port 256x16, 64x64       15,000 (est.)
+ddc_top   1          four ``lane_clk<i>``,          8 x 1024x64, 256x16, 256x48  17,000 (est.)
+                     ``core_clk``, ``reg_clk``
+========= ========== ============================== ============================ ===============
+
+The cell counts are the plan's estimates. The first synthesis of the top
+(``make synth_top``, logic cells without buffers) gave about 74,900 cells,
+most of them flip-flops, and the aligner's staging buffer alone is 4,096
+flip-flops, so the top's size and the width of its strip are still open
+against the top's limit of 34,000 cells.
+
+The partitions are identical and take no parameters. Where the lane number
+matters it is a tie-off at the top. The top's size parameter is ``NUM_GROUPS``
+(default 32, accepted 16 to 48), which mostly scales the aligner's per-group
+state. Every SRAM is a kit macro behind a wrapper in ``rtl/common`` that ties
+the BIST inputs off.
+
+Bytes flow through the lane in this order:
+
+#. ``tbus_rx`` captures the bus on the rising edge of ``lane_clk``, checks odd
+   parity and tracks row and column.
+#. ``slot_map`` maps every payload byte to one of up to 63 time slots and the
+   slot to a local member number (0 to 62).
+#. ``mfi_extract`` keeps each member's MFI and multiframe start.
+#. ``ebuf`` writes one entry per lane cycle (byte, member, kind) into the
+   two-port 256x16 and reads it in ``core_clk``.
+#. ``assembler`` collects eight bytes per member in the 64x64 and sends a word
+   or a marker on the pool write stream.
+
+At the top, ``write_arb`` takes one entry per core cycle from the four
+streams round-robin, ``page_mgr`` writes words into the pool, and the
+``aligner`` reads one word of every member of a group per round and sends the
+round on the deframer link. ``lcas_ctrl`` serves the commands and
+``reg_if`` the register port.
+
+Rates
+~~~~~
+
+The lane bus carries 19.44 Mbyte/s and the core runs at 103.68 MHz, so the
+lane's core side has 5.33 core cycles for each bus byte. The member types give
+these payload rates (one word is eight payload bytes):
+
+======== ================= ============ ============= ============= ===============
+Type     Payload per MFI   Payload      Words per s   Word time     Members at
+         step                                                       full load
+======== ================= ============ ============= ============= ===============
+VC-4     2340 B / 125 us   149.76 Mb/s  2,340,000     0.427 us      4
+                                                      (44.3 cycles)
+VC-3     756 B / 125 us    48.384 Mb/s  756,000       1.323 us      12
+VC-12    136 B / 500 us    2.176 Mb/s   34,000        29.41 us      252
+======== ================= ============ ============= ============= ===============
+
+Full load on all four lanes is four VC-4, twelve VC-3 or 252 VC-12 members.
+The four VC-4 give 4 x 149.76 = 599.04 Mbit/s on the deframer link, which is
+18.1% of its 32 x 103.68 = 3317.76 Mbit/s. The busiest case for the write
+arbiter is VC-4, with 9.36 M words and 32,000 markers per second, one entry
+every 11 core cycles. VC-12 has more markers (504,000 per second, one per
+member per multiframe) but fewer words, 9.07 M entries per second in all.
+
+Floorplan
+---------
+
+The die is about 2880 x 3040 um (8.76 mm2). The final outline is set from
+the measured cell area after the first synthesis, so that each partition
+comes out at 53% utilisation (cells, macros and taps over the core area).
+The northeast corner, a fifth of the width by a quarter of the height
+(576 x 760 um, x from 2304 and y from 2280), is kept free of cells and wires
+on every layer, with a 10 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placement
+     - Size check
+   * - Lane partitions
+     - West column, lane 0 at the north, 40 um channels
+     - 4 x 720 + 3 x 40 = 3000 um of 3040 um height
+   * - Top strip
+     - East of the partitions, about 576 um wide
+     - Holds ``write_arb``, ``page_mgr`` with the 256x48 and 256x16 turned
+       R90, the ``aligner`` and its staging buffer, ``reg_if`` at the south
+   * - Pool banks 0 to 5
+     - East edge from x = 2076, three pairs, the lower bank of each pair
+       mirrored to face a 60 um pin channel
+     - 2076 + 784.48 = 2860.5 um of 2880 um width, and
+       3 x (2 x 336.46 + 60) = 2198.8 um of the 2280 um below the keep-out
+   * - Pool banks 6 and 7
+     - A pair on the north edge above the strip, west of the keep-out
+     - 784.48 um wide between the partitions (x 1420) and the keep-out halo
+       (x 2294), which leave 874 um
+
+A partition is 1420 x 720 um (1.02 mm2). At 53% that holds 0.54 mm2, of which
+the two SRAMs take 0.11 mm2 (784.48 x 64.36 and 419.95 x 136.97 um), so about
+0.43 mm2 is left for cells. The 64x64 is 784.48 um long, so a partition stays
+at least 800 um wide when its outline is resized (R8). Inside a partition the
+Telecom bus and ``lane_clk`` enter on the west edge and the lane logic fills
+the west part. The two-port SRAM is placed mirrored on the south edge near the
+middle with its pins up. The 64x64 runs west from the east edge along the
+north edge with its pins down, and the lane logic takes the north-west corner
+beside it. The core logic fills the east part, where the ports to the top
+leave.
+
+In each pool pair both banks face the pin channel, which holds their input
+registers and read capture registers. Banks 6 and 7 turn their 64-bit buses
+north from the strip. The deframer link leaves through the middle pair's pin
+channel to the east edge, and its skid buffer sits beside the pins.
+``core_clk`` enters at the middle of the strip's south edge, which is the
+shortest reach to every partition port and bank.
+
+Clocks and resets
+-----------------
+
+=============================== ===================== ============= ==============================
+Clock                           Period                Enters        Sinks
+=============================== ===================== ============= ==============================
+``lane_clk0`` to ``lane_clk3``  51.44 ns, duty 45-55% west edge     one partition each
+``core_clk``                    9.645 ns              south edge    top, 10 top SRAMs, partitions
+``reg_clk``                     20 ns                 south edge    register front end
+=============================== ===================== ============= ==============================
+
+The six clocks are asynchronous to each other. In scan shift every clock runs
+at 40 ns with ``scan_en`` and ``scan_mode`` high, and only shift paths are
+live.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+``core_clk`` may take at most 5.1 ns from the ``ddc_top`` port to any sink,
+with at most 0.8 ns of skew across both levels. We plan 1.6 ns inside each
+partition from its port and 3.3 ns at the top to the partition ports, which is
+4.9 ns, and we balance the top's sinks to the partition sinks.
+
+The deframer link's registers are the exception (R15). Its output budget
+counts from the clock edge at the block port, so the launch latency is part of
+the path. These registers get their own early branch:
+
+.. code-block:: text
+
+   output budget            9.645 - 4.3 - 0.3          = 5.045 ns
+   with 5% late derate      5.045 / 1.05               = 4.805 ns
+   early branch latency     at most                      4.2 ns
+   left for clock-to-output, buffer and wire            0.6 ns (est.)
+   lower bound from skew    4.9 - 0.8                  = 4.1 ns
+
+The link registers therefore sit between 4.1 and 4.2 ns, and every other sink
+between 4.2 and 4.9 ns. The aligner's path into the skid buffer loses up to
+0.8 ns to this skew, which a single register-to-register run across the pool
+pair can afford.
+
+``lane_clk`` may take at most 2.7 ns from the partition port to any sink, with
+at most 0.5 ns of skew inside the partition. Each ``lane_clk<i>`` pin of the
+top sits on the west edge beside its partition's ``lane_clk`` port.
+
+Crossings
+~~~~~~~~~
+
+Nothing crosses between clocks except the items below. Each is constrained
+with ``set_max_delay 8 -ignore_clock_latency`` and ``set_false_path -hold``
+and listed as a crossing in the level's sign-off configuration.
+
+========================== ============== ==================================================
+Crossing                   Direction      Form
+========================== ============== ==================================================
+Time base                  core to lane   16-bit Gray, registered in ``core_clk`` at the
+                                          partition port, two flops in ``lane_clk``
+Elastic buffer write ptr.  lane to core   Gray, two flops in ``core_clk``
+Elastic buffer read ptr.   core to lane   Gray, two flops in ``lane_clk``
+Lane configuration         core to lane   request and acknowledge through two flops each,
+                                          data held stable while the request is high
+Register handshake         reg to core    four-phase, request and acknowledge through two
+                                          flops each, address and data held stable
+Resets                     pin to domain  asynchronous assert, two-flop release
+========================== ============== ==================================================
+
+The Gray buses have their own limits, because a Gray code is read correctly
+only if its bits arrive close together. Every bit must reach its first
+synchroniser flop at most 8 ns after the launching clock's edge at the level's
+clock port (so the launch latency is included), and the spread over the bus
+must stay within 1.5 ns, at the slow and the fast corner. The fastest Gray
+bus is the elastic buffer's read pointer, which can step every core cycle, and
+1.5 ns is well inside that 9.645 ns. The launching register of every Gray
+bus is placed next to its synchronisers. This is why the time base is
+registered again in ``core_clk`` inside each partition, so the long run from
+the top is an ordinary synchronous path.
+
+============================ ============================== ===============
+Gray bus                     Arrival, partition port         Limit
+============================ ============================== ===============
+Time base                    1.6 + 0.5 = 2.1 ns (est.)      8 ns
+Elastic buffer write ptr.    2.7 + 0.5 = 3.2 ns (est.)      8 ns
+Elastic buffer read ptr.     1.6 + 0.5 = 2.1 ns (est.)      8 ns
+============================ ============================== ===============
+
+Seen from the top port the time base adds the top's 3.3 ns, which is 5.4 ns
+and still inside the limit.
+
+Resets
+~~~~~~
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a two-flop synchroniser in its own clock. ``core_rst_n`` is
+synchronised once at the top and sent to the partitions as a ``core_clk``
+signal, so every core register at both levels leaves reset in the same cycle.
+In ``scan_mode`` every synchroniser is bypassed from its pin. What a reset of
+one domain alone does is given in the Interface document, section "Clocks and
+resets". The reasons and sizes behind it are these.
+
+* After a core reset the page manager links pages 0 to 111 into the free
+  list, writes all 256 descriptor rows idle and fills the prefetch FIFO.
+  The descriptor and the page table are separate SRAMs and are written side
+  by side, so init takes about 300 cycles (2.9 us). During init the lanes
+  keep receiving, and their elastic buffers absorb 2.9 us x 19.44 Mbyte/s =
+  56 entries of their 256.
+* A lane reset clears the lane's ``lane_clk`` state, including MFI lock. Its
+  lane alarm makes every group with a member on that lane lose alignment.
+  The lane keeps its configuration, which lives in ``core_clk``, and reloads
+  it when the reset ends. MFI lock needs two agreeing sequences again, which
+  is 4 ms for VC-4 and VC-3 (2 x 16 frames) and 32 ms for VC-12 (2 x 32
+  multiframes), so those groups can only release after that.
+* A register reset must not complete the wrong access. Its synchronised
+  copy also resets the core end of the handshake, and the front end leaves
+  reset only once the core end is idle with its acknowledge low (R7).
+
+Lane partition
+--------------
+
+Each lane keeps about 40 bits of state for each of its 63 members in
+flip-flops (MFI extraction and lock, byte phase, arm state, continuity
+count), which is most of the partition. Configuration (slot structure, slot
+to member map, enables, arm commands) is written by the top over the ``cfg_``
+port in ``core_clk``. Values read in ``lane_clk`` change only while the slots
+concerned are disabled, and the enables and arm commands cross by the
+request and acknowledge handshake.
+
+Markers
+~~~~~~~
+
+A multiframe start is written into the elastic buffer as a marker entry in
+place of the member's own J1 byte (V5 for VC-12), which carries no payload.
+Its data byte is the low 8 bits of the time base at that moment. The MFI
+follows in the same member's next two overhead bytes (B3 and C2, or J2 and
+N2). So a marker never competes with payload for the single write port, even
+when all 63 VC-12 multiframes of a lane start in one row (R4). The
+assembler sends the marker on the pool write stream once its MFI is
+complete, which is two rows after J1 (27.8 us) for VC-4 and VC-3 and two
+frames after V5 (250 us) for VC-12.
+
+The MFI in a marker is the lane's own count for the multiframe that starts
+there. It is predicted from the lock, and the H4 or K4 values only check it.
+Words are written only for armed members, from the first byte of the target
+multiframe, which becomes byte 0 of the member's first word. Markers are sent
+for every enabled member, armed or not, because the top measures skews and
+chooses boundaries from them before a member joins a group.
+
+Continuity check
+~~~~~~~~~~~~~~~~
+
+A path change upstream (a protection switch, or a pointer jump with new data
+flag) moves a member's J1 or V5 and repeats or skips payload, while the lane
+keeps writing at the same rate. The aligner pairs words only by order, so
+without a check the group would run on out of step with no alarm (R10). For
+example, lengthening a VC-4 path by 50 us repeats 2340 x 50 / 125 = 936 bytes,
+and the member is then 117 words out of step.
+
+At every marker the lane checks that the MFI advanced by exactly one and that
+exactly one multiframe of payload was written since the previous marker
+(2340 bytes for VC-4, 756 for VC-3, 136 for VC-12). If not, it sets the
+marker's continuity error bit, and the top raises loss of alignment for the
+member's group, which restarts. The check runs whether the member is armed
+or not.
+
+Time base
+---------
+
+``time_base`` is a 16-bit Gray counter that steps every 16 core cycles:
+
+.. code-block:: text
+
+   step    16 x 9.645 ns       = 154.32 ns
+   range   65536 x 154.32 ns   = 10.11 ms
+   8 bits  256 x 154.32 ns     = 39.5 us
+
+The top extends a marker's 8-bit stamp with its own time base when the marker
+arrives, taking the latest time at or before the arrival whose low 8 bits
+match. For VC-4 and VC-3 this is exact while the marker reaches the top
+within 39.5 us of its J1, which leaves 11.7 us for the elastic buffer and the
+write stream after the 27.8 us that C2 takes. Entries wait in the elastic
+buffer only while the core side is stalled, and a stall of 256 lane cycles
+(13.2 us) overflows it and raises a lane alarm anyway, so normal operation is
+far inside this. A VC-12 marker arrives 250 us after its stamp, so its
+extended time is 6 x 256 steps (237 us) late for every member alike. Leads
+are differences of markers of one type, so the offset cancels as long as
+every VC-12 marker's delay stays between 237 and 276 us.
+
+A member's lead over its group is the time between its marker of some MFI
+and the same MFI's marker of the group's slowest member, in time base steps.
+The top keeps the latest marker of the slowest member of each group as the
+reference and takes every other member's latest marker against it:
+
+.. code-block:: text
+
+   lead = (MFI - MFI of reference) x MFI step + (reference time - time)
+
+with an MFI step of 810 steps (125 us) for VC-4 and VC-3 and 3240 steps
+(500 us) for VC-12. The two latest markers lie less than one MFI step apart,
+so the 16-bit time difference never wraps, and the MFI difference is taken
+modulo the MFI range. A lead is therefore unambiguous up to half of 512 ms,
+far beyond what the pool holds. A member whose lead comes out negative becomes
+the new reference.
+
+Page pool
+---------
+
+The pool is eight 1024x64 banks, which is 128 pages of 64 words (512 bytes).
+A pool word address is ``{page[6:0], offset[5:0]}``, the bank is
+``page[2:0]`` and the bank row ``{page[6:3], offset}``, so consecutive pages
+of a chain lie in different banks. The global member number is
+``{lane[1:0], local[5:0]}`` and indexes the descriptor.
+
+Pages 0 to 111 are allocated on demand. Pages 112 to 127 hold a home ring of
+four words for each of the 256 members. The ring of member ``m`` is page
+``112 + m[7:4]`` at offsets ``{m[3:0], slot[1:0]}``. With rings, only members
+that lead their group's slowest member by more than four word times take
+pages (R2):
+
+======== ================ ============== =============== ================
+Type     Four words       Four words in  One page        One page in
+                          steps          (64 words)      steps
+======== ================ ============== =============== ================
+VC-4     1.71 us          11             27.35 us        177
+VC-3     5.29 us          34             84.66 us        549
+VC-12    117.6 us         762            1882 us         12,198
+======== ================ ============== =============== ================
+
+Descriptor and page table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor (256x48) has one row per member:
+
+========================= ===== ===============================================
+Field                     Bits  Use
+========================= ===== ===============================================
+Write page and offset     13    where the next word goes
+Read page and offset      13    the next word to read
+Sequence number           6     order in the group
+Next member               8     next member in sequence order
+Group                     6     group of the member
+State                     2     idle, armed, active, leaving
+========================= ===== ===============================================
+
+The 13 + 13 + 6 + 8 + 6 + 2 = 48 bits fill the row. Field groups are written
+with bit masks, so the write side and the read side never overwrite each
+other's fields in a read-modify-write. While a member is in its ring, the
+page fields are not needed for a page, and they hold the ring position
+instead.
+
+The page table (256x16, rows 0 to 127) holds the next-page link of each page.
+The free list is linked through the same table, with head, tail and count in
+flip-flops, and a four-entry prefetch FIFO of free pages in flip-flops is
+refilled from the head in idle table cycles. ``FREE_PAGES`` counts the free
+list and the FIFO together.
+
+Page rules
+~~~~~~~~~~
+
+* A member writes into its home ring while it has fewer than four unread
+  words there. When the ring is full, the next write takes a page from the
+  prefetch FIFO and the member walks its own chain from there. The reader
+  finishes the ring first and then follows into the chain.
+* When a write takes offset 63, one page is popped from the prefetch FIFO.
+  The table write (old page links to new) and the descriptor write (new page,
+  offset 0) land in the same cycle (the page grant, below).
+* When a write takes offset 63 and the member has at most four unread words,
+  its next write goes to its home ring instead of a new page, and the reader
+  follows into the ring after finishing that page (R13). The ring is empty at
+  that point, because the reader has already passed at least 60 words of the
+  page.
+* When a read takes offset 63, the next page is read from the table and
+  written to the descriptor, and the finished page is appended to the free
+  list tail.
+* A word at offset 63 counts as landed only once its grant's table and
+  descriptor writes have landed, so the reader never follows a link that
+  has not been written (R3).
+* A grant that finds the prefetch FIFO empty drops the word, raises pool
+  exhausted, and makes the member's group lose alignment.
+
+The return to the ring matters after a stall. Take a VC-12 group of 63 in
+which 59 members lead by two words, all in their rings. The deframer holds
+``dfr_ready`` low for 150 us (about five words), so the rings fill and each
+leader takes a page. Once the backlog drains the lead is two words again.
+Without the rule a member would return to its ring only with an empty chain
+at a page end, which never happens because the writer is already two words
+into the next page, so at the next wrap the 59 would hold 118 pages of 112.
+With the rule each leader has at most four unread words at its offset-63
+write and goes back to its ring.
+
+Page grant
+~~~~~~~~~~
+
+A page grant takes at most 5 core cycles from the cycle in which the wrap is
+seen to the cycle in which both the table and the descriptor writes land,
+when no other request holds either SRAM. The wrap is seen when the member's
+descriptor row has been read and its write offset is 63. The new page comes
+from the prefetch FIFO in flip-flops, so no table read lies on this path,
+and the two writes go to different SRAMs and land together.
+
+===== ========================================================================
+Cycle Step
+===== ========================================================================
+0     descriptor read data shows write offset 63, so the wrap is seen
+1     the new page is popped from the prefetch FIFO
+2, 3  link and descriptor fields are formed
+4     table write (old page to new) and descriptor write (new page, offset 0)
+      are presented together and land at the end of the cycle
+===== ========================================================================
+
+Four cycles leave one in hand against the limit. An assertion in
+``page_mgr`` checks the four cycles, and the cycle model checks the order.
+
+Every pool write, round read and member operation goes through one
+six-stage pipeline that reads the descriptor, decides, and writes the
+descriptor and the table together in its last stage. Operations enter every
+second cycle, so the reads and writes of each single-port SRAM never meet,
+and the pipeline takes 51.84 M operations per second. An operation waits at
+entry while another operation of the same member is in flight, so a member
+never has two read-modify-writes open, and operations of different members
+need no forwarding of descriptor fields.
+
+Splice
+~~~~~~
+
+A removed member, and every member of a group that loses alignment, returns
+its whole chain in one splice: the free list tail links to the chain's first
+page and the tail moves to its last page. The splice is one operation of the
+page manager pipeline. It waits until no grant or release of that member is
+in flight, marks the member idle so that later words for it are dropped, and
+then splices from the descriptor's current pointers. A queued release can
+therefore never append a page that the splice has already returned (R6).
+
+Ready
+~~~~~
+
+A member is ready while its write and read pointers differ, that is while it
+has landed words that are unread. The ready bit is recomputed from both
+pointers at every descriptor update of either side, and each group keeps a
+count of its ready members. A single set-and-clear bit would lose a word that
+lands while the bit is already set, and a group would stay behind for good
+after a short stall (R1).
+
+Capacity and admission
+----------------------
+
+A member within four word times of its group's slowest member uses only its
+ring. A paged member with a lead of ``L`` words holds at most
+``ceil(L / 64) + 1`` pages, because its unread words span at most that many
+pages at the moment the writer has just taken a new page and the reader is
+still at the end of its old one. Members of a group that started together
+wrap together, so every group must be able to hold that extra page at the
+same time. Admission therefore counts, for every paged member of every enabled
+group and of the group of the add, also when that group is still disabled:
+
+.. code-block:: text
+
+   pages(member) = ceil(lead / page time) + 1     if lead > four word times
+                 = 0                               otherwise
+
+and refuses an add (reason 2) when the sum, the new member included, exceeds
+112. ``FREE_PAGES[15:8]`` shows the reserve, which is the number of paged
+members. Adding a member can change which member is slowest, so the leads of
+the whole group are taken as they would be with the new member.
+
+Counting the extra page for the largest group only is not enough (R12). Two
+VC-12 groups of 30 members leading by 40 words (1.18 ms) hold two pages each
+for 40 of every 64 words, which is more than half the time, so their wraps
+must overlap. They need 120 pages, while that rule counts 60 + 30 = 90.
+
+Worked examples, with the leads measured from markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Paged members and lead
+     - Pages each
+     - Sum
+     - Result
+   * - VC-4-4v, three members ahead of the fourth
+     - 0.25, 0.5 and 1.0 ms
+     - 11, 20, 38
+     - 69
+     - accepted, 43 pages spare
+   * - VC-4-4v, one member far ahead
+     - 3.0 ms (110 pages of 27.35 us)
+     - 111
+     - 111
+     - accepted; at 3.1 ms it needs 115 and is refused
+   * - Two VC-12 groups of 30
+     - 30 + 30 at 40 words (1.18 ms)
+     - 2
+     - 120
+     - the first group (60) and 26 members of the second (112) are
+       accepted, the 27th is refused
+   * - Full VC-12 load, four VC-12-63v groups, one per lane
+     - none, every lead under 100 us
+     - 0
+     - 0
+     - accepted, 112 pages spare
+   * - Full VC-12 load, one group of 56 members on lane 0 and 7 on lane 1,
+       whose path is 1.2 ms longer, and every other group on paths of one
+       delay
+     - 56 at about 41 words
+     - 2
+     - 112
+     - accepted with no page spare; a 57th paged member is refused
+
+At full VC-12 load at most 56 members can be paged at all, because each
+needs at least two pages. The table also shows the largest VC-4 lead: with one
+member ahead and the others level, ``ceil(L / 27.35 us) + 1 <= 112`` gives
+3.0 ms.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``dfr_ready`` may be low for any time, and while it is low every member's
+unread count grows by one word per word time. The pool absorbs this from the
+pages that admission has not committed. A VC-4-4v group at full load with a
+200 us stall builds 468 words per member, nine pages each, 36 pages in all.
+Afterwards the backlog drains at the round rate. The page manager's
+51.84 M operations per second would allow 42.45 M round reads per second
+beside the 9.39 M writes, which would drain the 1872 words in about 57 us.
+The rounds do not reach that rate, because a group's next round starts only
+after the last read of its previous round has returned and shows in the
+ready count. A four-member round then takes about 20 cycles:
+
+.. code-block:: text
+
+   round rate      103.68 MHz / 20          = 5.18 M rounds/s
+   arrival rate                               2.34 M rounds/s
+   drain           468 / (5.18 - 2.34) M    = about 165 us (est.)
+
+The design review asks for about 60 us (R1), which needs the next round to
+start behind the previous one whenever every member has a second word landed.
+That is not in the design, so the drain target is open.
+
+At full VC-12 load with small skew the rings hold only four words, so a stall
+longer than about 118 us minus the lead needs one page for every member, 252
+of 112, and ends in pool exhaustion and loss of alignment.
+
+Alignment and rounds
+--------------------
+
+A group is idle, aligning or running. Enabling a group that has members takes
+it to aligning. The aligner chooses a target MFI ``T`` at least two
+multiframes past the newest MFI seen from any member, rounded up to a word
+boundary (see Boundary choice below). It resets every member's descriptor to
+its empty ring, sets it armed, and arms every member in its lane for ``T``.
+It then reads each member's state back and confirms that the lane is
+waiting and that the lane's last MFI has not passed ``T``. If any member
+fails, it chooses again. A group that has not released within 0xF000 steps
+(9.5 ms) of arming is started again, which covers a member that never
+delivers its first word.
+
+The group is released when its last member has landed its first word, which
+is byte 0 of multiframe ``T``. From then on the aligner runs rounds. A round
+reads one word from every member of the group in sequence order into a
+staging buffer of 64 rows of 64 bits, walking the descriptor's next field from
+the group's first member. It then sends byte ``j`` of every member in
+sequence order for ``j = 0`` to ``7``, packed four bytes to a 32-bit word, so
+a round of ``k`` members is ``2k`` contiguous words on the link. A round
+starts only when every member of the group is ready, and groups with a round
+ready are served round-robin by group number. The next round of the same group
+sees the read pointers that the previous round wrote, so a backlog left by
+back-pressure drains at the round rate.
+
+The aligner counts the rounds since ``T`` to know the MFI of the words it is
+reading. A boundary period is 585 rounds for VC-4 (two frames), 189 for VC-3
+(two frames) and 17 for VC-12 (one multiframe). All members of a group have
+one type (reason 6), so every round is one word time of every member.
+
+The link is driven from a two-entry skid buffer in flip-flops beside the east
+pins. ``dfr_ready`` goes straight into a register, so no path runs
+combinationally from ready to valid.
+
+Loss of alignment
+~~~~~~~~~~~~~~~~~
+
+A group loses alignment on any of these:
+
+* a grant of one of its members finds the pool exhausted,
+* a marker of one of its members has the continuity error set or the MFI not
+  locked,
+* a lane alarm arrives from a lane with a member in the group,
+* the group is running and its next round has waited more than
+  ``ROUND_LIMIT`` time base steps.
+
+The group then splices every member's chain, disarms its members in their
+lanes, counts the event in ``GROUP_STATUS[23:16]``, raises the interrupt and
+starts aligning again. The default limit of 0x1000 steps is
+4096 x 154.32 ns = 632 us, which is 21 VC-12 word times and well above the
+longest normal wait between rounds.
+
+LCAS commands
+-------------
+
+The host posts an add or remove (member, group, sequence number) by writing
+``CMD`` and polls ``CMD_STATUS``. Only one command is busy at a time. For a
+disabled group, or one that is not running, the command applies at once. For
+a running group it takes effect at a multiframe boundary that is also a word
+boundary, which is every second frame (even MFI) for VC-4 and VC-3 and every
+multiframe for VC-12. Busy drops as soon as the command is scheduled, with
+the boundary in ``CMD_STATUS[19:8]``, so that a second command can join the
+same boundary. Done is set when the boundary applies. A command for another
+group or another boundary waits until the scheduled set has applied.
+
+An add first waits for the new member's next marker, which gives its type,
+MFI lock and time (at most one VC-12 multiframe, and a member without a
+marker within 1 ms is refused with reason 5). Its lead is then measured
+against the group's reference and the admission rule below is applied.
+
+Boundary choice
+~~~~~~~~~~~~~~~
+
+The boundary ``B`` is at least two multiframes past the newest MFI seen from
+any member of the group, the new member included, rounded up to a word
+boundary (R14). The newest MFI comes from the leading member, which every
+other member follows, and it is known only once its marker is complete. The
+margin between choosing ``B`` and the leading member reaching it is therefore:
+
+========== ============ ======================= ================= =================
+Type       MFI step     MFI known at the top    ``B`` after n     Margin
+========== ============ ======================= ================= =================
+VC-4, VC-3 125 us       27.8 us after J1 (C2)   n + 2 or n + 3    >= 125 - 27.8
+                                                (even)            = 97 us
+VC-12      500 us       250 us after V5 (N2)    n + 2             >= 500 - 250
+                                                                  = 250 us
+========== ============ ======================= ================= =================
+
+With the first boundary past ``n`` instead, a VC-12 command posted between
+the start of multiframe n + 1 and its N2 would get n + 1, which has already
+begun. The arming and the confirming read take one configuration write and one
+read per member, each about 0.25 us (estimate), so even the start of a
+VC-12-63v group on one lane needs about 32 us, well inside the 250 us.
+
+The lane arms an added member for ``B`` at once, and the block reads the
+member's state back to confirm that the lane is waiting and has not passed
+``B``. If it has, the arm is cleared, the member's descriptor is returned to
+idle and the command is refused with reason 1. The rounds are held at ``B``,
+so they cannot pass it while commands are pending. Commands for one boundary
+apply together. When the rounds reach ``B`` they change their sequence list
+between two rounds: an added member's first word is byte 0 of multiframe ``B``, and
+a removed member leaves the list and its chain is spliced. No byte of another
+member is skipped or repeated.
+
+Removing a failed member
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A member whose lane has failed never has another word, so rounds that wait
+for it would never reach the boundary of its remove, and the wait limit would
+restart the group with the member still listed (R11). While a remove is
+pending for a member that has failed, the rounds therefore take filler for
+its missing words. A member counts as failed when its lane is in reset or has
+sent a lane alarm, or when its markers have stopped or show the MFI not
+locked. A filler word reads no pool word and moves no pointer, and its eight
+bytes go out on the link as 0x00 in the member's place, so every round keeps
+its ``2k`` words until ``B``. A round still needs a landed word from at least
+one member, so filler never lets the rounds run ahead of the lanes. If the
+group is not running, the remove applies at once, before the group restarts.
+
+Filler is kept to failed members because a healthy member with a pending
+remove that is the slowest of its group would otherwise get filler whenever
+its word is a little late, and its own bytes would then be one word late
+until ``B``. The message model shows this case when the restriction is
+turned off.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% derates, and
+hold at the fast corner as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - Telecom bus, pin to capture flop
+     - launched on the falling edge at 55% duty (28.29 ns), 18 ns input
+       delay, 1.5 ns uncertainty, 0.2 ns setup:
+       51.44 - 28.29 - 18 - 1.5 - 0.2
+     - 3.45 ns. The capture flops sit at the partition's west edge. Hold has
+       more than 25 ns (2 ns after the falling edge at 45% duty).
+   * - Deframer link, outputs
+     - 9.645 - 4.3 - 0.3, from the clock at the block port, launch latency
+       included (R15)
+     - 5.045 ns including at most 4.2 ns of clock latency
+   * - Deframer link, ``dfr_ready``
+     - 9.645 - 4.3 - 0.3
+     - 5.045 ns to the capture register beside the pins
+   * - Register port, each way
+     - 20 - 9 - 0.6
+     - 10.4 ns
+   * - Partition to top, flop to flop in ``core_clk``
+     - 9.645 - 0.3 = 9.345 ns, of which each partition keeps 1.5 ns for its
+       own part
+     - 1.5 ns inside the partition, 7.845 ns for the top, skew included
+   * - 1024x64 read
+     - clock to ``A_DOUT`` 7.27 to 7.44 ns, 7.81 ns with derate:
+       9.645 - 0.3 - 7.81 = 1.53 ns, less setup and the wire to the register
+     - about 1.2 ns, so ``A_DOUT`` goes straight into a register at the bank.
+       The bank clock may be early, never late.
+   * - 64x64, 256x16, 256x48 reads
+     - clock to output 5.0 to 5.4 ns, 5.7 ns with derate
+     - about 3.6 ns of logic after the read
+   * - Page grant
+     - wrap seen to table and descriptor writes landed
+     - at most 5 core cycles
+   * - ``core_clk`` insertion
+     - 1.6 ns in the partition + 3.3 ns at the top = 4.9 ns,
+       link registers on an early branch at 4.1 to 4.2 ns
+     - 5.1 ns, skew 0.8 ns over both levels
+   * - ``lane_clk`` insertion
+     - inside the partition only
+     - 2.7 ns, skew 0.5 ns
+   * - Gray buses
+     - from the launching clock's edge at the level's port
+     - 8 ns arrival, 1.5 ns spread, both corners
+   * - Static IR drop
+     - 1.0% in a partition + 2.0% at the top
+     - 3% per rail
+
+The partition's port budgets are set in its constraints: every ``core_clk``
+input and output of ``ddc_lane`` has 1.5 ns inside the partition, which is an
+input or output delay of 9.645 - 0.3 - 1.5 = 7.845 ns. The top's paths
+between a partition port and a top register then have 7.845 ns, from which the
+0.8 ns of skew is taken. The longest of them, the time base run to lane 0 and
+the pool write streams, are below 3 mm, which buffered takes well under the
+7 ns left (estimate).
+
+Power
+-----
+
+The partitions have Metal1 followpins, Metal5 stripes across their SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are their supply pins. The
+top adds TopMetal1 straps over its own area and TopMetal2 straps over the die,
+joined to every partition's TopMetal1 straps and to its SRAM grids. The
+keep-out and its halo get a blockage on every layer before the grid is
+built, so straps stop at its edge (R9). The supply nets are ``VDD`` and
+``VSS``, and the SRAM array supply joins ``VDD``.
+
+The static IR drop of the two levels adds, so the 3% per rail is shared out:
+1.0% (12 mV at 1.2 V) inside a partition from its TopMetal1 straps, and
+2.0% (24 mV) at the top from its TopMetal2 straps to its cells and to the
+partitions' straps.
+
+Test and verification
+---------------------
+
+Scan chains stay inside one clock domain, with no chain ending on a
+synchroniser's first stage, and are about equal in length. Each partition has
+a lane chain and a core chain, and the top has two core chains and a register
+chain, eleven chains in all. Clock gates are the kit's ``sg13g2_slgcp_1``
+behind a wrapper, with ``scan_en`` forcing them open. Our own scan shift
+simulation shifts a pattern through every chain at both levels.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The LCAS and page protocol is model-checked in Murphi before its RTL is
+written, at the smallest size at which requests collide. The message model
+covers host commands, boundary choice, arming, rounds reaching the boundary
+and the grant, release and splice messages between the write side, the read
+side and the page manager, with two members at different delays, two adds
+for one boundary and the remove of a member that stopped sending. The cycle
+model covers the descriptor and page table pipeline cycle by cycle with all
+its tables (descriptor rows, links, free list, prefetch FIFO, rings): grant,
+release, return to ring, splice and ready. Both check that no page is in two
+places or lost, that no word is lost, repeated or reordered, and that nothing
+deadlocks. ``make model`` runs them outside CI.
+
+Each rule that the models found necessary can be turned off in its model to
+replay the fault it removes:
+
+================================ ========== ==========================================
+Rule                             Model      Fault without it
+================================ ========== ==========================================
+Boundary from the newest MFI     message    an add misses a skewed member's data (R5)
+Splice waits for the member      both       a page freed twice or leaked (R6)
+Filler for a pending remove      message    rounds never reach the boundary (R11)
+Filler only for a failed member  message    a slow member's bytes shift by a word
+Words only from the target MFI   message    words of an earlier multiframe are kept
+Link lands with the grant        cycle      reader follows an unwritten link (R3)
+Return to ring                   cycle      pages held after a stall (R13)
+================================ ========== ==========================================
+
+The message model leaves out home rings, page identity (a chain is a page
+count), loss of alignment, a second group and pool exhaustion, and treats
+every multiframe as a word boundary. The cycle model leaves out markers,
+alarms, the READ and WRITE member operations, the sequence fields and init,
+and uses two-slot rings and four-word pages. The message model, as run with
+``make model`` on this checkout, explored 27,489,249 states in 42 s with no
+error.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench is self-checking and written from this specification and the
+Interface document. It compares every byte on the deframer link with the
+Python reference model, which builds the Telecom bus frames and the expected
+rounds. Every run that applies a reset makes an access in the first cycle
+after the reset ends. The runs and the findings of the Design review that
+each covers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - Stimulus and checks
+     - Findings
+   * - ``workload``
+     - VC-4-4v, one member per lane with differential delay and the slowest
+       member at sequence 0, lane clocks offset in ppm; payload rate over
+       four whole frames after release, printed as ``FIGURE payload_mbps``
+       (full load 599.04, goal 595); ``dfr_ready`` low for 1 us in every
+       100 us, then a 200 us stall whose backlog must drain within 60 us
+     - R1, R3
+   * - ``vc12``
+     - 4 x 63 VC-12 at full load in four groups across the lanes, small
+       skew, equal pointers on lane 0, one member per lane a multiframe
+       ahead; free pages before and after
+     - R2, R4
+   * - ``vc3``
+     - VC-3 groups within and across lanes, a mixed TUG-3 lane, random
+       ``dfr_ready`` and parity errors; a 60 us stall pushes the leading
+       members out of their rings, and they must return once their chains
+       drain
+     - R1, R13
+   * - ``lcas``
+     - VC-3-3v with one member 1 ms behind: an add on the fast path and two
+       more adds posted together apply at one boundary with the remove of the
+       slow member, refusals, a remove and add again, admission of 1.25 ms of
+       lead and refusal of 8.75 ms
+     - R5, R6, R14
+   * - ``resets``
+     - each lane reset alone in mid-traffic, the remove of a member whose lane
+       has failed, a register reset while a read waits for its acknowledge,
+       an access in the first cycle after each reset
+     - R7, R11
+   * - ``core_reset``
+     - core reset in mid-traffic, an access in the first cycle after it, and
+       the block brought up again
+     - R7
+   * - ``errors``
+     - pool exhaustion, a 56 us path jump on one lane (continuity error),
+       loss of alignment by the round limit, remove of a member that stopped
+       sending with filler rounds up to the boundary, loss of multiframe
+     - R2, R10, R11
+
+Three cases are not in these runs yet and are to be added: two VC-12 groups
+of 30 members at 40 words of lead, set up disabled and then enabled, where
+the 27th paged member of the second group must be refused (R12); a VC-12 group
+start and an add posted just before and just after the leading member's N2
+(R14); and a remove at the page end and at the offset-63 write of the
+removed member (R6).
+
+Findings that no simulation covers are checked in the flow: R8 and R9 by the
+floorplan and power grid checks, and R15 by the top's clock tree report,
+which must show the link registers at 4.2 ns or less and every other sink
+within 0.8 ns, with the link outputs timed from the port. A four-state
+Icarus run checks that no control output is unknown after reset.
