@@ -1,2 +1,68 @@
 include = "signoff/ddc_lane.limits.toml"
 design = "designs/ddc_lane.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/ddc_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ddc_lane.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Gray buses
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_sync.launch_gray"]
+reason = "time base, Gray code, core_clk into lane_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.write_gray"]
+reason = "elastic buffer write pointer, Gray code, lane_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.read_gray"]
+reason = "elastic buffer read pointer, Gray code, core_clk into lane_clk"
+
+# Configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_cfg.hand_request"]
+reason = "configuration request, core_clk into lane_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_cfg.lane_ack"]
+reason = "configuration acknowledge, lane_clk into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_cfg.xfer_*", "u_lane_cfg.lane_ctrl_core", "u_lane_cfg.g_slot*"]
+reason = "configuration held in core_clk, read in lane_clk only while the handshake or the lane's own slot enable says it is stable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_cfg.lane_rdata"]
+reason = "read data held in lane_clk until the acknowledge has crossed"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n", "core_rst_n"]
+reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched at placement"
+stage = "layout"
