@@ -324,6 +324,10 @@ concerned are disabled. A write that changes the member of an enabled slot
 leaves the member unchanged. Slots that LANE_CTRL makes unused are ignored.
 Two enabled slots must not name one member.
 
+MEMBER_STATE[15] is set by the first continuity error after the slot was
+enabled and cleared only by enabling the slot again or by a lane reset, so it
+survives the disarm and re-arm that follow a loss of alignment.
+
 A MEMBER_CTRL write with arm set makes the lane wait for the next multiframe
 whose MFI equals the target and which is a word boundary, and write the
 member's words from its first byte on. A write with arm clear stops the

@@ -225,10 +225,11 @@ module mfi_extract (
       if (op_code == OP_ENABLE) begin
         next = '0;
       end else begin
+        // The continuity flag survives arm writes, because the block's own
+        // disarm and re-arm follow the loss of alignment that it causes.
         next.target = op_target;
         next.waiting = op_arm;
         next.writing = 1'b0;
-        next.continuity_seen = 1'b0;
       end
     end
   end

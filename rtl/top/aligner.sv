@@ -602,8 +602,15 @@ module aligner #(
   assign seq_op_done = op_done && !op_owner_client;
 
   // engine configuration master, one access at a time over the four lanes
+  // A lane whose clock has stopped never answers. Its access ends after
+  // CFG_TIMEOUT cycles (79 us) with read data 0, as from a lane in reset, and
+  // its request stays up until the lane answers. The next access to that
+  // lane waits for this answer first, again no longer than the limit.
+  localparam logic [12:0] CFG_TIMEOUT = 13'h1FFF;
+
   typedef enum logic [1:0] {
     CFG_IDLE,
+    CFG_ISSUE,
     CFG_WAIT,
     CFG_REST
   } cfg_state_t;
@@ -615,6 +622,10 @@ module aligner #(
   logic        cfg_wr;
   logic [7:0]  cfg_addr;
   logic [15:0] cfg_wdata;
+  logic [12:0] cfg_timer;
+  logic        cfg_expired;
+
+  assign cfg_expired = cfg_timer == CFG_TIMEOUT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -625,15 +636,29 @@ module aligner #(
       cfg_wr <= 1'b0;
       cfg_addr <= '0;
       cfg_wdata <= '0;
+      cfg_timer <= '0;
       ecfg_req <= '0;
+      ecfg_wr <= '0;
+      ecfg_addr <= '0;
+      ecfg_wdata <= '0;
       cl_cfg_rdata <= '0;
       cl_cfg_done <= 1'b0;
       seq_cfg_done <= 1'b0;
     end else begin
       cl_cfg_done <= 1'b0;
       seq_cfg_done <= 1'b0;
+      cfg_timer <= cfg_timer + 13'd1;
+
+      // an acknowledge ends its request, a late one as well
+      for (int l = 0; l < 4; l++) begin
+        if (ecfg_ack[l]) begin
+          ecfg_req[l] <= 1'b0;
+        end
+      end
+
       case (cfg_state)
         CFG_IDLE: begin
+          cfg_timer <= '0;
           if (cl_cfg_valid && (cfg_turn_client || !seq_cfg_valid)) begin
             cfg_owner_client <= 1'b1;
             cfg_turn_client <= 1'b0;
@@ -641,8 +666,7 @@ module aligner #(
             cfg_wr <= cl_cfg_wr;
             cfg_addr <= cl_cfg_addr;
             cfg_wdata <= cl_cfg_wdata;
-            ecfg_req[cl_cfg_lane] <= 1'b1;
-            cfg_state <= CFG_WAIT;
+            cfg_state <= CFG_ISSUE;
           end else if (seq_cfg_valid) begin
             cfg_owner_client <= 1'b0;
             cfg_turn_client <= 1'b1;
@@ -650,15 +674,34 @@ module aligner #(
             cfg_wr <= seq_cfg_wr;
             cfg_addr <= seq_cfg_addr;
             cfg_wdata <= seq_cfg_wdata;
-            ecfg_req[seq_cfg_lane] <= 1'b1;
+            cfg_state <= CFG_ISSUE;
+          end
+        end
+
+        CFG_ISSUE: begin
+          if (!ecfg_req[cfg_lane]) begin
+            ecfg_req[cfg_lane] <= 1'b1;
+            ecfg_wr[cfg_lane] <= cfg_wr;
+            ecfg_addr[cfg_lane] <= cfg_addr;
+            ecfg_wdata[cfg_lane] <= cfg_wdata;
+            cfg_timer <= '0;
             cfg_state <= CFG_WAIT;
+          end else if (cfg_expired) begin
+            cl_cfg_rdata <= '0;
+            cl_cfg_done <= cfg_owner_client;
+            seq_cfg_done <= !cfg_owner_client;
+            cfg_state <= CFG_REST;
           end
         end
 
         CFG_WAIT: begin
           if (ecfg_ack[cfg_lane]) begin
-            ecfg_req <= '0;
             cl_cfg_rdata <= ecfg_rdata[cfg_lane];
+            cl_cfg_done <= cfg_owner_client;
+            seq_cfg_done <= !cfg_owner_client;
+            cfg_state <= CFG_REST;
+          end else if (cfg_expired) begin
+            cl_cfg_rdata <= '0;
             cl_cfg_done <= cfg_owner_client;
             seq_cfg_done <= !cfg_owner_client;
             cfg_state <= CFG_REST;
@@ -672,13 +715,5 @@ module aligner #(
 
   assign cl_cfg_ready = cfg_state == CFG_IDLE && (cfg_turn_client || !seq_cfg_valid);
   assign seq_cfg_ready = cfg_state == CFG_IDLE && !(cl_cfg_valid && (cfg_turn_client || !seq_cfg_valid));
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      ecfg_wr[l] = cfg_wr;
-      ecfg_addr[l] = cfg_addr;
-      ecfg_wdata[l] = cfg_wdata;
-    end
-  end
 
 endmodule

@@ -111,6 +111,8 @@ module lcas_ctrl #(
   localparam logic [3:0] MASK_STATE = 4'b1000;
   localparam logic [1:0] STATE_LEAVING = 2'd3;
   localparam logic [1:0] GROUP_RUNNING = 2'd2;
+  localparam logic [1:0] TYPE_VC4 = 2'd0;
+  localparam logic [1:0] TYPE_VC3 = 2'd1;
   localparam logic [1:0] TYPE_VC12 = 2'd2;
 
   localparam logic [3:0] REASON_PASSED = 4'd1;
@@ -167,7 +169,7 @@ module lcas_ctrl #(
   logic [8:0]  total_paged;
   logic        unused_bits;
 
-  assign unused_bits = ^{ereg_wdata[31:26], ereg_wdata[23:20], mk_data[21:12], cl_cfg_rdata[15]};
+  assign unused_bits = ^{ereg_wdata[31:26], ereg_wdata[23:20], mk_data[21:12]};
 
   // ---------------------------------------------------------------------
   // pending set
@@ -429,6 +431,9 @@ module lcas_ctrl #(
     C_OP_CALL,
     C_CFG_CALL,
     C_ADD_STATE,
+    C_ADD_LANE_MODE,
+    C_ADD_SLOT_READ,
+    C_ADD_SLOT_CHECK,
     C_ADD_MARKER,
     C_ADD_PROBE,
     C_ADD_PROBE_WAIT,
@@ -474,6 +479,10 @@ module lcas_ctrl #(
   logic [7:0]  walk_member;
   logic [6:0]  walk_left;
   logic [15:0] marker_start;
+  logic [3:0]  lane_mode;
+  logic [5:0]  scan_slot;
+  logic [4:0]  scan_index;
+  logic [1:0]  scan_tug;
 
   // edit of one member: member, add or remove, sequence
   logic [1:0]  edit_index;
@@ -487,7 +496,7 @@ module lcas_ctrl #(
 
   logic        capture_ready;
   logic        cfg_sent;
-  logic [14:0] cfg_result;
+  logic [15:0] cfg_result;
 
   logic [7:0]  head_of_cmd;
   logic [6:0]  count_of_cmd;
@@ -521,6 +530,22 @@ module lcas_ctrl #(
   end
 
   assign query_group = cmd_group;
+
+  // slot in use by LANE_CTRL, and its type
+  logic       slot_used;
+  logic       slot_tu12;
+  logic [1:0] slot_type;
+
+  assign slot_tu12 = lane_mode[2'd1 + scan_tug];
+  assign slot_used = lane_mode[0] ? scan_slot == 6'd0 : slot_tu12 || scan_index == 5'd0;
+  assign slot_type = lane_mode[0] ? TYPE_VC4 : slot_tu12 ? TYPE_VC12 : TYPE_VC3;
+
+  // An add joins the pending boundary while its own lane has not reached it,
+  // even if the group's newest MFI would give a later boundary now.
+  logic joins_pending;
+
+  assign joins_pending = cmd_operation == 2'd1 ? mfi_newer(pend_boundary, probe_mfi, cmd_vc12)
+                                               : !mfi_newer(boundary_after(newest, cmd_vc12), pend_boundary, cmd_vc12);
 
   // Hold: the pending set's boundary, else an immediate edit. The hold
   // stays three cycles after the edit, so that the aligner sees the new
@@ -625,6 +650,10 @@ module lcas_ctrl #(
       walk_member <= '0;
       walk_left <= '0;
       marker_start <= '0;
+      lane_mode <= '0;
+      scan_slot <= '0;
+      scan_index <= '0;
+      scan_tug <= '0;
       probe_valid <= 1'b0;
       probe_mfi <= '0;
       probe_type <= '0;
@@ -732,7 +761,7 @@ module lcas_ctrl #(
           end
           if (cl_cfg_done) begin
             cfg_sent <= 1'b0;
-            cfg_result <= cl_cfg_rdata[14:0];
+            cfg_result <= cl_cfg_rdata;
             state <= return_state;
           end
         end
@@ -768,10 +797,48 @@ module lcas_ctrl #(
         C_ADD_STATE: begin
           if (!cfg_result[12]) begin
             refuse(REASON_LANE);
+          end else if (!enable_of_cmd) begin
+            member_mfi <= cfg_result[11:0];
+            cfg_call(1'b0, 8'h00, 16'd0, C_ADD_LANE_MODE);
           end else begin
             marker_start <= time_bin;
             member_mfi <= cfg_result[11:0];
             state <= C_ADD_MARKER;
+          end
+        end
+
+        // Add to a disabled group: it applies at once, so the type comes
+        // from LANE_CTRL and the member's slot instead of its next marker,
+        // and there is no lead to measure.
+        C_ADD_LANE_MODE: begin
+          lane_mode <= cfg_result[3:0];
+          scan_slot <= '0;
+          scan_index <= '0;
+          scan_tug <= '0;
+          state <= C_ADD_SLOT_READ;
+        end
+
+        C_ADD_SLOT_READ: begin
+          cfg_call(1'b0, {2'b01, scan_slot}, 16'd0, C_ADD_SLOT_CHECK);
+        end
+
+        C_ADD_SLOT_CHECK: begin
+          if (slot_used && cfg_result[15] && cfg_result[5:0] == cmd_member[5:0]) begin
+            probe_type <= slot_type;
+            if ((count_of_cmd != 7'd0 && slot_type != type_of_cmd)
+                || (pend_any && pend_group == cmd_group && slot_type != pend_type)) begin
+              refuse(REASON_TYPE);
+            end else begin
+              cmd_vc12 <= slot_type == TYPE_VC12;
+              state <= C_WALK;
+            end
+          end else if (scan_slot == 6'd62) begin
+            refuse(REASON_LANE);
+          end else begin
+            scan_slot <= scan_slot + 6'd1;
+            scan_index <= scan_index == 5'd20 ? 5'd0 : scan_index + 5'd1;
+            scan_tug <= scan_index == 5'd20 ? scan_tug + 2'd1 : scan_tug;
+            state <= C_ADD_SLOT_READ;
           end
         end
 
@@ -871,8 +938,7 @@ module lcas_ctrl #(
             end else begin
               state <= C_NOW_HOLD;
             end
-          end else if (pend_any && (pend_group != cmd_group || pend_full
-                                    || mfi_newer(boundary_after(newest, cmd_vc12), pend_boundary, cmd_vc12))) begin
+          end else if (pend_any && (pend_group != cmd_group || pend_full || !joins_pending)) begin
             state <= C_WAIT_PENDING;
           end else begin
             if (pend_any) begin
@@ -883,7 +949,7 @@ module lcas_ctrl #(
             edit_index <= free_entry;
             pend_member[free_entry] <= cmd_member;
             if (cmd_operation == 2'd1) begin
-              op_call(OP_WRITE, cmd_member, cmd_group, cmd_sequence, '0, '0, MASK_GROUP_SEQUENCE, C_ARM_DESC);
+              op_call(OP_WRITE, cmd_member, cmd_group, cmd_sequence, '0, '0, MASK_GROUP_SEQUENCE, C_ARM_LANE);
             end else begin
               op_call(OP_WRITE, cmd_member, '0, '0, '0, STATE_LEAVING, MASK_STATE, C_LEAVE_READ);
             end
@@ -902,13 +968,16 @@ module lcas_ctrl #(
           end
         end
 
-        // add at a boundary: reset and arm the descriptor and the lane
-        C_ARM_DESC: begin
-          op_call(OP_ARM, cmd_member, '0, '0, '0, '0, 4'd0, C_ARM_LANE);
+        // add at a boundary: arm the lane, then reset and arm the descriptor
+        // The lane goes first because it may still be writing the member
+        // (a disarm that a stopped lane never took). Its arm stops those
+        // words, which the idle descriptor drops, before the ring opens.
+        C_ARM_LANE: begin
+          cfg_call(1'b1, {2'b10, cmd_member[5:0]}, {4'b1000, boundary}, C_ARM_DESC);
         end
 
-        C_ARM_LANE: begin
-          cfg_call(1'b1, {2'b10, cmd_member[5:0]}, {4'b1000, boundary}, C_ARM_CONFIRM);
+        C_ARM_DESC: begin
+          op_call(OP_ARM, cmd_member, '0, '0, '0, '0, 4'd0, C_ARM_CONFIRM);
         end
 
         C_ARM_CONFIRM: begin
