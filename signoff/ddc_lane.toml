@@ -17,6 +17,39 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Port budgets
+# Partition to top paths are flop to flop in core_clk, and the partition keeps
+# 1.5 ns of the 9.345 ns for its own part; the top owns the rest.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["tbus_*"]
+modes = ["func", "shift"]
+input_ns = [2.0, 18.0]
+
+[[timing.port]]
+name = ["core_rst_n", "time_gray*", "pw_ready", "cfg_req", "cfg_wr", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 7.845]
+
+[[timing.port]]
+name = ["pw_valid", "pw_kind*", "pw_member*", "pw_data*", "cfg_ack", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 7.845]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_pct = [0.0, 40.0]
+
 # Gray buses
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,225 @@
+# Top floorplan: partitions, pool and page manager SRAMs, keep-out and pins
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design ddc_top
+source $platform/setRC.tcl
+
+# Synthesis buffers and scan flops, as in the partition
+remove_buffers
+scan_replace
+
+# Objects by master
+set block [ord::get_db_block]
+set lanes {}
+set banks {}
+set descriptor {}
+set page_table {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    switch [$master getName] {
+        ddc_lane { lappend lanes $inst }
+        RM_IHPSG13_1P_1024x64_c2_bm_bist { lappend banks $inst }
+        RM_IHPSG13_1P_256x48_c2_bm_bist { lappend descriptor $inst }
+        RM_IHPSG13_1P_256x16_c2_bm_bist { lappend page_table $inst }
+        default {
+            set width [ord::dbu_to_microns [$master getWidth]]
+            set height [ord::dbu_to_microns [$master getHeight]]
+            set cell_area [expr {$cell_area + $width * $height}]
+        }
+    }
+}
+if {[llength $lanes] != 4 || [llength $banks] != 8 || [llength $descriptor] != 1 || [llength $page_table] != 1} {
+    error "floorplan: expected 4 partitions, 8 banks, 1 descriptor and 1 page table SRAM"
+}
+
+# Partitions and banks are numbered as in the RTL's instance names.
+proc by_index {insts} {
+    set keyed {}
+    foreach inst $insts {
+        set name [$inst getName]
+        if {![regexp {\[(\d+)\\?\]} $name -> index]} {
+            regexp {(\d+)[^0-9]*$} [regsub {u_macro$} $name ""] -> index
+        }
+        lappend keyed [list $index $inst]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+}
+set lanes [by_index $lanes]
+set banks [by_index $banks]
+set descriptor [lindex $descriptor 0]
+set page_table [lindex $page_table 0]
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [size_of [lindex $lanes 0]] lane_width lane_height
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+lassign [size_of $descriptor] descriptor_width descriptor_height
+lassign [size_of $page_table] page_table_width page_table_height
+
+# Outline
+# The partitions stack in the west column with 40 um channels, which sets
+# the height. Each pool pair is two banks facing a 60 um pin channel. The
+# strip between the partitions and the pool column is sized from the
+# measured cell area at 55% density, less the north pair of banks and the
+# two page manager SRAMs that it also holds, and is never under 576 um.
+set margin_x 10.08
+set margin_y 11.34
+set channel 40.32
+set pin_channel 60.0
+set halo 10.0
+set pair_height [expr {2 * $bank_height + $pin_channel}]
+set die_height [expr {2 * $margin_y + 4 * $lane_height + 3 * $channel}]
+set strip_height [expr {$die_height - 2 * $margin_y - $pair_height - 2 * $halo}]
+set strip_area [expr {$cell_area * 1.15 / 0.55 + ($descriptor_width + 2 * $halo) * ($descriptor_height + $page_table_width + 4 * $halo)}]
+set strip_width [expr {max(576.0, $strip_area / $strip_height)}]
+set die_width [expr {2 * $margin_x + $lane_width + $channel + $strip_width + $bank_width + $halo}]
+set die_width [expr {ceil($die_width / 0.48) * 0.48}]
+set die_height [expr {ceil($die_height / 0.42) * 0.42}]
+puts [format "floorplan: cells %.0f um2, strip %.1f um, die %.2f x %.2f um" $cell_area $strip_width $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set core [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+# Keep-out
+# The northeast corner, a fifth of the width by a quarter of the height,
+# belongs to the chip's process monitor. It is blocked with its halo on
+# every layer before the grid is built, so no cell, strap or wire enters it.
+set keepout_lx [expr {0.8 * $die_width}]
+set keepout_ly [expr {0.75 * $die_height}]
+set dbu [$block getDbUnitsPerMicron]
+set box [list [expr {round(($keepout_lx - $halo) * $dbu)}] [expr {round(($keepout_ly - $halo) * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+odb::dbBlockage_create $block {*}$box
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer {*}$box
+    }
+}
+
+# Partitions
+# Lane 0 is at the north. Each partition is placed on the routing grid so
+# that its pins meet the top's tracks.
+set lane_x $core_lx
+foreach inst $lanes index {0 1 2 3} {
+    set lane_y [expr {$core_ly + (3 - $index) * ($lane_height + $channel)}]
+    place_macro -macro_name [$inst getName] -location [list $lane_x $lane_y] -orientation R0 -exact
+}
+
+# Pool column
+# Banks 0 to 5 stand on the east edge from the south in three pairs. The
+# lower bank of each pair is mirrored, so both face the pair's pin channel,
+# which holds their input and read capture registers.
+set bank_x [expr {$core_ux - $bank_width}]
+set pair_y $core_ly
+set channel_middle {}
+foreach {lower upper} [lrange $banks 0 5] {
+    place_macro -macro_name [$lower getName] -location [list $bank_x $pair_y] -orientation MX -exact
+    set upper_y [expr {$pair_y + $bank_height + $pin_channel}]
+    place_macro -macro_name [$upper getName] -location [list $bank_x $upper_y] -orientation R0 -exact
+    lappend channel_middle [expr {$pair_y + $bank_height + $pin_channel / 2.0}]
+    set pair_y [expr {$upper_y + $bank_height + 2 * $halo}]
+}
+if {$pair_y - 2 * $halo > $keepout_ly - $halo} {
+    error "floorplan: the pool column reaches the keep-out"
+}
+
+# Banks 6 and 7 pair on the north edge west of the keep-out, above the strip.
+set north_x [expr {floor(($keepout_lx - $halo - $bank_width) / 0.48) * 0.48}]
+set north_lower_y [expr {$core_uy - $pair_height}]
+place_macro -macro_name [[lindex $banks 6] getName] -location [list $north_x $north_lower_y] -orientation MX -exact
+place_macro -macro_name [[lindex $banks 7] getName] \
+    -location [list $north_x [expr {$core_uy - $bank_height}]] -orientation R0 -exact
+if {$north_x < $core_lx + $lane_width + $channel} {
+    error "floorplan: banks 6 and 7 reach the partition column"
+}
+
+# Page manager SRAMs
+# Both are turned R90 at the west side of the strip, the descriptor at mid
+# height and the page table below it, with their pins facing east into the
+# page manager logic.
+set strip_x [expr {round(($core_lx + $lane_width + $channel + $halo) / 0.48) * 0.48}]
+set descriptor_y [expr {round(($core_ly + $core_uy - $descriptor_width) / 2.0 / 0.42) * 0.42}]
+place_macro -macro_name [$descriptor getName] -location [list $strip_x $descriptor_y] -orientation R90 -exact
+set page_table_y [expr {$descriptor_y - 2 * $halo - $page_table_width}]
+place_macro -macro_name [$page_table getName] -location [list $strip_x $page_table_y] -orientation R90 -exact
+
+# Rows around the macros
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
+
+# Rows under the keep-out
+# The global placer does not honour the keep-out's placement blockage, so
+# the rows that reach into it are cut back to its halo.
+set keep_lx [lindex $box 0]
+set keep_ly [lindex $box 1]
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $keep_ly || [$row_box xMax] <= $keep_lx} continue
+    lassign [$row getOrigin] row_x row_y
+    set spacing [$row getSpacing]
+    set sites [expr {($keep_lx - $row_x) / $spacing}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites * $spacing >= 20 * $dbu} {
+        odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $spacing
+    }
+}
+
+# Pins
+# Telecom buses and lane clocks and resets enter on the west edge, each
+# lane beside its partition. The deframer link leaves east through the
+# middle pair's pin channel. The register port, core_clk, the resets of the
+# core and register domains and the test pins enter on the south edge, with
+# core_clk at the middle of the strip.
+set lane_pins {{} {} {} {}}
+set east_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(?:tbus(\d)_|lane_clk(\d)$|lane_rst_n(\d)$)} $name -> a b c]} {
+        set lane "$a$b$c"
+        lset lane_pins $lane [concat [lindex $lane_pins $lane] [list $name]]
+    } elseif {[string match dfr_* $name]} {
+        lappend east_pins $name
+    } elseif {$name ne "core_clk"} {
+        lappend south_pins $name
+    }
+}
+set strip_middle [expr {round(($core_lx + $lane_width + $channel + $bank_x) / 2.0 / 0.48) * 0.48}]
+place_pin -pin_name core_clk -layer Metal2 -location [list $strip_middle 0.0] -pin_size {0.2 1.0}
+foreach pins $lane_pins index {0 1 2 3} {
+    set low [expr {int($core_ly + (3 - $index) * ($lane_height + $channel))}]
+    set high [expr {int($low + $lane_height)}]
+    set_io_pin_constraint -pin_names $pins -region left:$low-$high
+}
+set middle [lindex $channel_middle 1]
+set_io_pin_constraint -pin_names $east_pins \
+    -region right:[expr {int($middle - $pin_channel / 2.0)}]-[expr {int($middle + $pin_channel / 2.0)}]
+set_io_pin_constraint -pin_names $south_pins \
+    -region bottom:[expr {int($core_lx + $lane_width + $channel)}]-[expr {int($bank_x)}]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -corner_avoidance 20
+
+write_db $out/floorplan.odb
