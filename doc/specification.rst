@@ -29,14 +29,16 @@ ddc_top   1          four ``lane_clk<i>``,          8 x 1024x64, 256x16, 256x48 
 ========= ========== ============================== ============================ ===============
 
 The cell counts are the plan's estimates. The first synthesis of the top
-(``make synth_top``, logic cells without buffers) gave about 74,900 cells,
-most of them flip-flops, and the aligner's staging buffer alone is 4,096
-flip-flops, so the top's size and the width of its strip are still open
-against the top's limit of 34,000 cells.
+(logic cells without buffers, partitions as black boxes) gave 66,201 cells
+at ``NUM_GROUPS`` = 32 and 52,610 at 16, so ``NUM_GROUPS`` is set to 16, the
+nearest to the estimate. The aligner's staging buffer alone is 4,096
+flip-flops, and the aligner and LCAS control hold most of the rest, so the
+top's size stays open against its limit of 34,000 cells. The partition came
+out at 14,589 logic cells.
 
 The partitions are identical and take no parameters. Where the lane number
 matters it is a tie-off at the top. The top's size parameter is ``NUM_GROUPS``
-(default 32, accepted 16 to 48), which mostly scales the aligner's per-group
+(set to 16, accepted 16 to 48), which mostly scales the aligner's per-group
 state. Every SRAM is a kit macro behind a wrapper in ``rtl/common`` that ties
 the BIST inputs off.
 

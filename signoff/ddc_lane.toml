@@ -41,6 +41,16 @@ modes = ["func"]
 output_ns = [0.0, 7.845]
 
 [[timing.port]]
+name = ["core_rst_n", "time_gray*", "pw_ready", "cfg_req", "cfg_wr", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 38.2]
+
+[[timing.port]]
+name = ["pw_valid", "pw_kind*", "pw_member*", "pw_data*", "cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 38.2]
+
+[[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "shift"]
 input_pct = [0.0, 40.0]

@@ -26,6 +26,13 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Lane partition, hardened once and placed four times
+[[macro]]
+name = "ddc_lane"
+lef = "build/ddc_lane/views/ddc_lane.lef"
+gds = "build/ddc_lane/ddc_lane.gds"
+lib = { slow = "build/ddc_lane/views/ddc_lane_slow.lib", typical = "build/ddc_lane/views/ddc_lane_typ.lib", fast = "build/ddc_lane/views/ddc_lane_fast.lib" }
+
 # Register handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner for
+setup and the fast corner for hold, with placement parasitics and ideal
+clocks until a clock tree exists. Flow runs use 4 threads. Cells are all
+cells and logic cells without buffers, from the level's synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage reached
+     - core_clk WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`synth-top-1`
+     - 26f8264
+     - ddc_top
+     - synthesis, ``NUM_GROUPS`` 32 and 16
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 145,363 / 66,201 cells (32), 115,259 / 52,610 cells (16)
+   * - :doc:`place-1`
+     - 542bdc6
+     - ddc_lane
+     - placement with scan and repair
+     - -1.07 / -72.08
+     - -0.15
+     - not routed
+     - not routed
+     - 15,729 / 14,589 cells, 1413.60 x 740.88 um, 54.3%
+   * - :doc:`place-1`
+     - 4894eef
+     - ddc_top
+     - placement with scan and repair, partition as an abstract
+     - -0.84 / -1.68
+     - -0.27
+     - not routed
+     - not routed
+     - 115,259 / 52,610 cells, 3336.96 x 3107.16 um, 74.4% with macros
+   * - :doc:`bench-1`
+     - c3281d3
+     - ddc_top
+     - ``signoff run --only bench``
+     - 
+     - 
+     - 
+     - 
+     - 3 of 7 runs pass, 1,008 s
+   * - :doc:`bench-2`
+     - e4f9da7
+     - ddc_top
+     - ``signoff run --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 5 of 7 runs pass, 630 s
+   * - :doc:`models-1`
+     - 9696046
+     - model
+     - ``make -C model model``, both fault targets
+     - 
+     - 
+     - 
+     - 
+     - no error; every fault switch gives a counterexample
