@@ -5,7 +5,10 @@
 // of the previous round still arrive. The first round of a group walks the
 // sequence list through the page manager and keeps the order, so the same
 // group's next rounds present a request in every cycle the page manager can
-// take one. The send side empties the loaded rounds in order.
+// take one. A group whose members all hold three words reads its next round
+// while two of its rounds are in flight, and a third round of up to four
+// members waits in a small buffer for a free half. The send side empties
+// the loaded rounds in order.
 module align_round #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -14,6 +17,7 @@ module align_round #(
   input  logic                       scan_en,
 
   input  logic [NUM_GROUPS-1:0]      candidate,
+  input  logic [NUM_GROUPS-1:0]      candidate_deep,
   input  logic [NUM_GROUPS-1:0][7:0] group_head,
   input  logic [NUM_GROUPS-1:0][6:0] group_count,
   input  logic                       order_flush,
@@ -49,10 +53,16 @@ module align_round #(
   logic [5:0]  last_group;
   logic [5:0]  pick;
   logic        pick_found;
+  logic        pick_ready;
+  logic        pick_deep;
   logic [5:0]  picked_group;
   logic        picked;
+  logic        picked_ready;
+  logic        picked_deep;
   logic        picked_free;
   logic [NUM_GROUPS-1:0] group_busy;
+  logic [NUM_GROUPS-1:0] group_open;
+  logic [NUM_GROUPS-1:0][1:0] group_flight;
   logic [6:0]  issue_count;
   logic [6:0]  issued;
   logic        member_known;
@@ -66,19 +76,28 @@ module align_round #(
   logic [7:0]  order [64];
 
   // rounds in flight, slot 0 the oldest; a slot lives from its first
-  // request until its last word is sent
-  logic [1:0]      slot_valid;
-  logic [1:0]      slot_loaded;
-  logic [1:0]      slot_base;
-  logic [1:0][6:0] slot_count;
-  logic [1:0][5:0] slot_group;
-  logic [1:0][1:0] slot_settle;
-  logic            load_slot;
+  // request until its last word is sent, and only slot 2 can be without a
+  // half of the staging buffer
+  logic [2:0]      slot_valid;
+  logic [2:0]      slot_placed;
+  logic [2:0]      slot_loaded;
+  logic [2:0]      slot_base;
+  logic [2:0][6:0] slot_count;
+  logic [2:0][5:0] slot_group;
+  logic [2:0][1:0] slot_settle;
+  logic [1:0]      load_slot;
   logic [6:0]      received;
   logic            load_valid;
   logic            load_last;
   logic            append;
+  logic            append_waiting;
   logic            pop;
+
+  // words on their way to the staging buffer
+  logic [63:0]     buffer_data [4];
+  logic [1:0]      buffer_head;
+  logic [1:0]      buffer_tail;
+  logic [2:0]      buffer_count;
 
   logic        sending;
   logic [7:0]  words_left;
@@ -96,7 +115,7 @@ module align_round #(
     lowest = '0;
     pick_found = 1'b0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
-      if (candidate[g] && !group_busy[g]) begin
+      if (group_open[g]) begin
         lowest = 6'(g);
         pick_found = 1'b1;
         if (6'(g) > last_group) begin
@@ -106,6 +125,14 @@ module align_round #(
       end
     end
     pick = found_above ? lowest_above : lowest;
+    pick_ready = 1'b0;
+    pick_deep = 1'b0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (pick == 6'(g)) begin
+        pick_ready = candidate[g];
+        pick_deep = candidate_deep[g];
+      end
+    end
   end
 
   // The pick is registered to keep the arbiter out of the round state
@@ -114,29 +141,42 @@ module align_round #(
     if (!rst_n) begin
       picked <= 1'b0;
       picked_group <= '0;
+      picked_ready <= 1'b0;
+      picked_deep <= 1'b0;
     end else begin
       picked <= pick_found;
       picked_group <= pick;
+      picked_ready <= pick_ready;
+      picked_deep <= pick_deep;
     end
   end
 
-  // A group is busy from its start until its words have landed and its
-  // round position has settled.
+  // A round is in flight from its start until its words have landed and its
+  // round position has settled. A group starts a round with none of its own
+  // in flight, or with up to two when its members hold three words each.
   always_comb begin
     picked_free = 1'b1;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_busy[g] = (state != READ_IDLE && round_group == 6'(g))
-                      || (slot_valid[0] && slot_group[0] == 6'(g) && (!slot_loaded[0] || slot_settle[0] != 2'd0))
-                      || (slot_valid[1] && slot_group[1] == 6'(g) && (!slot_loaded[1] || slot_settle[1] != 2'd0));
+      group_flight[g] = '0;
+      for (int e = 0; e < 3; e++) begin
+        if (slot_valid[e] && slot_group[e] == 6'(g) && (!slot_loaded[e] || slot_settle[e] != 2'd0)) begin
+          group_flight[g] = group_flight[g] + 2'd1;
+        end
+      end
+      group_busy[g] = (state != READ_IDLE && round_group == 6'(g)) || group_flight[g] != 2'd0;
+      group_open[g] = !(state == READ_START && round_group == 6'(g))
+                      && ((candidate[g] && group_flight[g] == 2'd0) || (candidate_deep[g] && group_flight[g] != 2'd3));
       round_active[g] = group_busy[g] || (picked && picked_group == 6'(g));
-      if (picked_group == 6'(g) && group_busy[g]) begin
-        picked_free = 1'b0;
+      if (picked_group == 6'(g)) begin
+        picked_free = (picked_ready && group_flight[g] == 2'd0) || (picked_deep && group_flight[g] != 2'd3);
       end
     end
   end
 
   assign round_start = state == READ_START;
-  assign append = state == READ_START && (group_count[round_group] > 7'd32 ? half_busy == 2'b00 : half_busy != 2'b11);
+  assign append_waiting = slot_valid == 3'b011 && group_count[round_group] <= 7'd4;
+  assign append = state == READ_START
+                  && (group_count[round_group] > 7'd32 ? half_busy == 2'b00 : half_busy != 2'b11 || append_waiting);
 
   // request side
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,7 +195,7 @@ module align_round #(
     end else begin
       case (state)
         READ_IDLE: begin
-          if (picked && picked_free && half_busy != 2'b11 && slot_valid != 2'b11) begin
+          if (picked && picked_free && !slot_valid[2]) begin
             round_group <= picked_group;
             last_group <= picked_group;
             state <= READ_START;
@@ -184,6 +224,12 @@ module align_round #(
             if (issued + 7'd1 == issue_count) begin
               rr_valid <= 1'b0;
               state <= READ_IDLE;
+              // the next round starts at once, to keep the request stream free of gaps
+              if (picked && picked_free && !slot_valid[2]) begin
+                round_group <= picked_group;
+                last_group <= picked_group;
+                state <= READ_START;
+              end
               if (!from_order) begin
                 order_valid <= 1'b1;
                 order_group <= round_group;
@@ -230,13 +276,46 @@ module align_round #(
     end
   end
 
-  // load side: words arrive in request order, so they belong to the oldest
-  // slot that is not loaded yet
-  assign load_slot = slot_valid[0] && slot_loaded[0] ? 1'b1 : 1'b0;
-  assign load_valid = rr_data_valid;
+  // Words arrive in request order and pass through a four-word buffer, so
+  // they belong to the oldest slot that is not loaded yet. The buffer holds
+  // words only while that slot waits for a half, and a waiting slot has at
+  // most four members.
+  always_comb begin
+    if (!slot_loaded[0]) begin
+      load_slot = 2'd0;
+    end else if (!slot_loaded[1]) begin
+      load_slot = 2'd1;
+    end else begin
+      load_slot = 2'd2;
+    end
+  end
+
+  assign load_valid = buffer_count != 3'd0 && slot_placed[load_slot];
   assign load_last = load_valid && received + 7'd1 == slot_count[load_slot];
 
   assign load_group = slot_group[load_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (rr_data_valid) begin
+        buffer_tail <= buffer_tail + 2'd1;
+      end
+      if (load_valid) begin
+        buffer_head <= buffer_head + 2'd1;
+      end
+      buffer_count <= buffer_count + 3'(rr_data_valid) - 3'(load_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rr_data_valid) begin
+      buffer_data[buffer_tail] <= rr_data;
+    end
+  end
 
   // The round position moves in the cycle after the last word. The group
   // stays busy for three more cycles, until the hold has seen the new
@@ -255,16 +334,18 @@ module align_round #(
   assign pop = emit_step && words_left == 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    logic [1:0]      valid_next;
-    logic [1:0]      loaded_next;
-    logic [1:0]      base_next;
-    logic [1:0][6:0] count_next;
-    logic [1:0][5:0] group_next;
-    logic [1:0][1:0] settle_next;
+    logic [2:0]      valid_next;
+    logic [2:0]      placed_next;
+    logic [2:0]      loaded_next;
+    logic [2:0]      base_next;
+    logic [2:0][6:0] count_next;
+    logic [2:0][5:0] group_next;
+    logic [2:0][1:0] settle_next;
     logic [1:0]      busy_next;
-    logic            entry;
+    logic [1:0]      entry;
     logic            base;
     valid_next = '0;
+    placed_next = '0;
     loaded_next = '0;
     base_next = '0;
     count_next = '0;
@@ -275,6 +356,7 @@ module align_round #(
     base = '0;
     if (!rst_n) begin
       slot_valid <= '0;
+      slot_placed <= '0;
       slot_loaded <= '0;
       slot_base <= '0;
       slot_count <= '0;
@@ -284,6 +366,7 @@ module align_round #(
       half_busy <= '0;
     end else begin
       valid_next = slot_valid;
+      placed_next = slot_placed;
       loaded_next = slot_loaded;
       base_next = slot_base;
       count_next = slot_count;
@@ -291,7 +374,7 @@ module align_round #(
       settle_next = slot_settle;
       busy_next = half_busy;
 
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < 3; e++) begin
         if (settle_next[e] != 2'd0) begin
           settle_next[e] = settle_next[e] - 2'd1;
         end
@@ -306,37 +389,52 @@ module align_round #(
         end
       end
 
+      // A waiting slot takes the half that the sent round leaves.
       if (pop) begin
         if (slot_count[0] > 7'd32) begin
           busy_next = 2'b00;
+        end else if (slot_valid[2] && !slot_placed[2]) begin
+          placed_next[2] = 1'b1;
+          base_next[2] = slot_base[0];
         end else begin
           busy_next[slot_base[0]] = 1'b0;
         end
-        valid_next = {1'b0, valid_next[1]};
-        loaded_next = {1'b0, loaded_next[1]};
-        base_next = {1'b0, base_next[1]};
-        count_next = {7'd0, count_next[1]};
-        group_next = {6'd0, group_next[1]};
-        settle_next = {2'd0, settle_next[1]};
+        valid_next = {1'b0, valid_next[2:1]};
+        placed_next = {1'b0, placed_next[2:1]};
+        loaded_next = {1'b0, loaded_next[2:1]};
+        base_next = {1'b0, base_next[2:1]};
+        count_next = {7'd0, count_next[2:1]};
+        group_next = {6'd0, group_next[2:1]};
+        settle_next = {2'd0, settle_next[2:1]};
       end
 
       if (append) begin
-        entry = valid_next[0];
-        base = group_count[round_group] > 7'd32 ? 1'b0 : half_busy[0];
+        entry = valid_next[1] ? 2'd2 : {1'b0, valid_next[0]};
         valid_next[entry] = 1'b1;
         loaded_next[entry] = 1'b0;
-        base_next[entry] = base;
         count_next[entry] = group_count[round_group];
         group_next[entry] = round_group;
         settle_next[entry] = 2'd0;
-        if (group_count[round_group] > 7'd32) begin
-          busy_next = 2'b11;
+        if (append_waiting) begin
+          placed_next[entry] = pop;
+          base_next[entry] = slot_base[0];
+          if (pop) begin
+            busy_next[slot_base[0]] = 1'b1;
+          end
         end else begin
-          busy_next[base] = 1'b1;
+          base = group_count[round_group] > 7'd32 ? 1'b0 : half_busy[0];
+          placed_next[entry] = 1'b1;
+          base_next[entry] = base;
+          if (group_count[round_group] > 7'd32) begin
+            busy_next = 2'b11;
+          end else begin
+            busy_next[base] = 1'b1;
+          end
         end
       end
 
       slot_valid <= valid_next;
+      slot_placed <= placed_next;
       slot_loaded <= loaded_next;
       slot_base <= base_next;
       slot_count <= count_next;
@@ -368,7 +466,7 @@ module align_round #(
     .scan_en    (scan_en),
     .load_valid (load_valid),
     .load_row   ({slot_base[load_slot] | received[5], received[4:0]}),
-    .load_data  (rr_data),
+    .load_data  (buffer_data[buffer_head]),
     .emit_start (emit_start),
     .emit_base  (slot_base[0]),
     .emit_count (slot_count[0]),

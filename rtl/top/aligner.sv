@@ -37,6 +37,7 @@ module aligner #(
 
   // page manager: ready counts, markers, alarms
   input  logic [NUM_GROUPS-1:0][6:0] ready_count,
+  input  logic [NUM_GROUPS-1:0][6:0] deep_count,
   input  logic                       mk_valid,
   input  logic [7:0]                 mk_member,
   input  logic [5:0]                 mk_group,
@@ -134,6 +135,10 @@ module aligner #(
   logic [NUM_GROUPS-1:0]       can_round_now;
   logic [NUM_GROUPS-1:0]       ready_seen;
   logic [NUM_GROUPS-1:0]       candidate;
+  logic [NUM_GROUPS-1:0]       can_deep;
+  logic [NUM_GROUPS-1:0]       can_deep_now;
+  logic [NUM_GROUPS-1:0]       deep_seen;
+  logic [NUM_GROUPS-1:0]       candidate_deep;
   logic [NUM_GROUPS-1:0]       loa;
   logic [NUM_GROUPS-1:0]       loa_counted;
 
@@ -243,6 +248,34 @@ module aligner #(
     end
   end
 
+  // Overlap candidates. A running group of four or more members that all
+  // hold three words can have its next round read while two of its rounds
+  // are in flight. It is never done while an LCAS change is pending for the
+  // group, so the round position reaches a boundary with no later round
+  // started. Smaller groups do not overlap, because with overlap a group left
+  // with one member read a wrong word in the bench's errors test, and the
+  // cause is still open.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      can_deep <= '0;
+      deep_seen <= '0;
+    end else begin
+      can_deep <= can_deep_now & deep_seen;
+      deep_seen <= can_deep_now;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      can_deep_now[g] = group_state[g] == GROUP_RUNNING
+                        && !job_pending[g]
+                        && group_count[g] >= 7'd4
+                        && deep_count[g] == group_count[g]
+                        && !(hold_valid && hold_group == 6'(g))
+                        && !(adjust_valid && adjust_group == 6'(g));
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       logic [6:0] target_count;
@@ -260,6 +293,9 @@ module aligner #(
       candidate[g] = can_round[g]
                      && !(block_now && hold_group == 6'(g))
                      && !(seq_busy && seq_group == 6'(g));
+      candidate_deep[g] = can_deep[g]
+                          && !(hold_valid && hold_group == 6'(g))
+                          && !(seq_busy && seq_group == 6'(g));
     end
   end
 
@@ -270,6 +306,7 @@ module aligner #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .candidate      (candidate),
+    .candidate_deep (candidate_deep),
     .group_head     (group_head),
     .group_count    (group_count),
     .order_flush    (hold_ack),
@@ -323,7 +360,7 @@ module aligner #(
 
   // A job never starts on a group that a round has picked or may pick.
   assign job_valid = |(job_pending & scan_hit)
-                     && !(|(can_round & scan_hit))
+                     && !(|((can_round | can_deep) & scan_hit))
                      && !(block_now && hold_group == scan_group)
                      && !(|(round_active & scan_hit));
   assign scan_job_start = |(job_start & scan_hit);

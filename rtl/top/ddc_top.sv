@@ -329,6 +329,7 @@ module ddc_top #(
   logic                       rdy_set;
   logic [7:0]                 rdy_member;
   logic [NUM_GROUPS-1:0][6:0] ready_count;
+  logic [NUM_GROUPS-1:0][6:0] deep_count;
   logic                       mk_valid;
   logic [7:0]                 mk_member;
   logic [5:0]                 mk_group;
@@ -384,6 +385,7 @@ module ddc_top #(
     .rdy_set        (rdy_set),
     .rdy_member     (rdy_member),
     .ready_count    (ready_count),
+    .deep_count     (deep_count),
     .mk_valid       (mk_valid),
     .mk_member      (mk_member),
     .mk_group       (mk_group),
@@ -555,6 +557,7 @@ module ddc_top #(
     .op_done         (op_done),
     .op_rd_next      (op_rd_next),
     .ready_count     (ready_count),
+    .deep_count      (deep_count),
     .mk_valid        (mk_valid),
     .mk_member       (mk_member),
     .mk_group        (mk_group),

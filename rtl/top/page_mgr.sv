@@ -51,6 +51,7 @@ module page_mgr #(
   output logic                       rdy_set,
   output logic [7:0]                 rdy_member,
   output logic [NUM_GROUPS-1:0][6:0] ready_count,
+  output logic [NUM_GROUPS-1:0][6:0] deep_count,
 
   // markers, lane alarms and pool exhaustion
   output logic                       mk_valid,
@@ -113,6 +114,29 @@ module page_mgr #(
       return write_pointer[2:0] != read_pointer[2:0];
     end else begin
       return 1'b1;
+    end
+  endfunction
+
+  // At least three landed and unread words, so a member still has a word for
+  // a new round while two of its earlier rounds are in flight. The count is
+  // low only at a page end with the writer at offset 0 or 1 of a later page,
+  // and a member between ring and chain counts as none, which only delays an
+  // overlap.
+  function automatic logic words_deep(input logic [12:0] write_pointer, input logic [12:0] read_pointer);
+    logic write_ring;
+    logic read_ring;
+    write_ring = is_ring(write_pointer[12:10]);
+    read_ring = is_ring(read_pointer[12:10]);
+    if (!write_ring && !read_ring) begin
+      if (write_pointer[12:6] == read_pointer[12:6]) begin
+        return write_pointer[5:0] - read_pointer[5:0] >= 6'd3;
+      end else begin
+        return read_pointer[5:0] < 6'd62 || write_pointer[5:0] > 6'd1;
+      end
+    end else if (write_ring && read_ring) begin
+      return write_pointer[2:0] - read_pointer[2:0] >= 3'd3;
+    end else begin
+      return 1'b0;
     end
   endfunction
 
@@ -184,6 +208,8 @@ module page_mgr #(
   logic [6:0]  f_chain_last;
   logic        f_old_ready;
   logic        f_new_ready;
+  logic        f_old_deep;
+  logic        f_new_deep;
   logic [5:0]  f_old_group;
   logic [5:0]  f_new_group;
   logic        f_old_paged;
@@ -238,6 +264,7 @@ module page_mgr #(
   logic        take_rr;
   logic        take_wa;
   logic        read_first;
+  logic        same_member;
 
   function automatic logic member_busy(input logic [7:0] member, input logic busy_b, input logic [7:0] member_b,
                                        input logic busy_d, input logic [7:0] member_d);
@@ -246,14 +273,21 @@ module page_mgr #(
 
   // Operations enter A only in even phase. The stages in flight at the
   // entry decision are B, D and F, and F writes its descriptor at this edge.
+  // A round read may follow a word write of its member in D, and a word
+  // write a round read, because the two touch different pointer fields and
+  // the older one's descriptor update is forwarded into stage C.
   assign issue_slot = init_done && phase;
   assign op_free = op_valid && !member_busy(op_member, b_valid, b_member, d_valid, d_member);
-  assign rr_free = rr_valid && !member_busy(rr_member, b_valid, b_member, d_valid, d_member);
-  assign wa_free = wa_valid && !member_busy(wa_member, b_valid, b_member, d_valid, d_member);
+  assign rr_free = rr_valid && !member_busy(rr_member, b_valid, b_member, d_valid && d_kind != KIND_WORD, d_member);
+  assign wa_free = wa_valid && !member_busy(wa_member, b_valid, b_member,
+                                            d_valid && !(wa_kind == 2'd0 && d_kind == KIND_ROUND), d_member);
 
   assign take_op = issue_slot && op_free && !walk_reserved;
-  assign take_rr = issue_slot && !take_op && rr_free && (read_first || !wa_free);
-  assign take_wa = issue_slot && !take_op && wa_free && (!read_first || !rr_free);
+  // A read goes ahead of a write to the same member, which would otherwise
+  // hold the read back for a slot.
+  assign same_member = rr_member == wa_member;
+  assign take_rr = issue_slot && !take_op && rr_free && (read_first || !wa_free || same_member);
+  assign take_wa = issue_slot && !take_op && wa_free && (!read_first || !rr_free) && !(rr_free && same_member);
 
   assign op_ready = take_op;
   assign rr_ready = take_rr;
@@ -340,7 +374,9 @@ module page_mgr #(
       c_kind <= b_kind;
       c_member <= b_member;
       c_data <= b_data;
-      if (b_valid) begin
+      if (b_valid && f_desc_write && f_member == b_member) begin
+        c_desc <= (desc_rdata & ~f_desc_wmask) | (f_desc_wdata & f_desc_wmask);
+      end else if (b_valid) begin
         c_desc <= desc_rdata;
       end
       c_table_read <= b_valid && (b_kind == KIND_ROUND || b_kind[2] && b_kind != KIND_WRITE);
@@ -656,6 +692,8 @@ module page_mgr #(
       f_chain_last <= '0;
       f_old_ready <= 1'b0;
       f_new_ready <= 1'b0;
+      f_old_deep <= 1'b0;
+      f_new_deep <= 1'b0;
       f_old_group <= '0;
       f_new_group <= '0;
       f_old_paged <= 1'b0;
@@ -681,6 +719,8 @@ module page_mgr #(
       f_chain_last <= e_chain_last;
       f_old_ready <= e_valid && words_ready(e_write_pointer, e_read_pointer);
       f_new_ready <= e_valid && words_ready(e_new_write, e_new_read);
+      f_old_deep <= e_valid && words_deep(e_write_pointer, e_read_pointer);
+      f_new_deep <= e_valid && words_deep(e_new_write, e_new_read);
       f_old_group <= e_desc[7:2];
       f_new_group <= e_new_desc[7:2];
       f_old_paged <= !(e_write_ring && e_read_ring);
@@ -909,6 +949,19 @@ module page_mgr #(
         ready_count[g] <= ready_count[g]
                           + {6'd0, f_new_ready && f_new_group == g[5:0]}
                           - {6'd0, f_old_ready && f_old_group == g[5:0]};
+      end
+    end
+  end
+
+  // Members with at least three words, so a group's rounds can overlap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deep_count <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        deep_count[g] <= deep_count[g]
+                         + {6'd0, f_new_deep && f_new_group == g[5:0]}
+                         - {6'd0, f_old_deep && f_old_group == g[5:0]};
       end
     end
   end
