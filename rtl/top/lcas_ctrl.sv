@@ -128,6 +128,13 @@ module lcas_ctrl #(
   // which covers two VC-12 multiframes.
   localparam logic [15:0] MARKER_WAIT = 16'd6480;
 
+  // A removed member without a marker for 154 us (VC-4, VC-3, one frame and
+  // a margin) or 1 ms (VC-12, two multiframes) has failed. We keep the
+  // frame limit short, so that the rounds catching up after the stall are
+  // done before the boundary.
+  localparam logic [15:0] SILENCE_FRAME = 16'd1000;
+  localparam logic [15:0] SILENCE_VC12 = 16'd6480;
+
   // modular MFI comparison over half the range
   function automatic logic mfi_newer(input logic [11:0] a, input logic [11:0] b, input logic vc12);
     logic [11:0] diff;
@@ -179,6 +186,10 @@ module lcas_ctrl #(
   logic [PENDING-1:0]      pend_add;
   logic [PENDING-1:0][5:0] pend_sequence;
   logic [PENDING-1:0]      pend_ready;
+  logic [PENDING-1:0]      pend_locked;
+  logic [PENDING-1:0]      pend_silent;
+  logic [PENDING-1:0][15:0] pend_marker_time;
+  logic [PENDING-1:0]      pend_failed;
   logic [5:0]              pend_group;
   logic [11:0]             pend_boundary;
   logic [1:0]              pend_type;
@@ -602,10 +613,19 @@ module lcas_ctrl #(
 
   assign hold_taken = hold_ack && hold_age == 2'd3;
 
+  // A removed member has failed when its lane is in reset, or its last
+  // marker shows the MFI unlocked, or its markers have stopped. A lane alarm
+  // is covered by these, because its lane is in reset or its markers stop.
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      pend_failed[e] = lane_in_reset[pend_member[e][7:6]] || !pend_locked[e] || pend_silent[e];
+    end
+  end
+
   // Ready target of the pending group: added members that are ready do not
-  // count yet, removed members that are not ready get filler. The ready
-  // pulse of this cycle is forwarded, as the page manager's counts already
-  // include it.
+  // count yet, removed members that have failed and are not ready get
+  // filler. The ready pulse of this cycle is forwarded, as the page
+  // manager's counts already include it.
   always_comb begin
     adjust_target = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -619,7 +639,7 @@ module lcas_ctrl #(
       if (pend_valid[e] && pend_add[e] && ready_now) begin
         adjust_target = adjust_target + 7'd1;
       end
-      if (pend_valid[e] && !pend_add[e] && !ready_now) begin
+      if (pend_valid[e] && !pend_add[e] && !ready_now && pend_failed[e]) begin
         adjust_target = adjust_target - 7'd1;
       end
     end
@@ -688,6 +708,9 @@ module lcas_ctrl #(
       pend_add <= '0;
       pend_sequence <= '0;
       pend_ready <= '0;
+      pend_locked <= '0;
+      pend_silent <= '0;
+      pend_marker_time <= '0;
       pend_group <= '0;
       pend_boundary <= '0;
       pend_type <= '0;
@@ -719,6 +742,18 @@ module lcas_ctrl #(
       for (int e = 0; e < PENDING; e++) begin
         if (rdy_valid && pend_member[e] == rdy_member) begin
           pend_ready[e] <= rdy_set;
+        end
+      end
+
+      // markers of pending members
+      for (int e = 0; e < PENDING; e++) begin
+        if (time_bin - pend_marker_time[e] > (pend_type == TYPE_VC12 ? SILENCE_VC12 : SILENCE_FRAME)) begin
+          pend_silent[e] <= 1'b1;
+        end
+        if (mk_valid && pend_member[e] == mk_member) begin
+          pend_locked[e] <= mk_data[24];
+          pend_silent[e] <= 1'b0;
+          pend_marker_time[e] <= time_bin;
         end
       end
 
@@ -948,6 +983,9 @@ module lcas_ctrl #(
             // the page manager from here on.
             edit_index <= free_entry;
             pend_member[free_entry] <= cmd_member;
+            pend_locked[free_entry] <= 1'b1;
+            pend_silent[free_entry] <= 1'b0;
+            pend_marker_time[free_entry] <= time_bin;
             if (cmd_operation == 2'd1) begin
               op_call(OP_WRITE, cmd_member, cmd_group, cmd_sequence, '0, '0, MASK_GROUP_SEQUENCE, C_ARM_LANE);
             end else begin
