@@ -1,72 +1,89 @@
 Design review
 =============
 
-The plan was reviewed before design work, by reading and arithmetic only. Every finding below changed the plan. Findings R10 to R15 came from a second review of the plan, made the same way. No test or run covers any of them yet, because the RTL and testbench are still being written. The last column names the test that is planned for each.
+The plan was reviewed before design work, by reading and arithmetic only. Every finding below changed the plan. Findings R10 to R15 came from a second review of the plan, made the same way. The last two columns name the test or run for each finding and its result, with the run's record in the runs folder.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 8 25 20 17
 
    * - Failing case
      - Severity
      - Fix
-     - Planned test or run
+     - Test or run
+     - Result
    * - R1. A single ready bit per member loses a word that lands while the bit is already set, and a short back-pressure stall leaves the group behind for good.
      - high
-     - A member is ready while its write and read pointers differ, recomputed at every descriptor update with in-flight updates forwarded.
+     - A member is ready while its write and read pointers differ, recomputed at every descriptor write. An operation waits while another of the same member is in flight, so no update needs forwarding.
      - Workload run with lane clocks at +/-20 ppm and ``dfr_ready`` dropped for 1 us every 100 us, and a 200 us stall that drains.
+     - Passed in bench-3, run workload: a 200 us stall drains in 59.4 us and the backlog of short stalls clears, every byte checked.
    * - R2. One page per member can't carry 252 VC-12 members, and members of a group wrap together and starve the free list.
      - high
      - Pages 112 to 127 hold a four-word home ring for each of the 256 members, and admission keeps a wrap reserve.
      - 4 x 63 VC-12 at full load for at least 4 ms, and a directed add up to the reserve past the next wrap.
+     - Passed in bench-2, run vc12 (4 x 63 VC-12 for 4 ms, 548.35 Mbit/s, no refused add). The directed add up to the reserve is in run lcas.
    * - R3. The read side can follow a next-page link before the grant has written it.
      - medium
      - A word at offset 63 counts as landed only once its grant's table and descriptor writes have landed.
      - Cycle model with a release competing for the table, and a VC-4-4v run with the slowest member at sequence 0.
+     - Passed: the cycle model (models-1) with the fault switch giving a counterexample, and the workload run in bench-2 with the slowest member at sequence 0.
    * - R4. Multiframe markers of 63 VC-12 members with equal pointers overrun the elastic buffer's single write port.
      - high
      - The marker replaces the member's own J1 or V5 byte, and the MFI follows in its next overhead bytes.
      - 63 VC-12 on one lane with equal pointers, and an assertion that the write port never gets two entries in one cycle.
+     - Passed in bench-2, run vc12 (63 VC-12 on lane 0 with equal pointers). The write-port assertion is in the lane RTL and ran in that run.
    * - R5. An LCAS add at the read side's boundary misses data of a member on a faster path.
      - high
      - The boundary is the first one past the newest MFI seen from any member, the new one included.
      - VC-4-3v at 1 ms differential delay with an add on the fast path, and the message model.
+     - Partly open. The message model passes and its fault switch gives a counterexample (models-1). Run lcas in bench-2 passes the add on the fast path but fails the two adds for one boundary (344 and 356).
    * - R6. A remove splice races queued releases and grants of the same member and frees a page twice.
      - high
      - The remove is one page manager operation that waits for the member's grants and releases in flight.
      - Cycle model with a remove against a release and a grant, and removes at a page end and at an offset-63 write.
+     - Passed in both models (models-1). The bench has no remove at a page end or at an offset-63 write yet.
    * - R7. A core reset leaves the page table and descriptors stale, and a register reset lets a late acknowledge complete the next access.
      - high
      - The page manager initialises every table and descriptor row after a core reset, and the register reset also clears the handshake's core end.
      - Four-state simulation with an access in the first cycle after reset, and mid-traffic resets of each domain.
+     - Passed in bench-2, runs resets and core_reset, and in the four-state run tests/xcheck.
    * - R8. The 64x64 SRAM (784 um long) doesn't fit the east half of the partition.
      - medium
      - It runs west from the east edge along the north edge, and the partition stays at least 800 um wide.
      - Partition floorplan stage with check_placement, and the early sign-off run on the placed database.
+     - Passed: the partition's placement and floorplan check (place-1), and the early sign-off run on the placed partition.
    * - R9. TopMetal2 straps cross the northeast keep-out.
      - medium
      - A blockage on every layer covers the keep-out and its halo before the grid is built.
      - Floorplan check after the power-grid stage that counts shapes inside the keep-out.
+     - Passed: the top's floorplan check after the power grid finds no shape in the keep-out (place-1).
    * - R10. A path change upstream (a protection switch adding 50 us, or a pointer jump) repeats 936 bytes of one VC-4 member. The lane keeps writing at the same rate, the aligner pairs words only by order, and the group runs on 117 words out of step with no alarm.
      - high
      - At every marker the lane checks that the MFI advanced by one and that one multiframe of payload (2340, 756 or 136 bytes) was written since the last. Otherwise the marker carries a continuity error and the group loses alignment and restarts.
      - A 50 us path jump and a pointer jump on one member of a running VC-4-4v group, with loss of alignment, restart and every byte after the new release checked.
+     - Passed in bench-2, run errors (J1 moved by four rows). A pointer jump on a VC-12 member is not in the bench.
    * - R11. A member whose lane has failed never has another word, so no round reaches the boundary of its remove. The wait limit restarts the group with the member still listed, and the group never releases again.
      - high
      - While a remove is pending, rounds take zero filler for the member's missing words and keep their length. A remove for a group that is not running applies at once, before the restart.
      - A running VC-4-4v whose lane 2 stops, with a remove that completes and three-member rounds after the boundary, a remove while the group is aligning, and the message model with a member that stops sending.
+     - Passed in bench-2 and bench-3, run errors (remove of a member whose lane stopped), and in the message model. Filler goes only to a member whose lane is in reset, whose MFI is unlocked or whose markers stopped.
    * - R12. The wrap reserve covers only the largest group. Two VC-12 groups of 30 members leading by 40 words hold two pages each for more than half of every page time, so they need 120 pages of 112 while admission counts 90.
      - high
      - Admission counts one extra page for every paged member of every group.
      - Two VC-12 groups of 30 at 40 words lead, with the 27th paged member of the second refused and no loss of alignment past a page time.
+     - Open. The RTL counts only enabled groups, so groups set up while disabled are checked one add at a time. The bench has no two-group case.
    * - R13. After a short stall, members with a small lead keep using pages, because their chain is never empty at a page end. At the next wrap 59 such members of a VC-12 group need 118 pages.
      - high
      - A write that takes offset 63 while the member has at most four unread words sends the next write to the empty home ring, and the reader follows after that page.
      - Full VC-12 load with a 150 us ``dfr_ready`` stall, then two page times with every page back on the free list, and ring to chain to ring in the cycle model.
+     - Passed in the cycle model with its fault switch (models-1), and the 60 us stall in run vc12 of bench-2 returns every page.
    * - R14. A VC-12 MFI is complete only at N2, 250 us into the multiframe, so a start or command posted before then picks a boundary that has already begun. The member is armed too late and the group times out, and a remove misses its boundary.
      - high
      - The boundary is at least two multiframes past the newest MFI seen, rounded up to a word boundary. The block confirms that every lane is armed and that the rounds have not passed it, or chooses again.
      - Group starts and commands posted just before and just after N2 of a VC-12 group, each releasing or completing at the first try.
+     - Rule built. No bench run posts a start or command around N2 yet.
    * - R15. The deframer output budget of 5.045 ns counts from the clock at the block port, but the link registers balanced to 4.9 ns of insertion leave 0.145 ns for the register and the output buffer.
      - high
      - The link registers get their own early clock branch of at most 4.2 ns, every other sink stays within the 0.8 ns skew, and the launch latency is counted in the output budget.
      - The top's clock tree report, with the link registers at 4.2 ns or less and the link outputs timed from the port after clock tree synthesis.
+     - Not built: no clock tree yet.

@@ -450,9 +450,12 @@ six-stage pipeline that reads the descriptor, decides, and writes the
 descriptor and the table together in its last stage. Operations enter every
 second cycle, so the reads and writes of each single-port SRAM never meet,
 and the pipeline takes 51.84 M operations per second. An operation waits at
-entry while another operation of the same member is in flight, so a member
-never has two read-modify-writes open, and operations of different members
-need no forwarding of descriptor fields.
+entry while another operation of the same member is in flight, with one
+exception: a round read and a word write of one member may follow each
+other, and the older one's descriptor write is then merged into the younger
+one's descriptor in its decide stage. Operations of different members need
+no forwarding. The cycle model checks the strict wait only, so the merge is
+covered by the testbench alone.
 
 Splice
 ~~~~~~

@@ -1,5 +1,5 @@
 bench-2: after the fixes for a stopped lane, the continuity bit and idle adds
-============================================================================
+=============================================================================
 
 ``signoff run signoff/ddc_top.toml --only lock,design,bench`` at commit
 e4f9da7. Lock and design pass.

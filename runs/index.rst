@@ -72,3 +72,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - no error; every fault switch gives a counterexample
+   * - :doc:`bench-3`
+     - 0266375
+     - ddc_top
+     - ``signoff run --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 6 of 7 runs pass, 648 s, payload 599.04 Mbit/s
