@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top after placement, partitions as abstracts in the west column, pool banks in the east, keep-out at the northeast](doc/images/ddc_top_placed.png)
 
-The design is not signed off. Both levels are placed but not yet routed, and the bench still fails two of its seven runs.
+The design is not signed off. Both levels are placed but not yet routed, and the bench fails one of its seven runs.
 
 ## Targets and results
 
@@ -12,9 +12,9 @@ The design is not signed off. Both levels are placed but not yet routed, and the
 |---|---|---|---|
 | core_clk, slow corner, placed | WNS -0.48 ns or better before the clock tree | -1.07 ns partition, -0.84 ns top | runs/place-1 |
 | lane clocks, placed | 51.44 ns | +2.67 ns partition | runs/place-1 |
-| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s in the workload run, which fails its stall-drain check | runs/bench-2 |
-| Backlog of a 200 us stall drained | about 60 us (finding R1) | 184 us | runs/bench-2 |
-| Bench runs | all pass, under 40 s together | 5 of 7 pass, 630 s | runs/bench-2 |
+| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-3 |
+| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.4 us | runs/bench-3 |
+| Bench runs | all pass, under 40 s together | 6 of 7 pass, 648 s | runs/bench-3 |
 | Partition utilisation | 53% | 54.3% | runs/place-1 |
 | Cells, partition | estimate 15,000, limit 30,000 | 15,729, 14,589 logic | runs/place-1 |
 | Cells, top | estimate 17,000, limit 34,000 | 115,259, 52,610 logic at NUM_GROUPS 16 | runs/synth-top-1 |
@@ -37,7 +37,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | `make model` | both Murphi models (needs the Debian package rumur) |
 | `tests/xcheck/run.sh` | four-state Icarus run of `ddc_top`: no control output unknown after reset |
 
-Build output goes to `build/`, which starts empty. Routing, clock trees, GDS and `make signoff` are not written yet.
+Build output goes to `build/`, which starts empty. Routing, clock trees, GDS and `make signoff` are not written yet. The placement figures come from the RTL before the last two engine fixes (runs/place-1).
 
 ## Tools
 
