@@ -36,3 +36,11 @@ um against 822 um), but no region enforces it.
 
 Not done here: the top was placed with partition views from before the
 partition's last placement, routing, clock trees and a whole sign-off run.
+
+Both checks were also run on an earlier stage's database of the partition,
+to see them fail. ``scripts/check_floorplan.tcl`` on ``floorplan.odb``
+(before the grid) exits 1 with "FAIL grid VDD: no grid", "FAIL supplies:
+29184 supply pins off VDD and VSS" and 4 failed in all.
+``scripts/check_scan.tcl`` on ``global_place.odb`` (before the chains) exits
+with "FAIL coverage: 4717 scan flops on no chain, 0 on chains" and 4 failed
+in all.
