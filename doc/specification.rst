@@ -195,6 +195,7 @@ Elastic buffer write ptr.  lane to core   Gray, two flops in ``core_clk``
 Elastic buffer read ptr.   core to lane   Gray, two flops in ``lane_clk``
 Lane configuration         core to lane   request and acknowledge through two flops each,
                                           data held stable while the request is high
+                                          and copied into ``lane_clk`` flops before use
 Register handshake         reg to core    four-phase, request and acknowledge through two
                                           flops each, address and data held stable
 Resets                     pin to domain  asynchronous assert, two-flop release
@@ -228,10 +229,14 @@ Resets
 Each domain has its own reset pin, asserted asynchronously and released
 through a two-flop synchroniser in its own clock. ``core_rst_n`` is
 synchronised once at the top and sent to the partitions as a ``core_clk``
-signal, so every core register at both levels leaves reset in the same cycle.
-In ``scan_mode`` every synchroniser is bypassed from its pin. What a reset of
-one domain alone does is given in the Interface document, section "Clocks and
-resets". The reasons and sizes behind it are these.
+signal. Each partition re-times it in one flop at its port, which asserts
+with the pin and releases on the next ``core_clk`` edge, and drives all its
+core resets from that flop. The top's own core registers take their reset
+through one matching stage, so every core register at both levels leaves
+reset in the same cycle. In ``scan_mode`` every synchroniser and re-timing
+flop is bypassed from its pin. What a reset of one domain alone does is given
+in the Interface document, section "Clocks and resets". The reasons and sizes
+behind it are these.
 
 * After a core reset the page manager links pages 0 to 111 into the free
   list, writes all 256 descriptor rows idle and fills the prefetch FIFO.
@@ -790,8 +795,9 @@ Test and verification
 Scan chains stay inside one clock domain, with no chain ending on a
 synchroniser's first stage, and are about equal in length. Each partition has
 a lane chain and a core chain, and the top has two core chains and a register
-chain, eleven chains in all. Clock gates are the kit's ``sg13g2_slgcp_1``
-behind a wrapper, with ``scan_en`` forcing them open. Our own scan shift
+chain, eleven chains in all. Clock gates are the kit's ``sg13g2_slgcp_1``,
+inferred at synthesis for every group of eight or more flops that share an
+enable, with ``scan_en`` forcing them open. Our own scan shift
 simulation shifts a pattern through every chain at both levels.
 
 Protocol models

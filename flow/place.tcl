@@ -181,6 +181,52 @@ dict for {clock bits} $chain_ports {
     }
 }
 
+# Clock gate test enables
+# Synthesis ties SCE of the inferred gates low. Every gate's SCE is moved
+# onto scan_en here, so that shift mode holds all gates open, and a tie
+# left without loads is removed.
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+    error "place: no scan_en net for the clock gates"
+}
+set scan_en_net [$scan_en_port getNet]
+set old_enables {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set enable [$inst findITerm SCE]
+    set old_net [$enable getNet]
+    if {$old_net eq $scan_en_net} {
+        incr gates
+        continue
+    }
+    if {$old_net ne "NULL" && $old_net ni $old_enables} {
+        lappend old_enables $old_net
+    }
+    $enable disconnect
+    $enable connect $scan_en_net
+    incr gates
+}
+foreach net $old_enables {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "place: $gates clock gates enabled by scan_en"
+
 # Electrical repair
 # Slew, capacitance and the fanout limit of 8, after the chains so that the
 # scan enable and the chain nets are buffered too.

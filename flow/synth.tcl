@@ -45,9 +45,17 @@ delete t:\$print
 yosys rename -wire
 opt -purge
 
+# Clock gates
+# Flops that share a clock and an enable of eight or more get a kit clock
+# gate in place of their enable muxes. Smaller groups keep the muxes,
+# because for them a gate saves little and still adds a clock branch and an
+# enable check against the earlier clock at the gate. SCE is tied low here
+# and moved onto scan_en at placement, once the chains are stitched.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+
 # Flip-flops
-# sg13g2_dfrbp_2 and the clock gates are kept out as the platform does, and
-# clock gates come only from the wrapper.
+# sg13g2_dfrbp_2 and the kit clock gates are kept out of mapping as the
+# platform does. Clock gates come only from the step above and the wrapper.
 set dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2}
 dfflibmap -liberty $stdcell_lib {*}$dont_use
 opt
@@ -77,11 +85,13 @@ set all_cells [lindex [tee -q -s result.string select -count t:*] 0]
 set buffers [lindex [tee -q -s result.string select -count t:sg13g2_buf_*] 0]
 set macros [lindex [tee -q -s result.string select -count t:RM_IHPSG13_* t:ddc_lane] 0]
 set flops [lindex [tee -q -s result.string select -count t:sg13g2_*df*] 0]
+set clock_gates [lindex [tee -q -s result.string select -count t:sg13g2_slgcp_1] 0]
 set report [open $out/synth_cells.txt w]
 puts $report "cells [expr {$all_cells - $macros}]"
 puts $report "logic_cells [expr {$all_cells - $macros - $buffers}]"
 puts $report "buffers $buffers"
 puts $report "flops $flops"
+puts $report "clock_gates $clock_gates"
 puts $report "macros $macros"
 close $report
 

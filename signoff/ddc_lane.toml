@@ -100,8 +100,8 @@ reason = "read data held in lane_clk until the acknowledge has crossed"
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["lane_rst_n", "core_rst_n"]
-reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them"
+from = ["lane_rst_n", "core_rst_n", "core_reset_stage"]
+reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them; core_reset_stage is the core reset re-timed at the port, which also feeds the lane's flush reset synchroniser"
 
 # Scan
 [[inserted]]

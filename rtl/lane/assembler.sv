@@ -7,7 +7,6 @@
 module assembler (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        lane_running,
   input  logic        read_ready,
   output logic        read_take,
@@ -285,24 +284,39 @@ module assembler (
     end
   end
 
-  // Records, one clock gate per member
+  // Record write-back
+  // An update is written one cycle after its decode, so that the wide fanout
+  // of the record bus starts from flops. Decodes are at least three cycles
+  // apart (IDLE and FETCH lie between them), so the next read of any record
+  // already sees the update.
+  logic       write_back;
+  logic [5:0] write_back_index;
+  record_t    write_back_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_back <= 1'b0;
+      write_back_index <= '0;
+      write_back_record <= '0;
+    end else begin
+      write_back <= record_write && !clear_all;
+      write_back_index <= index;
+      write_back_record <= next;
+    end
+  end
+
+  // Records
   for (genvar m = 0; m < 63; m++) begin : g_member
-    logic member_clk;
-
-    ddc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (clear_all || (record_write && index == 6'(m))),
-      .scan_en   (scan_en),
-      .gated_clk (member_clk)
-    );
-
+    logic    record_enable;
     record_t record;
 
-    always_ff @(posedge member_clk or negedge rst_n) begin
+    assign record_enable = clear_all || (write_back && write_back_index == 6'(m));
+
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         record <= '0;
-      end else begin
-        record <= clear_all ? '0 : next;
+      end else if (record_enable) begin
+        record <= clear_all ? '0 : write_back_record;
       end
     end
 

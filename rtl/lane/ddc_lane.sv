@@ -20,7 +20,10 @@ module ddc_lane (
   input  logic [15:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [15:0] cfg_rdata,
+  // Scan enable is connected at placement
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        scan_mode,
   input  logic [1:0]  scan_in,
   output logic [1:0]  scan_out
@@ -30,6 +33,23 @@ module ddc_lane (
   logic lane_reset_n;
   logic flush_reset_n;
   logic lane_running;
+
+  // The partition keeps only 1.5 ns of the core_rst_n path, too little for
+  // its fanout, so we re-time it in one flop at the port and drive every
+  // core reset from that. It still asserts at once and releases one core_clk
+  // edge later, and the top delays its own core resets by the same stage.
+  logic core_reset_stage;
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_stage <= 1'b0;
+    end else begin
+      core_reset_stage <= 1'b1;
+    end
+  end
+
+  assign core_reset_n = scan_mode ? core_rst_n : core_reset_stage;
 
   ddc_rst_sync u_lane_reset (
     .clk       (lane_clk),
@@ -43,7 +63,7 @@ module ddc_lane (
   // every slot.
   logic flush_reset_pin_n;
 
-  assign flush_reset_pin_n = lane_rst_n & core_rst_n;
+  assign flush_reset_pin_n = lane_rst_n & core_reset_n;
 
   ddc_rst_sync u_flush_reset (
     .clk       (lane_clk),
@@ -67,7 +87,7 @@ module ddc_lane (
 
   time_sync u_time_sync (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_reset_n),
     .time_gray    (time_gray),
     .lane_clk     (lane_clk),
     .lane_reset_n (lane_reset_n),
@@ -159,7 +179,6 @@ module ddc_lane (
   mfi_extract u_mfi_extract (
     .clk          (lane_clk),
     .reset_n      (lane_reset_n),
-    .scan_en      (scan_en),
     .map_valid    (map_valid),
     .map_member   (map_member),
     .map_type     (map_type),
@@ -193,7 +212,7 @@ module ddc_lane (
     .write_entry   (entry),
     .write_full    (ebuf_full),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_reset_n),
     .lane_running  (lane_running),
     .read_ready    (read_ready),
     .read_take     (read_take),
@@ -205,8 +224,7 @@ module ddc_lane (
 
   assembler u_assembler (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .rst_n         (core_reset_n),
     .lane_running  (lane_running),
     .read_ready    (read_ready),
     .read_take     (read_take),
@@ -222,8 +240,7 @@ module ddc_lane (
   // Configuration
   lane_cfg u_lane_cfg (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .scan_en       (scan_en),
+    .core_rst_n    (core_reset_n),
     .lane_running  (lane_running),
     .cfg_req       (cfg_req),
     .cfg_wr        (cfg_wr),

@@ -1,13 +1,13 @@
 // Lane configuration and status.
 // The configuration words live in core_clk. Requests that the lane must
 // see or answer cross by a four-phase handshake, and the lane reads the held
-// request and the registers it needs only while the request is high. After
-// a lane reset the core side first sends a reload, which copies LANE_CTRL
-// and the slot enables into the lane.
+// request and the registers it needs only while the request is high. The
+// lane copies the held request into its own registers first and decodes it
+// from there. After a lane reset the core side first sends a reload, which
+// copies LANE_CTRL and the slot enables into the lane.
 module lane_cfg (
   input  logic             core_clk,
   input  logic             core_rst_n,
-  input  logic             scan_en,
   input  logic             lane_running,
   input  logic             cfg_req,
   input  logic             cfg_wr,
@@ -144,6 +144,8 @@ module lane_cfg (
   logic [7:0]  xfer_addr;
   logic        xfer_arm;
   logic [11:0] xfer_target;
+  logic        xfer_slot_on;
+  logic [5:0]  xfer_slot_member;
   logic [1:0]  xfer_area;
   logic [5:0]  xfer_word;
   logic        slot_write;
@@ -156,6 +158,12 @@ module lane_cfg (
     .q     (hand_ack)
   );
 
+  // A write to an enabled slot may disable it but keeps its member.
+  logic [5:0] member_written;
+
+  assign member_written = slot_was_on ? member_of_slot : request_data[5:0];
+  assign xfer_area = xfer_addr[7:6];
+  assign xfer_word = xfer_addr[5:0];
   assign start_reload = state == IDLE && reload_pending && lane_running;
   assign start_request = state == IDLE && !start_reload && request && !taken;
   assign slot_write = start_request && request_write && area == AREA_SLOT && word_exists;
@@ -174,6 +182,8 @@ module lane_cfg (
       xfer_addr <= '0;
       xfer_arm <= 1'b0;
       xfer_target <= '0;
+      xfer_slot_on <= 1'b0;
+      xfer_slot_member <= '0;
       lane_ctrl_core <= '0;
       overflowed <= 1'b0;
     end else begin
@@ -204,6 +214,8 @@ module lane_cfg (
               xfer_addr <= request_addr;
               xfer_arm <= request_data[15];
               xfer_target <= request_data[11:0];
+              xfer_slot_on <= request_data[15];
+              xfer_slot_member <= member_written;
               hand_request <= 1'b1;
               state <= LANE;
             end else begin
@@ -242,30 +254,19 @@ module lane_cfg (
     end
   end
 
-  // Slot registers, one clock gate per slot
-  // A write to an enabled slot may disable it but keeps its member.
-  logic [5:0] member_written;
-
-  assign member_written = slot_was_on ? member_of_slot : request_data[5:0];
-
+  // Slot registers
   for (genvar s = 0; s < 63; s++) begin : g_slot
-    logic slot_clk;
-
-    ddc_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (slot_write && word == 6'(s)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk)
-    );
-
+    logic       slot_load;
     logic       slot_on;
     logic [5:0] member;
 
-    always_ff @(posedge slot_clk or negedge core_rst_n) begin
+    assign slot_load = slot_write && word == 6'(s);
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         slot_on <= 1'b0;
         member <= '0;
-      end else begin
+      end else if (slot_load) begin
         slot_on <= request_data[15];
         member <= member_written;
       end
@@ -276,20 +277,29 @@ module lane_cfg (
   end
 
   // Lane side of the handshake
-  // The lane reads xfer_*, lane_ctrl_core and the slot registers only while the
-  // synchronised request is high, and the core side holds them until the
-  // acknowledge returns.
+  // The core side holds xfer_*, lane_ctrl_core and the slot registers until
+  // the acknowledge returns. The lane copies xfer_* in the cycle it first
+  // sees the synchronised request and decodes only the copy, so that every
+  // path from the core side ends on a flop. The slot's new enable and member
+  // travel with the request for the same reason.
   typedef enum logic [1:0] {
     LANE_IDLE,
+    LANE_LOAD,
     LANE_OP,
     LANE_ACK
   } lane_state_t;
 
   lane_state_t lane_state;
   logic        lane_request;
-  logic        xfer_slot_exists;
-  logic        xfer_slot_on;
-  logic [5:0]  xfer_slot_member;
+  logic        held_reload;
+  logic        held_write;
+  logic [1:0]  held_area;
+  logic [5:0]  held_word;
+  logic        held_arm;
+  logic [11:0] held_target;
+  logic        held_slot_on;
+  logic [5:0]  held_slot_member;
+  logic        held_slot_exists;
   logic        slot_change;
 
   ddc_sync2 u_request_sync (
@@ -299,39 +309,52 @@ module lane_cfg (
     .q     (lane_request)
   );
 
-  assign xfer_area = xfer_addr[7:6];
-  assign xfer_word = xfer_addr[5:0];
-  assign xfer_slot_exists = xfer_word != 6'd63;
-
-  always_comb begin
-    xfer_slot_on = 1'b0;
-    xfer_slot_member = '0;
-    if (xfer_slot_exists) begin
-      xfer_slot_on = slot_on_core[xfer_word];
-      xfer_slot_member = slot_member[xfer_word];
+  // Request copy
+  always_ff @(posedge lane_clk or negedge flush_reset_n) begin
+    if (!flush_reset_n) begin
+      held_reload <= 1'b0;
+      held_write <= 1'b0;
+      held_area <= '0;
+      held_word <= '0;
+      held_arm <= 1'b0;
+      held_target <= '0;
+      held_slot_on <= 1'b0;
+      held_slot_member <= '0;
+    end else if (lane_state == LANE_IDLE && lane_request) begin
+      held_reload <= xfer_reload;
+      held_write <= xfer_write;
+      held_area <= xfer_area;
+      held_word <= xfer_word;
+      held_arm <= xfer_arm;
+      held_target <= xfer_target;
+      held_slot_on <= xfer_slot_on;
+      held_slot_member <= xfer_slot_member;
     end
   end
 
+  // Request decode
+  assign held_slot_exists = held_word != 6'd63;
+
   always_comb begin
     slot_change = 1'b0;
-    if (xfer_slot_exists) begin
-      slot_change = xfer_slot_on != slot_enable[xfer_word];
+    if (held_slot_exists) begin
+      slot_change = held_slot_on != slot_enable[held_word];
     end
   end
 
   always_comb begin
     op_code = OP_READ;
-    op_member = xfer_word;
-    if (xfer_area == AREA_SLOT) begin
-      op_code = xfer_slot_on ? OP_ENABLE : OP_DISABLE;
-      op_member = xfer_slot_member;
-    end else if (xfer_area == AREA_MEMBER_CTRL && xfer_write) begin
+    op_member = held_word;
+    if (held_area == AREA_SLOT) begin
+      op_code = held_slot_on ? OP_ENABLE : OP_DISABLE;
+      op_member = held_slot_member;
+    end else if (held_area == AREA_MEMBER_CTRL && held_write) begin
       op_code = OP_ARM;
     end
   end
 
-  assign op_arm = xfer_arm;
-  assign op_target = xfer_target;
+  assign op_arm = held_arm;
+  assign op_target = held_target;
 
   always_ff @(posedge lane_clk or negedge flush_reset_n) begin
     if (!flush_reset_n) begin
@@ -345,20 +368,23 @@ module lane_cfg (
       case (lane_state)
         LANE_IDLE: begin
           if (lane_request) begin
-            lane_state <= LANE_ACK;
-            lane_ack <= 1'b1;
-            if (!xfer_reload && xfer_area == AREA_LANE) begin
-              if (xfer_word == WORD_PARITY) begin
-                parity_clear <= xfer_write;
-                lane_rdata <= parity_count;
-              end else begin
-                lane_rdata <= {15'd0, frame_locked};
-              end
-            end else if (!xfer_reload && (xfer_area != AREA_SLOT || slot_change)) begin
-              lane_state <= LANE_OP;
-              lane_ack <= 1'b0;
-              op_valid <= 1'b1;
+            lane_state <= LANE_LOAD;
+          end
+        end
+        LANE_LOAD: begin
+          lane_state <= LANE_ACK;
+          lane_ack <= 1'b1;
+          if (!held_reload && held_area == AREA_LANE) begin
+            if (held_word == WORD_PARITY) begin
+              parity_clear <= held_write;
+              lane_rdata <= parity_count;
+            end else begin
+              lane_rdata <= {15'd0, frame_locked};
             end
+          end else if (!held_reload && (held_area != AREA_SLOT || slot_change)) begin
+            lane_state <= LANE_OP;
+            lane_ack <= 1'b0;
+            op_valid <= 1'b1;
           end
         end
         LANE_OP: begin
@@ -366,7 +392,7 @@ module lane_cfg (
             op_valid <= 1'b0;
             lane_ack <= 1'b1;
             lane_state <= LANE_ACK;
-            lane_rdata <= xfer_area == AREA_MEMBER_CTRL ? op_ctrl : op_state;
+            lane_rdata <= held_area == AREA_MEMBER_CTRL ? op_ctrl : op_state;
           end
         end
         default: begin
@@ -384,10 +410,10 @@ module lane_cfg (
   logic       copy_ctrl;
   logic       copy_slot;
 
-  assign copy_all = lane_state == LANE_IDLE && lane_request && xfer_reload;
-  assign copy_ctrl = lane_state == LANE_IDLE && lane_request && !xfer_reload && xfer_area == AREA_LANE
-                     && xfer_word == WORD_LANE_CTRL && xfer_write;
-  assign copy_slot = lane_state == LANE_OP && op_done && xfer_area == AREA_SLOT;
+  assign copy_all = lane_state == LANE_LOAD && held_reload;
+  assign copy_ctrl = lane_state == LANE_LOAD && !held_reload && held_area == AREA_LANE
+                     && held_word == WORD_LANE_CTRL && held_write;
+  assign copy_slot = lane_state == LANE_OP && op_done && held_area == AREA_SLOT;
 
   always_ff @(posedge lane_clk or negedge flush_reset_n) begin
     if (!flush_reset_n) begin
@@ -400,7 +426,7 @@ module lane_cfg (
       if (copy_all) begin
         slot_enable <= slot_on_core;
       end else if (copy_slot) begin
-        slot_enable[xfer_word] <= xfer_slot_on;
+        slot_enable[held_word] <= held_slot_on;
       end
     end
   end

@@ -1,5 +1,5 @@
 // Per-member lane state: overhead, MFI lock, arming and buffer entries.
-// Each member's record sits in flip-flops behind its own clock gate and is
+// Each member's record sits in flip-flops with its own load enable and is
 // read, updated and written back in the cycle its byte arrives. A J1 or V5
 // becomes a marker entry with the time stamp, the next two overhead bytes
 // carry the MFI, and payload bytes are written only while the member is
@@ -8,7 +8,6 @@
 module mfi_extract (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        scan_en,
   input  logic        map_valid,
   input  logic [5:0]  map_member,
   input  logic [1:0]  map_type,
@@ -265,23 +264,17 @@ module mfi_extract (
     end
   end
 
-  // Records, one clock gate per member
+  // Records
   for (genvar m = 0; m < 63; m++) begin : g_member
-    logic member_clk;
-
-    ddc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (record_write && index == 6'(m)),
-      .scan_en   (scan_en),
-      .gated_clk (member_clk)
-    );
-
+    logic    record_enable;
     record_t record;
 
-    always_ff @(posedge member_clk or negedge reset_n) begin
+    assign record_enable = record_write && index == 6'(m);
+
+    always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         record <= '0;
-      end else begin
+      end else if (record_enable) begin
         record <= next;
       end
     end
