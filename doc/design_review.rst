@@ -79,7 +79,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - Passed in the cycle model with its fault switch (models-1), and the 60 us stall in run vc12 of bench-2 returns every page.
    * - R14. A VC-12 MFI is complete only at N2, 250 us into the multiframe, so a start or command posted before then picks a boundary that has already begun. The member is armed too late and the group times out, and a remove misses its boundary.
      - high
-     - The boundary is at least two multiframes past the newest MFI seen, rounded up to a word boundary. The block confirms that every lane is armed and that the rounds have not passed it, or chooses again.
+     - A group start's target is two multiframes past the newest MFI seen, and an LCAS command's boundary four, rounded up to a word boundary, so that adds posted one after another still share it (two adds posted together first got boundaries 344 and 356). The block confirms that every lane is armed and that the rounds have not passed it, or chooses again.
      - Group starts and commands posted just before and just after N2 of a VC-12 group, each releasing or completing at the first try.
      - Rule built. No bench run posts a start or command around N2 yet.
    * - R15. The deframer output budget of 5.045 ns counts from the clock at the block port, but the link registers balanced to 4.9 ns of insertion leave 0.145 ns for the register and the output buffer.

@@ -190,15 +190,17 @@ Address  Register         Type Fields
 Commands
 ~~~~~~~~
 
-A write to CMD posts a command when CMD_STATUS shows not busy, and is
-ignored while busy. The command clears done and refused and sets busy. For
-a group that is not running an add or remove applies at once. For an enabled group the
-block picks a boundary MFI at least two multiframes past the newest MFI seen
-from any member of the group, the new one included, rounded up to a word
-boundary. The lanes arm added members for it, the rounds change their
-sequence list when they reach it. Busy drops when the command is
-scheduled, with the boundary in [19:8], and done is set when it applies.
-Commands for one boundary apply together. Refusal reasons:
+A write to CMD posts a command when CMD_STATUS shows not busy, and is ignored
+while busy. The command clears done and refused and sets busy. For a group
+that is not running an add or remove applies at once. For an enabled group the
+block picks a boundary MFI four multiframes past the newest MFI seen from any
+member of the group, the new one included, rounded up to a word boundary. The
+lanes arm added members for it, the rounds change their sequence list when
+they reach it. A later add joins that boundary while its member's lane has not
+reached it, and a later remove joins while the boundary is at least two
+multiframes past the newest MFI. Busy drops when the command is scheduled,
+with the boundary in [19:8], and done is set when it applies. Commands for one
+boundary apply together. Refusal reasons:
 
 ===== =======================================================================
 Code  Reason
@@ -248,7 +250,7 @@ in ``core_clk`` and registered at both ends.
 ===================== === ======================================================
 Port                  Dir Description
 ===================== === ======================================================
-``core_rst_n``        in  Core reset, already synchronised at the top
+``core_rst_n``        in  Core reset, synchronised at the top and re-timed
 ``time_gray[15:0]``   in  Time base, Gray code, one step per 16 core cycles
 ``pw_valid``          out Pool write stream: an entry is offered
 ``pw_ready``          in  The top takes the entry

@@ -460,7 +460,12 @@ exception: a round read and a word write of one member may follow each
 other, and the older one's descriptor write is then merged into the younger
 one's descriptor in its decide stage. Operations of different members need
 no forwarding. The cycle model checks the strict wait only, so the merge is
-covered by the testbench alone.
+covered by the testbench alone. The descriptor's read data goes into the
+decide stage's registers with only that merge in front of it, and the page
+table and pool read addresses are formed in the decide stage, because the
+256x48's clock-to-output of about 5.3 ns leaves too little of the cycle for
+address logic. A round read therefore goes to its bank from the same stage
+as a word write.
 
 Splice
 ~~~~~~
@@ -656,19 +661,27 @@ against the group's reference and the admission rule below is applied.
 Boundary choice
 ~~~~~~~~~~~~~~~
 
-The boundary ``B`` is at least two multiframes past the newest MFI seen from
-any member of the group, the new member included, rounded up to a word
-boundary (R14). The newest MFI comes from the leading member, which every
-other member follows, and it is known only once its marker is complete. The
-margin between choosing ``B`` and the leading member reaching it is therefore:
+The boundary ``B`` of a new set is four multiframes past the newest MFI seen
+from any member of the group, the new member's marker included, rounded up to
+a word boundary. Two of the four multiframes cover an MFI that is known only
+late in its multiframe (R14), and a group start, which has no set to join,
+takes its target ``T`` two multiframes past. The other two let more adds join
+the set. Each add waits for its own member's next marker, so an add posted
+just after the previous one was scheduled sees an MFI one step later, and with
+``B`` at ``n + 4`` the second, third and fourth adds on the leading lane see
+at most ``n + 3`` and join. A remove waits for no marker and joins a set while
+its boundary is still at least two multiframes past the newest MFI. The newest
+MFI comes from the leading member, which every other member follows, and it is
+known only once its marker is complete. The margin between choosing ``B`` and
+the leading member reaching it is therefore:
 
 ========== ============ ======================= ================= =================
 Type       MFI step     MFI known at the top    ``B`` after n     Margin
 ========== ============ ======================= ================= =================
-VC-4, VC-3 125 us       27.8 us after J1 (C2)   n + 2 or n + 3    >= 125 - 27.8
-                                                (even)            = 97 us
-VC-12      500 us       250 us after V5 (N2)    n + 2             >= 500 - 250
-                                                                  = 250 us
+VC-4, VC-3 125 us       27.8 us after J1 (C2)   n + 4 or n + 5    >= 3 x 125 - 27.8
+                                                (even)            = 347 us
+VC-12      500 us       250 us after V5 (N2)    n + 4             >= 3 x 500 - 250
+                                                                  = 1250 us
 ========== ============ ======================= ================= =================
 
 With the first boundary past ``n`` instead, a VC-12 command posted between

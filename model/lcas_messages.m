@@ -365,7 +365,7 @@ begin
       end;
     end;
   end;
-  return plus(newest, 2);
+  return plus(newest, 4);
 end;
 
 -------------------------------------------------------------------------------

@@ -16,8 +16,9 @@
 -- refill takes the head's link in the cycle of its table read instead of one
 -- cycle later, which nothing can observe because no write touches the head's
 -- link in between. The pool is reduced to the sequence number of each word. It
--- is written at C and read at B, two cycles earlier than the banks behind
--- their input registers do both, so reads and writes keep their order. The
+-- is written at C and read at B. page_mgr sends round reads from C, one cycle
+-- later, but entries are at least two cycles apart, so reads and writes of
+-- different entries keep the same order in both. The
 -- pool and the table hold no stale values: a word is cleared when it is read
 -- or its page is freed, and a link when its page leaves the free list or
 -- becomes the tail, so a read of one of them is an error. Requests are not

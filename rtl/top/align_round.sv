@@ -14,7 +14,6 @@ module align_round #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
 
   input  logic [NUM_GROUPS-1:0]      candidate,
   input  logic [NUM_GROUPS-1:0]      candidate_deep,
@@ -98,6 +97,10 @@ module align_round #(
   logic [1:0]      buffer_head;
   logic [1:0]      buffer_tail;
   logic [2:0]      buffer_count;
+  logic            load_direct;
+  logic            buffer_push;
+  logic            buffer_pop;
+  logic [63:0]     load_data;
 
   logic        sending;
   logic [7:0]  words_left;
@@ -279,7 +282,9 @@ module align_round #(
   // Words arrive in request order and pass through a four-word buffer, so
   // they belong to the oldest slot that is not loaded yet. The buffer holds
   // words only while that slot waits for a half, and a waiting slot has at
-  // most four members.
+  // most four members. A word that finds the buffer empty and its slot
+  // placed is loaded in the cycle it arrives, which saves the cycle the pool
+  // read spends behind the descriptor register.
   always_comb begin
     if (!slot_loaded[0]) begin
       load_slot = 2'd0;
@@ -290,7 +295,11 @@ module align_round #(
     end
   end
 
-  assign load_valid = buffer_count != 3'd0 && slot_placed[load_slot];
+  assign load_valid = (buffer_count != 3'd0 || rr_data_valid) && slot_placed[load_slot];
+  assign load_direct = load_valid && buffer_count == 3'd0;
+  assign load_data = buffer_count == 3'd0 ? rr_data : buffer_data[buffer_head];
+  assign buffer_push = rr_data_valid && !load_direct;
+  assign buffer_pop = load_valid && !load_direct;
   assign load_last = load_valid && received + 7'd1 == slot_count[load_slot];
 
   assign load_group = slot_group[load_slot];
@@ -301,18 +310,18 @@ module align_round #(
       buffer_tail <= '0;
       buffer_count <= '0;
     end else begin
-      if (rr_data_valid) begin
+      if (buffer_push) begin
         buffer_tail <= buffer_tail + 2'd1;
       end
-      if (load_valid) begin
+      if (buffer_pop) begin
         buffer_head <= buffer_head + 2'd1;
       end
-      buffer_count <= buffer_count + 3'(rr_data_valid) - 3'(load_valid);
+      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rr_data_valid) begin
+    if (buffer_push) begin
       buffer_data[buffer_tail] <= rr_data;
     end
   end
@@ -463,10 +472,9 @@ module align_round #(
   align_stage u_stage (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .load_valid (load_valid),
     .load_row   ({slot_base[load_slot] | received[5], received[4:0]}),
-    .load_data  (buffer_data[buffer_head]),
+    .load_data  (load_data),
     .emit_start (emit_start),
     .emit_base  (slot_base[0]),
     .emit_count (slot_count[0]),

@@ -8,7 +8,6 @@
 module align_stage (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        load_valid,
   input  logic [5:0]  load_row,
@@ -154,7 +153,7 @@ module align_stage (
     end
   end
 
-  // row clock enables
+  // row enables
   always_comb begin
     for (int r = 0; r < 64; r++) begin
       row_enable[r] = load_valid && load_row == 6'(r);
@@ -166,35 +165,32 @@ module align_stage (
     end
   end
 
-  // Rows are clock gated because each cycle changes at most five of them.
-  // They hold no reset, a round always loads every row it reads.
+  // Rows hold no reset, because a round always loads every row it reads.
+  // Each cycle changes at most five rows, so synthesis gates their clocks
+  // from the enables.
   for (genvar r = 0; r < 64; r++) begin : g_row
-    logic        row_clk;
     logic [63:0] value;
-
-    ddc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (row_enable[r]),
-      .scan_en   (scan_en),
-      .gated_clk (row_clk)
-    );
 
     if (r % 32 < 3) begin : g_small
       localparam int SMALL = (r / 32) * 3 + r % 32;
 
-      always_ff @(posedge row_clk) begin
-        if (load_valid && load_row == 6'(r)) begin
-          value <= load_data;
-        end else begin
-          value <= value << (8 * shift_count[SMALL]);
+      always_ff @(posedge clk) begin
+        if (row_enable[r]) begin
+          if (load_valid && load_row == 6'(r)) begin
+            value <= load_data;
+          end else begin
+            value <= value << (8 * shift_count[SMALL]);
+          end
         end
       end
     end else begin : g_large
-      always_ff @(posedge row_clk) begin
-        if (load_valid && load_row == 6'(r)) begin
-          value <= load_data;
-        end else begin
-          value <= value << 8;
+      always_ff @(posedge clk) begin
+        if (row_enable[r]) begin
+          if (load_valid && load_row == 6'(r)) begin
+            value <= load_data;
+          end else begin
+            value <= value << 8;
+          end
         end
       end
     end

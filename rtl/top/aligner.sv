@@ -10,7 +10,6 @@ module aligner #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
   input  logic [15:0]                time_bin,
 
   // page manager: round reads
@@ -304,7 +303,6 @@ module aligner #(
   ) u_round (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .candidate      (candidate),
     .candidate_deep (candidate_deep),
     .group_head     (group_head),

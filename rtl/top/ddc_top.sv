@@ -57,14 +57,30 @@ module ddc_top #(
 );
 
   // Core reset
+  logic core_partition_rst_n;
+  logic core_reset_stage;
   logic core_reset_n;
 
   ddc_rst_sync u_core_rst_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_reset_n)
+    .rst_n_out (core_partition_rst_n)
   );
+
+  // Each partition re-times the reset in one flop at its port. The top's
+  // registers take it through one flop too, so that all core registers
+  // leave reset in the same cycle. Scan mode bypasses the flop from the pin,
+  // as it does the synchroniser.
+  always_ff @(posedge core_clk or negedge core_partition_rst_n) begin
+    if (!core_partition_rst_n) begin
+      core_reset_stage <= 1'b0;
+    end else begin
+      core_reset_stage <= 1'b1;
+    end
+  end
+
+  assign core_reset_n = scan_mode ? core_rst_n : core_reset_stage;
 
   // Lane pins as vectors
   logic [3:0][7:0] tbus_data;
@@ -113,7 +129,7 @@ module ddc_top #(
     .lane_clk   (lane_clk[0]),
     .lane_rst_n (lane_rst_n[0]),
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (core_partition_rst_n),
     .time_gray  (time_gray),
     .pw_valid   (pw_valid[0]),
     .pw_ready   (pw_ready[0]),
@@ -140,7 +156,7 @@ module ddc_top #(
     .lane_clk   (lane_clk[1]),
     .lane_rst_n (lane_rst_n[1]),
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (core_partition_rst_n),
     .time_gray  (time_gray),
     .pw_valid   (pw_valid[1]),
     .pw_ready   (pw_ready[1]),
@@ -167,7 +183,7 @@ module ddc_top #(
     .lane_clk   (lane_clk[2]),
     .lane_rst_n (lane_rst_n[2]),
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (core_partition_rst_n),
     .time_gray  (time_gray),
     .pw_valid   (pw_valid[2]),
     .pw_ready   (pw_ready[2]),
@@ -194,7 +210,7 @@ module ddc_top #(
     .lane_clk   (lane_clk[3]),
     .lane_rst_n (lane_rst_n[3]),
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (core_partition_rst_n),
     .time_gray  (time_gray),
     .pw_valid   (pw_valid[3]),
     .pw_ready   (pw_ready[3]),
@@ -536,7 +552,6 @@ module ddc_top #(
   ) u_aligner (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .scan_en         (scan_en),
     .time_bin        (time_bin),
     .rr_valid        (rr_valid),
     .rr_ready        (rr_ready),

@@ -124,6 +124,13 @@ module lcas_ctrl #(
 
   localparam logic [12:0] POOL_PAGES = 13'd112;
 
+  // A new boundary lies four multiframes past the newest MFI. Two cover an
+  // MFI that is complete only late in its multiframe, and two more let the
+  // next adds of a set join, since each waits for its own member's next
+  // marker and so sees an MFI one step later than the add before it.
+  localparam logic [11:0] LATE_MARGIN = 12'd2;
+  localparam logic [11:0] SET_MARGIN = 12'd4;
+
   // A marker of the added member must arrive within 1 ms (6480 steps),
   // which covers two VC-12 multiframes.
   localparam logic [15:0] MARKER_WAIT = 16'd6480;
@@ -146,10 +153,11 @@ module lcas_ctrl #(
     end
   endfunction
 
-  // two multiframes past, on a word boundary
-  function automatic logic [11:0] boundary_after(input logic [11:0] newest, input logic vc12);
+  // margin multiframes past, on a word boundary
+  function automatic logic [11:0] boundary_after(input logic [11:0] newest, input logic vc12,
+                                                 input logic [11:0] margin);
     logic [11:0] ahead;
-    ahead = newest + 12'd2;
+    ahead = newest + margin;
     if (vc12) begin
       boundary_after = {2'b00, ahead[9:0]};
     end else begin
@@ -484,7 +492,6 @@ module lcas_ctrl #(
   cmd_state_t  return_state;
   logic        applying;
   logic        cmd_vc12;
-  logic [11:0] member_mfi;
   logic [11:0] newest;
   logic [11:0] boundary;
   logic [7:0]  walk_member;
@@ -552,11 +559,13 @@ module lcas_ctrl #(
   assign slot_type = lane_mode[0] ? TYPE_VC4 : slot_tu12 ? TYPE_VC12 : TYPE_VC3;
 
   // An add joins the pending boundary while its own lane has not reached it,
-  // even if the group's newest MFI would give a later boundary now.
+  // even if the group's newest MFI would give a later boundary now. A
+  // remove joins while the boundary keeps the late margin.
   logic joins_pending;
 
-  assign joins_pending = cmd_operation == 2'd1 ? mfi_newer(pend_boundary, probe_mfi, cmd_vc12)
-                                               : !mfi_newer(boundary_after(newest, cmd_vc12), pend_boundary, cmd_vc12);
+  assign joins_pending = cmd_operation == 2'd1
+                         ? mfi_newer(pend_boundary, probe_mfi, cmd_vc12)
+                         : !mfi_newer(boundary_after(newest, cmd_vc12, LATE_MARGIN), pend_boundary, cmd_vc12);
 
   // Hold: the pending set's boundary, else an immediate edit. The hold
   // stays three cycles after the edit, so that the aligner sees the new
@@ -664,7 +673,6 @@ module lcas_ctrl #(
       cmd_boundary <= '0;
       status_scheduled <= 1'b0;
       cmd_vc12 <= 1'b0;
-      member_mfi <= '0;
       newest <= '0;
       boundary <= '0;
       walk_member <= '0;
@@ -833,11 +841,9 @@ module lcas_ctrl #(
           if (!cfg_result[12]) begin
             refuse(REASON_LANE);
           end else if (!enable_of_cmd) begin
-            member_mfi <= cfg_result[11:0];
             cfg_call(1'b0, 8'h00, 16'd0, C_ADD_LANE_MODE);
           end else begin
             marker_start <= time_bin;
-            member_mfi <= cfg_result[11:0];
             state <= C_ADD_MARKER;
           end
         end
@@ -913,9 +919,9 @@ module lcas_ctrl #(
             if (total_need + 13'(probe_need) > POOL_PAGES) begin
               refuse(REASON_POOL);
             end else begin
-              // newest so far: the new member and the round position
-              if (state_of_cmd == GROUP_RUNNING && mfi_newer(member_mfi, newest, cmd_vc12)) begin
-                newest <= cmd_vc12 ? {2'b00, member_mfi[9:0]} : member_mfi;
+              // newest so far: the new member's marker and the round position
+              if (state_of_cmd == GROUP_RUNNING && mfi_newer(probe_mfi, newest, cmd_vc12)) begin
+                newest <= cmd_vc12 ? {2'b00, probe_mfi[9:0]} : probe_mfi;
               end
               state <= C_WALK;
             end
@@ -966,7 +972,7 @@ module lcas_ctrl #(
 
         // at once, or at a boundary
         C_DECIDE: begin
-          boundary <= boundary_after(newest, cmd_vc12);
+          boundary <= boundary_after(newest, cmd_vc12, SET_MARGIN);
           if (!(enable_of_cmd && state_of_cmd == GROUP_RUNNING)) begin
             if (pend_any) begin
               state <= C_WAIT_PENDING;

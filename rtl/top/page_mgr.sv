@@ -335,15 +335,11 @@ module page_mgr #(
     end
   end
 
-  // Stage B: descriptor data, table and pool read addresses
-  logic [12:0] b_read_pointer;
-  logic [12:0] b_read_word;
-  logic [7:0]  b_table_addr;
-
-  assign b_read_pointer = desc_rdata[34:22];
-  assign b_table_addr = is_ring(b_read_pointer[12:10]) ? {1'b1, b_member[7:1]} : {1'b0, b_read_pointer[12:6]};
-  assign b_read_word = is_ring(b_read_pointer[12:10]) ? {3'b111, b_member, b_read_pointer[1:0]} : b_read_pointer;
-
+  // Stage B: descriptor data
+  // The descriptor output goes into stage C's registers with only the
+  // forwarding mux in front, because the macro's clock-to-output leaves too
+  // little of the cycle for address logic. The table and pool read addresses
+  // are formed in stage C.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
@@ -366,7 +362,6 @@ module page_mgr #(
       c_data <= '0;
       c_desc <= '0;
       c_table_read <= 1'b0;
-      c_table_addr <= '0;
       rr_next_valid <= 1'b0;
       rr_next_member <= '0;
     end else begin
@@ -380,7 +375,6 @@ module page_mgr #(
         c_desc <= desc_rdata;
       end
       c_table_read <= b_valid && (b_kind == KIND_ROUND || b_kind[2] && b_kind != KIND_WRITE);
-      c_table_addr <= b_table_addr;
       rr_next_valid <= b_valid && b_kind == KIND_ROUND;
       rr_next_member <= desc_rdata[15:8];
     end
@@ -405,11 +399,17 @@ module page_mgr #(
   logic        c_page_end;
   logic        c_ring_last;
   logic        c_link_write;
+  logic [12:0] c_read_word;
 
   assign c_write_pointer = c_desc[47:35];
   assign c_read_pointer = c_desc[34:22];
   assign c_write_ring = is_ring(c_write_pointer[12:10]);
   assign c_read_ring = is_ring(c_read_pointer[12:10]);
+
+  // table and pool read addresses
+  assign c_table_addr = c_read_ring ? {1'b1, c_member[7:1]} : {1'b0, c_read_pointer[12:6]};
+  assign c_read_word = c_read_ring ? {3'b111, c_member, c_read_pointer[1:0]} : c_read_pointer;
+
   assign c_idle = c_desc[1:0] == STATE_IDLE;
   assign c_ready = words_ready(c_write_pointer, c_read_pointer);
   assign c_word = c_valid && c_kind == KIND_WORD && !c_idle;
@@ -966,17 +966,17 @@ module page_mgr #(
     end
   end
 
-  // Pool command, a read from stage B in odd cycles or a write from stage C in even cycles
+  // Pool command from stage C, a round read or a word write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pool_enable <= '0;
       pool_write <= 1'b0;
       pool_addr <= '0;
       pool_wdata <= '0;
-    end else if (b_valid && b_kind == KIND_ROUND) begin
-      pool_enable <= 8'd1 << b_read_word[8:6];
+    end else if (c_valid && c_kind == KIND_ROUND) begin
+      pool_enable <= 8'd1 << c_read_word[8:6];
       pool_write <= 1'b0;
-      pool_addr <= {b_read_word[12:9], b_read_word[5:0]};
+      pool_addr <= {c_read_word[12:9], c_read_word[5:0]};
     end else if (c_pool_write) begin
       pool_enable <= 8'd1 << c_write_word[8:6];
       pool_write <= 1'b1;
@@ -987,27 +987,33 @@ module page_mgr #(
     end
   end
 
-  // Bank of each read in flight, to pick its data in stage F
-  logic [2:0] c_read_bank;
+  // Bank of each read in flight, to pick its data one cycle after stage F
   logic [2:0] d_read_bank;
   logic [2:0] e_read_bank;
   logic [2:0] f_read_bank;
+  logic [2:0] g_read_bank;
+  logic       g_round;
+  logic       g_filler;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_read_bank <= '0;
       d_read_bank <= '0;
       e_read_bank <= '0;
       f_read_bank <= '0;
+      g_read_bank <= '0;
+      g_round <= 1'b0;
+      g_filler <= 1'b0;
     end else begin
-      c_read_bank <= b_read_word[8:6];
-      d_read_bank <= c_read_bank;
+      d_read_bank <= c_read_word[8:6];
       e_read_bank <= d_read_bank;
       f_read_bank <= e_read_bank;
+      g_read_bank <= f_read_bank;
+      g_round <= f_valid && f_kind == KIND_ROUND;
+      g_filler <= f_filler;
     end
   end
 
-  // Outputs, one cycle after stage F
+  // Outputs, one cycle after stage F, and round data one cycle later
   logic [15:0] marker_time;
 
   assign marker_time = {time_bin[15:8] - {7'd0, f_aux[19:12] > time_bin[7:0]}, f_aux[19:12]};
@@ -1038,8 +1044,8 @@ module page_mgr #(
       exhaust_group <= '0;
       free_count <= '0;
     end else begin
-      rr_data_valid <= f_valid && f_kind == KIND_ROUND;
-      rr_data <= f_filler ? 64'd0 : pool_rdata[f_read_bank];
+      rr_data_valid <= g_round;
+      rr_data <= g_filler ? 64'd0 : pool_rdata[g_read_bank];
 
       op_done <= (f_valid && f_kind[2] && !(f_kind == KIND_READ && f_chain_return)) || (walk_done && !walk_splice);
       if (f_valid && f_kind[2]) begin
