@@ -266,18 +266,28 @@ module assembler (
   end
 
   // Pool write stream, driven from flops
-  // The output registers load whenever they are free, valid or not, so that
-  // pw_ready reaches them through a single gate and its buffer tree.
-  assign pw_free = !pw_valid || pw_ready;
+  // The output registers load only while they are empty, so pw_ready
+  // reaches pw_valid alone and none of the 72 data flops. A word then
+  // leaves at most every second cycle, which is also the rate at which the
+  // top takes entries from one lane.
+  assign pw_free = !pw_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_valid <= 1'b0;
+    end else if (pw_free) begin
+      pw_valid <= stage_valid;
+    end else if (pw_ready) begin
+      pw_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pw_kind <= PW_WORD;
       pw_member <= '0;
       pw_data <= '0;
     end else if (pw_free) begin
-      pw_valid <= stage_valid;
       pw_kind <= stage_kind;
       pw_member <= stage_member;
       pw_data <= stage_data;
