@@ -219,6 +219,43 @@ module ddc_top_tb;
     return {1'b0, row == 2 ? 8'h1B : 8'h00};
   endfunction
 
+  // Container position of the VC-12 byte that each lane launched last
+  int tu_slot [4];
+  int tu_offset [4];
+  int tu_mfi [4];
+
+  // VC-12 multiframes seen on the bus, per group: the newest MFI whose N2
+  // has been launched, and the newest that has reached the byte two before
+  // N2. watch_group gives the group a member was last added to, or -1.
+  localparam int OFFSET_N2 = 70;
+  localparam int OFFSET_BEFORE_N2 = 68;
+
+  int watch_group [4][63];
+  int tu_position [4][63];
+  int n2_label [GROUPS];
+  int near_n2_label [GROUPS];
+  int n2_seen [4][63];
+  int n2_count [4][63];
+
+  function automatic bit label_newer(int label, int than);
+    int step;
+    step = wrap(label - than, 1024);
+    return than < 0 || (step > 0 && step < 512);
+  endfunction
+
+  function automatic void vc12_track(int lane, int slot, int offset, int mfi);
+    int g;
+    tu_position[lane][slot] = offset;
+    if (offset == OFFSET_N2) n2_count[lane][slot]++;
+    g = watch_group[lane][slot];
+    if (g < 0) return;
+    if (offset == OFFSET_BEFORE_N2 && label_newer(mfi, near_n2_label[g])) near_n2_label[g] = mfi;
+    if (offset == OFFSET_N2) begin
+      if (label_newer(mfi, n2_label[g])) n2_label[g] = mfi;
+      n2_seen[lane][slot] = n2_label[g];
+    end
+  endfunction
+
   // {par, j1v1, spe, data} of bus byte `count`
   function automatic logic [10:0] bus_byte(int lane, int count);
     int n;
@@ -241,6 +278,7 @@ module ddc_top_tb;
     logic j1v1;
     logic [8:0] overhead;
     n = count + lane_start[lane];
+    tu_offset[lane] = -1;
     frame = n / FRAME_BYTES;
     position = n % FRAME_BYTES;
     row = position / 270;
@@ -283,6 +321,9 @@ module ddc_top_tb;
             container = frame * 35 + tu_byte - 1 + 140 - pointer[lane][slot];
             offset = container % 140;
             mfi = member_mfi(lane, slot, container / 140 - 1);
+            tu_slot[lane] = slot;
+            tu_offset[lane] = offset;
+            tu_mfi[lane] = mfi;
             if (offset == 0) begin
               data = 8'h0A;
               j1v1 = 1'b1;
@@ -390,6 +431,7 @@ module ddc_top_tb;
     always @(negedge lane_clk[i]) begin
       logic [10:0] bus;
       bus = bus_byte(i, count_q);
+      if (tu_offset[i] >= 0) vc12_track(i, tu_slot[i], tu_offset[i], tu_mfi[i]);
       if (injected < parity_inject[i] && count_q % 97 == 0) begin
         bus[10] = ~bus[10];
         injected++;
@@ -502,6 +544,7 @@ module ddc_top_tb;
   bit sb_synced [GROUPS];
   bit sb_resync_ok [GROUPS];
   int sb_syncs [GROUPS];
+  int sb_start_mfi [GROUPS];
   int sb_tolerated [GROUPS];
   int sb_rounds [GROUPS];
   longint sb_words [GROUPS];
@@ -712,6 +755,7 @@ module ddc_top_tb;
         sb_round[g] = 1;
         sb_synced[g] = 1'b1;
         sb_syncs[g]++;
+        sb_start_mfi[g] = mfi;
         sb_rounds[g]++;
         note($sformatf("group %0d aligned at MFI %0d with %0d members", g, mfi, tl_count));
         return 1;
@@ -905,8 +949,8 @@ module ddc_top_tb;
   endtask
 
   // Posts a command and returns once it is no longer busy. A refusal must
-  // match `reason` (0 for none). An accepted command to an enabled group is
-  // handed to the scoreboard with its boundary.
+  // match `reason` (0 for none, -1 for any outcome). An accepted command to
+  // an enabled group is handed to the scoreboard with its boundary.
   task automatic command_body(input int op, input int lane, input int slot, input int g, input int seq,
                               input bit enabled, input int reason);
     int member;
@@ -930,7 +974,12 @@ module ddc_top_tb;
     posted = $realtime;
     wait_not_busy(4.0e6);
     note($sformatf("%s member %0d group %0d sequence %0d: status 0x%08x after %0.1f us",
-                   op == OP_ADD ? "add" : "remove", member, g, seq, cmd_status, ($realtime - posted) / 1000.0));
+                   op == OP_ADD ? "add" : op == OP_REMOVE ? "remove" : "command", member, g, seq, cmd_status,
+                   ($realtime - posted) / 1000.0));
+    if (reason < 0) begin
+      if (cmd_status[0] === 1'b1) fail($sformatf("command 0x%0x on member %0d stays busy", op, member));
+      return;
+    end
     if (reason != 0) begin
       if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != reason)
         fail($sformatf("command on member %0d: expected refusal %0d, status 0x%08x", member, reason, cmd_status));
@@ -1067,6 +1116,30 @@ module ddc_top_tb;
     if (int'(data[15:8]) != members) fail($sformatf("group %0d lists %0d members, expected %0d", g, data[15:8], members));
     if (int'(data[23:16]) < loa_min || int'(data[23:16]) > loa_max)
       fail($sformatf("group %0d loss of alignment count %0d, expected %0d to %0d", g, data[23:16], loa_min, loa_max));
+  endtask
+
+  task automatic wait_member_active(input int lane, input int slot, input real limit_ns);
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    reg_read(ADDR_MEMBER_STATUS + 12'(member_number(lane, slot)), data);
+    while (data[13:12] !== 2'd2) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("member %0d never active, MEMBER_STATUS 0x%08x", member_number(lane, slot), data));
+        return;
+      end
+      #5000.0;
+      reg_read(ADDR_MEMBER_STATUS + 12'(member_number(lane, slot)), data);
+    end
+  endtask
+
+  // Paged bit and pages held, within the bounds that the lead gives
+  task automatic check_paged(input int lane, input int slot, input int pages_min, input int pages_max);
+    logic [31:0] data;
+    reg_read(ADDR_MEMBER_STATUS + 12'(member_number(lane, slot)), data);
+    if (data[14] !== (pages_max > 0) || int'(data[23:16]) < pages_min || int'(data[23:16]) > pages_max)
+      fail($sformatf("MEMBER_STATUS of %0d is 0x%08x, expected %0d to %0d pages held", member_number(lane, slot),
+                     data, pages_min, pages_max));
   endtask
 
   task automatic expect_group_loss(input int g);
@@ -1322,6 +1395,8 @@ module ddc_top_tb;
     expect_group(0, 4, 0, 0);
     expect_member(1, 0, 0, 0);
     expect_member(2, 0, 0, 3);
+    check_paged(0, 0, 16, 20);
+    check_paged(1, 0, 0, 0);
     print_free_pages("workload");
 
     // dfr_ready low for 1 us in every 100 us
@@ -1353,15 +1428,121 @@ module ddc_top_tb;
     print_free_pages("after_stall");
   endtask
 
+  function automatic int member_seq(int g, int member);
+    for (int i = 0; i < sb_count[g]; i++)
+      if (sb_member[g][i] == member) return sb_seq[g][i];
+    return -1;
+  endfunction
+
+  // Group start just before or just after the N2 that first shows a new MFI
+  // in the group (R14). The target must be at least two multiframes past the
+  // newest MFI that the top has seen, which is the new MFI less one before
+  // its N2 and the new MFI after it. The target may come later, because the
+  // aligner can choose it some time after the enable.
+  int start_least [GROUPS];
+
+  task automatic start_near_n2(input int g, input bit after);
+    int label;
+    if (!after) begin
+      label = near_n2_label[g];
+      wait (near_n2_label[g] != label);
+      label = near_n2_label[g];
+      enable_group(g);
+      if (n2_label[g] == label) fail($sformatf("group %0d: N2 of MFI %0d went out before the enable", g, label));
+      start_least[g] = wrap(label + 1, 1024);
+    end else begin
+      label = n2_label[g];
+      wait (n2_label[g] != label);
+      label = n2_label[g];
+      run_for(4000.0);
+      enable_group(g);
+      start_least[g] = wrap(label + 2, 1024);
+    end
+    note($sformatf("group %0d enabled %s the N2 of MFI %0d", g, after ? "after" : "before", label));
+  endtask
+
+  task automatic check_start(input int g);
+    int late;
+    late = wrap(sb_start_mfi[g] - start_least[g], 1024);
+    if (late >= 512) fail($sformatf("group %0d started at MFI %0d, before %0d", g, sb_start_mfi[g], start_least[g]));
+    else note($sformatf("group %0d started at MFI %0d, %0d after the earliest allowed", g, sb_start_mfi[g], late));
+  endtask
+
+  // Admission over an enabled and a disabled group (R12). Two members of
+  // lane 0 fall 80 container bytes (286 us) behind by a path change, so every
+  // other member leads them by more than four word times and needs two
+  // pages. Group 0 keeps the first of them and takes 30 more members, and
+  // is enabled. Group 4 is built from the second while disabled, and its
+  // 27th paged member would make 60 + 54 = 114 pages of 112.
+  task automatic test_admission();
+    int reference_a;
+    int reference_b;
+    int idle_count;
+    int idle [64];
+    int accepted;
+    int m;
+    int count;
+    logic [15:0] state;
+    reference_a = member_number(0, 4);
+    reference_b = member_number(0, 8);
+
+    // The jump comes after K4, so the lane's MFI check sees no payload byte
+    // in its place.
+    wait (tu_position[0][4] >= 106);
+    pointer[0][4] += 80;
+    pointer[0][8] += 80;
+    count = n2_count[0][8];
+
+    idle_count = 0;
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 63; s++) begin
+        m = member_number(i, s);
+        if ((s + i) % 4 != 0 || m == reference_a) continue;
+        command(OP_REMOVE, i, s, 0, member_seq(0, m), 1'b0, 0);
+        if (m != reference_b) begin
+          idle[idle_count] = m;
+          idle_count++;
+        end
+      end
+
+    // The repeated bytes bring one more N2 before the next V5, and the
+    // markers of both members follow the N2 after it.
+    wait (n2_count[0][8] >= count + 2);
+    run_for(10000.0);
+    lane_cfg_read(0, CFG_MEMBER_STATE + 4, state);
+    if (state[12] !== 1'b1 || state[15] !== 1'b1)
+      fail($sformatf("MEMBER_STATE of lane 0 slot 4 is 0x%04x after a path change, expected locked with a continuity error", state));
+
+    for (int k = 0; k < 30; k++)
+      command(OP_ADD, idle[k] / 64, idle[k] % 64, 0, 10 + k, 1'b0, 0);
+    print_free_pages("admission_first");
+    reg_write(ADDR_GROUP_CTRL, 32'h1);
+    command(OP_ADD, 0, 8, 4, 0, 1'b0, 0);
+    accepted = 0;
+    for (int k = 1; k <= 27; k++) begin
+      command(OP_ADD, idle[29 + k] / 64, idle[29 + k] % 64, 4, k, 1'b0, k < 27 ? 0 : 2);
+      if (cmd_status[2:0] == 3'b010) accepted++;
+    end
+    $display("FIGURE admission_second_accepted %0d", accepted);
+    print_free_pages("admission_second");
+    disable_group(0);
+  endtask
+
   // 4 x 63 VC-12 at full load in four groups across the lanes, small skew,
-  // equal pointers on lane 0, and one member per lane a multiframe ahead
+  // equal pointers on lane 0, and one member per lane a multiframe ahead.
+  // The groups start around their leader's N2 and a member is added just
+  // after it (R14), and admission is checked over two groups of 30 (R12).
   task automatic test_vc12();
     logic [31:0] pages_before;
     logic [31:0] pages_after;
+    logic [31:0] status;
+    int held;
     int next_seq [4];
     int g;
     longint words_before;
     real figure;
+    real start;
+    int seq;
     logic [15:0] state;
     lane_start = '{0, 200, 500, 800};
     lane_ppm = '{5.0, -5.0, 10.0, -10.0};
@@ -1386,10 +1567,19 @@ module ddc_top_tb;
       for (int i = 3; i >= 0; i--) begin
         g = (s + i) % 4;
         command(OP_ADD, i, s, g, next_seq[g], 1'b0, 0);
+        watch_group[i][s] = g;
         next_seq[g]++;
       end
-    for (int k = 0; k < 4; k++) enable_group(k);
+
+    // Each group's leader is the member at slot 5, a lane apart, so the four
+    // starts fit in one multiframe: lane 3 leads group 0, then lanes 2, 1, 0.
+    warm_end();
+    start_near_n2(0, 1'b0);
+    start_near_n2(3, 1'b1);
+    start_near_n2(2, 1'b0);
+    start_near_n2(1, 1'b1);
     for (int k = 0; k < 4; k++) wait_running(k, 4.0e6);
+    for (int k = 0; k < 4; k++) check_start(k);
     print_free_pages("vc12_start");
 
     words_before = 0;
@@ -1407,12 +1597,50 @@ module ddc_top_tb;
     ready_stall = 1'b1;
     run_for(60000.0);
     ready_stall = 1'b0;
-    run_for(2.2e6);
+    start = $realtime;
+
+    // Meanwhile member 9 of lane 0 leaves group 1 and is added again. Its
+    // N2 follows that of the group's leader (slot 5 of lane 0, one MFI ahead)
+    // by 12 bus bytes, so the add's boundary, four multiframes past the
+    // newest MFI, must count the leader's new MFI. The rounds trail the
+    // leader by a multiframe, so each command is done at most about 4.5
+    // multiframes (2.25 ms) after it is scheduled.
+    seq = member_seq(1, member_number(0, 9));
+    command(OP_REMOVE, 0, 9, 1, seq, 1'b1, 0);
+    wait_done(3.0e6);
+    command(OP_ADD, 0, 9, 1, seq, 1'b1, 0);
+    if (int'(cmd_status[19:8]) != wrap(n2_seen[0][9] + 4, 1024))
+      fail($sformatf("add after the leader's N2 got boundary %0d, expected %0d", cmd_status[19:8], wrap(n2_seen[0][9] + 4, 1024)));
+    wait_done(3.0e6);
+    if ($realtime - start < 2.2e6) run_for(2.2e6 - ($realtime - start));
     for (int k = 0; k < 4; k++) expect_group(k, 63, 0, 0);
-    reg_read(ADDR_FREE_PAGES, pages_after);
-    if (pages_after[7:0] != pages_before[7:0])
-      fail($sformatf("%0d pages free after the stall, %0d before", pages_after[7:0], pages_before[7:0]));
+
+    // Every member but the four leaders (slot 5) must be back in its ring.
+    // A leader is 17 words ahead and holds one page, or two while its writer
+    // has taken a new page and its reader is still in the old one, so the
+    // free count depends on where the leaders are in their pages. Instead the
+    // pages held and the free pages must add up to the pool, read again if
+    // a page moved in between.
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 63; s++) check_paged(i, s, s == 5 ? 1 : 0, s == 5 ? 2 : 0);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read(ADDR_FREE_PAGES, pages_after);
+      held = 0;
+      for (int i = 0; i < 4; i++) begin
+        reg_read(ADDR_MEMBER_STATUS + 12'(member_number(i, 5)), status);
+        held += int'(status[23:16]);
+      end
+      reg_read(ADDR_FREE_PAGES, status);
+      if (status[7:0] == pages_after[7:0]) break;
+    end
+    if (pages_after[15:8] != pages_before[15:8])
+      fail($sformatf("reserve %0d after the stall, %0d before", pages_after[15:8], pages_before[15:8]));
+    if (int'(pages_after[7:0]) + held != 112)
+      fail($sformatf("%0d pages free and %0d held by the leaders after the stall, expected 112 in all",
+                     pages_after[7:0], held));
     print_free_pages("vc12_end");
+    for (int k = 0; k < 4; k++) disable_group(k);
+    test_admission();
   endtask
 
   // VC-3 groups within and across lanes, a mixed TUG-3 lane, random
@@ -1527,8 +1755,22 @@ module ddc_top_tb;
     for (int p = 0; p < pend_count[0]; p++)
       if (pend_boundary[0][p] != boundary)
         fail($sformatf("adds posted together got boundaries %0d and %0d", boundary, pend_boundary[0][p]));
+
+    // refusals while the set is pending: a member and a sequence number of
+    // a pending add
+    command(OP_ADD, 3, 42, 0, 9, 1'b1, 3);
+    command(OP_ADD, 1, 21, 0, 5, 1'b1, 4);
+
+    // The remove waits for no marker, so the newest MFI is still the one
+    // the last add saw, at most two steps past the first add's n, and the
+    // remove joins the set at n + 4 or n + 5.
     command(OP_REMOVE, 2, 0, 0, 2, 1'b1, 0);
+    if (int'(cmd_status[19:8]) != boundary)
+      fail($sformatf("remove after the adds got boundary %0d, expected theirs, %0d", cmd_status[19:8], boundary));
     wait_done(4.0e6);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0000_0001, 32'h0000_0001);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0001);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0000_0001, 32'h0);
     run_for(50000.0);
     expect_group(0, 5, 0, 0);
     print_free_pages("lcas_five");
@@ -1537,22 +1779,35 @@ module ddc_top_tb;
     command(OP_REMOVE, 1, 0, 0, 1, 1'b1, 0);
     wait_done(4.0e6);
     command(OP_ADD, 1, 0, 0, 1, 1'b1, 0);
-    wait_done(4.0e6);
+    reg_expect(ADDR_CMD, 32'h030F_FFFF, {6'h0, 2'(OP_ADD), 4'h0, 6'd1, 6'd0, 8'(member_number(1, 0))});
+
+    // An add to the disabled group 1 waits until the pending set of group 0
+    // has applied, and then applies at once.
+    command(OP_ADD, 1, 21, 1, 0, 1'b0, 0);
+    wait_member_active(1, 0, 4.0e6);
     run_for(50000.0);
     expect_group(0, 5, 0, 0);
     print_free_pages("lcas_removed");
 
     // admission: 1.25 ms of lead fits, 8.75 ms does not
-    command(OP_ADD, 1, 21, 1, 0, 1'b0, 0);
     enable_group(1);
     wait_running(1, 3.0e6);
     command(OP_ADD, 1, 42, 1, 1, 1'b1, 0);
     wait_done(4.0e6);
     print_free_pages("lcas_admitted");
-    command(OP_ADD, 0, 42, 1, 2, 1'b1, 2);
+    command(OP_REMOVE, 1, 21, 0, 0, 1'b1, 3);
+
+    // A remove written while the add waits for its member's marker is
+    // ignored, so member 64 stays active.
+    reg_write(ADDR_CMD, {6'h0, 2'(OP_ADD), 4'h0, 6'd2, 6'd1, 8'(member_number(0, 42))});
+    reg_write(ADDR_CMD, {6'h0, 2'(OP_REMOVE), 4'h0, 6'd1, 6'd0, 8'(member_number(1, 0))});
+    wait_not_busy(4.0e6);
+    if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
+      fail($sformatf("add of 8.75 ms lead: expected refusal 2, status 0x%08x", cmd_status));
     run_for(200000.0);
     expect_group(0, 5, 0, 0);
     expect_group(1, 2, 0, 0);
+    expect_member(1, 0, 0, 1);
   endtask
 
   // Each lane reset alone in mid-traffic, removal of a member whose lane
@@ -1590,6 +1845,8 @@ module ddc_top_tb;
       reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h1 | (32'h10 << i));
       lane_cfg_read(i, CFG_MEMBER_STATE + 0, state);
       if (state !== 16'h0) fail($sformatf("MEMBER_STATE of lane %0d reads 0x%04x in reset", i, state));
+      lane_cfg_read(i, CFG_LANE_STATUS, state);
+      if (state[1] !== 1'b1) fail($sformatf("LANE_STATUS of lane %0d reads 0x%04x in reset", i, state));
       run_for(2000.0);
       @(negedge lane_clk[i]);
       lane_rst_n[i] = 1'b1;
@@ -1605,6 +1862,7 @@ module ddc_top_tb;
     run_for(50000.0);
     command(OP_REMOVE, 3, 42, 4, 3, 1'b1, 0);
     wait_done(4.0e6);
+    command(OP_ADD, 3, 42, 4, 3, 1'b1, 5);
 
     // register reset while a read waits for its acknowledge
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_0900);
@@ -1636,6 +1894,9 @@ module ddc_top_tb;
     lane_rst_n[3] = 1'b1;
     reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h0000_0001);
 
+    // out of reset the lane has lost its MFI lock
+    command(OP_ADD, 3, 42, 4, 3, 1'b1, 5);
+
     // the groups are disabled while the lanes lock again, then restart
     for (int k = 0; k < 5; k++) disable_group(k);
     lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
@@ -1645,27 +1906,73 @@ module ddc_top_tb;
     expect_group(4, 3, 1, 255);
   endtask
 
+  // Unused addresses, words and fields read 0, and writes to them and to
+  // read-only words change nothing
+  task automatic check_unused_addresses();
+    logic [15:0] state_old;
+    logic [15:0] state_new;
+    reg_expect(12'h007, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(12'h300, 32'hFFFF_FFFF, 32'h0);
+    reg_write(12'h007, 32'hFFFF_FFFF);
+    reg_expect(12'h007, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_GROUP_CTRL + 12'd20, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_MEMBER_STATUS + 12'd63, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(lane_cfg_address(0, 'h03), 32'hFFFF_FFFF, 32'h0);
+    reg_expect(lane_cfg_address(0, CFG_SLOT + 63), 32'hFFFF_FFFF, 32'h0);
+    reg_expect(lane_cfg_address(0, CFG_MEMBER_STATE + 63), 32'hFFFF_FFFF, 32'h0);
+    lane_cfg_write(0, CFG_SLOT + 63, 16'h8005);
+    reg_expect(lane_cfg_address(0, CFG_SLOT + 63), 32'hFFFF_FFFF, 32'h0);
+    lane_cfg_write(0, 'h03, 16'hFFFF);
+    reg_expect(lane_cfg_address(0, 'h03), 32'hFFFF_FFFF, 32'h0);
+    lane_cfg_read(0, CFG_MEMBER_STATE + 0, state_old);
+    lane_cfg_write(0, CFG_MEMBER_STATE + 0, ~state_old);
+    lane_cfg_read(0, CFG_MEMBER_STATE + 0, state_new);
+    if (state_new[12] !== state_old[12]) fail($sformatf("MEMBER_STATE of lane 0 changed by a write: 0x%04x to 0x%04x", state_old, state_new));
+  endtask
+
   // Core reset in mid-traffic, an access in the first cycle after it,
-  // and the block brought up again
+  // and the block brought up again. Before it, refusals of a lead the pool
+  // cannot hold (237 ms, on lane 2), of another type (a VC-3 on lane 3) and
+  // of a member that no slot names, and commands the Interface leaves
+  // undefined, which must not disturb the group.
   task automatic test_core_reset();
     logic [31:0] data;
     logic [15:0] slot;
     mfi_offset[0][0] = 700;
     mfi_offset[1][0] = 702;
-    lane_start = '{0, 1000, 0, 0};
+    mfi_offset[2][0] = 2600;
+    mfi_offset[3][0] = 701;
+    lane_vc4[3] = 1'b0;
+    lane_start = '{0, 1000, 300, 1500};
     lane_ppm = '{12.0, -12.0, 0.0, 0.0};
     bring_up();
-    lock_members('{0, 1}, '{0, 0}, 8.0e6);
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
     command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_2000);
     enable_group(0);
     wait_running(0, 3.0e6);
-    run_for(100000.0);
 
+    command(OP_ADD, 2, 0, 0, 2, 1'b1, 2);
+    command(OP_ADD, 3, 0, 0, 3, 1'b1, 6);
+    command(OP_ADD, 0, 50, 5, 0, 1'b0, 5);
+    command(3, 0, 1, 0, 4, 1'b1, -1);
+    command(OP_ADD, 2, 0, 20, 0, 1'b1, -1);
+    reg_write(ADDR_GROUP_CTRL + 12'd5, 32'h1);
+    reg_expect(ADDR_GROUP_STATUS + 12'd5, 32'h0000_FF03, 32'h0);
+    reg_write(ADDR_GROUP_CTRL + 12'd5, 32'h0);
+    check_unused_addresses();
+    expect_group(0, 2, 0, 0);
+    run_for(50000.0);
+
+    // The reset synchronisers are bypassed in scan mode, here while the
+    // core reset pin is low, so the block sees the same reset.
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    run_for(1000.0);
+    scan_mode = 1'b1;
+    run_for(500.0);
+    scan_mode = 1'b0;
+    run_for(500.0);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     sb_clear(0);
@@ -1767,15 +2074,18 @@ module ddc_top_tb;
     wait_running(0, 3.0e6);
 
     // lane 1 stops and its member is removed: filler rounds until the
-    // boundary, then one-member rounds, and the member is added again
+    // boundary, then one-member rounds. An add while the lane is stopped
+    // gets no marker and is refused, and once the lane runs again the
+    // member is added.
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_FFFF);
     lane_run[1] = 1'b0;
     run_for(20000.0);
     command(OP_REMOVE, 1, 0, 0, 1, 1'b1, 0);
     if (cmd_status[0] !== 1'b1) begin
-      wait_done(1.0e6);
+      wait_done(2.0e6);
       run_for(50000.0);
       expect_group(0, 1, count, count);
+      command(OP_ADD, 1, 0, 0, 1, 1'b1, 5);
       lane_run[1] = 1'b1;
       command(OP_ADD, 1, 0, 0, 1, 1'b1, 0);
       wait_done(2.0e6);
@@ -1802,6 +2112,20 @@ module ddc_top_tb;
     enable_group(0);
     wait_running(0, 3.0e6);
     run_for(100000.0);
+
+    // lane 1 loses its frame when the framing byte moves by 1000 bytes
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    reg_read(ADDR_GROUP_STATUS, data);
+    count = int'(data[23:16]);
+    sb_resync_ok[0] = 1'b1;
+    lane_start[1] += 1000;
+    run_for(200000.0);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0000_0008, 32'h0000_0008);
+    reg_read(ADDR_GROUP_STATUS, data);
+    if (int'(data[23:16]) == count) fail("no loss of alignment after lane 1 lost its frame");
+    lane_cfg_read(1, CFG_LANE_STATUS, state);
+    note($sformatf("lane 1 LANE_STATUS 0x%04x after the frame moved", state));
+    disable_group(0);
   endtask
 
   // Main sequence
@@ -1826,9 +2150,16 @@ module ddc_top_tb;
       for (int s = 0; s < 63; s++) begin
         mfi_offset[i][s] = 0;
         pointer[i][s] = 0;
+        watch_group[i][s] = -1;
+        tu_position[i][s] = -1;
+        n2_count[i][s] = 0;
       end
     end
-    for (int g = 0; g < GROUPS; g++) sb_clear(g);
+    for (int g = 0; g < GROUPS; g++) begin
+      sb_clear(g);
+      n2_label[g] = -1;
+      near_n2_label[g] = -1;
+    end
     dfr_ready = 1'b0;
     check_model_vectors();
     note($sformatf("test %s, core clock period %0.3f ns", test_name, core_period_ns));
