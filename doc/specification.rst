@@ -335,9 +335,14 @@ reference and takes every other member's latest marker against it:
    lead = (MFI - MFI of reference) x MFI step + (reference time - time)
 
 with an MFI step of 810 steps (125 us) for VC-4 and VC-3 and 3240 steps
-(500 us) for VC-12. The two latest markers lie less than one MFI step apart,
-so the 16-bit time difference never wraps, and the MFI difference is taken
-modulo the MFI range. A lead is therefore unambiguous up to half of 512 ms,
+(500 us) for VC-12 after reset. From then on each type's step is measured
+as the time between two markers with consecutive MFIs of one member of that
+type, the first one seen, which is replaced when its markers stop for 2.5 ms.
+A lead across a multiframe boundary therefore stays right when the line rate
+and the core clock are not in their nominal ratio, for example while a
+testbench runs the lanes on a faster clock. The two latest markers lie less
+than one MFI step apart, so the 16-bit time difference never wraps, and the
+MFI difference is taken modulo the MFI range. A lead is therefore unambiguous up to half of 512 ms,
 far beyond what the pool holds. A member whose lead comes out negative becomes
 the new reference.
 
@@ -507,8 +512,9 @@ group and of the group of the add, also when that group is still disabled:
 
 and refuses an add (reason 2) when the sum, the new member included, exceeds
 112. ``FREE_PAGES[15:8]`` shows the reserve, which is the number of paged
-members. Adding a member can change which member is slowest, so the leads of
-the whole group are taken as they would be with the new member.
+members of the enabled groups. Adding a member can change which member is
+slowest, so the leads of the whole group are taken as they would be with the
+new member.
 
 Counting the extra page for the largest group only is not enough (R12). Two
 VC-12 groups of 30 members leading by 40 words (1.18 ms) hold two pages each
@@ -558,6 +564,28 @@ At full VC-12 load at most 56 members can be paged at all, because each
 needs at least two pages. The table also shows the largest VC-4 lead: with one
 member ahead and the others level, ``ceil(L / 27.35 us) + 1 <= 112`` gives
 3.0 ms.
+
+Each group totals the needs of its members over windows of 4096 steps
+(632 us), longer than a VC-12 multiframe. A member counts once in a window,
+with its measured need at its first marker, or with the need it was admitted
+with when it is listed in that window. Its listing also adds that need to the
+group's last total, which admission reads, so the next add sees it at once. The last totals of the
+enabled groups are summed one group per cycle, and the total of the group of
+the add is added when that group is disabled. A removed member still counts
+until the window after next, which errs towards refusal.
+
+An add to a disabled group is checked first with an upper bound on its lead,
+so that it does not wait for a marker. The bound comes from the MFI that the
+lane reports in ``MEMBER_STATE`` before the slot scan. That multiframe began
+less than one MFI step before, and the reference's next marker is due within
+one step, so the lead is below ``(MFI + 1 - MFI of reference)`` MFI steps.
+VC-4 and VC-3 take one step more, because their markers arrive sooner than a
+scan of the lane's slots may end. If the bound fits, the member is listed
+with it and counted so until its own markers give the measured need. If not,
+the add waits for the member's next marker and is measured as an add to an
+enabled group. A group that has members but no reference yet, because none
+of their markers has arrived since they were listed, waits up to 1 ms for
+one.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -653,10 +681,12 @@ the boundary in ``CMD_STATUS[19:8]``, so that a second command can join the
 same boundary. Done is set when the boundary applies. A command for another
 group or another boundary waits until the scheduled set has applied.
 
-An add first waits for the new member's next marker, which gives its type,
-MFI lock and time (at most one VC-12 multiframe, and a member without a
-marker within 1 ms is refused with reason 5). Its lead is then measured
-against the group's reference and the admission rule below is applied.
+An add to an enabled group first waits for the new member's next marker,
+which gives its type, MFI lock and time (at most one VC-12 multiframe, and a
+member without a marker within 1 ms is refused with reason 5). Its lead is
+then measured against the group's reference and the admission rule above is
+applied. An add to a disabled group takes its type from the member's slot
+and its lead from the bound given under Capacity and admission.
 
 Boundary choice
 ~~~~~~~~~~~~~~~

@@ -180,7 +180,7 @@ module lcas_ctrl #(
   logic [5:0]  cmd_sequence;
   logic [1:0]  cmd_operation;
 
-  logic [12:0] total_need;
+  logic [12:0] admit_need;
   logic [8:0]  total_paged;
   logic        unused_bits;
 
@@ -193,6 +193,7 @@ module lcas_ctrl #(
   logic [PENDING-1:0][7:0] pend_member;
   logic [PENDING-1:0]      pend_add;
   logic [PENDING-1:0][5:0] pend_sequence;
+  logic [PENDING-1:0][6:0] pend_need;
   logic [PENDING-1:0]      pend_ready;
   logic [PENDING-1:0]      pend_locked;
   logic [PENDING-1:0]      pend_silent;
@@ -408,8 +409,14 @@ module lcas_ctrl #(
   logic [11:0] probe_mfi;
   logic [1:0]  probe_type;
   logic [15:0] probe_time;
+  logic        probe_bound;
   logic        probe_done;
   logic [6:0]  probe_need;
+  logic        probe_known;
+  logic        commit_valid;
+  logic [7:0]  commit_member;
+  logic [5:0]  commit_group;
+  logic [6:0]  commit_need;
   logic        clear_valid;
   logic [5:0]  clear_group;
 
@@ -433,11 +440,17 @@ module lcas_ctrl #(
     .probe_mfi     (probe_mfi),
     .probe_type    (probe_type),
     .probe_time    (probe_time),
+    .probe_bound   (probe_bound),
     .probe_done    (probe_done),
     .probe_need    (probe_need),
+    .probe_known   (probe_known),
+    .commit_valid  (commit_valid),
+    .commit_member (commit_member),
+    .commit_group  (commit_group),
+    .commit_need   (commit_need),
     .clear_valid   (clear_valid),
     .clear_group   (clear_group),
-    .total_need    (total_need),
+    .admit_need    (admit_need),
     .total_paged   (total_paged)
   );
 
@@ -453,6 +466,8 @@ module lcas_ctrl #(
     C_ADD_LANE_MODE,
     C_ADD_SLOT_READ,
     C_ADD_SLOT_CHECK,
+    C_ADD_BOUND,
+    C_ADD_BOUND_WAIT,
     C_ADD_MARKER,
     C_ADD_PROBE,
     C_ADD_PROBE_WAIT,
@@ -497,6 +512,7 @@ module lcas_ctrl #(
   logic [7:0]  walk_member;
   logic [6:0]  walk_left;
   logic [15:0] marker_start;
+  logic [6:0]  cmd_need;
   logic [3:0]  lane_mode;
   logic [5:0]  scan_slot;
   logic [4:0]  scan_index;
@@ -678,6 +694,7 @@ module lcas_ctrl #(
       walk_member <= '0;
       walk_left <= '0;
       marker_start <= '0;
+      cmd_need <= '0;
       lane_mode <= '0;
       scan_slot <= '0;
       scan_index <= '0;
@@ -686,6 +703,11 @@ module lcas_ctrl #(
       probe_mfi <= '0;
       probe_type <= '0;
       probe_time <= '0;
+      probe_bound <= 1'b0;
+      commit_valid <= 1'b0;
+      commit_member <= '0;
+      commit_group <= '0;
+      commit_need <= '0;
       clear_valid <= 1'b0;
       clear_group <= '0;
       edit_index <= '0;
@@ -715,6 +737,7 @@ module lcas_ctrl #(
       pend_member <= '0;
       pend_add <= '0;
       pend_sequence <= '0;
+      pend_need <= '0;
       pend_ready <= '0;
       pend_locked <= '0;
       pend_silent <= '0;
@@ -769,6 +792,7 @@ module lcas_ctrl #(
         probe_valid <= 1'b0;
       end
       clear_valid <= 1'b0;
+      commit_valid <= 1'b0;
 
       case (state)
         C_IDLE: begin
@@ -815,6 +839,7 @@ module lcas_ctrl #(
           newest <= query_mfi;
           walk_member <= head_of_cmd;
           walk_left <= count_of_cmd;
+          cmd_need <= '0;
           if (cmd_group >= 6'(NUM_GROUPS) || cmd_operation == 2'd0 || cmd_operation == 2'd3) begin
             refuse(REASON_MEMBERSHIP);
           end else if (cmd_operation == 2'd1) begin
@@ -841,6 +866,7 @@ module lcas_ctrl #(
           if (!cfg_result[12]) begin
             refuse(REASON_LANE);
           end else if (!enable_of_cmd) begin
+            probe_mfi <= cfg_result[11:0];
             cfg_call(1'b0, 8'h00, 16'd0, C_ADD_LANE_MODE);
           end else begin
             marker_start <= time_bin;
@@ -849,8 +875,7 @@ module lcas_ctrl #(
         end
 
         // Add to a disabled group: it applies at once, so the type comes
-        // from LANE_CTRL and the member's slot instead of its next marker,
-        // and there is no lead to measure.
+        // from LANE_CTRL and the member's slot instead of its next marker.
         C_ADD_LANE_MODE: begin
           lane_mode <= cfg_result[3:0];
           scan_slot <= '0;
@@ -871,7 +896,9 @@ module lcas_ctrl #(
               refuse(REASON_TYPE);
             end else begin
               cmd_vc12 <= slot_type == TYPE_VC12;
-              state <= C_WALK;
+              probe_mfi <= probe_mfi + (slot_type == TYPE_VC12 ? 12'd1 : 12'd2);
+              marker_start <= time_bin;
+              state <= C_ADD_BOUND;
             end
           end else if (scan_slot == 6'd62) begin
             refuse(REASON_LANE);
@@ -909,16 +936,52 @@ module lcas_ctrl #(
           end
         end
 
+        // An add to a disabled group is first checked with an upper bound
+        // on its lead, so that it needs no marker wait. The lane's MFI read
+        // before the slot scan started less than one MFI step ago, and the
+        // reference's next marker is due within one step, so the lead is
+        // below (MFI + 1 - reference MFI) steps. VC-4 and VC-3 take one step
+        // more, because their markers arrive sooner than the scan may end.
+        // An add whose bound does not fit waits for its marker and is
+        // measured, and a group with members but no reference waits for one.
+        C_ADD_BOUND: begin
+          if (pend_any && hold_taken) begin
+            applying <= 1'b1;
+            edit_index <= '0;
+            state <= C_APPLY;
+          end else begin
+            probe_valid <= 1'b1;
+            probe_bound <= 1'b1;
+            state <= C_ADD_BOUND_WAIT;
+          end
+        end
+
+        C_ADD_BOUND_WAIT: begin
+          if (probe_done) begin
+            if (!probe_known && count_of_cmd != 7'd0 && time_bin - marker_start <= MARKER_WAIT) begin
+              state <= C_ADD_BOUND;
+            end else if ((!probe_known && count_of_cmd != 7'd0) || admit_need + 13'(probe_need) > POOL_PAGES) begin
+              marker_start <= time_bin;
+              state <= C_ADD_MARKER;
+            end else begin
+              cmd_need <= probe_need;
+              state <= C_WALK;
+            end
+          end
+        end
+
         C_ADD_PROBE: begin
           probe_valid <= 1'b1;
+          probe_bound <= 1'b0;
           state <= C_ADD_PROBE_WAIT;
         end
 
         C_ADD_PROBE_WAIT: begin
           if (probe_done) begin
-            if (total_need + 13'(probe_need) > POOL_PAGES) begin
+            if (admit_need + 13'(probe_need) > POOL_PAGES) begin
               refuse(REASON_POOL);
             end else begin
+              cmd_need <= probe_need;
               // newest so far: the new member's marker and the round position
               if (state_of_cmd == GROUP_RUNNING && mfi_newer(probe_mfi, newest, cmd_vc12)) begin
                 newest <= cmd_vc12 ? {2'b00, probe_mfi[9:0]} : probe_mfi;
@@ -1055,6 +1118,7 @@ module lcas_ctrl #(
           pend_valid[edit_index] <= 1'b1;
           pend_add[edit_index] <= cmd_operation == 2'd1;
           pend_sequence[edit_index] <= cmd_sequence;
+          pend_need[edit_index] <= cmd_need;
           pend_group <= cmd_group;
           pend_boundary <= boundary;
           if (cmd_operation == 2'd1) begin
@@ -1146,6 +1210,10 @@ module lcas_ctrl #(
           end
           add_count(1'b1);
           member_listed[edit_member] <= 1'b1;
+          commit_valid <= 1'b1;
+          commit_member <= edit_member;
+          commit_group <= edit_group;
+          commit_need <= applying && pend_any ? pend_need[edit_index] : cmd_need;
           if (count_of_edit == 7'd0) begin
             set_type(edit_group, applying && pend_any ? pend_type : probe_type);
           end

@@ -1,8 +1,9 @@
 // Lead measurement for admission. Every marker of a listed member is compared
 // with the group's reference, the last marker of its slowest member, which
 // gives the member's lead in time base steps. A member whose lead exceeds
-// four words needs ceil(lead / page time) + 1 pages. The needs are totalled
-// over a 500 us window in which every member of an enabled group counts once.
+// four words needs ceil(lead / page time) + 1 pages. Each group totals the
+// needs of its members over a window in which every member counts once, and
+// admission takes the sum over the enabled groups plus the group of the add.
 module lcas_lead #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -26,14 +27,22 @@ module lcas_lead #(
   input  logic [11:0]           probe_mfi,
   input  logic [1:0]            probe_type,
   input  logic [15:0]           probe_time,
+  input  logic                  probe_bound,
   output logic                  probe_done,
   output logic [6:0]            probe_need,
+  output logic                  probe_known,
+
+  // a member listed with the need it was admitted with
+  input  logic                  commit_valid,
+  input  logic [7:0]            commit_member,
+  input  logic [5:0]            commit_group,
+  input  logic [6:0]            commit_need,
 
   // a member left the group
   input  logic                  clear_valid,
   input  logic [5:0]            clear_group,
 
-  output logic [12:0]           total_need,
+  output logic [12:0]           admit_need,
   output logic [8:0]            total_paged
 );
 
@@ -51,6 +60,7 @@ module lcas_lead #(
   logic        s1_valid;
   logic        s1_counts;
   logic        s1_probe;
+  logic        s1_bound;
   logic [7:0]  s1_member;
   logic [5:0]  s1_group;
   logic [11:0] s1_mfi;
@@ -75,6 +85,7 @@ module lcas_lead #(
       s1_valid <= 1'b0;
       s1_counts <= 1'b0;
       s1_probe <= 1'b0;
+      s1_bound <= 1'b0;
       s1_member <= '0;
       s1_group <= '0;
       s1_mfi <= '0;
@@ -84,6 +95,7 @@ module lcas_lead #(
       s1_valid <= member_listed[mk_member];
       s1_counts <= mk_enabled && (mk_type == TYPE_VC12 || mk_mfi[1:0] == 2'd0);
       s1_probe <= 1'b0;
+      s1_bound <= 1'b0;
       s1_member <= mk_member;
       s1_group <= mk_group;
       s1_mfi <= mk_mfi;
@@ -93,6 +105,7 @@ module lcas_lead #(
       s1_valid <= probe_valid;
       s1_counts <= 1'b0;
       s1_probe <= 1'b1;
+      s1_bound <= probe_bound;
       s1_member <= '0;
       s1_group <= probe_group;
       s1_mfi <= probe_mfi;
@@ -165,11 +178,22 @@ module lcas_lead #(
       end else begin
         s2_mfi_diff <= 13'(signed'(mfi_step));
       end
-      s2_time_diff <= 17'(signed'(group_ref_time - s1_time));
+      if (s1_bound) begin
+        s2_time_diff <= '0;
+      end else begin
+        s2_time_diff <= 17'(signed'(group_ref_time - s1_time));
+      end
     end
   end
 
-  // stage 3: multiframes to time base steps (810 steps a frame)
+  // MFI step in time base steps, 810 (VC-4, VC-3) and 3240 (VC-12) after
+  // reset and measured from then on, so that a lead across multiframes
+  // holds whatever the ratio of the core clock to the line rate.
+  logic [12:0] step_vc4;
+  logic [12:0] step_vc3;
+  logic [12:0] step_vc12;
+
+  // stage 3: multiframes to time base steps, in two partial products
   logic               s3_valid;
   logic               s3_counts;
   logic               s3_probe;
@@ -179,12 +203,17 @@ module lcas_lead #(
   logic [11:0]        s3_mfi;
   logic [1:0]         s3_type;
   logic [15:0]        s3_time;
-  logic signed [22:0] s3_frames;
+  logic signed [20:0] s3_low;
+  logic signed [20:0] s3_high;
   logic signed [16:0] s3_time_diff;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    logic signed [22:0] diff;
-    diff = '0;
+    logic [12:0]       step;
+    logic signed [7:0] step_low;
+    logic signed [6:0] step_high;
+    step = '0;
+    step_low = '0;
+    step_high = '0;
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s3_counts <= 1'b0;
@@ -195,10 +224,19 @@ module lcas_lead #(
       s3_mfi <= '0;
       s3_type <= '0;
       s3_time <= '0;
-      s3_frames <= '0;
+      s3_low <= '0;
+      s3_high <= '0;
       s3_time_diff <= '0;
     end else begin
-      diff = 23'(s2_mfi_diff);
+      if (s2_type == TYPE_VC12) begin
+        step = step_vc12;
+      end else if (s2_type == TYPE_VC3) begin
+        step = step_vc3;
+      end else begin
+        step = step_vc4;
+      end
+      step_low = {1'b0, step[6:0]};
+      step_high = {1'b0, step[12:7]};
       s3_valid <= s2_valid;
       s3_counts <= s2_counts;
       s3_probe <= s2_probe;
@@ -208,8 +246,82 @@ module lcas_lead #(
       s3_mfi <= s2_mfi;
       s3_type <= s2_type;
       s3_time <= s2_time;
-      s3_frames <= (diff <<< 9) + (diff <<< 8) + (diff <<< 5) + (diff <<< 3) + (diff <<< 1);
+      s3_low <= 21'(s2_mfi_diff) * 21'(step_low);
+      s3_high <= 21'(s2_mfi_diff) * 21'(step_high);
       s3_time_diff <= s2_time_diff;
+    end
+  end
+
+  // Step measurement. One member of each type paces it, and the time
+  // between two of its markers with consecutive MFIs gives the step. A
+  // pacer without a marker for 2.5 ms is replaced by the next member seen.
+  logic                  pace_valid;
+  logic [7:0]            pace_member;
+  logic [11:0]           pace_mfi;
+  logic [1:0]            pace_type;
+  logic [15:0]           pace_time;
+  logic [2:0]            pacer_valid;
+  logic [2:0][7:0]       pacer_member;
+  logic [2:0][11:0]      pacer_mfi;
+  logic [2:0][15:0]      pacer_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace_valid <= 1'b0;
+      pace_member <= '0;
+      pace_mfi <= '0;
+      pace_type <= '0;
+      pace_time <= '0;
+    end else begin
+      pace_valid <= mk_valid && mk_type != 2'd3;
+      pace_member <= mk_member;
+      pace_mfi <= mk_mfi;
+      pace_type <= mk_type;
+      pace_time <= mk_time;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    logic [11:0] mfi_step;
+    logic [15:0] interval;
+    logic        next_mfi;
+    mfi_step = '0;
+    interval = '0;
+    next_mfi = 1'b0;
+    if (!rst_n) begin
+      pacer_valid <= '0;
+      pacer_member <= '0;
+      pacer_mfi <= '0;
+      pacer_time <= '0;
+      step_vc4 <= 13'd810;
+      step_vc3 <= 13'd810;
+      step_vc12 <= 13'd3240;
+    end else begin
+      for (int t = 0; t < 3; t++) begin
+        if (pace_valid && pace_type == 2'(t)) begin
+          mfi_step = pace_mfi - pacer_mfi[t];
+          interval = pace_time - pacer_time[t];
+          next_mfi = t == 2 ? mfi_step[9:0] == 10'd1 : mfi_step == 12'd1;
+          if (pacer_valid[t] && pacer_member[t] == pace_member) begin
+            pacer_mfi[t] <= pace_mfi;
+            pacer_time[t] <= pace_time;
+            if (next_mfi && interval != '0 && interval < 16'd8192) begin
+              if (t == 2) begin
+                step_vc12 <= interval[12:0];
+              end else if (t == 1) begin
+                step_vc3 <= interval[12:0];
+              end else begin
+                step_vc4 <= interval[12:0];
+              end
+            end
+          end else if (!pacer_valid[t] || interval > 16'd16384) begin
+            pacer_valid[t] <= 1'b1;
+            pacer_member[t] <= pace_member;
+            pacer_mfi[t] <= pace_mfi;
+            pacer_time[t] <= pace_time;
+          end
+        end
+      end
     end
   end
 
@@ -220,6 +332,7 @@ module lcas_lead #(
   logic [1:0]         s4_type;
   logic [23:0]        s4_lead;
   logic               s4_new_ref;
+  logic               s4_known;
   logic [7:0]         s4_member;
   logic [5:0]         s4_group;
   logic [11:0]        s4_mfi;
@@ -235,17 +348,13 @@ module lcas_lead #(
       s4_type <= '0;
       s4_lead <= '0;
       s4_new_ref <= 1'b0;
+      s4_known <= 1'b0;
       s4_member <= '0;
       s4_group <= '0;
       s4_mfi <= '0;
       s4_time <= '0;
     end else begin
-      // a VC-12 multiframe is four frames
-      if (s3_type == TYPE_VC12) begin
-        lead = (25'(s3_frames) <<< 2) + 25'(s3_time_diff);
-      end else begin
-        lead = 25'(s3_frames) + 25'(s3_time_diff);
-      end
+      lead = 25'(s3_low) + (25'(s3_high) <<< 7) + 25'(s3_time_diff);
       s4_valid <= s3_valid;
       s4_counts <= s3_counts;
       s4_probe <= s3_probe;
@@ -256,6 +365,7 @@ module lcas_lead #(
         s4_lead <= lead[23:0];
       end
       s4_new_ref <= s3_valid && !s3_probe && (s3_replace || lead < 0);
+      s4_known <= !s3_replace;
       s4_member <= s3_member;
       s4_group <= s3_group;
       s4_mfi <= s3_mfi;
@@ -290,6 +400,9 @@ module lcas_lead #(
   logic        s5_counts;
   logic        s5_probe;
   logic        s5_paged;
+  logic        s5_known;
+  logic [7:0]  s5_member;
+  logic [5:0]  s5_group;
   logic [1:0]  s5_type;
   logic [24:0] s5_product;
 
@@ -305,6 +418,9 @@ module lcas_lead #(
       s5_counts <= 1'b0;
       s5_probe <= 1'b0;
       s5_paged <= 1'b0;
+      s5_known <= 1'b0;
+      s5_member <= '0;
+      s5_group <= '0;
       s5_type <= '0;
       s5_product <= '0;
     end else begin
@@ -325,6 +441,9 @@ module lcas_lead #(
       s5_counts <= s4_counts;
       s5_probe <= s4_probe;
       s5_type <= s4_type;
+      s5_known <= s4_known;
+      s5_member <= s4_member;
+      s5_group <= s4_group;
       s5_paged <= s4_lead > 24'(threshold);
       s5_product <= scaled * reciprocal;
     end
@@ -334,6 +453,9 @@ module lcas_lead #(
   logic        s6_valid;
   logic        s6_counts;
   logic        s6_probe;
+  logic        s6_known;
+  logic [7:0]  s6_member;
+  logic [5:0]  s6_group;
   logic [6:0]  s6_need;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -343,6 +465,9 @@ module lcas_lead #(
       s6_valid <= 1'b0;
       s6_counts <= 1'b0;
       s6_probe <= 1'b0;
+      s6_known <= 1'b0;
+      s6_member <= '0;
+      s6_group <= '0;
       s6_need <= '0;
     end else begin
       if (s5_type == TYPE_VC4) begin
@@ -355,6 +480,9 @@ module lcas_lead #(
       s6_valid <= s5_valid;
       s6_counts <= s5_counts;
       s6_probe <= s5_probe;
+      s6_known <= s5_known;
+      s6_member <= s5_member;
+      s6_group <= s5_group;
       if (!s5_paged) begin
         s6_need <= '0;
       end else if (pages >= 10'd126) begin
@@ -365,65 +493,219 @@ module lcas_lead #(
     end
   end
 
-  // Totals over a window of 3240 steps (500 us). A VC-12 member counts at
-  // every marker, a VC-4 or VC-3 member at frames whose MFI is a multiple of
-  // four, so each member of an enabled group counts once per window.
-  logic [11:0] window_steps;
-  logic [15:0] last_time;
-  logic [13:0] need_sum;
-  logic [8:0]  paged_sum;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_done <= 1'b0;
       probe_need <= '0;
+      probe_known <= 1'b0;
     end else begin
       probe_done <= s6_valid && s6_probe;
       if (s6_valid && s6_probe) begin
         probe_need <= s6_need;
+        probe_known <= s6_known;
       end
     end
   end
 
+  // Reserve over a window of 3240 steps (500 us). A VC-12 member counts at
+  // every marker, a VC-4 or VC-3 member at frames whose MFI is a multiple of
+  // four, so each paged member of an enabled group counts once per window.
+  logic        time_step;
+  logic [11:0] window_steps;
+  logic [15:0] last_time;
+  logic [8:0]  paged_sum;
+
+  assign time_step = time_bin != last_time;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    logic [13:0] need_next;
-    logic [8:0]  paged_next;
-    need_next = '0;
+    logic [8:0] paged_next;
     paged_next = '0;
     if (!rst_n) begin
       window_steps <= '0;
       last_time <= '0;
-      need_sum <= '0;
       paged_sum <= '0;
-      total_need <= '0;
       total_paged <= '0;
     end else begin
-      need_next = need_sum;
       paged_next = paged_sum;
       if (s6_valid && !s6_probe && s6_counts) begin
-        need_next = need_sum + 14'(s6_need);
         paged_next = paged_sum + 9'(s6_need != '0);
-        if (need_next[13]) begin
-          need_next = 14'h1FFF;
-        end
         if (paged_next < paged_sum) begin
           paged_next = 9'h1FF;
         end
       end
       last_time <= time_bin;
-      if (time_bin != last_time) begin
+      if (time_step) begin
         window_steps <= window_steps + 12'd1;
       end
-      if (time_bin != last_time && window_steps == 12'd3239) begin
+      if (time_step && window_steps == 12'd3239) begin
         window_steps <= '0;
-        total_need <= need_next[12:0];
         total_paged <= paged_next;
-        need_sum <= '0;
         paged_sum <= '0;
       end else begin
-        need_sum <= need_next;
         paged_sum <= paged_next;
       end
+    end
+  end
+
+  // Need of every group, enabled or not, over windows of 4096 steps
+  // (632 us), longer than a VC-12 multiframe. A member counts at its first
+  // marker in a window, or when it is listed. Its listing adds the admitted
+  // need to the last window's total as well, so that the next add sees it
+  // at once. A removed member still counts until the window after next,
+  // which errs on the side of refusal.
+  logic [NUM_GROUPS-1:0][12:0] group_sum;
+  logic [NUM_GROUPS-1:0][12:0] group_need;
+  logic [255:0]                counted;
+  logic [11:0]                 group_steps;
+  logic                        window_due;
+  logic                        commit_pending;
+  logic [7:0]                  pending_member;
+  logic [5:0]                  pending_group;
+  logic [6:0]                  pending_need;
+  logic                        seen;
+  logic                        count_marker;
+  logic                        window_clear;
+  logic                        commit_apply;
+  logic [12:0]                 marker_sum;
+  logic [12:0]                 commit_sum;
+  logic [12:0]                 commit_total;
+
+  // The counted bit is looked up a stage early. A window end or a listing
+  // in that cycle is forwarded.
+  assign count_marker = s6_valid && !s6_probe && !seen;
+  assign window_clear = window_due && !count_marker;
+  assign commit_apply = commit_pending && !commit_valid && !window_due && !count_marker;
+
+  function automatic logic [12:0] add_need(input logic [12:0] sum, input logic [6:0] need);
+    logic [13:0] next;
+    next = {1'b0, sum} + 14'(need);
+    add_need = next[13] ? 13'h1FFF : next[12:0];
+  endfunction
+
+  always_comb begin
+    marker_sum = '0;
+    commit_sum = '0;
+    commit_total = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (s6_group == 6'(g)) begin
+        marker_sum = group_sum[g];
+      end
+      if (pending_group == 6'(g)) begin
+        commit_sum = group_sum[g];
+        commit_total = group_need[g];
+      end
+    end
+    marker_sum = add_need(marker_sum, s6_need);
+    commit_sum = add_need(commit_sum, pending_need);
+    commit_total = add_need(commit_total, pending_need);
+  end
+
+  // A marker's count, the window end and a listing take turns, in this order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_sum <= '0;
+      group_need <= '0;
+      counted <= '0;
+      seen <= 1'b0;
+      group_steps <= '0;
+      window_due <= 1'b0;
+      commit_pending <= 1'b0;
+      pending_member <= '0;
+      pending_group <= '0;
+      pending_need <= '0;
+    end else begin
+      if (time_step) begin
+        group_steps <= group_steps + 12'd1;
+      end
+      if (commit_valid) begin
+        commit_pending <= 1'b1;
+        pending_member <= commit_member;
+        pending_group <= commit_group;
+        pending_need <= commit_need;
+      end
+
+      seen <= !window_clear && (counted[s5_member] || (commit_apply && pending_member == s5_member));
+
+      if (count_marker) begin
+        counted[s6_member] <= 1'b1;
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          if (s6_group == 6'(g)) begin
+            group_sum[g] <= marker_sum;
+          end
+        end
+      end else if (window_clear) begin
+        window_due <= 1'b0;
+        group_need <= group_sum;
+        group_sum <= '0;
+        counted <= '0;
+      end else if (commit_apply) begin
+        commit_pending <= 1'b0;
+        counted[pending_member] <= 1'b1;
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          if (pending_group == 6'(g)) begin
+            group_sum[g] <= commit_sum;
+            group_need[g] <= commit_total;
+          end
+        end
+      end
+
+      if (time_step && group_steps == 12'hFFF) begin
+        window_due <= 1'b1;
+      end
+    end
+  end
+
+  // The enabled groups' total is summed one group per cycle.
+  logic [5:0]  scan_group;
+  logic [12:0] scan_sum;
+  logic [12:0] scan_need;
+  logic [12:0] enabled_need;
+  logic [12:0] probe_group_need;
+  logic        probe_group_enabled;
+
+  always_comb begin
+    scan_need = '0;
+    probe_group_need = '0;
+    probe_group_enabled = 1'b0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (scan_group == 6'(g) && group_enable[g]) begin
+        scan_need = group_need[g];
+      end
+      if (probe_group == 6'(g)) begin
+        probe_group_need = group_need[g];
+        probe_group_enabled = group_enable[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    logic [13:0] next;
+    next = '0;
+    if (!rst_n) begin
+      scan_group <= '0;
+      scan_sum <= '0;
+      enabled_need <= '0;
+      admit_need <= '0;
+    end else begin
+      next = {1'b0, scan_sum} + {1'b0, scan_need};
+      if (next[13]) begin
+        next = 14'h1FFF;
+      end
+      if (scan_group == 6'(NUM_GROUPS - 1)) begin
+        scan_group <= '0;
+        scan_sum <= '0;
+        enabled_need <= next[12:0];
+      end else begin
+        scan_group <= scan_group + 6'd1;
+        scan_sum <= next[12:0];
+      end
+
+      // a disabled group of the add counts as well
+      next = {1'b0, enabled_need};
+      if (!probe_group_enabled) begin
+        next = next + {1'b0, probe_group_need};
+      end
+      admit_need <= next[13] ? 13'h1FFF : next[12:0];
     end
   end
 
