@@ -2,8 +2,8 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth_lane place_lane views_lane synth_top place_top ci_flow \
-        check_lane check_top model sim clean FORCE
+.PHONY: all synth_lane place_lane route_lane gds_lane views_lane synth_top place_top \
+        route_top gds_top signoff ci_flow check_lane check_top model sim clean FORCE
 
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
@@ -14,6 +14,17 @@ LANE := $(BUILD)/ddc_lane
 TOP := $(BUILD)/ddc_top
 OPENROAD := openroad -exit -no_splash -no_init
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# Physical views for the GDS
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAMS := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TOP_SRAMS := $(LANE_SRAMS) RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+LANE_SRAM_LEFS := $(foreach sram,$(LANE_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+LANE_SRAM_GDS := $(foreach sram,$(LANE_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+TOP_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+TOP_SRAM_GDS := $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
@@ -78,10 +89,50 @@ $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call run_stage,place,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(LANE)/place_timing.txt
 
-# Views of the placed partition for the top
+$(LANE)/cts.stamp: $(LANE)/place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/cts.odb: $(LANE)/cts.stamp
+	$(call run_stage,cts,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/cts.tcl)
+	@cat $(LANE)/cts_clocks.txt $(LANE)/cts_timing.txt
+
+$(LANE)/global_route.stamp: $(LANE)/cts.odb $(OPENROAD_SETUP) flow/global_route.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/global_route.odb: $(LANE)/global_route.stamp
+	$(call run_stage,global_route,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/global_route.tcl)
+	@cat $(LANE)/global_route_timing.txt
+
+$(LANE)/route.stamp: $(LANE)/global_route.odb $(OPENROAD_SETUP) flow/detail_route.tcl FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/route.odb: $(LANE)/route.stamp
+	$(call run_stage,detail_route,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/detail_route.tcl)
+	@grep "DRC markers" $(LANE)/detail_route.log
+
+# Final views of the routed partition
+# Parasitics are extracted for every corner, and timing is reported for
+# each sign-off mode in a session of its own.
+$(LANE)/final.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_lane.sdc FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/final.odb: $(LANE)/final.stamp
+	$(call run_stage,finish,env DESIGN=ddc_lane OUT=$(LANE) CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,final_timing_func,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
+	$(call run_stage,final_timing_shift,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
+	@cat $(LANE)/final_timing_func.txt
+
+$(LANE)/ddc_lane.gds: $(LANE)/final.odb flow/gds.py
+	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd design=ddc_lane -rd def_file=$(LANE)/ddc_lane.def \
+	    -rd lef_files="$(KIT_LEFS) $(LANE_SRAM_LEFS)" -rd gds_files="$(KIT_GDS) $(LANE_SRAM_GDS)" -rd out_file=$@)
+
+route_lane: $(LANE)/route.odb
+gds_lane: $(LANE)/ddc_lane.gds
+
+# Views of the routed partition for the top
 # Each corner's timing model is written in a session of its own, since a
 # session with several corners gives every view the slow clock-to-output.
-$(LANE)/views.stamp: $(LANE)/place.odb $(OPENROAD_SETUP) flow/views.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/views.stamp: $(LANE)/final.odb $(OPENROAD_SETUP) flow/views.tcl sdc/ddc_lane.sdc FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/views/ddc_lane.lef: $(LANE)/views.stamp
@@ -90,10 +141,28 @@ $(LANE)/views/ddc_lane.lef: $(LANE)/views.stamp
 	$(call run_stage,views_typ,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc CORNERS=typ $(OPENROAD) flow/views.tcl)
 	$(call run_stage,views_fast,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc CORNERS=fast $(OPENROAD) flow/views.tcl)
 
+# Early views of the partition
+# The top is floorplanned and placed against views of the partition's clock
+# tree database (views_cts), so that it need not wait for the partition's
+# routing. Its own clock tree and routing use the routed partition's views.
+# CI's early run of the top takes views of the placed partition
+# (views_place).
+$(LANE)/views_%.stamp: $(LANE)/%.odb $(OPENROAD_SETUP) flow/views.tcl sdc/ddc_lane.sdc FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/views_%/ddc_lane.lef: $(LANE)/views_%.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,views_slow,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc VIEW_STAGE=$* CORNERS=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_typ,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc VIEW_STAGE=$* CORNERS=typ $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc VIEW_STAGE=$* CORNERS=fast $(OPENROAD) flow/views.tcl)
+
+.PRECIOUS: $(LANE)/views_%.stamp $(LANE)/views_%/ddc_lane.lef
+
 # Top level
 synth_top: $(TOP)/synth.v
 place_top: $(TOP)/place.odb
 
+TOP_EARLY_ENV := DESIGN=ddc_top OUT=$(TOP) LANE_VIEWS=$(LANE)/views_cts
 TOP_ENV := DESIGN=ddc_top OUT=$(TOP) LANE_VIEWS=$(LANE)/views
 
 $(TOP)/synth.stamp: $(TOP_RTL) flow/synth.tcl FORCE
@@ -103,30 +172,76 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run_stage,synth,env DESIGN=ddc_top OUT=$(TOP) RTL="$(TOP_RTL)" yosys -c flow/synth.tcl)
 	@cat $(TOP)/synth_cells.txt
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/floorplan_top.tcl FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LANE)/views_cts/ddc_lane.lef $(OPENROAD_SETUP) flow/floorplan_top.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	$(call run_stage,floorplan,env $(TOP_ENV) NETLIST=$(TOP)/synth.v $(OPENROAD) flow/floorplan_top.tcl)
+	$(call run_stage,floorplan,env $(TOP_EARLY_ENV) NETLIST=$(TOP)/synth.v $(OPENROAD) flow/floorplan_top.tcl)
 
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb $(OPENROAD_SETUP) flow/pdn_top.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp
-	$(call run_stage,pdn,env $(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl)
+	$(call run_stage,pdn,env $(TOP_EARLY_ENV) $(OPENROAD) flow/pdn_top.tcl)
 
 $(TOP)/global_place.stamp: $(TOP)/pdn.odb $(OPENROAD_SETUP) flow/global_place.tcl sdc/ddc_top.sdc FORCE
-	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+	$(call update_stamp,ddc_top,$(LANE)/views_cts/ddc_lane_*.lib)
 
 $(TOP)/global_place.odb: $(TOP)/global_place.stamp
-	$(call run_stage,global_place,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,global_place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/global_place.tcl)
 
 $(TOP)/place.stamp: $(TOP)/global_place.odb $(OPENROAD_SETUP) flow/place.tcl sdc/ddc_top.sdc FORCE
-	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+	$(call update_stamp,ddc_top,$(LANE)/views_cts/ddc_lane_*.lib)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
-	$(call run_stage,place,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/place.tcl)
+	$(call run_stage,place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(TOP)/place_timing.txt
+
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/early_branch.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_stage,cts,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/cts.tcl)
+	@cat $(TOP)/cts_clocks.txt $(TOP)/cts_timing.txt
+
+$(TOP)/global_route.stamp: $(TOP)/cts.odb $(OPENROAD_SETUP) flow/global_route.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
+	$(call run_stage,global_route,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/global_route.tcl)
+	@cat $(TOP)/global_route_timing.txt
+
+$(TOP)/route.stamp: $(TOP)/global_route.odb $(OPENROAD_SETUP) flow/detail_route.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_stage,detail_route,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/detail_route.tcl)
+	@grep "DRC markers" $(TOP)/detail_route.log
+
+$(TOP)/final.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc FORCE
+	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_stage,finish,env $(TOP_ENV) CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
+	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
+	@cat $(TOP)/final_timing_func.txt
+
+# The partition's GDS is read last and replaces its abstract.
+$(TOP)/ddc_top.gds: $(TOP)/final.odb $(LANE)/ddc_lane.gds flow/gds.py
+	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd design=ddc_top -rd def_file=$(TOP)/ddc_top.def \
+	    -rd lef_files="$(KIT_LEFS) $(TOP_SRAM_LEFS) $(LANE)/views/ddc_lane.lef" \
+	    -rd gds_files="$(KIT_GDS) $(TOP_SRAM_GDS) $(LANE)/ddc_lane.gds" -rd out_file=$@)
+
+route_top: $(TOP)/route.odb
+gds_top: $(TOP)/ddc_top.gds
+
+# Sign-off of both levels
+# Every level is built to GDS first, and each level's run gets its own
+# folder, since a run empties it.
+signoff: gds_lane views_lane gds_top
+	signoff run signoff/ddc_lane.toml --out $(BUILD)/signoff/ddc_lane
+	signoff run signoff/ddc_top.toml --out $(BUILD)/signoff/ddc_top
 
 # Checks of the placed levels
 check_lane: $(LANE)/place.odb

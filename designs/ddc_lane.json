@@ -73,7 +73,13 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vc12",
+      "+test=vc3",
+      "+test=lcas",
+      "+test=resets",
+      "+test=core_reset",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -167,15 +167,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # core to reg: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# Crossings from core_clk into the lane clocks
-# The core reset and the core side of each partition's lane crossings reach
-# lane_clk registers inside the partition, which its timing model shows as
-# setup arcs against the partition's lane_clk pin. Inside the partition
-# they end on synchronisers and are bounded at 8 ns, and the top keeps the
-# same bound.
-foreach lane {0 1 2 3} {
-    # core to lane i: bounded as inside the partition
-    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-    # core to lane i: no hold relation between asynchronous clocks
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-}

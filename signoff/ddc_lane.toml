@@ -17,6 +17,16 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's memories, for the bench, which runs the partition inside the top
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # Port budgets
 # Partition to top paths are flop to flop in core_clk, and the partition keeps
 # 1.5 ns of the 9.345 ns for its own part; the top owns the rest.

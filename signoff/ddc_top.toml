@@ -1,6 +1,11 @@
 include = "signoff/ddc_top.limits.toml"
 design = "design.json"
 
+# The routed partition's views; CI's early run takes those of the placed
+# partition (-D lane_views=views_place).
+[vars]
+lane_views = "views"
+
 # Modes
 [[mode]]
 name = "func"
@@ -29,9 +34,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Lane partition, hardened once and placed four times
 [[macro]]
 name = "ddc_lane"
-lef = "build/ddc_lane/views/ddc_lane.lef"
+lef = "build/ddc_lane/$lane_views/ddc_lane.lef"
 gds = "build/ddc_lane/ddc_lane.gds"
-lib = { slow = "build/ddc_lane/views/ddc_lane_slow.lib", typical = "build/ddc_lane/views/ddc_lane_typ.lib", fast = "build/ddc_lane/views/ddc_lane_fast.lib" }
+lib = { slow = "build/ddc_lane/$lane_views/ddc_lane_slow.lib", typical = "build/ddc_lane/$lane_views/ddc_lane_typ.lib", fast = "build/ddc_lane/$lane_views/ddc_lane_fast.lib" }
 
 # Register handshake
 [[crossing]]

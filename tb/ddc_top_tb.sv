@@ -530,6 +530,29 @@ module ddc_top_tb;
   bit ready_stall;
   int ready_percent;
 
+  // Round-robin window. While every group in rr_groups has a backlog, each
+  // change of group on the link must go to the next of them by group
+  // number. The first rr_skip changes are not checked, because their rounds
+  // were picked before the backlog had built up.
+  bit [GROUPS-1:0] rr_groups;
+  int rr_group;
+  int rr_skip;
+  int rr_left;
+
+  function automatic int rr_next(int g);
+    for (int h = g + 1; h < GROUPS; h++)
+      if (rr_groups[h]) return h;
+    for (int h = 0; h < GROUPS; h++)
+      if (rr_groups[h]) return h;
+    return -1;
+  endfunction
+
+  task automatic rr_window(input bit [GROUPS-1:0] groups, input int skip, input int changes);
+    rr_groups = groups;
+    rr_group = -1;
+    rr_skip = skip;
+    rr_left = changes;
+  endtask
 
   // Scoreboard. Per group it keeps the member list in sequence order, each
   // member's start MFI and the round it joined, and checks every round as
@@ -878,6 +901,18 @@ module ddc_top_tb;
       if (dfr_valid === 1'b1 && dfr_ready === 1'b1) begin
         g = int'(dfr_group);
         link_words++;
+        if (rr_left > 0) begin
+          if (rr_group >= 0 && g != rr_group) begin
+            if (rr_skip > 0) rr_skip--;
+            else begin
+              if (g != rr_next(rr_group))
+                fail($sformatf("round of group %0d follows group %0d, expected group %0d next", g, rr_group,
+                               rr_next(rr_group)));
+              rr_left--;
+            end
+          end
+          rr_group = g;
+        end
         if ($isunknown({dfr_group, dfr_data})) begin
           fail($sformatf("unknown bits on the link: 0x%02x/0x%08x", dfr_group, dfr_data));
         end else if (g >= GROUPS || sb_count[g] == 0) begin
@@ -1356,8 +1391,10 @@ module ddc_top_tb;
     end
   endtask
 
-  // Four VC-4 members in one VC-4-4v group, the slowest at sequence 0
+  // Four VC-4 members in one VC-4-4v group, the slowest at sequence 0, in
+  // the highest group number
   task automatic test_workload();
+    localparam int G = 15;
     longint words_before;
     int rounds_before;
     real figure;
@@ -1373,28 +1410,28 @@ module ddc_top_tb;
     lane_duty = '{0.45, 0.55, 0.50, 0.47};
     bring_up();
     lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
-    command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
-    command(OP_ADD, 3, 0, 0, 1, 1'b0, 0);
-    command(OP_ADD, 0, 0, 0, 2, 1'b0, 0);
-    command(OP_ADD, 2, 0, 0, 3, 1'b0, 0);
-    enable_group(0);
-    wait_running(0, 3.0e6);
+    command(OP_ADD, 1, 0, G, 0, 1'b0, 0);
+    command(OP_ADD, 3, 0, G, 1, 1'b0, 0);
+    command(OP_ADD, 0, 0, G, 2, 1'b0, 0);
+    command(OP_ADD, 2, 0, G, 3, 1'b0, 0);
+    enable_group(G);
+    wait_running(G, 3.0e6);
     run_for(125000.0);
 
     // payload rate over four whole frames
-    words_before = sb_words[0];
-    rounds_before = sb_rounds[0];
+    words_before = sb_words[G];
+    rounds_before = sb_rounds[G];
     $display("FIGURE window_start_ns %0.0f", $realtime);
     run_for(4 * 125000.0);
     $display("FIGURE window_end_ns %0.0f", $realtime);
-    figure = real'(sb_words[0] - words_before) * 32.0 / (4 * 125000.0) * 1000.0;
+    figure = real'(sb_words[G] - words_before) * 32.0 / (4 * 125000.0) * 1000.0;
     $display("FIGURE payload_mbps %0.2f", figure);
     if (figure < 595.0) fail($sformatf("payload rate %0.2f Mbit/s is below 595", figure));
-    round_period = 4 * 125000.0 / real'(sb_rounds[0] - rounds_before);
-    pace_group = 0;
-    expect_group(0, 4, 0, 0);
-    expect_member(1, 0, 0, 0);
-    expect_member(2, 0, 0, 3);
+    round_period = 4 * 125000.0 / real'(sb_rounds[G] - rounds_before);
+    pace_group = G;
+    expect_group(G, 4, 0, 0);
+    expect_member(1, 0, G, 0);
+    expect_member(2, 0, G, 3);
     check_paged(0, 0, 16, 20);
     check_paged(1, 0, 0, 0);
     print_free_pages("workload");
@@ -1424,7 +1461,7 @@ module ddc_top_tb;
     if (drain_ns < 0.0 || drain_ns > 60000.0)
       fail($sformatf("backlog of a 200 us stall not drained within 60 us (%0.1f us)", drain_ns / 1000.0));
     run_for(100000.0);
-    expect_group(0, 4, 0, 0);
+    expect_group(G, 4, 0, 0);
     print_free_pages("after_stall");
   endtask
 
@@ -1700,7 +1737,14 @@ module ddc_top_tb;
     lane_cfg_read(3, CFG_LANE_STATUS, count);
     if (count[0] !== 1'b1) fail("lane 3 frame not locked");
 
+    // a 30 us stall leaves every group with a backlog, served in turn
+    ready_stall = 1'b1;
+    run_for(30000.0);
+    rr_window('hF, 4, 16);
+    ready_stall = 1'b0;
+
     run_for(600000.0);
+    if (rr_left > 0) fail($sformatf("only %0d group changes seen after the stall", 16 - rr_left));
     expect_group(0, 3, 0, 0);
     expect_group(1, 4, 0, 0);
     expect_group(2, 2, 0, 0);
@@ -1712,8 +1756,9 @@ module ddc_top_tb;
   endtask
 
   // LCAS on a VC-3-3v group whose third member is 1 ms behind: adds on the
-  // fast path and the remove of the slow member at one boundary, refusals,
-  // a remove and add again, and admission of a skewed group
+  // fast path and the remove of the slow member at one boundary, with its
+  // lane stopped before the boundary, refusals, a remove and add again, and
+  // admission of a skewed group
   task automatic test_lcas();
     int boundary;
     for (int i = 0; i < 4; i++) begin
@@ -1767,7 +1812,13 @@ module ddc_top_tb;
     command(OP_REMOVE, 2, 0, 0, 2, 1'b1, 0);
     if (int'(cmd_status[19:8]) != boundary)
       fail($sformatf("remove after the adds got boundary %0d, expected theirs, %0d", cmd_status[19:8], boundary));
+
+    // The slow member's lane stops well before the rounds reach the
+    // boundary, so its markers stop and the rounds take filler for it.
+    run_for(500000.0);
+    lane_run[2] = 1'b0;
     wait_done(4.0e6);
+    lane_run[2] = 1'b1;
     reg_expect(ADDR_IRQ_STATUS, 32'h0000_0001, 32'h0000_0001);
     reg_write(ADDR_IRQ_STATUS, 32'h0000_0001);
     reg_expect(ADDR_IRQ_STATUS, 32'h0000_0001, 32'h0);
@@ -1934,17 +1985,18 @@ module ddc_top_tb;
   // and the block brought up again. Before it, refusals of a lead the pool
   // cannot hold (237 ms, on lane 2), of another type (a VC-3 on lane 3) and
   // of a member that no slot names, and commands the Interface leaves
-  // undefined, which must not disturb the group.
+  // undefined, which must not disturb the group. Afterwards lane 3 carries
+  // a VC-4 at the delay of lane 0, whose member is not paged.
   task automatic test_core_reset();
     logic [31:0] data;
     logic [15:0] slot;
     mfi_offset[0][0] = 700;
     mfi_offset[1][0] = 702;
     mfi_offset[2][0] = 2600;
-    mfi_offset[3][0] = 701;
+    mfi_offset[3][0] = 700;
     lane_vc4[3] = 1'b0;
-    lane_start = '{0, 1000, 300, 1500};
-    lane_ppm = '{12.0, -12.0, 0.0, 0.0};
+    lane_start = '{0, 1000, 300, 0};
+    lane_ppm = '{12.0, -12.0, 0.0, 12.0};
     bring_up();
     lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
     command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
@@ -1985,15 +2037,24 @@ module ddc_top_tb;
     lane_cfg_read(0, CFG_SLOT + 0, slot);
     if (slot[15] !== 1'b0) fail("slot still enabled after core reset");
 
+    // Only lane 1's member leads by more than four word times, so the
+    // reserve is one in every window.
+    lane_vc4[3] = 1'b1;
     configure_lane(0);
     configure_lane(1);
-    lock_members('{0, 1}, '{0, 0}, 8.0e6);
+    configure_lane(3);
+    lock_members('{0, 1, 3}, '{0, 0, 0}, 8.0e6);
     command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
+    command(OP_ADD, 3, 0, 0, 2, 1'b0, 0);
     enable_group(0);
     wait_running(0, 3.0e6);
-    run_for(200000.0);
-    expect_group(0, 2, 0, 0);
+    for (int k = 0; k < 2; k++) begin
+      run_for(550000.0);
+      reg_expect(ADDR_FREE_PAGES, 32'h0000_FF00, 32'h0000_0100);
+    end
+    check_paged(3, 0, 0, 0);
+    expect_group(0, 3, 0, 0);
   endtask
 
   // Pool exhaustion, a path delay jump, loss of alignment by the round
@@ -2015,17 +2076,17 @@ module ddc_top_tb;
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_FFFF);
     command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
-    command(OP_ADD, 3, 0, 1, 0, 1'b0, 0);
-    command(OP_ADD, 2, 0, 1, 1, 1'b0, 0);
+    command(OP_ADD, 3, 0, 5, 0, 1'b0, 0);
+    command(OP_ADD, 2, 0, 5, 1, 1'b0, 0);
     enable_group(0);
-    enable_group(1);
+    enable_group(5);
     wait_running(0, 3.0e6);
-    wait_running(1, 4.0e6);
+    wait_running(5, 4.0e6);
     print_free_pages("errors_start");
     reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
 
-    // lane 3 stops, so group 1's other member fills the pool
-    sb_resync_ok[1] = 1'b1;
+    // lane 3 stops, so group 5's other member fills the pool
+    sb_resync_ok[5] = 1'b1;
     lane_run[3] = 1'b0;
     start = $realtime;
     do begin
@@ -2034,12 +2095,12 @@ module ddc_top_tb;
     end while (data[2] !== 1'b1 && $realtime - start < 3.0e6);
     if (data[2] !== 1'b1) fail("pool never reported exhausted");
     if (reg_irq !== 1'b1) fail("reg_irq low with pool exhausted enabled");
-    expect_group_loss(1);
-    disable_group(1);
+    expect_group_loss(5);
+    disable_group(5);
     lane_run[3] = 1'b1;
     run_for(20000.0);
     reg_read(ADDR_FREE_PAGES, data);
-    if (data[7:0] < 8'd100) fail($sformatf("only %0d pages free after group 1 is disabled", data[7:0]));
+    if (data[7:0] < 8'd100) fail($sformatf("only %0d pages free after group 5 is disabled", data[7:0]));
     expect_group(0, 2, 0, 0);
     reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
     reg_read(ADDR_IRQ_STATUS, data);
@@ -2140,6 +2201,7 @@ module ddc_top_tb;
     reg_timeout_ns = 400000;
     ready_percent = 100;
     pace_group = -1;
+    rr_left = 0;
     for (int i = 0; i < 4; i++) begin
       lane_vc4[i] = 1'b1;
       lane_tu12[i] = 3'b000;

@@ -1,0 +1,34 @@
+# Final database, DEF, netlists and extracted parasitics per corner
+source [file dirname [info script]]/setup.tcl
+
+read_db $out/route.odb
+source $platform/setRC.tcl
+global_connect
+
+# Layout views
+# These are written ahead of extraction, which drops the router's patches
+# from the database.
+write_db $out/final.odb
+write_def $out/$design.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $out/$design.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $out/${design}_power.v
+
+# Parasitics
+# The kit's rules give the nominal corner. Slow takes them 11% higher and
+# fast 11% lower, as the sign-off extraction does.
+define_process_corner -ext_model_index 0 nominal
+foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    if {$factor != 1.0} {
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    }
+    write_spef $out/${design}_$corner.spef
+}

@@ -1,0 +1,64 @@
+# One corner of ddc_top with its partitions flat, or of ddc_lane alone, in sta
+# STA_CORNER, STA_LEVEL, the netlists and SPEF files and SIGNOFF_MODE come from the caller.
+set corner $::env(STA_CORNER)
+set level $::env(STA_LEVEL)
+
+# Liberty of the corner
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $views $corner] stdcell_view sram_view
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$stdcell_view.lib
+foreach sram {
+    RM_IHPSG13_2P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+} {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_view.lib
+}
+
+# Netlists and parasitics
+# Each partition instance takes the partition's own SPEF under its path.
+read_verilog $::env(LANE_NETLIST)
+if {$level eq "ddc_top"} {
+    read_verilog $::env(TOP_NETLIST)
+}
+link_design $level
+set partitions {}
+if {$level eq "ddc_top"} {
+    read_spef $::env(TOP_SPEF)
+    foreach cell [get_cells -filter "ref_name == ddc_lane"] {
+        lappend partitions [get_full_name $cell]
+        read_spef -path [get_full_name $cell] $::env(LANE_SPEF)
+    }
+    if {[llength $partitions] != 4} {
+        error "sta_load: [llength $partitions] partition instances, not 4"
+    }
+} else {
+    read_spef $::env(LANE_SPEF)
+}
+
+# A SPEF that missed its instance leaves thousands of drivers bare, while
+# only unloaded ports and pins stay bare when all is read.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || $bare > 1000} {
+    puts "FAIL  parasitics: [string trim $annotation]"
+}
+
+# Constraints
+# Clocks are propagated once a tree is built (clock buffers from CTS are
+# named clkbuf*). Before that they stay ideal, as in the flow.
+set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
+read_sdc sdc/$level.sdc
+if {$level eq "ddc_top"} {
+    read_sdc sdc/ddc_top_flat.sdc
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+puts "sta_load: $level, $::env(SIGNOFF_MODE) mode, $corner corner, [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks (no tree)"}]"
