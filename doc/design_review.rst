@@ -71,7 +71,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - Admission counts one extra page for every paged member of every group.
      - Two VC-12 groups of 30 at 40 words lead, with the 27th paged member of the second refused and no loss of alignment past a page time.
-     - Open. The RTL counts only enabled groups, so groups set up while disabled are checked one add at a time. The bench has no two-group case.
+     - Passed in run vc12 at commit ea5ddd9: with group 0 enabled at 30 paged members, 26 paged adds to the disabled group 4 are admitted and the 27th is refused. Each group now keeps its members' need whether enabled or not. Loss of alignment past a page time is not checked with both groups enabled.
    * - R13. After a short stall, members with a small lead keep using pages, because their chain is never empty at a page end. At the next wrap 59 such members of a VC-12 group need 118 pages.
      - high
      - A write that takes offset 63 while the member has at most four unread words sends the next write to the empty home ring, and the reader follows after that page.
@@ -81,7 +81,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - A group start's target is two multiframes past the newest MFI seen, and an LCAS command's boundary four, rounded up to a word boundary, so that adds posted one after another still share it (two adds posted together first got boundaries 344 and 356). The block confirms that every lane is armed and that the rounds have not passed it, or chooses again.
      - Group starts and commands posted just before and just after N2 of a VC-12 group, each releasing or completing at the first try.
-     - Rule built. No bench run posts a start or command around N2 yet.
+     - Passed in run vc12 at commit ea5ddd9: group starts posted just before and after the leader's N2 start at least two multiframes ahead, and an LCAS add posted just after N2 gets exactly the newest MFI plus four. An add posted just before N2 is not in the bench.
    * - R15. The deframer output budget of 5.045 ns counts from the clock at the block port, but the link registers balanced to 4.9 ns of insertion leave 0.145 ns for the register and the output buffer.
      - high
      - The link registers get their own early clock branch of at most 4.2 ns, every other sink stays within the 0.8 ns skew, and the launch latency is counted in the output budget.

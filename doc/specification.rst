@@ -898,8 +898,8 @@ each covers:
      - Stimulus and checks
      - Findings
    * - ``workload``
-     - VC-4-4v, one member per lane with differential delay and the slowest
-       member at sequence 0, lane clocks offset in ppm; payload rate over
+     - VC-4-4v as group 15, one member per lane with differential delay and
+       the slowest member at sequence 0, lane clocks offset in ppm; payload rate over
        four whole frames after release, printed as ``FIGURE payload_mbps``
        (full load 599.04, goal 595); ``dfr_ready`` low for 1 us in every
        100 us, then a 200 us stall whose backlog must drain within 60 us
@@ -907,20 +907,24 @@ each covers:
    * - ``vc12``
      - 4 x 63 VC-12 at full load in four groups across the lanes, small
        skew, equal pointers on lane 0, one member per lane a multiframe
-       ahead; free pages before and after
-     - R2, R4
+       ahead; the leaders' pages and free pages after a stall; group starts
+       and an LCAS add posted around the leader's N2; 30 paged members in an
+       enabled group and paged adds to a disabled group, refused at the 27th
+     - R2, R4, R12, R13, R14
    * - ``vc3``
      - VC-3 groups within and across lanes, a mixed TUG-3 lane, random
        ``dfr_ready`` and parity errors; a 60 us stall pushes the leading
        members out of their rings, and they must return once their chains
-       drain
+       drain; a 30 us stall, after which rounds follow the groups in
+       round-robin order
      - R1, R13
    * - ``lcas``
      - VC-3-3v with one member 1 ms behind: an add on the fast path and two
        more adds posted together apply at one boundary with the remove of the
        slow member, refusals, a remove and add again, admission of 1.25 ms of
-       lead and refusal of 8.75 ms
-     - R5, R6, R14
+       lead and refusal of 8.75 ms; the slow member's lane stops before the
+       boundary, so the rounds use filler up to it
+     - R5, R6, R11, R14
    * - ``resets``
      - each lane reset alone in mid-traffic, the remove of a member whose lane
        has failed, a register reset while a read waits for its acknowledge,
@@ -928,20 +932,18 @@ each covers:
      - R7, R11
    * - ``core_reset``
      - core reset in mid-traffic, an access in the first cycle after it, and
-       the block brought up again
+       the block brought up again; refusal codes, and a lane 3 member at the
+       delay of lane 0 that must stay in its ring
      - R7
    * - ``errors``
-     - pool exhaustion, a 56 us path jump on one lane (continuity error),
+     - pool exhaustion in group 5, a 56 us path jump on one lane (continuity error),
        loss of alignment by the round limit, remove of a member that stopped
        sending with filler rounds up to the boundary, loss of multiframe
      - R2, R10, R11
 
-Three cases are not in these runs yet and are to be added: two VC-12 groups
-of 30 members at 40 words of lead, set up disabled and then enabled, where
-the 27th paged member of the second group must be refused (R12); a VC-12 group
-start and an add posted just before and just after the leading member's N2
-(R14); and a remove at the page end and at the offset-63 write of the
-removed member (R6).
+One case is not in these runs yet: a remove at the page end and at the
+offset-63 write of the removed member (R6). The R14 command check covers an
+add posted just after the leader's N2, and not one posted just before it.
 
 Findings that no simulation covers are checked in the flow: R8 and R9 by the
 floorplan and power grid checks, and R15 by the top's clock tree report,
