@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth_lane place_lane route_lane gds_lane views_lane synth_top place_top \
-        route_top gds_top signoff ci_flow check_lane check_top model sim clean FORCE
+        route_top gds_top signoff ci_flow check_lane check_top model sim clean FORCE \
+        own_checks scan_shift flat_timing clock_tree gray_skew check_area ir_drop xcheck
 
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
@@ -113,7 +114,15 @@ $(LANE)/route.odb: $(LANE)/route.stamp
 # Final views of the routed partition
 # Parasitics are extracted for every corner, and timing is reported for
 # each sign-off mode in a session of its own.
-$(LANE)/final.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_lane.sdc FORCE
+# Timing ECO on the routed database
+$(LANE)/eco.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/eco.odb: $(LANE)/eco.stamp
+	$(call run_stage,eco,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/eco.tcl)
+	@grep "DRC markers" $(LANE)/eco.log
+
+$(LANE)/final.stamp: $(LANE)/eco.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_lane.sdc sdc/ddc_lane_shift.sdc FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/final.odb: $(LANE)/final.stamp
@@ -218,7 +227,15 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_stage,detail_route,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/detail_route.tcl)
 	@grep "DRC markers" $(TOP)/detail_route.log
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc FORCE
+# Timing ECO on the routed database
+$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_stage,eco,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/eco.tcl)
+	@grep "DRC markers" $(TOP)/eco.log
+
+$(TOP)/final.stamp: $(TOP)/eco.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
@@ -242,6 +259,49 @@ gds_top: $(TOP)/ddc_top.gds
 signoff: gds_lane views_lane gds_top
 	signoff run signoff/ddc_lane.toml --out $(BUILD)/signoff/ddc_lane
 	signoff run signoff/ddc_top.toml --out $(BUILD)/signoff/ddc_top
+	$(MAKE) -k own_checks OWN_STAGE=final
+
+# Own checks
+# What the sign-off command does not measure. OWN_STAGE=final takes the
+# final netlists, databases and SPEF; place takes the placed ones with
+# placement parasitics, which every figure then says.
+OWN_STAGE ?= final
+ifeq ($(OWN_STAGE),final)
+OWN_LANE_NETLIST := $(LANE)/ddc_lane.v
+OWN_TOP_NETLIST := $(TOP)/ddc_top.v
+PARASITICS :=
+else
+OWN_LANE_NETLIST := $(LANE)/place.v
+OWN_TOP_NETLIST := $(TOP)/place.v
+PARASITICS := --placement-parasitics
+endif
+OWN_LANE_DB := $(LANE)/$(OWN_STAGE).odb
+OWN_TOP_DB := $(TOP)/$(OWN_STAGE).odb
+
+own_checks: scan_shift flat_timing clock_tree gray_skew check_area ir_drop xcheck
+
+scan_shift: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	python3 scripts/scan_shift.py ddc_lane $(OWN_LANE_NETLIST)
+	python3 scripts/scan_shift.py ddc_top $(OWN_TOP_NETLIST) --lane $(OWN_LANE_NETLIST)
+
+flat_timing: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	scripts/flat_timing.sh $(PARASITICS) $(TOP) $(LANE)
+
+clock_tree: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	scripts/clock_tree.sh $(PARASITICS) $(TOP) $(LANE)
+
+gray_skew: $(OWN_LANE_DB)
+	scripts/gray_skew.sh $(PARASITICS) --report $(LANE)/gray_skew.txt $(LANE)
+
+check_area: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	env DESIGN=ddc_lane CHECK_DB=$(OWN_LANE_DB) $(OPENROAD) scripts/check_area.tcl
+	env DESIGN=ddc_top CHECK_DB=$(OWN_TOP_DB) $(OPENROAD) scripts/check_area.tcl
+
+ir_drop: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	scripts/ir_drop.sh $(OWN_TOP_DB) $(OWN_LANE_DB)
+
+xcheck:
+	tests/xcheck/run.sh
 
 # Checks of the placed levels
 check_lane: $(LANE)/place.odb

@@ -33,7 +33,7 @@ detailed_route {*}$route_options
 for {set round 0} {$round < 2} {incr round} {
     if {[check_antennas -report_file $out/route_antennas.txt] == 0} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement $fillers
     global_connect
     detailed_route {*}$route_options

@@ -6,6 +6,9 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 set mode $::env(SIGNOFF_MODE)
 read_sdc $::env(SDC)
+if {$mode eq "shift"} {
+    read_sdc [file rootname $::env(SDC)]_shift.sdc
+}
 set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $out/${design}_$corner.spef

@@ -1,7 +1,7 @@
 # Final database, DEF, netlists and extracted parasitics per corner
 source [file dirname [info script]]/setup.tcl
 
-read_db $out/route.odb
+read_db $out/eco.odb
 source $platform/setRC.tcl
 global_connect
 
@@ -23,12 +23,12 @@ write_verilog -include_pwr_gnd -remove_cells $physical_only $out/${design}_power
 
 # Parasitics
 # The kit's rules give the nominal corner. Slow takes them 11% higher and
-# fast 11% lower, as the sign-off extraction does.
+# fast 11% lower, as the sign-off extraction does. The design is extracted
+# once, because adjust_rc scales from the first extraction and a second
+# extraction in the same session comes out scaled wrongly.
 define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    if {$factor != 1.0} {
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    }
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $out/${design}_$corner.spef
 }

@@ -23,12 +23,14 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 # Routing capacity
 # Crowding Metal2 slows detailed routing most, so in the partition it
 # keeps the largest reserve, and the upper layers give up little. The top
-# is placed denser between its SRAMs, and with that reserve its overflow
-# had not cleared after twenty rounds, so it keeps less.
+# is placed denser, and its overflow sits on Metal5 in the pool's pin
+# channels, where the SRAM straps take much of the layer. With 0.15 on
+# Metal5 and TopMetal1 it still had 582 overflows after 50 rounds, and with
+# none there it routed clean.
 if {$design eq "ddc_lane"} {
     set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 } else {
-    set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+    set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
 }
 dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -90,12 +92,23 @@ timing_summary $out/global_route_before_repair.txt
 # capacitance and hold are repaired, hold with a small margin.
 repair_design
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+
+# Delay cells from hold repair can break the SRAM input slew limit.
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {1000 500}
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# At the top a diode can find no free site beside a full pin channel, and
+# the repair stops in its own legalisation. The cells are then legalised
+# with a wider search and their nets routed again.
+if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+    puts "global_route: antenna repair stopped ($message)"
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 500}
+    global_route -end_incremental -congestion_report_file $out/congestion_antennas.rpt
+}
 check_placement -verbose
 global_connect
 check_antennas -report_file $out/global_route_antennas.txt

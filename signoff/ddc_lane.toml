@@ -8,7 +8,7 @@ sdc = ["sdc/ddc_lane.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/ddc_lane.sdc"]
+sdc = ["sdc/ddc_lane.sdc", "sdc/ddc_lane_shift.sdc"]
 
 # Memories
 [[macro]]

@@ -13,7 +13,7 @@ sdc = ["sdc/ddc_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/ddc_top.sdc"]
+sdc = ["sdc/ddc_top.sdc", "sdc/ddc_top_shift.sdc"]
 
 # Memories
 [[macro]]

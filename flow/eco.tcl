@@ -1,0 +1,95 @@
+# Timing ECO on the routed level, from its extracted parasitics
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing_summary.tcl
+
+read_db $out/route.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+if {$design eq "ddc_lane"} {
+    set top_layer Metal5
+} else {
+    set top_layer TopMetal1
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+
+# Parasitics
+# Extracted and scaled per corner as in the finish stage, then read back
+# per corner, so that repair sees the slow and the fast wires.
+file mkdir $out/eco
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $out/eco/$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $out/eco/$corner.spef
+}
+timing_summary $out/eco_before.txt
+
+# Connections before the repair
+# The router keeps a net's wires unless they are destroyed, so every net
+# whose pins change or move is found by comparing these lists afterwards.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_pins $net]
+}
+
+# Repair
+# Setup first with the extracted wires, then hold with a small margin.
+# Fillers come out so that new and resized cells find room.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+repair_design
+detailed_placement -max_displacement {1000 500}
+check_placement -verbose
+
+# Nets to route again
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+
+# Routing
+# Only the nets found above are routed again, globally and in detail.
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+check_antennas -report_file $out/eco_antennas.txt
+
+# Fillers
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+
+set markers 0
+if {[file exists $out/eco_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [read [open $out/eco_drc.rpt]]]
+}
+puts "eco: $markers DRC markers"
+
+write_db $out/eco.odb
