@@ -115,10 +115,11 @@ $(LANE)/route.odb: $(LANE)/route.stamp
 # Parasitics are extracted for every corner, and timing is reported for
 # each sign-off mode in a session of its own.
 # Timing ECO on the routed database
-$(LANE)/eco.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/eco.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp
+	$(call run_stage,eco_extract,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(LANE)/eco.log
 
@@ -228,10 +229,11 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@grep "DRC markers" $(TOP)/detail_route.log
 
 # Timing ECO on the routed database
-$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_stage,eco_extract,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(TOP)/eco.log
 

@@ -16,15 +16,9 @@ if {$design eq "ddc_lane"} {
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 
 # Parasitics
-# Extracted and scaled per corner as in the finish stage, then read back
-# per corner, so that repair sees the slow and the fast wires.
-file mkdir $out/eco
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $out/eco/$corner.spef
-}
+# eco_extract.tcl has extracted the routed database in a session of its
+# own, since extraction drops the router's patches from the database that
+# is routed again here.
 foreach corner $corners {
     read_spef -corner $corner $out/eco/$corner.spef
 }
@@ -57,7 +51,6 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-repair_design
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 

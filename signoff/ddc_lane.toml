@@ -1,6 +1,12 @@
 include = "signoff/ddc_lane.limits.toml"
 design = "designs/ddc_lane.json"
 
+# Layout
+[files]
+synth = "build/ddc_lane/synth.v"
+odb = "build/ddc_lane/final.odb"
+gds = "build/ddc_lane/ddc_lane.gds"
+
 # Modes
 [[mode]]
 name = "func"

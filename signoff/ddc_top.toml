@@ -6,6 +6,12 @@ design = "design.json"
 [vars]
 lane_views = "views"
 
+# Layout
+[files]
+synth = "build/ddc_top/synth.v"
+odb = "build/ddc_top/final.odb"
+gds = "build/ddc_top/ddc_top.gds"
+
 # Modes
 [[mode]]
 name = "func"

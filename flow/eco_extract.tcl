@@ -1,0 +1,14 @@
+# Parasitics of the routed level per corner, for the timing ECO
+source [file dirname [info script]]/setup.tcl
+
+read_db $out/route.odb
+source $platform/setRC.tcl
+
+# Scaled per corner as in the finish stage, from one extraction
+file mkdir $out/eco
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $out/eco/$corner.spef
+}
