@@ -207,7 +207,8 @@ Code  Reason
 ===== =======================================================================
 1     the boundary has already passed the added member's lane
 2     the pool cannot hold the group's measured skew with the reserve
-3     the member is already in a group, or a removed member is not in it
+3     the member is already in a group, a removed member is not in it, or the
+      command's operation code or group number is undefined
 4     the sequence number is already used in the group
 5     the member's lane is in reset or its MFI is not locked
 6     the member's type differs from the group's
