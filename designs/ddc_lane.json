@@ -34,7 +34,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "more_resets": [
     {
@@ -86,7 +86,10 @@
   "model": "model/ddc_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

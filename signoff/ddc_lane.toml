@@ -116,8 +116,19 @@ reason = "read data held in lane_clk until the acknowledge has crossed"
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["lane_rst_n", "core_rst_n", "core_reset_stage"]
-reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them; core_reset_stage is the core reset re-timed at the port, which also feeds the lane's flush reset synchroniser"
+from = ["lane_rst_n"]
+reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_stage"]
+reason = "the re-timed core reset also clears the lane side, through the lane_clk flush reset synchroniser"
+
+# Unused configuration bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]"]
+reason = "no configuration word defines bits 14 to 12 (Interface, configuration port)"
 
 # Scan
 [[inserted]]
