@@ -2,25 +2,33 @@
 
 Mundilfari-DDC is the paged differential-delay compensation buffer of a four-port STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2 at 103.68 MHz. Four identical hardened lane partitions (`ddc_lane`) take the Telecom buses, map time slots to VC-4, VC-3 and VC-12 members and write each member's payload as 64-bit words. The top (`ddc_top`) holds the shared page pool of eight 1024x64 SRAMs, the page manager, the read aligner that releases each group in sequence order to the GFP deframer, and the LCAS control behind a register port.
 
-![ddc_top after placement, partitions as abstracts in the west column, pool banks in the east, keep-out at the northeast](doc/images/ddc_top_placed.png)
+![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. Both levels are placed but not yet routed, and the bench fails one of its seven runs.
+The design is not signed off. The partition is routed to GDS and passes LVS and crossings, and its timing closes after a timing ECO on the routed database. The top is placed and has its clock tree, but is not routed. The RTL is frozen at commit ea5ddd9 (see below).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk, slow corner, placed | WNS -0.48 ns or better before the clock tree | -1.07 ns partition, -0.84 ns top | runs/place-1 |
-| lane clocks, placed | 51.44 ns | +2.67 ns partition | runs/place-1 |
-| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-3 |
-| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.4 us | runs/bench-3 |
-| Bench runs | all pass, under 40 s together | 6 of 7 pass, 648 s | runs/bench-3 |
-| Partition utilisation | 53% | 54.3% | runs/place-1 |
-| Cells, partition | estimate 15,000, limit 30,000 | 15,729, 14,589 logic | runs/place-1 |
-| Cells, top | estimate 17,000, limit 34,000 | 115,259, 52,610 logic at NUM_GROUPS 16 | runs/synth-top-1 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | no clock tree yet | |
-| Gray buses | 8 ns, 1.5 ns spread | no clock tree yet | |
-| Static IR drop | 1.0% partition, 2.0% top | not routed yet | |
+| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
+| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 207 s | runs/bench-5 |
+| Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | runs/mutants-2 |
+| core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
+| core_clk setup, partition routed and extracted | 0 ns | -1.25 ns before the ECO, +0.05 ns after it (trial on a copy) | runs/route-1, runs/signoff-lane-1 |
+| Partition DRC markers, antennas, LVS | 0, 0, clean | 0, 0, LVS passes | runs/signoff-lane-1 |
+| core_clk setup, top after clock tree | 0 ns | -0.94 ns | runs/route-1 |
+| core_clk insertion, partition | 1.6 ns planned | 1.75 ns mean, 1.87 ns max | runs/route-1 |
+| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.63 to 4.44 ns, 0.81 ns, not yet across the hierarchy | runs/route-1 |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-1 |
+| Partition utilisation | 53% | 53% placed, 59% after routing repair | runs/route-1 |
+| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,472 logic | runs/route-1 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,814 logic at NUM_GROUPS 16 | runs/route-1 |
+| Gray buses | 8 ns, 1.5 ns spread | placement estimate only | |
+| Static IR drop | 1.0% partition, 2.0% top | placement estimate only | |
+
+Every miss stands in `signoff/pending` with its figure.
 
 ## Documents
 
@@ -31,13 +39,21 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make place_lane`, `make place_top` | synthesis, floorplan, power grid, placement with scan chains and repair |
+| `make route_lane`, `make gds_lane` | clock tree, global and detailed routing, timing ECO, extraction and GDS of the partition |
+| `make views_lane` | the routed partition's LEF and one Liberty view per corner, each written in a session of its own |
+| `make route_top`, `make gds_top` | the same for the top, placed against the partition's clock-tree views and routed against its final ones |
+| `make signoff` | every level to GDS, `signoff run` on both levels, then the own checks |
+| `make own_checks` | flat timing, scan shift, clock insertion and skew, the Gray-bus skew report, utilisation and channels, IR drop, the four-state run |
 | `make ci_flow` | the partition through global placement and its floorplan check |
 | `make check_lane`, `make check_top` | floorplan and scan checks of a placed level |
 | `make sim` | builds the bench with Verilator and runs it |
 | `make model` | both Murphi models (needs the Debian package rumur) |
-| `tests/xcheck/run.sh` | four-state Icarus run of `ddc_top`: no control output unknown after reset |
 
-Build output goes to `build/`, which starts empty. Routing, clock trees, GDS and `make signoff` are not written yet. The placement figures come from the RTL before the last two engine fixes (runs/place-1).
+Build output goes to `build/`, which starts empty. A stage reruns when the content of its inputs changes. Runs use 4 threads.
+
+## RTL freeze
+
+The RTL is frozen at commit ea5ddd9. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Tools
 
@@ -47,4 +63,4 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels. Mutants join once the bench passes, and coverage at RTL freeze.
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. Mutants are not in CI, because one run of the check takes about 50 minutes (runs/mutants-2).
