@@ -135,7 +135,9 @@ set pair_y $core_ly
 set channel_middle {}
 foreach {lower upper} [lrange $banks 0 5] {
     place_macro -macro_name [$lower getName] -location [list $bank_x $pair_y] -orientation MX -exact
-    set upper_y [expr {$pair_y + $bank_height + $pin_channel}]
+    # The upper bank's pins must fall on the 0.42 um track grid, or the
+    # router finds no access to them (DRT-0418).
+    set upper_y [expr {round(($pair_y + $bank_height + $pin_channel) / 0.42) * 0.42}]
     place_macro -macro_name [$upper getName] -location [list $bank_x $upper_y] -orientation R0 -exact
     lappend channel_middle [expr {$pair_y + $bank_height + $pin_channel / 2.0}]
     set pair_y [expr {$upper_y + $bank_height + 2 * $halo}]
@@ -209,7 +211,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 set strip_middle [expr {round(($core_lx + $lane_width + $channel + $bank_x) / 2.0 / 0.48) * 0.48}]
-place_pin -pin_name core_clk -layer Metal2 -location [list $strip_middle 0.0] -pin_size {0.2 1.0}
+# The pin's centre sits 0.5 um inside the die, so that all of it is inside.
+place_pin -pin_name core_clk -layer Metal2 -location [list $strip_middle 0.5] -pin_size {0.2 1.0}
 foreach pins $lane_pins index {0 1 2 3} {
     set low [expr {int($core_ly + (3 - $index) * ($lane_height + $channel))}]
     set high [expr {int($low + $lane_height)}]
