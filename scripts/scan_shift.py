@@ -114,7 +114,8 @@ def chain_lengths(module, submodule_lengths, submodule_ports):
             if net not in drivers:
                 fail(f"chain {chain} stops at net {net}, which nothing drives")
             cell, inst, pin, bit, connections = drivers[net]
-            if cell.startswith("sg13g2_buf_"):
+            # Hold repair puts delay cells on the chain between flops.
+            if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                 net = find(connections["A"][0])
             elif cell.startswith("sg13g2_sdfrbpq_") and pin == "Q":
                 count += 1
