@@ -7,6 +7,15 @@ synth = "build/ddc_lane/synth.v"
 odb = "build/ddc_lane/final.odb"
 gds = "build/ddc_lane/ddc_lane.gds"
 
+# Power
+# The workload's warm-up runs the lane clocks fast while the MFIs lock, so
+# activity is taken over the measured window, where every clock runs at
+# its specified period.
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # Modes
 [[mode]]
 name = "func"
