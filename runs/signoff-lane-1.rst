@@ -3,9 +3,8 @@ signoff-lane-1: first whole sign-off run of the partition
 
 ``signoff run signoff/ddc_lane.toml`` at commit 501cb73, on the partition
 of route-1 (routed, before the timing ECO), started at 03:15. The checks
-below had reported when this record was written. Mutants, gate simulation
-and the RTL comparison had not, and the run was not recorded
-(``--record``).
+below had reported when this record was written. Mutants had not, and the
+run was not recorded (``--record``).
 
 =========== ======== =====================================================
 Check       Result   What failed
@@ -32,7 +31,9 @@ structure   fail     cfg_wdata[14:12] unread and not listed
 crossings   fail     core_rst_n taken as a raw reset into a two-flop chain
 electrical  fail     four 64x64 A_DIN pins at 0.600 ns against 0.595 ns slew; 144 ports without a buffer
 slack       fail     setup -1.25 ns at slow (66 endpoints), hold -0.004 ns at fast
+rtl         pass     (only a stale pending row); compared with scan_en and scan_mode at 0
 power, ir   error    the workload's activity came from its warm-up, where lane_clk runs at 10 ns
+gatesim     fail     every run fails from random start 3 on the page-grant latency assertion
 =========== ======== =====================================================
 
 What followed:
@@ -49,3 +50,7 @@ What followed:
   measured window (``window_start_ns`` to ``window_end_ns``), where every
   clock runs at its own period.
 * electrical: port buffers and the SRAM input slew are not fixed yet.
+* gatesim: the assertion in page_mgr that bounds the page grant at five
+  cycles fires at time 0 (``[0] %Error: page_mgr.sv:1106``), before reset
+  has acted, because its condition reads ``init_done`` and ``wrap_seen``,
+  which start at random values. The assertion has to wait for the reset.
