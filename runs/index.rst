@@ -81,3 +81,84 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 6 of 7 runs pass, 648 s, payload 599.04 Mbit/s
+   * - :doc:`bench-4`
+     - c4d1817
+     - ddc_top
+     - ``signoff run --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 7 of 7 runs pass, 159 s, payload 598.98 Mbit/s
+   * - :doc:`mutants-1`
+     - c4d1817
+     - ddc_top
+     - ``signoff run --only mutants``
+     - 
+     - 
+     - 
+     - 
+     - 20 of 30 and 15 of 20 caught
+   * - :doc:`coverage-1`
+     - ea5ddd9
+     - ddc_top
+     - ``signoff run --only coverage``
+     - 
+     - 
+     - 
+     - 
+     - 98.6% lines, 97.1% branches
+   * - :doc:`mutants-2`
+     - 7b5ecc9
+     - ddc_top
+     - ``signoff run --only mutants``
+     - 
+     - 
+     - 
+     - 
+     - 24 of 30 and 17 of 20 caught
+   * - :doc:`bench-5`
+     - e199501
+     - ddc_top
+     - ``signoff run --only lock,design,bench,coverage``
+     - 
+     - 
+     - 
+     - 
+     - 7 of 7 runs pass, 207 s, payload 599.04 Mbit/s
+   * - :doc:`route-1`
+     - 3d19781
+     - ddc_lane
+     - detailed routing and extraction
+     - -1.21 / -25.99 extracted
+     - -0.02
+     - 0
+     - 0
+     - 15,672 / 14,472 cells, 59% after routing
+   * - :doc:`route-1`
+     - ea5ddd9
+     - ddc_top
+     - clock tree
+     - -0.94 / -121.91
+     - +0.04
+     - not routed
+     - not routed
+     - 115,006 / 54,814 cells, 3443.52 x 3107.16 um
+   * - :doc:`signoff-lane-1`
+     - 501cb73
+     - ddc_lane
+     - whole ``signoff run`` on route-1's layout
+     - -1.25 / -28.99
+     - -0.004
+     - 0
+     - 0 (drc passes)
+     - LVS passes
+   * - :doc:`route-2`
+     - 3d19781
+     - ddc_lane
+     - detailed routing, timing ECO, extraction, GDS, views
+     - +0.04 / 0 extracted
+     - +0.02
+     - 0
+     - 0
+     - 484,174 um2 cells, 108,010 um2 SRAMs, 59.0% of the core
