@@ -56,8 +56,9 @@ foreach net [$block getNets] {
     set size [expr {([llength $keyed] + $groups - 1) / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        # A net and a cell of one name make the written netlist illegal.
         set name [$net getName]_split_$group
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set leaf [odb::dbNet_create $block $name]
         $leaf setSigType CLOCK
         [$buffer findITerm A] connect $net
