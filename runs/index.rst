@@ -162,3 +162,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0
      - 484,174 um2 cells, 108,010 um2 SRAMs, 59.0% of the core
+   * - :doc:`signoff-lane-2`
+     - a503bbe
+     - ddc_lane
+     - ``signoff run --only`` timing and layout checks on route-2
+     - -0.005 / -0.005
+     - +0.02
+     - 0
+     - 1 antenna net
+     - clocks, sdc, constrained, exceptions, routing pass

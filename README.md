@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition is routed to GDS and passes LVS and crossings, and its timing closes after a timing ECO on the routed database. The top is placed and has its clock tree, but is not routed. The RTL is frozen at commit ea5ddd9 (see below).
+The design is not signed off. The partition is routed to GDS with no DRC marker and passes LVS, crossings and its clock checks, and a timing ECO on the routed database brings its extracted setup to -0.005 ns at one endpoint. The top is placed and has its clock tree, but is not routed. The RTL is frozen at commit ea5ddd9 (see below).
 
 ## Targets and results
 
@@ -16,16 +16,16 @@ The design is not signed off. The partition is routed to GDS and passes LVS and 
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | runs/mutants-2 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
-| core_clk setup, partition routed and extracted | 0 ns | -1.25 ns before the ECO, +0.05 ns after it (trial on a copy) | runs/route-1, runs/signoff-lane-1 |
-| Partition DRC markers, antennas, LVS | 0, 0, clean | 0, 0, LVS passes | runs/signoff-lane-1 |
+| core_clk setup and hold, partition routed and extracted | 0 ns | -1.33 ns before the ECO; -0.005 ns (one endpoint) and +0.02 ns after it | runs/route-2, runs/signoff-lane-2 |
+| Partition DRC, antennas, LVS | clean | DRC and LVS pass before the ECO; after it 0 router markers and one antenna net (ratio 335 of 200) | runs/signoff-lane-1, runs/signoff-lane-2 |
 | core_clk setup, top after clock tree | 0 ns | -0.94 ns | runs/route-1 |
-| core_clk insertion, partition | 1.6 ns planned | 1.75 ns mean, 1.87 ns max | runs/route-1 |
+| core_clk insertion, partition | 1.6 ns planned | 1.75 ns mean, 1.87 ns max | runs/route-2 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.63 to 4.44 ns, 0.81 ns, not yet across the hierarchy | runs/route-1 |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-1 |
-| Partition utilisation | 53% | 53% placed, 59% after routing repair | runs/route-1 |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-2 |
+| Partition utilisation | 53% | 53% placed, 59.0% routed | runs/route-2 |
 | Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,472 logic | runs/route-1 |
 | Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,814 logic at NUM_GROUPS 16 | runs/route-1 |
-| Gray buses | 8 ns, 1.5 ns spread | placement estimate only | |
+| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.42 ns, spread 0.46 ns at slow; 0.99 ns, 0.17 ns at fast | runs/route-2 (`build/ddc_lane/gray_skew.txt`) |
 | Static IR drop | 1.0% partition, 2.0% top | placement estimate only | |
 
 Every miss stands in `signoff/pending` with its figure.
