@@ -62,4 +62,18 @@ After the tree the worst core_clk paths are the round read data into
 checked against the gate's own clock, about 1 ns ahead of its flops. The
 recovery misses end on the pool banks' input registers, whose reset comes
 from the top's core reset stage across the die. None of these was repaired
-in this run. The top has not been routed in detail.
+in this run.
+
+The top's global route (flow of a503bbe, no reserve on Metal5 and
+TopMetal1) ended after 50 extra rounds with congestion:
+
+::
+
+  Metal3   38.80%   12 / 0 / 141
+  Metal5   10.48%   11 / 0 / 358
+  Total    23.83%   26 / 2 / 513
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The same settings had routed an earlier placement of the top without
+overflow, so the hot spots of this placement (in ``congestion.rpt``) need
+reading before the next run. The top has not been routed in detail.
