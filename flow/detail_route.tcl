@@ -1,6 +1,10 @@
 # Filler cells, detailed routing and antenna repair
 source [file dirname [info script]]/setup.tcl
 
+# Detailed routing is most of a level's run time, so it takes eight
+# threads, a count as fixed as the other stages' four.
+set_thread_count 8
+
 read_db $out/global_route.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1

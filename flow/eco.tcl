@@ -2,6 +2,9 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing_summary.tcl
 
+# The incremental detailed route takes eight threads, as in detail_route.tcl.
+set_thread_count 8
+
 read_db $out/route.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -45,11 +48,20 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Setup first with the extracted wires, then hold with a small margin.
+# Slew and capacitance first (route-2 left four SRAM data pins at 0.665 ns
+# against their 0.595 ns limit), then setup with the extracted wires and a
+# margin of 0.02 ns (route-2 ended 5 ps short at one endpoint in sign-off),
+# then hold with a small margin. The top, with thousands of endpoints on
+# bounds, takes the worst tenth in ten passes, as in its tree stage.
 # Fillers come out so that new and resized cells find room.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10
+if {$design eq "ddc_lane"} {
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100
+} else {
+    repair_timing -setup -setup_margin 0.02 -repair_tns 10 -max_passes 10
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
@@ -71,7 +83,19 @@ puts "eco: $changed nets to route again"
 # Routing
 # Only the nets found above are routed again, globally and in detail.
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas
+# Rerouted nets can break the antenna rule again (route-2 left one net at
+# a ratio of 335 against 200). Diodes go in while the fillers are out, with
+# another incremental pass each round, as in detail_route.tcl.
+for {set round 0} {$round < 2} {incr round} {
+    if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_connect
+    detailed_route {*}$route_options
+}
 check_antennas -report_file $out/eco_antennas.txt
 
 # Fillers

@@ -66,14 +66,16 @@ lassign [size_of $page_table] page_table_width page_table_height
 
 # Outline
 # The partitions stack in the west column with 40 um channels, which sets
-# the height. Each pool pair is two banks facing a 60 um pin channel. The
+# the height. Each pool pair is two banks facing an 80 um pin channel,
+# which carries both banks' data west on Metal3 and Metal5 (with 60 um, the
+# channels overflowed by 513 in global routing, route-1). The
 # strip between the partitions and the pool column is sized from the
 # measured cell area at 55% density, less the north pair of banks and the
 # two page manager SRAMs that it also holds, and is never under 576 um.
 set margin_x 10.08
 set margin_y 11.34
 set channel 40.32
-set pin_channel 60.0
+set pin_channel 80.0
 set halo 10.0
 set pair_height [expr {2 * $bank_height + $pin_channel}]
 set die_height [expr {2 * $margin_y + 4 * $lane_height + 3 * $channel}]

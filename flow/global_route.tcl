@@ -23,14 +23,15 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 # Routing capacity
 # Crowding Metal2 slows detailed routing most, so in the partition it
 # keeps the largest reserve, and the upper layers give up little. The top
-# is placed denser, and its overflow sits on Metal5 in the pool's pin
-# channels, where the SRAM straps take much of the layer. With 0.15 on
-# Metal5 and TopMetal1 it still had 582 overflows after 50 rounds, and with
-# none there it routed clean.
+# is placed denser, and its overflow sits on Metal3 and Metal5 in the
+# pool's pin channels, where the SRAM straps take much of Metal5. With 0.15
+# on Metal5 and TopMetal1 it still had 582 overflows after 50 rounds, and
+# with none there it routed clean; a later placement still overflowed by
+# 513 (Metal5 358, Metal3 141, route-1), so Metal3 keeps only 0.15.
 if {$design eq "ddc_lane"} {
     set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 } else {
-    set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+    set adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
 }
 dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

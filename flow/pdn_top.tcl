@@ -34,7 +34,9 @@ add_pdn_connect -grid lane_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grids
 # Metal5 stripes cross the upright Metal4 supply pins of the pool banks and
-# join the TopMetal1 straps above. On the two SRAMs turned R90 the pins run
+# join the TopMetal1 straps above. A pair every 24 um leaves four fifths of
+# Metal5 over the banks to signals, the only layer below TopMetal1 that can
+# cross them east to west. On the two SRAMs turned R90 the pins run
 # east to west, parallel to Metal5, so the TopMetal1 straps land on them
 # directly.
 set sram_masters {}
@@ -46,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_masters \
     -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 define_pdn_grid -name turned_sram_grid -voltage_domains CORE -macro -cells $sram_masters \

@@ -227,11 +227,35 @@ foreach net $old_enables {
 }
 puts "place: $gates clock gates enabled by scan_en"
 
+# Port buffers
+# Every port that switches gets a buffer of its own beside it, so that the
+# level's boundary timing does not hang on the logic behind it. Clock
+# ports are left to the tree. scan_mode, which the flow's SDC holds by case
+# analysis, is skipped by buffer_ports and gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set scan_mode_loads {}
+foreach iterm [$scan_mode_net getITerms] {
+    lappend scan_mode_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+if {[llength $scan_mode_loads] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $scan_mode_loads] \
+        -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
+}
+
 # Electrical repair
 # Slew, capacitance and the fanout limit of 8, after the chains so that the
 # scan enable and the chain nets are buffered too.
+# At the top, nets such as the core reset, scan_en and the bank selects
+# span the die, and the default repair strung sg13g2_buf_1 chains of about
+# 1 ns a stage on them (recovery -0.80 ns, core_clk -0.94 ns after the
+# tree, route-1); gain-based buffering sizes those trees first.
 estimate_parasitics -placement
-repair_design
+if {$design eq "ddc_top"} {
+    repair_design -buffer_gain 4.0
+} else {
+    repair_design
+}
 
 # Legal placement
 # The global placer can leave a cell beside a macro far from any free row

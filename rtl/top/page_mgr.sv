@@ -1101,10 +1101,23 @@ module page_mgr #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The check starts once the reset has acted. Before that, the registers
+  // that its condition reads hold their start values, which a simulation
+  // of the netlist may give at random.
+  bit f_reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (init_done && wrap_seen[3]) begin
+    if (f_reset_seen && rst_n && init_done && wrap_seen[3]) begin
       grant_latency: assert (f_exhaust || (desc_write && table_write && desc_addr == wrap_member[3]));
     end
   end
+`endif
 
 endmodule
