@@ -36,7 +36,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - The boundary is the first one past the newest MFI seen from any member, the new one included.
      - VC-4-3v at 1 ms differential delay with an add on the fast path, and the message model.
-     - Partly open. The message model passes and its fault switch gives a counterexample (models-1). Run lcas in bench-2 passes the add on the fast path but fails the two adds for one boundary (344 and 356).
+     - Passed. The message model passes and its fault switch gives a counterexample (models-1). Run lcas passes in bench-4 and bench-5: the add on the fast path completes, and the three adds and the remove posted together all get boundary 348.
    * - R6. A remove splice races queued releases and grants of the same member and frees a page twice.
      - high
      - The remove is one page manager operation that waits for the member's grants and releases in flight.

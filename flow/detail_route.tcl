@@ -2,8 +2,13 @@
 source [file dirname [info script]]/setup.tcl
 
 # Detailed routing is most of a level's run time, so it takes eight
-# threads, a count as fixed as the other stages' four.
-set_thread_count 8
+# threads in the partition and twelve at the top, counts as fixed as the
+# other stages' four.
+if {$::env(DESIGN) eq "ddc_lane"} {
+    set_thread_count 8
+} else {
+    set_thread_count 12
+}
 
 read_db $out/global_route.odb
 source $platform/setRC.tcl

@@ -2,8 +2,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing_summary.tcl
 
-# The incremental detailed route takes eight threads, as in detail_route.tcl.
-set_thread_count 8
+# The incremental detailed route takes as many threads as detail_route.tcl.
+if {$::env(DESIGN) eq "ddc_lane"} {
+    set_thread_count 8
+} else {
+    set_thread_count 12
+}
 
 read_db $out/route.odb
 source $platform/setRC.tcl

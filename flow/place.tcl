@@ -247,15 +247,14 @@ if {[llength $scan_mode_loads] > 0} {
 # Slew, capacitance and the fanout limit of 8, after the chains so that the
 # scan enable and the chain nets are buffered too.
 # At the top, nets such as the core reset, scan_en and the bank selects
-# span the die, and the default repair strung sg13g2_buf_1 chains of about
-# 1 ns a stage on them (recovery -0.80 ns, core_clk -0.94 ns after the
-# tree, route-1); gain-based buffering sizes those trees first.
-estimate_parasitics -placement
+# span the die, and the repair strung sg13g2_buf_1 chains of about 1 ns a
+# stage on them (recovery -0.80 ns, core_clk -0.94 ns after the tree,
+# route-1), so there its trees are built from buf_2 and larger.
 if {$design eq "ddc_top"} {
-    repair_design -buffer_gain 4.0
-} else {
-    repair_design
+    set_dont_use [get_lib_cells */sg13g2_buf_1]
 }
+estimate_parasitics -placement
+repair_design
 
 # Legal placement
 # The global placer can leave a cell beside a macro far from any free row
