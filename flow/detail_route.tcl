@@ -21,6 +21,39 @@ if {$design eq "ddc_lane"} {
 } else {
     set top_layer TopMetal1
 }
+set block [ord::get_db_block]
+
+# Pool banks on the track grid
+# A bank's data pins are 0.26 um squares on its lower edge, and the router
+# finds no access to them unless a 0.42 um Metal3 track crosses them
+# (DRT-0418). Route-3's top had the lower banks of two pairs off the grid,
+# and its router stalled at about 3,300 violations. A bank whose pins no
+# track crosses is moved by at most half a track, well inside its halo.
+set track_pitch [expr {round(0.42 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+    set pin [[$inst findITerm {A_DIN[0]}] getBBox]
+    set low [$pin yMin]
+    set high [$pin yMax]
+    if {($high / $track_pitch) * $track_pitch >= $low} continue
+    set center [expr {($low + $high) / 2}]
+    set shift [expr {round(double($center) / $track_pitch) * $track_pitch - $center}]
+    set status [$inst getPlacementStatus]
+    lassign [$inst getOrigin] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrigin $x [expr {$y + $shift}]
+    $inst setPlacementStatus $status
+    puts "detail_route: [$inst getName] moved by $shift dbu onto the track grid"
+}
+
+# Router effort
+# Routing ends after ten rounds at the top, where a few thousand markers
+# that it cannot clear would otherwise cost two minutes a round up to its
+# limit of 64. The partition's router converges in four.
+set route_options [list -output_drc $out/route_drc.rpt -verbose 1]
+if {$design eq "ddc_top"} {
+    lappend route_options -droute_end_iter 10
+}
 
 # Filler cells
 # Decap cells are left out because they add Metal1 shapes that the router
@@ -33,13 +66,15 @@ check_placement -verbose
 # Routing
 # The layers are those of global routing, and Metal1 serves pin access.
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set route_options [list -output_drc $out/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas
 # Diodes added here need room, so the fillers come out around the repair,
-# and another routing pass. Two rounds are allowed.
-for {set round 0} {$round < 2} {incr round} {
+# and another routing pass. Two rounds are allowed in the partition. The
+# top leaves its antennas to the ECO stage, which repairs them after its
+# own routing pass, since each pass of the top's router takes an hour.
+set antenna_rounds [expr {$design eq "ddc_lane" ? 2 : 0}]
+for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $out/route_antennas.txt] == 0} break
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10

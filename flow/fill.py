@@ -89,9 +89,13 @@ keepout.merge()
 # PWell:block 46/21, NoMetFiller 160/0, nofill 23, slit 24). The device
 # tile puts a GatPoly strip across each Activ square with the 0.18 um end
 # cap of rule GFil.j, as the kit's own fill also lays GatPoly fill over
-# Activ fill. Metal fill keeps the
-# rule's 0.42 um from wires, because Metal2 and Metal3 only reach the 35%
-# global density that way.
+# Activ fill.
+# Metal fill keeps the rule's 0.42 um from wires, because Metal2 and Metal3
+# only reach the 35% global density that way. Metal tiles are at least
+# 2 um wide and 0.6 um apart, the values of the deck's rule table, which
+# are stricter than the layout rules' 1 um and 0.42 um. The 5 um tiles
+# stand 0.8 um apart, so that fill alone stays under the 75% window
+# density of rule MFil.k.
 passes = {
     "Activ": ([([(1, pya.DBox(0.18, 0, 3.58, 3.4)), (5, pya.DBox(0, 1.0, 3.76, 2.4))], 1.24)], [
         ((1, 0), 1.1), ((5, 0), 1.1), ((6, 0), 1.1), ((14, 0), 1.1), ((7, 21), 1.1),
@@ -120,8 +124,9 @@ for name in skip:
 # because the sign-off deck check takes extra shapes only in the design's
 # own top cell. Device fill stays out of every cell outline, and the cells'
 # own shapes are not read for it. Metal fill stays only out of SRAMs and
-# partitions. The die edge and the macro outlines are kept at the spacing
-# to the layer's own shapes, for the wires that a parent may run outside.
+# partitions. The die edge, the keep-out and the macro outlines are kept
+# at the spacing to the layer's own shapes, for the wires that a parent may
+# run outside. What a tile leaves is filled by the next.
 die = pya.Region(top.bbox())
 fill_layers = set()
 for name, (tiles, rules) in passes.items():
@@ -130,7 +135,7 @@ for name, (tiles, rules) in passes.items():
         continue
     margin = um(rules[0][1])
     skipped = list(macro_names)
-    blocked = keepout + macros.sized(margin)
+    blocked = (keepout + macros).sized(margin)
     if name == "Activ":
         skipped.append("sg13g2_*")
         blocked += cells.sized(um(max(spacing for _, spacing in rules)))
@@ -141,11 +146,9 @@ for name, (tiles, rules) in passes.items():
     scratch_layout = pya.Layout()
     scratch_layout.dbu = dbu
     scratch = scratch_layout.create_cell("fill")
-    layers = set()
     for boxes, space in tiles:
         tile = scratch_layout.create_cell("tile")
         for layer, box in boxes:
-            layers.add(layer)
             tile.shapes(scratch_layout.layer(layer, 22)).insert(box)
         box = tile.bbox()
         left = pya.Region()
@@ -153,9 +156,20 @@ for name, (tiles, rules) in passes.items():
                                   pya.Vector(box.width() + um(space), 0), pya.Vector(0, box.height() + um(space)),
                                   pya.Vector(um(space), um(space)), left, pya.Box())
         region = left
-    for layer in layers:
+
+    # Crowded tiles
+    # fill_region_multi keeps its fill_margin between most arrays of
+    # different origin, yet a few boxes came as close as 0.1 um. Every box
+    # nearer than the fill space to another box is dropped.
+    for (layer, datatype), spacing in rules:
+        if datatype != 22 or scratch_layout.find_layer(layer, 22) is None:
+            continue
+        fill = pya.Region(scratch.begin_shapes_rec(scratch_layout.find_layer(layer, 22)))
+        fill.merged_semantics = False
+        crowded = fill.sized(um(spacing) // 2 - 1).merged().interacting(fill, 2)
+        fill = fill.not_interacting(crowded)
         index = layout.layer(layer, 22)
-        top.shapes(index).insert(pya.Region(scratch.begin_shapes_rec(scratch_layout.layer(layer, 22))))
+        top.shapes(index).insert(fill)
         fill_layers.add(index)
     print(f"fill: {name} done at {time.time() - start:.0f} s")
 

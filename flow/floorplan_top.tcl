@@ -137,12 +137,12 @@ set pair_y $core_ly
 set channel_middle {}
 foreach {lower upper} [lrange $banks 0 5] {
     place_macro -macro_name [$lower getName] -location [list $bank_x $pair_y] -orientation MX -exact
-    # The upper bank's pins must fall on the 0.42 um track grid, or the
-    # router finds no access to them (DRT-0418).
+    # Both banks' origins sit on the 0.42 um track grid, where their pins
+    # meet the tracks, or the router finds no access to them (DRT-0418).
     set upper_y [expr {round(($pair_y + $bank_height + $pin_channel) / 0.42) * 0.42}]
     place_macro -macro_name [$upper getName] -location [list $bank_x $upper_y] -orientation R0 -exact
     lappend channel_middle [expr {$pair_y + $bank_height + $pin_channel / 2.0}]
-    set pair_y [expr {$upper_y + $bank_height + 2 * $halo}]
+    set pair_y [expr {ceil(($upper_y + $bank_height + 2 * $halo) / 0.42) * 0.42}]
 }
 if {$pair_y - 2 * $halo > $keepout_ly - $halo} {
     error "floorplan: the pool column reaches the keep-out"
