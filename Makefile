@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth_lane place_lane route_lane gds_lane views_lane synth_top place_top \
-        route_top gds_top signoff ci_flow check_lane check_top model sim clean FORCE \
+        route_top gds_top fill_lane fill_top signoff ci_flow check_lane check_top model sim clean FORCE \
         own_checks scan_shift flat_timing clock_tree gray_skew check_area ir_drop xcheck
 
 export TMPDIR := /tmp
@@ -254,6 +254,31 @@ $(TOP)/ddc_top.gds: $(TOP)/final.odb $(LANE)/ddc_lane.gds flow/gds.py
 
 route_top: $(TOP)/route.odb
 gds_top: $(TOP)/ddc_top.gds
+
+# Fill
+# Activ, GatPoly and metal fill in each level's own top cell, outside the
+# SRAMs, the partitions and the northeast keep-out. The partition leaves
+# TopMetal2 to the top's straps above it. The filled GDS is not yet the one
+# that sign-off reads.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+
+$(LANE)/ddc_lane_filled.gds: $(LANE)/ddc_lane.gds flow/fill.py
+	$(call run_stage,fill,klayout -zz -r flow/fill.py -rd in_file=$< -rd out_file=$@ -rd design=ddc_lane -rd skip=TopMetal2)
+
+$(TOP)/ddc_top_filled.gds: $(TOP)/ddc_top.gds flow/fill.py
+	$(call run_stage,fill,klayout -zz -r flow/fill.py -rd in_file=$< -rd out_file=$@ -rd design=ddc_top \
+	    -rd keepout="$$(awk '/^DIEAREA/ {w = $$7 / 1000; h = $$8 / 1000; printf "%.2f,%.2f,%.2f,%.2f", 0.8 * w - 10, 0.75 * h - 10, w, h}' $(TOP)/ddc_top.def)")
+
+define density
+klayout -b -r $(DENSITY_DECK) -rd input=$< -rd topcell=$(1) -rd report=$(abspath $(2))/density.lyrdb \
+    -rd log=$(abspath $(2))/density.log -rd threads=4 > $(2)/density.txt
+endef
+
+fill_lane: $(LANE)/ddc_lane_filled.gds
+	$(call density,ddc_lane,$(LANE))
+
+fill_top: $(TOP)/ddc_top_filled.gds
+	$(call density,ddc_top,$(TOP))
 
 # Sign-off of both levels
 # Every level is built to GDS first, and each level's run gets its own

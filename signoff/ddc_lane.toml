@@ -8,11 +8,11 @@ odb = "build/ddc_lane/final.odb"
 gds = "build/ddc_lane/ddc_lane.gds"
 
 # Power
-# The workload's warm-up runs the lane clocks fast while the MFIs lock, so
-# activity is taken over the measured window, where every clock runs at
-# its specified period.
+# The bench's warm-up runs the lane and core clocks fast while the MFIs
+# lock. For power it runs them at their specified periods throughout, and
+# activity is taken over the measured window.
 [power]
-workload = "test=workload"
+workload = "test=workload +warm_lane_ns=51.44 +warm_core_ns=9.645 +warm_reg_ns=20"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
@@ -127,6 +127,11 @@ reason = "read data held in lane_clk until the acknowledge has crossed"
 scheme = "reset"
 from = ["lane_rst_n"]
 reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+reason = "asserted asynchronously and released in core_clk by the top's reset synchroniser, then re-timed at the port in one core_clk flop (core_reset_stage)"
 
 [[crossing]]
 scheme = "reset"

@@ -13,11 +13,11 @@ odb = "build/ddc_top/final.odb"
 gds = "build/ddc_top/ddc_top.gds"
 
 # Power
-# The workload's warm-up runs the lane clocks fast while the MFIs lock, so
-# activity is taken over the measured window, where every clock runs at
-# its specified period.
+# The bench's warm-up runs the lane and core clocks fast while the MFIs
+# lock. For power it runs them at their specified periods throughout, and
+# activity is taken over the measured window.
 [power]
-workload = "test=workload"
+workload = "test=workload +warm_lane_ns=51.44 +warm_core_ns=9.645 +warm_reg_ns=20"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 

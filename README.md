@@ -30,6 +30,16 @@ The design is not signed off. The partition is routed to GDS with no DRC marker 
 
 Every miss stands in `signoff/pending` with its figure.
 
+## Known weaknesses
+
+These were found by the models, the bench, probes of the bench or reading, and are not fixed yet.
+
+- The bench has no LCAS remove at a page end or at an offset-63 write (finding R6 is covered by both models only), no LCAS add posted just before N2 (R14), and no pointer jump on a VC-12 member (R10).
+- After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
+- The flow scales the slow corner's extracted RC by 1.11 and the fast one's by 0.89, where sign-off scales capacitance by 1.12 and 0.88, so the flow's last slack is a few picoseconds optimistic (route-3: +0.02 ns in the flow, -0.017 ns in sign-off).
+- In the flow's own SDC, scan_en is bounded at 8 ns from the top's port, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
+- `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
+
 ## Documents
 
 The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each.
