@@ -96,8 +96,10 @@ detailed_route {*}$route_options
 # Antennas
 # Rerouted nets can break the antenna rule again (route-2 left one net at
 # a ratio of 335 against 200). Diodes go in while the fillers are out, with
-# another incremental pass each round, as in detail_route.tcl.
-for {set round 0} {$round < 2} {incr round} {
+# another incremental pass each round, as in detail_route.tcl. The top
+# takes one round, since each of its passes costs half an hour.
+set antenna_rounds [expr {$design eq "ddc_lane" ? 2 : 1}]
+for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     global_connect

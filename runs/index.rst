@@ -171,3 +171,21 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 1 antenna net
      - clocks, sdc, constrained, exceptions, routing pass
+   * - :doc:`route-3`
+     - ea5ddd9
+     - ddc_lane
+     - placement with port buffers to GDS and views, ECO with slew and antenna repair
+     - +0.02 / 0 extracted
+     - +0.03
+     - 0
+     - 0
+     - 485,054 um2 cells, 108,010 um2 SRAMs, 59.1% of the core
+   * - :doc:`signoff-lane-3`
+     - 71817e4
+     - ddc_lane
+     - ``signoff run`` with every check but mutants on route-3
+     - -0.017 / -0.017
+     - +0.032
+     - 0
+     - 0 (drc passes)
+     - LVS, equiv, antenna, electrical pass; gatesim, power, ir open

@@ -12,20 +12,20 @@ The design is not signed off. The partition is routed to GDS with no DRC marker 
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 207 s | runs/bench-5 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 164 s | runs/signoff-lane-3 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | runs/mutants-2 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
-| core_clk setup and hold, partition routed and extracted | 0 ns | -1.33 ns before the ECO; -0.005 ns (one endpoint) and +0.02 ns after it | runs/route-2, runs/signoff-lane-2 |
-| Partition DRC, antennas, LVS | clean | DRC and LVS pass before the ECO; after it 0 router markers and one antenna net (ratio 335 of 200) | runs/signoff-lane-1, runs/signoff-lane-2 |
+| core_clk setup and hold, partition routed and extracted | 0 ns | -1.35 ns before the ECO; after it -0.017 ns (two endpoints) and +0.032 ns in sign-off, +0.02 and +0.03 ns in the flow | runs/route-3, runs/signoff-lane-3 |
+| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-3 |
 | core_clk setup, top after clock tree | 0 ns | -0.94 ns | runs/route-1 |
-| core_clk insertion, partition | 1.6 ns planned | 1.75 ns mean, 1.87 ns max | runs/route-2 |
+| core_clk insertion, partition | 1.6 ns planned | 1.78 ns mean, 1.87 ns max, skew 0.25 ns | runs/route-3 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.63 to 4.44 ns, 0.81 ns, not yet across the hierarchy | runs/route-1 |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-2 |
-| Partition utilisation | 53% | 53% placed, 59.0% routed | runs/route-2 |
-| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,472 logic | runs/route-1 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,814 logic at NUM_GROUPS 16 | runs/route-1 |
-| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.42 ns, spread 0.46 ns at slow; 0.99 ns, 0.17 ns at fast | runs/route-2 (`build/ddc_lane/gray_skew.txt`) |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-3 |
+| Partition utilisation | 53% | 53% placed, 59.1% routed | runs/route-3 |
+| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-3 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/route-3 |
+| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.44 ns, spread 0.35 ns at slow; 1.01 ns, 0.14 ns at fast | runs/route-3 (`scripts/gray_skew.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top | placement estimate only | |
 
 Every miss stands in `signoff/pending` with its figure.
