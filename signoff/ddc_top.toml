@@ -1,6 +1,10 @@
 include = "signoff/ddc_top.limits.toml"
 design = "design.json"
 
+# The top has over 100,000 cells with its partitions outside, so every
+# tool gets three times its usual time.
+patience = 3
+
 # The routed partition's views; CI's early run takes those of the placed
 # partition (-D lane_views=views_place).
 [vars]
