@@ -8,7 +8,7 @@ source $platform/setRC.tcl
 file mkdir $out/eco
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
+foreach {corner factor} {typ 1.0 slow 1.12 fast 0.88} {
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $out/eco/$corner.spef
 }

@@ -22,13 +22,13 @@ write_verilog -remove_cells $physical_only $out/$design.v
 write_verilog -include_pwr_gnd -remove_cells $physical_only $out/${design}_power.v
 
 # Parasitics
-# The kit's rules give the nominal corner. Slow takes them 11% higher and
-# fast 11% lower, as the sign-off extraction does. The design is extracted
+# The kit's rules give the nominal corner. Slow takes them 12% higher and
+# fast 12% lower, as the sign-off extraction scales capacitance. The design is extracted
 # once, because adjust_rc scales from the first extraction and a second
 # extraction in the same session comes out scaled wrongly.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach {corner factor} {typ 1.0 slow 1.11 fast 0.89} {
+foreach {corner factor} {typ 1.0 slow 1.12 fast 0.88} {
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $out/${design}_$corner.spef
 }

@@ -249,10 +249,11 @@ if {[llength $scan_mode_loads] > 0} {
 # At the top, nets such as the core reset, scan_en and the bank selects
 # span the die, and the repair strung sg13g2_buf_1 chains of about 1 ns a
 # stage on them (recovery -0.80 ns, core_clk -0.94 ns after the tree,
-# route-1), so there its trees are built from buf_2 and larger.
-if {$design eq "ddc_top"} {
-    set_dont_use [get_lib_cells */sg13g2_buf_1]
-}
+# route-1). In the partition, the assembler's select nets took chains of
+# four sg13g2_buf_1 at 0.35 to 0.41 ns each, on the path that missed by
+# 0.06 ns after the ECO (route-4). Both levels build these trees from
+# buf_2 and larger.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 estimate_parasitics -placement
 repair_design
 
