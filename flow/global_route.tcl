@@ -37,6 +37,47 @@ dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# TopMetal1 tracks
+# The technology LEF gives TopMetal1 a pitch of 2.28 um, but its minimum
+# width and spacing are 1.64 um each, so neighbouring tracks cannot both
+# carry a wire, while global routing counts every track. In route-4, once
+# Metal4 and Metal5 were closed over the banks, 1,934 of the 2,067 markers
+# left after detailed routing were TopMetal1 wires too close to each other
+# over bank 6. The top's TopMetal1 tracks are laid again at 3.28 um, the
+# layer's legal pitch, before anything is routed.
+if {$design eq "ddc_top"} {
+    set tech [ord::get_db_tech]
+    odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer TopMetal1]]
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+}
+
+# Over the pool banks
+# A bank's LEF has no obstruction on Metal4 and Metal5, only its upright
+# Metal4 supply pins, which the Metal5 straps join, so global routing
+# counts the tracks between them as free. In route-4 the router sent the
+# north pair's nets straight across bank 6 on Metal4 and Metal5 into their
+# pin channel, and 3,013 of the 3,155 markers left after detailed routing
+# lay over that bank (1,956 on Metal4, 626 on Metal5, 291 on TopMetal1).
+# Metal4 and Metal5 are now blocked over every bank, 1 um inside its edge
+# so that the pins on its edge keep their access, and nets reach the pin
+# channels from their open ends or cross the banks on TopMetal1.
+if {$design eq "ddc_top"} {
+    set inset [$block getDbUnitsPerMicron]
+    set tech [ord::get_db_tech]
+    set blocked 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+        set box [$inst getBBox]
+        foreach layer {Metal4 Metal5} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+        }
+        incr blocked
+    }
+    puts "global_route: Metal4 and Metal5 blocked over $blocked banks"
+}
+
 # Diodes at the partition edges
 # The partition's abstract has no antenna values, so a net that crosses
 # its edge can break the rule in the GDS while check_antennas passes. Each

@@ -1,6 +1,11 @@
 include = "signoff/ddc_lane.limits.toml"
 design = "designs/ddc_lane.json"
 
+# The partition's final netlist runs the bench's VC-12 run for over 20
+# minutes in gate-level simulation (signoff-lane-3 and signoff-lane-4), so
+# every tool gets three times its usual time.
+patience = 3
+
 # Layout
 [files]
 synth = "build/ddc_lane/synth.v"

@@ -12,20 +12,20 @@ The design is not signed off. The partition is routed to GDS with no DRC marker 
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 164 s | runs/signoff-lane-3 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 84 s | runs/signoff-lane-4 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | runs/mutants-2 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
-| core_clk setup and hold, partition routed and extracted | 0 ns | -1.35 ns before the ECO; after it -0.017 ns (two endpoints) and +0.032 ns in sign-off, +0.02 and +0.03 ns in the flow | runs/route-3, runs/signoff-lane-3 |
-| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-3 |
+| core_clk setup and hold, partition routed and extracted | 0 ns | -0.29 ns before the ECO; after it +0.033 ns setup and +0.033 ns hold in sign-off, +0.02 and +0.04 ns in the flow | runs/route-4, runs/signoff-lane-4 |
+| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-4 |
 | core_clk setup, top after clock tree | 0 ns | -0.94 ns | runs/route-1 |
-| core_clk insertion, partition | 1.6 ns planned | 1.78 ns mean, 1.87 ns max, skew 0.25 ns | runs/route-3 |
+| core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-4 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.63 to 4.44 ns, 0.81 ns, not yet across the hierarchy | runs/route-1 |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-3 |
-| Partition utilisation | 53% | 53% placed, 59.1% routed | runs/route-3 |
-| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-3 |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-4 |
+| Partition utilisation | 53% | 54% placed, 59.8% routed | runs/route-4 |
+| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-4 |
 | Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/route-3 |
-| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.44 ns, spread 0.35 ns at slow; 1.01 ns, 0.14 ns at fast | runs/route-3 (`scripts/gray_skew.sh`) |
+| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.43 ns, spread 0.34 ns at slow; 0.99 ns, 0.14 ns at fast | runs/route-4 (`scripts/gray_skew.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top | placement estimate only | |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -36,7 +36,6 @@ These were found by the models, the bench, probes of the bench or reading, and a
 
 - The bench has no LCAS remove at a page end or at an offset-63 write (finding R6 is covered by both models only), no LCAS add posted just before N2 (R14), and no pointer jump on a VC-12 member (R10).
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
-- The flow scales the slow corner's extracted RC by 1.11 and the fast one's by 0.89, where sign-off scales capacitance by 1.12 and 0.88, so the flow's last slack is a few picoseconds optimistic (route-3: +0.02 ns in the flow, -0.017 ns in sign-off).
 - In the flow's own SDC, scan_en is bounded at 8 ns from the top's port, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
 
