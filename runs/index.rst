@@ -189,3 +189,48 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc passes)
      - LVS, equiv, antenna, electrical pass; gatesim, power, ir open
+   * - :doc:`route-3`
+     - ea5ddd9
+     - ddc_top
+     - synthesis to detailed routing, no ECO
+     - -1.41 / not recorded at global route
+     - -0.02
+     - 0
+     - 3,114 router markers
+     - 3451.20 x 3107.16 um
+   * - :doc:`route-4`
+     - ea5ddd9
+     - ddc_lane
+     - synthesis to GDS and views, no buf_1 in repair, RC scaled 1.12 / 0.88
+     - +0.02 / 0 extracted
+     - +0.04
+     - 0
+     - 0
+     - 600,233 um2 cells and SRAMs, 59.8% of the core
+   * - :doc:`route-4`
+     - ea5ddd9
+     - ddc_top
+     - synthesis to GDS, three detailed routes, ECO on the second
+     - -9.18 / -53.18 extracted
+     - +0.02
+     - 0
+     - 5,078 router markers
+     - 3451.20 x 3107.16 um
+   * - :doc:`signoff-lane-4`
+     - ea5ddd9
+     - ddc_lane
+     - ``signoff run`` with every check but mutants on route-4
+     - +0.033 / 0
+     - +0.033
+     - 0
+     - 0 (drc passes)
+     - every check passes but record; gatesim passed on a second run with patience 3
+   * - :doc:`signoff-top-1`
+     - ea5ddd9
+     - ddc_top
+     - ``signoff run`` in seven groups, every check but mutants and gatesim, on route-4
+     - -9.08 / -50.61
+     - met
+     - 0
+     - 310 shorts, drc not finished
+     - 44.23 mW; power, ir, equiv, rtl, placement, grid, sdc pass

@@ -17,7 +17,8 @@ bench       pass     seven runs, 84 s together against 40 s
 coverage    pass
 gatesim     open     every run passes on the synthesised netlist from every start;
                      vc12 on the final netlist gave no verdict in 20 minutes, so the
-                     other five final runs were not started
+                     other five final runs were not started; passed when run again
+                     with ``patience = 3`` (below)
 size        pass     14,470 cells of 30,000
 equiv       pass
 rtl         pass
@@ -51,4 +52,8 @@ Against signoff-lane-3, setup went from -0.017 to +0.033 ns: the flow now
 scales extracted RC as sign-off does, and the repair trees no longer use
 sg13g2_buf_1 (route-4). The stale rows for slack, power and ir have been
 taken out of ``signoff/pending``. The gate-level VC-12 run was started again
-alone with three times the time-outs (``patience = 3``).
+alone with three times the time-outs (``patience = 3``), at commit a88dbf7
+with its output in ``build/so/lane_gatesim``: every run passed from every
+start on both netlists (14 of 15 items; the fifteenth was the stale pending
+row, now removed). The final netlist's VC-12 runs took 2,241 to 2,322 s of
+CPU each, the whole check 8,386 s on three cores.

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition is routed to GDS with no DRC marker and passes LVS, crossings and its clock checks, and a timing ECO on the routed database brings its extracted setup to -0.005 ns at one endpoint. The top is placed and has its clock tree, but is not routed. The RTL is frozen at commit ea5ddd9 (see below).
+The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner (+0.033 ns each), and passes every sign-off check run on it except gate-level simulation, whose VC-12 run on the final netlist outlasts the check's time-out (signoff-lane-4; mutants not run on it). The top is routed to GDS in route-4 with DRC markers left over the north pool pair (see runs/route-4 and `signoff/pending`). The RTL is frozen at commit ea5ddd9 (see below).
 
 ## Targets and results
 
@@ -14,19 +14,22 @@ The design is not signed off. The partition is routed to GDS with no DRC marker 
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
 | Bench runs | all pass, under 40 s together | 7 of 7 pass, 84 s | runs/signoff-lane-4 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | runs/mutants-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30, 17 of 20 (runs/mutants-2); partition 24 of 30, control passes | runs/mutants-2, runs/signoff-lane-4 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.29 ns before the ECO; after it +0.033 ns setup and +0.033 ns hold in sign-off, +0.02 and +0.04 ns in the flow | runs/route-4, runs/signoff-lane-4 |
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-4 |
-| core_clk setup, top after clock tree | 0 ns | -0.94 ns | runs/route-1 |
+| core_clk setup, top after clock tree | 0 ns | -0.28 ns (115 endpoints) after the tree, -1.04 ns after global routing | runs/route-4 |
+| core_clk setup, top routed and extracted | 0 ns | -1.68 ns before the ECO; after it -9.08 ns at 135 endpoints in sign-off (long rerouted write-arbiter nets to the north pool pair) | runs/route-4, runs/signoff-top-1 |
+| Top DRC | clean | 5,078 router markers after the ECO, almost all on TopMetal1 over pool bank 6 | runs/route-4 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-4 |
-| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.63 to 4.44 ns, 0.81 ns, not yet across the hierarchy | runs/route-1 |
+| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.22 to 4.20 ns, 0.98 ns after the tree | runs/route-4 |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-4 |
 | Partition utilisation | 53% | 54% placed, 59.8% routed | runs/route-4 |
 | Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-4 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/route-3 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/signoff-top-1 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.43 ns, spread 0.34 ns at slow; 0.99 ns, 0.14 ns at fast | runs/route-4 (`scripts/gray_skew.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top | placement estimate only | |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 1.008% top, 1.102% summed; VSS 0.053%, 0.992%, 1.045% | runs/route-4 (`scripts/ir_drop.sh`) |
+| Power, typical corner, run workload | none | 9.78 mW partition, 44.23 mW top | runs/signoff-lane-4, runs/signoff-top-1 |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -38,6 +41,10 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
 - In the flow's own SDC, scan_en is bounded at 8 ns from the top's port, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
+- The top's north pool pair has its pin channel open only to the west, so its nets cross bank 6; route-4's top keeps about 5,000 router markers there, and the fix with TopMetal1 at its legal pitch (attempt 3) was stopped before it ended.
+- The ban on sg13g2_buf_1 holds only in placement: the later repairs still insert it, and on long rerouted nets it gave route-4's top its -9 ns paths.
+- Across the hierarchy, core_clk skew is 2.43 ns (`scripts/clock_tree.sh`, route-4): the top's tree does not yet bring the partitions' core_clk pins late enough.
+- Flat timing in shift mode misses at the partitions' Telecom-bus capture registers (-3.2 to -3.6 ns), which neither level's own timing shows; not yet diagnosed.
 
 ## Documents
 
