@@ -6,6 +6,11 @@ source $platform/setRC.tcl
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
+# sg13g2_buf_1 stays out of this repair as out of placement's (see the
+# electrical repair in flow/place.tcl): rerouted, its repeaters on the top's
+# long nets drove up to 1,128 fF and missed by 9.18 ns (route-4).
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most eight sinks and the tree uses the plain buffers (there are
@@ -91,6 +96,7 @@ detailed_placement -max_displacement {1000 500}
 # clock arrives early enough for an insertion of about 4.2 ns.
 if {$design eq "ddc_top"} {
     source [file dirname [info script]]/early_branch.tcl
+    source [file dirname [info script]]/gate_balance.tcl
 }
 
 # Constraints on the built tree

@@ -31,6 +31,11 @@ foreach corner $corners {
 }
 timing_summary $out/eco_before.txt
 
+# sg13g2_buf_1 stays out of this repair as out of placement's (see the
+# electrical repair in flow/place.tcl): rerouted, its repeaters on the top's
+# long nets drove up to 1,128 fF and missed by 9.18 ns (route-4).
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 # Connections before the repair
 # The router keeps a net's wires unless they are destroyed, so every net
 # whose pins change or move is found by comparing these lists afterwards.

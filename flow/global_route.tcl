@@ -127,6 +127,11 @@ global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 
 estimate_parasitics -global_routing
 timing_summary $out/global_route_before_repair.txt
 
+# sg13g2_buf_1 stays out of this repair as out of placement's (see the
+# electrical repair in flow/place.tcl): rerouted, its repeaters on the top's
+# long nets drove up to 1,128 fF and missed by 9.18 ns (route-4).
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 # Repair on routed parasitics
 # Setup reads worse here than after the tree and better again once
 # extracted, and its repair on routed parasitics takes longer than the

@@ -20,6 +20,10 @@ set arrivals {}
 set unreached 0
 foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[string match *slgcp* [[[$pin instance] cell] name]]} continue
+
+    # A two-port SRAM is listed under both its clocks with every clock pin,
+    # so a pin counts only under the clock that reaches it.
+    if {$clock ni [lmap reaching [get_property $pin clocks] {get_full_name $reaching}]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         incr unreached
