@@ -156,7 +156,7 @@ The port is a four-phase handshake in ``reg_clk``. The host raises
 raises ``reg_ack``, the host drops ``reg_req`` and the block drops
 ``reg_ack``. The host may raise the next request in the cycle after it sees
 ``reg_ack`` low. A read of an unused address returns 0 and a write to it does
-nothing. Field positions not listed read 0.
+nothing. Field positions not listed read 0, and writes to them are ignored.
 
 ======== ================ ==== ==============================================
 Address  Register         Type Fields

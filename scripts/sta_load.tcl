@@ -41,13 +41,37 @@ if {$level eq "ddc_top"} {
     read_spef $::env(LANE_SPEF)
 }
 
-# A SPEF that missed its instance leaves thousands of drivers bare, while
-# only unloaded ports and pins stay bare when all is read.
+# Drivers without parasitics
+# Only drivers with loads count. The tree's dummy loads, unused SRAM
+# outputs and unread inputs drive nothing and carry no parasitics
+# (1,336 of them on route-4's flat top).
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || $bare > 1000} {
-    puts "FAIL  parasitics: [string trim $annotation]"
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    puts "FAIL  parasitics: no annotation report"
+}
+set bare {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[llength [get_pins -quiet $name]] > 0} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+        set net [get_nets -quiet $name]
+    } else {
+        puts "FAIL  parasitics: unparsed line '$name'"
+        continue
+    }
+    if {[llength $net] == 0} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] > 0} {
+        lappend bare $name
+    }
+}
+if {[llength $bare] > 0} {
+    puts "FAIL  parasitics: [llength $bare] drivers with loads have no parasitics, first [lindex $bare 0]"
 }
 
 # Constraints
@@ -55,6 +79,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || $bare > 1
 # named clkbuf*). Before that they stay ideal, as in the flow.
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
 read_sdc sdc/$level.sdc
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+    read_sdc sdc/${level}_shift.sdc
+}
 if {$level eq "ddc_top"} {
     read_sdc sdc/ddc_top_flat.sdc
 }

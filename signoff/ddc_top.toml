@@ -78,17 +78,43 @@ scheme = "qualified"
 from = ["u_reg_if.u_access.access_rdata"]
 reason = "read data held stable from before the acknowledge rises until the request falls"
 
-# Lane reset status
+# Lane resets
 [[crossing]]
 scheme = "synchroniser"
 from = ["lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+to = ["u_reg_if.u_lane_rst_sync.stage1*"]
 reason = "lane reset pins sampled as status in core_clk"
+
+# The reset scheme stops at the partition's pin, because the top sees ddc_lane
+# as a macro. The synchronisers behind the pin are judged in the partition's
+# own run, which the levels check requires to pass.
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+to = ["u_lane*.lane_rst_n"]
+reason = "each partition's lane_rst_n feeds only its own two-flop reset synchronisers (u_lane_reset and u_flush_reset in lane_clk, u_lane_reset_core in core_clk), which the partition's configuration lists as a reset crossing"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "asserted asynchronously, released through two-flop synchronisers in their own clocks"
+
+# Reserved register bits
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register defines bits 27 to 29 or 31 and ID (0x4444_4301) has 0 there, so they read 0 at every address (Interface, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]"]
+reason = "CMD leaves bits 23 to 20 between sequence [19:14] and operation [25:24] undefined, and no other writable register reaches bit 16 or above (Interface, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register defines bits 31 to 26, the highest field being CMD operation [25:24] (Interface, register port)"
 
 # Scan
 [[inserted]]
