@@ -354,10 +354,14 @@ module ddc_top_tb;
   logic warm_clk;
   logic [3:0] own_clk;
 
+  // core_hold stops the core clock low, as a stopped clock upstream would
+  bit core_hold;
+
   initial begin
     core_clk = 1'b0;
     forever begin
       #((warm_mode ? warm_core_ns : core_period_ns) / 2.0);
+      if (core_hold && !core_clk) wait (!core_hold);
       core_clk = ~core_clk;
     end
   end
@@ -1684,6 +1688,8 @@ module ddc_top_tb;
   // dfr_ready and parity errors
   task automatic test_vc3();
     logic [15:0] count;
+    logic [15:0] state;
+    logic [15:0] parked_state;
     logic [31:0] time_before;
     logic [31:0] time_after;
     logic [15:0] time_steps;
@@ -1719,7 +1725,13 @@ module ddc_top_tb;
     for (int k = 0; k < 4; k++) enable_group(k);
     for (int k = 0; k < 4; k++) wait_running(k, 3.0e6);
 
+    // Slot 49 of lane 3 (TU-12 7 of TUG-3 2) is disabled, so its member
+    // must see no multiframe from now on
+    lane_cfg_write(3, CFG_SLOT + 49, 16'h0031);
+    lane_cfg_read(3, CFG_MEMBER_STATE + 49, parked_state);
+
     // parity errors count and do not disturb the payload
+    parity_inject[0] = 11;
     parity_inject[2] = 37;
     reg_read(ADDR_TIME, time_before);
     run_for(400000.0);
@@ -1727,13 +1739,21 @@ module ddc_top_tb;
     time_steps = time_after[15:0] - time_before[15:0];
     if (time_steps < 16'd2500 || time_steps > 16'd2700)
       fail($sformatf("TIME advanced by %0d steps in 400 us", time_steps));
-    lane_cfg_read(2, CFG_PARITY_COUNT, count);
-    if (count != 37) fail($sformatf("PARITY_COUNT of lane 2 is %0d, expected 37", count));
-    lane_cfg_read(0, CFG_PARITY_COUNT, count);
-    if (count != 0) fail($sformatf("PARITY_COUNT of lane 0 is %0d, expected 0", count));
+
+    // reads leave the counts, a write clears its own lane only
+    for (int pass = 0; pass < 2; pass++) begin
+      lane_cfg_read(2, CFG_PARITY_COUNT, count);
+      if (count != 37) fail($sformatf("PARITY_COUNT of lane 2 is %0d on read %0d, expected 37", count, pass + 1));
+      lane_cfg_read(0, CFG_PARITY_COUNT, count);
+      if (count != 11) fail($sformatf("PARITY_COUNT of lane 0 is %0d on read %0d, expected 11", count, pass + 1));
+      lane_cfg_read(1, CFG_PARITY_COUNT, count);
+      if (count != 0) fail($sformatf("PARITY_COUNT of lane 1 is %0d, expected 0", count));
+    end
     lane_cfg_write(2, CFG_PARITY_COUNT, 16'h0001);
     lane_cfg_read(2, CFG_PARITY_COUNT, count);
     if (count != 0) fail($sformatf("PARITY_COUNT of lane 2 is %0d after a write", count));
+    lane_cfg_read(0, CFG_PARITY_COUNT, count);
+    if (count != 11) fail($sformatf("PARITY_COUNT of lane 0 is %0d after a write to lane 2", count));
     lane_cfg_read(3, CFG_LANE_STATUS, count);
     if (count[0] !== 1'b1) fail("lane 3 frame not locked");
 
@@ -1753,6 +1773,12 @@ module ddc_top_tb;
     expect_member(2, 21, 1, 3);
     expect_member(3, 0, 2, 1);
     print_free_pages("vc3");
+
+    lane_cfg_read(3, CFG_SLOT + 49, count);
+    if (count !== 16'h0031) fail($sformatf("SLOT 49 of lane 3 reads 0x%04x, expected 0x0031", count));
+    lane_cfg_read(3, CFG_MEMBER_STATE + 49, state);
+    if (state !== parked_state)
+      fail($sformatf("member 49 of lane 3 moved from 0x%04x to 0x%04x with its slot disabled", parked_state, state));
   endtask
 
   // LCAS on a VC-3-3v group whose third member is 1 ms behind: adds on the
@@ -1986,16 +2012,21 @@ module ddc_top_tb;
   // cannot hold (237 ms, on lane 2), of another type (a VC-3 on lane 3) and
   // of a member that no slot names, and commands the Interface leaves
   // undefined, which must not disturb the group. Afterwards lane 3 carries
-  // a VC-4 at the delay of lane 0, whose member is not paged.
+  // a VC-4 at the delay of lane 0, whose member is not paged, and the core
+  // clock stops long enough to overflow the elastic buffers. Lane 3 runs two
+  // bytes ahead of lane 0, so the two buffers fill to points two entries
+  // apart.
   task automatic test_core_reset();
     logic [31:0] data;
     logic [15:0] slot;
+    int rounds;
+    real start;
     mfi_offset[0][0] = 700;
     mfi_offset[1][0] = 702;
     mfi_offset[2][0] = 2600;
     mfi_offset[3][0] = 700;
     lane_vc4[3] = 1'b0;
-    lane_start = '{0, 1000, 300, 0};
+    lane_start = '{0, 1000, 300, 2};
     lane_ppm = '{12.0, -12.0, 0.0, 12.0};
     bring_up();
     lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
@@ -2055,6 +2086,36 @@ module ddc_top_tb;
     end
     check_paged(3, 0, 0, 0);
     expect_group(0, 3, 0, 0);
+
+    // The core clock stops for 20 us, longer than an elastic buffer's 256
+    // entries last, so lanes 0, 1 and 3 overflow. The entries that fit still
+    // leave whole and in order, so the first 16 rounds after the stop are
+    // checked, and the rest until the group realigns are not. Lane 2 has no
+    // slot enabled and keeps its buffer.
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    rounds = sb_rounds[0];
+    core_hold = 1'b1;
+    run_for(20000.0);
+    core_hold = 1'b0;
+    start = $realtime;
+    while (sb_rounds[0] < rounds + 16 && $realtime - start < 10000.0) run_for(100.0);
+    if (sb_rounds[0] < rounds + 16) fail($sformatf("only %0d rounds after the core clock stop", sb_rounds[0] - rounds));
+    sb_resync_ok[0] = 1'b1;
+    run_for(20000.0 - ($realtime - start));
+    for (int i = 0; i < 4; i++) begin
+      lane_cfg_read(i, CFG_LANE_STATUS, slot);
+      if (slot[2] !== (i != 2))
+        fail($sformatf("LANE_STATUS of lane %0d reads 0x%04x after the core clock stop", i, slot));
+    end
+    reg_expect(ADDR_IRQ_STATUS, 32'h0000_0008, 32'h0000_0008);
+    expect_group_loss(0);
+
+    // the overflow flag clears by writing 1, in its own lane only
+    lane_cfg_write(0, CFG_LANE_STATUS, 16'h0004);
+    lane_cfg_read(0, CFG_LANE_STATUS, slot);
+    if (slot[2] !== 1'b0) fail($sformatf("LANE_STATUS of lane 0 reads 0x%04x after writing 1 to bit 2", slot));
+    lane_cfg_read(1, CFG_LANE_STATUS, slot);
+    if (slot[2] !== 1'b1) fail($sformatf("LANE_STATUS of lane 1 reads 0x%04x after a clear of lane 0", slot));
   endtask
 
   // Pool exhaustion, a path delay jump, loss of alignment by the round
