@@ -5,6 +5,20 @@ read_db $out/eco.odb
 source $platform/setRC.tcl
 global_connect
 
+# Names
+# A cell and a net of one name make the written netlist illegal and the
+# SPEF ambiguous, and route-5's top had twelve such clock buffers from its
+# gate balancing. Such a cell takes a _buffer suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    $inst rename ${name}_buffer
+    incr renamed
+}
+puts "finish: $renamed cells renamed apart from nets"
+
 # Layout views
 # These are written ahead of extraction, which drops the router's patches
 # from the database.

@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
     set start_low $low
     set added 0
     while {$low < $floor && $added < 16} {
-        set buffer [odb::dbInst_create $block $balance_master [$inst getName]_balance_$added]
+        # A net and a cell of one name make the netlist and SPEF ambiguous,
+        # and sign-off then finds no parasitics on the net (route-5).
+        set buffer [odb::dbInst_create $block $balance_master [$inst getName]_balance_${added}_buffer]
         set net [odb::dbNet_create $block [$inst getName]_balance_$added]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [$clock_pin getNet]
