@@ -86,4 +86,4 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - The link registers get their own early clock branch of at most 4.2 ns, every other sink stays within the 0.8 ns skew, and the launch latency is counted in the output budget.
      - The top's clock tree report, with the link registers at 4.2 ns or less and the link outputs timed from the port after clock tree synthesis.
-     - Met after the top's clock tree in route-3 and route-4 (``flow/early_branch.tcl`` taps the tree early for the link registers): the 39 link registers' clock arrives at 4.128 ns (route-3) and 4.078 ns (route-4) at the latest, at the slow corner, against 4.2 ns. The link outputs timed from the port are in the sign-off run of the top (signoff-top-1).
+     - Met after the top's clock tree in route-3, route-4 and route-5 (``flow/early_branch.tcl`` taps the tree early for the link registers): the 39 link registers' clock arrives at 4.128 ns (route-3), 4.078 ns (route-4) and 4.082 ns (route-5) at the latest, at the slow corner, against 4.2 ns. The link outputs timed from the port are in the sign-off run of the top (signoff-top-1, signoff-top-2).

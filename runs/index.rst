@@ -234,3 +234,48 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 310 shorts, drc not finished
      - 44.23 mW; power, ir, equiv, rtl, placement, grid, sdc pass
+   * - :doc:`mutants-3`
+     - ea5ddd9
+     - ddc_lane
+     - ``signoff run --only mutants``, bench with survivor checks
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 and 19 of 20 caught
+   * - :doc:`route-5`
+     - ea5ddd9
+     - ddc_lane
+     - floorplan to GDS and views, no buf_1 in any repair
+     - 0.00 / 0 extracted
+     - +0.03
+     - 0
+     - 0
+     - 600,343 um2 cells and SRAMs, 59.8% of the core
+   * - :doc:`route-5`
+     - ea5ddd9
+     - ddc_top
+     - floorplan to GDS, gated branches balanced, TopMetal1 at 3.28 um
+     - -1.24 / -39.45 extracted
+     - -0.01 fast, -0.25 slow
+     - 0
+     - 271 router markers
+     - 3451.20 x 3107.16 um
+   * - :doc:`signoff-lane-5`
+     - ea5ddd9
+     - ddc_lane
+     - ``signoff run`` with every check but mutants on route-5
+     - +0.008 / 0
+     - +0.031
+     - 0
+     - 0 (drc passes)
+     - every check passes but record; gatesim passes
+   * - :doc:`signoff-top-2`
+     - ea5ddd9
+     - ddc_top
+     - ``signoff run`` in seven groups, every check but mutants and gatesim, on route-5
+     - -1.22 / -36.58
+     - -0.23 slow, -0.007 fast
+     - 0
+     - 33 shorts
+     - structure, crossings, equiv, rtl, bench, coverage pass

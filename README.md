@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner (+0.033 ns each), and passes every sign-off check run on it except gate-level simulation, whose VC-12 run on the final netlist outlasts the check's time-out (signoff-lane-4; mutants not run on it). The top is routed to GDS in route-4 with DRC markers left over the north pool pair (see runs/route-4 and `signoff/pending`). The RTL is frozen at commit ea5ddd9 (see below).
+The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner (+0.008 ns setup, +0.031 ns hold), and passes every sign-off check run on it (signoff-lane-5), but its mutants stand one below their bar (runs/mutants-3). The top is routed to GDS in route-5 with 271 router markers left over the north pool pair and misses setup by 1.22 ns and hold at the slow corner by 0.23 ns (signoff-top-2, see `signoff/pending`). The RTL is frozen at commit ea5ddd9 (see below).
 
 ## Targets and results
 
@@ -12,24 +12,25 @@ The design is not signed off. The partition is routed to GDS with no DRC marker,
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 84 s | runs/signoff-lane-4 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 129 s of CPU in the partition's run | runs/signoff-lane-5 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30, 17 of 20 (runs/mutants-2); partition 24 of 30, control passes | runs/mutants-2, runs/signoff-lane-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30, 17 of 20 (runs/mutants-2); partition 25 of 30, 19 of 20 | runs/mutants-2, runs/mutants-3 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
-| core_clk setup and hold, partition routed and extracted | 0 ns | -0.29 ns before the ECO; after it +0.033 ns setup and +0.033 ns hold in sign-off, +0.02 and +0.04 ns in the flow | runs/route-4, runs/signoff-lane-4 |
-| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-4 |
-| core_clk setup, top after clock tree | 0 ns | -0.28 ns (115 endpoints) after the tree, -1.04 ns after global routing | runs/route-4 |
-| core_clk setup, top routed and extracted | 0 ns | -1.68 ns before the ECO; after it -9.08 ns at 135 endpoints in sign-off (long rerouted write-arbiter nets to the north pool pair) | runs/route-4, runs/signoff-top-1 |
-| Top DRC | clean | 5,078 router markers after the ECO, almost all on TopMetal1 over pool bank 6 | runs/route-4 |
-| core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-4 |
-| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.22 to 4.20 ns, 0.98 ns after the tree | runs/route-4 |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns | runs/route-4 |
-| Partition utilisation | 53% | 54% placed, 59.8% routed | runs/route-4 |
-| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-4 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/signoff-top-1 |
-| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.43 ns, spread 0.34 ns at slow; 0.99 ns, 0.14 ns at fast | runs/route-4 (`scripts/gray_skew.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 1.008% top, 1.102% summed; VSS 0.053%, 0.992%, 1.045% | runs/route-4 (`scripts/ir_drop.sh`) |
-| Power, typical corner, run workload | none | 9.78 mW partition, 44.23 mW top | runs/signoff-lane-4, runs/signoff-top-1 |
+| core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
+| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-5 |
+| core_clk setup, top after clock tree | 0 ns | -0.35 ns (132 endpoints) after the tree, -1.11 ns after global routing | runs/route-5 |
+| core_clk setup and hold, top routed and extracted | 0 ns | -2.35 ns before the ECO; after it -1.22 ns setup at 149 endpoints and -0.23 ns hold at slow (18 endpoints) in sign-off | runs/route-5, runs/signoff-top-2 |
+| Top DRC | clean | 271 router markers after the ECO, 219 of them over the north pool pair; sign-off finds 33 shorts | runs/route-5, runs/signoff-top-2 |
+| core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
+| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.70 to 4.28 ns, 0.58 ns after the tree | runs/route-5 |
+| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 5.615 ns max at pool 6, skew 2.140 ns | runs/route-5 (`scripts/clock_tree.sh`) |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns after the tree; 2.00 ns, 0.24 ns final | runs/route-5 |
+| Partition utilisation | 53% | 54% placed, 59.8% routed | runs/route-5 (`scripts/check_area.tcl`) |
+| Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-5 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/signoff-top-2 |
+| Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.42 ns, spread 0.39 ns at slow; 0.99 ns, 0.15 ns at fast | runs/route-5 (`scripts/gray_skew.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 0.867% top, 0.961% summed; VSS 0.053%, 0.842%, 0.895% | runs/route-5 (`scripts/ir_drop.sh`) |
+| Power, typical corner, run workload | none | 9.78 mW partition, 44.50 mW top | runs/signoff-lane-5, runs/signoff-top-2 |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -41,10 +42,10 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
 - In the flow's own SDC, scan_en is bounded at 8 ns from the top's port, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
-- The top's north pool pair has its pin channel open only to the west, so its nets cross bank 6; route-4's top keeps about 5,000 router markers there, and the fix with TopMetal1 at its legal pitch (attempt 3) was stopped before it ended.
-- The ban on sg13g2_buf_1 holds only in placement: the later repairs still insert it, and on long rerouted nets it gave route-4's top its -9 ns paths.
-- Across the hierarchy, core_clk skew is 2.43 ns (`scripts/clock_tree.sh`, route-4): the top's tree does not yet bring the partitions' core_clk pins late enough.
-- Flat timing in shift mode misses at the partitions' Telecom-bus capture registers (-3.2 to -3.6 ns), which neither level's own timing shows; not yet diagnosed.
+- The top's north pool pair has its pin channel open only to the west, so its nets cross bank 6, and pool 6's registers sit on both sides of the bank. Route-5 keeps 219 router markers there, and pool 6's gated clock crosses the bank on a 1.64 ns net, which gives 270 ps of clock slew at typ and hold misses at the slow corner (runs/route-5).
+- The flow repairs hold at the fast corner only, so the top's slow-corner hold misses (-0.23 ns, 18 endpoints) show only in sign-off.
+- The top's worst setup path runs from the LCAS control's pending group to the aligner's round decision through about 30 gates (-1.22 ns in signoff-top-2).
+- Partition mutant 9 (time-stamp bit 5 stuck at 1) was caught only from random initial values and is lost with the bench of runs/mutants-3; mutant 16 changes a port only in single core cycles that the bench cannot time.
 
 ## Documents
 
