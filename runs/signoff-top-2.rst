@@ -35,7 +35,9 @@ antenna     open     26 nets, worst cumulative ratio 956 against 200
 power       pass     44.50 mW at the typical corner on run workload, 25.89 mW of it in
                      the clock network
 ir          pass     0.054% (0.65 mV), fed over the TopMetal2 pins
-drc         open     the kit's deck had not finished when this record was written
+drc         open     the front-end and well rule sets found nothing; the back-end
+                     set had run for over an hour without a verdict when this record
+                     was written, and was stopped
 lvs         open     11 shorts (route-4: 27), VDD to VSS at one filler among them
 corners     pass
 parasitics  pass
