@@ -80,7 +80,7 @@ module aligner #(
   input  logic [5:0]                 restart_group,
   input  logic                       adjust_valid,
   input  logic [5:0]                 adjust_group,
-  input  logic [6:0]                 adjust_target,
+  input  logic [6:0]                 adjust_delta,
   input  logic                       lane_mark_valid,
   input  logic [5:0]                 lane_mark_group,
   input  logic [1:0]                 lane_mark_lane,
@@ -277,12 +277,14 @@ module aligner #(
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      logic [6:0] target_count;
-      target_count = adjust_valid && adjust_group == 6'(g) ? adjust_target : group_count[g];
+      logic [6:0] surplus;
+      logic [6:0] expected;
+      surplus = ready_count[g] - group_count[g];
+      expected = adjust_valid && adjust_group == 6'(g) ? adjust_delta : 7'd0;
       can_round_now[g] = (group_state[g] == GROUP_RUNNING || (group_state[g] == GROUP_ALIGNING && armed[g]))
                          && !job_pending[g]
                          && group_count[g] != 7'd0
-                         && ready_count[g] == target_count;
+                         && surplus == expected;
     end
   end
 

@@ -519,7 +519,7 @@ module ddc_top #(
   logic [5:0]                 restart_group;
   logic                       adjust_valid;
   logic [5:0]                 adjust_group;
-  logic [6:0]                 adjust_target;
+  logic [6:0]                 adjust_delta;
   logic                       lane_mark_valid;
   logic [5:0]                 lane_mark_group;
   logic [1:0]                 lane_mark_lane;
@@ -608,7 +608,7 @@ module ddc_top #(
     .restart_group   (restart_group),
     .adjust_valid    (adjust_valid),
     .adjust_group    (adjust_group),
-    .adjust_target   (adjust_target),
+    .adjust_delta    (adjust_delta),
     .lane_mark_valid (lane_mark_valid),
     .lane_mark_group (lane_mark_group),
     .lane_mark_lane  (lane_mark_lane),
@@ -690,7 +690,7 @@ module ddc_top #(
     .restart_group     (restart_group),
     .adjust_valid      (adjust_valid),
     .adjust_group      (adjust_group),
-    .adjust_target     (adjust_target),
+    .adjust_delta      (adjust_delta),
     .lane_mark_valid   (lane_mark_valid),
     .lane_mark_group   (lane_mark_group),
     .lane_mark_lane    (lane_mark_lane),

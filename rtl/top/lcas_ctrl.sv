@@ -67,7 +67,7 @@ module lcas_ctrl #(
   output logic [5:0]                 restart_group,
   output logic                       adjust_valid,
   output logic [5:0]                 adjust_group,
-  output logic [6:0]                 adjust_target,
+  output logic [6:0]                 adjust_delta,
   output logic                       lane_mark_valid,
   output logic [5:0]                 lane_mark_group,
   output logic [1:0]                 lane_mark_lane,
@@ -647,27 +647,28 @@ module lcas_ctrl #(
     end
   end
 
-  // Ready target of the pending group: added members that are ready do not
-  // count yet, removed members that have failed and are not ready get
+  // Ready adjustment of the pending group: added members that are ready do
+  // not count yet, removed members that have failed and are not ready get
   // filler. The ready pulse of this cycle is forwarded, as the page
-  // manager's counts already include it.
+  // manager's counts already include it. The aligner compares the group's
+  // surplus of ready members with this difference rather than its count
+  // plus the difference, which keeps the group count out of this path.
   always_comb begin
-    adjust_target = '0;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (pend_group == 6'(g)) begin
-        adjust_target = group_count[g];
-      end
-    end
+    logic [2:0] added;
+    logic [2:0] filled;
+    added = '0;
+    filled = '0;
     for (int e = 0; e < PENDING; e++) begin
       logic ready_now;
       ready_now = rdy_valid && rdy_member == pend_member[e] ? rdy_set : pend_ready[e];
       if (pend_valid[e] && pend_add[e] && ready_now) begin
-        adjust_target = adjust_target + 7'd1;
+        added = added + 3'd1;
       end
       if (pend_valid[e] && !pend_add[e] && !ready_now && pend_failed[e]) begin
-        adjust_target = adjust_target - 7'd1;
+        filled = filled + 3'd1;
       end
     end
+    adjust_delta = 7'(added) - 7'(filled);
   end
 
   assign adjust_valid = pend_any;
