@@ -1364,12 +1364,28 @@ module ddc_top_tb;
     warm_mode = on && warm_lane_ns > 0.0;
   endtask
 
-  task automatic bring_up();
+  // The first VC-4 marker after a core reset picks the member that paces
+  // the MFI step, so a run may have one lane framed and sending markers
+  // before the others are configured. A frame and two rows bring its first
+  // J1 and C2.
+  task automatic bring_up(input int first_lane = -1);
+    logic [15:0] status;
+    real start;
     start_clocks_and_resets();
     wait_init();
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h4444_4301);
     reg_expect(ADDR_ROUND_LIMIT, 32'h0000_FFFF, 32'h0000_1000);
-    for (int i = 0; i < 4; i++) configure_lane(i);
+    if (first_lane >= 0) begin
+      configure_lane(first_lane);
+      warm(1'b1);
+      start = $realtime;
+      do lane_cfg_read(first_lane, CFG_LANE_STATUS, status);
+      while (status[0] !== 1'b1 && $realtime - start < 200000.0);
+      if (status[0] !== 1'b1) fail($sformatf("lane %0d never locks its frame", first_lane));
+      run_for(1.3 * FRAME_BYTES * (warm_mode ? warm_lane_ns : 51.44));
+    end
+    for (int i = 0; i < 4; i++)
+      if (i != first_lane) configure_lane(i);
   endtask
 
   // Warm-up lasts until the next group is enabled, so the adds to disabled
@@ -2118,8 +2134,9 @@ module ddc_top_tb;
     if (slot[2] !== 1'b1) fail($sformatf("LANE_STATUS of lane 1 reads 0x%04x after a clear of lane 0", slot));
   endtask
 
-  // Pool exhaustion, a path delay jump, loss of alignment by the round
-  // limit, removal of a member that stopped sending and loss of multiframe
+  // Reserve with a member just inside four word times, pool exhaustion, a
+  // path delay jump, loss of alignment by the round limit, removal of a
+  // member that stopped sending and loss of multiframe
   task automatic test_errors();
     logic [31:0] data;
     logic [15:0] state;
@@ -2129,9 +2146,12 @@ module ddc_top_tb;
     mfi_offset[1][0] = 500;
     mfi_offset[2][0] = 520;
     mfi_offset[3][0] = 500;
-    lane_start = '{0, 400, 800, 1200};
+    lane_start = '{0, 9, 800, 1200};
     lane_ppm = '{3.0, -3.0, 6.0, -6.0};
-    bring_up();
+
+    // Lane 0 is configured first, so that its member paces the MFI step and
+    // the lead of lane 1 rests on the time stamps of group 0 alone.
+    bring_up(0);
     lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_000F);
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_FFFF);
@@ -2141,7 +2161,22 @@ module ddc_top_tb;
     command(OP_ADD, 2, 0, 5, 1, 1'b0, 0);
     enable_group(0);
     enable_group(5);
+    start = $realtime;
     wait_running(0, 3.0e6);
+
+    // Lane 1 leads lane 0 by 9 bytes, 3 time base steps against four word
+    // times of 11, so it stays in its ring, and lane 2 leads lane 3 by 20
+    // frames, so the reserve is one in every window. The reads go on over
+    // three windows, because an error in the low bits of a time stamp moves
+    // a lead only in some frames. Group 5 releases only once lane 3 has made
+    // up the 20 frames, so the reads add no run time.
+    run_for(1.0e6 - ($realtime - start));
+    for (int k = 0; k < 9; k++) begin
+      if (k > 0) run_for(200000.0);
+      reg_read(ADDR_FREE_PAGES, data);
+      if (data[15:8] !== 8'd1)
+        fail($sformatf("reserve %0d on read %0d with lane 1 3 steps ahead of lane 0, expected 1", data[15:8], k + 1));
+    end
     wait_running(5, 4.0e6);
     print_free_pages("errors_start");
     reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
