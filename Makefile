@@ -207,7 +207,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(TOP)/place_timing.txt
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/early_branch.tcl flow/gate_balance.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/early_branch.tcl flow/gate_balance.tcl flow/clock_pull.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp

@@ -60,8 +60,9 @@ foreach net [$block getNets] {
 # Slew and capacitance first (route-2 left four SRAM data pins at 0.665 ns
 # against their 0.595 ns limit), then setup with the extracted wires and a
 # margin of 0.02 ns (route-2 ended 5 ps short at one endpoint in sign-off),
-# then hold with a small margin. The top, with thousands of endpoints on
-# bounds, takes the worst tenth in ten passes, as in its tree stage.
+# then hold with a small margin. Every failing endpoint is taken. The top
+# keeps to ten passes an endpoint, and route-5's top, which took only the
+# worst tenth, left 158 endpoints failing.
 # Fillers come out so that new and resized cells find room.
 remove_fillers
 global_route -start_incremental
@@ -69,7 +70,7 @@ repair_design -slew_margin 10
 if {$design eq "ddc_lane"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 } else {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 10 -max_passes 10
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement -max_displacement {1000 500}
@@ -102,11 +103,14 @@ detailed_route {*}$route_options
 # Rerouted nets can break the antenna rule again (route-2 left one net at
 # a ratio of 335 against 200). Diodes go in while the fillers are out, with
 # another incremental pass each round, as in detail_route.tcl. The top
-# takes one round, since each of its passes costs half an hour.
+# takes one round, since each of its passes costs half an hour, and within
+# it the repair checks its diodes three times (route-5's single check left
+# 26 nets over the ratio).
 set antenna_rounds [expr {$design eq "ddc_lane" ? 2 : 1}]
+set antenna_iterations [expr {$design eq "ddc_lane" ? 1 : 3}]
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10
     global_connect
     detailed_route {*}$route_options
 }

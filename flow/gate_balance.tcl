@@ -40,6 +40,9 @@ proc arrival_range {pins} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# Tree buffers are first put back among the pins they serve.
+source [file join [file dirname [info script]] clock_pull.tcl]
+
 # Latest top register
 estimate_parasitics -placement
 sta::worst_slack_cmd max
