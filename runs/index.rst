@@ -243,6 +243,15 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 25 of 30 and 19 of 20 caught
+   * - :doc:`mutants-4`
+     - ea5ddd9
+     - ddc_lane
+     - ``signoff run --only mutants``, reserve check on the time stamps
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30 and 19 of 20 caught (bars met)
    * - :doc:`route-5`
      - ea5ddd9
      - ddc_lane

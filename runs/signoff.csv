@@ -37,6 +37,7 @@ ddc_lane,exceptions,12
 ddc_lane,hold_slack_ns,0.032396
 ddc_lane,max_delays_ns,8
 ddc_lane,period_ns,9.645
+ddc_lane,power_mw,9.77875
 ddc_lane,setup_slack_ns,-0.016543
 ddc_lane,synth_cells,15672
 ddc_lane,timed_endpoints,24644
