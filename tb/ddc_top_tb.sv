@@ -1974,6 +1974,31 @@ module ddc_top_tb;
     reg_expect(ADDR_IRQ_ENABLE, 32'h0000_000F, 32'h0000_000B);
     reg_expect(ADDR_ROUND_LIMIT, 32'h0000_FFFF, 32'h0000_0900);
 
+    // register reset with the core clock stopped
+    // The clock stops one core edge after the lane read is raised, 1 ns late
+    // so that the edge sees it, and stays stopped through the register reset.
+    // The core end of the handshake then leaves reset only once the clock
+    // runs, so the next read waits for the abandoned one and returns its own
+    // register.
+    @(negedge reg_clk);
+    reg_wr = 1'b0;
+    reg_addr = lane_cfg_address(0, CFG_LANE_STATUS);
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    #1;
+    @(posedge core_clk);
+    core_hold = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    run_for(100.0);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    run_for(200.0);
+    core_hold = 1'b0;
+    run_for(40.0);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h4444_4301);
+
     reg_expect(ADDR_IRQ_STATUS, 32'h0000_000A, 32'h0000_000A);
     if (reg_irq !== 1'b1) fail("reg_irq low with loss of alignment and lane alarm enabled");
     for (int k = 0; k < 3; k++) expect_group_loss(k);
