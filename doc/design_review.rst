@@ -46,7 +46,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - The page manager initialises every table and descriptor row after a core reset, and the register reset also clears the handshake's core end.
      - Four-state simulation with an access in the first cycle after reset, and mid-traffic resets of each domain.
-     - Passed in bench-2, runs resets and core_reset, and in the four-state run tests/xcheck.
+     - Passed in bench-2, runs resets and core_reset, and in the four-state run tests/xcheck. Run resets also pulses the register reset while a read sits in the core's synchroniser with the core clock stopped, and the next read returns its own register (commit e0585cf, mutants-5).
    * - R8. The 64x64 SRAM (784 um long) doesn't fit the east half of the partition.
      - medium
      - It runs west from the east edge along the north edge, and the partition stays at least 800 um wide.
@@ -86,4 +86,4 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - The link registers get their own early clock branch of at most 4.2 ns, every other sink stays within the 0.8 ns skew, and the launch latency is counted in the output budget.
      - The top's clock tree report, with the link registers at 4.2 ns or less and the link outputs timed from the port after clock tree synthesis.
-     - Met after the top's clock tree in route-3, route-4 and route-5 (``flow/early_branch.tcl`` taps the tree early for the link registers): the 39 link registers' clock arrives at 4.128 ns (route-3), 4.078 ns (route-4) and 4.082 ns (route-5) at the latest, at the slow corner, against 4.2 ns. The link outputs timed from the port are in the sign-off run of the top (signoff-top-1, signoff-top-2).
+     - Met after the top's clock tree in route-3, route-4 and route-5 (``flow/early_branch.tcl`` taps the tree early for the link registers): the 39 link registers' clock arrives at 4.128 ns (route-3), 4.078 ns (route-4), 4.082 ns (route-5) and 4.125 ns (route-6) at the latest, at the slow corner, against 4.2 ns. The link outputs timed from the port are in the sign-off run of the top (signoff-top-1, signoff-top-2, signoff-top-3).

@@ -243,15 +243,6 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 25 of 30 and 19 of 20 caught
-   * - :doc:`mutants-4`
-     - ea5ddd9
-     - ddc_lane
-     - ``signoff run --only mutants``, reserve check on the time stamps
-     - 
-     - 
-     - 
-     - 
-     - 26 of 30 and 19 of 20 caught (bars met)
    * - :doc:`route-5`
      - ea5ddd9
      - ddc_lane
@@ -288,3 +279,48 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 33 shorts
      - structure, crossings, equiv, rtl, bench, coverage pass
+   * - :doc:`mutants-4`
+     - ea5ddd9
+     - ddc_lane
+     - ``signoff run --only mutants``, reserve check on the time stamps
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30 and 19 of 20 caught (bars met)
+   * - :doc:`route-6`
+     - 37a5897
+     - ddc_top
+     - synthesis to GDS, LCAS adjustment off the round path, tree buffers pulled to their loads, ECO on every endpoint
+     - -1.00 / -13.96 extracted
+     - +0.03 fast, +0.07 slow
+     - 0
+     - 356 router markers
+     - 3451.20 x 3107.16 um
+   * - :doc:`signoff-top-3`
+     - 37a5897
+     - ddc_top
+     - ``signoff run`` in six groups on route-6, every check but gatesim and mutants
+     - -0.897 / -12.51
+     - met in every mode and corner
+     - 0
+     - 33 shorts
+     - hold, rtl, equiv, structure, crossings pass
+   * - :doc:`mutants-5`
+     - 37a5897
+     - ddc_top
+     - ``signoff run --only mutants``, register reset with the core clock stopped
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30 and 17 of 20 caught (bars met)
+   * - :doc:`signoff-lane-6`
+     - ea5ddd9
+     - ddc_lane
+     - ``signoff run --record``, whole, on route-5's partition; unfinished at this record
+     - setup passes
+     - hold passes
+     - 0
+     - 0 (drc passes)
+     - 25 checks pass, gatesim and mutants still running

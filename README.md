@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner (+0.008 ns setup, +0.031 ns hold), and passes every sign-off check run on it (signoff-lane-5), but its mutants stand one below their bar (runs/mutants-3). The top is routed to GDS in route-5 with 271 router markers left over the north pool pair and misses setup by 1.22 ns and hold at the slow corner by 0.23 ns (signoff-top-2, see `signoff/pending`). The RTL is frozen at commit ea5ddd9 (see below).
+The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner, and its mutants now meet both bars (runs/mutants-4); its whole sign-off run at commit 66fef2d (signoff-lane-6) had passed every check it had finished when this was written, with gatesim and mutants still running. The top (route-6) is routed to GDS with 356 router markers left over bank 6 and the descriptor SRAM, meets hold in every mode at every corner, misses setup at the slow corner by 0.897 ns on 78 endpoints (signoff-top-3), and its mutants meet both bars (runs/mutants-5). Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -12,25 +12,25 @@ The design is not signed off. The partition is routed to GDS with no DRC marker,
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 129 s of CPU in the partition's run | runs/signoff-lane-5 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 89 to 90 s of CPU | runs/signoff-top-3, runs/signoff-lane-6 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30, 17 of 20 (runs/mutants-2); partition 25 of 30, 19 of 20 | runs/mutants-2, runs/mutants-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20; partition 26 of 30, 19 of 20 | runs/mutants-5, runs/mutants-4 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-5 |
-| core_clk setup, top after clock tree | 0 ns | -0.35 ns (132 endpoints) after the tree, -1.11 ns after global routing | runs/route-5 |
-| core_clk setup and hold, top routed and extracted | 0 ns | -2.35 ns before the ECO; after it -1.22 ns setup at 149 endpoints and -0.23 ns hold at slow (18 endpoints) in sign-off | runs/route-5, runs/signoff-top-2 |
-| Top DRC | clean | 271 router markers after the ECO, 219 of them over the north pool pair; sign-off finds 33 shorts | runs/route-5, runs/signoff-top-2 |
+| core_clk setup, top after clock tree | 0 ns | -0.99 ns (32 endpoints) after the tree, -0.99 ns (461) after global routing and its repair | runs/route-6 |
+| core_clk setup and hold, top routed and extracted | 0 ns | -3.45 ns before the ECO; after it -0.897 ns setup at 78 endpoints in sign-off, hold met in every mode and corner | runs/route-6, runs/signoff-top-3 |
+| Top DRC | clean | 356 router markers after the ECO, 224 over the north pool pair and 132 over the descriptor SRAM; sign-off finds 33 shorts, LVS 14 | runs/route-6, runs/signoff-top-3 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
-| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.70 to 4.28 ns, 0.58 ns after the tree | runs/route-5 |
-| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 5.615 ns max at pool 6, skew 2.140 ns | runs/route-5 (`scripts/clock_tree.sh`) |
+| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.65 to 4.27 ns, 0.61 ns after the tree | runs/route-6 |
+| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.844 ns max at pool 6, skew 1.405 ns (earliest 3.439 ns in a partition) | runs/signoff-top-3 (`scripts/clock_tree.sh` on route-6) |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns after the tree; 2.00 ns, 0.24 ns final | runs/route-5 |
-| Partition utilisation | 53% | 54% placed, 59.8% routed | runs/route-5 (`scripts/check_area.tcl`) |
+| Partition utilisation | 53% | 54% placed, 59.8% routed | runs/route-5, runs/signoff-top-3 (`scripts/check_area.tcl`) |
 | Cells, partition | estimate 15,000, limit 30,000 | 15,672, 14,470 logic | runs/signoff-lane-5 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,724 logic at NUM_GROUPS 16 | runs/signoff-top-2 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,399 logic at NUM_GROUPS 16 | runs/signoff-top-3 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.42 ns, spread 0.39 ns at slow; 0.99 ns, 0.15 ns at fast | runs/route-5 (`scripts/gray_skew.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 0.867% top, 0.961% summed; VSS 0.053%, 0.842%, 0.895% | runs/route-5 (`scripts/ir_drop.sh`) |
-| Power, typical corner, run workload | none | 9.78 mW partition, 44.50 mW top | runs/signoff-lane-5, runs/signoff-top-2 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 0.827% top, 0.921% summed; VSS 0.053%, 0.760%, 0.813% | runs/signoff-top-3 (`scripts/ir_drop.sh` on route-6) |
+| Power, typical corner, run workload | none | 9.78 mW partition, 44.83 mW top | runs/signoff-lane-5, runs/signoff-top-3 |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -42,14 +42,14 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
 - In the flow's own SDC, scan_en is bounded at 8 ns from the top's port, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
-- The top's north pool pair has its pin channel open only to the west, so its nets cross bank 6, and pool 6's registers sit on both sides of the bank. Route-5 keeps 219 router markers there, and pool 6's gated clock crosses the bank on a 1.64 ns net, which gives 270 ps of clock slew at typ and hold misses at the slow corner (runs/route-5).
-- The flow repairs hold at the fast corner only, so the top's slow-corner hold misses (-0.23 ns, 18 endpoints) show only in sign-off.
-- The top's worst setup path runs from the LCAS control's pending group to the aligner's round decision through about 30 gates (-1.22 ns in signoff-top-2).
-- Partition mutant 9 (time-stamp bit 5 stuck at 1) was caught only from random initial values and is lost with the bench of runs/mutants-3; mutant 16 changes a port only in single core cycles that the bench cannot time.
+- The top's router crosses bank 6 on TopMetal1 with the pool column's nets for pools 6 and 7, in a band 90 um wide at the bank's east end, and crosses the descriptor SRAM (turned R90) on Metal5 between the via stacks of its supply pins. Route-6 keeps 356 markers there, which sign-off reads as 33 shorts and LVS as 14. Blocking or halving TopMetal1 over bank 6 in global routing overflowed at the middle pool pair instead (runs/route-6), for a reason not yet found.
+- The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer, where pools 6 and 7 arrive from the north channel on long wires (-0.897 ns in signoff-top-3).
+- Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
+- The ECO's antenna round was given three checks; the tool warns that it should take one when its source is detailed routing (GRT-0121).
 
 ## Documents
 
-The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each.
+The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each. The pictures in `doc/images` are generated: the routed ones (route-6) by `scripts/layout_png.tcl` with OpenROAD's `save_image`, the placed ones by `scripts/layout_png.py` with KLayout from the DEF.
 
 ## Build
 
@@ -70,7 +70,7 @@ Build output goes to `build/`, which starts empty. A stage reruns when the conte
 
 ## RTL freeze
 
-The RTL is frozen at commit ea5ddd9. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit ea5ddd9. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One change has been made since: commit 37a5897 moves the LCAS adjustment off the aligner's round path, for signoff-top-2's setup miss of -1.22 ns, with a SAT proof that the new compare is the same function.
 
 ## Tools
 
@@ -80,4 +80,4 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. Mutants are not in CI, because one run of the check takes about 50 minutes (runs/mutants-2).
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. Mutants are not in CI, because one run of the check takes about 80 minutes on three cores at either level (runs/mutants-4, runs/mutants-5), against CI's budget of about 20 minutes.
