@@ -323,4 +323,4 @@ cells and logic cells without buffers, from the level's synthesis.
      - hold passes
      - 0
      - 0 (drc passes)
-     - 25 checks pass, gatesim and mutants still running
+     - 25 checks pass, rtl fails (3,249 registers differ), gatesim and mutants still running

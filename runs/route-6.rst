@@ -102,6 +102,26 @@ warned that it should take one when its source is detailed routing
 (GRT-0121), found 163 violations, inserted 309 diodes and left 20 nets
 over the ratio (route-5: 26).
 
+A second ECO round
+------------------
+
+To see what another round gives, the ECO was run once more on a copy of
+route-6's ECO database (``build/ddc_top_eco2``, the same scripts, not part of
+the flow). Its repair started from -1.003 ns on 132 endpoints and estimated
+every core_clk endpoint met, with -0.626 ns left on the scan_en bound.
+It routed 1,104 nets again.
+
+================== ============== ======================================
+After              core_clk setup Other
+================== ============== ======================================
+route-6's ECO      -1.00 (82)     356 markers, 20 antenna nets
+second round       -0.94 (90)     147 markers (80 over the north pair), 19 antenna nets
+================== ============== ======================================
+
+Routed again, the repaired paths lost most of what the repair had
+estimated, so setup barely moved, while the markers fell by more than half.
+The round was not added to the flow, and sign-off did not read it.
+
 Not done
 --------
 

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner, and its mutants now meet both bars (runs/mutants-4); its whole sign-off run at commit 66fef2d (signoff-lane-6) had passed every check it had finished when this was written, with gatesim and mutants still running. The top (route-6) is routed to GDS with 356 router markers left over bank 6 and the descriptor SRAM, meets hold in every mode at every corner, misses setup at the slow corner by 0.897 ns on 78 endpoints (signoff-top-3), and its mutants meet both bars (runs/mutants-5). Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition is routed to GDS with no DRC marker, meets setup and hold in sign-off at every corner, and its mutants now meet both bars (runs/mutants-4); its whole sign-off run at commit 66fef2d (signoff-lane-6) passed every check it had finished when this was written but rtl, which now finds 3,249 registers differing from the RTL where signoff-lane-5 passed on the same RTL (cause not found), with gatesim and mutants still running. The top (route-6) is routed to GDS with 356 router markers left over bank 6 and the descriptor SRAM, meets hold in every mode at every corner, misses setup at the slow corner by 0.897 ns on 78 endpoints (signoff-top-3), and its mutants meet both bars (runs/mutants-5). Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -45,6 +45,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - The top's router crosses bank 6 on TopMetal1 with the pool column's nets for pools 6 and 7, in a band 90 um wide at the bank's east end, and crosses the descriptor SRAM (turned R90) on Metal5 between the via stacks of its supply pins. Route-6 keeps 356 markers there, which sign-off reads as 33 shorts and LVS as 14. Blocking or halving TopMetal1 over bank 6 in global routing overflowed at the middle pool pair instead (runs/route-6), for a reason not yet found.
 - The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer, where pools 6 and 7 arrive from the north channel on long wires (-0.897 ns in signoff-top-3).
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
+- A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6); it is not in the flow.
 - The ECO's antenna round was given three checks; the tool warns that it should take one when its source is detailed routing (GRT-0121).
 
 ## Documents
