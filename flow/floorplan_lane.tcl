@@ -17,9 +17,11 @@ scan_replace
 
 # Outline
 # The height is fixed by the column of four partitions at the top. The
-# width follows from the measured cell area, grown by the share that repair
-# and tie cells added on placement, so that cells and SRAMs fill 53% of the
-# core. The core never gets narrower than 800 um because the 64x64 is
+# width follows from the measured cell area, grown by what the clock tree,
+# repair, hold buffers and diodes added up to the final layout, so that the
+# routed partition's cells and SRAMs fill 53% of the core. The growth is
+# route-6's (392,355 um2 after synthesis, 492,168 um2 final), with a little
+# margin. The core never gets narrower than 800 um because the 64x64 is
 # 784.48 um long.
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -33,14 +35,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set placed_growth 1.08
+set final_growth 1.27
 set utilisation 0.53
 set margin_x 10.08
 set margin_y 11.34
 set row_height 3.78
 set site_width 0.48
 set core_height [expr {190 * $row_height}]
-set core_area [expr {($cell_area * $placed_growth + $macro_area) / $utilisation}]
+set core_area [expr {($cell_area * $final_growth + $macro_area) / $utilisation}]
 set core_width [expr {max(800.0, $core_area / $core_height)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]

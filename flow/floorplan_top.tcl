@@ -70,8 +70,8 @@ lassign [size_of $page_table] page_table_width page_table_height
 # which carries both banks' data west on Metal3 and Metal5 (with 60 um, the
 # channels overflowed by 513 in global routing, route-1). The
 # strip between the partitions and the pool column is sized from the
-# measured cell area at 55% density, less the north pair of banks and the
-# two page manager SRAMs that it also holds, and is never under 576 um.
+# measured cell area at 55% density and the two page manager SRAMs that it
+# also holds, below the north pair of banks, and is never under 576 um.
 set margin_x 10.08
 set margin_y 11.34
 set channel 40.32
@@ -80,7 +80,7 @@ set halo 10.0
 set pair_height [expr {2 * $bank_height + $pin_channel}]
 set die_height [expr {2 * $margin_y + 4 * $lane_height + 3 * $channel}]
 set strip_height [expr {$die_height - 2 * $margin_y - $pair_height - 2 * $halo}]
-set strip_area [expr {$cell_area * 1.15 / 0.55 + ($descriptor_width + 2 * $halo) * ($descriptor_height + $page_table_width + 4 * $halo)}]
+set strip_area [expr {$cell_area * 1.15 / 0.55 + ($descriptor_width + $page_table_width + 4 * $halo) * ($descriptor_height + 2 * $halo)}]
 set strip_width [expr {max(576.0, $strip_area / $strip_height)}]
 set die_width [expr {2 * $margin_x + $lane_width + $channel + $strip_width + $bank_width + $halo}]
 set die_width [expr {ceil($die_width / 0.48) * 0.48}]
@@ -148,25 +148,66 @@ if {$pair_y - 2 * $halo > $keepout_ly - $halo} {
     error "floorplan: the pool column reaches the keep-out"
 }
 
-# Banks 6 and 7 pair on the north edge west of the keep-out, above the strip.
-set north_x [expr {floor(($keepout_lx - $halo - $bank_width) / 0.48) * 0.48}]
+# Banks 6 and 7 pair on the north edge above the strip. The pair stands a
+# corridor's width west of the pool column, so that its pin channel opens
+# at both ends and its nets reach the pool column and the strip without
+# crossing a bank. Flush with the keep-out (route-6), the channel was open
+# only to the west, and the router took about 300 nets across bank 6.
+set corridor 120.0
+set north_x [expr {floor(($bank_x - $corridor - $bank_width) / 0.48) * 0.48}]
 set north_lower_y [expr {$core_uy - $pair_height}]
 place_macro -macro_name [[lindex $banks 6] getName] -location [list $north_x $north_lower_y] -orientation MX -exact
 place_macro -macro_name [[lindex $banks 7] getName] \
     -location [list $north_x [expr {$core_uy - $bank_height}]] -orientation R0 -exact
+if {$north_x + $bank_width > $keepout_lx - $halo} {
+    error "floorplan: banks 6 and 7 reach the keep-out"
+}
 if {$north_x < $core_lx + $lane_width + $channel} {
     error "floorplan: banks 6 and 7 reach the partition column"
 }
 
 # Page manager SRAMs
-# Both are turned R90 at the west side of the strip, the descriptor at mid
-# height and the page table below it, with their pins facing east into the
-# page manager logic.
+# Each partition's ports leave its east edge in one band, so the strip's
+# west side has a gap between the bands of two partitions where no
+# partition bus runs east. The descriptor and the page table lie side by
+# side in the gap nearest the die's middle, mirrored so that their pins
+# face north into the page manager logic. Turned R90 at the strip's west
+# edge (route-6), they stood in front of two partitions' buses, which
+# crossed them on Metal5 and shorted.
+set port_bands {}
+foreach inst $lanes {
+    set low {}
+    set high {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        if {[$pin_box xMax] < [[$inst getBBox] xMax]} continue
+        set y [ord::dbu_to_microns [$pin_box yMin]]
+        if {$low eq "" || $y < $low} { set low $y }
+        if {$high eq "" || $y > $high} { set high $y }
+    }
+    lappend port_bands [list $low $high]
+}
+set die_middle [expr {($core_ly + $core_uy) / 2.0}]
+set gap {}
+foreach upper [lrange $port_bands 0 end-1] lower [lrange $port_bands 1 end] {
+    set gap_low [lindex $lower 1]
+    set gap_high [lindex $upper 0]
+    set gap_middle [expr {($gap_low + $gap_high) / 2.0}]
+    if {$gap eq "" || abs($gap_middle - $die_middle) < abs([lindex $gap 2] - $die_middle)} {
+        set gap [list $gap_low $gap_high $gap_middle]
+    }
+}
+lassign $gap gap_low gap_high gap_middle
+if {$gap_high - $gap_low < $descriptor_height + 2 * $halo} {
+    error "floorplan: the page manager SRAMs do not fit between the partition buses"
+}
 set strip_x [expr {round(($core_lx + $lane_width + $channel + $halo) / 0.48) * 0.48}]
-set descriptor_y [expr {round(($core_ly + $core_uy - $descriptor_width) / 2.0 / 0.42) * 0.42}]
-place_macro -macro_name [$descriptor getName] -location [list $strip_x $descriptor_y] -orientation R90 -exact
-set page_table_y [expr {$descriptor_y - 2 * $halo - $page_table_width}]
-place_macro -macro_name [$page_table getName] -location [list $strip_x $page_table_y] -orientation R90 -exact
+set manager_y [expr {round(($gap_middle - $descriptor_height / 2.0) / 0.42) * 0.42}]
+place_macro -macro_name [$descriptor getName] -location [list $strip_x $manager_y] -orientation MX -exact
+set page_table_x [expr {round(($strip_x + $descriptor_width + 2 * $halo) / 0.48) * 0.48}]
+place_macro -macro_name [$page_table getName] -location [list $page_table_x $manager_y] -orientation MX -exact
 
 # Rows around the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20

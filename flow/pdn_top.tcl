@@ -32,13 +32,11 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name lane_grid -voltage_domains CORE -macro -cells ddc_lane
 add_pdn_connect -grid lane_grid -layers {TopMetal1 TopMetal2}
 
-# SRAM grids
-# Metal5 stripes cross the upright Metal4 supply pins of the pool banks and
+# SRAM grid
+# Metal5 stripes cross the upright Metal4 supply pins of every SRAM and
 # join the TopMetal1 straps above. A pair every 24 um leaves four fifths of
-# Metal5 over the banks to signals, the only layer below TopMetal1 that can
-# cross them east to west. On the two SRAMs turned R90 the pins run
-# east to west, parallel to Metal5, so the TopMetal1 straps land on them
-# directly.
+# Metal5 over the SRAMs to signals, the only layer below TopMetal1 that can
+# cross them east to west.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -51,9 +49,6 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_master
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
-define_pdn_grid -name turned_sram_grid -voltage_domains CORE -macro -cells $sram_masters \
-    -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid turned_sram_grid -layers {Metal4 TopMetal1}
 
 pdngen
 check_power_grid -net VDD

@@ -34,7 +34,10 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Generic synthesis
-synth -top $design -flatten -run :fine
+# State machines keep the RTL's encoding. Recoded one-hot, their registers
+# had no partner in the RTL, and the partition's rtl proof failed on every
+# register behind them (signoff-lane-6).
+synth -top $design -flatten -nofsm -run :fine
 synth -top $design -flatten -run fine:check -noabc
 chformal -remove
 delete t:\$print

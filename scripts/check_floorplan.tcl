@@ -119,7 +119,7 @@ foreach inst $macros {
             set expected [expr {$bank % 2 ? "R0" : "MX"}]
         }
         ddc_top,RM_IHPSG13_1P_256x* {
-            set expected R90
+            set expected MX
         }
         default {
             set expected ""
@@ -279,8 +279,10 @@ foreach name {VDD VSS} {
 }
 
 # Utilisation
-# Cells and macros over the core. The partition is held near 53%. Global
-# placement comes before repair and scan stitching, so its window is lower.
+# Cells and macros over the core. The partition's core is sized for 53%
+# after routing, and the clock tree, repair and diodes still add about a
+# fifth of the cell area after placement, so a placed partition sits
+# below that. Global placement comes before repair, so its window is lower.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -295,8 +297,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$design eq "ddc_lane"} {
-    set low [expr {[string match *global_place* $database] ? 44.0 : 48.0}]
-    set ok [expr {$utilisation >= $low && $utilisation <= 58.0}]
+    set low [expr {[string match *global_place* $database] ? 40.0 : 44.0}]
+    set ok [expr {$utilisation >= $low && $utilisation <= 53.0}]
 } else {
     set ok [expr {$utilisation <= 75.0}]
 }
