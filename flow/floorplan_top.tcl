@@ -204,7 +204,11 @@ if {$gap_high - $gap_low < $descriptor_height + 2 * $halo} {
     error "floorplan: the page manager SRAMs do not fit between the partition buses"
 }
 set strip_x [expr {round(($core_lx + $lane_width + $channel + $halo) / 0.48) * 0.48}]
-set manager_y [expr {round(($gap_middle - $descriptor_height / 2.0) / 0.42) * 0.42}]
+# Mirrored, the pins lie on the top edge, 0.26 um high. The origin is set
+# off the 0.42 um track grid so that a horizontal track runs through the
+# middle of every pin, or the router finds no pin on its grid (DRT-0418).
+set pin_offset [expr {fmod(0.42 + 0.13 - fmod($descriptor_height, 0.42), 0.42)}]
+set manager_y [expr {round(($gap_middle - $descriptor_height / 2.0) / 0.42) * 0.42 + $pin_offset}]
 place_macro -macro_name [$descriptor getName] -location [list $strip_x $manager_y] -orientation MX -exact
 set page_table_x [expr {round(($strip_x + $descriptor_width + 2 * $halo) / 0.48) * 0.48}]
 place_macro -macro_name [$page_table getName] -location [list $page_table_x $manager_y] -orientation MX -exact
