@@ -30,9 +30,10 @@ typical-only or abstract SRAM view are marked as estimates in the reports.
 Outline and layers
 ------------------
 
-The die is about 2880 x 3040 um. The final outline follows the first
-synthesis and is given in the LEF. The northeast corner, 576 x 760 um (x from
-2304, y from 2280), is left for the chip's process monitor. The block puts no
+The die is 3597.60 x 3107.16 um (route-7), sized from the synthesised
+netlist, and the LEF gives the outline of each build. The northeast corner,
+719.5 x 776.8 um (x from 2878.1, y from 2330.4), is left for the chip's
+process monitor. The block puts no
 cell or wire on any layer there and keeps a 10 um halo around it. Signals are
 routed up to TopMetal1 and power on TopMetal2, so no chip route may cross the
 block outside the keep-out.

@@ -87,12 +87,24 @@ member per multiframe) but fewer words, 9.07 M entries per second in all.
 Floorplan
 ---------
 
-The die is about 2880 x 3040 um (8.76 mm2). The final outline is set from
-the measured cell area after the first synthesis, so that each partition
-comes out at 53% utilisation (cells, macros and taps over the core area).
-The northeast corner, a fifth of the width by a quarter of the height
-(576 x 760 um, x from 2304 and y from 2280), is kept free of cells and wires
-on every layer, with a 10 um halo.
+The outline follows from the measured cell area. The plan's first cut was a
+die of about 2880 x 3040 um with 1420 x 720 um partitions, for the estimated
+32,000 cells. The synthesised design is larger (about 15,000 cells in a
+partition and 54,000 logic cells at the top with ``NUM_GROUPS`` = 16), so
+the floorplan scripts size every region from the netlist, and the figures
+below are those of route-7.
+
+The partition's core is sized so that cells and SRAMs fill 53% of it after
+routing. We take the cell area after synthesis (394,850 um2) and grow it by
+1.27, which is what the clock tree, repair, hold buffers and diodes added in
+route-6 (1.25) with a little margin. With the SRAMs (108,010 um2) that gives
+a core of 1601.28 x 718.20 um, which is 1.15 mm2, and a partition of
+1621.44 x 740.88 um (1.20 mm2). The 64x64 is 784.48 um long, so a partition
+never gets narrower than 800 um (R8).
+
+The top's die is 3597.60 x 3107.16 um (11.18 mm2). The northeast corner, a
+fifth of the width by a quarter of the height (x from 2878.1, y from
+2330.4), is kept free of cells and wires on every layer, with a 10 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -101,39 +113,51 @@ on every layer, with a 10 um halo.
      - Placement
      - Size check
    * - Lane partitions
-     - West column, lane 0 at the north, 40 um channels
-     - 4 x 720 + 3 x 40 = 3000 um of 3040 um height
+     - West column at x = 10.08, lane 0 at the north, 40.32 um channels
+     - 4 x 740.88 + 3 x 40.32 = 3084.5 um of the 3084.5 um core height
    * - Top strip
-     - East of the partitions, about 576 um wide
-     - Holds ``write_arb``, ``page_mgr`` with the 256x48 and 256x16 turned
-       R90, the ``aligner`` and its staging buffer, ``reg_if`` at the south
+     - Between the partitions and the pool column, 1121 um wide, sized for
+       the top's cells at 55% density
+     - Holds ``write_arb``, ``page_mgr``, the ``aligner`` and its staging
+       buffer, ``lcas_ctrl`` and ``reg_if``
+   * - Page manager SRAMs
+     - Side by side and mirrored, pins facing north, at x = 1681.9 and
+       y = 1353.5, in the gap between the port bands of partitions 1 and 2
+     - 596.48 + 20 + 236.80 = 853.3 um of the strip, 118.78 um high in a
+       gap of 362 um
    * - Pool banks 0 to 5
-     - East edge from x = 2076, three pairs, the lower bank of each pair
-       mirrored to face a 60 um pin channel
-     - 2076 + 784.48 = 2860.5 um of 2880 um width, and
-       3 x (2 x 336.46 + 60) = 2198.8 um of the 2280 um below the keep-out
+     - East edge from x = 2803.04, three pairs, the lower bank of each pair
+       mirrored to face an 80 um pin channel
+     - 2803.04 + 784.48 = 3587.5 um of the 3587.5 um core width, and the
+       column ends at y = 2310.9, below the keep-out's halo at 2320.4
    * - Pool banks 6 and 7
-     - A pair on the north edge above the strip, west of the keep-out
-     - 784.48 um wide between the partitions (x 1420) and the keep-out halo
-       (x 2294), which leave 874 um
+     - A pair on the north edge above the strip, x from 1898.4 to 2682.9
+     - A 120 um corridor to the pool column's x, and 185 um to the
+       keep-out's halo
 
-A partition is 1420 x 720 um (1.02 mm2). At 53% that holds 0.54 mm2, of which
-the two SRAMs take 0.11 mm2 (784.48 x 64.36 and 419.95 x 136.97 um), so about
-0.43 mm2 is left for cells. The 64x64 is 784.48 um long, so a partition stays
-at least 800 um wide when its outline is resized (R8). Inside a partition the
-Telecom bus and ``lane_clk`` enter on the west edge and the lane logic fills
-the west part. The two-port SRAM is placed mirrored on the south edge near the
-middle with its pins up. The 64x64 runs west from the east edge along the
-north edge with its pins down, and the lane logic takes the north-west corner
-beside it. The core logic fills the east part, where the ports to the top
-leave.
+Each partition's ports leave its east edge in one band about 420 um high
+(y = 20 to 440 inside the partition), so the strip's west side has a gap of
+about 360 um between the bands of two partitions where no partition bus
+runs east. The descriptor and the page table sit in the gap nearest the
+die's middle. In route-6 they stood turned R90 at the strip's west edge in
+front of partitions 1 and 2, whose buses crossed them on Metal5 and shorted.
 
 In each pool pair both banks face the pin channel, which holds their input
-registers and read capture registers. Banks 6 and 7 turn their 64-bit buses
-north from the strip. The deframer link leaves through the middle pair's pin
-channel to the east edge, and its skid buffer sits beside the pins.
-``core_clk`` enters at the middle of the strip's south edge, which is the
-shortest reach to every partition port and bank.
+registers and read capture registers. The north pair stands one corridor's
+width west of the pool column, so its pin channel opens at both ends and its
+nets reach the strip and the pool column without crossing a bank. In route-6
+the pair was flush with the keep-out, its channel opened only to the west,
+and about 300 nets crossed bank 6. The deframer link leaves through the
+middle pair's pin channel to the east edge, and its skid buffer sits beside
+the pins. ``core_clk`` enters at the middle of the strip's south edge, which
+is the shortest reach to every partition port and bank.
+
+Inside a partition the Telecom bus and ``lane_clk`` enter on the west edge
+and the lane logic fills the west part. The two-port SRAM is placed mirrored
+on the south edge near the middle with its pins up. The 64x64 runs west from
+the east edge along the north edge with its pins down, and the lane logic
+takes the north-west corner beside it. The core logic fills the east part,
+where the ports to the top leave.
 
 Clocks and resets
 -----------------

@@ -58,7 +58,9 @@ foreach net [$block getNets] {
 
 # Repair
 # Slew and capacitance first (route-2 left four SRAM data pins at 0.665 ns
-# against their 0.595 ns limit), then setup with the extracted wires and a
+# against their 0.595 ns limit), with a capacitance margin, because a
+# repeater that the repair places 200 um from an SRAM's output left that
+# pin at 79 fF against 64 fF once routed (route-7's partition). Then setup with the extracted wires and a
 # margin of 0.02 ns (route-2 ended 5 ps short at one endpoint in sign-off),
 # then hold with a small margin. Every failing endpoint is taken. The top
 # keeps to ten passes an endpoint, and route-5's top, which took only the
@@ -66,7 +68,7 @@ foreach net [$block getNets] {
 # Fillers come out so that new and resized cells find room.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -cap_margin 20
 if {$design eq "ddc_lane"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 } else {
