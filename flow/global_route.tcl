@@ -27,11 +27,14 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 # pool's pin channels, where the SRAM straps take much of Metal5. With 0.15
 # on Metal5 and TopMetal1 it still had 582 overflows after 50 rounds, and
 # with none there it routed clean; a later placement still overflowed by
-# 513 (Metal5 358, Metal3 141, route-1), so Metal3 keeps only 0.15.
+# 513 (Metal5 358, Metal3 141, route-1), so Metal3 kept only 0.15. In
+# route-7 the middle pool pair's pin channel, which also carries the
+# deframer link, was still a few tracks short at its west mouth (122
+# overflows after 50 rounds), and with Metal3 at 0.0 it routed clean.
 if {$design eq "ddc_lane"} {
     set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 } else {
-    set adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+    set adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
 }
 dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
