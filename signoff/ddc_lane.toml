@@ -150,6 +150,15 @@ names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]"]
 reason = "no configuration word defines bits 14 to 12 (Interface, configuration port)"
 
 # Scan
+# Registers merged by synthesis
+# Yosys merges a register into another with the same next state and reset,
+# such as the top bit of each elastic buffer pointer, which is the same in
+# binary and Gray. These RTL registers then have no partner in the netlist
+# (signoff-lane-7's rtl proof), and what they feed rests on random runs.
+[[retimed]]
+registers = ["u_ebuf.write_pointer[8]", "u_ebuf.read_gray[8]", "op_arm", "map_type[1]", "u_lane_cfg.xfer_arm"]
+reason = "synthesis merges each with a register of the same next state and reset"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
