@@ -324,3 +324,39 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc passes)
      - 25 checks pass, rtl fails (3,249 registers differ), gatesim and mutants still running
+   * - :doc:`route-7`
+     - 37a5897
+     - ddc_lane
+     - GDS, partition core for 53% after routing, no state recoding
+     - +0.06 / 0.00 extracted
+     - +0.02
+     - 0
+     - 0
+     - 16,229 / 14,970 cells, 1621.44 x 740.88 um, 52.80% after routing
+   * - :doc:`route-7`
+     - 37a5897
+     - ddc_top
+     - detailed routing; ECO stopped in its incremental global route
+     - -0.72 / -3.51 after the tree, -3.06 / -521.95 at global route, -8.74 extracted
+     - -0.04
+     - 0 (122 with Metal3 at 0.15; 512 with the SRAMs on the pool column's face)
+     - 192 markers
+     - 113,347 / 54,014 cells, 3597.60 x 3107.16 um
+   * - :doc:`signoff-lane-7`
+     - 37a5897
+     - ddc_lane
+     - ``signoff run --record``, whole, on route-7's partition
+     - setup passes
+     - hold passes
+     - 0
+     - 0 (drc passes)
+     - 27 checks pass, rtl open (five merged registers); mutants 26 of 30 and 19 of 20
+   * - :doc:`signoff-lane-7`
+     - 37a5897
+     - ddc_lane
+     - signoff-lane-8 (``--only rtl``) and signoff-lane-9 (whole, ``--record``) at f88203b
+     - setup passes
+     - hold passes
+     - 0
+     - 0 (drc passes)
+     - rtl passes; signoff-lane-9 had 27 checks passed and mutants running at landing

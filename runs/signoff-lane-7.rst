@@ -39,7 +39,12 @@ ir          pass     0.03% on VDD and 0.04% on VSS against 1%
 rtl         open     3,144 of 4,767 registers differ, all behind five RTL registers
                      without a partner
 gatesim     pass     14 of 14, both netlists from every start
+mutants     pass     26 of 30 and 19 of 20 caught (2 and 1 others proved equivalent)
 =========== ======== ==================================================================
+
+The run ended SIGNOFF OPEN with rtl open, and wrote 43 figures to
+runs/signoff.csv in its worktree, which are copied here (power_mw 9.48,
+setup_slack_ns 0.086, hold_slack_ns 0.019).
 
 Without state recoding the assembler's and the lane configuration's state
 registers now pair with the RTL's, and the registers without a partner
@@ -72,3 +77,10 @@ failure is the pending row that it now makes stale, which is removed:
 
    FAIL  rtl          6 of 7 items passed, 31 s
      fail pending/*: nothing fails under the pending row ddc_lane:rtl: remove the row
+
+signoff-lane-9: whole run at commit f88203b
+-------------------------------------------
+
+``signoff run signoff/ddc_lane.toml --record`` at commit f88203b on the same
+partition, on four cores. At landing 27 checks had passed, rtl and gatesim
+among them, and mutants was still running, so the run has no verdict here.
