@@ -30,9 +30,9 @@ typical-only or abstract SRAM view are marked as estimates in the reports.
 Outline and layers
 ------------------
 
-The die is 3597.60 x 3107.16 um (route-7), sized from the synthesised
+The die is 3629.76 x 3107.16 um (route-8), sized from the synthesised
 netlist, and the LEF gives the outline of each build. The northeast corner,
-719.5 x 776.8 um (x from 2878.1, y from 2330.4), is left for the chip's
+725.9 x 776.8 um (x from 2903.8, y from 2330.4), is left for the chip's
 process monitor. The block puts no
 cell or wire on any layer there and keeps a 10 um halo around it. Signals are
 routed up to TopMetal1 and power on TopMetal2, so no chip route may cross the

@@ -102,8 +102,8 @@ a core of 1601.28 x 718.20 um, which is 1.15 mm2, and a partition of
 1621.44 x 740.88 um (1.20 mm2). The 64x64 is 784.48 um long, so a partition
 never gets narrower than 800 um (R8).
 
-The top's die is 3597.60 x 3107.16 um (11.18 mm2). The northeast corner, a
-fifth of the width by a quarter of the height (x from 2878.1, y from
+The top's die is 3629.76 x 3107.16 um (11.28 mm2). The northeast corner, a
+fifth of the width by a quarter of the height (x from 2903.8, y from
 2330.4), is kept free of cells and wires on every layer, with a 10 um halo.
 
 .. list-table::
@@ -116,31 +116,37 @@ fifth of the width by a quarter of the height (x from 2878.1, y from
      - West column at x = 10.08, lane 0 at the north, 40.32 um channels
      - 4 x 740.88 + 3 x 40.32 = 3084.5 um of the 3084.5 um core height
    * - Top strip
-     - Between the partitions and the pool column, 1121 um wide, sized for
-       the top's cells at 55% density
+     - Between the partitions and the pool column, 1153 um wide, sized for
+       the top's cells at 55% density and the page manager SRAMs
      - Holds ``write_arb``, ``page_mgr``, the ``aligner`` and its staging
        buffer, ``lcas_ctrl`` and ``reg_if``
    * - Page manager SRAMs
-     - Side by side and mirrored, pins facing north, at x = 1681.9 and
-       y = 1353.5, in the gap between the port bands of partitions 1 and 2
-     - 596.48 + 20 + 236.80 = 853.3 um of the strip, 118.78 um high in a
-       gap of 362 um
+     - One above the other at the strip's west edge (x = 1681.9), the
+       descriptor mirrored at y = 1264.0 and the page table at y = 1442.6,
+       pins facing each other across a 60 um channel, in the gap between
+       the port bands of partitions 1 and 2
+     - 118.78 + 60 + 118.78 = 297.6 um in a gap of 363 um, and 596.48 um
+       of the strip's width, which leaves 537 um open to the east
    * - Pool banks 0 to 5
-     - East edge from x = 2803.04, three pairs, the lower bank of each pair
+     - East edge from x = 2835.2, three pairs, the lower bank of each pair
        mirrored to face an 80 um pin channel
-     - 2803.04 + 784.48 = 3587.5 um of the 3587.5 um core width, and the
+     - 2835.2 + 784.48 = 3619.7 um of the 3619.7 um core width, and the
        column ends at y = 2310.9, below the keep-out's halo at 2320.4
    * - Pool banks 6 and 7
-     - A pair on the north edge above the strip, x from 1898.4 to 2682.9
-     - A 120 um corridor to the pool column's x, and 185 um to the
+     - A pair on the north edge above the strip, x from 1930.6 to 2715.0
+     - A 120 um corridor to the pool column's x, and 179 um to the
        keep-out's halo
 
 Each partition's ports leave its east edge in one band about 420 um high
 (y = 20 to 440 inside the partition), so the strip's west side has a gap of
 about 360 um between the bands of two partitions where no partition bus
-runs east. The descriptor and the page table sit in the gap nearest the
-die's middle. In route-6 they stood turned R90 at the strip's west edge in
-front of partitions 1 and 2, whose buses crossed them on Metal5 and shorted.
+runs east. The descriptor and the page table stand in the gap nearest the
+die's middle, one above the other, so that the page manager's logic lies in
+their channel and east of it and the rest of the strip stays whole. In
+route-6 they stood turned R90 at the strip's west edge in front of
+partitions 1 and 2, whose buses crossed them on Metal5 and shorted. In
+route-7 they lay side by side across three quarters of the strip and split
+the LCAS control, whose group-select wires crossed them.
 
 In each pool pair both banks face the pin channel, which holds their input
 registers and read capture registers. The north pair stands one corridor's

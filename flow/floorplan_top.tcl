@@ -80,7 +80,10 @@ set halo 10.0
 set pair_height [expr {2 * $bank_height + $pin_channel}]
 set die_height [expr {2 * $margin_y + 4 * $lane_height + 3 * $channel}]
 set strip_height [expr {$die_height - 2 * $margin_y - $pair_height - 2 * $halo}]
-set strip_area [expr {$cell_area * 1.15 / 0.55 + ($descriptor_width + $page_table_width + 4 * $halo) * ($descriptor_height + 2 * $halo)}]
+set manager_channel 60.0
+set manager_width [expr {max($descriptor_width, $page_table_width) + 2 * $halo}]
+set manager_height [expr {$descriptor_height + $page_table_height + $manager_channel + 2 * $halo}]
+set strip_area [expr {$cell_area * 1.15 / 0.55 + $manager_width * $manager_height}]
 set strip_width [expr {max(576.0, $strip_area / $strip_height)}]
 set die_width [expr {2 * $margin_x + $lane_width + $channel + $strip_width + $bank_width + $halo}]
 set die_width [expr {ceil($die_width / 0.48) * 0.48}]
@@ -169,11 +172,15 @@ if {$north_x < $core_lx + $lane_width + $channel} {
 # Page manager SRAMs
 # Each partition's ports leave its east edge in one band, so the strip's
 # west side has a gap between the bands of two partitions where no
-# partition bus runs east. The descriptor and the page table lie side by
-# side in the gap nearest the die's middle, mirrored so that their pins
-# face north into the page manager logic. Turned R90 at the strip's west
-# edge (route-6), they stood in front of two partitions' buses, which
-# crossed them on Metal5 and shorted.
+# partition bus runs east. The descriptor and the page table stand one
+# above the other at the strip's west edge, in the gap nearest the die's
+# middle, with their pins facing each other across a 60 um channel that
+# opens east into the strip. The descriptor below is mirrored, the page
+# table above is not. Turned R90 at the strip's west edge (route-6), they
+# stood in front of two partitions' buses, which crossed them on Metal5 and
+# shorted. Side by side across three quarters of the strip (route-7), they
+# split the LCAS control, whose group-select wires crossed them and missed
+# by several nanoseconds.
 set port_bands {}
 foreach inst $lanes {
     set low {}
@@ -200,18 +207,23 @@ foreach upper [lrange $port_bands 0 end-1] lower [lrange $port_bands 1 end] {
     }
 }
 lassign $gap gap_low gap_high gap_middle
-if {$gap_high - $gap_low < $descriptor_height + 2 * $halo} {
+if {$gap_high - $gap_low < $manager_height} {
     error "floorplan: the page manager SRAMs do not fit between the partition buses"
 }
 set strip_x [expr {round(($core_lx + $lane_width + $channel + $halo) / 0.48) * 0.48}]
-# Mirrored, the pins lie on the top edge, 0.26 um high. The origin is set
-# off the 0.42 um track grid so that a horizontal track runs through the
-# middle of every pin, or the router finds no pin on its grid (DRT-0418).
-set pin_offset [expr {fmod(0.42 + 0.13 - fmod($descriptor_height, 0.42), 0.42)}]
-set manager_y [expr {round(($gap_middle - $descriptor_height / 2.0) / 0.42) * 0.42 + $pin_offset}]
-place_macro -macro_name [$descriptor getName] -location [list $strip_x $manager_y] -orientation MX -exact
-set page_table_x [expr {round(($strip_x + $descriptor_width + 2 * $halo) / 0.48) * 0.48}]
-place_macro -macro_name [$page_table getName] -location [list $page_table_x $manager_y] -orientation MX -exact
+# The pins lie on the edge that faces the channel, 0.26 um high. Each
+# origin is set off the 0.42 um track grid so that a horizontal track runs
+# through the middle of every pin, or the router finds no pin on its grid
+# (DRT-0418): mirrored, the pins are on the top edge, unmirrored on the
+# bottom edge.
+set stack_low [expr {$gap_middle - ($manager_height - 2 * $halo) / 2.0}]
+set mirrored_offset [expr {fmod(0.42 + 0.13 - fmod($descriptor_height, 0.42), 0.42)}]
+set descriptor_y [expr {round($stack_low / 0.42) * 0.42 + $mirrored_offset}]
+place_macro -macro_name [$descriptor getName] -location [list $strip_x $descriptor_y] -orientation MX -exact
+set page_table_y [expr {round(($descriptor_y + $descriptor_height + $manager_channel) / 0.42) * 0.42 - 0.13}]
+place_macro -macro_name [$page_table getName] -location [list $strip_x $page_table_y] -orientation R0 -exact
+puts [format "floorplan: page manager SRAMs at y %.2f and %.2f, gap %.1f to %.1f um" \
+    $descriptor_y $page_table_y $gap_low $gap_high]
 
 # Rows around the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20

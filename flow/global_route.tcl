@@ -63,13 +63,15 @@ if {$design eq "ddc_top"} {
 # lay over that bank (1,956 on Metal4, 626 on Metal5, 291 on TopMetal1).
 # Metal4 and Metal5 are now blocked over every bank, 1 um inside its edge
 # so that the pins on its edge keep their access, and nets reach the pin
-# channels from their open ends or cross the banks on TopMetal1.
+# channels from their open ends or cross the banks on TopMetal1. The page
+# manager SRAMs are blocked alike: in route-7, 163 of the 192 markers left
+# after detailed routing were Metal4 and Metal5 shorts over the descriptor.
 if {$design eq "ddc_top"} {
     set inset [$block getDbUnitsPerMicron]
     set tech [ord::get_db_tech]
     set blocked 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         foreach layer {Metal4 Metal5} {
             odb::dbObstruction_create $block [$tech findLayer $layer] \
@@ -78,7 +80,7 @@ if {$design eq "ddc_top"} {
         }
         incr blocked
     }
-    puts "global_route: Metal4 and Metal5 blocked over $blocked banks"
+    puts "global_route: Metal4 and Metal5 blocked over $blocked SRAMs"
 }
 
 # Diodes at the partition edges
@@ -136,11 +138,20 @@ timing_summary $out/global_route_before_repair.txt
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 
 # Repair on routed parasitics
-# Setup reads worse here than after the tree and better again once
-# extracted, and its repair on routed parasitics takes longer than the
-# routing, so setup is left as the tree step repaired it. Slew,
-# capacitance and hold are repaired, hold with a small margin.
+# In the partition setup reads worse here than after the tree and better
+# again once extracted, and its repair on routed parasitics takes longer
+# than the routing, so the partition's setup is left as the tree step
+# repaired it. The top reads worse once extracted than here (route-6:
+# -0.99 ns here, -3.45 ns extracted), and its ECO cannot take a large
+# repair: in route-7 it left 6,015 nets to route again, and their
+# incremental global route did not end. So the top's setup is repaired
+# here, where the repair's wires are routed with everything else. Slew,
+# capacitance and hold are repaired at both levels, hold with a small
+# margin.
 repair_design
+if {$design eq "ddc_top"} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 
 # Delay cells from hold repair can break the SRAM input slew limit.

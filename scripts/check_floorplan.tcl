@@ -118,8 +118,11 @@ foreach inst $macros {
             }
             set expected [expr {$bank % 2 ? "R0" : "MX"}]
         }
-        ddc_top,RM_IHPSG13_1P_256x* {
+        ddc_top,RM_IHPSG13_1P_256x48* {
             set expected MX
+        }
+        ddc_top,RM_IHPSG13_1P_256x16* {
+            set expected R0
         }
         default {
             set expected ""

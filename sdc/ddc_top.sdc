@@ -145,12 +145,17 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[10]}]
 if {$mode eq "flow"} {
     # The flow leaves scan_en free so that the scan data pins get hold
     # repair. Both sign-off modes hold it by case analysis, so here it is
-    # only bounded like the reset pins. The input delay gives its endpoints
-    # a clock, and the bound below takes precedence over it.
+    # only bounded. The input delay gives its endpoints a clock, and the
+    # bound below takes precedence over it.
     set outside [at_mean_arrival core_clk]
     set_input_delay {*}$outside 0.0 [get_ports scan_en]
-    # scan_en: bounded at 8 ns in the flow
-    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en]
+    # scan_en: bounded at 20 ns in the flow. It changes only between
+    # shift and capture, which run at 25 MHz (Requirements, Modes), so
+    # half the 40 ns shift period is left to the tester. At 8 ns the bound
+    # could not be met through the partitions' own scan_en trees, whose
+    # views give 4.85 ns of setup, and its 4,196 misses at global route
+    # (route-8) drew the repair away from the functional paths.
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en]
     # scan_en: no hold relation in the flow
     set_false_path -hold -from [get_ports scan_en]
 }
