@@ -360,3 +360,21 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc passes)
      - rtl passes; signoff-lane-9 had 27 checks passed and mutants running at landing
+   * - :doc:`route-8`
+     - 37a5897
+     - ddc_top
+     - GDS; page manager SRAMs stacked at the strip's west edge, setup repaired at global route
+     - -0.35 after the tree, -0.13 / -0.13 at global route, -1.83 extracted, -0.46 / -1.65 final
+     - -0.02 final
+     - 0
+     - 42 markers after detailed routing, 7 after the ECO
+     - 113,347 / 54,014 cells, 3629.76 x 3107.16 um
+   * - :doc:`signoff-lane-10`
+     - 37a5897
+     - ddc_lane
+     - ``signoff run --record``, whole, on route-7's partition, at a91569e
+     - setup passes (+0.086)
+     - hold passes (+0.019)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF PASS, 28 checks

@@ -21,6 +21,15 @@ config.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
+# HIDE names layers to leave out, with commas between them (the supply
+# straps on TopMetal1 and TopMetal2 cover a top's logic otherwise).
+hidden = [name for name in os.environ.get("HIDE", "").split(",") if name]
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    if any(node.source_name.startswith(name) or node.name.startswith(name) for name in hidden):
+        node.visible = False
+    layer.next()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.save_image(png_path, int(os.environ.get("SIZE", "600")), int(os.environ.get("SIZE", "600")))

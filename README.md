@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run passed every check (signoff-lane-9, at commit f88203b, with mutants still running at this writing; signoff-lane-7 passed mutants at 26 of 30 and 19 of 20). The top of route-7, on that partition, reached detailed routing with 192 router markers, but its ECO did not converge and was stopped, so the top's sign-off figures are still those of route-6 on route-6's partition: 356 router markers over bank 6 and the descriptor SRAM, hold met in every mode at every corner, setup missed at the slow corner by 0.897 ns on 78 endpoints (signoff-top-3). Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-8, on that partition) is routed to GDS with 7 router markers; its whole sign-off run (signoff-top-5, at commit a62c966) was still running at this writing, and of the checks that had ended it misses setup by 0.430 ns on 8 endpoints and hold by 0.069 ns on 2 at the fast corner, with 20 register clock pins over the clock slew limit, 25 slew and 23 capacitance misses, 36 antenna nets and a cell count over its limit. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -17,17 +17,17 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20; partition 26 of 30, 19 of 20 | runs/mutants-5, runs/mutants-4 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
-| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass | runs/signoff-lane-7 |
-| core_clk setup, top after clock tree | 0 ns | -0.99 ns (32 endpoints) after the tree, -0.99 ns (461) after global routing and its repair | runs/route-6 |
-| core_clk setup and hold, top routed and extracted | 0 ns | -3.45 ns before the ECO; after it -0.897 ns setup at 78 endpoints in sign-off, hold met in every mode and corner | runs/route-6, runs/signoff-top-3 |
-| Top DRC | clean | 356 router markers after the ECO, 224 over the north pool pair and 132 over the descriptor SRAM; sign-off finds 33 shorts, LVS 14 | runs/route-6, runs/signoff-top-3 |
+| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
+| core_clk setup, top after clock tree | 0 ns | -0.35 ns (49 endpoints, most of them scan_en under the flow's former 8 ns bound) after the tree, -0.13 ns (1) after global routing and its setup repair | runs/route-8 |
+| core_clk setup and hold, top routed and extracted | 0 ns | -1.83 ns before the ECO; after it -0.430 ns setup at 8 endpoints and -0.069 ns hold at 2 (fast, func and shift) in sign-off | runs/route-8, runs/signoff-top-5 |
+| Top DRC | clean | 42 router markers after detailed routing, 7 after the ECO (Metal4 at the page manager SRAMs' supply pins); sign-off's routing, lvs and drc TOPDRC | runs/route-8, runs/signoff-top-5 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
-| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.65 to 4.27 ns, 0.61 ns after the tree | runs/route-6 |
-| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.844 ns max at pool 6, skew 1.405 ns (earliest 3.439 ns in a partition) | runs/signoff-top-3 (`scripts/clock_tree.sh` on route-6) |
+| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.61 to 4.20 ns, 0.59 ns after the tree | runs/route-8 |
+| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.385 ns max at one register arbiter flop, skew 1.176 ns at slow (earliest 3.208 ns in a partition); 0.541 ns at fast | runs/route-8 (`scripts/clock_tree.sh`) |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns after the tree; 2.00 ns, 0.24 ns final | runs/route-5 |
 | Partition utilisation | 53% | 47.3% placed, 52.80% routed | runs/route-7 (`scripts/check_area.tcl`) |
 | Cells, partition | estimate 15,000, limit 30,000 | 16,229, 14,970 logic | runs/route-7, runs/signoff-lane-7 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,399 logic at NUM_GROUPS 16 | runs/signoff-top-3 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-5 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 0.827% top, 0.921% summed; VSS 0.053%, 0.760%, 0.813% | runs/signoff-top-3 (`scripts/ir_drop.sh` on route-6) |
 | Power, typical corner, run workload | none | 9.78 mW partition, 44.83 mW top | runs/signoff-lane-5, runs/signoff-top-3 |
@@ -40,18 +40,19 @@ These were found by the models, the bench, probes of the bench or reading, and a
 
 - The bench has no LCAS remove at a page end or at an offset-63 write (finding R6 is covered by both models only), no LCAS add posted just before N2 (R14), and no pointer jump on a VC-12 member (R10).
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
-- In the flow's own SDC, scan_en is bounded at 8 ns from the top's port, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
+- In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period); route-8's stages up to the clock tree ran with the former 8 ns bound, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
-- Route-7's floorplan puts the page manager SRAMs in a row across the strip, which splits the LCAS control (-4.03 ns at global route) and leaves 163 router markers over the descriptor; its ECO did not converge (runs/route-7). A floorplan with the SRAMs on the pool column's face overflowed at the middle pool pair's channel.
-- In route-6 the top's router crosses bank 6 on TopMetal1 with the pool column's nets for pools 6 and 7, in a band 90 um wide at the bank's east end, and crosses the descriptor SRAM (turned R90) on Metal5 between the via stacks of its supply pins. Route-6 keeps 356 markers there, which sign-off reads as 33 shorts and LVS as 14. Blocking or halving TopMetal1 over bank 6 in global routing overflowed at the middle pool pair instead (runs/route-6), for a reason not yet found.
-- The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer, where pools 6 and 7 arrive from the north channel on long wires (-0.897 ns in signoff-top-3).
+- In route-8 one leaf net of the clock gate of partition 3's register arbiter runs from y = 400 to 1,489 um to 8 sinks from a single buffer, because the placer spread that gate's registers along the strip's west edge. Its 792 ps of clock slew is the top's clock-slew miss, the end of its 1.176 ns of core_clk skew, and the cause of its one hold miss (runs/route-8, runs/signoff-top-5).
+- The diodes that the flow puts at the partition edges sit on some slow nets, and sign-off reads up to 4.485 ns of slew at their pins against 2.507 ns; the ECO's repair does not buffer those nets.
+- The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer (-0.430 ns in signoff-top-5) and from the register port's address to the LCAS table read (-0.46 ns in the flow's final timing).
+- Six of the top's seven router markers after the ECO are Metal4 signal wires that reach the end of an upright Metal4 supply pin of the descriptor or the page table in their channel.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
 - A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6); it is not in the flow.
 - The ECO's antenna round was given three checks; the tool warns that it should take one when its source is detailed routing (GRT-0121).
 
 ## Documents
 
-The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each. The pictures in `doc/images` are generated: the routed partition (route-7) and the placed ones by `scripts/layout_png.py` with KLayout from the DEF, the routed top (route-6) by `scripts/layout_png.tcl` with OpenROAD's `save_image`, which now fails on this machine with GUI-0078.
+The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each. The pictures in `doc/images` are generated: the routed partition (route-7) and the placed ones by `scripts/layout_png.py` with KLayout from the DEF, the routed top (route-8) by the same script with TopMetal1 and TopMetal2 hidden (`HIDE`), since OpenROAD's `save_image` (`scripts/layout_png.tcl`) now fails on this machine with GUI-0078.
 
 ## Build
 
