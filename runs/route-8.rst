@@ -105,6 +105,37 @@ the next from ``u_page_mgr.g_read_bank[1]`` to ``u_page_mgr.rr_data[40]``
 through the pool read-data multiplexer. Sign-off on this database is
 signoff-top-5.
 
+Own checks
+----------
+
+``make -k own_checks OWN_STAGE=final`` on route-8's final top and route-7's
+partition (log ``build/own_checks_route8.log``):
+
+========================= ======== ============================================================
+Script                    Result   Figure
+========================= ======== ============================================================
+scan_shift                pass     2 chains in the partition, 11 at the top
+flat_timing               fail     func slow core_clk -0.463 ns at ``u_page_mgr.rr_data[40]``; func and
+                                   shift fast core_clk hold -0.014 ns at
+                                   ``u_reg_if.g_lane[3].u_arb.owner_host/SCD``; every other clock met
+clock_tree                fail     core_clk at slow 4.385 ns max (limit 5.10), skew 1.176 ns (limit
+                                   0.80), earliest 3.208 ns in partition 2; at fast skew 0.541 ns;
+                                   lane_clk 1.849 ns, skew 0.231 ns
+gray_skew                 pass     partition's report unchanged from route-7
+check_area                fail     partition 52.80%; top channels lane 0 to pools 6 and 7 299.0 um and
+                                   pools 6 and 7 to the keep-out 178.8 um, against 100 um
+ir_drop                   pass     VDD 0.138% + 0.917% = 1.055%, VSS 0.198% + 1.900% = 2.098%
+xcheck                    pass
+========================= ======== ============================================================
+
+The latest core_clk sink and the hold miss share one cause. The clock gate
+of partition 3's register arbiter drives a subtree whose leaf net
+``clknet_2_0__leaf__100226_`` spans 1,166 um (half-perimeter) to 8 sinks
+from one sg13g2_buf_16, from y = 400 um at partition 3's port band to
+y = 1,489 um near the register front; the tree already had it so. With 8
+sinks no clustering splits it, and its 792 ps of slew at typ is sign-off's
+clock-slew miss.
+
 Time: floorplan to tree 10 min, global route with repair 32 min, detailed
 route 43 min, ECO 48 min, final stage 4 min, GDS under 40 min.
 

@@ -29,7 +29,7 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Cells, partition | estimate 15,000, limit 30,000 | 16,229, 14,970 logic | runs/route-7, runs/signoff-lane-7 |
 | Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-5 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.094% partition, 0.827% top, 0.921% summed; VSS 0.053%, 0.760%, 0.813% | runs/signoff-top-3 (`scripts/ir_drop.sh` on route-6) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 0.917% top, 1.055% summed; VSS 0.198%, 1.900%, 2.098% | runs/route-8 (`scripts/ir_drop.sh`) |
 | Power, typical corner, run workload | none | 9.78 mW partition, 44.83 mW top | runs/signoff-lane-5, runs/signoff-top-3 |
 
 Every miss stands in `signoff/pending` with its figure.
