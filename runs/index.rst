@@ -378,3 +378,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc passes)
      - SIGNOFF PASS, 28 checks
+   * - :doc:`signoff-top-4`
+     - 37a5897
+     - ddc_top
+     - ``signoff run --record``, whole, on route-6's top, at a91569e; no verdict at landing
+     - -0.897 / -12.51 (78)
+     - hold passes
+     - 0
+     - drc: 2 M5.b, 3 TM1.b, shapes off the 5 nm grid
+     - 54,399 cells against 51,000
