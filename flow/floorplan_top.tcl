@@ -110,10 +110,15 @@ set core_uy [ord::dbu_to_microns [$core yMax]]
 # The northeast corner, a fifth of the width by a quarter of the height,
 # belongs to the chip's process monitor. It is blocked with its halo on
 # every layer before the grid is built, so no cell, strap or wire enters it.
+# The box's corner is taken down onto the site grid (0.48 x 0.42 um), so
+# that the keep-out only grows: at 0.8 of route-8's die width less the halo
+# it lay at x = 2893.808 um, off the 5 nm drawing grid, and the TopMetal2
+# straps that stop short of it ended off the grid too.
 set keepout_lx [expr {0.8 * $die_width}]
 set keepout_ly [expr {0.75 * $die_height}]
 set dbu [$block getDbUnitsPerMicron]
-set box [list [expr {round(($keepout_lx - $halo) * $dbu)}] [expr {round(($keepout_ly - $halo) * $dbu)}] \
+set box [list [expr {int(floor(($keepout_lx - $halo) / 0.48)) * round(0.48 * $dbu)}] \
+    [expr {int(floor(($keepout_ly - $halo) / 0.42)) * round(0.42 * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$box
 foreach layer [[ord::get_db_tech] getLayers] {

@@ -46,7 +46,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - The diodes that the flow puts at the partition edges sit on some slow nets, and sign-off reads up to 4.485 ns of slew at their pins against 2.507 ns; the ECO's repair does not buffer those nets.
 - The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer (-0.430 ns in signoff-top-5) and from the register port's address to the LCAS table read (-0.46 ns in the flow's final timing).
 - Six of the top's seven router markers after the ECO are Metal4 signal wires that reach the end of an upright Metal4 supply pin of the descriptor or the page table in their channel.
-- The keep-out's box at the top starts at x = 0.8 x die width - 10 um (2893.808 um in route-8), which is off the 5 nm grid, and the TopMetal2 supply straps that stop 2 um short of it end off the grid too: route-8's GDS has 52 TopMetal2 drawing and 26 pin shapes ending at x = 2891.808 um (read with KLayout; the kit's deck flagged the same in route-6's GDS, signoff-top-4). The box needs snapping to the grid in the floorplan.
+- The keep-out's box at the top starts at x = 0.8 x die width - 10 um (2893.808 um in route-8), which is off the 5 nm grid, and the TopMetal2 supply straps that stop 2 um short of it end off the grid too: route-8's GDS has 52 TopMetal2 drawing and 26 pin shapes ending at x = 2891.808 um (read with KLayout; the kit's deck flagged the same in route-6's GDS, signoff-top-4). The floorplan now takes the box's corner down onto the site grid; on a trial of floorplan and grid alone (build/top_kotrial) no supply shape is off the 5 nm grid, against 26 in route-8's grid. The top has not been routed with it yet.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
 - A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6); it is not in the flow.
 - The ECO's antenna round was given three checks; the tool warns that it should take one when its source is detailed routing (GRT-0121).
