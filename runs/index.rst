@@ -387,3 +387,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - drc: 2 M5.b, 3 TM1.b, shapes off the 5 nm grid
      - 54,399 cells against 51,000
+   * - :doc:`signoff-top-5`
+     - 37a5897
+     - ddc_top
+     - ``signoff run --record``, whole, on route-8's top, at a62c966; no verdict at landing
+     - -0.430 / -1.517 (8)
+     - -0.069 (2)
+     - 0
+     - routing and lvs pass; drc running at landing
+     - 53,982 cells against 51,000

@@ -136,6 +136,17 @@ y = 1,489 um near the register front; the tree already had it so. With 8
 sinks no clustering splits it, and its 792 ps of slew at typ is sign-off's
 clock-slew miss.
 
+A trial after this run split every clock net that reaches a register or
+a memory and whose loads span over 400 um into groups of at most 150 um,
+each behind a buffer of the driver's type, right after the tree was built
+(on route-8's placement, in ``build/top_ctstrial``). It split 32 nets,
+the arbiter gate's leaf into 4, but also four top-level leaves of up to
+1,901 um that feed clock gates, and the gate balancing that follows then
+worked through over 90 gates where route-8's tree had needed 2. It was
+stopped unfinished after 35 minutes on a loaded machine, and the flow does
+not take it: a split has to leave the nets that feed clock gates alone, or
+come after the balancing.
+
 Time: floorplan to tree 10 min, global route with repair 32 min, detailed
 route 43 min, ECO 48 min, final stage 4 min, GDS under 40 min.
 

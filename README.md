@@ -42,7 +42,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
 - In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period); route-8's stages up to the clock tree ran with the former 8 ns bound, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
-- In route-8 one leaf net of the clock gate of partition 3's register arbiter runs from y = 400 to 1,489 um to 8 sinks from a single buffer, because the placer spread that gate's registers along the strip's west edge. Its 792 ps of clock slew is the top's clock-slew miss, the end of its 1.176 ns of core_clk skew, and the cause of its one hold miss (runs/route-8, runs/signoff-top-5).
+- In route-8 one leaf net of the clock gate of partition 3's register arbiter runs from y = 400 to 1,489 um to 8 sinks from a single buffer, because the placer spread that gate's registers along the strip's west edge. Its 792 ps of clock slew is the top's clock-slew miss, the end of its 1.176 ns of core_clk skew, and the cause of its one hold miss (runs/route-8, runs/signoff-top-5). A split of long clock leaves by place was tried after the tree and not taken, since it also split the leaves that feed clock gates and unbalanced them (runs/route-8).
 - The diodes that the flow puts at the partition edges sit on some slow nets, and sign-off reads up to 4.485 ns of slew at their pins against 2.507 ns; the ECO's repair does not buffer those nets.
 - The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer (-0.430 ns in signoff-top-5) and from the register port's address to the LCAS table read (-0.46 ns in the flow's final timing).
 - Six of the top's seven router markers after the ECO are Metal4 signal wires that reach the end of an upright Metal4 supply pin of the descriptor or the page table in their channel.
