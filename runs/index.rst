@@ -394,5 +394,5 @@ cells and logic cells without buffers, from the level's synthesis.
      - -0.430 / -1.517 (8)
      - -0.069 (2)
      - 0
-     - routing and lvs pass; drc running at landing
+     - routing and lvs pass; drc fails only 52 + 52 TopMetal2 shapes off the 5 nm grid
      - 53,982 cells against 51,000

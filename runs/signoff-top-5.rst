@@ -46,6 +46,13 @@ lvs         pass     all 13 items of the layout; the one failing item is the pen
 routing     pass     no open, short or spacing fault; as for lvs, the row
                      ddc_top:routing is removed
 power       pass     8 of 8; each partition counts with the 9.477 mW of its own run
+rtl         pass     6 of 6, with scan_en and scan_mode at 0
+gatesim     open     11 of 14: the final netlist's run vc12 had no verdict within 20
+                     minutes (patience 3), so core_reset and errors were not run on it
+drc         open     3 of 5: only 3.1 topmetal2_drw_Offgrid and topmetal2_pin_Offgrid,
+                     52 shapes each at x = 2891.81 um, the supply straps' ends at the
+                     keep-out (see runs/route-8); every other rule of the deck passes,
+                     density not checked
 ir          pass     static, fed over the TopMetal2 pins (140 VDD, 146 VSS)
 =========== ======== ==================================================================
 

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-8, on that partition) is routed to GDS with 7 router markers; its whole sign-off run (signoff-top-5, at commit a62c966) was still running at this writing, and of the checks that had ended it misses setup by 0.430 ns on 8 endpoints and hold by 0.069 ns on 2 at the fast corner, with 20 register clock pins over the clock slew limit, 25 slew and 23 capacitance misses, 36 antenna nets and a cell count over its limit. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-8, on that partition) is routed to GDS with 7 router markers; its whole sign-off run (signoff-top-5, at commit a62c966) had not ended at this writing (mutants and levels still running). It passes routing, lvs, rtl, power and ir, and the kit's deck finds only 104 TopMetal2 shapes off the 5 nm grid where the supply straps meet the keep-out (fixed in the floorplan since, not yet routed). It misses setup by 0.430 ns on 8 endpoints and hold by 0.069 ns on 2 at the fast corner, with 20 register clock pins over the clock slew limit, 25 slew and 23 capacitance misses, 36 antenna nets, a cell count over its limit, and a gate-level VC-12 run on the final netlist that gives no verdict within its time. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
 | core_clk setup, top after clock tree | 0 ns | -0.35 ns (49 endpoints, most of them scan_en under the flow's former 8 ns bound) after the tree, -0.13 ns (1) after global routing and its setup repair | runs/route-8 |
 | core_clk setup and hold, top routed and extracted | 0 ns | -1.83 ns before the ECO; after it -0.430 ns setup at 8 endpoints and -0.069 ns hold at 2 (fast, func and shift) in sign-off | runs/route-8, runs/signoff-top-5 |
-| Top DRC | clean | 42 router markers after detailed routing, 7 after the ECO (Metal4 at the page manager SRAMs' supply pins); sign-off's routing, lvs and drc TOPDRC | runs/route-8, runs/signoff-top-5 |
+| Top DRC | clean | 42 router markers after detailed routing, 7 after the ECO (Metal4 at the page manager SRAMs' supply pins); sign-off's routing and lvs pass, and the kit's deck fails only 52 + 52 TopMetal2 shapes off the 5 nm grid at the keep-out | runs/route-8, runs/signoff-top-5 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.61 to 4.20 ns, 0.59 ns after the tree | runs/route-8 |
 | core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.385 ns max at one register arbiter flop, skew 1.176 ns at slow (earliest 3.208 ns in a partition); 0.541 ns at fast | runs/route-8 (`scripts/clock_tree.sh`) |
