@@ -83,21 +83,21 @@ $(LANE)/global_place.stamp: $(LANE)/pdn.odb $(OPENROAD_SETUP) flow/global_place.
 $(LANE)/global_place.odb: $(LANE)/global_place.stamp
 	$(call run_stage,global_place,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/global_place.tcl)
 
-$(LANE)/place.stamp: $(LANE)/global_place.odb $(OPENROAD_SETUP) flow/place.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/place.stamp: $(LANE)/global_place.odb $(OPENROAD_SETUP) flow/place.tcl sdc/ddc_lane.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call run_stage,place,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(LANE)/place_timing.txt
 
-$(LANE)/cts.stamp: $(LANE)/place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/cts.stamp: $(LANE)/place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_group.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/cts.odb: $(LANE)/cts.stamp
 	$(call run_stage,cts,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/cts.tcl)
 	@cat $(LANE)/cts_clocks.txt $(LANE)/cts_timing.txt
 
-$(LANE)/global_route.stamp: $(LANE)/cts.odb $(OPENROAD_SETUP) flow/global_route.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/global_route.stamp: $(LANE)/cts.odb $(OPENROAD_SETUP) flow/global_route.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/global_route.odb: $(LANE)/global_route.stamp
@@ -115,7 +115,7 @@ $(LANE)/route.odb: $(LANE)/route.stamp
 # Parasitics are extracted for every corner, and timing is reported for
 # each sign-off mode in a session of its own.
 # Timing ECO on the routed database
-$(LANE)/eco.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/eco.stamp: $(LANE)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp
@@ -200,21 +200,21 @@ $(TOP)/global_place.stamp: $(TOP)/pdn.odb $(OPENROAD_SETUP) flow/global_place.tc
 $(TOP)/global_place.odb: $(TOP)/global_place.stamp
 	$(call run_stage,global_place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/global_place.tcl)
 
-$(TOP)/place.stamp: $(TOP)/global_place.odb $(OPENROAD_SETUP) flow/place.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/place.stamp: $(TOP)/global_place.odb $(OPENROAD_SETUP) flow/place.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views_cts/ddc_lane_*.lib)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(TOP)/place_timing.txt
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/early_branch.tcl flow/gate_balance.tcl flow/clock_pull.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/clock_group.tcl flow/clock_span.tcl flow/early_branch.tcl flow/gate_balance.tcl flow/clock_pull.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,cts,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/cts.tcl)
 	@cat $(TOP)/cts_clocks.txt $(TOP)/cts_timing.txt
 
-$(TOP)/global_route.stamp: $(TOP)/cts.odb $(OPENROAD_SETUP) flow/global_route.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/global_route.stamp: $(TOP)/cts.odb $(OPENROAD_SETUP) flow/global_route.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
@@ -229,7 +229,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@grep "DRC markers" $(TOP)/detail_route.log
 
 # Timing ECO on the routed database
-$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp

@@ -1,5 +1,6 @@
 # Clock tree, timing repair on the built tree and legalisation
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_group.tcl
 
 read_db $out/place.odb
 source $platform/setRC.tcl
@@ -61,28 +62,14 @@ foreach net [$block getNets] {
     set size [expr {([llength $keyed] + $groups - 1) / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        # A net and a cell of one name make the written netlist illegal.
-        set name [$net getName]_split_$group
-        set buffer [odb::dbInst_create $block $master ${name}_buffer]
-        set leaf [odb::dbNet_create $block $name]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member x y load
-            $load disconnect
-            $load connect $leaf
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
+        clock_group_buffer $block $net $master [$net getName]_split_$group $members
     }
     incr split
 }
 puts "cts: $split clock nets split to the fanout limit"
+if {$design eq "ddc_top"} {
+    source [file dirname [info script]]/clock_span.tcl
+}
 global_connect
 
 set_propagated_clock [all_clocks]

@@ -1,6 +1,7 @@
 # Timing ECO on the routed level, from its extracted parasitics
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing_summary.tcl
+source [file dirname [info script]]/repair_design.tcl
 
 # The incremental detailed route takes as many threads as detail_route.tcl.
 if {$::env(DESIGN) eq "ddc_lane"} {
@@ -68,7 +69,7 @@ foreach net [$block getNets] {
 # Fillers come out so that new and resized cells find room.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 20
+repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
 if {$design eq "ddc_lane"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 } else {

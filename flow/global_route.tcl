@@ -1,5 +1,6 @@
 # Global routing, repair on routed parasitics and antenna repair
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair_design.tcl
 source [file dirname [info script]]/timing_summary.tcl
 
 read_db $out/cts.odb
@@ -148,14 +149,25 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 # here, where the repair's wires are routed with everything else. Slew,
 # capacitance and hold are repaired at both levels, hold with a small
 # margin.
-repair_design
+# The top's slew and capacitance are repaired with margins of 30%: its
+# long nets read 12% more capacitance at the slow corner once extracted,
+# and route more roundabout than here. In route-8, 11 slew and 3
+# capacitance misses here became 179 and 84 once extracted, and 25 and
+# 23 were left at sign-off, among them an sg13g2_a21oi_1 driving 204 fF
+# at 2.6 ns of slew at the end of the worst setup path (-0.43 ns).
+if {$design eq "ddc_top"} {
+    set design_margins {-slew_margin 30 -cap_margin 30}
+} else {
+    set design_margins {}
+}
+repair_design_free_scan_mode {*}$design_margins
 if {$design eq "ddc_top"} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 
 # Delay cells from hold repair can break the SRAM input slew limit.
-repair_design
+repair_design_free_scan_mode {*}$design_margins
 global_route -start_incremental
 detailed_placement -max_displacement {1000 500}
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

@@ -1,5 +1,6 @@
 # Scan chains, electrical repair and detailed placement
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair_design.tcl
 
 read_db $out/global_place.odb
 source $platform/setRC.tcl
@@ -255,7 +256,7 @@ if {[llength $scan_mode_loads] > 0} {
 # buf_2 and larger.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 estimate_parasitics -placement
-repair_design
+repair_design_free_scan_mode
 
 # Legal placement
 # The global placer can leave a cell beside a macro far from any free row

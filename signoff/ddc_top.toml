@@ -2,8 +2,11 @@ include = "signoff/ddc_top.limits.toml"
 design = "design.json"
 
 # The top has over 100,000 cells with its partitions outside, so every
-# tool gets three times its usual time.
-patience = 3
+# tool gets more than its usual time. Twelve times: the final netlist's
+# gate-level run vc12, which simulates 25 ms of VC-12 traffic, had reached
+# 8.7 ms when it was stopped at 20 minutes under three times (signoff-top-5
+# on route-8), so it needs about an hour.
+patience = 12
 
 # The routed partition's views; CI's early run takes those of the placed
 # partition (-D lane_views=views_place).

@@ -1,0 +1,93 @@
+# Long clock leaves, split by place (sourced by cts.tcl at the top)
+#
+# The tree builder splits a leaf by its count of sinks, not by their
+# spread. A clock gate with only a few registers gets one leaf net however
+# far apart they lie: in route-8 the gate of partition 3's register arbiter
+# drove 8 registers from y = 400 to 1,489 um through one net of 1,166 um
+# half-perimeter, whose 792 ps of clock slew at the typical corner broke
+# the 150 ps limit and left a hold miss at its far end.
+#
+# Each clock net whose loads are all register clock pins and whose loads
+# span more than span_limit (half-perimeter) is split: its loads are taken
+# in order along the longer side of their box and cut into groups no
+# longer than group_limit, and every group gets a buffer of the net's own
+# driver type at its centre. A net whose loads form one group is left
+# alone. Nets that feed clock gates, tree buffers, SRAMs or partitions are
+# not touched: a first version that split those too split four of the
+# top's trunk leaves of about 1,900 um and left the gate balancing to work
+# through more than 90 gates.
+set span_limit 400.0
+set group_limit 150.0
+
+proc clock_span_um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set span_split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lappend loads $iterm
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || $sinks != [llength $loads]} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$driver_master getName]]} continue
+
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [clock_span_um [expr {[lindex $xs end] - [lindex $xs 0]}]]
+    set height [clock_span_um [expr {[lindex $ys end] - [lindex $ys 0]}]]
+    if {$width + $height <= $span_limit} continue
+    set axis [expr {$width >= $height ? 0 : 1}]
+
+    set keyed {}
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lappend keyed [list $x $y $load]
+    }
+    set keyed [lsort -integer -index $axis $keyed]
+    set groups {}
+    set group {}
+    set start ""
+    foreach member $keyed {
+        set position [lindex $member $axis]
+        if {$start ne "" && [clock_span_um [expr {$position - $start}]] > $group_limit} {
+            lappend groups $group
+            set group {}
+            set start ""
+        }
+        if {$start eq ""} {
+            set start $position
+        }
+        lappend group $member
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} continue
+
+    set index 0
+    foreach members $groups {
+        clock_group_buffer $block $net $driver_master [$net getName]_span_$index $members
+        incr index
+    }
+    puts [format "cts: %s split into %d groups (%.0f um)" [$net getName] [llength $groups] [expr {$width + $height}]]
+    incr span_split
+}
+puts "cts: $span_split long clock nets split by place"
