@@ -105,12 +105,13 @@ detailed_route {*}$route_options
 # Antennas
 # Rerouted nets can break the antenna rule again (route-2 left one net at
 # a ratio of 335 against 200). Diodes go in while the fillers are out, with
-# another incremental pass each round, as in detail_route.tcl. The top
-# takes one round, since each of its passes costs half an hour, and within
-# it the repair checks its diodes three times (route-5's single check left
-# 26 nets over the ratio).
-set antenna_rounds [expr {$design eq "ddc_lane" ? 2 : 1}]
-set antenna_iterations [expr {$design eq "ddc_lane" ? 1 : 3}]
+# another incremental pass each round, as in detail_route.tcl. Both levels
+# take two rounds of one iteration each: the repair warns that more than
+# one iteration is wrong when the wires come from detailed routing
+# (GRT-0121), and route-8's top, with one round of three, went from 183
+# nets over the ratio to 36 once the diodes' nets were routed again.
+set antenna_rounds 2
+set antenna_iterations 1
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
     repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10
