@@ -237,11 +237,19 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,eco,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(TOP)/eco.log
 
-$(TOP)/final.stamp: $(TOP)/eco.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+# Nets that the ECO left with router markers are routed again.
+$(TOP)/reroute.stamp: $(TOP)/eco.odb $(OPENROAD_SETUP) flow/reroute.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/reroute.odb: $(TOP)/reroute.stamp
+	$(call run_stage,reroute,env $(TOP_ENV) $(OPENROAD) flow/reroute.tcl)
+	@grep "DRC markers" $(TOP)/reroute.log
+
+$(TOP)/final.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=reroute CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt

@@ -1,7 +1,12 @@
 # Final database, DEF, netlists and extracted parasitics per corner
 source [file dirname [info script]]/setup.tcl
 
-read_db $out/eco.odb
+# The top's last routing stage is the reroute of the ECO's marked nets.
+set finish_from eco
+if {[info exists ::env(FINISH_FROM)]} {
+    set finish_from $::env(FINISH_FROM)
+}
+read_db $out/$finish_from.odb
 source $platform/setRC.tcl
 global_connect
 
