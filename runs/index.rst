@@ -396,3 +396,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - routing and lvs pass; drc fails only 52 + 52 TopMetal2 shapes off the 5 nm grid
      - 53,982 cells against 51,000
+   * - :doc:`route-9`
+     - 37a5897
+     - ddc_top
+     - GDS; keep-out on the site grid, long register clock leaves split, electrical margins, reroute of the ECO's marked nets
+     - -0.17 after the tree, -0.11 / -0.49 at global route, -2.11 extracted, -0.48 / -1.03 final
+     - +0.02 final
+     - 0
+     - 113 markers after detailed routing, 40 after the ECO, 0 after the reroute
+     - 113,347 / 54,014 cells (route-7's synthesis), 3629.76 x 3107.16 um

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-8, on that partition) is routed to GDS with 7 router markers; its whole sign-off run (signoff-top-5, at commit a62c966) had not ended at this writing (mutants and levels still running). It passes routing, lvs, rtl, power and ir, and the kit's deck finds only 104 TopMetal2 shapes off the 5 nm grid where the supply straps meet the keep-out (fixed in the floorplan since, not yet routed). It misses setup by 0.430 ns on 8 endpoints and hold by 0.069 ns on 2 at the fast corner, with 20 register clock pins over the clock slew limit, 25 slew and 23 capacitance misses, 36 antenna nets, a cell count over its limit, and a gate-level VC-12 run on the final netlist that gives no verdict within its time. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. It misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, drc and levels checks had not ended at this writing. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -12,24 +12,24 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 89 to 90 s of CPU | runs/signoff-top-3, runs/signoff-lane-6 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 89 to 90 s of CPU; 111 s in signoff-top-6 on twelve busy cores | runs/signoff-top-3, runs/signoff-lane-6, runs/signoff-top-6 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20; partition 26 of 30, 19 of 20 | runs/mutants-5, runs/mutants-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20 (the same survivors again in signoff-top-6); partition 26 of 30, 19 of 20 | runs/mutants-5, runs/signoff-top-6, runs/mutants-4 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
-| core_clk setup, top after clock tree | 0 ns | -0.35 ns (49 endpoints, most of them scan_en under the flow's former 8 ns bound) after the tree, -0.13 ns (1) after global routing and its setup repair | runs/route-8 |
-| core_clk setup and hold, top routed and extracted | 0 ns | -1.83 ns before the ECO; after it -0.430 ns setup at 8 endpoints and -0.069 ns hold at 2 (fast, func and shift) in sign-off | runs/route-8, runs/signoff-top-5 |
-| Top DRC | clean | 42 router markers after detailed routing, 7 after the ECO (Metal4 at the page manager SRAMs' supply pins); sign-off's routing and lvs pass, and the kit's deck fails only 52 + 52 TopMetal2 shapes off the 5 nm grid at the keep-out | runs/route-8, runs/signoff-top-5 |
+| core_clk setup, top after clock tree | 0 ns | -0.17 ns (6 endpoints) after the tree, -0.11 ns (8) after global routing and its repair | runs/route-9 |
+| core_clk setup and hold, top routed and extracted | 0 ns | -2.11 ns before the ECO; after it -0.464 ns setup at 5 endpoints (func, slow) and hold met at every corner in sign-off | runs/route-9, runs/signoff-top-6 |
+| Top DRC | clean | 113 router markers after detailed routing, 40 after the ECO, 0 after the reroute of the ECO's marked nets; sign-off's routing passes | runs/route-9, runs/signoff-top-6 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
-| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.61 to 4.20 ns, 0.59 ns after the tree | runs/route-8 |
-| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.385 ns max at one register arbiter flop, skew 1.176 ns at slow (earliest 3.208 ns in a partition); 0.541 ns at fast | runs/route-8 (`scripts/clock_tree.sh`) |
+| core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.74 to 4.43 ns, 0.68 ns after the tree | runs/route-9 |
+| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.810 ns max at a register arbiter flop, skew 1.476 ns at slow (earliest 3.335 ns in a partition); 0.667 ns at fast | runs/route-9 (`scripts/clock_tree.sh`) |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns after the tree; 2.00 ns, 0.24 ns final | runs/route-5 |
 | Partition utilisation | 53% | 47.3% placed, 52.80% routed | runs/route-7 (`scripts/check_area.tcl`) |
 | Cells, partition | estimate 15,000, limit 30,000 | 16,229, 14,970 logic | runs/route-7, runs/signoff-lane-7 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-5 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-6 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 0.917% top, 1.055% summed; VSS 0.198%, 1.900%, 2.098% | runs/route-8 (`scripts/ir_drop.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 0.908% top, 1.046% summed; VSS 0.198%, 1.892%, 2.090% | runs/route-9 (`scripts/ir_drop.sh`) |
 | Power, typical corner, run workload | none | 9.78 mW partition, 44.83 mW top | runs/signoff-lane-5, runs/signoff-top-3 |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -40,20 +40,18 @@ These were found by the models, the bench, probes of the bench or reading, and a
 
 - The bench has no LCAS remove at a page end or at an offset-63 write (finding R6 is covered by both models only), no LCAS add posted just before N2 (R14), and no pointer jump on a VC-12 member (R10).
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
-- In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period); route-8's stages up to the clock tree ran with the former 8 ns bound, which the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
+- In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period), since the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet the former 8 ns. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
-- In route-8 one leaf net of the clock gate of partition 3's register arbiter runs from y = 400 to 1,489 um to 8 sinks from a single buffer, because the placer spread that gate's registers along the strip's west edge. Its 792 ps of clock slew is the top's clock-slew miss, the end of its 1.176 ns of core_clk skew, and the cause of its one hold miss (runs/route-8, runs/signoff-top-5). A split of long clock leaves by place was tried after the tree and not taken, since it also split the leaves that feed clock gates and unbalanced them (runs/route-8).
-- The diodes that the flow puts at the partition edges sit on some slow nets, and sign-off reads up to 4.485 ns of slew at their pins against 2.507 ns; the ECO's repair does not buffer those nets.
-- The top's worst setup paths run from the page manager's bank select through the pool read-data multiplexer (-0.430 ns in signoff-top-5) and from the register port's address to the LCAS table read (-0.46 ns in the flow's final timing).
-- Six of the top's seven router markers after the ECO are Metal4 signal wires that reach the end of an upright Metal4 supply pin of the descriptor or the page table in their channel.
-- The keep-out's box at the top starts at x = 0.8 x die width - 10 um (2893.808 um in route-8), which is off the 5 nm grid, and the TopMetal2 supply straps that stop 2 um short of it end off the grid too: route-8's GDS has 52 TopMetal2 drawing and 26 pin shapes ending at x = 2891.808 um (read with KLayout; the kit's deck flagged the same in route-6's GDS, signoff-top-4). The floorplan now takes the box's corner down onto the site grid; on a trial of floorplan and grid alone (build/top_kotrial) no supply shape is off the 5 nm grid, against 26 in route-8's grid. The top has not been routed with it yet.
+- The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
+- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM; the split leaves it alone because a load inverter of the tree sits on it.
+- The top's worst setup paths are logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.40 ns in the flow) and the register read of the LCAS tables (-0.12 ns in the flow).
+- The ECO's incremental routing sent five new repeater nets of route-9 along the page table's east edge over its Metal4 supply pins (40 markers); `flow/reroute.tcl` routes such nets again after the ECO and left none, but the cause in the ECO is not removed.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
 - A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6); it is not in the flow.
-- The ECO's antenna round was given three checks; the tool warns that it should take one when its source is detailed routing (GRT-0121).
 
 ## Documents
 
-The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each. The pictures in `doc/images` are generated: the routed partition (route-7) and the placed ones by `scripts/layout_png.py` with KLayout from the DEF, the routed top (route-8) by the same script with TopMetal1 and TopMetal2 hidden (`HIDE`), since OpenROAD's `save_image` (`scripts/layout_png.tcl`) now fails on this machine with GUI-0078.
+The specification (`doc/specification.rst`) derives the pool, page and admission rules, the clock plan and every budget. `doc/interface.rst` gives every port and register, `doc/integration.rst` what the chip integrator needs, and `doc/design_review.rst` the review findings R1 to R15 with their fixes and tests. `runs/` keeps the table of runs and a record of each. The pictures in `doc/images` are generated: the routed partition (route-7) and the placed ones by `scripts/layout_png.py` with KLayout from the DEF, the routed top (route-9) by the same script with TopMetal1 and TopMetal2 hidden (`HIDE`), since OpenROAD's `save_image` (`scripts/layout_png.tcl`) now fails on this machine with GUI-0078.
 
 ## Build
 
