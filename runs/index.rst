@@ -405,3 +405,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 113 markers after detailed routing, 40 after the ECO, 0 after the reroute
      - 113,347 / 54,014 cells (route-7's synthesis), 3629.76 x 3107.16 um
+   * - :doc:`signoff-top-6`
+     - 37a5897
+     - ddc_top
+     - ``signoff run --record``, whole, on route-9's top, at cdd5cf3; SIGNOFF FAIL (gatesim and record: stale pending rows; lvs, drc, levels: the partition's GDS rewritten with a new time stamp)
+     - -0.464 / -0.978 (5)
+     - hold passes (+0.016)
+     - 0
+     - routing passes; drc: only metal1_pin shapes off the grid inside the partition
+     - 53,982 cells against 51,000

@@ -48,7 +48,42 @@ gatesim     pass     all 14 runs on both netlists; marked FAIL only because the
                      removed). The final netlist's vc12 runs took 4,013 to 4,057 s each
 mutants     pass     26 of 30 (86.7%) and 17 of 20 in control (85%), the survivors of
                      mutants-5 (10, 14, 19, 28; 94, 97, 107), in 6,820 s
+lvs         error    13 of 14: "inside/ddc_lane: nothing shows that this macro is
+                     clean" (see below)
+drc         open     3 of 4: no TopMetal2 shape off the grid any more; 3.1
+                     metal1_pin_Offgrid on 4,096 shapes or more, the first at
+                     (1591.28, 3053.72) um, inside partition 0 (see below)
+levels      open     the partition's GDS had been judged by no run of its own
+goals       pass
+record      fail     43 figures written to runs/signoff.csv; marked FAIL only because
+                     the pending row ddc_top:record had nothing left under it (removed)
 =========== ======== ==================================================================
+
+Verdict: SIGNOFF FAIL, for gatesim and record (stale pending rows) and lvs.
+
+The partition's GDS
+-------------------
+
+lvs, drc and levels share one cause. After script edits that changed
+nothing for the partition, make ran the partition's final stage again
+(19:05) and wrote its GDS again (19:22) for the top's GDS. The DEF came out
+byte for byte as before (the DEF that signoff-lane-10 read, sha256
+721d38a0...), but the GDS carries the time it was written, so its hash was
+no longer the one that signoff-lane-10 had passed. The top then took the
+partition as a block that no run of its own had judged: lvs stopped at it,
+levels failed, and drc checked inside it and found the kit SRAMs' Metal1
+pin shapes off the 5 nm grid (256 in the partition's GDS, at y = 698.78 um
+of the partition; the partition's own run treats those SRAMs as black
+boxes).
+
+Every time field of the rewritten GDS was set to 2026-12-24 06:05:28, the
+time found by search at which signoff-lane-10's file had been written; the
+file is then byte for byte that file (sha256 9277f200...). The top's lvs,
+drc and levels are being run again on it (``--only lvs,drc,levels``,
+signoff-top-6b, started 21:49). The flow's GDS writer still stamps the
+time, so a rebuild of the partition's GDS needs the partition signed off
+again.
+
 
 Against signoff-top-5 (route-8): hold from -0.069 ns on 2 endpoints to
 met, clock slew from 792 ps on 20 pins to 346 ps on 4, electrical from 25
@@ -61,6 +96,3 @@ A separate ``signoff run signoff/ddc_top.toml --only mutants`` at be6e5f2
 (the same RTL and bench), started while route-9 was being built, gave the
 same figures and survivors in 3,966 s on four cores. Another ``--only
 rtl,coverage,bench`` at be6e5f2 passed all three (rtl in 212 s).
-
-At this writing lvs, drc and levels had not ended, so the run has no
-verdict yet.

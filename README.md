@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. It misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, drc and levels checks had not ended at this writing. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; the GDS is restored to the bytes that signoff-lane-10 passed and those three checks are being run again (runs/signoff-top-6). Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-6 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 0.908% top, 1.046% summed; VSS 0.198%, 1.892%, 2.090% | runs/route-9 (`scripts/ir_drop.sh`) |
-| Power, typical corner, run workload | none | 9.78 mW partition, 44.83 mW top | runs/signoff-lane-5, runs/signoff-top-3 |
+| Power, typical corner, run workload | none | 9.48 mW partition, 44.00 mW top | runs/signoff-lane-10, runs/signoff-top-6 |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -45,6 +45,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
 - The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM; the split leaves it alone because a load inverter of the tree sits on it.
 - The top's worst setup paths are logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.40 ns in the flow) and the register read of the LCAS tables (-0.12 ns in the flow).
+- `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
 - The ECO's incremental routing sent five new repeater nets of route-9 along the page table's east edge over its Metal4 supply pins (40 markers); `flow/reroute.tcl` routes such nets again after the ECO and left none, but the cause in the ECO is not removed.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
 - A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6); it is not in the flow.
