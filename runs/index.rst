@@ -414,3 +414,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - routing passes; drc: only metal1_pin shapes off the grid inside the partition
      - 53,982 cells against 51,000
+   * - :doc:`signoff-top-6` (6b)
+     - 37a5897
+     - ddc_top
+     - ``signoff run --only lvs,drc,levels`` on route-9's top with the partition's GDS restored; all three pass (the FAIL marks are the removed pending rows)
+     - not run
+     - not run
+     - 0
+     - drc and lvs pass
+     - not run

@@ -79,8 +79,23 @@ boxes).
 Every time field of the rewritten GDS was set to 2026-12-24 06:05:28, the
 time found by search at which signoff-lane-10's file had been written; the
 file is then byte for byte that file (sha256 9277f200...). The top's lvs,
-drc and levels are being run again on it (``--only lvs,drc,levels``,
-signoff-top-6b, started 21:49). The flow's GDS writer still stamps the
+drc and levels were run again on it (``--only lvs,drc,levels``,
+signoff-top-6b, started 21:49, fifteen cores, build/so/top9b):
+
+=========== ======== ==================================================================
+Check       Result   Figure
+=========== ======== ==================================================================
+lvs         pass     13 of 13 in 1,140 s; the partition taken as clean from
+                     signoff-lane-10
+drc         pass     every rule of the kit's deck (3 of 4 items; the fourth is the
+                     pending row ddc_top:drc, which had nothing left under it and is
+                     removed); density not checked
+levels      pass     as for drc, the row ddc_top:levels is removed
+=========== ======== ==================================================================
+
+Together with signoff-top-6, every check of the top has now been judged on
+route-9's layout; those still open are size, antenna, slack, clocks and
+electrical. The flow's GDS writer still stamps the
 time, so a rebuild of the partition's GDS needs the partition signed off
 again.
 

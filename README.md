@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; the GDS is restored to the bytes that signoff-lane-10 passed and those three checks are being run again (runs/signoff-top-6). Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
 | core_clk setup, top after clock tree | 0 ns | -0.17 ns (6 endpoints) after the tree, -0.11 ns (8) after global routing and its repair | runs/route-9 |
 | core_clk setup and hold, top routed and extracted | 0 ns | -2.11 ns before the ECO; after it -0.464 ns setup at 5 endpoints (func, slow) and hold met at every corner in sign-off | runs/route-9, runs/signoff-top-6 |
-| Top DRC | clean | 113 router markers after detailed routing, 40 after the ECO, 0 after the reroute of the ECO's marked nets; sign-off's routing passes | runs/route-9, runs/signoff-top-6 |
+| Top DRC, LVS | clean | 113 router markers after detailed routing, 40 after the ECO, 0 after the reroute of the ECO's marked nets; sign-off's routing, drc (the kit's deck, density not checked) and lvs pass | runs/route-9, runs/signoff-top-6 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.74 to 4.43 ns, 0.68 ns after the tree | runs/route-9 |
 | core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.810 ns max at a register arbiter flop, skew 1.476 ns at slow (earliest 3.335 ns in a partition); 0.667 ns at fast | runs/route-9 (`scripts/clock_tree.sh`) |
