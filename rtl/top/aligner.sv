@@ -140,6 +140,7 @@ module aligner #(
   logic [NUM_GROUPS-1:0]       candidate_deep;
   logic [NUM_GROUPS-1:0]       loa;
   logic [NUM_GROUPS-1:0]       loa_counted;
+  logic [NUM_GROUPS-1:0]       loa_counted_q;
 
   logic [NUM_GROUPS-1:0]       round_active;
   logic                        round_start;
@@ -456,6 +457,11 @@ module aligner #(
     end
   end
 
+  // The event is the OR of the groups' registered losses, taken after the
+  // registers: the same cycle as one register behind the OR, with the OR
+  // off the member lookup's path.
+  assign loa_event = |loa_counted_q;
+
   // Round position after a round. The position of the group whose words are
   // loading is fetched a cycle ahead, because a group's own round always
   // takes more than two cycles to load after its previous one.
@@ -506,9 +512,9 @@ module aligner #(
       round_word <= '0;
       last_time <= '0;
       group_loa_count <= '0;
-      loa_event <= 1'b0;
+      loa_counted_q <= '0;
     end else begin
-      loa_event <= |loa_counted;
+      loa_counted_q <= loa_counted;
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (job_take && scan_group == 6'(g)) begin
           job_pending[g] <= 1'b0;

@@ -170,6 +170,8 @@ module lcas_ctrl #(
 
   logic        cmd_busy;
   logic        cmd_done;
+  logic        ev_refused;
+  logic        ev_edited;
   logic        cmd_refused;
   logic [3:0]  cmd_reason;
   logic [11:0] cmd_boundary;
@@ -755,11 +757,13 @@ module lcas_ctrl #(
       lane_mark_valid <= 1'b0;
       lane_mark_group <= '0;
       lane_mark_lane <= '0;
-      ev_cmd_done <= 1'b0;
+      ev_refused <= 1'b0;
+      ev_edited <= 1'b0;
     end else begin
       restart_valid <= 1'b0;
       lane_mark_valid <= 1'b0;
-      ev_cmd_done <= 1'b0;
+      ev_refused <= 1'b0;
+      ev_edited <= 1'b0;
 
       if (cmd_posted) begin
         cmd_busy <= 1'b1;
@@ -1276,7 +1280,7 @@ module lcas_ctrl #(
             state <= C_APPLY;
           end else begin
             applying <= 1'b0;
-            ev_cmd_done <= 1'b1;
+            ev_edited <= 1'b1;
             restart_group <= edit_group;
             if (pend_any) begin
               // the boundary set is applied, the rounds go on from here
@@ -1305,6 +1309,11 @@ module lcas_ctrl #(
       endcase
     end
   end
+
+  // A command ends refused or with its edit applied. The two are registered
+  // apart and joined after the registers, so that the refusal checks and the
+  // edit's end do not meet ahead of one register.
+  assign ev_cmd_done = ev_refused || ev_edited;
 
   // ---------------------------------------------------------------------
   // helpers of the command engine
@@ -1340,7 +1349,7 @@ module lcas_ctrl #(
     cmd_refused <= 1'b1;
     cmd_reason <= reason;
     cmd_busy <= 1'b0;
-    ev_cmd_done <= 1'b1;
+    ev_refused <= 1'b1;
     state <= C_IDLE;
   endtask
 

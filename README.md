@@ -73,7 +73,7 @@ Build output goes to `build/`, which starts empty. A stage reruns when the conte
 
 ## RTL freeze
 
-The RTL is frozen at commit ea5ddd9. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One change has been made since: commit 37a5897 moves the LCAS adjustment off the aligner's round path, for signoff-top-2's setup miss of -1.22 ns, with a SAT proof that the new compare is the same function.
+The RTL is frozen at commit ea5ddd9. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. Two changes have been made since. Commit 37a5897 moves the LCAS adjustment off the aligner's round path, for signoff-top-2's setup miss of -1.22 ns, with a SAT proof that the new compare is the same function. The next change, for signoff-top-6's setup misses of -0.464 ns at the aligner's loss-of-alignment event and -0.380 ns at the LCAS command's completion event, takes the OR of each event after its registers instead of before them (16 registers in the aligner, 2 in the LCAS control); `scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at commit 7dbd28f (EQUIV PASS on all 12,368 and 3,774 matched signals), and fails on a copy whose event leaves out group 0.
 
 ## Tools
 
