@@ -15,9 +15,19 @@
 # alone. Nets that feed clock gates, tree buffers, SRAMs or partitions are
 # not touched: a first version that split those too split four of the
 # top's trunk leaves of about 1,900 um and left the gate balancing to work
-# through more than 90 gates.
+# through more than 90 gates. A tree load cell (clkload*, which the tree
+# builder hangs on a leaf to balance it) is no sink and stays on the net:
+# route-9 left the gated leaf clknet_4_7__leaf__100220_ of the write
+# arbiter, which carries one, whole, and its 346 ps of clock slew at the
+# typical corner broke the 150 ps limit on 4 registers. Its registers lie
+# within 135 um of each other, but its driver stands 212 um (Manhattan)
+# from their centre, north of the descriptor SRAM while they lie south of
+# it, and the route around the SRAM is longer still. So a net whose loads
+# form one group but whose driver stands more than driver_limit from their
+# centre gets one buffer at that centre.
 set span_limit 400.0
 set group_limit 150.0
+set driver_limit 180.0
 
 proc clock_span_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -28,19 +38,20 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set loads {}
-    set sinks 0
+    set others 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
             continue
         }
+        if {[string match clkload* [[$iterm getInst] getName]]} continue
         lappend loads $iterm
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
-            incr sinks
+        if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
+            incr others
         }
     }
-    if {$driver eq "" || [llength $loads] < 2 || $sinks != [llength $loads]} continue
+    if {$driver eq "" || [llength $loads] < 2 || $others != 0} continue
     set driver_master [[$driver getInst] getMaster]
     if {![string match sg13g2_buf_* [$driver_master getName]]} continue
 
@@ -55,7 +66,20 @@ foreach net [$block getNets] {
     set ys [lsort -integer $ys]
     set width [clock_span_um [expr {[lindex $xs end] - [lindex $xs 0]}]]
     set height [clock_span_um [expr {[lindex $ys end] - [lindex $ys 0]}]]
-    if {$width + $height <= $span_limit} continue
+    set far 0
+    if {$width + $height <= $span_limit} {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [clock_span_um [expr {abs($dx - $sum_x / [llength $loads]) + abs($dy - $sum_y / [llength $loads])}]]
+        if {$distance <= $driver_limit} continue
+        set far 1
+    }
     set axis [expr {$width >= $height ? 0 : 1}]
 
     set keyed {}
@@ -80,14 +104,18 @@ foreach net [$block getNets] {
         lappend group $member
     }
     lappend groups $group
-    if {[llength $groups] < 2} continue
+    if {[llength $groups] < 2 && !$far} continue
 
     set index 0
     foreach members $groups {
         clock_group_buffer $block $net $driver_master [$net getName]_span_$index $members
         incr index
     }
-    puts [format "cts: %s split into %d groups (%.0f um)" [$net getName] [llength $groups] [expr {$width + $height}]]
+    if {$far} {
+        puts [format "cts: %s gets a buffer at its loads, %.0f um from its driver" [$net getName] $distance]
+    } else {
+        puts [format "cts: %s split into %d groups (%.0f um)" [$net getName] [llength $groups] [expr {$width + $height}]]
+    }
     incr span_split
 }
-puts "cts: $span_split long clock nets split by place"
+puts "cts: $span_split long or distant clock nets split by place"
