@@ -245,34 +245,11 @@ $(TOP)/reroute.odb: $(TOP)/reroute.stamp
 	$(call run_stage,reroute,env $(TOP_ENV) $(OPENROAD) flow/reroute.tcl)
 	@grep "DRC markers" $(TOP)/reroute.log
 
-# A second round of the ECO and the reroute, in a folder of its own whose
-# route.odb is the first round's result. The first round's repairs see no
-# wires on the nets that they make, and route-9 ended with four slew and
-# one capacitance miss at the slow corner on nets that the first round had
-# left; the second round reads every net extracted.
-ECO2 := $(TOP)/eco2
-
-$(ECO2)/eco.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
-	$(call update_stamp,ddc_top)
-
-$(ECO2)/eco.odb: $(ECO2)/eco.stamp
-	@ln -sfn ../reroute.odb $(ECO2)/route.odb
-	$(call run_stage,eco_extract,env $(TOP_ENV) OUT=$(ECO2) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,eco,env $(TOP_ENV) OUT=$(ECO2) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/eco.tcl)
-	@grep "DRC markers" $(ECO2)/eco.log
-
-$(ECO2)/reroute.stamp: $(ECO2)/eco.odb $(OPENROAD_SETUP) flow/reroute.tcl FORCE
-	$(call update_stamp,ddc_top)
-
-$(ECO2)/reroute.odb: $(ECO2)/reroute.stamp
-	$(call run_stage,reroute,env $(TOP_ENV) OUT=$(ECO2) $(OPENROAD) flow/reroute.tcl)
-	@grep "DRC markers" $(ECO2)/reroute.log
-
-$(TOP)/final.stamp: $(ECO2)/reroute.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+$(TOP)/final.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=eco2/reroute CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=reroute CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt
