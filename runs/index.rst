@@ -423,3 +423,21 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - drc and lvs pass
      - not run
+   * - :doc:`signoff-top-7`
+     - c649e45
+     - ddc_top
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at 5c9a321; all pass (26 of 30, 17 of 20 mutants)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`route-10`
+     - c649e45
+     - ddc_top
+     - ECO (its routing in the 8th iteration when this row was written)
+     - -0.05 after the tree, -1.77 before and -3.00 / -52.46 after repair at global route, -4.39 extracted
+     - +0.04 after the tree, -0.82 at global route
+     - 0
+     - 235 markers after detailed routing
+     - 113,449 / 54,059 cells, 3629.76 x 3107.16 um
