@@ -435,9 +435,9 @@ cells and logic cells without buffers, from the level's synthesis.
    * - :doc:`route-10`
      - c649e45
      - ddc_top
-     - ECO (its routing in the 8th iteration when this row was written)
+     - ECO, stopped in its first antenna round (not converging); no GDS
      - -0.05 after the tree, -1.77 before and -3.00 / -52.46 after repair at global route, -4.39 extracted
      - +0.04 after the tree, -0.82 at global route
      - 0
-     - 235 markers after detailed routing
-     - 113,449 / 54,059 cells, 3629.76 x 3107.16 um
+     - 235 markers after detailed routing, 611 violations after the ECO's ten iterations
+     - 113,449 / 54,059 cells, 3631.20 x 3107.16 um

@@ -81,9 +81,14 @@ miss, 29 and 14). The ECO's repair went from -4.386 ns on 654 endpoints
 to -1.024 ns on 4 by its own estimate (210 resizes, 51 pin swaps), put
 in 131 hold buffers, and left 2,665 nets to route again (route-9: 899).
 
-The ECO's detailed routing of those nets was slow: when this record was
-first written it was in its 8th iteration with 1,160 violations, 85
-minutes after the stage began (route-9's whole ECO took 31).
+The ECO's detailed routing of those nets took 1 h 51 min and ended its
+ten iterations with 611 violations (route-9: 40 markers). Its first
+antenna round found 236 nets over the ratio and put in 497 diodes; the
+routing that followed began again at 21,241 violations and stood at 1,505
+after its 5th iteration. The build was stopped there, at 03:40, 2 h 20 min
+into the ECO, since it was not converging and could not have reached
+sign-off in the session. No ECO database, final stage or GDS was written;
+``build/ddc_top`` holds route-10's stages up to detailed routing.
 
 Withdrawn: the second ECO round
 -------------------------------
@@ -93,15 +98,34 @@ folder of its own, for the electrical misses that route-9's first round
 had left on nets that it made without seeing their wires. Once route-10's
 extracted slack was known, its cause was plainly the placement above,
 which another round cannot undo, and the round's 40 minutes would have
-left no time for this run's sign-off in the session: the make that ran
-this build was stopped as the round began, and ed4d819 restored the
-finish from the first round's reroute.
+left no time for this run's sign-off in the session. Commit ed4d819
+withdrew it while the first round was still running, and the build never
+reached it (it was stopped in the first round's antenna repair, above).
+
+Experiment: a wider channel
+---------------------------
+
+A copy of the flow in a folder of its own (not committed) placed the page
+table 100 um above the descriptor instead of 60, on route-10's synthesis.
+With the strip sized for the wider stack the die grew to 3641.76 um, and
+global routing failed with 413 overflows (Metal5 356, Metal3 52) in the
+pool column's pin channels at x = 2,840 to 3,010 um, which the wider die
+had moved; after the tree the run had read core_clk -0.16 ns on 5
+endpoints, skew 0.562 ns at slow. With the die held at route-10's
+3631.20 um (the strip sized as for 60 um), the tree read -0.11 ns on 5 endpoints, hold
+-0.01 ns, skew 0.676 ns, and global routing ended with 5 overflows
+(Metal5 4, Metal3 1) at x = 2,887 um, y = 1,145 to 1,195 um, the west
+mouth of the middle pool pair's pin channel, and stopped (GRT-0116), so
+the repairs that overfill the channel were never reached. Neither copy
+is in the flow.
 
 Next
 ----
 
 The channel between the descriptor and the page table needs room for the
-repairs (a placement density limit in it, or a wider channel), and the
+repairs (a placement density limit in it, or a wider channel together
+with a few more tracks at the middle pool pair's west mouth), and the
 tree's buffers should not be split across the descriptor; until then the
 top's timing after routing depends on where the placer happens to put a
-few hundred cells there.
+few hundred cells there. Each of these is to be judged at global routing
+before a run goes on to detailed routing.

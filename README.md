@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed once since, with its reason (see below).
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed twice since, each time with its reason (see below). The second change (commit c649e45, for signoff-top-6's two worst setup paths, proved equivalent) came after route-9: on it the bench, coverage and mutants pass again (signoff-top-7), but the top's rebuild, route-10, read -4.39 ns once extracted and its ECO did not converge, so it was stopped before GDS. The top's layout figures below are therefore still route-9's, on the RTL before that change (runs/route-10).
 
 ## Targets and results
 
@@ -43,12 +43,13 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period), since the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet the former 8 ns. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
 - The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
-- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM; the split leaves it alone because a load inverter of the tree sits on it.
-- The top's worst setup paths are logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.40 ns in the flow) and the register read of the LCAS tables (-0.12 ns in the flow).
+- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10), but no routed run has yet been timed with it.
+- The top's worst setup paths in route-9 were logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.38 ns) and the register read of the LCAS tables (-0.11 ns). Commit c649e45 takes the first two events' ORs after their registers; no routed run has yet been timed with it.
+- The page manager's SRAMs stand in the strip with logic on both sides, and 20 clock nets and about 210 signal nets run from one side of the descriptor to the other (route-9 and route-10 alike), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the repairs at global routing overfilled the 60 um channel between the descriptor and the page table, and the legalisation moved 608 cells by more than 40 um, many across the descriptor: extracted, the top read -4.39 ns on 437 endpoints and its ECO did not converge (runs/route-10).
 - `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
 - The ECO's incremental routing sent five new repeater nets of route-9 along the page table's east edge over its Metal4 supply pins (40 markers); `flow/reroute.tcl` routes such nets again after the ECO and left none, but the cause in the ECO is not removed.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
-- A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6); it is not in the flow.
+- A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6). One was added to the top's flow for route-9's electrical misses (commit 5c9a321) and withdrawn before its first use (ed4d819), when route-10's ECO showed a placement problem that another round cannot undo; it is not in the flow.
 
 ## Documents
 
