@@ -69,6 +69,11 @@ the page table, where the repair's buffers joined the SRAMs' 157 tie cells
 and the page manager's logic: tie cells, nand2 and nor2 gates, fanout
 buffers and two of the tree's load inverters, moved up to 189 um, many of
 them to the rows south of the descriptor, so that their nets now cross it.
+The channel is 596.5 x 59.8 um between the SRAMs, and with the 10 um halo
+on each side it holds about 23,700 um2 of rows. Cells in it: 770 and
+16,063 um2 after placement (68% of the rows), 973 and 21,370 um2 after the
+tree (90%; the tree's buffers are sg13g2_buf_16), 938 and 23,516 um2 after
+the global-route stage (99%).
 
 Detailed routing, ECO and reroute
 ---------------------------------

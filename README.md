@@ -45,7 +45,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
 - The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10), but no routed run has yet been timed with it.
 - The top's worst setup paths in route-9 were logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.38 ns) and the register read of the LCAS tables (-0.11 ns). Commit c649e45 takes the first two events' ORs after their registers; no routed run has yet been timed with it.
-- The page manager's SRAMs stand in the strip with logic on both sides, and 20 clock nets and about 210 signal nets run from one side of the descriptor to the other (route-9 and route-10 alike), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the repairs at global routing overfilled the 60 um channel between the descriptor and the page table, and the legalisation moved 608 cells by more than 40 um, many across the descriptor: extracted, the top read -4.39 ns on 437 endpoints and its ECO did not converge (runs/route-10).
+- The page manager's SRAMs stand in the strip with logic on both sides, and 20 clock nets and about 210 signal nets run from one side of the descriptor to the other (route-9 and route-10 alike), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the 60 um channel between the descriptor and the page table filled up (its rows 68% full after placement, 90% after the clock tree, 99% after the repairs at global routing), and the legalisation moved 608 cells by more than 40 um, many across the descriptor: extracted, the top read -4.39 ns on 437 endpoints and its ECO did not converge (runs/route-10).
 - `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
 - The ECO's incremental routing sent five new repeater nets of route-9 along the page table's east edge over its Metal4 supply pins (40 markers); `flow/reroute.tcl` routes such nets again after the ECO and left none, but the cause in the ECO is not removed.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
