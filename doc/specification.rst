@@ -116,22 +116,24 @@ fifth of the width by a quarter of the height (x from 2903.8, y from
      - West column at x = 10.08, lane 0 at the north, 40.32 um channels
      - 4 x 740.88 + 3 x 40.32 = 3084.5 um of the 3084.5 um core height
    * - Top strip
-     - Between the partitions and the pool column, 1153 um wide, sized for
-       the top's cells at 55% density and the page manager SRAMs
+     - Between the partitions and the pool column, 1154.5 um wide, sized
+       for the top's cells at 55% density and the page manager SRAMs with
+       a 60 um channel between them
      - Holds ``write_arb``, ``page_mgr``, the ``aligner`` and its staging
        buffer, ``lcas_ctrl`` and ``reg_if``
    * - Page manager SRAMs
      - One above the other at the strip's west edge (x = 1681.9), the
-       descriptor mirrored at y = 1264.0 and the page table at y = 1442.6,
-       pins facing each other across a 60 um channel, in the gap between
+       descriptor mirrored at y = 1243.8 and the page table at y = 1462.3,
+       pins facing each other across a 100 um channel, in the gap between
        the port bands of partitions 1 and 2
-     - 118.78 + 60 + 118.78 = 297.6 um in a gap of 363 um, and 596.48 um
+     - 118.78 + 99.7 + 118.78 = 337.3 um in a gap of 363 um, and 596.48 um
        of the strip's width, which leaves 537 um open to the east
    * - Pool banks 0 to 5
-     - East edge from x = 2835.2, three pairs, the lower bank of each pair
-       mirrored to face an 80 um pin channel
-     - 2835.2 + 784.48 = 3619.7 um of the 3619.7 um core width, and the
-       column ends at y = 2310.9, below the keep-out's halo at 2320.4
+     - East edge from x = 2836.6, three pairs, the lower bank of each pair
+       mirrored to face a pin channel of 80 um (88 um for the middle pair,
+       which also carries the deframer link)
+     - 2836.6 + 784.48 = 3621.1 um, the core's east edge, and the column
+       ends at y = 2318.9, below the keep-out's halo at 2320.4
    * - Pool banks 6 and 7
      - A pair on the north edge above the strip, x from 1930.6 to 2715.0
      - A 120 um corridor to the pool column's x, and 179 um to the
@@ -146,7 +148,15 @@ their channel and east of it and the rest of the strip stays whole. In
 route-6 they stood turned R90 at the strip's west edge in front of
 partitions 1 and 2, whose buses crossed them on Metal5 and shorted. In
 route-7 they lay side by side across three quarters of the strip and split
-the LCAS control, whose group-select wires crossed them.
+the LCAS control, whose group-select wires crossed them. In route-10 their
+channel was 60 um: its rows were 68% full after placement, 90% after the
+clock tree and 99% after the repairs at global routing, and legalisation
+moved cells across the descriptor, whose nets then went round it. The
+channel is now 100 um, while the strip keeps the width that it had for
+60 um, since a wider die moved the pool's pin channels and global routing
+overflowed there (route-10 experiment). With the 100 um channel, global
+routing ended with 5 overflows at the west mouth of the middle pool pair's
+pin channel (the same experiment), and that channel is now 8 um wider.
 
 In each pool pair both banks face the pin channel, which holds their input
 registers and read capture registers. The north pair stands one corridor's

@@ -80,10 +80,17 @@ set halo 10.0
 set pair_height [expr {2 * $bank_height + $pin_channel}]
 set die_height [expr {2 * $margin_y + 4 * $lane_height + 3 * $channel}]
 set strip_height [expr {$die_height - 2 * $margin_y - $pair_height - 2 * $halo}]
-set manager_channel 60.0
+# The strip's width is sized as for a 60 um channel between the page
+# manager SRAMs, although the channel is now 100 um (below): with the strip
+# sized for the wider stack the die grew by 10.56 um, and global routing
+# overflowed by 413 in the pool's pin channels, which had moved with it
+# (route-10 experiment).
+set manager_channel 100.0
+set sizing_channel 60.0
 set manager_width [expr {max($descriptor_width, $page_table_width) + 2 * $halo}]
 set manager_height [expr {$descriptor_height + $page_table_height + $manager_channel + 2 * $halo}]
-set strip_area [expr {$cell_area * 1.15 / 0.55 + $manager_width * $manager_height}]
+set sizing_height [expr {$descriptor_height + $page_table_height + $sizing_channel + 2 * $halo}]
+set strip_area [expr {$cell_area * 1.15 / 0.55 + $manager_width * $sizing_height}]
 set strip_width [expr {max(576.0, $strip_area / $strip_height)}]
 set die_width [expr {2 * $margin_x + $lane_width + $channel + $strip_width + $bank_width + $halo}]
 set die_width [expr {ceil($die_width / 0.48) * 0.48}]
@@ -139,17 +146,22 @@ foreach inst $lanes index {0 1 2 3} {
 # Pool column
 # Banks 0 to 5 stand on the east edge from the south in three pairs. The
 # lower bank of each pair is mirrored, so both face the pair's pin channel,
-# which holds their input and read capture registers.
+# which holds their input and read capture registers. The middle pair's
+# channel, which also carries the deframer link, is 8 um wider: with the
+# page manager's channel at 100 um, global routing ended with 5 overflows
+# (Metal5 4, Metal3 1) at its west mouth (route-10 experiment). The column
+# then ends 1.4 um below the keep-out's halo.
 set bank_x [expr {$core_ux - $bank_width}]
 set pair_y $core_ly
 set channel_middle {}
-foreach {lower upper} [lrange $banks 0 5] {
+set pair_channels [list $pin_channel [expr {$pin_channel + 8.0}] $pin_channel]
+foreach {lower upper} [lrange $banks 0 5] pair_channel $pair_channels {
     place_macro -macro_name [$lower getName] -location [list $bank_x $pair_y] -orientation MX -exact
     # Both banks' origins sit on the 0.42 um track grid, where their pins
     # meet the tracks, or the router finds no access to them (DRT-0418).
-    set upper_y [expr {round(($pair_y + $bank_height + $pin_channel) / 0.42) * 0.42}]
+    set upper_y [expr {round(($pair_y + $bank_height + $pair_channel) / 0.42) * 0.42}]
     place_macro -macro_name [$upper getName] -location [list $bank_x $upper_y] -orientation R0 -exact
-    lappend channel_middle [expr {$pair_y + $bank_height + $pin_channel / 2.0}]
+    lappend channel_middle [expr {$pair_y + $bank_height + $pair_channel / 2.0}]
     set pair_y [expr {ceil(($upper_y + $bank_height + 2 * $halo) / 0.42) * 0.42}]
 }
 if {$pair_y - 2 * $halo > $keepout_ly - $halo} {
@@ -179,9 +191,12 @@ if {$north_x < $core_lx + $lane_width + $channel} {
 # west side has a gap between the bands of two partitions where no
 # partition bus runs east. The descriptor and the page table stand one
 # above the other at the strip's west edge, in the gap nearest the die's
-# middle, with their pins facing each other across a 60 um channel that
+# middle, with their pins facing each other across a 100 um channel that
 # opens east into the strip. The descriptor below is mirrored, the page
-# table above is not. Turned R90 at the strip's west edge (route-6), they
+# table above is not. With a 60 um channel (route-10), its rows were 68%
+# full after placement, 90% after the clock tree and 99% after the repairs
+# at global routing, and legalisation moved 608 cells by more than 40 um,
+# many of them across the descriptor, whose nets then went round it. Turned R90 at the strip's west edge (route-6), they
 # stood in front of two partitions' buses, which crossed them on Metal5 and
 # shorted. Side by side across three quarters of the strip (route-7), they
 # split the LCAS control, whose group-select wires crossed them and missed
@@ -283,8 +298,9 @@ foreach pins $lane_pins index {0 1 2 3} {
     set_io_pin_constraint -pin_names $pins -region left:$low-$high
 }
 set middle [lindex $channel_middle 1]
+set middle_channel [lindex $pair_channels 1]
 set_io_pin_constraint -pin_names $east_pins \
-    -region right:[expr {int($middle - $pin_channel / 2.0)}]-[expr {int($middle + $pin_channel / 2.0)}]
+    -region right:[expr {int($middle - $middle_channel / 2.0)}]-[expr {int($middle + $middle_channel / 2.0)}]
 set_io_pin_constraint -pin_names $south_pins \
     -region bottom:[expr {int($core_lx + $lane_width + $channel)}]-[expr {int($bank_x)}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -corner_avoidance 20
