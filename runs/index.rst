@@ -441,3 +441,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 235 markers after detailed routing, 611 violations after the ECO's ten iterations
      - 113,449 / 54,059 cells, 3631.20 x 3107.16 um
+   * - :doc:`route-11`
+     - c649e45
+     - ddc_top
+     - GDS (flow of 95d8a76)
+     - -0.05 after the tree, -2.11 before and -2.20 / -7.39 after repair at global route, -2.34 extracted, -0.56 / -1.55 final
+     - +0.02 after the tree, -0.22 at global route, -0.10 final
+     - 0
+     - 164 markers after detailed routing, 387 after the ECO, 153 after the reroute
+     - 113,449 / 54,059 cells, 3631.20 x 3107.16 um
