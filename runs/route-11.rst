@@ -167,3 +167,26 @@ wire repair's buffers out of the rows at that corner (a placement blockage
 a few rows deep, or a partial one), or turning the descriptor so that the
 nets that run round its east end do not have to, is to be judged at global
 routing by the fill of those rows and the nets round the corner.
+
+Own checks
+----------
+
+Run by hand on route-11's final views, the commands of ``make own_checks
+OWN_STAGE=final`` for the top (the partition's are unchanged), log in
+``build/own_checks_route11.log``:
+
+- ``scripts/flat_timing.sh``: func slow core_clk setup -0.559 ns at
+  ``u_write_arb.wa_data[14]``; hold -0.102 ns at fast at
+  ``u_write_arb.wa_data[38]`` in func and shift; every other clock met.
+- ``scripts/clock_tree.sh``: core_clk insertion 5.190 ns at
+  ``u_write_arb.wa_member[1]`` (limit 5.10), skew 1.734 ns over 18,456
+  sinks at slow, earliest 3.455 ns in partition 2 (limit 0.80); at fast
+  2.302 ns and 0.855 ns; lane clocks 1.849 ns and 0.231 ns at slow, pass
+  (route-9: 4.810 ns, 1.476 ns at slow, 0.667 ns at fast).
+- ``scripts/check_area.tcl``: the channels from lane 0 to pools 6 and 7
+  (300.5 um) and from them to the keep-out (178.4 um) are over 100 um, as
+  in route-9; the rest pass.
+- ``scripts/ir_drop.sh``: VDD 0.138% partition, 1.650% top, 1.788% summed;
+  VSS 0.198%, 0.714%, 0.912%; pass.
+- ``scripts/scan_shift.py``: 11 chains of the top shift their length
+  exactly; ``tests/xcheck/run.sh``: XCHECK PASS.

@@ -23,13 +23,13 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Top DRC, LVS | clean | route-11: 164 router markers after detailed routing, 387 after the ECO, 153 after the reroute, most at the descriptor SRAM's northeast corner. Route-9: 113, 40, 0; sign-off's routing, drc (the kit's deck, density not checked) and lvs pass | runs/route-11, runs/route-9, runs/signoff-top-6 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.58 to 4.20 ns, 0.62 ns after the tree | runs/route-11 |
-| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 4.810 ns max at a register arbiter flop, skew 1.476 ns at slow (earliest 3.335 ns in a partition); 0.667 ns at fast | runs/route-9 (`scripts/clock_tree.sh`) |
+| core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 5.190 ns max at a write arbiter flop, skew 1.734 ns at slow (earliest 3.455 ns in partition 2); 2.302 ns and 0.855 ns at fast (route-9: 4.810 ns, 1.476 ns; 0.667 ns at fast) | runs/route-11 (`scripts/clock_tree.sh`) |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns after the tree; 2.00 ns, 0.24 ns final | runs/route-5 |
 | Partition utilisation | 53% | 47.3% placed, 52.80% routed | runs/route-7 (`scripts/check_area.tcl`) |
 | Cells, partition | estimate 15,000, limit 30,000 | 16,229, 14,970 logic | runs/route-7, runs/signoff-lane-7 |
 | Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-6 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 0.908% top, 1.046% summed; VSS 0.198%, 1.892%, 2.090% | runs/route-9 (`scripts/ir_drop.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 1.650% top, 1.788% summed; VSS 0.198%, 0.714%, 0.912% | runs/route-11 (`scripts/ir_drop.sh`) |
 | Power, typical corner, run workload | none | 9.48 mW partition, 44.00 mW top | runs/signoff-lane-10, runs/signoff-top-6 |
 
 Every miss stands in `signoff/pending` with its figure.
