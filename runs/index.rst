@@ -450,3 +450,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 164 markers after detailed routing, 387 after the ECO, 153 after the reroute
      - 113,449 / 54,059 cells, 3631.20 x 3107.16 um
+   * - :doc:`signoff-top-8`
+     - c649e45
+     - ddc_top
+     - whole sign-off run on route-11: SIGNOFF FAIL (routing, drc, lvs, levels fail; size, antenna, slack, clocks, electrical open)
+     - -0.582 / -1.452 (func, slow)
+     - -0.154 (func and shift, fast)
+     - 0
+     - 76 shorts in routing, 16 spacing misses in drc, 13 lvs shorts
+     - 54,051 cells, buffers and ties aside; 81.89 mW at typ

@@ -190,3 +190,10 @@ OWN_STAGE=final`` for the top (the partition's are unchanged), log in
   VSS 0.198%, 0.714%, 0.912%; pass.
 - ``scripts/scan_shift.py``: 11 chains of the top shift their length
   exactly; ``tests/xcheck/run.sh``: XCHECK PASS.
+
+Sign-off
+--------
+
+The whole sign-off run on this build is signoff-top-8: SIGNOFF FAIL, with
+setup -0.582 ns on 10 endpoints, hold -0.154 ns on 5 at fast, and routing,
+drc and lvs failing on the reroute's markers (runs/signoff-top-8).

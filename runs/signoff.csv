@@ -72,16 +72,16 @@ ddc_top,bench_reserve_workload,3
 ddc_top,bench_vc12_payload_mbps,548.35
 ddc_top,bench_window_end_ns,2.27713e+06
 ddc_top,bench_window_start_ns,1.77713e+06
-ddc_top,cell_area_um2,1.58691e+06
-ddc_top,core_area_um2,1.11337e+07
-ddc_top,die_area_um2,1.12782e+07
-ddc_top,excepted_endpoints,372
+ddc_top,cell_area_um2,1.59752e+06
+ddc_top,core_area_um2,1.11382e+07
+ddc_top,die_area_um2,1.12827e+07
+ddc_top,excepted_endpoints,354
 ddc_top,exceptions,12
-ddc_top,hold_slack_ns,0.016487
+ddc_top,hold_slack_ns,-0.153743
 ddc_top,max_delays_ns,8
 ddc_top,period_ns,9.645
-ddc_top,power_mw,43.9953
-ddc_top,setup_slack_ns,-0.464003
-ddc_top,synth_cells,113347
-ddc_top,timed_endpoints,61227
-ddc_top,wire_length_um,6.10231e+06
+ddc_top,power_mw,81.8854
+ddc_top,setup_slack_ns,-0.581687
+ddc_top,synth_cells,113449
+ddc_top,timed_endpoints,61298
+ddc_top,wire_length_um,6.2002e+06

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top (route-9, on that partition) is routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed twice since, each time with its reason (see below). The second change (commit c649e45, for signoff-top-6's two worst setup paths, proved equivalent) came after route-9: on it the bench, coverage and mutants pass again (signoff-top-7). Its first rebuild, route-10, overfilled the channel between the page manager's SRAMs and was stopped in its ECO; route-11, with a 100 um channel there, reached GDS at -0.56 ns setup on 12 endpoints and -0.10 ns hold on 2 in the flow's own final timing, with 153 router markers left at the descriptor SRAM's northeast corner (runs/route-11). No whole sign-off run has yet ended on route-11; the figures below that name route-9 and signoff-top-6 are on the RTL before c649e45.
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top's route-9 (on that partition, RTL before c649e45) was routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed twice since, each time with its reason (see below). The second change (commit c649e45, for signoff-top-6's two worst setup paths, proved equivalent) came after route-9: on it the bench, coverage and mutants pass again (signoff-top-7). Its first rebuild, route-10, overfilled the channel between the page manager's SRAMs and was stopped in its ECO; route-11, with a 100 um channel there, reached GDS at -0.56 ns setup on 12 endpoints and -0.10 ns hold on 2 in the flow's own final timing, with 153 router markers left at the descriptor SRAM's northeast corner (runs/route-11). Its whole sign-off run, signoff-top-8 (commit 95d8a76), ended SIGNOFF FAIL: the two paths that c649e45 was made for no longer miss, bench, coverage, gatesim, mutants, rtl, power and ir pass, but setup misses by 0.582 ns on 10 endpoints in the write arbiter, hold by 0.154 ns on 5 at fast, routing, drc and lvs fail on the reroute's markers, and levels fails because the partition's own run predates c649e45 (runs/signoff-top-8). Figures below that name route-9 and signoff-top-6 are on the RTL before c649e45.
 
 ## Targets and results
 
@@ -12,25 +12,25 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 89 to 90 s of CPU; 111 s in signoff-top-6 on twelve busy cores | runs/signoff-top-3, runs/signoff-lane-6, runs/signoff-top-6 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 89 to 90 s of CPU; 120 s in signoff-top-8 on twelve busy cores | runs/signoff-top-3, runs/signoff-lane-6, runs/signoff-top-8 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20 (the same survivors again in signoff-top-6); partition 26 of 30, 19 of 20 | runs/mutants-5, runs/signoff-top-6, runs/mutants-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20 (the same survivors again in signoff-top-8); partition 26 of 30, 19 of 20 | runs/mutants-5, runs/signoff-top-8, runs/mutants-4 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
 | core_clk setup, top after clock tree | 0 ns | -0.05 ns (1 endpoint) after the tree, -2.20 ns (25) after global routing, its repair and the antenna repair (route-9 on the earlier RTL: -0.17 ns, -0.11 ns) | runs/route-11, runs/route-9 |
-| core_clk setup and hold, top routed and extracted | 0 ns | route-11: -2.34 ns before the ECO; after it -0.56 ns setup on 12 endpoints (func, slow) and -0.10 ns hold on 2 (fast) in the flow's final timing, not yet in sign-off. Route-9 (earlier RTL): -0.464 ns setup at 5 endpoints, hold met at every corner in sign-off | runs/route-11, runs/route-9, runs/signoff-top-6 |
-| Top DRC, LVS | clean | route-11: 164 router markers after detailed routing, 387 after the ECO, 153 after the reroute, most at the descriptor SRAM's northeast corner. Route-9: 113, 40, 0; sign-off's routing, drc (the kit's deck, density not checked) and lvs pass | runs/route-11, runs/route-9, runs/signoff-top-6 |
+| core_clk setup and hold, top routed and extracted | 0 ns | route-11: -2.34 ns before the ECO; after it -0.582 ns setup on 10 endpoints (func, slow) and -0.154 ns hold on 5 (fast) in sign-off (signoff-top-8). Route-9 (earlier RTL): -0.464 ns setup at 5 endpoints, hold met at every corner in sign-off | runs/route-11, runs/route-9, runs/signoff-top-6 |
+| Top DRC, LVS | clean | route-11: 164 router markers after detailed routing, 387 after the ECO, 153 after the reroute, most at the descriptor SRAM's northeast corner. Route-9: 113, 40, 0; sign-off's routing, drc (the kit's deck, density not checked) and lvs passed on route-9 and fail on route-11 | runs/route-11, runs/route-9, runs/signoff-top-6, runs/signoff-top-8 |
 | core_clk insertion, partition | 1.6 ns planned | 1.76 ns mean, 1.87 ns max, skew 0.30 ns | runs/route-5 |
 | core_clk insertion and skew, top sinks | 5.1 ns, 0.8 ns | 3.58 to 4.20 ns, 0.62 ns after the tree | runs/route-11 |
 | core_clk across the hierarchy, final | 5.1 ns, 0.8 ns | 5.190 ns max at a write arbiter flop, skew 1.734 ns at slow (earliest 3.455 ns in partition 2); 2.302 ns and 0.855 ns at fast (route-9: 4.810 ns, 1.476 ns; 0.667 ns at fast) | runs/route-11 (`scripts/clock_tree.sh`) |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.75 ns max, 0.22 ns after the tree; 2.00 ns, 0.24 ns final | runs/route-5 |
 | Partition utilisation | 53% | 47.3% placed, 52.80% routed | runs/route-7 (`scripts/check_area.tcl`) |
 | Cells, partition | estimate 15,000, limit 30,000 | 16,229, 14,970 logic | runs/route-7, runs/signoff-lane-7 |
-| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 53,982 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-6 |
+| Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,051 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-8 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 1.650% top, 1.788% summed; VSS 0.198%, 0.714%, 0.912% | runs/route-11 (`scripts/ir_drop.sh`) |
-| Power, typical corner, run workload | none | 9.48 mW partition, 44.00 mW top | runs/signoff-lane-10, runs/signoff-top-6 |
+| Power, typical corner, run workload | none | 9.48 mW partition; 81.89 mW for the top with its four partitions | runs/signoff-lane-10, runs/signoff-top-8 |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -43,7 +43,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period), since the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet the former 8 ns. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
 - The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
-- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10); route-11 is built with it, but no sign-off run has yet measured its clock slew.
+- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10); route-11 is built with it, and in signoff-top-8 the write arbiter's leaf no longer misses, but 3 pins of another leaf do (405.8 ps at u_aligner.ecfg_addr[28]).
 - The top's worst setup paths in route-9 were logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.38 ns) and the register read of the LCAS tables (-0.11 ns). Commit c649e45 takes the first two events' ORs after their registers, and in route-11's final timing neither is among the misses; the worst are now the write arbiter's wa_data registers (-0.56 ns).
 - The page manager's SRAMs stand in the strip with logic on both sides, and clock and signal nets run from one side of the descriptor to the other (12 and 236 in route-11), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the 60 um channel between the descriptor and the page table filled up (its rows 68% full after placement, 90% after the clock tree, 99% after the repairs at global routing) and its ECO did not converge (runs/route-10). With a 100 um channel (route-11) the rows are 64%, 79% and 83% full, but the nets that run round the descriptor's east end meet ten of the clock tree's sg13g2_buf_16 at its northeast corner, where 118 of route-11's 153 router markers lie, and its worst setup path (-0.56 ns) has a write arbiter sg13g2_a22oi_1 south of the descriptor drive a gate 470 um away north of the page table, along the SRAMs' west side (3.66 ns; runs/route-11).
 - `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
