@@ -43,7 +43,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period), since the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet the former 8 ns. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
 - The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
-- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10); route-11 is built with it, and in signoff-top-8 the write arbiter's leaf no longer misses, but 3 pins of another leaf do (405.8 ps at u_aligner.ecfg_addr[28]).
+- The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10); route-11 is built with it; in signoff-top-8, 3 register clock pins miss, the worst 405.8 ps at u_aligner.ecfg_addr[28] (which leaves the other two are on was not read).
 - The top's worst setup paths in route-9 were logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.38 ns) and the register read of the LCAS tables (-0.11 ns). Commit c649e45 takes the first two events' ORs after their registers, and in route-11's final timing neither is among the misses; the worst are now the write arbiter's wa_data registers (-0.56 ns).
 - The page manager's SRAMs stand in the strip with logic on both sides, and clock and signal nets run from one side of the descriptor to the other (12 and 236 in route-11), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the 60 um channel between the descriptor and the page table filled up (its rows 68% full after placement, 90% after the clock tree, 99% after the repairs at global routing) and its ECO did not converge (runs/route-10). With a 100 um channel (route-11) the rows are 64%, 79% and 83% full, but the nets that run round the descriptor's east end meet ten of the clock tree's sg13g2_buf_16 at its northeast corner, where 118 of route-11's 153 router markers lie, and its worst setup path (-0.56 ns) has a write arbiter sg13g2_a22oi_1 south of the descriptor drive a gate 470 um away north of the page table, along the SRAMs' west side (3.66 ns; runs/route-11).
 - `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
