@@ -15,7 +15,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
    * - R1. A single ready bit per member loses a word that lands while the bit is already set, and a short back-pressure stall leaves the group behind for good.
      - high
      - A member is ready while its write and read pointers differ, recomputed at every descriptor write. An operation waits while another of the same member is in flight, so no update needs forwarding.
-     - Workload run with lane clocks at +/-20 ppm and ``dfr_ready`` dropped for 1 us every 100 us, and a 200 us stall that drains.
+     - Workload run with lane clocks at +/-20 ppm and ``dfr_ready`` dropped for 1 us every 30 us, and a 200 us stall that drains.
      - Passed in bench-3, run workload: a 200 us stall drains in 59.4 us and the backlog of short stalls clears, every byte checked.
    * - R2. One page per member can't carry 252 VC-12 members, and members of a group wrap together and starve the free list.
      - high

@@ -942,21 +942,21 @@ each covers:
        the slowest member at sequence 0, lane clocks offset in ppm; payload rate over
        four whole frames after release, printed as ``FIGURE payload_mbps``
        (full load 599.04, goal 595); ``dfr_ready`` low for 1 us in every
-       100 us, then a 200 us stall whose backlog must drain within 60 us
+       30 us, then a 200 us stall whose backlog must drain within 60 us
      - R1, R3
    * - ``vc12``
      - 4 x 63 VC-12 at full load in four groups across the lanes, small
        skew, equal pointers on lane 0, one member per lane a multiframe
-       ahead; the leaders' pages and free pages after a stall; group starts
-       and an LCAS add posted around the leader's N2; 30 paged members in an
+       ahead; a 60 us stall pushes the leading members out of their rings,
+       and they must return once their chains drain; the leaders' pages and
+       free pages over 3.8 ms of full load after it; group starts and an
+       LCAS add posted around the leader's N2; 30 paged members in an
        enabled group and paged adds to a disabled group, refused at the 27th
      - R2, R4, R12, R13, R14
    * - ``vc3``
      - VC-3 groups within and across lanes, a mixed TUG-3 lane, random
-       ``dfr_ready`` and parity errors; a 60 us stall pushes the leading
-       members out of their rings, and they must return once their chains
-       drain; a 30 us stall, after which rounds follow the groups in
-       round-robin order
+       ``dfr_ready`` and parity errors; a 30 us stall, after which rounds
+       follow the groups in round-robin order
      - R1, R13
    * - ``lcas``
      - VC-3-3v with one member 1 ms behind: an add on the fast path and two

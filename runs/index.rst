@@ -459,3 +459,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 76 shorts in routing, 16 spacing misses in drc, 13 lvs shorts
      - 54,051 cells, buffers and ties aside; 81.89 mW at typ
+   * - :doc:`bench-6`
+     - c649e45
+     - ddc_top
+     - ``signoff run --only lock,design,bench`` and ``coverage`` on the cheaper bench
+     - 
+     - 
+     - 
+     - 
+     - 7 of 7 runs pass, 78.3 s (129.3 s before on the same machine); 98.204% lines, 96.929% branches

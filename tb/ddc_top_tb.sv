@@ -114,6 +114,7 @@ module ddc_top_tb;
   int errors;
   int errors_printed;
   bit finished;
+  event run_end;
 
   function automatic void fail(string text);
     errors++;
@@ -121,6 +122,7 @@ module ddc_top_tb;
       $display("%0.3f us ERROR %s", $realtime / 1000.0, text);
       errors_printed++;
     end
+    if (errors == 1) ->run_end;
   endfunction
 
   function automatic void note(string text);
@@ -343,78 +345,137 @@ module ddc_top_tb;
   // Clocks. While the members' MFIs lock (32 frames for VC-4 and VC-3, 64
   // VC-12 multiframes) and members are added to disabled groups, no member
   // is armed and only the lane byte count matters. In this warm-up all
-  // lanes share one clock of warm_lane_ns (10 ns), the core clock is just
-  // faster than it and the register clock runs at 40 ns, which cuts
-  // simulator events per lane byte by about four. Every check of the link
-  // runs with the specified clocks.
+  // lanes share one clock of warm_lane_ns (10 ns) and the register clock
+  // runs at 40 ns. The core clock is just faster than the lanes while
+  // commands run (warm_core_ns), and runs at lock_core_ns (40 ns) while the
+  // bench only waits for MFI lock, since then it carries no more than
+  // markers and register reads. Every check of the link runs with the
+  // specified clocks.
   bit warm_mode;
+  bit lock_mode;
   real warm_lane_ns;
   real warm_core_ns;
   real warm_reg_ns;
+  real lock_core_ns;
   logic warm_clk;
-  logic [3:0] own_clk;
+
+  // Brisk mode carries traffic on the shared lane clock of brisk_lane_ns
+  // (14 ns) with the core at brisk_core_ns (5 ns), so that a full VC-12
+  // load keeps the page manager two thirds busy. The lane to core ratio
+  // puts a VC-12 marker 850 time base steps after its V5, well inside one
+  // band of 256 steps, so its time stamp extends like those of the other
+  // members (Specification, time base).
+  bit brisk_mode;
+  real brisk_lane_ns;
+  real brisk_core_ns;
 
   // core_hold stops the core clock low, as a stopped clock upstream would
   bit core_hold;
 
-  initial begin
+  // Every edge comes from one process, so that clocks which share a grid in
+  // warm-up also share their time steps. A change of mode takes effect at
+  // the next edge of any clock, and clock_resync restarts all clocks on a
+  // common edge.
+  bit clock_resync;
+  real core_next;
+  real reg_next;
+  real warm_next;
+  real lane_next [4];
+  bit lane_on [4];
+
+  function automatic real core_half_ns();
+    if (!warm_mode) return core_period_ns / 2.0;
+    if (brisk_mode) return brisk_core_ns / 2.0;
+    return (lock_mode ? lock_core_ns : warm_core_ns) / 2.0;
+  endfunction
+
+  function automatic real reg_half_ns();
+    return (warm_mode && !brisk_mode ? warm_reg_ns : 20.0) / 2.0;
+  endfunction
+
+  function automatic real shared_lane_ns();
+    return brisk_mode ? brisk_lane_ns : warm_lane_ns;
+  endfunction
+
+  // Lane time scaled to the present lane clock
+  function automatic real lane_time(real nominal_ns);
+    return warm_mode ? nominal_ns * shared_lane_ns() / 51.44 : nominal_ns;
+  endfunction
+
+  function automatic real lane_period_ns(int i);
+    return 51.44 / (1.0 + lane_ppm[i] * 1.0e-6);
+  endfunction
+
+  initial begin : clocks
+    real next;
+    real start;
     core_clk = 1'b0;
-    forever begin
-      #((warm_mode ? warm_core_ns : core_period_ns) / 2.0);
-      if (core_hold && !core_clk) wait (!core_hold);
-      core_clk = ~core_clk;
-    end
-  end
-
-  initial begin
     reg_clk = 1'b0;
-    forever begin
-      #((warm_mode ? warm_reg_ns : 20.0) / 2.0);
-      reg_clk = ~reg_clk;
-    end
-  end
-
-  initial begin
     warm_clk = 1'b0;
+    lane_clk = 4'b0;
+    core_next = 5.0;
+    reg_next = 10.0;
+    warm_next = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      lane_next[i] = 1.0;
+      lane_on[i] = 1'b0;
+    end
     forever begin
-      wait (warm_mode);
-      while (warm_mode) begin
-        #(warm_lane_ns / 2.0);
-        warm_clk = 1'b1;
-        #(warm_lane_ns / 2.0);
-        warm_clk = 1'b0;
+      next = core_next < reg_next ? core_next : reg_next;
+      if (warm_mode) begin
+        if (warm_next < next) next = warm_next;
+      end else begin
+        for (int i = 0; i < 4; i++)
+          if (lane_on[i] && lane_next[i] < next) next = lane_next[i];
+      end
+      if (next > $realtime) #(next - $realtime);
+
+      if (clock_resync) begin
+        clock_resync = 1'b0;
+        start = next + (warm_mode ? shared_lane_ns() / 2.0 : 1.0);
+        core_next = start;
+        reg_next = start;
+        warm_next = start;
+        for (int i = 0; i < 4; i++) begin
+          lane_next[i] = start;
+          lane_on[i] = 1'b0;
+        end
+        continue;
+      end
+
+      if (core_next <= next + 0.0005) begin
+        if (!core_hold || core_clk) core_clk = ~core_clk;
+        core_next = core_next + core_half_ns();
+      end
+      if (reg_next <= next + 0.0005) begin
+        reg_clk = ~reg_clk;
+        reg_next = reg_next + reg_half_ns();
+      end
+      if (warm_mode) begin
+        if (warm_next <= next + 0.0005) begin
+          warm_clk = ~warm_clk;
+          warm_next = warm_next + shared_lane_ns() / 2.0;
+          for (int i = 0; i < 4; i++) lane_clk[i] = warm_clk & lane_run[i];
+        end
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          if (!lane_run[i]) begin
+            lane_clk[i] = 1'b0;
+            lane_on[i] = 1'b0;
+          end else if (!lane_on[i]) begin
+            lane_on[i] = 1'b1;
+            lane_clk[i] = 1'b1;
+            lane_next[i] = next + lane_period_ns(i) * lane_duty[i];
+          end else if (lane_next[i] <= next + 0.0005) begin
+            lane_clk[i] = ~lane_clk[i];
+            lane_next[i] = lane_next[i] + lane_period_ns(i) * (lane_clk[i] ? lane_duty[i] : 1.0 - lane_duty[i]);
+          end
+        end
       end
     end
   end
 
-  // Each lane clock keeps its own edge times in real, so the ppm offset
-  // does not get lost in the 1 ps rounding of every delay.
   for (genvar i = 0; i < 4; i++) begin : lane_gen
-    real edge_time;
-    real period;
-
-    assign lane_clk[i] = warm_mode ? warm_clk : own_clk[i];
-
-    initial begin
-      own_clk[i] = 1'b0;
-      edge_time = 0.0;
-      #1.0;
-      forever begin
-        if (!lane_run[i] || warm_mode) begin
-          own_clk[i] = 1'b0;
-          wait (lane_run[i] && !warm_mode);
-          edge_time = $realtime;
-        end
-        period = 51.44 / (1.0 + lane_ppm[i] * 1.0e-6);
-        own_clk[i] = 1'b1;
-        edge_time = edge_time + period * lane_duty[i];
-        #(edge_time - $realtime);
-        own_clk[i] = 1'b0;
-        edge_time = edge_time + period * (1.0 - lane_duty[i]);
-        #(edge_time - $realtime);
-      end
-    end
-
     // Telecom bus, launched on the falling edge
     logic [10:0] bus_q;
     int count_q;
@@ -587,6 +648,13 @@ module ddc_top_tb;
   real fifo_time [GROUPS][FIFO_DEPTH];
   int fifo_head [GROUPS];
   int fifo_len [GROUPS];
+
+  // Rate over whole rounds. For each group the bench keeps the times of the
+  // first and last round completed while rate_window is set, and their count.
+  bit rate_window;
+  int rate_rounds [GROUPS];
+  real rate_first [GROUPS];
+  real rate_last [GROUPS];
 
   // Round completion times of one group, to see when a backlog has drained
   int pace_group;
@@ -839,6 +907,11 @@ module ddc_top_tb;
         fifo_drop(g, 2 * tl_count);
         sb_round[g]++;
         sb_rounds[g]++;
+        if (rate_window) begin
+          if (rate_rounds[g] == 0) rate_first[g] = sb_last_time[g];
+          rate_last[g] = sb_last_time[g];
+          rate_rounds[g]++;
+        end
         if (g == pace_group) begin
           pace_time[pace_count % 16] = sb_last_time[g];
           pace_count++;
@@ -935,6 +1008,34 @@ module ddc_top_tb;
     end
   end
 
+  // Link progress. A group under flow_watch must deliver a word at least
+  // every few word times of its type while dfr_ready is not held low.
+  bit [GROUPS-1:0] flow_groups;
+  real flow_since [GROUPS];
+
+  task automatic flow_watch(input int g, input bit on);
+    flow_groups[g] = on;
+    flow_since[g] = $realtime;
+  endtask
+
+  initial begin : flow_check
+    real last;
+    real limit;
+    forever begin
+      #(10000.0);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!flow_groups[g]) continue;
+        if (ready_stall || core_hold) flow_since[g] = $realtime;
+        last = sb_last_time[g] > flow_since[g] ? sb_last_time[g] : flow_since[g];
+        limit = sb_type[g] == VC12 ? 150000.0 : 20000.0;
+        if ($realtime - last > limit) begin
+          fail($sformatf("no word for group %0d in %0.1f us", g, ($realtime - last) / 1000.0));
+          flow_groups[g] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Register port rules: no acknowledge while either end is in reset
   always @(posedge reg_clk) begin
     if (link_checked && (reg_rst_n !== 1'b1 || core_rst_n !== 1'b1) && reg_ack === 1'b1)
@@ -982,7 +1083,7 @@ module ddc_top_tb;
         fail("CMD_STATUS stays busy");
         return;
       end
-      #2000.0;
+      #500.0;
       reg_read(ADDR_CMD_STATUS, cmd_status);
     end
   endtask
@@ -1054,7 +1155,7 @@ module ddc_top_tb;
         fail($sformatf("command not done, status 0x%08x", cmd_status));
         return;
       end
-      #5000.0;
+      #2000.0;
       reg_read(ADDR_CMD_STATUS, cmd_status);
     end
   endtask
@@ -1111,14 +1212,14 @@ module ddc_top_tb;
         fail($sformatf("member %0d never locks its MFI", member_number(lane, slot)));
         return;
       end
-      #20000.0;
+      #10000.0;
       lane_cfg_read(lane, CFG_MEMBER_STATE + slot, state);
     end
     note($sformatf("member %0d locked, last MFI %0d", member_number(lane, slot), state[11:0]));
   endtask
 
   task automatic enable_group(input int g);
-    warm_end();
+    if (!brisk_mode) warm_end();
     sb_synced[g] = 1'b0;
     sb_resync_ok[g] = 1'b0;
     fifo_len[g] = 0;
@@ -1127,6 +1228,7 @@ module ddc_top_tb;
 
   // Words still on their way when the group stops are not checked
   task automatic disable_group(input int g);
+    flow_groups[g] = 1'b0;
     sb_resync_ok[g] = 1'b1;
     reg_write(ADDR_GROUP_CTRL + 12'(g), 32'h0);
   endtask
@@ -1141,7 +1243,7 @@ module ddc_top_tb;
         fail($sformatf("group %0d not running, GROUP_STATUS 0x%08x, %0d words seen", g, data, sb_words[g]));
         return;
       end
-      #10000.0;
+      #5000.0;
       reg_read(ADDR_GROUP_STATUS + 12'(g), data);
     end
     note($sformatf("group %0d running, GROUP_STATUS 0x%08x", g, data));
@@ -1288,11 +1390,21 @@ module ddc_top_tb;
     job(JOB_CONFIGURE_LANE, lane, 0, 0, 0, 0, 0, 0, 0.0);
   endtask
 
+  // Waits for the next falling edge of a lane clock. All such waits go
+  // through watch_lane, so that the simulator keeps a single trigger for
+  // them rather than one per waiting expression.
+  int watch_lane;
+
+  task automatic lane_edge(input int lane);
+    watch_lane = lane;
+    @(negedge lane_clk[watch_lane]);
+  endtask
+
   // Waits for the lane's next frame start, so a path change lands on it
   task automatic wait_frame(input int lane);
     int frame;
     frame = lane_frame[lane];
-    wait (lane_frame[lane] != frame);
+    while (lane_frame[lane] == frame) lane_edge(lane);
   endtask
 
   task automatic run_for(input real ns);
@@ -1361,7 +1473,22 @@ module ddc_top_tb;
   endtask
 
   task automatic warm(input bit on);
-    warm_mode = on && warm_lane_ns > 0.0;
+    bit mode;
+    mode = on && warm_lane_ns > 0.0;
+    if (mode != warm_mode || brisk_mode) clock_resync = 1'b1;
+    warm_mode = mode;
+    brisk_mode = 1'b0;
+  endtask
+
+  task automatic brisk(input bit on);
+    if (on != brisk_mode || on != warm_mode) clock_resync = 1'b1;
+    brisk_mode = on;
+    warm_mode = on;
+  endtask
+
+  task automatic lock_clock(input bit on);
+    if (on != lock_mode && warm_mode) clock_resync = 1'b1;
+    lock_mode = on;
   endtask
 
   // The first VC-4 marker after a core reset picks the member that paces
@@ -1389,10 +1516,15 @@ module ddc_top_tb;
   endtask
 
   // Warm-up lasts until the next group is enabled, so the adds to disabled
-  // groups, which wait for markers, also run on the fast lane clock.
-  task automatic lock_members(input int lanes [], input int slots [], input real limit_ns);
+  // groups, which wait for markers, also run on the fast lane clock. Lock
+  // takes at most `frames` frames: for VC-4 and VC-3 up to 16 to the first
+  // multiframe start, two sequences of 16 and the two frames that carry
+  // MFI2, which is 50.
+  task automatic lock_members(input int lanes [], input int slots [], input int frames);
     warm(1'b1);
-    for (int i = 0; i < lanes.size(); i++) wait_locked(lanes[i], slots[i], limit_ns);
+    lock_clock(1'b1);
+    for (int i = 0; i < lanes.size(); i++) wait_locked(lanes[i], slots[i], frames * FRAME_BYTES * shared_lane_ns());
+    lock_clock(1'b0);
   endtask
 
   // A member left armed in warm-up (a remove that never completed) can
@@ -1402,6 +1534,7 @@ module ddc_top_tb;
     logic [15:0] status;
     if (!warm_mode) return;
     warm(1'b0);
+    brisk_mode = 1'b0;
     for (int i = 0; i < 4; i++) begin
       lane_cfg_read(i, CFG_LANE_STATUS, status);
       if (status[2] === 1'b1) begin
@@ -1421,22 +1554,23 @@ module ddc_top_tb;
     real round_period;
     real release_time;
     real drain_ns;
-    mfi_offset[0][0] = 100;
-    mfi_offset[1][0] = 96;
-    mfi_offset[2][0] = 98;
-    mfi_offset[3][0] = 99;
+    mfi_offset[0][0] = 111;
+    mfi_offset[1][0] = 107;
+    mfi_offset[2][0] = 109;
+    mfi_offset[3][0] = 110;
     lane_start = '{0, 500, 1700, 1200};
     lane_ppm = '{20.0, -20.0, 10.0, -5.0};
     lane_duty = '{0.45, 0.55, 0.50, 0.47};
     bring_up();
-    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 50);
     command(OP_ADD, 1, 0, G, 0, 1'b0, 0);
     command(OP_ADD, 3, 0, G, 1, 1'b0, 0);
     command(OP_ADD, 0, 0, G, 2, 1'b0, 0);
     command(OP_ADD, 2, 0, G, 3, 1'b0, 0);
     enable_group(G);
     wait_running(G, 3.0e6);
-    run_for(125000.0);
+    flow_watch(G, 1'b1);
+    run_for(25000.0);
 
     // payload rate over four whole frames
     words_before = sb_words[G];
@@ -1456,9 +1590,9 @@ module ddc_top_tb;
     check_paged(1, 0, 0, 0);
     print_free_pages("workload");
 
-    // dfr_ready low for 1 us in every 100 us
+    // dfr_ready low for 1 us in every 30 us
     for (int i = 0; i < 3; i++) begin
-      run_for(99000.0);
+      run_for(29000.0);
       ready_stall = 1'b1;
       run_for(1000.0);
       ready_stall = 1'b0;
@@ -1480,7 +1614,7 @@ module ddc_top_tb;
     $display("FIGURE drain_us %0.1f", drain_ns / 1000.0);
     if (drain_ns < 0.0 || drain_ns > 60000.0)
       fail($sformatf("backlog of a 200 us stall not drained within 60 us (%0.1f us)", drain_ns / 1000.0));
-    run_for(100000.0);
+    run_for(20000.0);
     expect_group(G, 4, 0, 0);
     print_free_pages("after_stall");
   endtask
@@ -1502,14 +1636,14 @@ module ddc_top_tb;
     int label;
     if (!after) begin
       label = near_n2_label[g];
-      wait (near_n2_label[g] != label);
+      while (near_n2_label[g] == label) lane_edge(0);
       label = near_n2_label[g];
       enable_group(g);
       if (n2_label[g] == label) fail($sformatf("group %0d: N2 of MFI %0d went out before the enable", g, label));
       start_least[g] = wrap(label + 1, 1024);
     end else begin
       label = n2_label[g];
-      wait (n2_label[g] != label);
+      while (n2_label[g] == label) lane_edge(0);
       label = n2_label[g];
       run_for(4000.0);
       enable_group(g);
@@ -1528,33 +1662,43 @@ module ddc_top_tb;
   // Admission over an enabled and a disabled group (R12). Two members of
   // lane 0 fall 80 container bytes (286 us) behind by a path change, so every
   // other member leads them by more than four word times and needs two
-  // pages. Group 0 keeps the first of them and takes 30 more members, and
-  // is enabled. Group 4 is built from the second while disabled, and its
-  // 27th paged member would make 60 + 54 = 114 pages of 112.
+  // pages. Group 0 keeps the first of them and 30 more members, and is
+  // enabled. Group 4 is built from the second while disabled, and its 27th
+  // paged member would make 60 + 54 = 114 pages of 112.
   task automatic test_admission();
     int reference_a;
     int reference_b;
     int idle_count;
     int idle [64];
+    int kept;
     int accepted;
     int m;
     int count;
+    real jump;
     logic [15:0] state;
     reference_a = member_number(0, 4);
     reference_b = member_number(0, 8);
 
     // The jump comes after K4, so the lane's MFI check sees no payload byte
     // in its place.
-    wait (tu_position[0][4] >= 106);
+    while (tu_position[0][4] < 106) lane_edge(0);
     pointer[0][4] += 80;
     pointer[0][8] += 80;
     count = n2_count[0][8];
+    jump = $realtime;
 
+    // The removes go out before the markers show the jump, so that the
+    // removed members leave group 0 with no pages counted.
     idle_count = 0;
+    kept = 0;
     for (int i = 0; i < 4; i++)
       for (int s = 0; s < 63; s++) begin
         m = member_number(i, s);
         if ((s + i) % 4 != 0 || m == reference_a) continue;
+        if (m != reference_b && kept < 30) begin
+          kept++;
+          continue;
+        end
         command(OP_REMOVE, i, s, 0, member_seq(0, m), 1'b0, 0);
         if (m != reference_b) begin
           idle[idle_count] = m;
@@ -1563,21 +1707,22 @@ module ddc_top_tb;
       end
 
     // The repeated bytes bring one more N2 before the next V5, and the
-    // markers of both members follow the N2 after it.
-    wait (n2_count[0][8] >= count + 2);
+    // markers of both members follow the N2 after it. Group 0 counts the
+    // new needs from its members' first markers in a window of 632 us, so
+    // the adds to group 4 wait two windows after the jump.
+    while (n2_count[0][8] < count + 2) lane_edge(0);
     run_for(10000.0);
     lane_cfg_read(0, CFG_MEMBER_STATE + 4, state);
     if (state[12] !== 1'b1 || state[15] !== 1'b1)
       fail($sformatf("MEMBER_STATE of lane 0 slot 4 is 0x%04x after a path change, expected locked with a continuity error", state));
 
-    for (int k = 0; k < 30; k++)
-      command(OP_ADD, idle[k] / 64, idle[k] % 64, 0, 10 + k, 1'b0, 0);
+    if ($realtime - jump < 1.3e6) run_for(1.3e6 - ($realtime - jump));
     print_free_pages("admission_first");
     reg_write(ADDR_GROUP_CTRL, 32'h1);
     command(OP_ADD, 0, 8, 4, 0, 1'b0, 0);
     accepted = 0;
     for (int k = 1; k <= 27; k++) begin
-      command(OP_ADD, idle[29 + k] / 64, idle[29 + k] % 64, 4, k, 1'b0, k < 27 ? 0 : 2);
+      command(OP_ADD, idle[k - 1] / 64, idle[k - 1] % 64, 4, k, 1'b0, k < 27 ? 0 : 2);
       if (cmd_status[2:0] == 3'b010) accepted++;
     end
     $display("FIGURE admission_second_accepted %0d", accepted);
@@ -1594,82 +1739,73 @@ module ddc_top_tb;
     logic [31:0] pages_after;
     logic [31:0] status;
     int held;
-    int next_seq [4];
-    int g;
-    longint words_before;
+    int i;
     real figure;
     real start;
-    int seq;
-    logic [15:0] state;
     lane_start = '{0, 200, 500, 800};
     lane_ppm = '{5.0, -5.0, 10.0, -10.0};
     lane_duty = '{0.50, 0.45, 0.55, 0.50};
-    for (int i = 0; i < 4; i++) begin
-      lane_vc4[i] = 1'b0;
-      lane_tu12[i] = 3'b111;
+    for (int k = 0; k < 4; k++) begin
+      lane_vc4[k] = 1'b0;
+      lane_tu12[k] = 3'b111;
       for (int s = 0; s < 63; s++) begin
-        pointer[i][s] = i == 0 ? 20 : 15 + (s * 3) % 10;
-        mfi_offset[i][s] = s == 5 ? 601 : 600;
+        pointer[k][s] = k == 0 ? 20 : 15 + (s * 3) % 10;
+        mfi_offset[k][s] = s == 5 ? 607 : 606;
       end
     end
     bring_up();
-    lock_members('{0, 1, 2, 3}, '{62, 62, 62, 62}, 60.0e6);
-    for (int i = 0; i < 4; i++)
+    lock_members('{0, 1, 2, 3}, '{62, 62, 62, 62}, 76 * 4);
+
+    // Group g takes slot s of lane (g - s) mod 4 at sequence s. Every add
+    // refuses a member without MFI lock (reason 5), so the locks are not
+    // read one by one. Slot 9 of lane 0 joins group 1 once it runs (R14).
+    for (int g = 0; g < 4; g++)
       for (int s = 0; s < 63; s++) begin
-        lane_cfg_read(i, CFG_MEMBER_STATE + s, state);
-        if (state[12] !== 1'b1) fail($sformatf("member %0d not locked", member_number(i, s)));
-      end
-    next_seq = '{0, 0, 0, 0};
-    for (int s = 0; s < 63; s++)
-      for (int i = 3; i >= 0; i--) begin
-        g = (s + i) % 4;
-        command(OP_ADD, i, s, g, next_seq[g], 1'b0, 0);
+        i = (g - s + 64) % 4;
         watch_group[i][s] = g;
-        next_seq[g]++;
+        if (i == 0 && s == 9) continue;
+        command(OP_ADD, i, s, g, s, 1'b0, 0);
       end
 
-    // Each group's leader is the member at slot 5, a lane apart, so the four
-    // starts fit in one multiframe: lane 3 leads group 0, then lanes 2, 1, 0.
-    warm_end();
+    // Groups 1 and 0 start in brisk mode, group 1 first, and groups 3 and
+    // 2 at the specified clocks, since brisk mode cannot carry more than two
+    // of the four groups. Each group's leader is the member at slot 5, so
+    // lane 0 leads group 1, lane 3 group 0, lane 2 group 3 and lane 1 group
+    // 2, and their N2 come in that order within one multiframe.
+    brisk(1'b1);
+    start_near_n2(1, 1'b0);
+    wait_running(1, lane_time(4.0e6));
+    flow_watch(1, 1'b1);
+
+    // Lane 0 slot 9 is added just after the leader's N2. Its own N2 follows
+    // by 12 bus bytes, so the add's boundary, four multiframes past the
+    // newest MFI, must count the leader's new MFI. The other groups start
+    // while the add is pending.
+    i = n2_label[1];
+    while (n2_label[1] == i) lane_edge(0);
+    command(OP_ADD, 0, 9, 1, 9, 1'b1, 0);
+    if (int'(cmd_status[19:8]) != wrap(n2_seen[0][9] + 4, 1024))
+      fail($sformatf("add after the leader's N2 got boundary %0d, expected %0d", cmd_status[19:8], wrap(n2_seen[0][9] + 4, 1024)));
     start_near_n2(0, 1'b0);
+    wait_running(0, lane_time(4.0e6));
+    warm_end();
     start_near_n2(3, 1'b1);
     start_near_n2(2, 1'b0);
-    start_near_n2(1, 1'b1);
     for (int k = 0; k < 4; k++) wait_running(k, 4.0e6);
+    for (int k = 0; k < 4; k++) flow_watch(k, 1'b1);
+    wait_done(lane_time(3.0e6));
     for (int k = 0; k < 4; k++) check_start(k);
     print_free_pages("vc12_start");
-
-    words_before = 0;
-    for (int k = 0; k < 4; k++) words_before += sb_words[k];
-    run_for(4.0e6);
-    figure = 0.0;
-    for (int k = 0; k < 4; k++) figure += real'(sb_words[k]);
-    figure = (figure - real'(words_before)) * 32.0 / 4.0e6 * 1000.0;
-    $display("FIGURE vc12_payload_mbps %0.2f", figure);
-    if (figure < 545.0) fail($sformatf("VC-12 payload rate %0.2f Mbit/s, expected 548.35", figure));
     reg_read(ADDR_FREE_PAGES, pages_before);
 
-    // a 60 us stall pushes the members with the largest lead out of their
-    // rings, and they return once their chains drain
+    // A stall of two word times pushes the members with the largest lead
+    // out of their rings, and they return at their next page end, at most
+    // a page time (1.88 ms) after their chains drain (R13).
+    start = $realtime;
     ready_stall = 1'b1;
     run_for(60000.0);
     ready_stall = 1'b0;
-    start = $realtime;
-
-    // Meanwhile member 9 of lane 0 leaves group 1 and is added again. Its
-    // N2 follows that of the group's leader (slot 5 of lane 0, one MFI ahead)
-    // by 12 bus bytes, so the add's boundary, four multiframes past the
-    // newest MFI, must count the leader's new MFI. The rounds trail the
-    // leader by a multiframe, so each command is done at most about 4.5
-    // multiframes (2.25 ms) after it is scheduled.
-    seq = member_seq(1, member_number(0, 9));
-    command(OP_REMOVE, 0, 9, 1, seq, 1'b1, 0);
-    wait_done(3.0e6);
-    command(OP_ADD, 0, 9, 1, seq, 1'b1, 0);
-    if (int'(cmd_status[19:8]) != wrap(n2_seen[0][9] + 4, 1024))
-      fail($sformatf("add after the leader's N2 got boundary %0d, expected %0d", cmd_status[19:8], wrap(n2_seen[0][9] + 4, 1024)));
-    wait_done(3.0e6);
-    if ($realtime - start < 2.2e6) run_for(2.2e6 - ($realtime - start));
+    run_for(2.2e6);
     for (int k = 0; k < 4; k++) expect_group(k, 63, 0, 0);
 
     // Every member but the four leaders (slot 5) must be back in its ring.
@@ -1678,13 +1814,13 @@ module ddc_top_tb;
     // free count depends on where the leaders are in their pages. Instead the
     // pages held and the free pages must add up to the pool, read again if
     // a page moved in between.
-    for (int i = 0; i < 4; i++)
-      for (int s = 0; s < 63; s++) check_paged(i, s, s == 5 ? 1 : 0, s == 5 ? 2 : 0);
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 63; s++) check_paged(k, s, s == 5 ? 1 : 0, s == 5 ? 2 : 0);
     for (int attempt = 0; attempt < 4; attempt++) begin
       reg_read(ADDR_FREE_PAGES, pages_after);
       held = 0;
-      for (int i = 0; i < 4; i++) begin
-        reg_read(ADDR_MEMBER_STATUS + 12'(member_number(i, 5)), status);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(ADDR_MEMBER_STATUS + 12'(member_number(k, 5)), status);
         held += int'(status[23:16]);
       end
       reg_read(ADDR_FREE_PAGES, status);
@@ -1696,6 +1832,23 @@ module ddc_top_tb;
       fail($sformatf("%0d pages free and %0d held by the leaders after the stall, expected 112 in all",
                      pages_after[7:0], held));
     print_free_pages("vc12_end");
+
+    // Payload rate over whole rounds of each group, to the end of two page
+    // times at full load (R2)
+    run_for(50000.0);
+    for (int k = 0; k < 4; k++) rate_rounds[k] = 0;
+    rate_window = 1'b1;
+    run_for(3.8e6 - ($realtime - start));
+    rate_window = 1'b0;
+    figure = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      if (rate_rounds[k] < 2) fail($sformatf("group %0d completed %0d rounds in the rate window", k, rate_rounds[k]));
+      else figure += real'(rate_rounds[k] - 1) * 2.0 * real'(sb_count[k]) * 32.0 / (rate_last[k] - rate_first[k]) * 1000.0;
+    end
+    $display("FIGURE vc12_payload_mbps %0.2f", figure);
+    if (figure < 545.0) fail($sformatf("VC-12 payload rate %0.2f Mbit/s, expected 548.35", figure));
+
+    for (int k = 0; k < 4; k++) flow_watch(k, 1'b0);
     for (int k = 0; k < 4; k++) disable_group(k);
     test_admission();
   endtask
@@ -1709,25 +1862,26 @@ module ddc_top_tb;
     logic [31:0] time_before;
     logic [31:0] time_after;
     logic [15:0] time_steps;
+    real start;
     for (int i = 0; i < 4; i++) begin
       lane_vc4[i] = 1'b0;
       lane_tu12[i] = i == 3 ? 3'b110 : 3'b000;
     end
-    mfi_offset[0] = '{default: 200};
-    mfi_offset[0][42] = 199;
-    mfi_offset[1] = '{default: 203};
-    mfi_offset[2][0] = 200;
-    mfi_offset[2][21] = 201;
-    mfi_offset[2][42] = 202;
-    mfi_offset[3] = '{default: 50};
-    mfi_offset[3][0] = 204;
+    mfi_offset[0] = '{default: 203};
+    mfi_offset[0][42] = 202;
+    mfi_offset[1] = '{default: 206};
+    mfi_offset[2][0] = 203;
+    mfi_offset[2][21] = 204;
+    mfi_offset[2][42] = 205;
+    mfi_offset[3] = '{default: 53};
+    mfi_offset[3][0] = 207;
     for (int s = 21; s < 63; s++) pointer[3][s] = s * 5 % 140;
     lane_start = '{0, 900, 1800, 2300};
     lane_ppm = '{-15.0, 15.0, 0.0, 5.0};
     lane_duty = '{0.46, 0.54, 0.50, 0.52};
     ready_percent = 70;
     bring_up();
-    lock_members('{0, 0, 0, 1, 1, 1, 2, 2, 2, 3}, '{0, 21, 42, 0, 21, 42, 0, 21, 42, 0}, 8.0e6);
+    lock_members('{0, 0, 0, 1, 1, 1, 2, 2, 2, 3}, '{0, 21, 42, 0, 21, 42, 0, 21, 42, 0}, 50);
     command(OP_ADD, 0, 21, 0, 0, 1'b0, 0);
     command(OP_ADD, 0, 42, 0, 1, 1'b0, 0);
     command(OP_ADD, 0, 0, 0, 2, 1'b0, 0);
@@ -1740,6 +1894,7 @@ module ddc_top_tb;
     command(OP_ADD, 1, 42, 3, 0, 1'b0, 0);
     for (int k = 0; k < 4; k++) enable_group(k);
     for (int k = 0; k < 4; k++) wait_running(k, 3.0e6);
+    for (int k = 0; k < 4; k++) flow_watch(k, 1'b1);
 
     // Slot 49 of lane 3 (TU-12 7 of TUG-3 2) is disabled, so its member
     // must see no multiframe from now on
@@ -1750,11 +1905,11 @@ module ddc_top_tb;
     parity_inject[0] = 11;
     parity_inject[2] = 37;
     reg_read(ADDR_TIME, time_before);
-    run_for(400000.0);
+    run_for(200000.0);
     reg_read(ADDR_TIME, time_after);
     time_steps = time_after[15:0] - time_before[15:0];
-    if (time_steps < 16'd2500 || time_steps > 16'd2700)
-      fail($sformatf("TIME advanced by %0d steps in 400 us", time_steps));
+    if (time_steps < 16'd1250 || time_steps > 16'd1350)
+      fail($sformatf("TIME advanced by %0d steps in 200 us", time_steps));
 
     // reads leave the counts, a write clears its own lane only
     for (int pass = 0; pass < 2; pass++) begin
@@ -1779,8 +1934,10 @@ module ddc_top_tb;
     rr_window('hF, 4, 16);
     ready_stall = 1'b0;
 
-    run_for(600000.0);
+    start = $realtime;
+    while (rr_left > 0 && $realtime - start < 600000.0) run_for(5000.0);
     if (rr_left > 0) fail($sformatf("only %0d group changes seen after the stall", 16 - rr_left));
+    run_for(50000.0);
     expect_group(0, 3, 0, 0);
     expect_group(1, 4, 0, 0);
     expect_group(2, 2, 0, 0);
@@ -1816,7 +1973,7 @@ module ddc_top_tb;
     lane_ppm = '{10.0, -10.0, 5.0, -5.0};
     lane_duty = '{0.50, 0.53, 0.47, 0.55};
     bring_up();
-    lock_members('{0, 1, 2, 3, 3, 3, 1, 1, 0}, '{0, 0, 0, 0, 21, 42, 21, 42, 42}, 8.0e6);
+    lock_members('{0, 1, 2, 3, 3, 3, 1, 1, 0}, '{0, 0, 0, 0, 21, 42, 21, 42, 42}, 50);
     command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
     command(OP_ADD, 2, 0, 0, 2, 1'b0, 0);
@@ -1897,7 +2054,7 @@ module ddc_top_tb;
     wait_not_busy(4.0e6);
     if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
       fail($sformatf("add of 8.75 ms lead: expected refusal 2, status 0x%08x", cmd_status));
-    run_for(200000.0);
+    run_for(50000.0);
     expect_group(0, 5, 0, 0);
     expect_group(1, 2, 0, 0);
     expect_member(1, 0, 0, 1);
@@ -1911,15 +2068,15 @@ module ddc_top_tb;
     for (int i = 0; i < 4; i++) begin
       lane_vc4[i] = 1'b0;
       lane_tu12[i] = 3'b000;
-      mfi_offset[i] = '{default: 400};
+      mfi_offset[i] = '{default: 413};
     end
-    mfi_offset[0][21] = 401;
-    mfi_offset[2][42] = 399;
+    mfi_offset[0][21] = 414;
+    mfi_offset[2][42] = 412;
     lane_start = '{0, 700, 1400, 2100};
     lane_ppm = '{-8.0, 8.0, 16.0, -16.0};
     lane_duty = '{0.45, 0.50, 0.55, 0.50};
     bring_up();
-    lock_members('{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3}, '{0, 21, 42, 0, 21, 42, 0, 21, 42, 0, 21, 42}, 8.0e6);
+    lock_members('{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3}, '{0, 21, 42, 0, 21, 42, 0, 21, 42, 0, 21, 42}, 50);
     for (int i = 0; i < 4; i++) begin
       command(OP_ADD, i, 0, i, 0, 1'b0, 0);
       command(OP_ADD, i, 21, i, 1, 1'b0, 0);
@@ -1933,7 +2090,7 @@ module ddc_top_tb;
     for (int i = 0; i < 3; i++) begin
       sb_resync_ok[i] = 1'b1;
       sb_resync_ok[4] = 1'b1;
-      @(negedge lane_clk[i]);
+      lane_edge(i);
       lane_rst_n[i] = 1'b0;
       reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h1 | (32'h10 << i));
       lane_cfg_read(i, CFG_MEMBER_STATE + 0, state);
@@ -1941,11 +2098,11 @@ module ddc_top_tb;
       lane_cfg_read(i, CFG_LANE_STATUS, state);
       if (state[1] !== 1'b1) fail($sformatf("LANE_STATUS of lane %0d reads 0x%04x in reset", i, state));
       run_for(2000.0);
-      @(negedge lane_clk[i]);
+      lane_edge(i);
       lane_rst_n[i] = 1'b1;
       lane_cfg_read(i, CFG_LANE_STATUS, state);
       note($sformatf("lane %0d LANE_STATUS 0x%04x right after reset", i, state));
-      run_for(150000.0);
+      run_for(50000.0);
     end
     expect_group(3, 2, 0, 0);
 
@@ -2008,7 +2165,7 @@ module ddc_top_tb;
     reg_read(ADDR_GROUP_STATUS + 12'd4, data);
     if (int'(data[15:8]) != 3) fail($sformatf("group 4 lists %0d members after the remove", data[15:8]));
 
-    @(negedge lane_clk[3]);
+    lane_edge(3);
     lane_rst_n[3] = 1'b1;
     reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h0000_0001);
 
@@ -2017,10 +2174,10 @@ module ddc_top_tb;
 
     // the groups are disabled while the lanes lock again, then restart
     for (int k = 0; k < 5; k++) disable_group(k);
-    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 50);
     for (int k = 0; k < 5; k++) enable_group(k);
     for (int k = 0; k < 5; k++) wait_running(k, 3.0e6);
-    run_for(100000.0);
+    run_for(30000.0);
     expect_group(4, 3, 1, 255);
   endtask
 
@@ -2070,7 +2227,7 @@ module ddc_top_tb;
     lane_start = '{0, 1000, 300, 2};
     lane_ppm = '{12.0, -12.0, 0.0, 12.0};
     bring_up();
-    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 50);
     command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_2000);
@@ -2115,7 +2272,7 @@ module ddc_top_tb;
     configure_lane(0);
     configure_lane(1);
     configure_lane(3);
-    lock_members('{0, 1, 3}, '{0, 0, 0}, 8.0e6);
+    lock_members('{0, 1, 3}, '{0, 0, 0}, 50);
     command(OP_ADD, 0, 0, 0, 1, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 0, 1'b0, 0);
     command(OP_ADD, 3, 0, 0, 2, 1'b0, 0);
@@ -2167,17 +2324,17 @@ module ddc_top_tb;
     logic [15:0] state;
     real start;
     int count;
-    mfi_offset[0][0] = 500;
-    mfi_offset[1][0] = 500;
-    mfi_offset[2][0] = 520;
-    mfi_offset[3][0] = 500;
+    mfi_offset[0][0] = 504;
+    mfi_offset[1][0] = 504;
+    mfi_offset[2][0] = 524;
+    mfi_offset[3][0] = 504;
     lane_start = '{0, 9, 800, 1200};
     lane_ppm = '{3.0, -3.0, 6.0, -6.0};
 
     // Lane 0 is configured first, so that its member paces the MFI step and
     // the lead of lane 1 rests on the time stamps of group 0 alone.
     bring_up(0);
-    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 8.0e6);
+    lock_members('{0, 1, 2, 3}, '{0, 0, 0, 0}, 50);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_000F);
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_FFFF);
     command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
@@ -2290,7 +2447,7 @@ module ddc_top_tb;
     end while (state[12] === 1'b1 && $realtime - start < 2.0e6);
     if (state[12] === 1'b1) fail("lane 1 keeps its MFI lock with a corrupted H4");
     h4_corrupt[1] = 1'b0;
-    lock_members('{0, 1}, '{0, 0}, 8.0e6);
+    lock_members('{0, 1}, '{0, 0}, 50);
     enable_group(0);
     wait_running(0, 3.0e6);
     run_for(100000.0);
@@ -2313,13 +2470,43 @@ module ddc_top_tb;
   // Main sequence
   real watchdog_ns;
 
+  function automatic void end_run();
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  // Simulated length of each run at the default clocks, in us. The
+  // watchdog allows twice that, and more when warm-up is slowed down.
+  function automatic real run_length_us(string name);
+    case (name)
+      "workload": return 2200.0;
+      "vc12": return 18000.0;
+      "vc3": return 1900.0;
+      "lcas": return 7300.0;
+      "resets": return 2600.0;
+      "core_reset": return 3800.0;
+      "errors": return 9100.0;
+      default: return 1000.0;
+    endcase
+  endfunction
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 9.645;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("warm_lane_ns=%f", warm_lane_ns)) warm_lane_ns = 10.0;
-    if (!$value$plusargs("warm_core_ns=%f", warm_core_ns)) warm_core_ns = 8.0;
+    if (!$value$plusargs("warm_core_ns=%f", warm_core_ns)) begin
+      warm_core_ns = 8.0;
+      lock_core_ns = 4.0 * warm_lane_ns;
+    end else begin
+      lock_core_ns = warm_core_ns;
+    end
     if (!$value$plusargs("warm_reg_ns=%f", warm_reg_ns)) warm_reg_ns = 40.0;
-    reg_timeout_ns = 400000;
+    void'($value$plusargs("lock_core_ns=%f", lock_core_ns));
+    if (!$value$plusargs("brisk_lane_ns=%f", brisk_lane_ns)) brisk_lane_ns = 14.0;
+    if (!$value$plusargs("brisk_core_ns=%f", brisk_core_ns)) brisk_core_ns = 5.0;
+    reg_timeout_ns = 60000;
     ready_percent = 100;
     pace_group = -1;
     rr_left = 0;
@@ -2359,19 +2546,30 @@ module ddc_top_tb;
     endcase
 
     final_checks();
-    finished = 1'b1;
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    end_run();
   end
 
-  initial begin
-    if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) watchdog_ns = 60000.0;
+  // Fail fast. A short drain lets related errors show, then the run ends.
+  initial begin : fail_fast
+    @(run_end);
+    #(5000.0);
+    if (!finished) begin
+      note("run stopped after its first error");
+      end_run();
+    end
+  end
+
+  initial begin : watchdog
+    #(1.0);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) begin
+      watchdog_ns = 2.0 * run_length_us(test_name);
+      if (warm_lane_ns > 10.0) watchdog_ns = watchdog_ns * warm_lane_ns / 10.0;
+    end
     watchdog_ns = watchdog_ns * 1000.0;
     #(watchdog_ns);
     if (!finished) begin
-      $display("BENCH FAIL watchdog at %0.3f us, %0d errors before", $realtime / 1000.0, errors);
-      $finish;
+      fail($sformatf("watchdog after %0.0f us", watchdog_ns / 1000.0));
+      end_run();
     end
   end
 
