@@ -40,8 +40,8 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
    * - R6. A remove splice races queued releases and grants of the same member and frees a page twice.
      - high
      - The remove is one page manager operation that waits for the member's grants and releases in flight.
-     - Cycle model with a remove against a release and a grant, and removes at a page end and at an offset-63 write.
-     - Passed in both models (models-1). The bench has no remove at a page end or at an offset-63 write yet.
+     - Cycle model with a remove against a release and a grant, and removes at a page end and at an offset-63 write (run lcas).
+     - Passed in both models (models-1). Run lcas passes in bench-7: a remove applies where the member's last read takes offset 63 and its writer takes offset 63 in the same word time, and the free and held pages add up to 112 after it. The grant in flight is not aimed to the cycle, and a design whose splice skips that wait passed every run.
    * - R7. A core reset leaves the page table and descriptors stale, and a register reset lets a late acknowledge complete the next access.
      - high
      - The page manager initialises every table and descriptor row after a core reset, and the register reset also clears the handshake's core end.

@@ -950,8 +950,10 @@ each covers:
        ahead; a 60 us stall pushes the leading members out of their rings,
        and they must return once their chains drain; the leaders' pages and
        free pages over 3.8 ms of full load after it; group starts and an
-       LCAS add posted around the leader's N2; 30 paged members in an
-       enabled group and paged adds to a disabled group, refused at the 27th
+       LCAS add posted around the leader's N2; a paged member removed from
+       a running group with the add and added again, its pages back on the
+       free list; 30 paged members in an enabled group and paged adds to a
+       disabled group, refused at the 27th
      - R2, R4, R12, R13, R14
    * - ``vc3``
      - VC-3 groups within and across lanes, a mixed TUG-3 lane, random
@@ -961,9 +963,12 @@ each covers:
    * - ``lcas``
      - VC-3-3v with one member 1 ms behind: an add on the fast path and two
        more adds posted together apply at one boundary with the remove of the
-       slow member, refusals, a remove and add again, admission of 1.25 ms of
-       lead and refusal of 8.75 ms; the slow member's lane stops before the
-       boundary, so the rounds use filler up to it
+       slow member, refusals, admission of 1.25 ms of lead and refusal of
+       8.75 ms; the slow member's lane stops before the boundary, so the
+       rounds use filler up to it; a paged member removed at the boundary
+       where its last read takes offset 63 of a page and its writer takes
+       offset 63 in the same word time, its bytes checked to the boundary
+       and the pool balanced after it, and added again
      - R5, R6, R11, R14
    * - ``resets``
      - each lane reset alone in mid-traffic, the remove of a member whose lane
@@ -981,9 +986,14 @@ each covers:
        sending with filler rounds up to the boundary, loss of multiframe
      - R2, R10, R11
 
-One case is not in these runs yet: a remove at the page end and at the
-offset-63 write of the removed member (R6). The R14 command check covers an
-add posted just after the leader's N2, and not one posted just before it.
+The remove at a page end and at an offset-63 write (R6) is aimed from the
+Telecom bus to the word. Whether the grant of that write is still in flight
+when the splice starts depends on the few cycles between the last round
+before the boundary and the splice, which this specification does not give,
+so the bench does not aim at it, and a design whose splice does not wait for
+the member's grants and releases still passes every run. The R14 command
+check covers an add posted just after the leader's N2, and not one posted
+just before it.
 
 Findings that no simulation covers are checked in the flow: R8 and R9 by the
 floorplan and power grid checks, and R15 by the top's clock tree report,

@@ -468,3 +468,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 7 of 7 runs pass, 78.3 s (129.3 s before on the same machine); 98.204% lines, 96.929% branches
+   * - :doc:`bench-7`
+     - c649e45
+     - ddc_top
+     - ``signoff run --only lock,design,bench`` and ``coverage``, with the R6 remove at a page end
+     - 
+     - 
+     - 
+     - 
+     - 7 of 7 runs pass, 63.8 s; 98.204% lines, 96.929% branches

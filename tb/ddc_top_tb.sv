@@ -174,6 +174,7 @@ module ddc_top_tb;
   real lane_duty [4];
   bit lane_run [4];
   int lane_frame [4];
+  int lane_count [4];
   int parity_inject [4];
   bit h4_corrupt [4];
 
@@ -428,7 +429,11 @@ module ddc_top_tb;
         for (int i = 0; i < 4; i++)
           if (lane_on[i] && lane_next[i] < next) next = lane_next[i];
       end
-      if (next > $realtime) #(next - $realtime);
+      // Edges that round to this time step start now rather than after a
+      // wait that rounds to #0. After a #0 the simulator updates a clock
+      // that passes through logic (an SRAM clock behind a mutant select)
+      // only at the next time step.
+      if (next > $realtime + 0.0005) #(next - $realtime);
 
       if (clock_resync) begin
         clock_resync = 1'b0;
@@ -486,6 +491,7 @@ module ddc_top_tb;
     assign tbus_spe[i] = bus_q[8];
     assign tbus_data[i] = bus_q[7:0];
     assign lane_frame[i] = (count_q + lane_start[i]) / FRAME_BYTES;
+    assign lane_count[i] = count_q;
 
     initial begin
       bus_q = 11'h400;
@@ -643,6 +649,11 @@ module ddc_top_tb;
   int pend_member [GROUPS][MAX_PENDING];
   int pend_seq [GROUPS][MAX_PENDING];
   int pend_boundary [GROUPS][MAX_PENDING];
+  bit pend_checked [GROUPS][MAX_PENDING];
+
+  // A remove of a member whose lane still delivers gets no filler, so its
+  // bytes are checked up to the boundary while remove_checked is set
+  bit remove_checked;
 
   logic [31:0] fifo_word [GROUPS][FIFO_DEPTH];
   real fifo_time [GROUPS][FIFO_DEPTH];
@@ -748,10 +759,11 @@ module ddc_top_tb;
 
   // While a remove is pending, the rounds take filler (0x00) for the
   // member's missing words, and a word that lands later is read a round
-  // late, so none of that member's bytes are checked until it leaves.
+  // late, so none of that member's bytes are checked until it leaves,
+  // unless the remove was posted as checked.
   function automatic bit tl_leaving(int g, int i);
     for (int p = 0; p < pend_count[g]; p++)
-      if (pend_op[g][p] == OP_REMOVE && pend_member[g][p] == tl_member[i]) return 1'b1;
+      if (pend_op[g][p] == OP_REMOVE && pend_member[g][p] == tl_member[i] && !pend_checked[g][p]) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -802,6 +814,7 @@ module ddc_top_tb;
       pend_member[g][i] = pend_member[g][i + 1];
       pend_seq[g][i] = pend_seq[g][i + 1];
       pend_boundary[g][i] = pend_boundary[g][i + 1];
+      pend_checked[g][i] = pend_checked[g][i + 1];
     end
     pend_count[g]--;
   endfunction
@@ -1108,6 +1121,7 @@ module ddc_top_tb;
       pend_member[g][p] = member;
       pend_seq[g][p] = seq;
       pend_boundary[g][p] = -1;
+      pend_checked[g][p] = op == OP_REMOVE && remove_checked;
       pend_count[g]++;
     end
     reg_write(ADDR_CMD, {6'h0, 2'(op), 4'h0, 6'(seq), 6'(g), 8'(member)});
@@ -1281,6 +1295,30 @@ module ddc_top_tb;
     if (data[14] !== (pages_max > 0) || int'(data[23:16]) < pages_min || int'(data[23:16]) > pages_max)
       fail($sformatf("MEMBER_STATUS of %0d is 0x%08x, expected %0d to %0d pages held", member_number(lane, slot),
                      data, pages_min, pages_max));
+  endtask
+
+  // Pool balance. The free pages and the pages held by the given members,
+  // which must be every member that can hold a page at the time, add up to
+  // the 112 pages of the pool. The sum is read again if a page moved
+  // between the reads.
+  task automatic check_pool_balance(input int members [], input string label);
+    logic [31:0] free_first;
+    logic [31:0] free_last;
+    logic [31:0] status;
+    int held;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read(ADDR_FREE_PAGES, free_first);
+      held = 0;
+      for (int i = 0; i < members.size(); i++) begin
+        reg_read(ADDR_MEMBER_STATUS + 12'(members[i]), status);
+        held += int'(status[23:16]);
+      end
+      reg_read(ADDR_FREE_PAGES, free_last);
+      if (free_last[7:0] == free_first[7:0]) break;
+    end
+    note($sformatf("%s: %0d pages free and %0d held", label, free_last[7:0], held));
+    if (int'(free_last[7:0]) + held != 112)
+      fail($sformatf("%s: %0d pages free and %0d held, expected 112 in all", label, free_last[7:0], held));
   endtask
 
   task automatic expect_group_loss(input int g);
@@ -1625,6 +1663,27 @@ module ddc_top_tb;
     return -1;
   endfunction
 
+  function automatic int member_start_mfi(int g, int member);
+    for (int i = 0; i < sb_count[g]; i++)
+      if (sb_member[g][i] == member) return sb_start[g][i];
+    return -1;
+  endfunction
+
+  // Time at which the last byte of word w of a VC-3 member, counted from
+  // byte 0 of its start MFI, goes out on its lane, from the lane's byte
+  // count now
+  function automatic real vc3_word_time(int lane, int slot, int start_mfi, int w);
+    int p;
+    int index;
+    int frame;
+    int count;
+    p = 8 * w + 7;
+    index = p % 756;
+    frame = lane_frame[lane] + wrap(start_mfi + p / 756 - member_mfi(lane, slot, lane_frame[lane]) + 2048, 4096) - 2048;
+    count = frame * FRAME_BYTES + index / 84 * 270 + 12 + 3 * (index % 84 + 2) + slot / 21 - lane_start[lane];
+    return $realtime + real'(count - lane_count[lane]) * lane_period_ns(lane);
+  endfunction
+
   // Group start just before or just after the N2 that first shows a new MFI
   // in the group (R14). The target must be at least two multiframes past the
   // newest MFI that the top has seen, which is the new MFI less one before
@@ -1733,15 +1792,19 @@ module ddc_top_tb;
   // 4 x 63 VC-12 at full load in four groups across the lanes, small skew,
   // equal pointers on lane 0, and one member per lane a multiframe ahead.
   // The groups start around their leader's N2 and a member is added just
-  // after it (R14), and admission is checked over two groups of 30 (R12).
+  // after it (R14), a paged member leaves group 1 and comes back, and
+  // admission is checked over two groups of 30 (R12).
   task automatic test_vc12();
     logic [31:0] pages_before;
     logic [31:0] pages_after;
     logic [31:0] status;
     int held;
     int i;
+    int boundary;
+    int leaders [5];
     real figure;
     real start;
+    real listed;
     lane_start = '{0, 200, 500, 800};
     lane_ppm = '{5.0, -5.0, 10.0, -10.0};
     lane_duty = '{0.50, 0.45, 0.55, 0.50};
@@ -1753,6 +1816,10 @@ module ddc_top_tb;
         mfi_offset[k][s] = s == 5 ? 607 : 606;
       end
     end
+    pointer[3][18] = 99;
+    mfi_offset[3][18] = 607;
+    for (int k = 0; k < 4; k++) leaders[k] = member_number(k, 5);
+    leaders[4] = member_number(3, 18);
     bring_up();
     lock_members('{0, 1, 2, 3}, '{62, 62, 62, 62}, 76 * 4);
 
@@ -1784,16 +1851,37 @@ module ddc_top_tb;
     i = n2_label[1];
     while (n2_label[1] == i) lane_edge(0);
     command(OP_ADD, 0, 9, 1, 9, 1'b1, 0);
-    if (int'(cmd_status[19:8]) != wrap(n2_seen[0][9] + 4, 1024))
-      fail($sformatf("add after the leader's N2 got boundary %0d, expected %0d", cmd_status[19:8], wrap(n2_seen[0][9] + 4, 1024)));
+    boundary = int'(cmd_status[19:8]);
+    if (boundary != wrap(n2_seen[0][9] + 4, 1024))
+      fail($sformatf("add after the leader's N2 got boundary %0d, expected %0d", boundary, wrap(n2_seen[0][9] + 4, 1024)));
+
+    // Slot 18 of lane 3 runs 60 container bytes (seven words) ahead of the
+    // other slots of its lane, so it holds one or two pages. Its remove
+    // joins the set of the add, and its bytes are checked up to the
+    // boundary. Then its chain must be back on the free list, and it is
+    // added again at the specified clocks.
     start_near_n2(0, 1'b0);
+    remove_checked = 1'b1;
+    command(OP_REMOVE, 3, 18, 1, 18, 1'b1, 0);
+    remove_checked = 1'b0;
+    if (int'(cmd_status[19:8]) != boundary)
+      fail($sformatf("remove of member 210 got boundary %0d, expected that of the add, %0d", cmd_status[19:8], boundary));
+    reg_read(ADDR_MEMBER_STATUS + 12'(member_number(3, 18)), status);
+    note($sformatf("member 210 before boundary %0d: MEMBER_STATUS 0x%08x", boundary, status));
+    if (status[14] !== 1'b1 || status[23:16] == 8'd0 || status[23:16] > 8'd2)
+      fail($sformatf("MEMBER_STATUS of 210 is 0x%08x before its remove, expected one or two pages held", status));
     wait_running(0, lane_time(4.0e6));
     warm_end();
     start_near_n2(3, 1'b1);
     start_near_n2(2, 1'b0);
+    wait_done(3.0e6);
+    reg_expect(ADDR_MEMBER_STATUS + 12'(member_number(3, 18)), 32'h00FF_7000, 32'h0);
+    check_pool_balance(leaders, "VC-12 remove");
+    command(OP_ADD, 3, 18, 1, 18, 1'b1, 0);
     for (int k = 0; k < 4; k++) wait_running(k, 4.0e6);
     for (int k = 0; k < 4; k++) flow_watch(k, 1'b1);
-    wait_done(lane_time(3.0e6));
+    wait_done(3.0e6);
+    listed = $realtime;
     for (int k = 0; k < 4; k++) check_start(k);
     print_free_pages("vc12_start");
     reg_read(ADDR_FREE_PAGES, pages_before);
@@ -1808,26 +1896,36 @@ module ddc_top_tb;
     run_for(2.2e6);
     for (int k = 0; k < 4; k++) expect_group(k, 63, 0, 0);
 
-    // Every member but the four leaders (slot 5) must be back in its ring.
-    // A leader is 17 words ahead and holds one page, or two while its writer
-    // has taken a new page and its reader is still in the old one, so the
-    // free count depends on where the leaders are in their pages. Instead the
-    // pages held and the free pages must add up to the pool, read again if
-    // a page moved in between.
+    // Every member but the four leaders (slot 5) and slot 18 of lane 3 must
+    // be back in its ring. These five are 7 to 17 words ahead and hold one
+    // page, or two while the writer has taken a new page and the reader is
+    // still in the old one, so the free count depends on where they are in
+    // their pages. Instead the pages held and the free pages must add up to
+    // the pool, read again if a page moved in between.
     for (int k = 0; k < 4; k++)
-      for (int s = 0; s < 63; s++) check_paged(k, s, s == 5 ? 1 : 0, s == 5 ? 2 : 0);
+      for (int s = 0; s < 63; s++) begin
+        i = s == 5 || (k == 3 && s == 18) ? 1 : 0;
+        check_paged(k, s, i, 2 * i);
+      end
     for (int attempt = 0; attempt < 4; attempt++) begin
       reg_read(ADDR_FREE_PAGES, pages_after);
       held = 0;
-      for (int k = 0; k < 4; k++) begin
-        reg_read(ADDR_MEMBER_STATUS + 12'(member_number(k, 5)), status);
+      for (int k = 0; k < 5; k++) begin
+        reg_read(ADDR_MEMBER_STATUS + 12'(leaders[k]), status);
         held += int'(status[23:16]);
       end
       reg_read(ADDR_FREE_PAGES, status);
       if (status[7:0] == pages_after[7:0]) break;
     end
-    if (pages_after[15:8] != pages_before[15:8])
-      fail($sformatf("reserve %0d after the stall, %0d before", pages_after[15:8], pages_before[15:8]));
+    // The reserve counts the five. FREE_PAGES did not count member 210 yet
+    // when read just after its add had applied, so within two windows
+    // (1.3 ms) of the add the count before the stall may still be four.
+    if (pages_before[15:8] == 8'd4 && start - listed < 1.3e6)
+      note("reserve 4 before the stall, member 210 not counted yet");
+    else if (pages_before[15:8] != 8'd5)
+      fail($sformatf("reserve %0d before the stall, expected 5", pages_before[15:8]));
+    if (pages_after[15:8] != 8'd5)
+      fail($sformatf("reserve %0d after the stall, %0d before, expected 5", pages_after[15:8], pages_before[15:8]));
     if (int'(pages_after[7:0]) + held != 112)
       fail($sformatf("%0d pages free and %0d held by the leaders after the stall, expected 112 in all",
                      pages_after[7:0], held));
@@ -1956,10 +2054,17 @@ module ddc_top_tb;
 
   // LCAS on a VC-3-3v group whose third member is 1 ms behind: adds on the
   // fast path and the remove of the slow member at one boundary, with its
-  // lane stopped before the boundary, refusals, a remove and add again, and
-  // admission of a skewed group
+  // lane stopped before the boundary, refusals, a remove at a page end and
+  // an offset-63 write and an add again (R6), and admission of a skewed
+  // group
   task automatic test_lcas();
     int boundary;
+    int start_mfi;
+    int target;
+    int first;
+    int words;
+    real lag;
+    logic [31:0] status;
     for (int i = 0; i < 4; i++) begin
       lane_vc4[i] = 1'b0;
       lane_tu12[i] = 3'b000;
@@ -1969,21 +2074,26 @@ module ddc_top_tb;
     mfi_offset[1][21] = 260;
     mfi_offset[1][42] = 270;
     mfi_offset[0][42] = 330;
-    lane_start = '{0, 600, 1300, 2000};
+    lane_start = '{0, 1660, 1300, 2000};
     lane_ppm = '{10.0, -10.0, 5.0, -5.0};
     lane_duty = '{0.50, 0.53, 0.47, 0.55};
     bring_up();
     lock_members('{0, 1, 2, 3, 3, 3, 1, 1, 0}, '{0, 0, 0, 0, 21, 42, 21, 42, 42}, 50);
     command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
-    command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
+    command(OP_ADD, 1, 0, 0, 6, 1'b0, 0);
     command(OP_ADD, 2, 0, 0, 2, 1'b0, 0);
+
+    // The group waits for its slow member to reach the start MFI in brisk
+    // mode, and every command runs at the specified clocks.
+    brisk(1'b1);
     enable_group(0);
-    wait_running(0, 3.0e6);
+    wait_running(0, lane_time(3.0e6));
+    warm_end();
     print_free_pages("lcas_start");
 
     // refusals
     command(OP_ADD, 0, 0, 0, 7, 1'b1, 3);
-    command(OP_ADD, 0, 21, 0, 1, 1'b1, 4);
+    command(OP_ADD, 0, 21, 0, 6, 1'b1, 4);
     command(OP_REMOVE, 1, 21, 0, 0, 1'b1, 3);
 
     // an add on the fast path and two more adds posted together apply at
@@ -2014,8 +2124,15 @@ module ddc_top_tb;
 
     // The slow member's lane stops well before the rounds reach the
     // boundary, so its markers stop and the rounds take filler for it.
-    run_for(500000.0);
-    lane_run[2] = 1'b0;
+    // Meanwhile an add to the disabled group 1 waits until the pending set
+    // of group 0 has applied, and then applies at once.
+    fork
+      begin
+        run_for(500000.0);
+        lane_run[2] = 1'b0;
+      end
+    join_none
+    command(OP_ADD, 1, 21, 1, 0, 1'b0, 0);
     wait_done(4.0e6);
     lane_run[2] = 1'b1;
     reg_expect(ADDR_IRQ_STATUS, 32'h0000_0001, 32'h0000_0001);
@@ -2025,39 +2142,79 @@ module ddc_top_tb;
     expect_group(0, 5, 0, 0);
     print_free_pages("lcas_five");
 
-    // a member leaves and comes back
-    command(OP_REMOVE, 1, 0, 0, 1, 1'b1, 0);
-    wait_done(4.0e6);
-    command(OP_ADD, 1, 0, 0, 1, 1'b1, 0);
-    reg_expect(ADDR_CMD, 32'h030F_FFFF, {6'h0, 2'(OP_ADD), 4'h0, 6'd1, 6'd0, 8'(member_number(1, 0))});
-
-    // An add to the disabled group 1 waits until the pending set of group 0
-    // has applied, and then applies at once.
-    command(OP_ADD, 1, 21, 1, 0, 1'b0, 0);
-    wait_member_active(1, 0, 4.0e6);
-    run_for(50000.0);
-    expect_group(0, 5, 0, 0);
-    print_free_pages("lcas_removed");
-
-    // admission: 1.25 ms of lead fits, 8.75 ms does not
+    // admission: 1.25 ms of lead fits
     enable_group(1);
     wait_running(1, 3.0e6);
     command(OP_ADD, 1, 42, 1, 1, 1'b1, 0);
     wait_done(4.0e6);
     print_free_pages("lcas_admitted");
-    command(OP_REMOVE, 1, 21, 0, 0, 1'b1, 3);
 
-    // A remove written while the add waits for its member's marker is
-    // ignored, so member 64 stays active.
+    // A member leaves at a page end and at its offset-63 write, and comes
+    // back (R6). Member 64 has been paged since the start MFI T, four words
+    // in its ring and then its chain, so its word w is at offset
+    // (w - 4) mod 64. It has the last sequence number, so its read is the
+    // last of each round. At T + 40 it has sent 40 x 94.5 = 3780 = 59 x 64 + 4
+    // words, so the last round before the boundary reads offset 63 and
+    // releases a page. Lane 1 leads lane 0 by 64 words, so member 64 writes
+    // offset 63 of a later page in the same word time, a few bytes after
+    // member 0, the slowest, sends its last word before the boundary, so
+    // that the grant of its next page may be under way when the rounds
+    // reach the boundary. The bench takes the first boundary that meets
+    // both from the bus it drives.
+    // The remove goes out 40 us into the frame of lane 3, the leading lane,
+    // that carries B - 5, and B - 4 would round to the same boundary.
+    start_mfi = member_start_mfi(0, member_number(1, 0));
+    target = -1;
+    first = wrap(member_mfi(3, 0, lane_frame[3]) + 5, 4096) & ~1;
+    for (int b = first; b < first + 80 && target < 0; b += 2) begin
+      words = wrap(b - start_mfi, 4096) * 756 / 8;
+      if (words % 64 != 4) continue;
+      lag = vc3_word_time(1, 0, start_mfi, words + 63) - vc3_word_time(0, 0, start_mfi, words - 1);
+      note($sformatf("member 64 from MFI %0d: boundary %0d follows its word %0d at offset 63, and it writes word %0d at offset 63 %0.0f ns after member 0's word %0d",
+                     start_mfi, b, words - 1, words + 63, lag, words - 1));
+      if (lag > 0.0 && lag < 0.5 * 1323.0) target = b;
+    end
+    if (target < 0) begin
+      fail("no boundary within 80 MFIs meets a page end and an offset-63 write of member 64");
+      target = first;
+    end
+    if (wrap(target - 5 - member_mfi(3, 0, lane_frame[3]), 4096) inside {[1:2047]}) begin
+      while (member_mfi(3, 0, lane_frame[3]) != wrap(target - 5, 4096)) lane_edge(3);
+      run_for(40000.0);
+    end
+    reg_read(ADDR_MEMBER_STATUS + 12'(member_number(1, 0)), status);
+    note($sformatf("member 64 before its remove: MEMBER_STATUS 0x%08x", status));
+    if (status[14] !== 1'b1) fail($sformatf("MEMBER_STATUS of 64 is 0x%08x, expected paged", status));
+    remove_checked = 1'b1;
+    command(OP_REMOVE, 1, 0, 0, 6, 1'b1, 0);
+    remove_checked = 1'b0;
+    if (int'(cmd_status[19:8]) != target)
+      fail($sformatf("remove of member 64 got boundary %0d, expected %0d", cmd_status[19:8], target));
+    wait_done(4.0e6);
+    reg_expect(ADDR_MEMBER_STATUS + 12'(member_number(1, 0)), 32'h00FF_7000, 32'h0);
+    check_pool_balance('{0, 64, 192, 213, 234, 85, 106}, "remove at a page end");
+    command(OP_ADD, 1, 0, 0, 6, 1'b1, 0);
+    reg_expect(ADDR_CMD, 32'h030F_FFFF, {6'h0, 2'(OP_ADD), 4'h0, 6'd6, 6'd0, 8'(member_number(1, 0))});
+    wait_done(4.0e6);
+    wait_member_active(1, 0, 4.0e6);
+    run_for(50000.0);
+    expect_group(0, 5, 0, 0);
+    print_free_pages("lcas_removed");
+    check_pool_balance('{0, 64, 192, 213, 234, 85, 106}, "after the add");
+
+    // refusals: 8.75 ms of lead, and a member of another group. A remove
+    // written while the add waits for its member's marker is ignored, so
+    // member 64 stays active.
+    command(OP_REMOVE, 1, 21, 0, 0, 1'b1, 3);
     reg_write(ADDR_CMD, {6'h0, 2'(OP_ADD), 4'h0, 6'd2, 6'd1, 8'(member_number(0, 42))});
-    reg_write(ADDR_CMD, {6'h0, 2'(OP_REMOVE), 4'h0, 6'd1, 6'd0, 8'(member_number(1, 0))});
+    reg_write(ADDR_CMD, {6'h0, 2'(OP_REMOVE), 4'h0, 6'd6, 6'd0, 8'(member_number(1, 0))});
     wait_not_busy(4.0e6);
     if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
       fail($sformatf("add of 8.75 ms lead: expected refusal 2, status 0x%08x", cmd_status));
     run_for(50000.0);
     expect_group(0, 5, 0, 0);
     expect_group(1, 2, 0, 0);
-    expect_member(1, 0, 0, 1);
+    expect_member(1, 0, 0, 6);
   endtask
 
   // Each lane reset alone in mid-traffic, removal of a member whose lane
@@ -2482,9 +2639,9 @@ module ddc_top_tb;
   function automatic real run_length_us(string name);
     case (name)
       "workload": return 2200.0;
-      "vc12": return 18000.0;
+      "vc12": return 18600.0;
       "vc3": return 1900.0;
-      "lcas": return 7300.0;
+      "lcas": return 6200.0;
       "resets": return 2600.0;
       "core_reset": return 3800.0;
       "errors": return 9100.0;
