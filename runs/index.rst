@@ -477,3 +477,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 7 of 7 runs pass, 63.8 s; 98.204% lines, 96.929% branches
+   * - :doc:`route-12`
+     - c649e45
+     - ddc_top
+     - a last fix stage on route-11's reroute, stopped in detailed routing (DRT-0352); not in the flow
+     - +0.04 estimated after repair, new nets unextracted
+     - +0.05 estimated
+     - congested (10 rounds, allowed)
+     - 93 markers before the antenna round
+     - route-11's
