@@ -38,14 +38,16 @@ Every miss stands in `signoff/pending` with its figure.
 
 These were found by the models, the bench, probes of the bench or reading, and are not fixed yet.
 
-- The bench has no LCAS remove at a page end or at an offset-63 write (finding R6 is covered by both models only), no LCAS add posted just before N2 (R14), and no pointer jump on a VC-12 member (R10).
+- The bench's LCAS remove at a page end and at an offset-63 write (R6, run lcas) lands on the word, but not on the few cycles in which that write's page grant is still in flight: a copy of the design whose splice does not wait for the member's grants and releases passed every run (runs/bench-7). The race itself is covered by both models only. There is no LCAS add posted just before N2 (R14), and no pointer jump on a VC-12 member (R10).
+- In run vc12 the reserve field of FREE_PAGES read 4 just after a paged member's add had applied and 5 after the next stall, where the specification (Capacity and admission) lists a member's need at once. It was not analysed; the bench accepts 4 only within 1.3 ms of the add (runs/bench-7).
+- With the lanes at 14 ns and the core at 5 ns (the bench's brisk mode, about 1.9 times the nominal lane bytes per core cycle), four full VC-12 groups lost alignment and emptied the pool, while two ran; the bench uses that mode for two groups only, and the case was not analysed (runs/bench-6).
 - After a group loses alignment on pool exhaustion, FREE_PAGES stays at 0 for about 100 us, or until about 25 us after that group is disabled, and a paged member of another group that needs a page in that time loses alignment too. Run errors passes at its present timing; a shorter warm-up, tried on a copy of the bench to bring it towards 40 s (101 s for the seven runs), moved the phase so that the check that group 0 is unaffected failed. That copy was not adopted, and the RTL is unchanged.
 - In the flow's own SDC, scan_en is bounded at 20 ns from the top's port (half the 25 MHz shift period), since the partitions' views (4.85 ns of setup on their scan_en pins) cannot meet the former 8 ns. Both sign-off modes hold scan_en by case analysis, so only the flow's reports show it.
 - `flow/timing_summary.tcl` repeats the slack loop of `flow/place.tcl`.
 - The split of long register clock leaves (`flow/clock_span.tcl`, route-9) cut the 1,166 um leaf of partition 3's register arbiter into four groups and ended its 792 ps of clock slew, but one buffer level deeper: that arbiter's registers are now the top's latest (4.810 ns at slow across the hierarchy, skew 1.476 ns), and the gate balancing, which follows the latest register, put 53 buffers ahead of clock gates where route-8 needed none (runs/route-9).
 - The clock slew miss left in route-9 (346 ps on 4 pins) is a gated leaf of the write arbiter that runs around the descriptor SRAM: its driver stands north of the SRAM, its registers south of it. `flow/clock_span.tcl` now gives such a leaf a buffer at its registers (driver more than 180 um from their centre; 15 leaves in route-10); route-11 is built with it; in signoff-top-8, 3 register clock pins miss, the worst 405.8 ps at u_aligner.ecfg_addr[28] (which leaves the other two are on was not read).
 - The top's worst setup paths in route-9 were logic depth: the aligner's loss-of-alignment compare from the page manager's member index (-0.464 ns in signoff-top-6), the LCAS command completion (-0.38 ns) and the register read of the LCAS tables (-0.11 ns). Commit c649e45 takes the first two events' ORs after their registers, and in route-11's final timing neither is among the misses; the worst are now the write arbiter's wa_data registers (-0.56 ns).
-- The page manager's SRAMs stand in the strip with logic on both sides, and clock and signal nets run from one side of the descriptor to the other (12 and 236 in route-11), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the 60 um channel between the descriptor and the page table filled up (its rows 68% full after placement, 90% after the clock tree, 99% after the repairs at global routing) and its ECO did not converge (runs/route-10). With a 100 um channel (route-11) the rows are 64%, 79% and 83% full, but the nets that run round the descriptor's east end meet ten of the clock tree's sg13g2_buf_16 at its northeast corner, where 118 of route-11's 153 router markers lie, and its worst setup path (-0.56 ns) has a write arbiter sg13g2_a22oi_1 south of the descriptor drive a gate 470 um away north of the page table, along the SRAMs' west side (3.66 ns; runs/route-11).
+- The page manager's SRAMs stand in the strip with logic on both sides, and clock and signal nets run from one side of the descriptor to the other (12 and 236 in route-11), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the 60 um channel between the descriptor and the page table filled up (its rows 68% full after placement, 90% after the clock tree, 99% after the repairs at global routing) and its ECO did not converge (runs/route-10). With a 100 um channel (route-11) the rows are 64%, 79% and 83% full, but the nets that run round the descriptor's east end meet ten of the clock tree's sg13g2_buf_16 at its northeast corner, where 118 of route-11's 153 router markers lie, and its worst setup path (-0.56 ns) has a write arbiter sg13g2_a22oi_1 south of the descriptor drive a gate 470 um away north of the page table, along the SRAMs' west side (3.66 ns; runs/route-11). A last fix stage on route-11's routed database, which emptied the rows under the markers and buffered those drivers, moved the markers to both ends of the descriptor (93) rather than removing them and stopped in detailed routing (runs/route-12), so the cure is at placement.
 - `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
 - The ECO's incremental routing sent five new repeater nets of route-9 along the page table's east edge over its Metal4 supply pins (40 markers); `flow/reroute.tcl` routes such nets again after the ECO and left none, but the cause in the ECO is not removed.
 - Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
@@ -84,4 +86,4 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. Mutants are not in CI, because one run of the check takes about 80 minutes on three cores at either level (runs/mutants-4, runs/mutants-5), against CI's budget of about 20 minutes.
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top (twelve jobs), the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. The top's mutants draw over every module, the partition's included.
