@@ -1957,6 +1957,7 @@ module ddc_top_tb;
     logic [15:0] count;
     logic [15:0] state;
     logic [15:0] parked_state;
+    real parked_time;
     logic [31:0] time_before;
     logic [31:0] time_after;
     logic [15:0] time_steps;
@@ -1998,6 +1999,7 @@ module ddc_top_tb;
     // must see no multiframe from now on
     lane_cfg_write(3, CFG_SLOT + 49, 16'h0031);
     lane_cfg_read(3, CFG_MEMBER_STATE + 49, parked_state);
+    parked_time = $realtime;
 
     // parity errors count and do not disturb the payload
     parity_inject[0] = 11;
@@ -2045,6 +2047,9 @@ module ddc_top_tb;
     expect_member(3, 0, 2, 1);
     print_free_pages("vc3");
 
+    // A slot that still ran would move its member's state within two
+    // VC-12 multiframes, so the parked member is read no sooner.
+    if ($realtime - parked_time < 1.0e6) run_for(1.0e6 - ($realtime - parked_time));
     lane_cfg_read(3, CFG_SLOT + 49, count);
     if (count !== 16'h0031) fail($sformatf("SLOT 49 of lane 3 reads 0x%04x, expected 0x0031", count));
     lane_cfg_read(3, CFG_MEMBER_STATE + 49, state);
