@@ -486,3 +486,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - congested (10 rounds, allowed)
      - 93 markers before the antenna round
      - route-11's
+   * - :doc:`signoff-top-9`
+     - c649e45
+     - ddc_top
+     - whole sign-off run on route-11 with the bench of bench-7: SIGNOFF OPEN (size, routing, antenna, drc, lvs, slack, clocks, electrical, levels open)
+     - -0.582 / -1.452 (func, slow)
+     - -0.154 (func and shift, fast)
+     - 0
+     - 76 shorts in routing, 16 spacing misses in drc, 13 lvs shorts
+     - 54,051 cells, buffers and ties aside; 81.84 mW at typ; mutants 26 of 30 and 18 of 20

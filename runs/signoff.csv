@@ -43,19 +43,19 @@ ddc_lane,synth_cells,16229
 ddc_lane,timed_endpoints,24619
 ddc_lane,wire_length_um,1.4725e+06
 ddc_top,bench_admission_second_accepted,26
-ddc_top,bench_drain_us,59.6
+ddc_top,bench_drain_us,59.8
 ddc_top,bench_free_pages_admission_first,112
 ddc_top,bench_free_pages_admission_second,82
 ddc_top,bench_free_pages_after_stall,66
 ddc_top,bench_free_pages_errors_start,21
-ddc_top,bench_free_pages_lcas_admitted,87
-ddc_top,bench_free_pages_lcas_five,99
-ddc_top,bench_free_pages_lcas_removed,104
-ddc_top,bench_free_pages_lcas_start,88
+ddc_top,bench_free_pages_lcas_admitted,89
+ddc_top,bench_free_pages_lcas_five,100
+ddc_top,bench_free_pages_lcas_removed,85
+ddc_top,bench_free_pages_lcas_start,87
 ddc_top,bench_free_pages_vc12_end,106
-ddc_top,bench_free_pages_vc12_start,108
-ddc_top,bench_free_pages_vc3,90
-ddc_top,bench_free_pages_workload,64
+ddc_top,bench_free_pages_vc12_start,106
+ddc_top,bench_free_pages_vc3,85
+ddc_top,bench_free_pages_workload,66
 ddc_top,bench_payload_mbps,599.04
 ddc_top,bench_reserve_admission_first,0
 ddc_top,bench_reserve_admission_second,30
@@ -65,13 +65,13 @@ ddc_top,bench_reserve_lcas_admitted,4
 ddc_top,bench_reserve_lcas_five,2
 ddc_top,bench_reserve_lcas_removed,4
 ddc_top,bench_reserve_lcas_start,2
-ddc_top,bench_reserve_vc12_end,4
+ddc_top,bench_reserve_vc12_end,5
 ddc_top,bench_reserve_vc12_start,4
 ddc_top,bench_reserve_vc3,6
 ddc_top,bench_reserve_workload,3
-ddc_top,bench_vc12_payload_mbps,548.35
-ddc_top,bench_window_end_ns,2.27713e+06
-ddc_top,bench_window_start_ns,1.77713e+06
+ddc_top,bench_vc12_payload_mbps,548.18
+ddc_top,bench_window_end_ns,1.78758e+06
+ddc_top,bench_window_start_ns,1.28758e+06
 ddc_top,cell_area_um2,1.59752e+06
 ddc_top,core_area_um2,1.11382e+07
 ddc_top,die_area_um2,1.12827e+07
@@ -80,7 +80,7 @@ ddc_top,exceptions,12
 ddc_top,hold_slack_ns,-0.153743
 ddc_top,max_delays_ns,8
 ddc_top,period_ns,9.645
-ddc_top,power_mw,81.8854
+ddc_top,power_mw,81.8391
 ddc_top,setup_slack_ns,-0.581687
 ddc_top,synth_cells,113449
 ddc_top,timed_endpoints,61298

@@ -10,11 +10,11 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-5 |
-| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.6 us | runs/bench-5 |
-| Bench runs | all pass, under 40 s together | 7 of 7 pass, 89 to 90 s of CPU; 120 s in signoff-top-8 on twelve busy cores | runs/signoff-top-3, runs/signoff-lane-6, runs/signoff-top-8 |
-| Coverage, lines and branches | 90% each | 98.6%, 97.1% (partition's bench 99.7%, 97.1%) | runs/coverage-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20 (the same survivors again in signoff-top-8); partition 26 of 30, 19 of 20 | runs/mutants-5, runs/signoff-top-8, runs/mutants-4 |
+| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | runs/bench-7, runs/signoff-top-9 |
+| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | runs/bench-7, runs/signoff-top-9 |
+| Bench runs | all pass, under 40 s together | 7 of 7 pass, 63.8 s together (78.3 s in bench-6, 120.5 s in signoff-top-8); 71.7 s in signoff-top-9 on ten busy cores | runs/bench-7, runs/signoff-top-9 |
+| Coverage, lines and branches | 90% each | 98.2%, 96.9% | runs/signoff-top-9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; partition 26 of 30, 19 of 20 | runs/signoff-top-9, runs/mutants-4 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
 | Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
@@ -50,7 +50,7 @@ These were found by the models, the bench, probes of the bench or reading, and a
 - The page manager's SRAMs stand in the strip with logic on both sides, and clock and signal nets run from one side of the descriptor to the other (12 and 236 in route-11), round it once routed, since Metal4 and Metal5 are closed over it. In route-10 the 60 um channel between the descriptor and the page table filled up (its rows 68% full after placement, 90% after the clock tree, 99% after the repairs at global routing) and its ECO did not converge (runs/route-10). With a 100 um channel (route-11) the rows are 64%, 79% and 83% full, but the nets that run round the descriptor's east end meet ten of the clock tree's sg13g2_buf_16 at its northeast corner, where 118 of route-11's 153 router markers lie, and its worst setup path (-0.56 ns) has a write arbiter sg13g2_a22oi_1 south of the descriptor drive a gate 470 um away north of the page table, along the SRAMs' west side (3.66 ns; runs/route-11). A last fix stage on route-11's routed database, which emptied the rows under the markers and buffered those drivers, moved the markers to both ends of the descriptor (93) rather than removing them and stopped in detailed routing (runs/route-12), so the cure is at placement.
 - `flow/gds.py` writes the time into each GDS, so a rebuilt partition GDS no longer matches the one its sign-off run passed, and the top's lvs, drc and levels then fail (signoff-top-6).
 - The ECO's incremental routing sent five new repeater nets of route-9 along the page table's east edge over its Metal4 supply pins (40 markers); `flow/reroute.tcl` routes such nets again after the ECO and left none, but the cause in the ECO is not removed.
-- Top mutants 19, 94, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports.
+- Top mutants 19, 97 and 107 and partition mutants 16 and 31 survive without an analysis that shows them to be invisible at the ports (94 is caught since the bench of bench-7, signoff-top-9).
 - A second ECO round on a copy of route-6 cut the router's markers from 356 to 147 but moved setup only from -1.00 to -0.94 ns (runs/route-6). One was added to the top's flow for route-9's electrical misses (commit 5c9a321) and withdrawn before its first use (ed4d819), when route-10's ECO showed a placement problem that another round cannot undo; it is not in the flow.
 
 ## Documents
