@@ -495,3 +495,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 76 shorts in routing, 16 spacing misses in drc, 13 lvs shorts
      - 54,051 cells, buffers and ties aside; 81.84 mW at typ; mutants 26 of 30 and 18 of 20
+   * - :doc:`signoff-lane-11`
+     - c649e45
+     - ddc_lane
+     - whole sign-off run of route-7's partition with the bench of bench-7: SIGNOFF FAIL on mutants (25 of 30)
+     - +0.086 (func, slow)
+     - +0.019
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 16,229 / 14,970 cells; 9.478 mW at typ
