@@ -504,3 +504,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc, lvs and routing pass)
      - 16,229 / 14,970 cells; 9.478 mW at typ
+   * - :doc:`signoff-lane-12`
+     - c649e45
+     - ddc_lane
+     - whole sign-off run of route-7's partition at 6c7be6d: SIGNOFF PASS
+     - +0.086 (func, slow)
+     - +0.019
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 16,229 / 14,970 cells; 9.478 mW at typ; mutants 26 of 30 and 19 of 20

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_lane routed: SRAMs on the north and south edges, lane logic in the west, core logic and ports in the east](doc/images/ddc_lane_routed.png)
 
-The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10, at commit a91569e). The top's route-9 (on that partition, RTL before c649e45) was routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed twice since, each time with its reason (see below). The second change (commit c649e45, for signoff-top-6's two worst setup paths, proved equivalent) came after route-9: on it the bench, coverage and mutants pass again (signoff-top-7). Its first rebuild, route-10, overfilled the channel between the page manager's SRAMs and was stopped in its ECO; route-11, with a 100 um channel there, reached GDS at -0.56 ns setup on 12 endpoints and -0.10 ns hold on 2 in the flow's own final timing, with 153 router markers left at the descriptor SRAM's northeast corner (runs/route-11). Its whole sign-off run, signoff-top-8 (commit 95d8a76), ended SIGNOFF FAIL: the two paths that c649e45 was made for no longer miss, bench, coverage, gatesim, mutants, rtl, power and ir pass, but setup misses by 0.582 ns on 10 endpoints in the write arbiter, hold by 0.154 ns on 5 at fast, routing, drc and lvs fail on the reroute's markers, and levels fails because the partition's own run predates c649e45 (runs/signoff-top-8). Figures below that name route-9 and signoff-top-6 are on the RTL before c649e45.
+The design is not signed off. The partition (route-7) is routed to GDS with no DRC marker at 52.8% utilisation, and its whole sign-off run ended SIGNOFF PASS (signoff-lane-10 at commit a91569e, and signoff-lane-12 at 6c7be6d). The top's route-9 (on that partition, RTL before c649e45) was routed to GDS with no router marker; its whole sign-off run (signoff-top-6, at commit cdd5cf3) passes routing, gatesim (all 14 runs, the final netlist's included), mutants, rtl, power, ir, hold at every corner and the rest of the timing checks but four. The run's verdict is SIGNOFF FAIL. The top misses setup by 0.464 ns on 5 endpoints (logic depth in the aligner), with 4 register clock pins over the clock slew limit, 4 slew and 1 capacitance misses at the slow corner, 3 antenna nets and a cell count over its limit. Its lvs, levels and drc failed at the partition, because make had written the partition's GDS again with a new time stamp; with the GDS restored to the bytes that signoff-lane-10 passed, a run of those three checks passed all of them (signoff-top-6b in runs/signoff-top-6): the kit's deck finds nothing in the top. Every open item is in `signoff/pending`. The RTL was frozen at commit ea5ddd9 and changed twice since, each time with its reason (see below). The second change (commit c649e45, for signoff-top-6's two worst setup paths, proved equivalent) came after route-9: on it the bench, coverage and mutants pass again (signoff-top-7). Its first rebuild, route-10, overfilled the channel between the page manager's SRAMs and was stopped in its ECO; route-11, with a 100 um channel there, reached GDS at -0.56 ns setup on 12 endpoints and -0.10 ns hold on 2 in the flow's own final timing, with 153 router markers left at the descriptor SRAM's northeast corner (runs/route-11). Its whole sign-off run, signoff-top-8 (commit 95d8a76), ended SIGNOFF FAIL: the two paths that c649e45 was made for no longer miss, bench, coverage, gatesim, mutants, rtl, power and ir pass, but setup misses by 0.582 ns on 10 endpoints in the write arbiter, hold by 0.154 ns on 5 at fast, routing, drc and lvs fail on the reroute's markers, and levels fails because the partition's own run predates c649e45 (runs/signoff-top-8). With the cheaper bench of bench-7 (the seven runs in 63.8 s, against 120.5 s), the top's whole run signoff-top-9 (commit 116643a) on the same layout ends SIGNOFF OPEN: every failing item is on the pending list, and mutants catch 26 of 30 and 18 of 20. The partition's whole run at commit 6c7be6d, signoff-lane-12, ends SIGNOFF PASS, and with it the top's levels check passes (runs/signoff-lane-12). Mutants now run in CI. Figures below that name route-9 and signoff-top-6 are on the RTL before c649e45.
 
 ## Targets and results
 
@@ -14,10 +14,10 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | runs/bench-7, runs/signoff-top-9 |
 | Bench runs | all pass, under 40 s together | 7 of 7 pass, 63.8 s together (78.3 s in bench-6, 120.5 s in signoff-top-8); 71.7 s in signoff-top-9 on ten busy cores | runs/bench-7, runs/signoff-top-9 |
 | Coverage, lines and branches | 90% each | 98.2%, 96.9% | runs/signoff-top-9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; partition 26 of 30, 19 of 20 | runs/signoff-top-9, runs/mutants-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; partition 26 of 30, 19 of 20 | runs/signoff-top-9, runs/signoff-lane-12 |
 | core_clk, placed, slow corner | WNS -0.48 ns or better | +0.01 ns partition, +0.02 ns top | runs/route-1 |
 | core_clk setup and hold, partition routed and extracted | 0 ns | -0.36 ns before the ECO; after it +0.008 ns setup and +0.031 ns hold in sign-off, 0.00 and +0.03 ns in the flow | runs/route-5, runs/signoff-lane-5 |
-| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-10 |
+| Partition DRC, antennas, LVS | clean | DRC, antennas, LVS, routing pass; SIGNOFF PASS | runs/signoff-lane-12 |
 | core_clk setup, top after clock tree | 0 ns | -0.05 ns (1 endpoint) after the tree, -2.20 ns (25) after global routing, its repair and the antenna repair (route-9 on the earlier RTL: -0.17 ns, -0.11 ns) | runs/route-11, runs/route-9 |
 | core_clk setup and hold, top routed and extracted | 0 ns | route-11: -2.34 ns before the ECO; after it -0.582 ns setup on 10 endpoints (func, slow) and -0.154 ns hold on 5 (fast) in sign-off (signoff-top-8). Route-9 (earlier RTL): -0.464 ns setup at 5 endpoints, hold met at every corner in sign-off | runs/route-11, runs/route-9, runs/signoff-top-6 |
 | Top DRC, LVS | clean | route-11: 164 router markers after detailed routing, 387 after the ECO, 153 after the reroute, most at the descriptor SRAM's northeast corner. Route-9: 113, 40, 0; sign-off's routing, drc (the kit's deck, density not checked) and lvs passed on route-9 and fail on route-11 | runs/route-11, runs/route-9, runs/signoff-top-6, runs/signoff-top-8 |
@@ -30,7 +30,7 @@ The design is not signed off. The partition (route-7) is routed to GDS with no D
 | Cells, top | estimate 17,000, limit 34,000 x 1.5 | 54,051 at NUM_GROUPS 16, buffers and ties aside | runs/signoff-top-8 |
 | Gray buses, inside the partition | 8 ns, 1.5 ns spread | latest 2.13 ns, spread 0.35 ns at slow; 0.88 ns, 0.15 ns at fast | runs/route-7 (`scripts/gray_skew.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138% partition, 1.650% top, 1.788% summed; VSS 0.198%, 0.714%, 0.912% | runs/route-11 (`scripts/ir_drop.sh`) |
-| Power, typical corner, run workload | none | 9.48 mW partition; 81.89 mW for the top with its four partitions | runs/signoff-lane-10, runs/signoff-top-8 |
+| Power, typical corner, run workload | none | 9.48 mW partition; 81.84 mW for the top with its four partitions | runs/signoff-lane-12, runs/signoff-top-9 |
 
 Every miss stands in `signoff/pending` with its figure.
 
