@@ -35,6 +35,7 @@ pending row that it no longer needed:
 
    fail pending/*: nothing fails under the pending row ddc_top:levels: remove the row
 
-The row was removed. The partition's figures replace those of
+The row was removed, and at commit d75a3c6 the same check
+(``--only levels,lock,design``, out folder ``top16lv``) passes. The partition's figures replace those of
 signoff-lane-10 in ``runs/signoff.csv``; only the bench's pool snapshots
 changed.
