@@ -86,4 +86,4 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top (twelve jobs), the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. The top's mutants draw over every module, the partition's included. In a fresh clone with an empty HOME, on ten of the machine's cores beside a sign-off run on the other five, CI passed 7 of 7 in 20 min 46 s at commit 9633b34, the mutation check taking 1,245 s of it (21 min 55 s at 5f9bf7e, before the change to run vc3).
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top (twelve jobs), the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. The top's mutants draw over every module, the partition's included. In a fresh clone with an empty HOME on the whole machine (15 cores), CI passed 7 of 7 in 18 min 18 s at commit 2eeca6f, the mutation check taking 1,096 s of it. On ten cores beside a sign-off run it took 20 min 46 s at 9633b34.
