@@ -56,6 +56,11 @@ for cell in result.each_cell():
         print(f"gds: orphan cell {cell.name}")
         errors += 1
 
-result.write(out_file)
+# The GDS header and each structure carry a time stamp, which is written as
+# zero, so that a GDS rebuilt from the same database is byte-identical.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"gds: wrote {out_file} with {errors} errors")
 sys.exit(1 if errors else 0)
