@@ -187,6 +187,11 @@ Address  Register         Type Fields
 ``g`` is a group number below ``NUM_GROUPS`` and ``m`` a member number
 ``{lane[1:0], local[5:0]}``. Local member 63 does not exist.
 
+The reserve in FREE_PAGES is the number of paged members of the enabled
+groups, counted from their markers over windows of 500 us, so a listed or
+removed member shows in it at most 1 ms after the command applies. The free
+page count is never above 112.
+
 Commands
 ~~~~~~~~
 

@@ -106,9 +106,38 @@ a core of 1601.28 x 718.20 um, which is 1.15 mm2, and a partition of
 1621.44 x 740.88 um (1.20 mm2). The 64x64 is 784.48 um long, so a partition
 never gets narrower than 800 um (R8).
 
-The top's die is 3629.76 x 3107.16 um (11.28 mm2). The northeast corner, a
-fifth of the width by a quarter of the height (x from 2903.8, y from
-2330.4), is kept free of cells and wires on every layer, with a 10 um halo.
+The top's die is 3631.20 x 3107.16 um (11.28 mm2), the outline set at RTL
+freeze, which a new floorplan may shrink but never grow. The northeast
+corner, a fifth of the width by a quarter of the height (x from 2904.96, y
+from 2330.37), is kept free of cells and wires on every layer, with a 10 um
+halo.
+
+The top's floorplan follows the nets between its units and macros. The
+counts below are nets of the placed netlist of route-13 that join two units
+or a unit and a macro (a net is counted once for each pair that it joins).
+Registers keep their unit's name, and each other cell takes the unit of most
+of its neighbours (``scripts/unit_png.py``, which also draws the placement
+picture).
+
+==================================== ====== ====================================
+Between                              Nets   Consequence
+==================================== ====== ====================================
+``lcas_ctrl`` and ``page_mgr``       1,437  one core cluster of the three units
+``aligner`` and ``lcas_ctrl``        1,428
+``aligner`` and ``page_mgr``         789
+each pool bank and its registers     350    registers in the pair's pin channel
+``page_mgr`` and the pool registers  339    page manager central to the pool
+``page_mgr`` and the descriptor      237    page manager at the SRAMs' pins
+``page_mgr`` and ``write_arb``       139
+each partition and ``write_arb``     95     arbiter inputs at each port band
+``page_mgr`` and the page table      94
+==================================== ====== ====================================
+
+The write arbiter is the only unit that talks to every partition, and each
+of its four input stages sits at its partition's port band. Everything else
+meets in the page manager, which is joined to the LCAS control, the aligner,
+the pool and its own two SRAMs, so the SRAMs stand where nothing but the
+page manager needs to reach them.
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +149,17 @@ fifth of the width by a quarter of the height (x from 2903.8, y from
      - West column at x = 10.08, lane 0 at the north, 40.32 um channels
      - 4 x 740.88 + 3 x 40.32 = 3084.5 um of the 3084.5 um core height
    * - Top strip
-     - Between the partitions and the pool column, 1154.5 um wide, sized
-       for the top's cells at 55% density and the page manager SRAMs with
-       a 60 um channel between them
-     - Holds ``write_arb``, ``page_mgr``, the ``aligner`` and its staging
-       buffer, ``lcas_ctrl`` and ``reg_if``
+     - Between the partitions and the pool column, 1154.8 um wide (the
+       die-area goal's width less the partition column and the pool column)
+     - The top's cells (1,182,682 um2 after synthesis) grown by 1.15 take
+       53% of the strip's rows, checked by the floorplan script against 55%
    * - Page manager SRAMs
-     - One above the other at the strip's west edge (x = 1681.9), the
-       descriptor mirrored at y = 1243.8 and the page table at y = 1462.3,
-       pins facing each other across a 100 um channel, in the gap between
-       the port bands of partitions 1 and 2
-     - 118.78 + 99.7 + 118.78 = 337.3 um in a gap of 363 um, and 596.48 um
-       of the strip's width, which leaves 537 um open to the east
+     - On the strip's south edge, side by side and mirrored so that their
+       pins face north, the descriptor against the pool column's halo
+       (x = 2220.0) and the page table 40 um west of it (x = 1943.0), both
+       at y = 11.55
+     - 236.8 + 40 + 596.48 = 873.3 um of the strip's width. The 40 um gap
+       takes ``core_clk`` from its pin
    * - Pool banks 0 to 5
      - East edge from x = 2836.6, three pairs, the lower bank of each pair
        mirrored to face a pin channel of 80 um (88 um for the middle pair,
@@ -139,38 +167,39 @@ fifth of the width by a quarter of the height (x from 2903.8, y from
      - 2836.6 + 784.48 = 3621.1 um, the core's east edge, and the column
        ends at y = 2318.9, below the keep-out's halo at 2320.4
    * - Pool banks 6 and 7
-     - A pair on the north edge above the strip, x from 1930.6 to 2715.0
-     - A 120 um corridor to the pool column's x, and 179 um to the
-       keep-out's halo
+     - A pair on the north edge, x from 2011.2 to 2795.7
+     - 99.2 um to the keep-out's halo, the corridor by which the pool
+       column and the strip reach the pair's east mouth
 
-Each partition's ports leave its east edge in one band about 420 um high
-(y = 20 to 440 inside the partition), so the strip's west side has a gap of
-about 360 um between the bands of two partitions where no partition bus
-runs east. The descriptor and the page table stand in the gap nearest the
-die's middle, one above the other, so that the page manager's logic lies in
-their channel and east of it and the rest of the strip stays whole. In
-route-6 they stood turned R90 at the strip's west edge in front of
-partitions 1 and 2, whose buses crossed them on Metal5 and shorted. In
-route-7 they lay side by side across three quarters of the strip and split
-the LCAS control, whose group-select wires crossed them. In route-10 their
-channel was 60 um: its rows were 68% full after placement, 90% after the
-clock tree and 99% after the repairs at global routing, and legalisation
-moved cells across the descriptor, whose nets then went round it. The
-channel is now 100 um, while the strip keeps the width that it had for
-60 um, since a wider die moved the pool's pin channels and global routing
-overflowed there (route-10 experiment). With the 100 um channel, global
-routing ended with 5 overflows at the west mouth of the middle pool pair's
-pin channel (the same experiment), and that channel is now 8 um wider.
+Nothing lies south of the page manager SRAMs, so no other unit's nets or
+clock wires pass round them, and their pins open onto the page manager's
+own rows. In route-9 to route-11 they stood in the strip's middle with logic
+on both sides: the write arbiter's nets and the clock tree's buffers ran
+round the descriptor's east end, and the router's markers, the worst setup
+path (an sg13g2_a22oi_1 driving 470 um round the descriptor) and the slew
+misses all lay there. In route-6 they stood turned R90 at the strip's west
+edge in front of partitions 1 and 2, whose buses crossed them on Metal5 and
+shorted.
+
+The partitions' buses leave their east edges in bands about 420 um high
+(y = 20 to 440 inside the partition). The write arbiter's input stage for
+each partition lies at its band, and its merged stream runs south-east to
+the page manager. The LCAS control and the aligner sit between the page
+manager and the partitions, with the aligner's staging buffer north of the
+page manager toward the middle pool pair, whose pin channel carries the
+deframer link and its skid buffer to the east edge. The register port and
+the test pins enter on the south edge west of the page table, and
+``core_clk`` between the two SRAMs.
 
 In each pool pair both banks face the pin channel, which holds their input
-registers and read capture registers. The north pair stands one corridor's
-width west of the pool column, so its pin channel opens at both ends and its
-nets reach the strip and the pool column without crossing a bank. In route-6
-the pair was flush with the keep-out, its channel opened only to the west,
-and about 300 nets crossed bank 6. The deframer link leaves through the
-middle pair's pin channel to the east edge, and its skid buffer sits beside
-the pins. ``core_clk`` enters at the middle of the strip's south edge, which
-is the shortest reach to every partition port and bank.
+registers and read capture registers. The north pair stands 99.2 um from the
+keep-out's halo, so its pin channel opens at both ends. In route-6 the pair
+was flush with the keep-out, its channel opened only to the west, and about
+300 nets crossed bank 6. Between partition 0 and the north pair lie 379.7 um
+of rows that only lane 0's arbiter input stage and the nets into the pair's
+west mouth use. This is wider than the 100 um that a plain channel may be,
+and it stays open: closing it moves the pair against lane 0's port band or
+the keep-out, and the die-area goal leaves no width to give up.
 
 Inside a partition the Telecom bus and ``lane_clk`` enter on the west edge
 and the lane logic fills the west part. The two-port SRAM is placed mirrored
@@ -198,9 +227,42 @@ Clock tree plan
 ~~~~~~~~~~~~~~~
 
 ``core_clk`` may take at most 5.1 ns from the ``ddc_top`` port to any sink,
-with at most 0.8 ns of skew across both levels. We plan 1.6 ns inside each
-partition from its port and 3.3 ns at the top to the partition ports, which is
-4.9 ns, and we balance the top's sinks to the partition sinks.
+with at most 0.8 ns of skew across both levels. Inside each partition the
+tree takes 0.99 to 1.32 ns from its port to its registers at the slow corner
+(the min and max clock tree paths of route-7's slow timing view). The top's
+tree is built for one window of 0.8 ns that every sink group lands in, and
+the windows below are those of the slow corner, from the block port.
+
+============================== ======= ================ =====================================
+Sink group                     Sinks   Window (ns)      Built by
+============================== ======= ================ =====================================
+Top registers                  12,614  3.8 to 4.6       tree builder, leaves of at most eight
+                                                        sinks, long leaves split by place
+Gated branches                 in the  3.8 to 4.6       buffers ahead of the gate until its
+                               above                    earliest register is within 0.7 ns
+                                                        of the latest top register
+Partition registers, each of   1,460   3.8 to 4.6       buffers ahead of the partition's
+the four partitions                    (port 2.8 to     ``core_clk`` port until its registers
+                                       3.3)             are within 0.7 ns of the latest top
+                                                        register
+Pool banks (eight 1024x64)     8       3.0 to 4.6       macro clusters of the tree builder;
+                                                        early is allowed, late is not
+Page manager SRAMs             2       3.8 to 4.6       as the top registers
+Deframer link registers (R15)  39      3.8 to 4.2       an early branch tapped from the tree,
+                                                        and their clock gate hung higher in
+                                                        the tree where it is too late
+``reg_clk`` registers          75      spread at most   a tree of its own from the south edge
+                                       0.6
+============================== ======= ================ =====================================
+
+The window ends 0.5 ns below the insertion limit. That margin is for what
+routing and extraction add to the tree, which in route-11 was 0.75 ns at
+the latest register. Most of that came from clock wires detoured round the
+descriptor SRAM when it stood in the strip's middle, so the floorplan's
+first job for the tree is to leave it no macro to go round. The tree is
+checked with ``scripts/clock_tree.sh`` after the tree stage, after global
+routing and on the final extracted database, at both corners. Neither the
+ECO's repairs nor hold repair put buffers on a clock net.
 
 The deframer link's registers are the exception (R15). Its output budget
 counts from the clock edge at the block port, so the launch latency is part of
@@ -212,12 +274,10 @@ the path. These registers get their own early branch:
    with 5% late derate      5.045 / 1.05               = 4.805 ns
    early branch latency     at most                      4.2 ns
    left for clock-to-output, buffer and wire            0.6 ns (est.)
-   lower bound from skew    4.9 - 0.8                  = 4.1 ns
+   lower bound from skew    4.6 - 0.8                  = 3.8 ns
 
-The link registers therefore sit between 4.1 and 4.2 ns, and every other sink
-between 4.2 and 4.9 ns. The aligner's path into the skid buffer loses up to
-0.8 ns to this skew, which a single register-to-register run across the pool
-pair can afford.
+The aligner's path into the skid buffer loses up to 0.8 ns to this skew,
+which a single register-to-register run across the pool pair can afford.
 
 ``lane_clk`` may take at most 2.7 ns from the partition port to any sink, with
 at most 0.5 ns of skew inside the partition. Each ``lane_clk<i>`` pin of the
@@ -555,8 +615,12 @@ group and of the group of the add, also when that group is still disabled:
                  = 0                               otherwise
 
 and refuses an add (reason 2) when the sum, the new member included, exceeds
-112. ``FREE_PAGES[15:8]`` shows the reserve, which is the number of paged
-members of the enabled groups. Adding a member can change which member is
+112. A listing counts in admission at once, so that the next add sees it.
+``FREE_PAGES[15:8]`` shows the reserve, the number of paged members of the
+enabled groups, counted from their markers over windows of 500 us. It is a
+status figure and takes no part in admission, so a member that is listed or
+removed shows in it by the end of the window after its listing or removal,
+at most 1 ms later. Adding a member can change which member is
 slowest, so the leads of the whole group are taken as they would be with the
 new member.
 
@@ -953,12 +1017,15 @@ each covers:
        skew, equal pointers on lane 0, one member per lane a multiframe
        ahead; a 60 us stall pushes the leading members out of their rings,
        and they must return once their chains drain; the leaders' pages and
-       free pages over 3.8 ms of full load after it; group starts and an
-       LCAS add posted around the leader's N2; a paged member removed from
-       a running group with the add and added again, its pages back on the
-       free list; 30 paged members in an enabled group and paged adds to a
-       disabled group, refused at the 27th
-     - R2, R4, R12, R13, R14
+       free pages over 3.8 ms of full load after it; group starts around
+       the leader's N2, and LCAS adds posted just after it and just before
+       it; a paged member removed from a running group with the add and
+       added again, its pages back on the free list and the reserve at five
+       at once; a pointer jump on a VC-12 member, whose group alone loses
+       alignment; 30 paged members in an enabled group and paged adds to a
+       disabled group, refused at the 27th, and then both groups running
+       past a page time with no loss of alignment
+     - R2, R4, R10, R12, R13, R14
    * - ``vc3``
      - VC-3 groups within and across lanes, a mixed TUG-3 lane, random
        ``dfr_ready`` and parity errors; a 30 us stall, after which rounds
@@ -975,9 +1042,10 @@ each covers:
        and the pool balanced after it, and added again
      - R5, R6, R11, R14
    * - ``resets``
-     - each lane reset alone in mid-traffic, the remove of a member whose lane
-       has failed, a register reset while a read waits for its acknowledge,
-       an access in the first cycle after each reset
+     - each lane reset alone in mid-traffic, each with its own lane alarm
+       and loss of alignment before the round limit, the remove of a member
+       whose lane has failed, a register reset while a read waits for its
+       acknowledge, an access in the first cycle after each reset
      - R7, R11
    * - ``core_reset``
      - core reset in mid-traffic, an access in the first cycle after it, and
@@ -985,19 +1053,52 @@ each covers:
        delay of lane 0 that must stay in its ring
      - R7
    * - ``errors``
-     - pool exhaustion in group 5, a 56 us path jump on one lane (continuity error),
+     - pool exhaustion in group 5, whose pages come back while it is still
+       enabled, with group 0 in its rings and running on, and ``FREE_PAGES``
+       never above 112; a 56 us path jump on one lane (continuity error),
        loss of alignment by the round limit, remove of a member that stopped
        sending with filler rounds up to the boundary, loss of multiframe
      - R2, R10, R11
 
+Each reset alone in mid-traffic, and the access in the first cycle after it:
+
+================= ============== ================================================
+Reset             Run            First access
+================= ============== ================================================
+``lane_rst_n0``   ``resets``     ``LANE_STATUS`` of lane 0
+``lane_rst_n1``   ``resets``     ``LANE_STATUS`` of lane 1
+``lane_rst_n2``   ``resets``     ``LANE_STATUS`` of lane 2
+``lane_rst_n3``   ``resets``     ``STATUS``, then ``LANE_STATUS`` of lane 3
+``core_rst_n``    ``core_reset`` ``STATUS``, which must show init done
+``reg_rst_n``     ``resets``     a write of ``IRQ_ENABLE``, read back, twice
+                                 (core clock running and stopped)
+================= ============== ================================================
+
 The remove at a page end and at an offset-63 write (R6) is aimed from the
-Telecom bus to the word. Whether the grant of that write is still in flight
-when the splice starts depends on the few cycles between the last round
-before the boundary and the splice, which this specification does not give,
-so the bench does not aim at it, and a design whose splice does not wait for
-the member's grants and releases still passes every run. The R14 command
-check covers an add posted just after the leader's N2, and not one posted
-just before it.
+Telecom bus to the word. The grant of that write cannot be aimed at the
+splice from the ports. The LCAS control, and the aligner after a loss of
+alignment, splice a member only after its lane has acknowledged the disarm,
+which stops the member's words at once, so the member's last word has
+reached the page manager long before the splice (770 ns, about 80 core
+cycles, in run ``lcas``), and a grant is in flight for five cycles at most.
+A copy of the design whose splice does not wait passed run ``lcas`` with the
+offset-63 write moved in 26 steps from 12 ns to 1.56 us after the slowest
+member's last word. The race is covered by both models only.
+
+The reserve read just after member 210's add in run ``vc12`` may be four
+or five, since the field is counted over 500 us windows (Capacity and
+admission), and the read after the stall, more than 1 ms later, must be
+five. A grant that finds the pool empty
+makes its own member's group lose alignment, and admission keeps no page of
+one group from another, so run ``errors`` expects a group to run on through
+another group's pool exhaustion only while its members stay in their rings.
+
+The bench's warm-up and brisk clocks are outside this specification. Brisk
+mode (lanes at 14 ns, core at 5 ns) leaves 2.8 core cycles for each lane
+byte instead of 5.33, and a lane's assembler takes three for a payload byte
+and one more for each word, so a full VC-12 or VC-4 lane overflows its
+elastic buffer there. The bench enables a group in brisk mode only while
+every lane carries at most two thirds of what brisk mode allows.
 
 Findings that no simulation covers are checked in the flow: R8 and R9 by the
 floorplan and power grid checks, and R15 by the top's clock tree report,

@@ -54,6 +54,77 @@ foreach flop $early_flops {
 }
 puts [format "early_branch: %d deframer output registers, latest clock arrival %.3f ns" [llength $early_flops] $latest]
 
+# Clock gates ahead of the registers
+# A gated register can only be tapped below its gate, and in route-13 the
+# skid buffer's gate itself passed the clock at 3.92 ns, too late for the
+# two levels of a branch. Such a gate is hung from a tree net higher up,
+# early enough to bring the latest register to the target, on a net that
+# can take one more load within the fanout limit of 8.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set moved_gates {}
+foreach flop $early_flops {
+    set net [[$flop findITerm CLK] getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            set gate $inst
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {$gate eq "" || $gate in $moved_gates || $latest <= $early_insertion} continue
+    lappend moved_gates $gate
+    set gate_clock [$gate findITerm CLK]
+    set gate_arrival [slow_arrival [$gate getName]/CLK]
+    set wanted [expr {$gate_arrival - ($latest - $early_insertion) - 0.05}]
+    set net [$gate_clock getNet]
+    set target ""
+    while {$net ne "NULL"} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+        set upstream [clock_driver $net]
+        set loads [expr {[llength [$net getITerms]] - ($upstream eq "" ? 0 : 1)}]
+        if {$upstream eq ""} break
+        set arrival [slow_arrival [[$upstream getInst] getName]/[[$upstream getMTerm] getName]]
+        if {$arrival ne "" && $arrival <= $wanted && $loads < 8} {
+            set target $net
+            break
+        }
+    }
+    if {$target eq ""} {
+        puts "early_branch: no earlier tree net for [$gate getName]"
+        continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect $target
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach other $early_flops {
+        set arrival [slow_arrival [$other getName]/CLK]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    puts [format "early_branch: %s hung from %s, latest clock arrival now %.3f ns" [$gate getName] [$target getName] $latest]
+}
+
 if {[llength $early_flops] > 0 && $latest > $early_insertion} {
     # Tap point
     # The tree is followed up from the first register toward the root. The

@@ -66,36 +66,30 @@ lassign [size_of $page_table] page_table_width page_table_height
 
 # Outline
 # The partitions stack in the west column with 40 um channels, which sets
-# the height. Each pool pair is two banks facing an 80 um pin channel,
-# which carries both banks' data west on Metal3 and Metal5 (with 60 um, the
-# channels overflowed by 513 in global routing, route-1). The
-# strip between the partitions and the pool column is sized from the
-# measured cell area at 55% density and the two page manager SRAMs that it
-# also holds, below the north pair of banks, and is never under 576 um.
+# the height. The width is the specification's die-area goal. Each pool
+# pair is two banks facing an 80 um pin channel, which carries both banks'
+# data west on Metal3 and Metal5 (with 60 um, the channels overflowed by 513
+# in global routing, route-1). The strip between the partitions and the pool
+# column takes the rest of the width and must hold the top's cells at 55%
+# density, with the page manager SRAMs and their halos beside them.
 set margin_x 10.08
 set margin_y 11.34
 set channel 40.32
 set pin_channel 80.0
 set halo 10.0
+set die_width 3631.20
 set pair_height [expr {2 * $bank_height + $pin_channel}]
 set die_height [expr {2 * $margin_y + 4 * $lane_height + 3 * $channel}]
-set strip_height [expr {$die_height - 2 * $margin_y - $pair_height - 2 * $halo}]
-# The strip's width is sized as for a 60 um channel between the page
-# manager SRAMs, although the channel is now 100 um (below): with the strip
-# sized for the wider stack the die grew by 10.56 um, and global routing
-# overflowed by 413 in the pool's pin channels, which had moved with it
-# (route-10 experiment).
-set manager_channel 100.0
-set sizing_channel 60.0
-set manager_width [expr {max($descriptor_width, $page_table_width) + 2 * $halo}]
-set manager_height [expr {$descriptor_height + $page_table_height + $manager_channel + 2 * $halo}]
-set sizing_height [expr {$descriptor_height + $page_table_height + $sizing_channel + 2 * $halo}]
-set strip_area [expr {$cell_area * 1.15 / 0.55 + $manager_width * $sizing_height}]
-set strip_width [expr {max(576.0, $strip_area / $strip_height)}]
-set die_width [expr {2 * $margin_x + $lane_width + $channel + $strip_width + $bank_width + $halo}]
-set die_width [expr {ceil($die_width / 0.48) * 0.48}]
 set die_height [expr {ceil($die_height / 0.42) * 0.42}]
-puts [format "floorplan: cells %.0f um2, strip %.1f um, die %.2f x %.2f um" $cell_area $strip_width $die_width $die_height]
+set strip_width [expr {$die_width - 2 * $margin_x - $lane_width - $channel - $bank_width - $halo}]
+set strip_height [expr {$die_height - 2 * $margin_y - $pair_height - 2 * $halo}]
+set manager_area [expr {($descriptor_width + $page_table_width + 4 * $halo) * ($descriptor_height + 2 * $halo)}]
+set strip_density [expr {$cell_area * 1.15 / ($strip_width * $strip_height - $manager_area)}]
+puts [format "floorplan: cells %.0f um2, strip %.1f um, density %.2f, die %.2f x %.2f um" \
+    $cell_area $strip_width $strip_density $die_width $die_height]
+if {$strip_density > 0.55} {
+    error "floorplan: the strip holds the top's cells at more than 55% density"
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -168,13 +162,14 @@ if {$pair_y - 2 * $halo > $keepout_ly - $halo} {
     error "floorplan: the pool column reaches the keep-out"
 }
 
-# Banks 6 and 7 pair on the north edge above the strip. The pair stands a
-# corridor's width west of the pool column, so that its pin channel opens
-# at both ends and its nets reach the pool column and the strip without
-# crossing a bank. Flush with the keep-out (route-6), the channel was open
-# only to the west, and the router took about 300 nets across bank 6.
-set corridor 120.0
-set north_x [expr {floor(($bank_x - $corridor - $bank_width) / 0.48) * 0.48}]
+# Banks 6 and 7 pair on the north edge above the strip, their east end
+# just under 100 um from the keep-out's halo, so that the corridor between
+# them carries the nets from the pool column and the strip to the pair's
+# east mouth and is no wider than a plain channel may be. Flush with the
+# keep-out (route-6), the pin channel opened only to the west, and the
+# router took about 300 nets across bank 6.
+set corridor 99.5
+set north_x [expr {ceil(($keepout_lx - $halo - $corridor - $bank_width) / 0.48) * 0.48}]
 set north_lower_y [expr {$core_uy - $pair_height}]
 place_macro -macro_name [[lindex $banks 6] getName] -location [list $north_x $north_lower_y] -orientation MX -exact
 place_macro -macro_name [[lindex $banks 7] getName] \
@@ -187,63 +182,24 @@ if {$north_x < $core_lx + $lane_width + $channel} {
 }
 
 # Page manager SRAMs
-# Each partition's ports leave its east edge in one band, so the strip's
-# west side has a gap between the bands of two partitions where no
-# partition bus runs east. The descriptor and the page table stand one
-# above the other at the strip's west edge, in the gap nearest the die's
-# middle, with their pins facing each other across a 100 um channel that
-# opens east into the strip. The descriptor below is mirrored, the page
-# table above is not. With a 60 um channel (route-10), its rows were 68%
-# full after placement, 90% after the clock tree and 99% after the repairs
-# at global routing, and legalisation moved 608 cells by more than 40 um,
-# many of them across the descriptor, whose nets then went round it. Turned R90 at the strip's west edge (route-6), they
-# stood in front of two partitions' buses, which crossed them on Metal5 and
-# shorted. Side by side across three quarters of the strip (route-7), they
-# split the LCAS control, whose group-select wires crossed them and missed
-# by several nanoseconds.
-set port_bands {}
-foreach inst $lanes {
-    set low {}
-    set high {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin_box [$iterm getBBox]
-        if {[$pin_box xMax] < [[$inst getBBox] xMax]} continue
-        set y [ord::dbu_to_microns [$pin_box yMin]]
-        if {$low eq "" || $y < $low} { set low $y }
-        if {$high eq "" || $y > $high} { set high $y }
-    }
-    lappend port_bands [list $low $high]
+# The descriptor and the page table stand side by side on the strip's south
+# edge, mirrored so that their pins face north into the page manager's
+# logic, with the descriptor against the pool column's halo. Nothing lies
+# south of them, so no other unit's nets or clock wires pass round them.
+# In the strip's middle (route-9 to route-11) they had logic on both sides,
+# and the nets and tree buffers that ran round the descriptor's east end
+# left the router's markers there. A 40 um gap between the two takes
+# core_clk from its pin on the south edge.
+set clock_gap 40.0
+set manager_y [expr {$core_ly + fmod(0.42 + 0.13 - fmod($descriptor_height, 0.42), 0.42)}]
+set descriptor_x [expr {floor(($bank_x - 2 * $halo - $descriptor_width) / 0.48) * 0.48}]
+place_macro -macro_name [$descriptor getName] -location [list $descriptor_x $manager_y] -orientation MX -exact
+set page_table_x [expr {floor(($descriptor_x - $clock_gap - $page_table_width) / 0.48) * 0.48}]
+place_macro -macro_name [$page_table getName] -location [list $page_table_x $manager_y] -orientation MX -exact
+if {$page_table_x < $core_lx + $lane_width + $channel + $halo} {
+    error "floorplan: the page manager SRAMs reach the partition column"
 }
-set die_middle [expr {($core_ly + $core_uy) / 2.0}]
-set gap {}
-foreach upper [lrange $port_bands 0 end-1] lower [lrange $port_bands 1 end] {
-    set gap_low [lindex $lower 1]
-    set gap_high [lindex $upper 0]
-    set gap_middle [expr {($gap_low + $gap_high) / 2.0}]
-    if {$gap eq "" || abs($gap_middle - $die_middle) < abs([lindex $gap 2] - $die_middle)} {
-        set gap [list $gap_low $gap_high $gap_middle]
-    }
-}
-lassign $gap gap_low gap_high gap_middle
-if {$gap_high - $gap_low < $manager_height} {
-    error "floorplan: the page manager SRAMs do not fit between the partition buses"
-}
-set strip_x [expr {round(($core_lx + $lane_width + $channel + $halo) / 0.48) * 0.48}]
-# The pins lie on the edge that faces the channel, 0.26 um high. Each
-# origin is set off the 0.42 um track grid so that a horizontal track runs
-# through the middle of every pin, or the router finds no pin on its grid
-# (DRT-0418): mirrored, the pins are on the top edge, unmirrored on the
-# bottom edge.
-set stack_low [expr {$gap_middle - ($manager_height - 2 * $halo) / 2.0}]
-set mirrored_offset [expr {fmod(0.42 + 0.13 - fmod($descriptor_height, 0.42), 0.42)}]
-set descriptor_y [expr {round($stack_low / 0.42) * 0.42 + $mirrored_offset}]
-place_macro -macro_name [$descriptor getName] -location [list $strip_x $descriptor_y] -orientation MX -exact
-set page_table_y [expr {round(($descriptor_y + $descriptor_height + $manager_channel) / 0.42) * 0.42 - 0.13}]
-place_macro -macro_name [$page_table getName] -location [list $strip_x $page_table_y] -orientation R0 -exact
-puts [format "floorplan: page manager SRAMs at y %.2f and %.2f, gap %.1f to %.1f um" \
-    $descriptor_y $page_table_y $gap_low $gap_high]
+puts [format "floorplan: descriptor at x %.2f, page table at x %.2f, y %.2f um" $descriptor_x $page_table_x $manager_y]
 
 # Rows around the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
@@ -289,9 +245,9 @@ foreach bterm [$block getBTerms] {
         lappend south_pins $name
     }
 }
-set strip_middle [expr {round(($core_lx + $lane_width + $channel + $bank_x) / 2.0 / 0.48) * 0.48}]
+set clock_x [expr {round(($page_table_x + $page_table_width + $descriptor_x) / 2.0 / 0.48) * 0.48}]
 # The pin's centre sits 0.5 um inside the die, so that all of it is inside.
-place_pin -pin_name core_clk -layer Metal2 -location [list $strip_middle 0.5] -pin_size {0.2 1.0}
+place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x 0.5] -pin_size {0.2 1.0}
 foreach pins $lane_pins index {0 1 2 3} {
     set low [expr {int($core_ly + (3 - $index) * ($lane_height + $channel))}]
     set high [expr {int($low + $lane_height)}]
@@ -302,7 +258,7 @@ set middle_channel [lindex $pair_channels 1]
 set_io_pin_constraint -pin_names $east_pins \
     -region right:[expr {int($middle - $middle_channel / 2.0)}]-[expr {int($middle + $middle_channel / 2.0)}]
 set_io_pin_constraint -pin_names $south_pins \
-    -region bottom:[expr {int($core_lx + $lane_width + $channel)}]-[expr {int($bank_x)}]
+    -region bottom:[expr {int($core_lx + $lane_width + $channel)}]-[expr {int($page_table_x - $halo)}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -corner_avoidance 20
 
 write_db $out/floorplan.odb

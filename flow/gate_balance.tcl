@@ -109,3 +109,73 @@ foreach inst [$block getInsts] {
         [$inst getName] [llength $sinks] $start_low $low $high $added]
 }
 puts "gate_balance: $delayed buffers ahead of clock gates"
+
+# Partition clock ports
+# Each partition's core_clk port is delayed the same way, so that its own
+# registers land in the top registers' window: their arrival is the port's
+# arrival plus the partition's internal insertion, which its slow Liberty
+# view gives as min and max clock tree paths. With no delay, partition 2's
+# earliest register led the top's by 0.13 ns after the tree and by 1.7 ns
+# after routing (route-11).
+proc internal_insertion {lib_path} {
+    set text [read [open $lib_path]]
+    set start [string first "pin(\"core_clk\")" $text]
+    if {$start < 0} {
+        error "gate_balance: no core_clk pin in $lib_path"
+    }
+    set insertion {}
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp -start $start $pattern $text -> value]} {
+            error "gate_balance: no $kind clock tree path on core_clk in $lib_path"
+        }
+        lappend insertion $value
+    }
+    return $insertion
+}
+
+lassign [internal_insertion $::env(LANE_VIEWS)/ddc_lane_slow.lib] inside_low inside_high
+set ported 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ddc_lane"} continue
+    set clock_pin [$inst findITerm core_clk]
+    set pin_name [$inst getName]/core_clk
+    set port_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set start_low [expr {$port_arrival + $inside_low}]
+    set low $start_low
+    # The buffers go just east of the partition's edge, in the top's rows.
+    set pin_box [$clock_pin getBBox]
+    set x [expr {[[$inst getBBox] xMax] + round(15.0 * [$block getDbUnitsPerMicron])}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set added 0
+    while {$low < $floor && $added < 16} {
+        set buffer [odb::dbInst_create $block $balance_master [$inst getName]_port_${added}_buffer]
+        set net [odb::dbNet_create $block [$inst getName]_port_$added]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm X] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+        estimate_parasitics -placement
+        set port_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        if {$port_arrival + $inside_high > $latest} {
+            set input [[$buffer findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr added -1
+            estimate_parasitics -placement
+            set port_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            break
+        }
+        set low [expr {$port_arrival + $inside_low}]
+    }
+    incr ported $added
+    puts [format "gate_balance: %s, registers from %.3f to %.3f ns, latest %.3f ns, %d buffers" \
+        [$inst getName] $start_low [expr {$port_arrival + $inside_low}] [expr {$port_arrival + $inside_high}] $added]
+}
+puts "gate_balance: $ported buffers ahead of partition clock ports"

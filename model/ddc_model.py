@@ -233,6 +233,34 @@ def admits(groups):
     return total + reserve <= POOL_PAGES, total, reserve
 
 
+def reserve_field(groups):
+    """FREE_PAGES[15:8]: the paged members of the enabled groups.
+
+    `groups` holds (delays, type, enabled) with the delays of the members
+    listed so far. A member counts from its listing, as its need does.
+    """
+    return sum(page_status(delays, mtype)[1] for delays, mtype, enabled in groups if enabled)
+
+
+# Core cycles the lane's assembler takes: three for a payload byte and one
+# more for each word of eight, and about 3.3 for each of a member's three
+# marker entries per multiframe.
+ASSEMBLER_CYCLES_PER_BYTE = 3 + 1 / 8
+MARKER_ENTRIES_PER_FRAME = {VC4: 3, VC3: 3, VC12: 0.75}
+
+
+def assembler_load(members, lane_ns=51.44, core_ns=9.645):
+    """Share of a lane's core cycles its assembler needs for armed members.
+
+    `members` maps a type to the number of armed members of that type on
+    the lane. Above 1 the elastic buffer overflows.
+    """
+    payload = sum(n * MULTIFRAME_BYTES[t] * 125000 / MULTIFRAME_NS[t] for t, n in members.items())
+    markers = sum(n * MARKER_ENTRIES_PER_FRAME[t] for t, n in members.items())
+    needed = payload * ASSEMBLER_CYCLES_PER_BYTE + markers * 10 / 3
+    return needed / (FRAME_BYTES * lane_ns / core_ns)
+
+
 # Decoder written from the interface description, used by the self-test
 def decode_member(lane, slot, count):
     mtype = lane.slot_type(slot)
@@ -365,6 +393,19 @@ def selftest():
     check(held[2] == 0 and paged == 2, "slowest member holds no page")
     check(admits([([0] * 63, VC12)] * 4)[0], "full VC-12 load fits without skew")
     check(not admits([([0, 3500000], VC4)])[0], "3.5 ms of VC-4 skew does not fit")
+
+    # A paged member counts in the reserve as soon as it is listed
+    leaders = [500000, 500000, 500000, 0]
+    before = reserve_field([(leaders, VC12, True)])
+    after = reserve_field([(leaders + [300000], VC12, True)])
+    check(before == 1 and after == 2, "listing a paged member raises the reserve at once")
+    check(reserve_field([([500000, 0], VC12, False)]) == 0, "a disabled group has no reserve")
+
+    # The specified clocks carry a full lane; the bench's brisk clocks do not
+    check(assembler_load({VC12: 63}) < 0.6, "full VC-12 lane at the specified clocks")
+    check(assembler_load({VC4: 1}) < 0.6, "VC-4 lane at the specified clocks")
+    check(assembler_load({VC12: 63}, 14.0, 5.0) > 1.0, "full VC-12 lane in brisk mode overflows")
+    check(assembler_load({VC12: 32}, 14.0, 5.0) < 0.6, "half a VC-12 lane fits in brisk mode")
 
     for text in failures:
         print("FAIL", text)

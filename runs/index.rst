@@ -513,3 +513,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc, lvs and routing pass)
      - 16,229 / 14,970 cells; 9.478 mW at typ; mutants 26 of 30 and 19 of 20
+   * - :doc:`bench-8`
+     - c649e45
+     - ddc_top
+     - ``signoff run --only lock,design,bench`` with directed tests for R10, R12, R14, the reserve field, pool exhaustion and resets
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 bench items pass, runs 57 s; mutant survivors traced to the ports

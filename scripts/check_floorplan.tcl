@@ -118,11 +118,10 @@ foreach inst $macros {
             }
             set expected [expr {$bank % 2 ? "R0" : "MX"}]
         }
-        ddc_top,RM_IHPSG13_1P_256x48* {
-            set expected MX
-        }
+        ddc_top,RM_IHPSG13_1P_256x48* -
         ddc_top,RM_IHPSG13_1P_256x16* {
-            set expected R0
+            set expected MX
+            if {abs($ly - $core_ly) > 0.5} { lappend problems "not on the south edge" }
         }
         default {
             set expected ""

@@ -129,6 +129,15 @@ module ddc_top_tb;
     $display("%0.3f us %s", $realtime / 1000.0, text);
   endfunction
 
+  // A miss that the rest of the run must not hide is reported at once and
+  // counted as an error at the end, so that the later checks still run.
+  string late_misses [$];
+
+  function automatic void fail_late(string text);
+    note($sformatf("MISS %s", text));
+    late_misses.push_back(text);
+  endfunction
+
   // Payload generator, the same as the reference model's
   function automatic logic [31:0] mix32(logic [31:0] value);
     logic [31:0] x;
@@ -369,6 +378,15 @@ module ddc_top_tb;
   bit brisk_mode;
   real brisk_lane_ns;
   real brisk_core_ns;
+
+  // Brisk mode leaves 2.8 core cycles for each lane byte, where the
+  // specified clocks leave 5.33. A lane's assembler takes three core cycles
+  // for every payload byte and one more for each word, so in brisk mode a
+  // lane overflows its elastic buffer above about 2,180 payload bytes a
+  // frame, and a full VC-12 lane (2,142 with its markers) or VC-4 lane
+  // (2,340) is beyond it. Groups are enabled in brisk mode only while every
+  // lane carries at most two thirds of that.
+  bit [31:0] group_on;
 
   // core_hold stops the core clock low, as a stopped clock upstream would
   bit core_hold;
@@ -1087,6 +1105,10 @@ module ddc_top_tb;
   // Commands
   logic [31:0] cmd_status;
 
+  // group's newest N2 label at posting and at scheduling
+  int cmd_posted_label;
+  int cmd_scheduled_label;
+
   task automatic wait_not_busy(input real limit_ns);
     real start;
     start = $realtime;
@@ -1126,7 +1148,9 @@ module ddc_top_tb;
     end
     reg_write(ADDR_CMD, {6'h0, 2'(op), 4'h0, 6'(seq), 6'(g), 8'(member)});
     posted = $realtime;
+    cmd_posted_label = g < GROUPS ? n2_label[g] : -1;
     wait_not_busy(4.0e6);
+    cmd_scheduled_label = g < GROUPS ? n2_label[g] : -1;
     note($sformatf("%s member %0d group %0d sequence %0d: status 0x%08x after %0.1f us",
                    op == OP_ADD ? "add" : op == OP_REMOVE ? "remove" : "command", member, g, seq, cmd_status,
                    ($realtime - posted) / 1000.0));
@@ -1232,8 +1256,29 @@ module ddc_top_tb;
     note($sformatf("member %0d locked, last MFI %0d", member_number(lane, slot), state[11:0]));
   endtask
 
+  function automatic int lane_bytes(int lane);
+    int bytes;
+    bytes = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!group_on[g]) continue;
+      for (int i = 0; i < sb_count[g]; i++)
+        if (sb_member[g][i] / 64 == lane)
+          bytes += sb_type[g] == VC4 ? 2340 : sb_type[g] == VC3 ? 756 : 34;
+    end
+    return bytes;
+  endfunction
+
   task automatic enable_group(input int g);
+    real limit;
     if (!brisk_mode) warm_end();
+    group_on[g] = 1'b1;
+    if (brisk_mode) begin
+      limit = 2.0 / 3.0 * FRAME_BYTES * brisk_lane_ns / brisk_core_ns / 3.125;
+      for (int i = 0; i < 4; i++)
+        if (lane_bytes(i) > limit)
+          fail($sformatf("lane %0d would carry %0d payload bytes a frame in brisk mode, at most %0.0f", i,
+                         lane_bytes(i), limit));
+    end
     sb_synced[g] = 1'b0;
     sb_resync_ok[g] = 1'b0;
     fifo_len[g] = 0;
@@ -1242,6 +1287,7 @@ module ddc_top_tb;
 
   // Words still on their way when the group stops are not checked
   task automatic disable_group(input int g);
+    group_on[g] = 1'b0;
     flow_groups[g] = 1'b0;
     sb_resync_ok[g] = 1'b1;
     reg_write(ADDR_GROUP_CTRL + 12'(g), 32'h0);
@@ -1451,6 +1497,7 @@ module ddc_top_tb;
 
   // Scoreboard drained and every listed group checked
   task automatic final_checks();
+    foreach (late_misses[i]) fail(late_misses[i]);
     for (int g = 0; g < GROUPS; g++) begin
       if (sb_words[g] > 0)
         note($sformatf("group %0d: %0d words, %0d rounds checked, %0d alignments, %0d words skipped in restarts",
@@ -1777,7 +1824,7 @@ module ddc_top_tb;
 
     if ($realtime - jump < 1.3e6) run_for(1.3e6 - ($realtime - jump));
     print_free_pages("admission_first");
-    reg_write(ADDR_GROUP_CTRL, 32'h1);
+    enable_group(0);
     command(OP_ADD, 0, 8, 4, 0, 1'b0, 0);
     accepted = 0;
     for (int k = 1; k <= 27; k++) begin
@@ -1786,7 +1833,21 @@ module ddc_top_tb;
     end
     $display("FIGURE admission_second_accepted %0d", accepted);
     print_free_pages("admission_second");
+
+    // both groups past a page time (1.88 ms), R12
+    enable_group(4);
+    wait_running(0, 4.0e6);
+    wait_running(4, 4.0e6);
+    flow_watch(0, 1'b1);
+    flow_watch(4, 1'b1);
+    run_for(1.95e6);
+    expect_group(0, 31, 0, 0);
+    expect_group(4, 27, 0, 0);
+    print_free_pages("admission_running");
+    flow_watch(0, 1'b0);
+    flow_watch(4, 1'b0);
     disable_group(0);
+    disable_group(4);
   endtask
 
   // 4 x 63 VC-12 at full load in four groups across the lanes, small skew,
@@ -1804,7 +1865,7 @@ module ddc_top_tb;
     int leaders [5];
     real figure;
     real start;
-    real listed;
+    logic [15:0] state;
     lane_start = '{0, 200, 500, 800};
     lane_ppm = '{5.0, -5.0, 10.0, -10.0};
     lane_duty = '{0.50, 0.45, 0.55, 0.50};
@@ -1877,14 +1938,36 @@ module ddc_top_tb;
     wait_done(3.0e6);
     reg_expect(ADDR_MEMBER_STATUS + 12'(member_number(3, 18)), 32'h00FF_7000, 32'h0);
     check_pool_balance(leaders, "VC-12 remove");
+
+    // Member 210 comes back with an add posted just before the leader's N2
+    // (R14). The add waits for the marker of 210, which follows the
+    // leader's N2, and then walks the group, so its boundary must be four
+    // past the newest MFI when it is scheduled, which is at least the
+    // leader's new MFI.
+    i = near_n2_label[1];
+    while (near_n2_label[1] == i) lane_edge(0);
+    i = near_n2_label[1];
     command(OP_ADD, 3, 18, 1, 18, 1'b1, 0);
+    note($sformatf("add of member 210 posted with the N2 of MFI %0d out, before that of MFI %0d, and scheduled after that of MFI %0d",
+                   cmd_posted_label, i, cmd_scheduled_label));
+    if (cmd_posted_label == i)
+      fail($sformatf("add of member 210 was posted after the leader's N2 of MFI %0d", i));
+    if (int'(cmd_status[19:8]) != wrap(cmd_scheduled_label + 4, 1024) || n2_seen[3][18] != i)
+      fail($sformatf("add before the leader's N2 of MFI %0d got boundary %0d, expected %0d", i, cmd_status[19:8],
+                     wrap(cmd_scheduled_label + 4, 1024)));
     for (int k = 0; k < 4; k++) wait_running(k, 4.0e6);
     for (int k = 0; k < 4; k++) flow_watch(k, 1'b1);
     wait_done(3.0e6);
-    listed = $realtime;
     for (int k = 0; k < 4; k++) check_start(k);
     print_free_pages("vc12_start");
+
+    // The reserve field is counted over 500 us windows, so member 210 shows
+    // in it by the end of the window after its listing. Just after the add
+    // it reads the four leaders or all five, and after the stall below,
+    // more than 1 ms later, five.
     reg_read(ADDR_FREE_PAGES, pages_before);
+    if (pages_before[15:8] != 8'd4 && pages_before[15:8] != 8'd5)
+      fail($sformatf("reserve %0d just after the add of member 210 had applied, expected 4 or 5", pages_before[15:8]));
 
     // A stall of two word times pushes the members with the largest lead
     // out of their rings, and they return at their next page end, at most
@@ -1917,13 +2000,6 @@ module ddc_top_tb;
       reg_read(ADDR_FREE_PAGES, status);
       if (status[7:0] == pages_after[7:0]) break;
     end
-    // The reserve counts the five. FREE_PAGES did not count member 210 yet
-    // when read just after its add had applied, so within two windows
-    // (1.3 ms) of the add the count before the stall may still be four.
-    if (pages_before[15:8] == 8'd4 && start - listed < 1.3e6)
-      note("reserve 4 before the stall, member 210 not counted yet");
-    else if (pages_before[15:8] != 8'd5)
-      fail($sformatf("reserve %0d before the stall, expected 5", pages_before[15:8]));
     if (pages_after[15:8] != 8'd5)
       fail($sformatf("reserve %0d after the stall, %0d before, expected 5", pages_after[15:8], pages_before[15:8]));
     if (int'(pages_after[7:0]) + held != 112)
@@ -1945,6 +2021,30 @@ module ddc_top_tb;
     end
     $display("FIGURE vc12_payload_mbps %0.2f", figure);
     if (figure < 545.0) fail($sformatf("VC-12 payload rate %0.2f Mbit/s, expected 548.35", figure));
+
+    // Pointer jump on a member of group 2 (R10). V5 of lane 2 slot 4 moves
+    // three container bytes earlier just after its K4, so that multiframe
+    // carries 133 payload bytes and the next marker has the continuity
+    // error. Group 2 loses alignment while the other groups run on. Its
+    // restart is not awaited, since a restart is a group start, which the
+    // runs check many times.
+    flow_watch(2, 1'b0);
+    sb_resync_ok[2] = 1'b1;
+    while (tu_position[2][4] >= 100) lane_edge(2);
+    while (tu_position[2][4] < 106) lane_edge(2);
+    pointer[2][4] -= 3;
+    start = $realtime;
+    do begin
+      run_for(50000.0);
+      reg_read(ADDR_GROUP_STATUS + 12'd2, status);
+    end while (status[23:16] == 8'd0 && $realtime - start < 1.5e6);
+    note($sformatf("group 2 after a pointer jump on lane 2 slot 4: GROUP_STATUS 0x%08x", status));
+    if (status[23:16] != 8'd1) fail($sformatf("group 2 GROUP_STATUS 0x%08x after a pointer jump, expected one loss of alignment", status));
+    lane_cfg_read(2, CFG_MEMBER_STATE + 4, state);
+    if (state[15] !== 1'b1 || state[12] !== 1'b1)
+      fail($sformatf("MEMBER_STATE of lane 2 slot 4 is 0x%04x after a pointer jump, expected locked with a continuity error", state));
+    for (int k = 0; k < 4; k++)
+      if (k != 2) expect_group(k, 63, 0, 0);
 
     for (int k = 0; k < 4; k++) flow_watch(k, 1'b0);
     for (int k = 0; k < 4; k++) disable_group(k);
@@ -2252,6 +2352,7 @@ module ddc_top_tb;
     for (int i = 0; i < 3; i++) begin
       sb_resync_ok[i] = 1'b1;
       sb_resync_ok[4] = 1'b1;
+      reg_write(ADDR_IRQ_STATUS, 32'h0000_000A);
       lane_edge(i);
       lane_rst_n[i] = 1'b0;
       reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h1 | (32'h10 << i));
@@ -2264,6 +2365,11 @@ module ddc_top_tb;
       lane_rst_n[i] = 1'b1;
       lane_cfg_read(i, CFG_LANE_STATUS, state);
       note($sformatf("lane %0d LANE_STATUS 0x%04x right after reset", i, state));
+
+      // The reset's own lane alarm, not the round limit of 316 us, makes
+      // the groups on the lane lose alignment.
+      reg_expect(ADDR_IRQ_STATUS, 32'h0000_000A, 32'h0000_000A);
+      expect_group_loss(i);
       run_for(50000.0);
     end
     expect_group(3, 2, 0, 0);
@@ -2330,6 +2436,8 @@ module ddc_top_tb;
     lane_edge(3);
     lane_rst_n[3] = 1'b1;
     reg_expect(ADDR_STATUS, 32'h0000_00F1, 32'h0000_0001);
+    lane_cfg_read(3, CFG_LANE_STATUS, state);
+    if (state[1] !== 1'b0) fail($sformatf("LANE_STATUS of lane 3 reads 0x%04x after its reset", state));
 
     // out of reset the lane has lost its MFI lock
     command(OP_ADD, 3, 42, 4, 3, 1'b1, 5);
@@ -2525,7 +2633,13 @@ module ddc_top_tb;
     print_free_pages("errors_start");
     reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
 
-    // lane 3 stops, so group 5's other member fills the pool
+    // Lane 3 stops, so group 5's other member fills the pool. Admission
+    // keeps no page for one group against another, and a grant that finds
+    // the pool empty makes its own member's group lose alignment, so only a
+    // group whose members stay in their rings, as both members of group 0
+    // do here, is sure to run on.
+    check_paged(0, 0, 0, 0);
+    check_paged(1, 0, 0, 0);
     sb_resync_ok[5] = 1'b1;
     lane_run[3] = 1'b0;
     start = $realtime;
@@ -2536,6 +2650,21 @@ module ddc_top_tb;
     if (data[2] !== 1'b1) fail("pool never reported exhausted");
     if (reg_irq !== 1'b1) fail("reg_irq low with pool exhausted enabled");
     expect_group_loss(5);
+
+    // The loss of alignment splices group 5's chains, so every page comes
+    // back while the group is still enabled. FREE_PAGES counts at most the
+    // 112 pages of the pool on every read.
+    start = $realtime;
+    count = 0;
+    do begin
+      run_for(5000.0);
+      reg_read(ADDR_FREE_PAGES, data);
+      if (int'(data[7:0]) > count) count = int'(data[7:0]);
+    end while (data[7:0] < 8'd112 && $realtime - start < 1.0e6);
+    if (count > 112) fail_late($sformatf("FREE_PAGES read %0d free pages of 112 after pool exhaustion", count));
+    note($sformatf("%0d pages free %0.1f us after pool exhaustion was seen, group 5 still enabled", data[7:0],
+                   ($realtime - start) / 1000.0));
+    if (data[7:0] < 8'd112) fail($sformatf("only %0d pages free 1 ms after group 5 lost alignment", data[7:0]));
     disable_group(5);
     lane_run[3] = 1'b1;
     run_for(20000.0);
@@ -2644,7 +2773,7 @@ module ddc_top_tb;
   function automatic real run_length_us(string name);
     case (name)
       "workload": return 2200.0;
-      "vc12": return 18600.0;
+      "vc12": return 26000.0;
       "vc3": return 1900.0;
       "lcas": return 6200.0;
       "resets": return 2600.0;
