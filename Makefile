@@ -384,3 +384,5 @@ clean:
 	rm -rf $(LANE) $(TOP) $(SIM)
 
 FORCE:
+
+include handoff.mk

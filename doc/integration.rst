@@ -4,173 +4,430 @@ Integration
 ``ddc_top`` is delivered as one hard block with its four lane partitions
 inside. This page lists what the chip integrator receives and what the chip
 must provide around the block. Ports and registers are in the Interface
-document, and the reasons behind every figure here are in the Specification.
+document, and the reasons behind the budgets are in the Specification.
+
+Every figure on this page comes from the routed databases that the hand-off
+is written from. The top is route-11 (``build/ddc_top/final.odb``, RTL of
+commit c649e45) and the partition is route-7 (``build/ddc_lane/final.odb``),
+placed four times in it. Route-11 is not signed off. Its whole sign-off run,
+signoff-top-8, ended SIGNOFF FAIL with setup -0.582 ns on 10 endpoints, hold
+-0.154 ns on 5 at the fast corner and 153 router markers left in the GDS.
+The views below are therefore for planning the chip, not for tape-out.
 
 Hand-off views
 --------------
 
-=================== ==========================================================
-View                Content
-=================== ==========================================================
-GDS                 The routed block with the partitions merged in
-LEF                 Abstract of ``ddc_top``, pins and obstructions on every
-                    layer up to TopMetal2
-Liberty             Timing model of ``ddc_top`` at the slow, fast and typical
-                    corners, written from constraints without a driving cell
-Netlist             Verilog of ``ddc_top`` and of ``ddc_lane``, with scan
-SPEF                Extracted parasitics of both levels at each corner
-SDC                 One file per mode (``func``, ``shift``) with the clocks,
-                    port budgets and crossings
-Gray-bus report     Arrival and spread of every Gray bus bit, see below
-=================== ==========================================================
+``make handoff`` writes every view of both levels to ``build/handoff``, with
+the partition's in ``ddc_lane`` and the top's in ``ddc_top``, and their
+checksums in ``SHA256SUMS``. Nothing of it is committed. The target takes
+the routed levels from the make flow and so builds them first in a clean
+checkout. Before it copies anything, it checks that the top was routed
+against the very partition views that go out with it, whose hashes the
+top's final stamp holds, and it stops otherwise. On a checkout whose routed levels must stay as they are, they are
+named old on the command line:
 
-Every view comes from the same routed database. Figures that rest on a
-typical-only or abstract SRAM view are marked as estimates in the reports.
+.. code-block:: text
+
+   make handoff -o build/ddc_lane/final.odb -o build/ddc_top/final.odb \
+       -o build/ddc_lane/views/ddc_lane.lef -o build/ddc_lane/ddc_lane.gds \
+       -o build/ddc_top/ddc_top.gds
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+     - What it was compared with
+   * - GDS
+     - ``ddc_top.gds``, ``ddc_lane.gds``
+     - Copied from the flow's GDS (``flow/gds.py``, KLayout), which merges
+       the routed DEF with the cells' and SRAMs' GDS, and at the top with
+       the partition's GDS
+     - The partition's GDS is the one that passed drc and lvs in
+       signoff-lane-12 (sha256 9277f200...). The top's failed drc and lvs
+       in signoff-top-8 on the router markers
+   * - LEF abstract
+     - ``ddc_top.lef``, ``ddc_lane.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, in the slow corner's
+       session. The partition's is the flow's own view
+       (``flow/views.tcl``). The top's (``flow/handoff.tcl``) has the
+       keep-out cut out of every layer's obstruction
+     - The pins of the routed DEF (202 at the top, 156 in the partition)
+   * - Netlist
+     - ``ddc_top.v``, ``ddc_lane.v``
+     - Copied from the final netlist that ``flow/finish.tcl`` writes, with
+       scan, without fill and decap cells. The top instantiates
+       ``ddc_lane`` four times
+     - lvs and the gate-level runs of sign-off (signoff-lane-12 passes,
+       signoff-top-8 fails lvs on the markers, its gatesim passes)
+   * - SPEF
+     - ``ddc_top_{slow,typ,fast}.spef``, ``ddc_lane_{slow,typ,fast}.spef``
+     - Copied from ``flow/finish.tcl``, which extracts once with the kit's
+       rules for typical and scales resistance and capacitance by 1.12 for
+       slow and 0.88 for fast
+     - Used for the flat timing below
+   * - SDC
+     - ``ddc_top_{func,shift}.sdc``, ``ddc_lane_{func,shift}.sdc``
+     - ``write_sdc`` after reading the level's constraints in the mode
+       (``flow/handoff_sdc.tcl``), with all three corners' SPEF loaded, so
+       that each budget names the register nearest the mean clock arrival
+       at every corner
+     - Not compared. They are the constraints that sign-off reads, in one
+       file without the sign-off tool's own procedures. Sign-off picks the
+       reference register at each corner on its own and may name another
+       one near the mean
+   * - Liberty
+     - ``ddc_top_{slow,typ,fast}.lib``, ``ddc_lane_{slow,typ,fast}.lib``
+     - ``write_timing_model`` with one corner loaded in each session,
+       since a session with several corners gives every view the slow
+       clock-to-output. No driving cell on the ports. The partition's are
+       the flow's own views, the top's come from ``flow/handoff.tcl`` on
+       the top with its partitions as their models
+     - Flat timing of the routed netlist and SPEF, see below
+   * - Gray-bus report
+     - ``gray_report.txt``
+     - ``make gray_report``, see below
+     - The limits of the Specification
 
 Outline and layers
 ------------------
 
-The die is 3629.76 x 3107.16 um (route-8), sized from the synthesised
-netlist, and the LEF gives the outline of each build. The northeast corner,
-725.9 x 776.8 um (x from 2903.8, y from 2330.4), is left for the chip's
-process monitor. The block puts no
-cell or wire on any layer there and keeps a 10 um halo around it. Signals are
-routed up to TopMetal1 and power on TopMetal2, so no chip route may cross the
-block outside the keep-out.
+The die is 3631.20 x 3107.16 um (route-11). The northeast corner from
+x = 2904.88 um and y = 2330.08 um to the die's edges (726.32 x 777.08 um)
+is the chip's, for its process monitor. The block puts no cell or wire on
+any layer there and keeps a 10 um halo around it, so its own geometry stops
+at x = 2894.88 um and y = 2320.08 um. In ``ddc_top.lef`` every layer from
+Metal1 to TopMetal2 is obstructed over the die except the keep-out. Signals
+are routed up to TopMetal1 and power on TopMetal2, so no chip route may
+cross the block outside the keep-out.
+
+The partition is 1621.44 x 740.88 um and uses the layers up to TopMetal1.
+Its supply pins are its TopMetal1 straps, which the top joins from
+TopMetal2.
 
 Pins
 ----
+
+All signal pins sit on the die's edge, as 0.2 x 0.72 um rectangles (the
+``core_clk`` pin 0.2 x 1.0 um), in route-11's DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
      - Count
+     - Position (um)
    * - West
+     - Metal3
      - ``tbus<i>_data[7:0]``, ``tbus<i>_spe``, ``tbus<i>_j1v1``,
-       ``tbus<i>_par``, ``lane_clk<i>`` and ``lane_rst_n<i>``, in lane order
-       with lane 0 at the north
+       ``tbus<i>_par``, ``lane_clk<i>``, ``lane_rst_n<i>``, 13 for each
+       lane, lane 0 at the north
      - 52
+     - lane 0 at y = 2655.2 to 2737.1, lane 1 at 1808.5 to 1955.9, lane 2
+       at 1092.8 to 1531.3, lane 3 at 311.6 to 750.1
    * - East
-     - ``dfr_data[31:0]``, ``dfr_group[5:0]``, ``dfr_valid`` and
-       ``dfr_ready``, below the keep-out
+     - Metal3
+     - ``dfr_data[31:0]``, ``dfr_group[5:0]``, ``dfr_valid``,
+       ``dfr_ready``
      - 40
+     - y = 1159.6 to 1208.8, below the keep-out
    * - South
-     - the register port (``reg_*``, 82 pins), ``core_clk``, ``core_rst_n``,
-       ``scan_en``, ``scan_mode``, ``scan_in[10:0]`` and ``scan_out[10:0]``
-     - 108
+     - Metal2
+     - the register port (``reg_*``, 82 pins), ``core_rst_n``, ``scan_en``,
+       ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 107
+     - x = 1672.3 to 1863.8
+   * - South
+     - Metal2
+     - ``core_clk``
+     - 1
+     - x = 2254.08
+   * - North
+     -
+     - none
+     - 0
+     -
 
-The port budgets assume that every input is driven by an ``sg13g2_buf_2``
-or stronger cell and that every output drives 10 fF.
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are the block's
+TopMetal2 straps, 5 um wide and horizontal, at a pitch of 60 um for each
+net. The first ``VSS`` strap is centred at y = 28.84 um and each ``VDD``
+strap lies 10 um above a ``VSS`` strap. The straps run from the west edge to
+the east edge, and those in the keep-out's rows stop at x = 2892.88 um
+(51 ``VDD`` and 55 ``VSS`` straps in route-11). The chip connects its
+supply to the straps' ends, on the west edge and on the east edge below the
+keep-out. The SRAM array supply is joined to ``VDD`` inside the block.
+
+The Specification gives the block 3% of static IR drop per rail, 1.0% inside
+a partition from its TopMetal1 straps and 2.0% at the top from the TopMetal2
+straps. The static analysis at the typical corner, with OpenROAD's own
+power of 233 mW for the block and its default supply points on the
+TopMetal2 straps (``scripts/ir_drop.sh`` on route-11 with route-7's
+partition), gave these drops:
+
+====== =========== ========= ========= ================================
+Rail   Partition   Top       Summed    Left of the 3% to the chip
+====== =========== ========= ========= ================================
+VDD    0.138%      1.650%    1.788%    1.212%
+VSS    0.198%      0.714%    0.912%    2.088%
+====== =========== ========= ========= ================================
+
+If the chip holds the whole path from its supply to the block's cells to 3%,
+its own drop up to the TopMetal2 straps may take the last column. Against
+the shares that the Specification allots (1.0% and 2.0%), the block keeps
+nothing in reserve for the chip, and the chip's own drop is then a budget of
+its own.
 
 Clocks
 ------
 
-======================= ========== =============== ============================
-Clock                   Period     Latency         Note
-======================= ========== =============== ============================
-``lane_clk0`` to ``3``  51.44 ns   at most 2.7 ns  Forwarded by each framer with
-                                                   its data, duty 45 to 55%
-``core_clk``            9.645 ns   at most 5.1 ns  4.1 to 4.2 ns at the
-                                                   deframer link registers
-``reg_clk``             20 ns      reported        Host side
-======================= ========== =============== ============================
+======================= ========== ============== ===============================
+Clock                   Period     Insertion      Note
+======================= ========== ============== ===============================
+``lane_clk0`` to ``3``  51.44 ns   at most 2.7 ns Forwarded by each framer with
+                                                  its data, duty 45 to 55%
+``core_clk``            9.645 ns   at most 5.1 ns Enters at the south edge
+``reg_clk``             20 ns      reported       Host side
+======================= ========== ============== ===============================
 
-The clocks are asynchronous to each other and need no phase relation. In scan
-shift every clock runs at 40 ns (25 MHz). The latencies are from the block's
-pin to its registers and are reported from the routed block at each corner.
+The clocks are asynchronous to each other and need no phase relation. In
+scan shift every clock runs at 40 ns (25 MHz).
 
-The deframer link is timed from ``core_clk`` at the block pin, with the
-launch latency of the link registers included. The deframer may therefore
-take its clock from the chip's tree at the point that feeds the block pin.
-Note that ``dfr_ready`` has a minimum input delay of 0 ns, which holds only
-when the deframer's launch of ``dfr_ready`` comes no earlier than the link
-registers' clock. A deframer clocked at the block pin must add about 4.2 ns
-of hold delay on ``dfr_ready``, or take its clock from a point balanced to
-the link registers' latency.
+``core_clk`` was timed flat across the hierarchy on route-11's and route-7's
+final netlists and SPEF (``scripts/clock_groups.tcl`` in sta). The table
+gives the late arrival of its rising edge at each group of sinks, from the
+edge at the block's pin.
 
-The Telecom bus is source synchronous. Each framer launches its bus on the
-falling edge of the ``lane_clk`` it forwards, and the block captures on the
-rising edge, so bus and clock must be routed together with the delays below.
+=========================== ====== ============================= =============================
+Sinks                       Count  Slow: earliest, mean, latest  Fast: earliest, mean, latest
+=========================== ====== ============================= =============================
+Deframer link registers     40     3.873, 3.914, 4.019 ns        1.603, 1.640, 1.679 ns
+Top registers               12,574 3.680, 3.996, 5.190 ns        1.528, 1.663, 2.302 ns
+Top SRAMs                   10     3.782, 3.953, 4.180 ns        1.600, 1.668, 1.748 ns
+Partition 0 (``u_lane0``)   1,458  3.490, 3.650, 3.832 ns        1.453, 1.527, 1.607 ns
+Partition 1 (``u_lane1``)   1,458  3.515, 3.675, 3.857 ns        1.461, 1.535, 1.616 ns
+Partition 2 (``u_lane2``)   1,458  3.455, 3.616, 3.798 ns        1.447, 1.521, 1.602 ns
+Partition 3 (``u_lane3``)   1,458  3.494, 3.654, 3.836 ns        1.460, 1.534, 1.615 ns
+=========================== ====== ============================= =============================
+
+The latest sink, ``u_write_arb.wa_member[1]`` at 5.190 ns, is over the 5.1 ns
+limit, and the skew over all sinks is 1.734 ns at slow against 0.8 ns
+(``scripts/clock_tree.sh`` on route-11). Both are open items of the top.
+
+The deframer link registers are the 39 registers that drive the ``dfr_*``
+outputs and the one that takes ``dfr_ready``. The flow builds them an early
+branch of the tree when they come out later than 4.2 ns after the tree
+(``flow/early_branch.tcl``). In route-11 they read 3.855 ns at that stage,
+so no branch was built, and they stay on the ordinary tree at 3.87 to
+4.02 ns at slow. They lie below the 4.1 ns that the Specification plans for
+them, which costs the aligner's path into them nothing and gives the link's
+outputs about 0.2 ns more.
+
+``lane_clk<i>`` reaches the partition's registers at most 1.849 ns after
+the partition's port, with a skew of 0.231 ns at slow (route-7's partition,
+``scripts/clock_tree.sh`` in route-11's own checks). The top adds 0.14 to
+0.48 ns from its pin to the partition's port (the flow's final timing of
+route-11).
 
 Port timing
 -----------
 
-================================= ========== ============== ===============
-Ports                             Clock      Input delay    Output delay
-================================= ========== ============== ===============
-``tbus<i>_*``                     lane i     2 to 18 ns     
-                                             after falling
-``dfr_ready``                     core       0 to 4.3 ns
-``dfr_data``, ``dfr_group``,      core                      4.3 ns
-``dfr_valid``
-``reg_req``, ``reg_wr``,          reg        0 to 9 ns
-``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``,       reg                       9 ns
-``reg_irq``
-``scan_in``, ``scan_out``         own chain  40% of period  40% of period
-================================= ========== ============== ===============
+Every budget assumes that each input, clocks included, is driven by an
+``sg13g2_buf_2`` and that each output drives 10 fF. Derates are 5% early
+and late on every cell and net. The setup and hold uncertainty is 0.3 and
+0.05 ns on ``core_clk``, 1.5 and 0.05 ns on the lane clocks and 0.6 and
+0.05 ns on ``reg_clk``.
 
-``lane_rst_n<i>``, ``core_rst_n``, ``reg_rst_n``, ``scan_en`` and
-``scan_mode`` are asynchronous or static and have no clock.
+The ``core_clk`` and ``reg_clk`` budgets count from the clock's arrival at
+a register inside the block, the one nearest the mean arrival of the top's
+registers, and not from the clock pin. The SDC names it as the reference pin
+of every input and output delay. In route-11 these are
+``u_aligner.last_time[29]`` for ``core_clk``, at about 4.0 ns at slow and
+1.66 ns at fast from the pin, and ``u_reg_if.u_front.xfer_wdata[13]`` for
+``reg_clk``. A deframer or host clocked from the chip's tree must therefore
+take its clock from a point balanced to that latency, or add it to its own
+budget. The lane clocks have no register at the top, so the Telecom bus
+counts from the ``lane_clk<i>`` pin.
+
+===================================== ============= =================== ===================
+Ports                                 Clock         Input delay         Output delay
+===================================== ============= =================== ===================
+``tbus<i>_*``                         lane i, fall  -3.144 to 18 ns
+``dfr_ready``                         core          0 to 4.3 ns
+``dfr_data``, ``dfr_group``,          core                              0 to 4.3 ns
+``dfr_valid``
+``reg_req``, ``reg_wr``,              reg           0 to 9 ns
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``,           reg                               0 to 9 ns
+``reg_irq``
+``scan_in``, ``scan_out``             own chain     0 to 40% of period  0 to 40% of period
+===================================== ============= =================== ===================
+
+The Telecom bus is launched on the falling edge of the forwarded clock,
+taken at 55% of the period for setup. Its minimum delay is lowered by the
+10% of the period between the duty cycle's extremes (2 - 5.144 ns), so hold
+holds at 45%. In shift mode the bus keeps only its hold check.
+
+The reset pins have an input delay of 0 ns in their own clock and a bound
+of 8 ns from the pin to every endpoint, with no hold check. ``scan_en`` and
+``scan_mode`` are held by case analysis, 0 in ``func`` and 1 in ``shift``.
+In ``shift`` every clock runs at 40 ns, so a scan pin has 16 ns outside the
+block.
 
 Resets
 ------
 
 Every reset pin is active low and may be asserted at any time without a
-clock. Each is released through a two-flop synchroniser in its own clock
-inside the block, so the chip drives the raw reset and needs no synchroniser
-of its own. The clock of the domain must run for the release to take effect,
-two to three cycles after the pin rises. After ``core_rst_n`` rises the block
-initialises its tables for about 300 core cycles (2.9 us), and no register
-access is acknowledged until that is done (``STATUS[0]``). A reset of one
-domain alone leaves the others running, as the Interface document gives.
+clock. Each is released inside the block through a synchroniser in its own
+clock, so the chip drives the raw reset and needs no synchroniser of its
+own. The domain's clock must run for a release to take effect. The resets
+are independent of each other and may be released in any order.
 
-Gray-bus report
----------------
+.. list-table::
+   :header-rows: 1
 
-The block's three Gray buses cross from one clock to another inside each
-partition: the time base (``core_clk`` to ``lane_clk``) and the elastic
-buffer's write pointer (``lane_clk`` to ``core_clk``) and read pointer
-(``core_clk`` to ``lane_clk``). A Gray bus is read correctly only if its bits
-arrive close together, and the crossing constraint alone does not check
-that. The report gives, for each partition, bus and bit, the arrival at the
-first synchroniser flop from the launching clock's edge at the level's clock
-port, at the slow and the fast corner, and for each bus the latest arrival
-and the spread over its bits.
+   * - Pin
+     - Release inside the block
+     - After the release
+   * - ``core_rst_n``
+     - Two flops in ``core_clk`` at the top, then one re-timing flop at
+       each partition's port and a matching stage for the top's own
+       registers, so every ``core_clk`` register of both levels leaves reset
+       in the same cycle, three ``core_clk`` edges after the pin rises (four
+       when the first edge comes too close to the rise)
+     - The page manager initialises its tables for about 300 core cycles
+       (2.9 us). Until then ``pw_ready`` is low and no register access is
+       acknowledged (``STATUS[0]``)
+   * - ``lane_rst_n<i>``
+     - Two flops in ``lane_clk<i>`` for the lane logic, two in
+       ``lane_clk<i>`` for the elastic buffer's write side, and two in
+       ``core_clk`` for the lane's running state seen by the core
+     - The lane reloads its configuration from ``core_clk`` and locks its
+       MFI again, 4 ms for VC-4 and VC-3 and 32 ms for VC-12
+   * - ``reg_rst_n``
+     - Two flops in ``reg_clk`` for the front end, and a copy synchronised
+       into ``core_clk`` for the core end of the handshake
+     - The front end leaves reset only once the core end is idle with its
+       acknowledge low, so no late acknowledge completes the next request
 
-=================== =========
-Figure              Limit
-=================== =========
-Latest arrival      8 ns
-Spread over a bus   1.5 ns
-=================== =========
-
-All three buses start and end inside a partition, so the chip cannot change
-them. The report is part of the hand-off as evidence for the chip's
-clock-domain crossing review.
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``. The chip connects them to the
-block's TopMetal2 straps, which run over the whole block and stop at the
-keep-out. The SRAM array supply is joined to ``VDD`` inside the block.
-
-The block's static IR drop limit of 3% per rail is shared between its two
-levels: 2.0% at the top, from the TopMetal2 straps to the top's cells and to
-each partition's TopMetal1 straps, and 1.0% inside each partition. The chip's
-own drop up to the block's TopMetal2 straps is not part of this share and
-must be budgeted by the chip.
+A core reset also holds each elastic buffer's write side in reset (the
+lane's flush synchroniser takes both pins), so after a core reset the lanes
+start writing only once both are released. In ``scan_mode`` every
+synchroniser and re-timing flop is bypassed from its pin, and the tester
+drives the resets directly.
 
 Test
 ----
 
-There are eleven scan chains. Bits ``2i`` and ``2i + 1`` of ``scan_in`` and
-``scan_out`` are lane i's lane chain and core chain, bits 8 and 9 the top's
-core chains and bit 10 the register chain. Each chain stays in one clock
-domain, so it is shifted by that domain's clock. ``scan_en`` and ``scan_mode``
-are high in shift mode. ``scan_mode`` bypasses every reset synchroniser from
-its pin, so the chip's tester controls the resets directly, and ``scan_en``
-holds the clock gates open.
+There are eleven scan chains. Each stays in one clock domain and is shifted
+by that domain's clock. ``scan_en`` and ``scan_mode`` are high in shift
+mode, and ``scan_en`` holds the clock gates open. The lengths are those of
+route-11's final netlist, which the scan shift simulation
+(``scripts/scan_shift.py``) shifts through exactly.
+
+========== ============== ============== ===============
+Chain      Ports          Clock          Flops
+========== ============== ============== ===============
+lane 0     bit 0          ``lane_clk0``  3,311
+core 0     bit 1          ``core_clk``   1,456
+lane 1     bit 2          ``lane_clk1``  3,311
+core 1     bit 3          ``core_clk``   1,456
+lane 2     bit 4          ``lane_clk2``  3,311
+core 2     bit 5          ``core_clk``   1,456
+lane 3     bit 6          ``lane_clk3``  3,311
+core 3     bit 7          ``core_clk``   1,456
+top core   bit 8          ``core_clk``   6,307
+top core   bit 9          ``core_clk``   6,307
+register   bit 10         ``reg_clk``    75
+========== ============== ============== ===============
+
+The bit is that of ``scan_in`` and ``scan_out``. Chains 0 to 7 run through
+the partitions, lane i's lane chain on bit ``2i`` and its core chain on bit
+``2i + 1``.
+
+Timing models against flat timing
+---------------------------------
+
+``make handoff`` compares each Liberty model with flat timing of its level
+(``scripts/view_compare.sh``, report ``build/handoff/view_compare.txt``). One
+sta session times the routed netlist with its SPEF, the top with its four
+partitions as netlists, and another times the model in a wrapper, both with
+the constraints that the model was written with. For every input, clock and
+check it takes the setup or hold requirement at the port, and for every
+output its early and late arrival from the clock edge at the port. The
+difference is the model's value less the flat one.
+
+========== ============ ============ =========================================
+Corner     Partition    Top          Largest difference at
+========== ============ ============ =========================================
+slow       -0.177 ns    -0.570 ns    ``scan_en`` setup (lane_clk, core_clk)
+typical    -0.106 ns    -0.349 ns    ``scan_en`` setup
+fast       -0.065 ns    -0.218 ns    ``scan_en`` setup
+========== ============ ============ =========================================
+
+All 296 arcs of the partition and 361 of the top were found on both sides.
+The outputs agree within 1 ps, except the top's ``scan_out`` bits 1, 3, 5
+and 7, which come out of the partitions' core chains and arrive up to
+0.047 ns earlier in the model at slow. Every input requirement of the
+partition's model and every setup requirement of the top's is smaller than
+flat timing gives, and the gap grows with the path. It is the 5% derate: a
+model's delay arcs are derated again where the model is used, but its setup
+and hold arcs are not, so the derate on the data path and the clock tree
+inside the block is lost. With the derates set to 1.0 on both sides the
+partition's model agreed with flat timing within 1 ps at slow. The top's
+model is built on the partitions' models, and 41 of its hold requirements
+at the lane inputs come out larger than flat, by up to 0.058 ns at slow.
+
+The largest gaps at functional ports, scan and reset pins aside, are these
+at slow (0.159 and 0.056 ns at typical, 0.094 and 0.037 ns at fast).
+
+=================================== ============ ================================
+Port                                Gap, slow    Model less flat
+=================================== ============ ================================
+``tbus<i>_*`` (top)                 0.278 ns     setup of ``tbus2_data[1]``
+``dfr_ready`` (top)                 0.213 ns     setup and hold
+register port inputs (top)          0.192 ns     setup of ``reg_req``
+``time_gray`` (partition)           0.089 ns     setup of ``time_gray[5]``
+=================================== ============ ================================
+
+A chip that times the block by its models should keep that much margin at
+those inputs, or time the block flat from the netlists and SPEF. The top's
+own sign-off times the partitions by their models too, so its checks at the
+partitions' inputs are optimistic by up to 0.089 ns at slow on functional
+paths and 0.177 ns on ``scan_en``.
+
+Gray-bus report
+---------------
+
+Twelve Gray buses cross between clocks inside the partitions, three in each:
+the time base (``core_clk`` to ``lane_clk``), registered again in
+``core_clk`` at the partition's port, and the elastic buffer's write pointer
+(``lane_clk`` to ``core_clk``) and read pointer (``core_clk`` to
+``lane_clk``). A Gray bus is read correctly only if its bits arrive close
+together, and the crossing constraint alone does not check that.
+
+``make gray_report`` times ``ddc_top`` flat with its four partitions, from
+the final netlists and SPEF, at the slow and the fast corner. For each bit
+it gives the arrival at the first synchroniser flop, counted from the
+launching clock's edge at the block's pin, so with the launch clock's
+latency through the top and the partition, and for each bus the spread over
+its bits, the latest bit and a verdict. It fails on any bus or bit that it
+cannot find or time, and on any line of its own report it cannot read.
+
+=================== ========= ==================== ====================
+Figure              Limit     Route-11, slow       Route-11, fast
+=================== ========= ==================== ====================
+Latest arrival      8 ns      4.098 ns             1.708 ns
+Largest spread      1.5 ns    0.539 ns             0.228 ns
+=================== ========= ==================== ====================
+
+All twelve buses pass at both corners. The latest bit is the read pointer's
+in partition 1 at slow and partition 1 at fast, and the largest spread is
+the time base's. All buses start and end inside a partition, so the chip
+cannot change them. The report is part of the hand-off as evidence for the
+chip's clock-domain crossing review.

@@ -152,7 +152,8 @@ page manager needs to reach them.
      - Between the partitions and the pool column, 1154.8 um wide (the
        die-area goal's width less the partition column and the pool column)
      - The top's cells (1,182,682 um2 after synthesis) grown by 1.15 take
-       53% of the strip's rows, checked by the floorplan script against 55%
+       53% of the strip's rows, checked by the floorplan script against 55%.
+       After the tree they had grown by 1.32 and took 53.8% (route-13)
    * - Page manager SRAMs
      - On the strip's south edge, side by side and mirrored so that their
        pins face north, the descriptor against the pool column's halo
@@ -245,8 +246,10 @@ Partition registers, each of   1,460   3.8 to 4.6       buffers ahead of the par
 the four partitions                    (port 2.8 to     ``core_clk`` port until its registers
                                        3.3)             are within 0.7 ns of the latest top
                                                         register
-Pool banks (eight 1024x64)     8       3.0 to 4.6       macro clusters of the tree builder;
-                                                        early is allowed, late is not
+Pool banks (eight 1024x64)     8       3.8 to the       macro clusters of the tree builder;
+                                       earliest of its  a bank clock later than its capture
+                                       capture          registers shortens the 1.2 ns read
+                                       registers        budget
 Page manager SRAMs             2       3.8 to 4.6       as the top registers
 Deframer link registers (R15)  39      3.8 to 4.2       an early branch tapped from the tree,
                                                         and their clock gate hung higher in
@@ -903,8 +906,8 @@ hold at the fast corner as well.
      - wrap seen to table and descriptor writes landed
      - at most 5 core cycles
    * - ``core_clk`` insertion
-     - 1.6 ns in the partition + 3.3 ns at the top = 4.9 ns,
-       link registers on an early branch at 4.1 to 4.2 ns
+     - 0.99 to 1.33 ns in the partition after 2.8 to 3.3 ns at the top,
+       every sink in 3.8 to 4.6 ns, link registers at 3.8 to 4.2 ns
      - 5.1 ns, skew 0.8 ns over both levels
    * - ``lane_clk`` insertion
      - inside the partition only

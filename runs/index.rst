@@ -522,3 +522,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 15 of 15 bench items pass, runs 57 s; mutant survivors traced to the ports
+   * - :doc:`gray-1`
+     - c649e45
+     - ddc_top
+     - ``make gray_report`` on route-11's top and route-7's partition, timed flat, slow and fast
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 Gray buses pass at both corners: latest 4.098 ns, spread 0.539 ns at slow

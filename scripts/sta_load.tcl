@@ -3,22 +3,7 @@
 set corner $::env(STA_CORNER)
 set level $::env(STA_LEVEL)
 
-# Liberty of the corner
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $views $corner] stdcell_view sram_view
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$stdcell_view.lib
-foreach sram {
-    RM_IHPSG13_2P_256x16_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-    RM_IHPSG13_1P_1024x64_c2_bm_bist
-    RM_IHPSG13_1P_256x16_c2_bm_bist
-    RM_IHPSG13_1P_256x48_c2_bm_bist
-} {
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_view.lib
-}
+source [file join [file dirname [info script]] sta_liberty.tcl]
 
 # Netlists and parasitics
 # Each partition instance takes the partition's own SPEF under its path.
