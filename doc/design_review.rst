@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, by reading and arithmetic only. Every finding below changed the plan. Findings R10 to R15 came from a second review of the plan, made the same way. The last two columns name the test or run for each finding and its result, with the run's record in the runs folder.
+The plan was reviewed before design work, by reading and arithmetic only. Every finding R1 to R15 changed the plan. Findings R10 to R15 came from a second review of the plan, made the same way, and C1 to C10 from a review of the floorplan and clock plan at closure. The last two columns name the test or run for each finding and its result, with the run's record in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,72 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - The link registers get their own early clock branch of at most 4.2 ns, every other sink stays within the 0.8 ns skew, and the launch latency is counted in the output budget.
      - The top's clock tree report, with the link registers at 4.2 ns or less and the link outputs timed from the port after clock tree synthesis.
      - Met after the top's clock tree in route-3, route-4 and route-5 (``flow/early_branch.tcl`` taps the tree early for the link registers): the 39 link registers' clock arrives at 4.128 ns (route-3), 4.078 ns (route-4), 4.082 ns (route-5) and 4.125 ns (route-6) at the latest, at the slow corner, against 4.2 ns. The link outputs timed from the port are in the sign-off run of the top (signoff-top-1, signoff-top-2, signoff-top-3).
+
+Floorplan and clock plan at closure
+-----------------------------------
+
+The top's floorplan and clock tree plan were changed for closure (the
+Specification's Floorplan and Clock tree plan sections, commit 5253733) and
+reviewed again before the flow ran on them, by a reviewer who had no part in
+them, from the requirements and the plan, with arithmetic and sta on the
+placed and tree databases of route-13's first tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 25 20 17
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C1. The read return from the pool has no budget in the plan. From ``u_page_mgr.g_read_bank[0]`` through the eight-way bank select to ``u_page_mgr.rr_data[34]`` the select travels to the north pair and the data comes back in one cycle, -0.061 ns after the tree with placement estimates.
+     - high
+     - None in the RTL, which is frozen. The flow's repair at global routing takes the path, and sign-off times it. A select within each pool pair, registered before the last multiplexer, is the fix if it misses.
+     - core_clk setup at global routing and in sign-off.
+     - route-13: core_clk +0.08 ns after the global-route stage.
+   * - C2. R15 does not hold on the reviewed tree. The 39 link registers launch at 4.31 to 4.57 ns and no early branch was built, because the skid buffer's clock gate itself passes the clock at 3.92 ns. The skid buffer also lies 1.1 to 1.9 mm from the east pins.
+     - high
+     - ``flow/early_branch.tcl`` hangs a link register's clock gate from a tree net higher up when the gate is too late for a branch (5253733). The skid buffer's position is left to the placer.
+     - The tree stage's report of the link registers' latest arrival, and the link outputs in sign-off.
+     - route-13's second tree: gate hung higher, link registers at 4.049 ns. Final tree: 4.163 ns without a branch.
+   * - C3. Nothing keeps a bank's clock from arriving after its capture registers' clock. Bank 6's clock arrives at 4.29 ns against 3.87 ns for its registers, which takes 0.47 ns off the 1.2 ns read budget.
+     - medium
+     - The plan's bank window now ends at the earliest of the bank's capture registers. The flow does not enforce it yet.
+     - The pool read paths in sign-off's setup check.
+     - Open in the flow.
+   * - C4. The bank window of 3.0 to 4.6 ns allows 1.6 ns of skew, against 0.8 ns.
+     - medium
+     - Window narrowed to 3.8 ns up to the earliest capture register.
+     - ``scripts/clock_tree.sh`` over every sink.
+     - route-13 after global routing: 4.769 ns, skew 0.707 ns at slow (first tree).
+   * - C5. The plan keeps 0.5 ns of insertion for routing, but routing added 0.75 ns in route-11.
+     - medium
+     - The floorplan leaves no macro for the tree to go round, which was the cause of most of route-11's growth.
+     - ``scripts/clock_tree.sh`` after the tree, after global routing and on the final database.
+     - route-13's first tree: latest 4.724 ns after the tree, 4.769 ns after global routing.
+   * - C6. The rows between partition 0 and the north pool pair are a plain channel 379.7 um wide, with 2.3% of them filled.
+     - medium
+     - None yet. Closing it moves the pair against lane 0's port band or the keep-out, and a narrower die would put the strip near 70% density.
+     - ``scripts/check_area.tcl``.
+     - Open, in the pending list (channel_width).
+   * - C7. After the tree the strip's rows are 53.8% full, above the 53% in the plan, since the cells grew 1.32 times over synthesis and not 1.15.
+     - medium
+     - The plan states the measured growth. The strip holds it without overflow at global routing.
+     - Global routing overflow.
+     - route-13: no overflow.
+   * - C8. The budget table used 1.6 ns inside the partition, where its slow view gives 0.99 to 1.33 ns.
+     - low
+     - The table uses the view's figures.
+     - Reading.
+     - Fixed in the Specification.
+   * - C9. Counted from the address cycle of the write at offset 63, the grant lands five cycles later, so the plan's cycle in hand does not exist.
+     - low
+     - None. The requirement counts from the wrap, which the plan defines as seen in the descriptor's read data, and from there the grant takes four cycles.
+     - The assertion in ``page_mgr``.
+     - Unchanged.
+   * - C10. ``dfr_ready`` reaches a clock-gate enable through three gates before any register, where the plan puts it straight into a register.
+     - low
+     - None in the frozen RTL. The path has 1.825 ns of slack on the reviewed tree.
+     - The input's port budget in sign-off.
+     - Open, listed in the README.
