@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth_lane place_lane route_lane gds_lane views_lane synth_top place_top \
-        route_top gds_top fill_lane fill_top signoff ci_flow check_lane check_top model sim clean FORCE \
+        route_top gds_top fill_lane fill_top signoff signoff_lane signoff_top ci_flow check_lane check_top model sim clean FORCE \
         own_checks scan_shift flat_timing clock_tree gray_skew check_area ir_drop xcheck
 
 export TMPDIR := /tmp
@@ -290,11 +290,20 @@ fill_top: $(TOP)/ddc_top_filled.gds
 
 # Sign-off of both levels
 # Every level is built to GDS first, and each level's run gets its own
-# folder, since a run empties it.
-signoff: gds_lane views_lane gds_top
-	signoff run signoff/ddc_lane.toml --out $(BUILD)/signoff/ddc_lane
-	signoff run signoff/ddc_top.toml --out $(BUILD)/signoff/ddc_top
+# folder, since a run empties it. With make -j2 the partition's run goes
+# side by side with the top's build. SIGNOFF_FLAGS takes --record or
+# --release; the cores of each run are fixed so that runs repeat.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LANE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 12
+signoff: signoff_lane signoff_top
 	$(MAKE) -k own_checks OWN_STAGE=final
+
+signoff_lane: gds_lane views_lane
+	signoff run signoff/ddc_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_lane
+
+signoff_top: gds_top
+	signoff run signoff/ddc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_top
 
 # Own checks
 # What the sign-off command does not measure. OWN_STAGE=final takes the
