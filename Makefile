@@ -194,11 +194,12 @@ $(TOP)/pdn.stamp: $(TOP)/floorplan.odb $(OPENROAD_SETUP) flow/pdn_top.tcl FORCE
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run_stage,pdn,env $(TOP_EARLY_ENV) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/global_place.stamp: $(TOP)/pdn.odb $(OPENROAD_SETUP) flow/global_place.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/global_place.stamp: $(TOP)/pdn.odb $(OPENROAD_SETUP) flow/global_place.tcl flow/fence_top.tcl sdc/ddc_top.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views_cts/ddc_lane_*.lib)
 
 $(TOP)/global_place.odb: $(TOP)/global_place.stamp
 	$(call run_stage,global_place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,fence,env $(TOP_EARLY_ENV) $(OPENROAD) flow/fence_top.tcl)
 
 $(TOP)/place.stamp: $(TOP)/global_place.odb $(OPENROAD_SETUP) flow/place.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views_cts/ddc_lane_*.lib)

@@ -192,6 +192,14 @@ deframer link and its skid buffer to the east edge. The register port and
 the test pins enter on the south edge west of the page table, and
 ``core_clk`` between the two SRAMs.
 
+The register front end in ``reg_clk`` is fenced between the partition
+column and the page table (x = 1671.8 to 1933.0, y = 11.3 to 140.3), at its
+pins. The global placer keeps to no region, so ``flow/fence_top.tcl`` moves
+the fenced cells into the box after global placement with their
+arrangement scaled to fit, and the place stage legalises them. Left to the
+placer, the front end sat about 700 um north of its pins, and the 311.5 um
+of rows between partition 3 and the page table held no logic at all.
+
 In each pool pair both banks face the pin channel, which holds their input
 registers and read capture registers. The north pair stands 99.2 um from the
 keep-out's halo, so its pin channel opens at both ends. In route-6 the pair
@@ -199,8 +207,11 @@ was flush with the keep-out, its channel opened only to the west, and about
 300 nets crossed bank 6. Between partition 0 and the north pair lie 379.7 um
 of rows that only lane 0's arbiter input stage and the nets into the pair's
 west mouth use. This is wider than the 100 um that a plain channel may be,
-and it stays open: closing it moves the pair against lane 0's port band or
-the keep-out, and the die-area goal leaves no width to give up.
+and it stays open. With the pair moved against lane 0 (40.3 um), the
+placed design left 438.6 um between the pair and the keep-out's halo with
+no logic in it, so the channel only moves. The die-area goal leaves no
+width to give up, and no unit but lane 0's arbiter input stage has its
+nets there.
 
 Inside a partition the Telecom bus and ``lane_clk`` enter on the west edge
 and the lane logic fills the west part. The two-port SRAM is placed mirrored

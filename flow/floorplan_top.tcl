@@ -204,6 +204,26 @@ puts [format "floorplan: descriptor at x %.2f, page table at x %.2f, y %.2f um" 
 # Rows around the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 
+# Register front end
+# The reg_clk front end is fenced between the partition column and the page
+# table, at the register port's pins on the south edge. Left to the placer,
+# it sat about 700 um north of them with that corner empty (route-13).
+set front_box [list [expr {$core_lx + $lane_width + $channel}] $core_ly \
+    [expr {$page_table_x - $halo}] [expr {$manager_y + $page_table_height + $halo}]]
+set front_region [odb::dbRegion_create $block reg_front]
+odb::dbBox_create $front_region {*}[lmap value $front_box {expr {round($value * $dbu)}}]
+set front_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_reg_if.u_front* [$inst getName]]} {
+        $front_region addInst $inst
+        incr front_cells
+    }
+}
+if {$front_cells == 0} {
+    error "floorplan: no register front end cells for its region"
+}
+puts [format "floorplan: %d register front end cells fenced at x %.2f to %.2f, y %.2f to %.2f um" $front_cells {*}[lmap {i} {0 2 1 3} {lindex $front_box $i}]]
+
 # Rows under the keep-out
 # The global placer does not honour the keep-out's placement blockage, so
 # the rows that reach into it are cut back to its halo.
