@@ -522,6 +522,15 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 15 of 15 bench items pass, runs 57 s; mutant survivors traced to the ports
+   * - :doc:`bench-9`
+     - c7e25e4
+     - ddc_top
+     - ``signoff run --only lock,design,bench`` with the bench's reset pins and falling-edge waits reworked
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 bench items pass, runs 49 s (66 s on a loaded machine) against 72 s and 86 s for the bench before
    * - :doc:`gray-1`
      - c649e45
      - ddc_top

@@ -49,7 +49,7 @@ module ddc_top_tb;
   logic [31:0] dfr_data;
   logic [5:0] dfr_group;
   logic dfr_valid;
-  logic dfr_ready;
+  logic dfr_ready = 1'b0;
   logic reg_req;
   logic reg_wr;
   logic [11:0] reg_addr;
@@ -62,15 +62,35 @@ module ddc_top_tb;
   logic [10:0] scan_in;
   logic [10:0] scan_out;
 
+  // The reset and scan pins are copies made by edge-triggered blocks, so
+  // that the reset trees are evaluated only when a pin moves. Verilator
+  // evaluates all logic that reads a variable written by a process with
+  // delays again whenever such a process resumes, which here is at every
+  // clock edge. For the same reason dfr_ready takes its first value from
+  // its declaration, and lane_frame is a function.
+  logic [3:0] lane_reset_pin = 4'b0;
+  logic core_reset_pin = 1'b0;
+  logic reg_reset_pin = 1'b0;
+  logic scan_enable_pin = 1'b0;
+  logic scan_mode_pin = 1'b0;
+
+  for (genvar i = 0; i < 4; i++) begin : lane_reset_copy
+    always @(posedge lane_rst_n[i] or negedge lane_rst_n[i]) lane_reset_pin[i] = lane_rst_n[i];
+  end
+  always @(posedge core_rst_n or negedge core_rst_n) core_reset_pin = core_rst_n;
+  always @(posedge reg_rst_n or negedge reg_rst_n) reg_reset_pin = reg_rst_n;
+  always @(posedge scan_en or negedge scan_en) scan_enable_pin = scan_en;
+  always @(posedge scan_mode or negedge scan_mode) scan_mode_pin = scan_mode;
+
   ddc_top dut (
     .lane_clk0(lane_clk[0]),
     .lane_clk1(lane_clk[1]),
     .lane_clk2(lane_clk[2]),
     .lane_clk3(lane_clk[3]),
-    .lane_rst_n0(lane_rst_n[0]),
-    .lane_rst_n1(lane_rst_n[1]),
-    .lane_rst_n2(lane_rst_n[2]),
-    .lane_rst_n3(lane_rst_n[3]),
+    .lane_rst_n0(lane_reset_pin[0]),
+    .lane_rst_n1(lane_reset_pin[1]),
+    .lane_rst_n2(lane_reset_pin[2]),
+    .lane_rst_n3(lane_reset_pin[3]),
     .tbus0_data(tbus_data[0]),
     .tbus0_spe(tbus_spe[0]),
     .tbus0_j1v1(tbus_j1v1[0]),
@@ -88,9 +108,9 @@ module ddc_top_tb;
     .tbus3_j1v1(tbus_j1v1[3]),
     .tbus3_par(tbus_par[3]),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_reset_pin),
     .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
+    .reg_rst_n(reg_reset_pin),
     .dfr_data(dfr_data),
     .dfr_group(dfr_group),
     .dfr_valid(dfr_valid),
@@ -102,8 +122,8 @@ module ddc_top_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .reg_irq(reg_irq),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
+    .scan_en(scan_enable_pin),
+    .scan_mode(scan_mode_pin),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -182,10 +202,13 @@ module ddc_top_tb;
   real lane_ppm [4];
   real lane_duty [4];
   bit lane_run [4];
-  int lane_frame [4];
   int lane_count [4];
   int parity_inject [4];
   bit h4_corrupt [4];
+
+  function automatic int lane_frame(int lane);
+    return (lane_count[lane] + lane_start[lane]) / FRAME_BYTES;
+  endfunction
 
   function automatic int slot_type(int lane, int slot);
     int tug;
@@ -402,6 +425,26 @@ module ddc_top_tb;
   real lane_next [4];
   bit lane_on [4];
 
+  // Falling edges of the core and register clocks, signalled only while a
+  // process waits for one. An @(negedge) on either clock would cost every
+  // one of its falling edges a second pass over the design's triggers.
+  event core_fall;
+  event reg_fall;
+  int core_fall_waiters = 0;
+  int reg_fall_waiters = 0;
+
+  task automatic core_falling_edge();
+    core_fall_waiters++;
+    @(core_fall);
+    core_fall_waiters--;
+  endtask
+
+  task automatic reg_falling_edge();
+    reg_fall_waiters++;
+    @(reg_fall);
+    reg_fall_waiters--;
+  endtask
+
   function automatic real core_half_ns();
     if (!warm_mode) return core_period_ns / 2.0;
     if (brisk_mode) return brisk_core_ns / 2.0;
@@ -467,11 +510,17 @@ module ddc_top_tb;
       end
 
       if (core_next <= next + 0.0005) begin
-        if (!core_hold || core_clk) core_clk = ~core_clk;
+        if (core_clk) begin
+          core_clk = 1'b0;
+          if (core_fall_waiters > 0) ->core_fall;
+        end else if (!core_hold) begin
+          core_clk = 1'b1;
+        end
         core_next = core_next + core_half_ns();
       end
       if (reg_next <= next + 0.0005) begin
         reg_clk = ~reg_clk;
+        if (!reg_clk && reg_fall_waiters > 0) ->reg_fall;
         reg_next = reg_next + reg_half_ns();
       end
       if (warm_mode) begin
@@ -508,7 +557,6 @@ module ddc_top_tb;
     assign tbus_j1v1[i] = bus_q[9];
     assign tbus_spe[i] = bus_q[8];
     assign tbus_data[i] = bus_q[7:0];
-    assign lane_frame[i] = (count_q + lane_start[i]) / FRAME_BYTES;
     assign lane_count[i] = count_q;
 
     initial begin
@@ -534,7 +582,8 @@ module ddc_top_tb;
   int reg_timeout_ns;
 
   // One process runs the handshake, so the many register accesses of the
-  // tests stay small after Verilator inlines them.
+  // tests stay small after Verilator inlines them. Both ends wait on the
+  // one trigger of host_busy.
   bit host_write;
   logic [11:0] host_address;
   logic [31:0] host_wdata;
@@ -547,7 +596,7 @@ module ddc_top_tb;
     host_address = address;
     host_wdata = wdata;
     host_busy = 1'b1;
-    wait (!host_busy);
+    while (host_busy) @(host_busy);
     rdata = host_rdata;
   endtask
 
@@ -555,8 +604,8 @@ module ddc_top_tb;
     real start;
     host_busy = 1'b0;
     forever begin
-      wait (host_busy);
-      @(negedge reg_clk);
+      while (!host_busy) @(host_busy);
+      reg_falling_edge();
       reg_wr = host_write;
       reg_addr = host_address;
       reg_wdata = host_wdata;
@@ -570,7 +619,7 @@ module ddc_top_tb;
         end
       end while (reg_ack !== 1'b1);
       host_rdata = reg_rdata;
-      @(negedge reg_clk);
+      reg_falling_edge();
       reg_req = 1'b0;
       start = $realtime;
       do begin
@@ -1413,13 +1462,13 @@ module ddc_top_tb;
     job_arg = '{a0, a1, a2, a3, a4, a5, a6};
     job_limit = limit_ns;
     job_busy = 1'b1;
-    wait (!job_busy);
+    while (job_busy) @(job_busy);
   endtask
 
   initial begin : task_server
     job_busy = 1'b0;
     forever begin
-      wait (job_busy);
+      while (!job_busy) @(job_busy);
       case (job_kind)
         JOB_COMMAND: command_body(job_arg[0], job_arg[1], job_arg[2], job_arg[3], job_arg[4], job_arg[5] != 0, job_arg[6]);
         JOB_WAIT_DONE: wait_done_body(job_limit);
@@ -1487,8 +1536,8 @@ module ddc_top_tb;
   // Waits for the lane's next frame start, so a path change lands on it
   task automatic wait_frame(input int lane);
     int frame;
-    frame = lane_frame[lane];
-    while (lane_frame[lane] == frame) lane_edge(lane);
+    frame = lane_frame(lane);
+    while (lane_frame(lane) == frame) lane_edge(lane);
   endtask
 
   task automatic run_for(input real ns);
@@ -1726,7 +1775,7 @@ module ddc_top_tb;
     int count;
     p = 8 * w + 7;
     index = p % 756;
-    frame = lane_frame[lane] + wrap(start_mfi + p / 756 - member_mfi(lane, slot, lane_frame[lane]) + 2048, 4096) - 2048;
+    frame = lane_frame(lane) + wrap(start_mfi + p / 756 - member_mfi(lane, slot, lane_frame(lane)) + 2048, 4096) - 2048;
     count = frame * FRAME_BYTES + index / 84 * 270 + 12 + 3 * (index % 84 + 2) + slot / 21 - lane_start[lane];
     return $realtime + real'(count - lane_count[lane]) * lane_period_ns(lane);
   endfunction
@@ -2270,7 +2319,7 @@ module ddc_top_tb;
     // that carries B - 5, and B - 4 would round to the same boundary.
     start_mfi = member_start_mfi(0, member_number(1, 0));
     target = -1;
-    first = wrap(member_mfi(3, 0, lane_frame[3]) + 5, 4096) & ~1;
+    first = wrap(member_mfi(3, 0, lane_frame(3)) + 5, 4096) & ~1;
     for (int b = first; b < first + 80 && target < 0; b += 2) begin
       words = wrap(b - start_mfi, 4096) * 756 / 8;
       if (words % 64 != 4) continue;
@@ -2283,8 +2332,8 @@ module ddc_top_tb;
       fail("no boundary within 80 MFIs meets a page end and an offset-63 write of member 64");
       target = first;
     end
-    if (wrap(target - 5 - member_mfi(3, 0, lane_frame[3]), 4096) inside {[1:2047]}) begin
-      while (member_mfi(3, 0, lane_frame[3]) != wrap(target - 5, 4096)) lane_edge(3);
+    if (wrap(target - 5 - member_mfi(3, 0, lane_frame(3)), 4096) inside {[1:2047]}) begin
+      while (member_mfi(3, 0, lane_frame(3)) != wrap(target - 5, 4096)) lane_edge(3);
       run_for(40000.0);
     end
     reg_read(ADDR_MEMBER_STATUS + 12'(member_number(1, 0)), status);
@@ -2384,16 +2433,16 @@ module ddc_top_tb;
 
     // register reset while a read waits for its acknowledge
     reg_write(ADDR_ROUND_LIMIT, 32'h0000_0900);
-    @(negedge reg_clk);
+    reg_falling_edge();
     reg_wr = 1'b0;
     reg_addr = ADDR_STATUS;
     reg_req = 1'b1;
-    @(negedge reg_clk);
-    @(negedge reg_clk);
+    reg_falling_edge();
+    reg_falling_edge();
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     run_for(100.0);
-    @(negedge reg_clk);
+    reg_falling_edge();
     reg_rst_n = 1'b1;
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_000B);
     reg_expect(ADDR_IRQ_ENABLE, 32'h0000_000F, 32'h0000_000B);
@@ -2405,7 +2454,7 @@ module ddc_top_tb;
     // The core end of the handshake then leaves reset only once the clock
     // runs, so the next read waits for the abandoned one and returns its own
     // register.
-    @(negedge reg_clk);
+    reg_falling_edge();
     reg_wr = 1'b0;
     reg_addr = lane_cfg_address(0, CFG_LANE_STATUS);
     reg_req = 1'b1;
@@ -2413,11 +2462,11 @@ module ddc_top_tb;
     #1;
     @(posedge core_clk);
     core_hold = 1'b1;
-    @(negedge reg_clk);
+    reg_falling_edge();
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     run_for(100.0);
-    @(negedge reg_clk);
+    reg_falling_edge();
     reg_rst_n = 1'b1;
     run_for(200.0);
     core_hold = 1'b0;
@@ -2518,13 +2567,13 @@ module ddc_top_tb;
 
     // The reset synchronisers are bypassed in scan mode, here while the
     // core reset pin is low, so the block sees the same reset.
-    @(negedge core_clk);
+    core_falling_edge();
     core_rst_n = 1'b0;
     scan_mode = 1'b1;
     run_for(500.0);
     scan_mode = 1'b0;
     run_for(500.0);
-    @(negedge core_clk);
+    core_falling_edge();
     core_rst_n = 1'b1;
     sb_clear(0);
     reg_read(ADDR_STATUS, data);
@@ -2821,7 +2870,6 @@ module ddc_top_tb;
       n2_label[g] = -1;
       near_n2_label[g] = -1;
     end
-    dfr_ready = 1'b0;
     check_model_vectors();
     note($sformatf("test %s, core clock period %0.3f ns", test_name, core_period_ns));
 
