@@ -110,7 +110,8 @@ top = layout.create_cell("units")
 layers = [layout.layer(index + 1, 0) for index in range(len(units) + 2)]
 other_layer = layers[len(units)]
 macro_layer = layers[len(units) + 1]
-top.shapes(macro_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]).enlarged(0, 0))
+outline_layer = layout.layer(len(units) + 4, 0)
+top.shapes(outline_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for name, (master, x, y, orient) in placed.items():
     if master not in sizes:
         continue
@@ -125,6 +126,14 @@ for name, (master, x, y, orient) in placed.items():
     elif not re.match(r"(FILLER|TAP|PHY|sg13g2_fill|fill)", name, re.IGNORECASE):
         top.shapes(other_layer).insert(box)
 
+# Keep-out, from the DEF's placement blockages
+keepout_layer = layout.layer(len(units) + 3, 0)
+if "\nBLOCKAGES" in text:
+    blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+    for coords in re.findall(r"PLACEMENT\s+RECT\s+\( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages):
+        lx, ly, ux, uy = (float(value) / dbu for value in coords)
+        top.shapes(keepout_layer).insert(pya.DBox(lx, ly, ux, uy))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.show_layout(layout, False)
@@ -138,6 +147,18 @@ for index, colour in enumerate(colours):
     if index == len(colours) - 1:
         properties.dither_pattern = 5
     view.insert_layer(view.end_layers(), properties)
+keepout = pya.LayerPropertiesNode()
+keepout.source = f"{len(units) + 3}/0@1"
+keepout.fill_color = 0xffffff
+keepout.frame_color = 0x000000
+keepout.dither_pattern = 0
+keepout.width = 2
+view.insert_layer(view.end_layers(), keepout)
+outline = pya.LayerPropertiesNode()
+outline.source = f"{len(units) + 4}/0@1"
+outline.frame_color = 0x000000
+outline.dither_pattern = 1
+view.insert_layer(view.end_layers(), outline)
 view.max_hier()
 view.zoom_box(pya.DBox(die[0], die[1], die[2], die[3]).enlarged(20, 20))
 size = int(os.environ.get("SIZE", "800"))

@@ -2001,9 +2001,12 @@ module ddc_top_tb;
                    cmd_posted_label, i, cmd_scheduled_label));
     if (cmd_posted_label == i)
       fail($sformatf("add of member 210 was posted after the leader's N2 of MFI %0d", i));
-    if (int'(cmd_status[19:8]) != wrap(cmd_scheduled_label + 4, 1024) || n2_seen[3][18] != i)
-      fail($sformatf("add before the leader's N2 of MFI %0d got boundary %0d, expected %0d", i, cmd_status[19:8],
-                     wrap(cmd_scheduled_label + 4, 1024)));
+    // By the time the add is done, 210's own N2 of that MFI has gone out,
+    // and depending on the lanes' phases that of the next one too.
+    if (int'(cmd_status[19:8]) != wrap(cmd_scheduled_label + 4, 1024) ||
+        !(n2_seen[3][18] == i || label_newer(n2_seen[3][18], i)))
+      fail($sformatf("add before the leader's N2 of MFI %0d got boundary %0d, expected %0d, with 210's newest N2 at MFI %0d",
+                     i, cmd_status[19:8], wrap(cmd_scheduled_label + 4, 1024), n2_seen[3][18]));
     for (int k = 0; k < 4; k++) wait_running(k, 4.0e6);
     for (int k = 0; k < 4; k++) flow_watch(k, 1'b1);
     wait_done(3.0e6);
