@@ -292,8 +292,10 @@ fill_top: $(TOP)/ddc_top_filled.gds
 # Sign-off of both levels
 # Every level is built to GDS first, and each level's run gets its own
 # folder, since a run empties it. With make -j2 the partition's run goes
-# side by side with the top's build. SIGNOFF_FLAGS takes --record or
-# --release; the cores of each run are fixed so that runs repeat.
+# side by side with the top's build, and the top's run waits for it, since
+# its levels check reads the partition's verdict. SIGNOFF_FLAGS takes
+# --record or --release; the cores of each run are fixed so that runs
+# repeat.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
@@ -303,7 +305,7 @@ signoff: signoff_lane signoff_top
 signoff_lane: gds_lane views_lane
 	signoff run signoff/ddc_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_lane
 
-signoff_top: gds_top
+signoff_top: gds_top signoff_lane
 	signoff run signoff/ddc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_top
 
 # Own checks

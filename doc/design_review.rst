@@ -110,12 +110,12 @@ placed and tree databases of route-13's first tree.
      - high
      - None in the RTL, which is frozen. The flow's repair at global routing takes the path, and sign-off times it. A select within each pool pair, registered before the last multiplexer, is the fix if it misses.
      - core_clk setup at global routing and in sign-off.
-     - route-13: core_clk +0.08 ns after the global-route stage.
+     - route-13: core_clk +0.08 ns after the global-route stage. Route-14: ``u_page_mgr.rr_data[34]`` -1.13 ns extracted before the ECO, met after it; the worst path in the final timing is the LCAS control's (-0.11 ns).
    * - C2. R15 does not hold on the reviewed tree. The 39 link registers launch at 4.31 to 4.57 ns and no early branch was built, because the skid buffer's clock gate itself passes the clock at 3.92 ns. The skid buffer also lies 1.1 to 1.9 mm from the east pins.
      - high
      - ``flow/early_branch.tcl`` hangs a link register's clock gate from a tree net higher up when the gate is too late for a branch (5253733). The skid buffer's position is left to the placer.
      - The tree stage's report of the link registers' latest arrival, and the link outputs in sign-off.
-     - route-13's second tree: gate hung higher, link registers at 4.049 ns. Final tree: 4.163 ns without a branch.
+     - route-13's second tree: gate hung higher, link registers at 4.049 ns. Final tree: 4.163 ns without a branch. Route-14: gate hung higher, 4.362 ns before and 4.033 ns after.
    * - C3. Nothing keeps a bank's clock from arriving after its capture registers' clock. Bank 6's clock arrives at 4.29 ns against 3.87 ns for its registers, which takes 0.47 ns off the 1.2 ns read budget.
      - medium
      - The plan's bank window now ends at the earliest of the bank's capture registers. The flow does not enforce it yet.
@@ -125,17 +125,17 @@ placed and tree databases of route-13's first tree.
      - medium
      - Window narrowed to 3.8 ns up to the earliest capture register.
      - ``scripts/clock_tree.sh`` over every sink.
-     - route-13 after global routing: 4.769 ns, skew 0.707 ns at slow (first tree).
+     - route-13 after global routing: 4.769 ns, skew 0.707 ns at slow (first tree). Route-14 final: 4.409 ns, skew 0.814 ns at slow, 14 ps over the limit (pending core_clk_hierarchy).
    * - C5. The plan keeps 0.5 ns of insertion for routing, but routing added 0.75 ns in route-11.
      - medium
      - The floorplan leaves no macro for the tree to go round, which was the cause of most of route-11's growth.
      - ``scripts/clock_tree.sh`` after the tree, after global routing and on the final database.
-     - route-13's first tree: latest 4.724 ns after the tree, 4.769 ns after global routing.
+     - route-13's first tree: latest 4.724 ns after the tree, 4.769 ns after global routing. Route-14: 4.439 ns after the tree, 4.409 ns final.
    * - C6. The rows between partition 0 and the north pool pair are a plain channel 379.7 um wide, with 2.3% of them filled.
      - medium
      - None yet. Closing it moves the pair against lane 0's port band or the keep-out, and a narrower die would put the strip near 70% density.
      - ``scripts/check_area.tcl``.
-     - Open, in the pending list (channel_width).
+     - Open, in the pending list (channel_width). Route-14 fences the register front end in the channel between partition 3 and the page table, which now holds 13% logic.
    * - C7. After the tree the strip's rows are 53.8% full, above the 53% in the plan, since the cells grew 1.32 times over synthesis and not 1.15.
      - medium
      - The plan states the measured growth. The strip holds it without overflow at global routing.

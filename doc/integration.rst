@@ -7,11 +7,13 @@ must provide around the block. Ports and registers are in the Interface
 document, and the reasons behind the budgets are in the Specification.
 
 Every figure on this page comes from the routed databases that the hand-off
-is written from. The top is route-11 (``build/ddc_top/final.odb``, RTL of
-commit c649e45) and the partition is route-7 (``build/ddc_lane/final.odb``),
-placed four times in it. Route-11 is not signed off. Its whole sign-off run,
-signoff-top-8, ended SIGNOFF FAIL with setup -0.582 ns on 10 endpoints, hold
--0.154 ns on 5 at the fast corner and 153 router markers left in the GDS.
+is written from, both built from an empty build folder in route-14 and
+handed off at commit 3c5d879. The top is ``build/ddc_top/final.odb`` (RTL of
+commit c649e45) and the partition ``build/ddc_lane/final.odb``, whose GDS is
+byte-identical to route-7's, placed four times in it. The top is not signed
+off. Its whole sign-off run, signoff-top-10, leaves setup 0.100 ns short on
+13 endpoints at the slow corner, 12 slew and 3 capacitance misses and one
+net over the antenna ratio, with no router marker, and drc and lvs clean.
 The views below are therefore for planning the chip, not for tape-out.
 
 Hand-off views
@@ -45,8 +47,8 @@ named old on the command line:
        the routed DEF with the cells' and SRAMs' GDS, and at the top with
        the partition's GDS
      - The partition's GDS is the one that passed drc and lvs in
-       signoff-lane-12 (sha256 9277f200...). The top's failed drc and lvs
-       in signoff-top-8 on the router markers
+       signoff-lane-12 and signoff-lane-13. The top's passed drc and lvs in
+       signoff-top-10
    * - LEF abstract
      - ``ddc_top.lef``, ``ddc_lane.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, in the slow corner's
@@ -59,8 +61,8 @@ named old on the command line:
      - Copied from the final netlist that ``flow/finish.tcl`` writes, with
        scan, without fill and decap cells. The top instantiates
        ``ddc_lane`` four times
-     - lvs and the gate-level runs of sign-off (signoff-lane-12 passes,
-       signoff-top-8 fails lvs on the markers, its gatesim passes)
+     - lvs and the gate-level runs of sign-off (signoff-lane-13 and
+       signoff-top-10)
    * - SPEF
      - ``ddc_top_{slow,typ,fast}.spef``, ``ddc_lane_{slow,typ,fast}.spef``
      - Copied from ``flow/finish.tcl``, which extracts once with the kit's
@@ -93,7 +95,7 @@ named old on the command line:
 Outline and layers
 ------------------
 
-The die is 3631.20 x 3107.16 um (route-11). The northeast corner from
+The die is 3631.20 x 3107.16 um (route-14). The northeast corner from
 x = 2904.88 um and y = 2330.08 um to the die's edges (726.32 x 777.08 um)
 is the chip's, for its process monitor. The block puts no cell or wire on
 any layer there and keeps a 10 um halo around it, so its own geometry stops
@@ -110,7 +112,7 @@ Pins
 ----
 
 All signal pins sit on the die's edge, as 0.2 x 0.72 um rectangles (the
-``core_clk`` pin 0.2 x 1.0 um), in route-11's DEF.
+``core_clk`` pin 0.2 x 1.0 um), in route-14's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +141,12 @@ All signal pins sit on the die's edge, as 0.2 x 0.72 um rectangles (the
      - the register port (``reg_*``, 82 pins), ``core_rst_n``, ``scan_en``,
        ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
      - 107
-     - x = 1672.3 to 1863.8
+     - x = 1672.3 to 1869.6, west of the page table
    * - South
      - Metal2
      - ``core_clk``
      - 1
-     - x = 2254.08
+     - x = 2199.84, between the page table and the descriptor
    * - North
      -
      - none
@@ -159,7 +161,7 @@ TopMetal2 straps, 5 um wide and horizontal, at a pitch of 60 um for each
 net. The first ``VSS`` strap is centred at y = 28.84 um and each ``VDD``
 strap lies 10 um above a ``VSS`` strap. The straps run from the west edge to
 the east edge, and those in the keep-out's rows stop at x = 2892.88 um
-(51 ``VDD`` and 55 ``VSS`` straps in route-11). The chip connects its
+(51 ``VDD`` and 55 ``VSS`` straps in route-14). The chip connects its
 supply to the straps' ends, on the west edge and on the east edge below the
 keep-out. The SRAM array supply is joined to ``VDD`` inside the block.
 
@@ -167,14 +169,14 @@ The Specification gives the block 3% of static IR drop per rail, 1.0% inside
 a partition from its TopMetal1 straps and 2.0% at the top from the TopMetal2
 straps. The static analysis at the typical corner, with OpenROAD's own
 power of 233 mW for the block and its default supply points on the
-TopMetal2 straps (``scripts/ir_drop.sh`` on route-11 with route-7's
+TopMetal2 straps (``scripts/ir_drop.sh`` on route-14's top and
 partition), gave these drops:
 
 ====== =========== ========= ========= ================================
 Rail   Partition   Top       Summed    Left of the 3% to the chip
 ====== =========== ========= ========= ================================
-VDD    0.138%      1.650%    1.788%    1.212%
-VSS    0.198%      0.714%    0.912%    2.088%
+VDD    0.138%      0.717%    0.855%    2.145%
+VSS    0.198%      0.745%    0.943%    2.057%
 ====== =========== ========= ========= ================================
 
 If the chip holds the whole path from its supply to the block's cells to 3%,
@@ -198,41 +200,42 @@ Clock                   Period     Insertion      Note
 The clocks are asynchronous to each other and need no phase relation. In
 scan shift every clock runs at 40 ns (25 MHz).
 
-``core_clk`` was timed flat across the hierarchy on route-11's and route-7's
-final netlists and SPEF (``scripts/clock_groups.tcl`` in sta). The table
+``core_clk`` was timed flat across the hierarchy on route-14's final
+netlists and SPEF (``scripts/clock_groups.tcl`` in sta). The table
 gives the late arrival of its rising edge at each group of sinks, from the
 edge at the block's pin.
 
 =========================== ====== ============================= =============================
 Sinks                       Count  Slow: earliest, mean, latest  Fast: earliest, mean, latest
 =========================== ====== ============================= =============================
-Deframer link registers     40     3.873, 3.914, 4.019 ns        1.603, 1.640, 1.679 ns
-Top registers               12,574 3.680, 3.996, 5.190 ns        1.528, 1.663, 2.302 ns
-Top SRAMs                   10     3.782, 3.953, 4.180 ns        1.600, 1.668, 1.748 ns
-Partition 0 (``u_lane0``)   1,458  3.490, 3.650, 3.832 ns        1.453, 1.527, 1.607 ns
-Partition 1 (``u_lane1``)   1,458  3.515, 3.675, 3.857 ns        1.461, 1.535, 1.616 ns
-Partition 2 (``u_lane2``)   1,458  3.455, 3.616, 3.798 ns        1.447, 1.521, 1.602 ns
-Partition 3 (``u_lane3``)   1,458  3.494, 3.654, 3.836 ns        1.460, 1.534, 1.615 ns
+Deframer link registers     40     4.013, 4.069, 4.223 ns        1.638, 1.663, 1.722 ns
+Top registers               12,574 3.595, 4.054, 4.409 ns        1.501, 1.684, 1.799 ns
+Top SRAMs                   10     3.921, 3.991, 4.134 ns        1.655, 1.679, 1.726 ns
+Partition 0 (``u_lane0``)   1,458  3.610, 3.769, 3.951 ns        1.492, 1.567, 1.648 ns
+Partition 1 (``u_lane1``)   1,458  3.865, 4.024, 4.205 ns        1.598, 1.673, 1.754 ns
+Partition 2 (``u_lane2``)   1,458  3.863, 4.022, 4.203 ns        1.600, 1.675, 1.756 ns
+Partition 3 (``u_lane3``)   1,458  3.777, 3.936, 4.117 ns        1.564, 1.639, 1.720 ns
 =========================== ====== ============================= =============================
 
-The latest sink, ``u_write_arb.wa_member[1]`` at 5.190 ns, is over the 5.1 ns
-limit, and the skew over all sinks is 1.734 ns at slow against 0.8 ns
-(``scripts/clock_tree.sh`` on route-11). Both are open items of the top.
+The latest sink, ``u_aligner.u_skid.spare_group[5]`` at 4.409 ns, is within
+the 5.1 ns limit. The skew over all sinks is 0.814 ns at slow against 0.8 ns,
+from ``u_write_arb.entry[3]`` at 3.595 ns (``scripts/clock_tree.sh`` on
+route-14), an open item of the top. At fast it is 0.307 ns.
 
 The deframer link registers are the 39 registers that drive the ``dfr_*``
 outputs and the one that takes ``dfr_ready``. The flow builds them an early
 branch of the tree when they come out later than 4.2 ns after the tree
-(``flow/early_branch.tcl``). In route-11 they read 3.855 ns at that stage,
-so no branch was built, and they stay on the ordinary tree at 3.87 to
-4.02 ns at slow. They lie below the 4.1 ns that the Specification plans for
-them, which costs the aligner's path into them nothing and gives the link's
-outputs about 0.2 ns more.
+(``flow/early_branch.tcl``). In route-14 they read 4.362 ns at that stage,
+so their clock gate was hung higher in the tree, which brought them to
+4.033 ns, and they end at 4.01 to 4.22 ns at slow, within the 4.2 ns that
+the Specification's window allows but for ``u_aligner.u_skid.dfr_group[4]``
+at 4.223 ns.
 
 ``lane_clk<i>`` reaches the partition's registers at most 1.849 ns after
-the partition's port, with a skew of 0.231 ns at slow (route-7's partition,
-``scripts/clock_tree.sh`` in route-11's own checks). The top adds 0.14 to
-0.48 ns from its pin to the partition's port (the flow's final timing of
-route-11).
+the partition's port, with a skew of 0.231 ns at slow (``scripts/clock_tree.sh``
+on route-14). The top's ``lane_clk<i>`` net also carries the partition-edge
+antenna diode, which stands up to 457 um from the partition's pin, so the
+slew at the pin is 0.33 to 0.40 ns at typ.
 
 Port timing
 -----------
@@ -246,10 +249,10 @@ and late on every cell and net. The setup and hold uncertainty is 0.3 and
 The ``core_clk`` and ``reg_clk`` budgets count from the clock's arrival at
 a register inside the block, the one nearest the mean arrival of the top's
 registers, and not from the clock pin. The SDC names it as the reference pin
-of every input and output delay. In route-11 these are
-``u_aligner.last_time[29]`` for ``core_clk``, at about 4.0 ns at slow and
-1.66 ns at fast from the pin, and ``u_reg_if.u_front.xfer_wdata[13]`` for
-``reg_clk``. A deframer or host clocked from the chip's tree must therefore
+of every input and output delay. In route-14's hand-off SDC these are
+``u_aligner.u_round.buffer_data[1][25]`` for ``core_clk``, at about 4.05 ns
+at slow and 1.68 ns at fast from the pin, and
+``u_reg_if.u_front.xfer_wdata[18]`` for ``reg_clk``. A deframer or host clocked from the chip's tree must therefore
 take its clock from a point balanced to that latency, or add it to its own
 budget. The lane clocks have no register at the top, so the Telecom bus
 counts from the ``lane_clk<i>`` pin.
@@ -327,7 +330,7 @@ Test
 There are eleven scan chains. Each stays in one clock domain and is shifted
 by that domain's clock. ``scan_en`` and ``scan_mode`` are high in shift
 mode, and ``scan_en`` holds the clock gates open. The lengths are those of
-route-11's final netlist, which the scan shift simulation
+route-14's final netlist, which the scan shift simulation
 (``scripts/scan_shift.py``) shifts through exactly.
 
 ========== ============== ============== ===============
@@ -365,15 +368,15 @@ difference is the model's value less the flat one.
 ========== ============ ============ =========================================
 Corner     Partition    Top          Largest difference at
 ========== ============ ============ =========================================
-slow       -0.177 ns    -0.570 ns    ``scan_en`` setup (lane_clk, core_clk)
-typical    -0.106 ns    -0.349 ns    ``scan_en`` setup
-fast       -0.065 ns    -0.218 ns    ``scan_en`` setup
+slow       -0.177 ns    -0.592 ns    ``scan_en`` setup (partition), ``scan_in[1]`` setup (top)
+typical    -0.106 ns    -0.352 ns    ``scan_en`` setup, ``scan_in[1]`` setup
+fast       -0.065 ns    -0.220 ns    ``scan_en`` setup, ``scan_in[1]`` setup
 ========== ============ ============ =========================================
 
 All 296 arcs of the partition and 361 of the top were found on both sides.
-The outputs agree within 1 ps, except the top's ``scan_out`` bits 1, 3, 5
-and 7, which come out of the partitions' core chains and arrive up to
-0.047 ns earlier in the model at slow. Every input requirement of the
+The outputs agree within 1 ps, except the top's ``scan_out`` bits, which
+come out of the partitions' chains and arrive up to 0.050 ns earlier in the
+model at slow (bit 1). Every input requirement of the
 partition's model and every setup requirement of the top's is smaller than
 flat timing gives, and the gap grows with the path. It is the 5% derate: a
 model's delay arcs are derated again where the model is used, but its setup
@@ -381,17 +384,19 @@ and hold arcs are not, so the derate on the data path and the clock tree
 inside the block is lost. With the derates set to 1.0 on both sides the
 partition's model agreed with flat timing within 1 ps at slow. The top's
 model is built on the partitions' models, and 41 of its hold requirements
-at the lane inputs come out larger than flat, by up to 0.058 ns at slow.
+(37 at the Telecom bus inputs, 4 at ``scan_in``) come out larger than flat,
+by up to 0.114 ns at slow.
 
 The largest gaps at functional ports, scan and reset pins aside, are these
-at slow (0.159 and 0.056 ns at typical, 0.094 and 0.037 ns at fast).
+at slow (0.148 and 0.056 ns at typical, 0.090 and 0.037 ns at fast), from
+route-14's hand-off.
 
 =================================== ============ ================================
 Port                                Gap, slow    Model less flat
 =================================== ============ ================================
-``tbus<i>_*`` (top)                 0.278 ns     setup of ``tbus2_data[1]``
-``dfr_ready`` (top)                 0.213 ns     setup and hold
-register port inputs (top)          0.192 ns     setup of ``reg_req``
+``tbus<i>_*`` (top)                 0.260 ns     setup of ``tbus1_spe``
+``dfr_ready`` (top)                 0.213 ns     hold
+register port inputs (top)          0.196 ns     setup of ``reg_req``
 ``time_gray`` (partition)           0.089 ns     setup of ``time_gray[5]``
 =================================== ============ ================================
 

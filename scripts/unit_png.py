@@ -137,28 +137,20 @@ if "\nBLOCKAGES" in text:
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.show_layout(layout, False)
+def show(layer_index, fill, frame, dither, width=1):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{layer_index}/0@1"
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = dither
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+
 colours = [colour for prefix, colour in units] + [other_colour, macro_colour]
 for index, colour in enumerate(colours):
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{index + 1}/0@1"
-    properties.fill_color = int(colour[1:], 16)
-    properties.frame_color = int(colour[1:], 16)
-    properties.dither_pattern = 0 if index < len(colours) - 1 else 1
-    if index == len(colours) - 1:
-        properties.dither_pattern = 5
-    view.insert_layer(view.end_layers(), properties)
-keepout = pya.LayerPropertiesNode()
-keepout.source = f"{len(units) + 3}/0@1"
-keepout.fill_color = 0xffffff
-keepout.frame_color = 0x000000
-keepout.dither_pattern = 0
-keepout.width = 2
-view.insert_layer(view.end_layers(), keepout)
-outline = pya.LayerPropertiesNode()
-outline.source = f"{len(units) + 4}/0@1"
-outline.frame_color = 0x000000
-outline.dither_pattern = 1
-view.insert_layer(view.end_layers(), outline)
+    show(index + 1, int(colour[1:], 16), int(colour[1:], 16), 5 if index == len(colours) - 1 else 0)
+show(len(units) + 3, 0xffffff, 0x000000, 0, 2)
+show(len(units) + 4, 0xffffff, 0x000000, 1)
 view.max_hier()
 view.zoom_box(pya.DBox(die[0], die[1], die[2], die[3]).enlarged(20, 20))
 size = int(os.environ.get("SIZE", "800"))
