@@ -425,14 +425,14 @@ its bits, the latest bit and a verdict. It fails on any bus or bit that it
 cannot find or time, and on any line of its own report it cannot read.
 
 =================== ========= ==================== ====================
-Figure              Limit     Route-11, slow       Route-11, fast
+Figure              Limit     Route-14, slow       Route-14, fast
 =================== ========= ==================== ====================
-Latest arrival      8 ns      4.098 ns             1.708 ns
-Largest spread      1.5 ns    0.539 ns             0.228 ns
+Latest arrival      8 ns      4.446 ns             1.848 ns
+Largest spread      1.5 ns    0.572 ns             0.242 ns
 =================== ========= ==================== ====================
 
 All twelve buses pass at both corners. The latest bit is the read pointer's
-in partition 1 at slow and partition 1 at fast, and the largest spread is
-the time base's. All buses start and end inside a partition, so the chip
+in partition 1 at slow and partition 2 at fast, and the largest spread is
+the time base's (partitions 1 and 2). All buses start and end inside a partition, so the chip
 cannot change them. The report is part of the hand-off as evidence for the
 chip's clock-domain crossing review.

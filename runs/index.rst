@@ -540,3 +540,30 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 12 of 12 Gray buses pass at both corners: latest 4.098 ns, spread 0.539 ns at slow
+   * - :doc:`route-13`
+     - c649e45
+     - ddc_top
+     - floorplan from the data flow (5253733), stopped in detailed routing when the machine was shut down
+     - +0.08 / 0 after the global-route stage
+     - +0.03
+     - 0
+     - not reached
+     - 3631.20 x 3107.16 um
+   * - :doc:`route-14`
+     - c649e45
+     - ddc_top
+     - both levels from an empty build folder to GDS (6f5451d), register front end fenced at its pins
+     - -0.11 / -0.87 (flow's final timing)
+     - +0.01
+     - 0
+     - 0 router markers, 1 net over the antenna ratio
+     - partition GDS byte-identical to route-7's; top 3631.20 x 3107.16 um
+   * - :doc:`gray-2`
+     - c649e45
+     - ddc_top
+     - ``make gray_report`` on route-14, timed flat, slow and fast
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 Gray buses pass at both corners: latest 4.446 ns, spread 0.572 ns at slow
