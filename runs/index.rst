@@ -567,3 +567,30 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 12 of 12 Gray buses pass at both corners: latest 4.446 ns, spread 0.572 ns at slow
+   * - :doc:`signoff-lane-13`
+     - c649e45
+     - ddc_lane
+     - whole sign-off run of route-14's partition (route-7's GDS) at 3c5d879: SIGNOFF PASS
+     - +0.086 (func, slow)
+     - +0.019
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 16,229 / 14,970 cells; 9.478 mW at typ; mutants 26 of 30 and 19 of 20
+   * - :doc:`signoff-top-10`
+     - c649e45
+     - ddc_top
+     - whole sign-off run of route-14 at 3c5d879: SIGNOFF FAIL (drc, lvs, levels on the order of the two runs; clocks on a stale row); open: antenna, slack, electrical
+     - -0.100 / on 13 endpoints (func, slow)
+     - +0.016
+     - 0
+     - 0 router markers; 1 antenna net
+     - die 11,282,700 um2; 43.14 mW at typ without the partitions; mutants 26 of 30 and 18 of 20
+   * - :doc:`release-1`
+     - c649e45
+     - both
+     - release run of 1.0 at 3c5d879: both levels from an empty build folder, both sign-off runs, own checks, hand-off, Gray report, CI in a fresh clone
+     - 
+     - 
+     - 
+     - 
+     - partition signed off, top not; CI 7 of 7 in 13 min 9 s

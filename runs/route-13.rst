@@ -1,5 +1,5 @@
 route-13: the top floorplan from the data flow, stopped in detailed routing
-==========================================================================
+===========================================================================
 
 The top was built with the floorplan and clock plan of commit 5253733 (the
 Specification's Floorplan and Clock tree plan sections) on a partition

@@ -1,7 +1,8 @@
 name,figure,value
 ddc_lane,bench_admission_second_accepted,26
 ddc_lane,bench_drain_us,59.8
-ddc_lane,bench_free_pages_admission_first,112
+ddc_lane,bench_free_pages_admission_first,18
+ddc_lane,bench_free_pages_admission_running,30
 ddc_lane,bench_free_pages_admission_second,82
 ddc_lane,bench_free_pages_after_stall,66
 ddc_lane,bench_free_pages_errors_start,21
@@ -15,6 +16,7 @@ ddc_lane,bench_free_pages_vc3,85
 ddc_lane,bench_free_pages_workload,66
 ddc_lane,bench_payload_mbps,599.04
 ddc_lane,bench_reserve_admission_first,0
+ddc_lane,bench_reserve_admission_running,56
 ddc_lane,bench_reserve_admission_second,30
 ddc_lane,bench_reserve_after_stall,3
 ddc_lane,bench_reserve_errors_start,1
@@ -26,7 +28,7 @@ ddc_lane,bench_reserve_vc12_end,5
 ddc_lane,bench_reserve_vc12_start,4
 ddc_lane,bench_reserve_vc3,6
 ddc_lane,bench_reserve_workload,3
-ddc_lane,bench_vc12_payload_mbps,548.18
+ddc_lane,bench_vc12_payload_mbps,548.35
 ddc_lane,bench_window_end_ns,1.78758e+06
 ddc_lane,bench_window_start_ns,1.28758e+06
 ddc_lane,cell_area_um2,499214
@@ -44,7 +46,8 @@ ddc_lane,timed_endpoints,24619
 ddc_lane,wire_length_um,1.4725e+06
 ddc_top,bench_admission_second_accepted,26
 ddc_top,bench_drain_us,59.8
-ddc_top,bench_free_pages_admission_first,112
+ddc_top,bench_free_pages_admission_first,18
+ddc_top,bench_free_pages_admission_running,30
 ddc_top,bench_free_pages_admission_second,82
 ddc_top,bench_free_pages_after_stall,66
 ddc_top,bench_free_pages_errors_start,21
@@ -58,6 +61,7 @@ ddc_top,bench_free_pages_vc3,85
 ddc_top,bench_free_pages_workload,66
 ddc_top,bench_payload_mbps,599.04
 ddc_top,bench_reserve_admission_first,0
+ddc_top,bench_reserve_admission_running,56
 ddc_top,bench_reserve_admission_second,30
 ddc_top,bench_reserve_after_stall,3
 ddc_top,bench_reserve_errors_start,1
@@ -69,19 +73,19 @@ ddc_top,bench_reserve_vc12_end,5
 ddc_top,bench_reserve_vc12_start,4
 ddc_top,bench_reserve_vc3,6
 ddc_top,bench_reserve_workload,3
-ddc_top,bench_vc12_payload_mbps,548.18
+ddc_top,bench_vc12_payload_mbps,548.35
 ddc_top,bench_window_end_ns,1.78758e+06
 ddc_top,bench_window_start_ns,1.28758e+06
-ddc_top,cell_area_um2,1.59752e+06
+ddc_top,cell_area_um2,1.58135e+06
 ddc_top,core_area_um2,1.11382e+07
 ddc_top,die_area_um2,1.12827e+07
 ddc_top,excepted_endpoints,354
 ddc_top,exceptions,12
-ddc_top,hold_slack_ns,-0.153743
+ddc_top,hold_slack_ns,0.016138
 ddc_top,max_delays_ns,8
 ddc_top,period_ns,9.645
-ddc_top,power_mw,81.8391
-ddc_top,setup_slack_ns,-0.581687
+ddc_top,power_mw,43.1412
+ddc_top,setup_slack_ns,-0.100018
 ddc_top,synth_cells,113449
 ddc_top,timed_endpoints,61298
-ddc_top,wire_length_um,6.2002e+06
+ddc_top,wire_length_um,5.92229e+06
