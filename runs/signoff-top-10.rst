@@ -65,7 +65,19 @@ partitions at 9.48 mW each (signoff-lane-13). The Makefile's ``signoff_top``
 now waits for ``signoff_lane``, as the sign-off command's levels help asks.
 After the partition's run had passed, ``--only lvs,drc,levels`` was run on
 the same GDS at the same commit (out folder ``build/so/top_lvs_drc``):
-TOP_RERUN
+all three pass, with the partition taken as clean from its own report.
+
+.. code-block:: text
+
+   PASS  lvs          13 of 13 items passed, 957 s
+           note: black boxes, not checked inside: ddc_lane (passed in build/signoff/ddc_lane/report.json)
+   PASS  drc          3 of 3 items passed, 2470 s
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+
+That is a run of three checks and no sign-off. The power check was not run
+again, so the top's figure with its partitions counted by their own run is
+not measured.
 
 The clocks row
 --------------
