@@ -44,9 +44,18 @@ decks held four cores, and ended:
    7 passed, 0 failed
    ci rc 0 in 789 s
 
-Not run
--------
+Runs with the release bars
+--------------------------
 
-LANE_RELEASE ``signoff run --release`` on the top was not run, since one
+``signoff run signoff/ddc_lane.toml -j 6 --release`` ran from the same
+worktree after the recorded runs (out folder ``build/so/lane_release``,
+23:27 to 00:31) and ended:
+
+.. code-block:: text
+
+   PASS  record       47 of 47 items passed, 0 s
+   SIGNOFF PASS ddc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run --release`` on the top was not run, since one
 whole run of the top takes about two hours here and the session had no room
 for it after the recorded run.
