@@ -380,12 +380,12 @@ SIM_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
               tb/cells/sg13g2_slgcp_1.sv
 
-$(SIM)/sim.stamp: $(TOP_RTL) tb/ddc_top_tb.sv FORCE
+$(SIM)/sim.stamp: $(TOP_RTL) tb/ddc_top_tb.sv $(wildcard tb/*.svh) FORCE
 	$(call update_stamp,verilator)
 
 $(SIM)/Vddc_top_tb: $(SIM)/sim.stamp
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module ddc_top_tb --Mdir $(SIM) -o Vddc_top_tb \
+	    --top-module ddc_top_tb -Itb --Mdir $(SIM) -o Vddc_top_tb \
 	    $(SIM_MODELS) $(TOP_RTL) tb/ddc_top_tb.sv > $(SIM)/build.log 2>&1 || { tail -40 $(SIM)/build.log; exit 1; }
 
 sim: $(SIM)/Vddc_top_tb

@@ -105,7 +105,9 @@
     "files": [
       "tb/ddc_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -118,7 +120,11 @@
       "+test=lcas",
       "+test=resets",
       "+test=core_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=mfi",
+      "+test=stops",
+      "+test=admit",
+      "+test=access"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2810,6 +2810,12 @@ module ddc_top_tb;
     disable_group(0);
   endtask
 
+  // Runs on the port faults of the lane, aligner, admission and register port
+  `include "mfi.svh"
+  `include "stops.svh"
+  `include "admit.svh"
+  `include "access.svh"
+
   // Main sequence
   real watchdog_ns;
 
@@ -2831,6 +2837,10 @@ module ddc_top_tb;
       "resets": return 2600.0;
       "core_reset": return 3800.0;
       "errors": return 9100.0;
+      "mfi": return 5000.0;
+      "stops": return 5000.0;
+      "admit": return 5000.0;
+      "access": return 5000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -2884,6 +2894,10 @@ module ddc_top_tb;
       "resets": test_resets();
       "core_reset": test_core_reset();
       "errors": test_errors();
+      "mfi": test_mfi();
+      "stops": test_stops();
+      "admit": test_admit();
+      "access": test_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,5 @@
+// Run access
+
+task automatic test_access();
+  bring_up();
+endtask

@@ -1,0 +1,5 @@
+// Run admit
+
+task automatic test_admit();
+  bring_up();
+endtask

@@ -1,0 +1,5 @@
+// Run mfi
+
+task automatic test_mfi();
+  bring_up();
+endtask

@@ -1,0 +1,5 @@
+// Run stops
+
+task automatic test_stops();
+  bring_up();
+endtask
