@@ -289,7 +289,11 @@ Every reset pin is active low and may be asserted at any time without a
 clock. Each is released inside the block through a synchroniser in its own
 clock, so the chip drives the raw reset and needs no synchroniser of its
 own. The domain's clock must run for a release to take effect. The resets
-are independent of each other and may be released in any order.
+are independent of each other and may be released in any order. Hold
+``lane_rst_n<i>`` low whenever ``lane_clk<i>`` may stop (for example on loss
+of signal at the framer), because a ``LANE_CFG`` access to a lane whose clock
+has stopped out of reset is never acknowledged and blocks the register port
+(Interface, Clocks and resets).
 
 .. list-table::
    :header-rows: 1

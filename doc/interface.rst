@@ -24,6 +24,11 @@ through a two-flop synchroniser in its own clock, so its effect ends two to
 three cycles of that clock after the pin rises. In ``scan_mode`` every
 reset synchroniser is bypassed from its pin.
 
+Hold ``lane_rst_n<i>`` low whenever ``lane_clk<i>`` may stop (for example on
+loss of signal at the framer). A LANE_CFG access to a lane whose clock has
+stopped while its reset is released is never acknowledged, and the register
+port then waits for it and answers no further request.
+
 A reset of one domain alone does the following.
 
 ================= ================================================================
@@ -163,8 +168,8 @@ Address  Register         Type Fields
 ======== ================ ==== ==============================================
 0x000    ID               RO   0x4444_4301
 0x001    STATUS           RO   [0] init done, [7:4] lane i in reset
-0x002    IRQ_STATUS       W1C  [0] command done, [1] loss of alignment,
-                               [2] pool exhausted, [3] lane alarm
+0x002    IRQ_STATUS       W1C  [0] command done or refused, [1] loss of
+                               alignment, [2] pool exhausted, [3] lane alarm
 0x003    IRQ_ENABLE       RW   Same bits as IRQ_STATUS, reset 0
 0x004    ROUND_LIMIT      RW   [15:0] round wait limit in time base steps,
                                reset 0x1000 (632 us)
@@ -178,8 +183,11 @@ Address  Register         Type Fields
 0x140+g  GROUP_STATUS     RO   [1:0] state (0 idle, 1 aligning, 2 running),
                                [15:8] members, [23:16] loss of alignment count
 0x200+m  MEMBER_STATUS    RO   [5:0] group, [11:6] sequence, [13:12] state
-                               (0 idle, 1 armed, 2 active, 3 leaving),
-                               [14] paged, [23:16] pages held
+                               (0 idle, 1 armed from the member's arming by
+                               a group start or an add until its first word
+                               lands, 2 active from then on, 3 leaving while
+                               its remove is scheduled), [14] paged,
+                               [23:16] pages held
 0x400+a  LANE_CFG         RW   Lane ``a[9:8]`` configuration word ``a[7:0]``,
                                data in [15:0]
 ======== ================ ==== ==============================================
@@ -203,9 +211,14 @@ member of the group, the new one included, rounded up to a word boundary. The
 lanes arm added members for it, the rounds change their sequence list when
 they reach it. A later add joins that boundary while its member's lane has not
 reached it, and a later remove joins while the boundary is at least two
-multiframes past the newest MFI. Busy drops when the command is scheduled,
-with the boundary in [19:8], and done is set when it applies. Commands for one
-boundary apply together. Refusal reasons:
+multiframes past the newest MFI. An add whose member's lane has already
+reached that boundary waits until the pending set has applied and then gets a
+boundary of its own, and reason 1 is given only when the lane has passed the
+add's boundary by the time the member is armed. Busy drops when the command is
+scheduled, with the boundary in [19:8], and done is set when it applies.
+Commands for one boundary apply together. A set still pending when its group
+stops running (disabled, or loss of alignment) applies at once. Refusal
+reasons:
 
 ===== =======================================================================
 Code  Reason
@@ -317,7 +330,8 @@ Address  Word             Type Fields
 0x01     LANE_STATUS      RO   [0] frame locked, [1] lane in reset,
                                [2] elastic buffer overflowed (cleared by
                                writing 1)
-0x02     PARITY_COUNT     RW   [15:0] bytes with a parity error, saturating,
+0x02     PARITY_COUNT     RW   [15:0] bytes with a parity error, every bus
+                               byte, section overhead included, saturating,
                                cleared by any write
 0x40+s   SLOT             RW   [15] enable, [5:0] local member of slot s
                                (0 to 62)

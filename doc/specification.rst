@@ -475,9 +475,10 @@ of a chain lie in different banks. The global member number is
 
 Pages 0 to 111 are allocated on demand. Pages 112 to 127 hold a home ring of
 four words for each of the 256 members. The ring of member ``m`` is page
-``112 + m[7:4]`` at offsets ``{m[3:0], slot[1:0]}``. With rings, only members
-that lead their group's slowest member by more than four word times take
-pages (R2):
+``112 + m[7:4]`` at offsets ``{m[3:0], slot[1:0]}``. With rings, a member
+takes pages only while more than four of its words are unread (R2). In steady
+running these are the members that lead their group's slowest member by more
+than four word times:
 
 ======== ================ ============== =============== ================
 Type     Four words       Four words in  One page        One page in
@@ -614,14 +615,17 @@ after a short stall (R1).
 Capacity and admission
 ----------------------
 
-A member within four word times of its group's slowest member uses only its
-ring. A paged member with a lead of ``L`` words holds at most
-``ceil(L / 64) + 1`` pages, because its unread words span at most that many
-pages at the moment the writer has just taken a new page and the reader is
-still at the end of its old one. Members of a group that started together
-wrap together, so every group must be able to hold that extra page at the
-same time. Admission therefore counts, for every paged member of every enabled
-group and of the group of the add, also when that group is still disabled:
+A member uses only its ring while its reads keep within four words of its
+writes. This holds within four word times of the group's slowest member unless
+back-pressure or other groups' rounds hold its reads back, and pages taken in
+that case are not counted by admission. A paged member with a lead of ``L``
+words holds at most ``ceil(L / 64) + 1`` pages, because its unread words span
+at most that many pages at the moment the writer has just taken a new page and
+the reader is still at the end of its old one. Members of a group that started
+together wrap together, so every group must be able to hold that extra page at
+the same time. Admission therefore counts, for every paged member of every
+enabled group and of the group of the add, also when that group is still
+disabled:
 
 .. code-block:: text
 
@@ -782,7 +786,9 @@ A group loses alignment on any of these:
   locked,
 * a lane alarm arrives from a lane with a member in the group,
 * the group is running and its next round has waited more than
-  ``ROUND_LIMIT`` time base steps.
+  ``ROUND_LIMIT`` time base steps,
+* the group is armed and has not been released in the time allowed after
+  its arming (Alignment and rounds).
 
 The group then splices every member's chain, disarms its members in their
 lanes, counts the event in ``GROUP_STATUS[23:16]``, raises the interrupt and

@@ -37,7 +37,7 @@ Every figure names the run that made it. The release run (runs/release-1) built 
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138%, 0.717%, 0.855%; VSS 0.198%, 0.745%, 0.943% | runs/route-14 (`scripts/ir_drop.sh`) |
 | Partition utilisation | 53% | 52.80% | runs/route-14 (`scripts/check_area.tcl`) |
 | Plain channels at the top | at most 100 um | 379.7 um between partition 0 and banks 6 and 7 | runs/route-14 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top | 16,229 partition; top within its limit | signoff-lane-13, signoff-top-10 (size) |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,229 partition; 113,449 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 54,051 of them without buffers and ties | signoff-lane-13, signoff-top-10 (size); 54,051 from the size check of signoff-top-9 on the same synthesis |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,290 um2 (1621.44 x 740.88 um); 11,282,700 um2 (3631.20 x 3107.16 um) | signoff-lane-13, signoff-top-10 (goals) |
 | Power, typical corner, run workload | none | 9.48 mW partition; 43.14 mW for the top's own cells, about 81 mW with its four partitions | signoff-lane-13, signoff-top-10 |
 
