@@ -221,7 +221,7 @@ module page_mgr #(
   // Free list and prefetch FIFO
   logic [6:0]       free_head;
   logic [6:0]       free_tail;
-  logic [6:0]       list_count;
+  logic [6:0]       pool_free;
   logic             list_empty;
   logic             head_pending;
   logic [3:0][6:0]  prefetch;
@@ -859,7 +859,7 @@ module page_mgr #(
       prefetch_count <= 3'd4;
       free_head <= 7'd4;
       free_tail <= 7'd111;
-      list_count <= 7'd108;
+      pool_free <= 7'd112;
       list_empty <= 1'b0;
       head_pending <= 1'b0;
     end else begin
@@ -886,9 +886,12 @@ module page_mgr #(
         list_empty <= 1'b1;
       end
 
-      // The count is status only. A returned chain is counted once the
-      // walk has measured it.
-      list_count <= list_count - {6'd0, refill} + {6'd0, f_release} + (walk_done && walk_splice ? walk_count : 7'd0);
+      // The free count is status only and covers the list and the FIFO. A
+      // returned chain is counted once the walk has measured it, but its
+      // pages can be refilled before that, so a page is taken out of the
+      // count at its grant, not at its refill. Every page added back was
+      // granted before, so the count never exceeds the 112 of the pool.
+      pool_free <= pool_free - {6'd0, d_grant} + {6'd0, f_release} + (walk_done && walk_splice ? walk_count : 7'd0);
     end
   end
 
@@ -1077,7 +1080,7 @@ module page_mgr #(
       exhaust_valid <= f_exhaust;
       exhaust_group <= f_old_desc[7:2];
 
-      free_count <= {1'b0, list_count} + {4'd0, prefetch_count};
+      free_count <= {1'b0, pool_free};
     end
   end
 

@@ -81,17 +81,21 @@ module reg_if (
   logic [3:0][15:0] host_cfg_rdata;
 
   // Resets
+  // Both ends of the handshake are cleared by either reset, each asserted
+  // at once and released in its own clock. The front end must see the core
+  // reset asynchronously too, because its acknowledge synchroniser would
+  // otherwise still carry an acknowledge from before that reset for two
+  // reg_clk cycles. A request cut by either reset is never acknowledged,
+  // and the front end takes a request still held after a core reset anew.
   ddc_rst_sync u_front_rst_sync (
     .clk       (reg_clk),
-    .rst_n_in  (reg_rst_n),
+    .rst_n_in  (reg_rst_n & core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (front_rst_n)
   );
 
-  // The core end of the handshake is cleared by either reset. The register
-  // reset is asserted here asynchronously from its pin, at the same moment
-  // as in the front end, so no acknowledge survives it on either side. The
-  // flops under this reset drive only the front end's synchronisers.
+  // The flops under the handshake reset drive only the front end's
+  // synchronisers.
   ddc_rst_sync u_handshake_rst_sync (
     .clk       (core_clk),
     .rst_n_in  (reg_rst_n & core_rst_n),
