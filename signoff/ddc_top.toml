@@ -103,6 +103,14 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "asserted asynchronously, released through two-flop synchronisers in their own clocks"
 
+# The register port front end is cleared by the core reset as well, so that
+# no acknowledge rises in reg_clk while the core is in reset.
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_stage"]
+to = ["u_reg_if.u_front_rst_sync.stage*"]
+reason = "the core reset, asserted asynchronously with the register reset, clears the register port front end and is released through the front end's own two-flop synchroniser in reg_clk"
+
 # Reserved register bits
 [[allow]]
 what = "constant_output"
