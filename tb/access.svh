@@ -44,8 +44,8 @@ task automatic access_free_pages();
                  reads, lowest));
   if (exhaust_time < 0.0) fail("pool never reported exhausted in the stall");
 
-  // The group stops only once its last round has left, so the stall ends
-  // here.
+  // No stop starts on a group while a round of it is in flight, so the
+  // stall ends here.
   ready_stall = 1'b0;
   reads = 0;
   do begin
@@ -136,7 +136,7 @@ task automatic access_core_reset();
         bad++;
       end
     end else if (ack_time < release_time + 2000.0) begin
-      fail_late($sformatf("reg_ack rose %0.0f ns after the core reset fell %0.0f ns after the request, %s, with 0x%08x",
+      fail_late($sformatf("reg_ack seen %0.0f ns after the core reset fell %0.0f ns after the request, %s, with 0x%08x",
                           ack_time - reset_time, reset_time - request_time,
                           ack_time < release_time ? "while it was low" : "during init", data));
       bad++;
