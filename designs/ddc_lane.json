@@ -65,7 +65,9 @@
       "rtl/top/write_arb.sv",
       "tb/ddc_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -79,7 +81,11 @@
       "+test=lcas",
       "+test=resets",
       "+test=core_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=mfi",
+      "+test=stops",
+      "+test=admit",
+      "+test=access"
     ]
   },
   "spec": "doc/specification.rst",
