@@ -205,6 +205,7 @@ module ddc_top_tb;
   int lane_count [4];
   int parity_inject [4];
   bit h4_corrupt [4];
+  bit j1_missing [4][63];
 
   function automatic int lane_frame(int lane);
     return (lane_count[lane] + lane_start[lane]) / FRAME_BYTES;
@@ -249,7 +250,7 @@ module ddc_top_tb;
   function automatic logic [8:0] path_overhead(int lane, int slot, int frame, int row);
     int mfi;
     mfi = member_mfi(lane, slot, frame);
-    if (row == 0) return {1'b1, 8'h00};
+    if (row == 0) return {!j1_missing[lane][slot], 8'h00};
     if (row == 5) return {1'b0, h4_corrupt[lane] ? h4_byte(mfi) ^ 8'h5A : h4_byte(mfi)};
     return {1'b0, row == 2 ? 8'h1B : 8'h00};
   endfunction

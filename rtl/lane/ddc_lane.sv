@@ -33,6 +33,7 @@ module ddc_lane (
   logic lane_reset_n;
   logic flush_reset_n;
   logic lane_running;
+  logic lane_state;
 
   // The partition keeps only 1.5 ns of the core_rst_n path, too little for
   // its fanout, so we re-time it in one flop at the port and drive every
@@ -58,9 +59,9 @@ module ddc_lane (
     .rst_n_out (lane_reset_n)
   );
 
-  // The elastic buffer's write side and the lane copy of the configuration
-  // are also cleared by a core reset, which flushes the buffer and disables
-  // every slot.
+  // The elastic buffer's write side, the lane copy of the configuration and
+  // the member records are also cleared by a core reset, which flushes the
+  // buffer and disables every slot.
   logic flush_reset_pin_n;
 
   assign flush_reset_pin_n = lane_rst_n & core_reset_n;
@@ -77,6 +78,18 @@ module ddc_lane (
     .rst_n_in  (lane_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (lane_running)
+  );
+
+  // lane_running falls at once, so only the elastic buffer's read side
+  // uses it, to stop reading before the write side's reset reaches its copy
+  // of the write pointer. The assembler and the configuration port decide
+  // on lane_state, which changes on core_clk edges only, so that every flop
+  // that they load from it sees the same reset edge.
+  ddc_sync2 u_lane_state_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (lane_rst_n),
+    .q     (lane_state)
   );
 
   // Scan chains are stitched at placement
@@ -178,7 +191,7 @@ module ddc_lane (
 
   mfi_extract u_mfi_extract (
     .clk          (lane_clk),
-    .reset_n      (lane_reset_n),
+    .reset_n      (flush_reset_n),
     .map_valid    (map_valid),
     .map_member   (map_member),
     .map_type     (map_type),
@@ -225,7 +238,7 @@ module ddc_lane (
   assembler u_assembler (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
-    .lane_running  (lane_running),
+    .lane_running  (lane_state),
     .read_ready    (read_ready),
     .read_take     (read_take),
     .read_entry    (read_entry),
@@ -241,7 +254,7 @@ module ddc_lane (
   lane_cfg u_lane_cfg (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .lane_running  (lane_running),
+    .lane_running  (lane_state),
     .cfg_req       (cfg_req),
     .cfg_wr        (cfg_wr),
     .cfg_addr      (cfg_addr),

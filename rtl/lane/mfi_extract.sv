@@ -3,8 +3,10 @@
 // read, updated and written back in the cycle its byte arrives. A J1 or V5
 // becomes a marker entry with the time stamp, the next two overhead bytes
 // carry the MFI, and payload bytes are written only while the member is
-// armed and writing. Configuration operations and lane alarms use the
-// cycles in which no member byte arrives.
+// armed and writing. The count advances at each J1 or V5 and is checked
+// against every H4 or K4, and a missed start or a frame loss drops the lock
+// at once. Configuration operations and lane alarms use the cycles in which
+// no member byte arrives.
 module mfi_extract (
   input  logic        clk,
   input  logic        reset_n,
@@ -47,10 +49,12 @@ module mfi_extract (
   // phase counts the member's bytes since its J1 or V5, plus one, so that 0
   // means no J1 or V5 seen yet. VC-4 and VC-3 count POH bytes (1 to 9) and
   // VC-12 counts every VC-12 byte (1 to 140). PHASE_LOST marks a missed
-  // multiframe start. history holds the MFI2 high nibble (VC-4, VC-3) or
-  // the MFAS run and the frame count bits (VC-12). miss means one
-  // disagreement while locked, and a count loaded from the overhead while
-  // not locked.
+  // multiframe start or a lost frame. history holds the MFI2 high nibble
+  // (VC-4, VC-3) or the MFAS run and the frame count bits (VC-12).
+  // While locked, miss means that the last H4 or K4 disagreed and read_miss
+  // that the last complete read did. While not locked, loaded means that
+  // the count came from a complete read, or from a lock just lost, and that
+  // every check since has agreed.
   localparam logic [7:0] PHASE_LOST = 8'd255;
 
   typedef struct packed {
@@ -59,7 +63,9 @@ module mfi_extract (
     logic [11:0] target;
     logic [8:0]  history;
     logic        locked;
+    logic        loaded;
     logic        miss;
+    logic        read_miss;
     logic        waiting;
     logic        writing;
     logic        jump;
@@ -150,6 +156,42 @@ module mfi_extract (
     end
   end
 
+  // Count check
+  // Every H4 is compared with the count in each field it carries. A K4 is
+  // compared through the MFAS run that it ends, which places positions 1 to
+  // 10 exactly, and through the frame count bit at positions 0 to 4.
+  logic [4:0] position;
+  logic       mfas_expected;
+  logic       count_bit;
+  logic       check_agrees;
+
+  assign position = current.mfi[4:0];
+  assign mfas_expected = position >= 5'd1 && position <= 5'd9;
+  assign count_bit = current.mfi[4'd9 - {1'b0, position[2:0]}];
+
+  always_comb begin
+    if (is_vc12) begin
+      if (position == 5'd10) begin
+        check_agrees = read_complete && read_mfi == current.mfi;
+      end else if (mfas_expected) begin
+        check_agrees = map_data[7] && {1'b0, run} == position - 5'd1;
+      end else begin
+        check_agrees = !map_data[7];
+      end
+      if (position < 5'd5 && map_data[6] != count_bit) begin
+        check_agrees = 1'b0;
+      end
+    end else begin
+      check_agrees = map_data[3:0] == current.mfi[3:0];
+      if (map_data[3:0] == 4'd0 && map_data[7:4] != current.mfi[11:8]) begin
+        check_agrees = 1'b0;
+      end
+      if (read_complete && read_mfi != current.mfi) begin
+        check_agrees = 1'b0;
+      end
+    end
+  end
+
   // Record update and entry
   record_t next;
   logic    record_write;
@@ -164,6 +206,15 @@ module mfi_extract (
   logic    lost_pending;
 
   assign continuity_error = current.phase != 8'd0 && (!phase_at_end || current.jump);
+
+  // A lost lock keeps its count as a candidate for the next complete read
+  function automatic record_t unlock(record_t record);
+    unlock = record;
+    unlock.loaded = record.locked | record.loaded;
+    unlock.locked = 1'b0;
+    unlock.miss = 1'b0;
+    unlock.read_miss = 1'b0;
+  endfunction
 
   always_comb begin
     next = current;
@@ -180,7 +231,18 @@ module mfi_extract (
         next.mfi = mfi_next;
         next.jump = 1'b0;
         next.continuity = continuity_error;
-        next.continuity_seen = current.continuity_seen | continuity_error;
+        next.continuity_seen = current.continuity_seen | (continuity_error & current.locked);
+        // A locked count meets an early start only, since a late one has
+        // already dropped the lock. The count has still advanced by one, so
+        // the start counts as one disagreement and this frame's H4 or K4
+        // decides.
+        if (continuity_error && current.locked) begin
+          next.miss = 1'b1;
+          if (current.miss) begin
+            next = unlock(next);
+            next.loaded = 1'b0;
+          end
+        end
         if (current.waiting && mfi_next == (current.target & mfi_mask) && boundary_next) begin
           next.waiting = 1'b0;
           next.writing = 1'b1;
@@ -192,6 +254,10 @@ module mfi_extract (
         byte_entry = current.writing;
       end else begin
         next.phase = phase_step;
+        if (phase_at_end) begin
+          next = unlock(next);
+          next.continuity_seen = current.continuity_seen | current.locked;
+        end
         if (at_mfi_high) begin
           byte_entry = 1'b1;
           entry_kind = KIND_MFI_HIGH;
@@ -202,18 +268,29 @@ module mfi_extract (
           entry_data = current.mfi[7:0];
         end else if (at_check) begin
           next.history = history_next;
-          if (read_complete) begin
-            if (read_mfi == current.mfi) begin
-              next.locked = current.locked | current.miss;
-              next.miss = !(current.locked | current.miss);
-            end else if (current.locked && !current.miss) begin
-              next.miss = 1'b1;
+          if (current.locked) begin
+            if (check_agrees) begin
+              next.miss = 1'b0;
+              next.read_miss = current.read_miss && !read_complete;
+            end else if (current.miss || (read_complete && current.read_miss)) begin
+              next = unlock(next);
+              next.loaded = 1'b0;
             end else begin
-              next.locked = 1'b0;
               next.miss = 1'b1;
-              next.mfi = read_mfi;
-              next.jump = 1'b1;
+              next.read_miss = current.read_miss || read_complete;
             end
+          end else if (!check_agrees) begin
+            next.loaded = 1'b0;
+          end else if (read_complete) begin
+            next.locked = current.loaded;
+            next.loaded = !current.loaded;
+          end
+          // A complete read that disagrees with an unlocked count, or with
+          // a count that has just lost its lock, replaces it.
+          if (read_complete && read_mfi != current.mfi && !next.locked) begin
+            next.loaded = 1'b1;
+            next.mfi = read_mfi;
+            next.jump = 1'b1;
           end
         end else if (is_vc12 && phase_known) begin
           byte_entry = current.writing;
@@ -265,15 +342,30 @@ module mfi_extract (
   end
 
   // Records
+  // A frame loss unlocks every member and marks its start missed, since no
+  // J1 or V5 is seen while the frame is lost. It can meet a byte of the
+  // last frame in the same cycle.
   for (genvar m = 0; m < 63; m++) begin : g_member
     logic    record_enable;
     record_t record;
+    record_t held;
+    record_t lost;
 
     assign record_enable = record_write && index == 6'(m);
+    assign held = record_enable ? next : record;
+
+    always_comb begin
+      lost = unlock(held);
+      if (held.phase != 8'd0) begin
+        lost.phase = PHASE_LOST;
+      end
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         record <= '0;
+      end else if (frame_lost) begin
+        record <= lost;
       end else if (record_enable) begin
         record <= next;
       end
