@@ -38,9 +38,10 @@ task automatic test_mfi();
   end
 
   // J1 gap on a running member
-  // The member misses its J1 for eight frames while H4 runs on. It must
-  // lose lock at the first missed J1, so that the restart after the
-  // continuity error waits for relock and releases the group aligned.
+  // The member misses its J1 for eight frames while H4 runs on. A J1 may
+  // still come late within the frame, so lock must be lost at the second
+  // missed J1, and the restart after the continuity error then waits for
+  // relock and releases the group aligned.
   command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
   command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
   command(OP_ADD, 2, 0, 0, 2, 1'b0, 0);
@@ -54,7 +55,8 @@ task automatic test_mfi();
   sb_resync_ok[0] = 1'b1;
   wait_frame(GAP_LANE);
   j1_missing[GAP_LANE][0] = 1'b1;
-  for (int f = 1; f <= GAP_FRAMES; f++) begin
+  wait_frame(GAP_LANE);
+  for (int f = 2; f <= GAP_FRAMES; f++) begin
     wait_frame(GAP_LANE);
     lane_cfg_read(GAP_LANE, CFG_MEMBER_STATE + 0, state);
     carried = member_mfi(GAP_LANE, 0, lane_frame(GAP_LANE));
@@ -112,6 +114,18 @@ task automatic test_mfi();
   if (state[12] !== 1'b0)
     fail($sformatf("member %0d keeps MFI lock with its frame lost: MEMBER_STATE 0x%04x", member_number(3, 0), state));
   wait_locked(3, 0, lane_time(50.0 * 125000.0));
+
+  // H4 disagreement on lane 3
+  // Every H4 of the member now disagrees with its count in MFI1, so lock
+  // must be lost at the second of them.
+  wait_frame(3);
+  h4_corrupt[3] = 1'b1;
+  for (int f = 0; f < 3; f++) wait_frame(3);
+  lane_cfg_read(3, CFG_MEMBER_STATE + 0, state);
+  if (state[12] !== 1'b0)
+    fail($sformatf("member %0d keeps MFI lock after three frames of disagreeing H4: MEMBER_STATE 0x%04x",
+                   member_number(3, 0), state));
+  h4_corrupt[3] = 1'b0;
 
   // Member records after a core reset
   // A core reset clears the lane configuration, so the former members

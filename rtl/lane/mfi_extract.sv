@@ -48,8 +48,10 @@ module mfi_extract (
 
   // phase counts the member's bytes since its J1 or V5, plus one, so that 0
   // means no J1 or V5 seen yet. VC-4 and VC-3 count POH bytes (1 to 9) and
-  // VC-12 counts every VC-12 byte (1 to 140). PHASE_LOST marks a missed
-  // multiframe start or a lost frame. history holds the MFI2 high nibble
+  // VC-12 counts every VC-12 byte (1 to 140). late means that the J1 or V5
+  // did not come where expected, and phase then counts the multiframe in
+  // which it may still come. PHASE_LOST marks a missed multiframe start or
+  // a lost frame. history holds the MFI2 high nibble
   // (VC-4, VC-3) or the MFAS run and the frame count bits (VC-12).
   // While locked, miss means that the last H4 or K4 disagreed and read_miss
   // that the last complete read did. While not locked, loaded means that
@@ -59,6 +61,7 @@ module mfi_extract (
 
   typedef struct packed {
     logic [7:0]  phase;
+    logic        late;
     logic [11:0] mfi;
     logic [11:0] target;
     logic [8:0]  history;
@@ -97,6 +100,7 @@ module mfi_extract (
   // Byte roles
   logic        is_vc12;
   logic        is_start;
+  logic        phase_counting;
   logic        phase_known;
   logic        phase_at_end;
   logic [7:0]  phase_step;
@@ -110,8 +114,9 @@ module mfi_extract (
   assign is_vc12 = map_type == TYPE_VC12;
   assign is_start = map_j1v1 && map_class != CLASS_PAYLOAD;
   assign phase_at_end = current.phase == (is_vc12 ? 8'd140 : 8'd9);
-  assign phase_known = current.phase != 8'd0 && current.phase != PHASE_LOST && !phase_at_end;
-  assign phase_step = phase_known ? current.phase + 8'd1 : (current.phase == 8'd0 ? 8'd0 : PHASE_LOST);
+  assign phase_counting = current.phase != 8'd0 && current.phase != PHASE_LOST && !phase_at_end;
+  assign phase_known = phase_counting && !current.late;
+  assign phase_step = phase_counting ? current.phase + 8'd1 : (current.phase == 8'd0 ? 8'd0 : PHASE_LOST);
   assign mfi_mask = is_vc12 ? 12'h3ff : 12'hfff;
   assign mfi_next = (current.mfi + 12'd1) & mfi_mask;
   assign boundary_next = is_vc12 || !mfi_next[0];
@@ -205,7 +210,7 @@ module mfi_extract (
   logic    overflow_pending;
   logic    lost_pending;
 
-  assign continuity_error = current.phase != 8'd0 && (!phase_at_end || current.jump);
+  assign continuity_error = current.phase != 8'd0 && (!phase_at_end || current.jump || current.late);
 
   // A lost lock keeps its count as a candidate for the next complete read
   function automatic record_t unlock(record_t record);
@@ -228,19 +233,23 @@ module mfi_extract (
       record_write = map_class != CLASS_PAYLOAD;
       if (is_start) begin
         next.phase = 8'd1;
+        next.late = 1'b0;
         next.mfi = mfi_next;
         next.jump = 1'b0;
         next.continuity = continuity_error;
         next.continuity_seen = current.continuity_seen | (continuity_error & current.locked);
-        // A locked count meets an early start only, since a late one has
-        // already dropped the lock. The count has still advanced by one, so
-        // the start counts as one disagreement and this frame's H4 or K4
-        // decides.
+        // A start that moved within a multiframe has still advanced the
+        // count by one, so it counts as one disagreement and this frame's H4
+        // or K4 decides. One a whole multiframe late means that a start was
+        // missed.
         if (continuity_error && current.locked) begin
           next.miss = 1'b1;
           if (current.miss) begin
             next = unlock(next);
             next.loaded = 1'b0;
+          end
+          if (current.late && phase_at_end) begin
+            next = unlock(next);
           end
         end
         if (current.waiting && mfi_next == (current.target & mfi_mask) && boundary_next) begin
@@ -254,8 +263,12 @@ module mfi_extract (
         byte_entry = current.writing;
       end else begin
         next.phase = phase_step;
-        if (phase_at_end) begin
+        if (phase_at_end && !current.late) begin
+          next.late = 1'b1;
+          next.phase = 8'd1;
+        end else if (phase_at_end) begin
           next = unlock(next);
+          next.late = 1'b0;
           next.continuity_seen = current.continuity_seen | current.locked;
         end
         if (at_mfi_high) begin
@@ -356,6 +369,7 @@ module mfi_extract (
 
     always_comb begin
       lost = unlock(held);
+      lost.late = 1'b0;
       if (held.phase != 8'd0) begin
         lost.phase = PHASE_LOST;
       end
