@@ -129,6 +129,12 @@ reason = "read data held in lane_clk until the acknowledge has crossed"
 
 # Resets
 [[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n"]
+to = ["u_lane_state_sync.stage1*"]
+reason = "lane reset pin sampled as the lane state in core_clk, from which the assembler's alarm edge and the configuration port decide"
+
+[[crossing]]
 scheme = "reset"
 from = ["lane_rst_n"]
 reason = "asserted asynchronously, released through two-flop synchronisers in the clock that uses them"

@@ -5,7 +5,10 @@ module ddc_lane (
   input  logic        tbus_j1v1,
   input  logic        tbus_par,
   input  logic        lane_clk,
+  // The lane reset pin is also sampled as data, as the lane state
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        lane_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [15:0] time_gray,

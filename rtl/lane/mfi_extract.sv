@@ -50,12 +50,12 @@ module mfi_extract (
   // means no J1 or V5 seen yet. VC-4 and VC-3 count POH bytes (1 to 9) and
   // VC-12 counts every VC-12 byte (1 to 140). late means that the J1 or V5
   // did not come where expected, and phase then counts the multiframe in
-  // which it may still come. PHASE_LOST marks a missed multiframe start or
-  // a lost frame. history holds the MFI2 high nibble
-  // (VC-4, VC-3) or the MFAS run and the frame count bits (VC-12).
+  // which it may still come. PHASE_LOST marks a missed multiframe start.
+  // history holds the MFI2 high nibble (VC-4, VC-3) or the MFAS run and the
+  // frame count bits (VC-12).
   // While locked, miss means that the last H4 or K4 disagreed and read_miss
-  // that the last complete read did. While not locked, loaded means that
-  // the count came from a complete read, or from a lock just lost, and that
+  // that the last complete read did. While not locked, miss means that the
+  // count came from a complete read, or from a lock just lost, and that
   // every check since has agreed.
   localparam logic [7:0] PHASE_LOST = 8'd255;
 
@@ -66,7 +66,6 @@ module mfi_extract (
     logic [11:0] target;
     logic [8:0]  history;
     logic        locked;
-    logic        loaded;
     logic        miss;
     logic        read_miss;
     logic        waiting;
@@ -215,9 +214,8 @@ module mfi_extract (
   // A lost lock keeps its count as a candidate for the next complete read
   function automatic record_t unlock(record_t record);
     unlock = record;
-    unlock.loaded = record.locked | record.loaded;
     unlock.locked = 1'b0;
-    unlock.miss = 1'b0;
+    unlock.miss = record.locked | record.miss;
     unlock.read_miss = 1'b0;
   endfunction
 
@@ -246,7 +244,7 @@ module mfi_extract (
           next.miss = 1'b1;
           if (current.miss) begin
             next = unlock(next);
-            next.loaded = 1'b0;
+            next.miss = 1'b0;
           end
           if (current.late && phase_at_end) begin
             next = unlock(next);
@@ -287,21 +285,21 @@ module mfi_extract (
               next.read_miss = current.read_miss && !read_complete;
             end else if (current.miss || (read_complete && current.read_miss)) begin
               next = unlock(next);
-              next.loaded = 1'b0;
+              next.miss = 1'b0;
             end else begin
               next.miss = 1'b1;
               next.read_miss = current.read_miss || read_complete;
             end
           end else if (!check_agrees) begin
-            next.loaded = 1'b0;
+            next.miss = 1'b0;
           end else if (read_complete) begin
-            next.locked = current.loaded;
-            next.loaded = !current.loaded;
+            next.locked = current.miss;
+            next.miss = !current.miss;
           end
           // A complete read that disagrees with an unlocked count, or with
           // a count that has just lost its lock, replaces it.
           if (read_complete && read_mfi != current.mfi && !next.locked) begin
-            next.loaded = 1'b1;
+            next.miss = 1'b1;
             next.mfi = read_mfi;
             next.jump = 1'b1;
           end
@@ -355,33 +353,30 @@ module mfi_extract (
   end
 
   // Records
-  // A frame loss unlocks every member and marks its start missed, since no
-  // J1 or V5 is seen while the frame is lost. It can meet a byte of the
-  // last frame in the same cycle.
+  // A frame loss unlocks every member, since no J1 or V5 is seen while the
+  // frame is lost, and keeps each count as a candidate. It can meet a byte
+  // of the last frame in the same cycle. Only the lock bits take part, to
+  // keep the 63 records' load logic small.
   for (genvar m = 0; m < 63; m++) begin : g_member
     logic    record_enable;
+    logic    held_lock;
     record_t record;
-    record_t held;
-    record_t lost;
 
     assign record_enable = record_write && index == 6'(m);
-    assign held = record_enable ? next : record;
-
-    always_comb begin
-      lost = unlock(held);
-      lost.late = 1'b0;
-      if (held.phase != 8'd0) begin
-        lost.phase = PHASE_LOST;
-      end
-    end
+    assign held_lock = record_enable ? next.locked | next.miss : record.locked | record.miss;
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         record <= '0;
-      end else if (frame_lost) begin
-        record <= lost;
-      end else if (record_enable) begin
-        record <= next;
+      end else begin
+        if (record_enable) begin
+          record <= next;
+        end
+        if (frame_lost) begin
+          record.locked <= 1'b0;
+          record.miss <= held_lock;
+          record.read_miss <= 1'b0;
+        end
       end
     end
 
