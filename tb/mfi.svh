@@ -127,6 +127,34 @@ task automatic test_mfi();
                    member_number(3, 0), state));
   h4_corrupt[3] = 1'b0;
 
+  // Lane reset during a configuration read
+  // lane_rst_n of lane 3 falls 0 to 190 ns after a read of its MEMBER_STATE
+  // is raised, in steps of 10 ns, so that it meets the request before,
+  // during and after the lane's handshake. Every reset
+  // must raise its own lane alarm, and the port must answer each read.
+  // Before the lane state was taken through a core_clk synchroniser, a
+  // reset edge near a core_clk edge could reach these flops in different
+  // cycles. A zero-delay simulation shows no such race, so this step holds
+  // the rule only.
+  for (int k = 0; k < 20; k++) begin
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0008);
+    fork
+      lane_cfg_read(3, CFG_MEMBER_STATE + 0, state);
+      begin
+        @(posedge reg_req);
+        run_for(10.0 * k);
+        lane_rst_n[3] = 1'b0;
+      end
+    join
+    run_for(2000.0);
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[3] !== 1'b1)
+      fail($sformatf("no lane alarm for a reset of lane 3 %0.0f ns into a read, IRQ_STATUS 0x%08x", 10.0 * k, data));
+    lane_edge(3);
+    lane_rst_n[3] = 1'b1;
+    run_for(2000.0);
+  end
+
   // Member records after a core reset
   // A core reset clears the lane configuration, so the former members
   // must read neither arm nor state.
