@@ -1,5 +1,94 @@
 // Run admit
 
+// Admission of adds. Every lane carries three VC-3 members, and lane 3 runs
+// 40 bus bytes (13 time base steps) behind the others.
 task automatic test_admit();
+  localparam int K = 1;
+  localparam int P = 2;
+  localparam int G = 3;
+  localparam int H = 4;
+  logic [31:0] data;
+  for (int i = 0; i < 4; i++) begin
+    lane_vc4[i] = 1'b0;
+    lane_tu12[i] = 3'b000;
+    mfi_offset[i] = '{default: 300};
+  end
+  lane_start = '{40, 40, 40, 0};
+  mfi_offset[0][0] = 100;
+  mfi_offset[1][0] = 172;
+  mfi_offset[2][0] = 100;
+  mfi_offset[3][0] = 108;
+  mfi_offset[3][21] = 268;
+  mfi_offset[1][42] = 374;
   bring_up();
+  lock_members('{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3}, '{0, 0, 0, 0, 21, 21, 21, 21, 42, 42, 42, 42}, 50);
+
+  // Lagging add to a running group. Member 213 runs 32 frames (4.0 ms)
+  // behind the three members of group 1, so with it each of them needs
+  // ceil(4000 / 84.66) + 1 = 49 pages, 147 in all.
+  command(OP_ADD, 0, 21, K, 0, 1'b0, 0);
+  command(OP_ADD, 1, 21, K, 1, 1'b0, 0);
+  command(OP_ADD, 2, 21, K, 2, 1'b0, 0);
+  enable_group(K);
+  wait_running(K, 3.0e6);
+  flow_watch(K, 1'b1);
+  command(OP_ADD, 3, 21, K, 3, 1'b1, -1);
+  if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
+    fail($sformatf("lagging add: member 213, 4.0 ms behind running group %0d, not refused for the pool (CMD_STATUS 0x%08x), though its three members would need 147 pages",
+                   K, cmd_status));
+
+  // Member 234 lags by 13 steps only, so every member stays in its ring.
+  command(OP_ADD, 3, 42, K, 4, 1'b1, 0);
+  if (cmd_status[2] === 1'b1)
+    fail($sformatf("lagging add: member 234, 13 steps behind group %0d, refused (CMD_STATUS 0x%08x), though no member needs a page",
+                   K, cmd_status));
+  wait_done(2.0e6);
+  run_for(50000.0);
+  expect_group(K, 4, 0, 0);
+  flow_watch(K, 1'b0);
+  disable_group(K);
+
+  // Lead beyond the release limit. Member 106 leads member 42 by 74 frames,
+  // 59,940 steps and 111 pages, which the pool holds. The group would wait
+  // that long for member 42's first word after it arms.
+  command(OP_ADD, 0, 42, P, 0, 1'b0, 0);
+  command(OP_ADD, 1, 42, P, 1, 1'b0, -1);
+  if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
+    fail($sformatf("lead beyond the release limit: member 106, 9.25 ms ahead of member 42, not refused with reason 2 (CMD_STATUS 0x%08x), so group %0d could never be released",
+                   cmd_status, P));
+  command(OP_REMOVE, 0, 42, P, 0, 1'b0, 0);
+
+  // Two groups set up while disabled. Member 64 leads member 0 by 72
+  // frames, 58,320 steps and 108 pages, and group 4 then asks for 13 more
+  // (8 frames), 121 of 112 between them.
+  command(OP_ADD, 0, 0, G, 0, 1'b0, 0);
+  command(OP_ADD, 1, 0, G, 1, 1'b0, 0);
+  command(OP_ADD, 2, 0, H, 0, 1'b0, 0);
+  command(OP_ADD, 3, 0, H, 1, 1'b0, -1);
+  if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
+    fail($sformatf("groups set up while disabled: add of member 192 to group %0d not refused with reason 2 (CMD_STATUS 0x%08x), though group %0d holds 108 pages and group %0d would need 13",
+                   H, cmd_status, G, H));
+  command(OP_REMOVE, 2, 0, H, 0, 1'b0, 0);
+
+  // Group 3's lead is just inside the largest that admission accepts
+  // (58,624 steps), and the group must be released before the limit of
+  // 0xF000 steps restarts it. Brisk mode here
+  // keeps the specified ratio of lane to core clock, so that a word and an
+  // MFI step take as many time base steps as at the specified clocks, and
+  // the wait of up to 9.5 ms takes half of that. Lanes 2 and 3 carry no
+  // member of an enabled group, and their clocks stop meanwhile.
+  brisk_lane_ns = 5.0 * 51.44 / 9.645;
+  brisk_core_ns = 5.0;
+  brisk(1'b1);
+  lane_run[2] = 1'b0;
+  lane_run[3] = 1'b0;
+  enable_group(G);
+  wait_running(G, 5.3e6);
+  lane_run[2] = 1'b1;
+  lane_run[3] = 1'b1;
+  reg_read(ADDR_GROUP_STATUS + 12'(G), data);
+  if (data[1:0] !== 2'd2 || data[23:16] != 8'd0)
+    fail($sformatf("largest lead: group %0d, whose members lead by 58,320 steps, not released within the release limit, GROUP_STATUS 0x%08x",
+                   G, data));
+  disable_group(G);
 endtask

@@ -412,6 +412,7 @@ module lcas_ctrl #(
   logic [1:0]  probe_type;
   logic [15:0] probe_time;
   logic        probe_bound;
+  logic        probe_taken;
   logic        probe_done;
   logic [6:0]  probe_need;
   logic        probe_known;
@@ -443,6 +444,8 @@ module lcas_ctrl #(
     .probe_type    (probe_type),
     .probe_time    (probe_time),
     .probe_bound   (probe_bound),
+    .probe_taken   (probe_taken),
+    .group_count   (group_count),
     .probe_done    (probe_done),
     .probe_need    (probe_need),
     .probe_known   (probe_known),
@@ -707,6 +710,7 @@ module lcas_ctrl #(
       probe_type <= '0;
       probe_time <= '0;
       probe_bound <= 1'b0;
+      probe_taken <= 1'b0;
       commit_valid <= 1'b0;
       commit_member <= '0;
       commit_group <= '0;
@@ -798,6 +802,7 @@ module lcas_ctrl #(
       end
       clear_valid <= 1'b0;
       commit_valid <= 1'b0;
+      probe_taken <= 1'b0;
 
       case (state)
         C_IDLE: begin
@@ -970,6 +975,7 @@ module lcas_ctrl #(
               state <= C_ADD_MARKER;
             end else begin
               cmd_need <= probe_need;
+              probe_taken <= 1'b1;
               state <= C_WALK;
             end
           end
@@ -987,6 +993,7 @@ module lcas_ctrl #(
               refuse(REASON_POOL);
             end else begin
               cmd_need <= probe_need;
+              probe_taken <= 1'b1;
               // newest so far: the new member's marker and the round position
               if (state_of_cmd == GROUP_RUNNING && mfi_newer(probe_mfi, newest, cmd_vc12)) begin
                 newest <= cmd_vc12 ? {2'b00, probe_mfi[9:0]} : probe_mfi;

@@ -3,7 +3,9 @@
 // gives the member's lead in time base steps. A member whose lead exceeds
 // four words needs ceil(lead / page time) + 1 pages. Each group totals the
 // needs of its members over a window in which every member counts once, and
-// admission takes the sum over the enabled groups plus the group of the add.
+// admission takes the sum over every group. An add that lags its group is
+// charged with the growth of the group's needs against it as the new
+// slowest member, and an add beyond the largest lead is refused.
 module lcas_lead #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -19,6 +21,7 @@ module lcas_lead #(
   input  logic [15:0]           time_bin,
   input  logic [255:0]          member_listed,
   input  logic [NUM_GROUPS-1:0] group_enable,
+  input  logic [NUM_GROUPS-1:0][6:0] group_count,
 
   // need of a member not yet listed, measured against a group
   input  logic                  probe_valid,
@@ -28,6 +31,7 @@ module lcas_lead #(
   input  logic [1:0]            probe_type,
   input  logic [15:0]           probe_time,
   input  logic                  probe_bound,
+  input  logic                  probe_taken,
   output logic                  probe_done,
   output logic [6:0]            probe_need,
   output logic                  probe_known,
@@ -49,6 +53,15 @@ module lcas_lead #(
   localparam logic [1:0] TYPE_VC4 = 2'd0;
   localparam logic [1:0] TYPE_VC3 = 2'd1;
   localparam logic [1:0] TYPE_VC12 = 2'd2;
+
+  // Largest lead that admission accepts, in time base steps. The aligner
+  // restarts a group that is not released within 0xF000 steps of arming,
+  // and its slowest member's first word lands up to three MFI steps (VC-4,
+  // VC-3, 2430 steps) or two (VC-12, 6480 steps) after arming plus the
+  // lead. What is left over covers the first word and an MFI step measured
+  // one step short over the lead's multiframes.
+  localparam logic [23:0] LEAD_LIMIT_FRAME = 24'd58624;
+  localparam logic [23:0] LEAD_LIMIT_VC12 = 24'd54272;
 
   // group references
   logic [NUM_GROUPS-1:0]       ref_valid;
@@ -118,6 +131,7 @@ module lcas_lead #(
   logic               s2_valid;
   logic               s2_counts;
   logic               s2_probe;
+  logic               s2_bound;
   logic               s2_replace;
   logic [7:0]         s2_member;
   logic [5:0]         s2_group;
@@ -142,6 +156,7 @@ module lcas_lead #(
       s2_valid <= 1'b0;
       s2_counts <= 1'b0;
       s2_probe <= 1'b0;
+      s2_bound <= 1'b0;
       s2_replace <= 1'b0;
       s2_member <= '0;
       s2_group <= '0;
@@ -167,6 +182,7 @@ module lcas_lead #(
       s2_valid <= s1_valid;
       s2_counts <= s1_counts;
       s2_probe <= s1_probe;
+      s2_bound <= s1_bound;
       s2_replace <= !group_ref_valid || (!s1_probe && group_ref_member == s1_member);
       s2_member <= s1_member;
       s2_group <= s1_group;
@@ -197,6 +213,7 @@ module lcas_lead #(
   logic               s3_valid;
   logic               s3_counts;
   logic               s3_probe;
+  logic               s3_bound;
   logic               s3_replace;
   logic [7:0]         s3_member;
   logic [5:0]         s3_group;
@@ -218,6 +235,7 @@ module lcas_lead #(
       s3_valid <= 1'b0;
       s3_counts <= 1'b0;
       s3_probe <= 1'b0;
+      s3_bound <= 1'b0;
       s3_replace <= 1'b0;
       s3_member <= '0;
       s3_group <= '0;
@@ -240,6 +258,7 @@ module lcas_lead #(
       s3_valid <= s2_valid;
       s3_counts <= s2_counts;
       s3_probe <= s2_probe;
+      s3_bound <= s2_bound;
       s3_replace <= s2_replace;
       s3_member <= s2_member;
       s3_group <= s2_group;
@@ -329,8 +348,11 @@ module lcas_lead #(
   logic               s4_valid;
   logic               s4_counts;
   logic               s4_probe;
+  logic               s4_bound;
+  logic               s4_behind;
   logic [1:0]         s4_type;
   logic [23:0]        s4_lead;
+  logic signed [24:0] s4_signed_lead;
   logic               s4_new_ref;
   logic               s4_known;
   logic [7:0]         s4_member;
@@ -345,8 +367,11 @@ module lcas_lead #(
       s4_valid <= 1'b0;
       s4_counts <= 1'b0;
       s4_probe <= 1'b0;
+      s4_bound <= 1'b0;
+      s4_behind <= 1'b0;
       s4_type <= '0;
       s4_lead <= '0;
+      s4_signed_lead <= '0;
       s4_new_ref <= 1'b0;
       s4_known <= 1'b0;
       s4_member <= '0;
@@ -358,7 +383,10 @@ module lcas_lead #(
       s4_valid <= s3_valid;
       s4_counts <= s3_counts;
       s4_probe <= s3_probe;
+      s4_bound <= s3_bound;
+      s4_behind <= !s3_replace && lead < 0;
       s4_type <= s3_type;
+      s4_signed_lead <= lead;
       if (s3_replace || lead < 0) begin
         s4_lead <= '0;
       end else begin
@@ -395,16 +423,164 @@ module lcas_lead #(
     end
   end
 
-  // stage 5: pages by reciprocal, page time 177.2, 548.6 and 12198 steps
+  // Largest lead of each group and largest lead of a member in its ring,
+  // over the same windows as the needs below, for an add that lags
+  logic [NUM_GROUPS-1:0][15:0] group_lead;
+  logic [NUM_GROUPS-1:0][15:0] group_lead_sum;
+  logic [NUM_GROUPS-1:0][9:0]  group_ring_lead;
+  logic [NUM_GROUPS-1:0][9:0]  group_ring_lead_sum;
+  logic [NUM_GROUPS-1:0][12:0] group_need;
+  logic                        stat_done;
+
+  // The probe's group is the command's and holds still while it runs, so
+  // its figures are taken two cycles ahead.
+  logic [15:0] probe_lead_last;
+  logic [15:0] probe_lead_window;
+  logic [9:0]  probe_ring_last;
+  logic [9:0]  probe_ring_window;
+  logic [15:0] probe_lead;
+  logic [9:0]  probe_ring;
+  logic [11:0] probe_half_need;
+  logic [6:0]  probe_members;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_lead_last <= '0;
+      probe_lead_window <= '0;
+      probe_ring_last <= '0;
+      probe_ring_window <= '0;
+      probe_lead <= '0;
+      probe_ring <= '0;
+      probe_half_need <= '0;
+      probe_members <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (probe_group == 6'(g)) begin
+          probe_lead_last <= group_lead[g];
+          probe_lead_window <= group_lead_sum[g];
+          probe_ring_last <= group_ring_lead[g];
+          probe_ring_window <= group_ring_lead_sum[g];
+          probe_half_need <= group_need[g][12:1];
+          probe_members <= group_count[g];
+        end
+      end
+      probe_lead <= probe_lead_last > probe_lead_window ? probe_lead_last : probe_lead_window;
+      probe_ring <= probe_ring_last > probe_ring_window ? probe_ring_last : probe_ring_window;
+    end
+  end
+
+  // stage 5: an add behind the reference. It becomes the group's slowest
+  // member, so every lead grows by its lag. The pages are then taken for
+  // the largest ring lead plus the lag, and the largest lead plus the lag
+  // must stay within the limit. A bound that lies behind gives no lag, so
+  // the add waits for its marker instead.
   logic        s5_valid;
   logic        s5_counts;
   logic        s5_probe;
-  logic        s5_paged;
+  logic        s5_lagging;
+  logic        s5_far;
   logic        s5_known;
   logic [7:0]  s5_member;
   logic [5:0]  s5_group;
   logic [1:0]  s5_type;
-  logic [24:0] s5_product;
+  logic [23:0] s5_lead;
+  logic        stat_held;
+  logic        stat_pending;
+  logic [5:0]  stat_group;
+  logic [15:0] stat_lead;
+  logic [9:0]  stat_ring;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    logic signed [25:0] ring_lead;
+    logic signed [25:0] group_lead_after;
+    logic [23:0]        limit;
+    logic [23:0]        ring_limit;
+    logic               lagging;
+    logic               far;
+    ring_lead = '0;
+    group_lead_after = '0;
+    limit = '0;
+    ring_limit = '0;
+    lagging = 1'b0;
+    far = 1'b0;
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+      s5_counts <= 1'b0;
+      s5_probe <= 1'b0;
+      s5_lagging <= 1'b0;
+      s5_far <= 1'b0;
+      s5_known <= 1'b0;
+      s5_member <= '0;
+      s5_group <= '0;
+      s5_type <= '0;
+      s5_lead <= '0;
+      stat_held <= 1'b0;
+      stat_pending <= 1'b0;
+      stat_group <= '0;
+      stat_lead <= '0;
+      stat_ring <= '0;
+    end else begin
+      ring_lead = 26'(probe_ring) - 26'(s4_signed_lead);
+      group_lead_after = 26'(probe_lead) - 26'(s4_signed_lead);
+      limit = s4_type == TYPE_VC12 ? LEAD_LIMIT_VC12 : LEAD_LIMIT_FRAME;
+      ring_limit = s4_type == TYPE_VC12 ? 24'd762 : s4_type == TYPE_VC3 ? 24'd34 : 24'd11;
+      lagging = s4_probe && s4_known && s4_behind && !s4_bound;
+      if (lagging) begin
+        far = group_lead_after > 26'(limit);
+      end else begin
+        far = s4_probe && ((s4_bound && s4_behind) || s4_lead > limit);
+      end
+      s5_valid <= s4_valid;
+      s5_counts <= s4_counts;
+      s5_probe <= s4_probe;
+      s5_lagging <= lagging;
+      s5_far <= far;
+      s5_known <= s4_known;
+      s5_member <= s4_member;
+      s5_group <= s4_group;
+      s5_type <= s4_type;
+      if (!lagging) begin
+        s5_lead <= s4_lead;
+      end else if (ring_lead[25:24] != 2'b00) begin
+        s5_lead <= 24'hFFFFFF;
+      end else begin
+        s5_lead <= ring_lead[23:0];
+      end
+
+      // The add's leads count in its group's figures once the add is taken,
+      // before it is listed, and until its own markers count.
+      if (s4_valid && s4_probe) begin
+        stat_held <= s4_known && !far;
+        stat_group <= s4_group;
+        if (lagging) begin
+          stat_lead <= group_lead_after[25:16] != '0 ? 16'hFFFF : group_lead_after[15:0];
+          stat_ring <= ring_lead[25:10] != '0 ? 10'h3FF : ring_lead[9:0];
+        end else begin
+          stat_lead <= s4_lead[23:16] != '0 ? 16'hFFFF : s4_lead[15:0];
+          stat_ring <= s4_lead > ring_limit ? 10'd0 : s4_lead[9:0];
+        end
+      end else if (probe_taken && stat_held) begin
+        stat_held <= 1'b0;
+        stat_pending <= 1'b1;
+      end else if (stat_done) begin
+        stat_pending <= 1'b0;
+      end
+    end
+  end
+
+  // stage 6: pages by reciprocal, page time 177.2, 548.6 and 12198 steps
+  logic        s6_valid;
+  logic        s6_counts;
+  logic        s6_probe;
+  logic        s6_lagging;
+  logic        s6_far;
+  logic        s6_paged;
+  logic        s6_known;
+  logic [15:0] s6_lead;
+  logic [7:0]  s6_member;
+  logic [5:0]  s6_group;
+  logic [1:0]  s6_type;
+  logic [24:0] s6_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [15:0] scaled;
@@ -414,95 +590,135 @@ module lcas_lead #(
     reciprocal = '0;
     threshold = '0;
     if (!rst_n) begin
-      s5_valid <= 1'b0;
-      s5_counts <= 1'b0;
-      s5_probe <= 1'b0;
-      s5_paged <= 1'b0;
-      s5_known <= 1'b0;
-      s5_member <= '0;
-      s5_group <= '0;
-      s5_type <= '0;
-      s5_product <= '0;
+      s6_valid <= 1'b0;
+      s6_counts <= 1'b0;
+      s6_probe <= 1'b0;
+      s6_lagging <= 1'b0;
+      s6_far <= 1'b0;
+      s6_paged <= 1'b0;
+      s6_known <= 1'b0;
+      s6_lead <= '0;
+      s6_member <= '0;
+      s6_group <= '0;
+      s6_type <= '0;
+      s6_product <= '0;
     end else begin
-      if (s4_type == TYPE_VC4) begin
-        scaled = s4_lead[23:15] != '0 ? 16'h7FFF : {1'b0, s4_lead[14:0]};
+      if (s5_type == TYPE_VC4) begin
+        scaled = s5_lead[23:15] != '0 ? 16'h7FFF : {1'b0, s5_lead[14:0]};
         reciprocal = 9'd370;
         threshold = 12'd11;
-      end else if (s4_type == TYPE_VC3) begin
-        scaled = s4_lead[23:16] != '0 ? 16'hFFFF : s4_lead[15:0];
+      end else if (s5_type == TYPE_VC3) begin
+        scaled = s5_lead[23:16] != '0 ? 16'hFFFF : s5_lead[15:0];
         reciprocal = 9'd239;
         threshold = 12'd34;
       end else begin
-        scaled = s4_lead[23:21] != '0 ? 16'h7FFF : {1'b0, s4_lead[20:6]};
+        scaled = s5_lead[23:21] != '0 ? 16'h7FFF : {1'b0, s5_lead[20:6]};
         reciprocal = 9'd86;
         threshold = 12'd762;
       end
-      s5_valid <= s4_valid;
-      s5_counts <= s4_counts;
-      s5_probe <= s4_probe;
-      s5_type <= s4_type;
-      s5_known <= s4_known;
-      s5_member <= s4_member;
-      s5_group <= s4_group;
-      s5_paged <= s4_lead > 24'(threshold);
-      s5_product <= scaled * reciprocal;
+      s6_valid <= s5_valid;
+      s6_counts <= s5_counts;
+      s6_probe <= s5_probe;
+      s6_lagging <= s5_lagging;
+      s6_far <= s5_far;
+      s6_type <= s5_type;
+      s6_known <= s5_known;
+      s6_member <= s5_member;
+      s6_group <= s5_group;
+      s6_paged <= s5_lead > 24'(threshold);
+      s6_lead <= s5_lead[23:16] != '0 ? 16'hFFFF : s5_lead[15:0];
+      s6_product <= scaled * reciprocal;
     end
   end
 
-  // stage 6: ceiling and the wrap reserve
-  logic        s6_valid;
-  logic        s6_counts;
-  logic        s6_probe;
-  logic        s6_known;
-  logic [7:0]  s6_member;
-  logic [5:0]  s6_group;
-  logic [6:0]  s6_need;
+  // stage 7: ceiling and the wrap reserve
+  logic        s7_valid;
+  logic        s7_counts;
+  logic        s7_probe;
+  logic        s7_lagging;
+  logic        s7_far;
+  logic        s7_known;
+  logic [15:0] s7_lead;
+  logic [7:0]  s7_member;
+  logic [5:0]  s7_group;
+  logic [6:0]  s7_need;
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [9:0] pages;
     pages = '0;
     if (!rst_n) begin
-      s6_valid <= 1'b0;
-      s6_counts <= 1'b0;
-      s6_probe <= 1'b0;
-      s6_known <= 1'b0;
-      s6_member <= '0;
-      s6_group <= '0;
-      s6_need <= '0;
+      s7_valid <= 1'b0;
+      s7_counts <= 1'b0;
+      s7_probe <= 1'b0;
+      s7_lagging <= 1'b0;
+      s7_far <= 1'b0;
+      s7_known <= 1'b0;
+      s7_lead <= '0;
+      s7_member <= '0;
+      s7_group <= '0;
+      s7_need <= '0;
     end else begin
-      if (s5_type == TYPE_VC4) begin
-        pages = 10'((s5_product + 25'h00FFFF) >> 16);
-      end else if (s5_type == TYPE_VC3) begin
-        pages = 10'((s5_product + 25'h01FFFF) >> 17);
+      if (s6_type == TYPE_VC4) begin
+        pages = 10'((s6_product + 25'h00FFFF) >> 16);
+      end else if (s6_type == TYPE_VC3) begin
+        pages = 10'((s6_product + 25'h01FFFF) >> 17);
       end else begin
-        pages = 10'((s5_product + 25'h003FFF) >> 14);
+        pages = 10'((s6_product + 25'h003FFF) >> 14);
       end
-      s6_valid <= s5_valid;
-      s6_counts <= s5_counts;
-      s6_probe <= s5_probe;
-      s6_known <= s5_known;
-      s6_member <= s5_member;
-      s6_group <= s5_group;
-      if (!s5_paged) begin
-        s6_need <= '0;
+      s7_valid <= s6_valid;
+      s7_counts <= s6_counts;
+      s7_probe <= s6_probe;
+      s7_lagging <= s6_lagging;
+      s7_far <= s6_far;
+      s7_known <= s6_known;
+      s7_lead <= s6_lead;
+      s7_member <= s6_member;
+      s7_group <= s6_group;
+      if (!s6_paged) begin
+        s7_need <= '0;
       end else if (pages >= 10'd126) begin
-        s6_need <= 7'd127;
+        s7_need <= 7'd127;
       end else begin
-        s6_need <= 7'(pages + 10'd1);
+        s7_need <= 7'(pages + 10'd1);
       end
     end
   end
 
+  // A lagging add is charged with what its group's needs grow by. If the
+  // largest ring lead plus the lag stays in the ring, only a paged member
+  // can take one more page, and there are at most half the group's pages
+  // of them. Otherwise every member is charged the pages of that lead.
   always_ff @(posedge clk or negedge rst_n) begin
+    logic [13:0] members_need;
+    logic [6:0]  paged_bound;
+    logic [6:0]  growth;
+    members_need = '0;
+    paged_bound = '0;
+    growth = '0;
     if (!rst_n) begin
       probe_done <= 1'b0;
       probe_need <= '0;
       probe_known <= 1'b0;
     end else begin
-      probe_done <= s6_valid && s6_probe;
-      if (s6_valid && s6_probe) begin
-        probe_need <= s6_need;
-        probe_known <= s6_known;
+      members_need = probe_members * s7_need;
+      paged_bound = probe_half_need < 12'(probe_members) ? probe_half_need[6:0] : probe_members;
+      if (s7_need == '0) begin
+        growth = paged_bound;
+      end else if (members_need > 14'd127) begin
+        growth = 7'd127;
+      end else begin
+        growth = members_need[6:0];
+      end
+      probe_done <= s7_valid && s7_probe;
+      if (s7_valid && s7_probe) begin
+        if (s7_far) begin
+          probe_need <= 7'd127;
+        end else if (s7_lagging) begin
+          probe_need <= growth;
+        end else begin
+          probe_need <= s7_need;
+        end
+        probe_known <= s7_known;
       end
     end
   end
@@ -527,8 +743,8 @@ module lcas_lead #(
       total_paged <= '0;
     end else begin
       paged_next = paged_sum;
-      if (s6_valid && !s6_probe && s6_counts) begin
-        paged_next = paged_sum + 9'(s6_need != '0);
+      if (s7_valid && !s7_probe && s7_counts) begin
+        paged_next = paged_sum + 9'(s7_need != '0);
         if (paged_next < paged_sum) begin
           paged_next = 9'h1FF;
         end
@@ -554,7 +770,6 @@ module lcas_lead #(
   // at once. A removed member still counts until the window after next,
   // which errs on the side of refusal.
   logic [NUM_GROUPS-1:0][12:0] group_sum;
-  logic [NUM_GROUPS-1:0][12:0] group_need;
   logic [255:0]                counted;
   logic [11:0]                 group_steps;
   logic                        window_due;
@@ -572,7 +787,7 @@ module lcas_lead #(
 
   // The counted bit is looked up a stage early. A window end or a listing
   // in that cycle is forwarded.
-  assign count_marker = s6_valid && !s6_probe && !seen;
+  assign count_marker = s7_valid && !s7_probe && !seen;
   assign window_clear = window_due && !count_marker;
   assign commit_apply = commit_pending && !commit_valid && !window_due && !count_marker;
 
@@ -587,7 +802,7 @@ module lcas_lead #(
     commit_sum = '0;
     commit_total = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (s6_group == 6'(g)) begin
+      if (s7_group == 6'(g)) begin
         marker_sum = group_sum[g];
       end
       if (pending_group == 6'(g)) begin
@@ -595,7 +810,7 @@ module lcas_lead #(
         commit_total = group_need[g];
       end
     end
-    marker_sum = add_need(marker_sum, s6_need);
+    marker_sum = add_need(marker_sum, s7_need);
     commit_sum = add_need(commit_sum, pending_need);
     commit_total = add_need(commit_total, pending_need);
   end
@@ -624,12 +839,12 @@ module lcas_lead #(
         pending_need <= commit_need;
       end
 
-      seen <= !window_clear && (counted[s5_member] || (commit_apply && pending_member == s5_member));
+      seen <= !window_clear && (counted[s6_member] || (commit_apply && pending_member == s6_member));
 
       if (count_marker) begin
-        counted[s6_member] <= 1'b1;
+        counted[s7_member] <= 1'b1;
         for (int g = 0; g < NUM_GROUPS; g++) begin
-          if (s6_group == 6'(g)) begin
+          if (s7_group == 6'(g)) begin
             group_sum[g] <= marker_sum;
           end
         end
@@ -655,25 +870,64 @@ module lcas_lead #(
     end
   end
 
-  // The enabled groups' total is summed one group per cycle.
+  // Largest leads, in the same turns, and an add's lead when none of them
+  // takes the cycle
+  assign stat_done = stat_pending && !count_marker && !window_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_lead <= '0;
+      group_lead_sum <= '0;
+      group_ring_lead <= '0;
+      group_ring_lead_sum <= '0;
+    end else if (count_marker) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (s7_group == 6'(g)) begin
+          if (s7_lead > group_lead_sum[g]) begin
+            group_lead_sum[g] <= s7_lead;
+          end
+          if (s7_need == '0 && s7_lead[9:0] > group_ring_lead_sum[g]) begin
+            group_ring_lead_sum[g] <= s7_lead[9:0];
+          end
+        end
+      end
+    end else if (window_clear) begin
+      group_lead <= group_lead_sum;
+      group_lead_sum <= '0;
+      group_ring_lead <= group_ring_lead_sum;
+      group_ring_lead_sum <= '0;
+    end else if (stat_pending) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (stat_group == 6'(g)) begin
+          if (stat_lead > group_lead[g]) begin
+            group_lead[g] <= stat_lead;
+          end
+          if (stat_lead > group_lead_sum[g]) begin
+            group_lead_sum[g] <= stat_lead;
+          end
+          if (stat_ring > group_ring_lead[g]) begin
+            group_ring_lead[g] <= stat_ring;
+          end
+          if (stat_ring > group_ring_lead_sum[g]) begin
+            group_ring_lead_sum[g] <= stat_ring;
+          end
+        end
+      end
+    end
+  end
+
+  // Every group's total, enabled or not, summed one group per cycle. A
+  // disabled group's members will need their pages once it is enabled, so
+  // two groups set up while disabled must fit the pool together.
   logic [5:0]  scan_group;
   logic [12:0] scan_sum;
   logic [12:0] scan_need;
-  logic [12:0] enabled_need;
-  logic [12:0] probe_group_need;
-  logic        probe_group_enabled;
 
   always_comb begin
     scan_need = '0;
-    probe_group_need = '0;
-    probe_group_enabled = 1'b0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (scan_group == 6'(g) && group_enable[g]) begin
+      if (scan_group == 6'(g)) begin
         scan_need = group_need[g];
-      end
-      if (probe_group == 6'(g)) begin
-        probe_group_need = group_need[g];
-        probe_group_enabled = group_enable[g];
       end
     end
   end
@@ -684,7 +938,6 @@ module lcas_lead #(
     if (!rst_n) begin
       scan_group <= '0;
       scan_sum <= '0;
-      enabled_need <= '0;
       admit_need <= '0;
     end else begin
       next = {1'b0, scan_sum} + {1'b0, scan_need};
@@ -694,18 +947,11 @@ module lcas_lead #(
       if (scan_group == 6'(NUM_GROUPS - 1)) begin
         scan_group <= '0;
         scan_sum <= '0;
-        enabled_need <= next[12:0];
+        admit_need <= next[12:0];
       end else begin
         scan_group <= scan_group + 6'd1;
         scan_sum <= next[12:0];
       end
-
-      // a disabled group of the add counts as well
-      next = {1'b0, enabled_need};
-      if (!probe_group_enabled) begin
-        next = next + {1'b0, probe_group_need};
-      end
-      admit_need <= next[13] ? 13'h1FFF : next[12:0];
     end
   end
 
