@@ -59,30 +59,33 @@ task automatic test_admit();
   command(OP_REMOVE, 0, 42, P, 0, 1'b0, 0);
 
   // Two groups set up while disabled. Member 64 leads member 0 by 72
-  // frames, 58,320 steps and 108 pages, and group 4 then asks for 13 more
-  // (8 frames), 121 of 112 between them.
+  // frames, 58,320 steps and 108 pages, and members 128 and 192 of group 4
+  // need 13 (8 frames), so the two groups cannot both be enabled.
   command(OP_ADD, 0, 0, G, 0, 1'b0, 0);
   command(OP_ADD, 1, 0, G, 1, 1'b0, 0);
   command(OP_ADD, 2, 0, H, 0, 1'b0, 0);
-  command(OP_ADD, 3, 0, H, 1, 1'b0, -1);
-  if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
-    fail($sformatf("groups set up while disabled: add of member 192 to group %0d not refused with reason 2 (CMD_STATUS 0x%08x), though group %0d holds 108 pages and group %0d would need 13",
-                   H, cmd_status, G, H));
-  command(OP_REMOVE, 2, 0, H, 0, 1'b0, 0);
+  command(OP_ADD, 3, 0, H, 1, 1'b0, 0);
 
   // Group 3's lead is just inside the largest that admission accepts
   // (58,624 steps), and the group must be released before the limit of
-  // 0xF000 steps restarts it. Brisk mode here
-  // keeps the specified ratio of lane to core clock, so that a word and an
-  // MFI step take as many time base steps as at the specified clocks, and
-  // the wait of up to 9.5 ms takes half of that. Lanes 2 and 3 carry no
-  // member of an enabled group, and their clocks stop meanwhile.
+  // 0xF000 steps restarts it. Brisk mode here keeps the specified ratio of
+  // lane to core clock, so that a word and an MFI step take as many time
+  // base steps as at the specified clocks, and the wait of up to 9.5 ms
+  // takes half of that. Group 4 is enabled after group 3, and its enable
+  // must have no effect. Lanes 2 and 3 then carry no member of an enabled
+  // group, and their clocks stop meanwhile.
   brisk_lane_ns = 5.0 * 51.44 / 9.645;
   brisk_core_ns = 5.0;
   brisk(1'b1);
+  enable_group(G);
+  enable_group(H);
+  reg_read(ADDR_GROUP_CTRL + 12'(H), data);
+  if (data[0] !== 1'b0)
+    fail($sformatf("groups set up while disabled: group %0d enabled (GROUP_CTRL 0x%08x) beside group %0d, though they need 108 + 13 pages of 112",
+                   H, data, G));
+  disable_group(H);
   lane_run[2] = 1'b0;
   lane_run[3] = 1'b0;
-  enable_group(G);
   wait_running(G, 5.3e6);
   lane_run[2] = 1'b1;
   lane_run[3] = 1'b1;
@@ -90,5 +93,8 @@ task automatic test_admit();
   if (data[1:0] !== 2'd2 || data[23:16] != 8'd0)
     fail($sformatf("largest lead: group %0d, whose members lead by 58,320 steps, not released within the release limit, GROUP_STATUS 0x%08x",
                    G, data));
+  reg_read(ADDR_GROUP_STATUS + 12'(H), data);
+  if (data[1:0] !== 2'd0)
+    fail($sformatf("groups set up while disabled: group %0d left idle, GROUP_STATUS 0x%08x", H, data));
   disable_group(G);
 endtask

@@ -297,10 +297,18 @@ module lcas_ctrl #(
   typedef enum logic [1:0] {
     BUS_IDLE,
     BUS_MEMBER,
+    BUS_ENABLE,
     BUS_RELEASE
   } bus_state_t;
 
+  // An enable waits two passes of the enabled groups' sum, so that an
+  // enable just before it is counted, and then for the pool check.
+  localparam logic [6:0] ENABLE_SETTLE = 7'(2 * NUM_GROUPS + 3);
+
   bus_state_t bus_state;
+  logic [5:0] enable_index;
+  logic [6:0] enable_wait;
+  logic       enable_fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [31:0] data;
@@ -322,6 +330,8 @@ module lcas_ctrl #(
       cmd_operation <= '0;
       reg_op_request <= 1'b0;
       reg_op_member <= '0;
+      enable_index <= '0;
+      enable_wait <= '0;
     end else begin
       ereg_ack <= 1'b0;
       cmd_posted <= 1'b0;
@@ -356,7 +366,12 @@ module lcas_ctrl #(
               for (int g = 0; g < NUM_GROUPS; g++) begin
                 if (index == 6'(g)) begin
                   data = {31'd0, group_enable[g]};
-                  if (ereg_wr) begin
+                  if (ereg_wr && ereg_wdata[0] && !group_enable[g]) begin
+                    ereg_ack <= 1'b0;
+                    enable_index <= index;
+                    enable_wait <= ENABLE_SETTLE;
+                    bus_state <= BUS_ENABLE;
+                  end else if (ereg_wr) begin
                     group_enable[g] <= ereg_wdata[0];
                     ctrl_write <= 1'b1;
                     ctrl_group <= index;
@@ -387,6 +402,25 @@ module lcas_ctrl #(
           if (reg_op_done) begin
             ereg_ack <= 1'b1;
             ereg_rdata <= {8'd0, 1'b0, op_rd_pages, 1'b0, op_rd_paged, op_rd_state, op_rd_sequence, op_rd_group};
+            bus_state <= BUS_RELEASE;
+          end
+        end
+
+        // An enable that the pool cannot hold beside the enabled groups is
+        // acknowledged and has no effect.
+        BUS_ENABLE: begin
+          enable_wait <= enable_wait - 7'd1;
+          if (enable_wait == 7'd0) begin
+            if (enable_fits) begin
+              for (int g = 0; g < NUM_GROUPS; g++) begin
+                if (enable_index == 6'(g)) begin
+                  group_enable[g] <= 1'b1;
+                end
+              end
+              ctrl_write <= 1'b1;
+              ctrl_group <= enable_index;
+            end
+            ereg_ack <= 1'b1;
             bus_state <= BUS_RELEASE;
           end
         end
@@ -446,6 +480,8 @@ module lcas_ctrl #(
     .probe_bound   (probe_bound),
     .probe_taken   (probe_taken),
     .group_count   (group_count),
+    .enable_group  (enable_index),
+    .enable_fits   (enable_fits),
     .probe_done    (probe_done),
     .probe_need    (probe_need),
     .probe_known   (probe_known),

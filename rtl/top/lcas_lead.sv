@@ -2,10 +2,12 @@
 // with the group's reference, the last marker of its slowest member, which
 // gives the member's lead in time base steps. A member whose lead exceeds
 // four words needs ceil(lead / page time) + 1 pages. Each group totals the
-// needs of its members over a window in which every member counts once, and
-// admission takes the sum over every group. An add that lags its group is
-// charged with the growth of the group's needs against it as the new
-// slowest member, and an add beyond the largest lead is refused.
+// needs of its members over a window in which every member counts once.
+// Admission takes the sum over the enabled groups and the group of the add,
+// and a group is enabled only if its own total fits beside the others. An
+// add that lags its group is charged with the growth of the group's needs
+// against it as the new slowest member, and an add beyond the largest lead
+// is refused.
 module lcas_lead #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -45,6 +47,10 @@ module lcas_lead #(
   // a member left the group
   input  logic                  clear_valid,
   input  logic [5:0]            clear_group,
+
+  // a group about to be enabled, and whether the pool holds it
+  input  logic [5:0]            enable_group,
+  output logic                  enable_fits,
 
   output logic [12:0]           admit_need,
   output logic [8:0]            total_paged
@@ -916,29 +922,45 @@ module lcas_lead #(
     end
   end
 
-  // Every group's total, enabled or not, summed one group per cycle. A
-  // disabled group's members will need their pages once it is enabled, so
-  // two groups set up while disabled must fit the pool together.
+  // The enabled groups' total is summed one group per cycle.
   logic [5:0]  scan_group;
   logic [12:0] scan_sum;
   logic [12:0] scan_need;
+  logic [12:0] enabled_need;
+  logic [12:0] probe_group_need;
+  logic        probe_group_enabled;
+  logic [12:0] enable_group_need;
 
   always_comb begin
     scan_need = '0;
+    probe_group_need = '0;
+    probe_group_enabled = 1'b0;
+    enable_group_need = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (scan_group == 6'(g)) begin
+      if (scan_group == 6'(g) && group_enable[g]) begin
         scan_need = group_need[g];
+      end
+      if (probe_group == 6'(g)) begin
+        probe_group_need = group_need[g];
+        probe_group_enabled = group_enable[g];
+      end
+      if (enable_group == 6'(g)) begin
+        enable_group_need = group_need[g];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [13:0] next;
+    logic [13:0] enabling;
     next = '0;
+    enabling = '0;
     if (!rst_n) begin
       scan_group <= '0;
       scan_sum <= '0;
+      enabled_need <= '0;
       admit_need <= '0;
+      enable_fits <= 1'b0;
     end else begin
       next = {1'b0, scan_sum} + {1'b0, scan_need};
       if (next[13]) begin
@@ -947,11 +969,22 @@ module lcas_lead #(
       if (scan_group == 6'(NUM_GROUPS - 1)) begin
         scan_group <= '0;
         scan_sum <= '0;
-        admit_need <= next[12:0];
+        enabled_need <= next[12:0];
       end else begin
         scan_group <= scan_group + 6'd1;
         scan_sum <= next[12:0];
       end
+
+      // a disabled group of the add counts as well
+      next = {1'b0, enabled_need};
+      if (!probe_group_enabled) begin
+        next = next + {1'b0, probe_group_need};
+      end
+      admit_need <= next[13] ? 13'h1FFF : next[12:0];
+
+      // and a group that is being enabled must fit beside the others
+      enabling = {1'b0, enabled_need} + {1'b0, enable_group_need};
+      enable_fits <= enabling <= 14'd112;
     end
   end
 
