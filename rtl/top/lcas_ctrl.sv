@@ -3,7 +3,8 @@
 // boundary MFI: the added member is armed in its lane for that boundary and
 // the rounds are held there while the sequence list is edited. Commands for
 // one group and one boundary collect in a small pending set and apply
-// together. Admission compares the measured page need with the pool.
+// together. Admission compares the measured page need with the pool, and a
+// group is enabled only if its need fits beside the enabled groups.
 module lcas_ctrl #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -471,6 +472,7 @@ module lcas_ctrl #(
     .time_bin      (time_bin),
     .member_listed (member_listed),
     .group_enable  (group_enable),
+    .group_count   (group_count),
     .probe_valid   (probe_valid),
     .probe_ready   (probe_ready),
     .probe_group   (cmd_group),
@@ -479,9 +481,6 @@ module lcas_ctrl #(
     .probe_time    (probe_time),
     .probe_bound   (probe_bound),
     .probe_taken   (probe_taken),
-    .group_count   (group_count),
-    .enable_group  (enable_index),
-    .enable_fits   (enable_fits),
     .probe_done    (probe_done),
     .probe_need    (probe_need),
     .probe_known   (probe_known),
@@ -491,6 +490,8 @@ module lcas_ctrl #(
     .commit_need   (commit_need),
     .clear_valid   (clear_valid),
     .clear_group   (clear_group),
+    .enable_group  (enable_index),
+    .enable_fits   (enable_fits),
     .admit_need    (admit_need),
     .total_paged   (total_paged)
   );

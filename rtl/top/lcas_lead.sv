@@ -1,13 +1,9 @@
 // Lead measurement for admission. Every marker of a listed member is compared
-// with the group's reference, the last marker of its slowest member, which
-// gives the member's lead in time base steps. A member whose lead exceeds
-// four words needs ceil(lead / page time) + 1 pages. Each group totals the
-// needs of its members over a window in which every member counts once.
-// Admission takes the sum over the enabled groups and the group of the add,
-// and a group is enabled only if its own total fits beside the others. An
-// add that lags its group is charged with the growth of the group's needs
-// against it as the new slowest member, and an add beyond the largest lead
-// is refused.
+// with the group's reference, the last marker of its slowest member, and a
+// member more than four words ahead needs ceil(lead / page time) + 1 pages,
+// totalled per group over windows. Admission takes the enabled groups' sum
+// and the group of the add, an enable must fit beside the enabled groups, and
+// an add that lags its group is charged with what the group's needs grow by.
 module lcas_lead #(
   parameter int NUM_GROUPS = 32
 ) (
