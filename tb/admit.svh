@@ -83,6 +83,10 @@ task automatic test_admit();
   if (data[0] !== 1'b0)
     fail($sformatf("groups set up while disabled: group %0d enabled (GROUP_CTRL 0x%08x) beside group %0d, though they need 108 + 13 pages of 112",
                    H, data, G));
+  reg_read(ADDR_GROUP_STATUS + 12'(H), data);
+  if (data[1:0] !== 2'd0)
+    fail($sformatf("groups set up while disabled: group %0d not idle after an enable the pool cannot hold, GROUP_STATUS 0x%08x",
+                   H, data));
   disable_group(H);
   lane_run[2] = 1'b0;
   lane_run[3] = 1'b0;
@@ -93,8 +97,5 @@ task automatic test_admit();
   if (data[1:0] !== 2'd2 || data[23:16] != 8'd0)
     fail($sformatf("largest lead: group %0d, whose members lead by 58,320 steps, not released within the release limit, GROUP_STATUS 0x%08x",
                    G, data));
-  reg_read(ADDR_GROUP_STATUS + 12'(H), data);
-  if (data[1:0] !== 2'd0)
-    fail($sformatf("groups set up while disabled: group %0d left idle, GROUP_STATUS 0x%08x", H, data));
   disable_group(G);
 endtask
