@@ -3,7 +3,8 @@
 // boundary MFI: the added member is armed in its lane for that boundary and
 // the rounds are held there while the sequence list is edited. Commands for
 // one group and one boundary collect in a small pending set and apply
-// together. Admission compares the measured page need with the pool.
+// together. Admission compares the measured page need with the pool, and a
+// group is enabled only if its need fits beside the enabled groups.
 module lcas_ctrl #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -297,10 +298,18 @@ module lcas_ctrl #(
   typedef enum logic [1:0] {
     BUS_IDLE,
     BUS_MEMBER,
+    BUS_ENABLE,
     BUS_RELEASE
   } bus_state_t;
 
+  // An enable waits two passes of the enabled groups' sum, so that an
+  // enable just before it is counted, and then for the pool check.
+  localparam logic [6:0] ENABLE_SETTLE = 7'(2 * NUM_GROUPS + 3);
+
   bus_state_t bus_state;
+  logic [5:0] enable_index;
+  logic [6:0] enable_wait;
+  logic       enable_fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [31:0] data;
@@ -322,6 +331,8 @@ module lcas_ctrl #(
       cmd_operation <= '0;
       reg_op_request <= 1'b0;
       reg_op_member <= '0;
+      enable_index <= '0;
+      enable_wait <= '0;
     end else begin
       ereg_ack <= 1'b0;
       cmd_posted <= 1'b0;
@@ -356,7 +367,12 @@ module lcas_ctrl #(
               for (int g = 0; g < NUM_GROUPS; g++) begin
                 if (index == 6'(g)) begin
                   data = {31'd0, group_enable[g]};
-                  if (ereg_wr) begin
+                  if (ereg_wr && ereg_wdata[0] && !group_enable[g]) begin
+                    ereg_ack <= 1'b0;
+                    enable_index <= index;
+                    enable_wait <= ENABLE_SETTLE;
+                    bus_state <= BUS_ENABLE;
+                  end else if (ereg_wr) begin
                     group_enable[g] <= ereg_wdata[0];
                     ctrl_write <= 1'b1;
                     ctrl_group <= index;
@@ -391,6 +407,25 @@ module lcas_ctrl #(
           end
         end
 
+        // An enable that the pool cannot hold beside the enabled groups is
+        // acknowledged and has no effect.
+        BUS_ENABLE: begin
+          enable_wait <= enable_wait - 7'd1;
+          if (enable_wait == 7'd0) begin
+            if (enable_fits) begin
+              for (int g = 0; g < NUM_GROUPS; g++) begin
+                if (enable_index == 6'(g)) begin
+                  group_enable[g] <= 1'b1;
+                end
+              end
+              ctrl_write <= 1'b1;
+              ctrl_group <= enable_index;
+            end
+            ereg_ack <= 1'b1;
+            bus_state <= BUS_RELEASE;
+          end
+        end
+
         // wait for the request to drop after the acknowledge
         BUS_RELEASE: begin
           if (!ereg_req && !ereg_ack) begin
@@ -412,6 +447,7 @@ module lcas_ctrl #(
   logic [1:0]  probe_type;
   logic [15:0] probe_time;
   logic        probe_bound;
+  logic        probe_taken;
   logic        probe_done;
   logic [6:0]  probe_need;
   logic        probe_known;
@@ -436,6 +472,7 @@ module lcas_ctrl #(
     .time_bin      (time_bin),
     .member_listed (member_listed),
     .group_enable  (group_enable),
+    .group_count   (group_count),
     .probe_valid   (probe_valid),
     .probe_ready   (probe_ready),
     .probe_group   (cmd_group),
@@ -443,6 +480,7 @@ module lcas_ctrl #(
     .probe_type    (probe_type),
     .probe_time    (probe_time),
     .probe_bound   (probe_bound),
+    .probe_taken   (probe_taken),
     .probe_done    (probe_done),
     .probe_need    (probe_need),
     .probe_known   (probe_known),
@@ -452,6 +490,8 @@ module lcas_ctrl #(
     .commit_need   (commit_need),
     .clear_valid   (clear_valid),
     .clear_group   (clear_group),
+    .enable_group  (enable_index),
+    .enable_fits   (enable_fits),
     .admit_need    (admit_need),
     .total_paged   (total_paged)
   );
@@ -707,6 +747,7 @@ module lcas_ctrl #(
       probe_type <= '0;
       probe_time <= '0;
       probe_bound <= 1'b0;
+      probe_taken <= 1'b0;
       commit_valid <= 1'b0;
       commit_member <= '0;
       commit_group <= '0;
@@ -798,6 +839,7 @@ module lcas_ctrl #(
       end
       clear_valid <= 1'b0;
       commit_valid <= 1'b0;
+      probe_taken <= 1'b0;
 
       case (state)
         C_IDLE: begin
@@ -970,6 +1012,7 @@ module lcas_ctrl #(
               state <= C_ADD_MARKER;
             end else begin
               cmd_need <= probe_need;
+              probe_taken <= 1'b1;
               state <= C_WALK;
             end
           end
@@ -987,6 +1030,7 @@ module lcas_ctrl #(
               refuse(REASON_POOL);
             end else begin
               cmd_need <= probe_need;
+              probe_taken <= 1'b1;
               // newest so far: the new member's marker and the round position
               if (state_of_cmd == GROUP_RUNNING && mfi_newer(probe_mfi, newest, cmd_vc12)) begin
                 newest <= cmd_vc12 ? {2'b00, probe_mfi[9:0]} : probe_mfi;
