@@ -95,7 +95,7 @@ reason = "lane reset pins sampled as status in core_clk"
 scheme = "other"
 from = ["lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
 to = ["u_lane*.lane_rst_n"]
-reason = "each partition's lane_rst_n feeds only its own two-flop reset synchronisers (u_lane_reset and u_flush_reset in lane_clk, u_lane_reset_core in core_clk), which the partition's configuration lists as a reset crossing"
+reason = "each partition's lane_rst_n feeds only its own two-flop synchronisers (the reset synchronisers u_lane_reset and u_flush_reset in lane_clk and u_lane_reset_core in core_clk, and the lane state synchroniser u_lane_state_sync in core_clk), which the partition's configuration lists as crossings"
 
 # Resets
 [[crossing]]
