@@ -1,5 +1,149 @@
 // Run stops
 
+// Loss of alignment count of a group
+task automatic stops_loss_count(input int g, output int count);
+  logic [31:0] data;
+  reg_read(ADDR_GROUP_STATUS + 12'(g), data);
+  count = int'(data[23:16]);
+endtask
+
+// Group G has two VC-4 members, lane 0 24 frames (3.0 ms) ahead of lane 1,
+// and group H six VC-3 members on lanes 2 and 3 with equal paths. While G
+// aligns, H runs through a 700 us stall of dfr_ready at the reset round
+// limit, and then loses alignment at a short limit once its lanes stop.
+// Once G runs, its leading member holds 110 pages and two are free, and
+// disabling H must leave G running, and disabling G returns every page. H
+// then runs again with one member on lane 3, which is removed, and two
+// resets of lane 3 must not touch H.
 task automatic test_stops();
+  localparam int G = 1;
+  localparam int H = 2;
+  logic [31:0] data;
+  logic [31:0] irq;
+  real start;
+  real done_time;
+  int loss;
+  int loss_before;
+  int lanes [6];
+  int slots [6];
+
+  lane_vc4 = '{1'b1, 1'b1, 1'b0, 1'b0};
+  lane_tu12 = '{3'b000, 3'b000, 3'b000, 3'b000};
+  mfi_offset[0][0] = 124;
+  mfi_offset[1][0] = 100;
+  mfi_offset[2] = '{default: 200};
+  mfi_offset[3] = '{default: 200};
+  lane_start = '{0, 300, 1000, 1012};
+  lane_ppm = '{5.0, -5.0, 10.0, -10.0};
   bring_up();
+  lock_members('{0, 1, 2, 2, 2, 3, 3, 3}, '{0, 0, 0, 21, 42, 0, 21, 42}, 50);
+  command(OP_ADD, 0, 0, G, 0, 1'b0, 0);
+  command(OP_ADD, 1, 0, G, 1, 1'b0, 0);
+  lanes = '{2, 2, 2, 3, 3, 3};
+  slots = '{0, 21, 42, 0, 21, 42};
+  for (int i = 0; i < 6; i++) command(OP_ADD, lanes[i], slots[i], H, i, 1'b0, 0);
+  enable_group(H);
+  enable_group(G);
+  wait_running(H, 1.0e6);
+
+  // 700 us stall of dfr_ready at ROUND_LIMIT 0x1000 (632 us)
+  reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  ready_stall = 1'b1;
+  start = $realtime;
+  do begin
+    run_for(20000.0);
+    stops_loss_count(H, loss);
+  end while (loss == 0 && $realtime - start < 700000.0);
+  reg_read(ADDR_MEMBER_STATUS + 12'(member_number(2, 0)), data);
+  note($sformatf("after %0.1f us of dfr_ready low member %0d holds %0d pages", ($realtime - start) / 1000.0,
+                 member_number(2, 0), data[23:16]));
+  if (loss != 0)
+    fail($sformatf("group %0d lost alignment after %0.1f us of dfr_ready low with its rounds ready", H,
+                   ($realtime - start) / 1000.0));
+  ready_stall = 1'b0;
+  start = $realtime;
+  do begin
+    run_for(10000.0);
+    reg_read(ADDR_MEMBER_STATUS + 12'(member_number(2, 0)), data);
+  end while (data[23:16] != 8'd0 && $realtime - start < 200000.0);
+  note($sformatf("member %0d holds %0d pages %0.1f us after the stall", member_number(2, 0), data[23:16],
+                 ($realtime - start) / 1000.0));
+  if (data[23:16] != 8'd0) fail($sformatf("backlog of a 700 us stall not drained in 200 us, MEMBER_STATUS 0x%08x", data));
+  reg_read(ADDR_IRQ_STATUS, irq);
+  if (irq[1] !== 1'b0) fail($sformatf("loss of alignment raised by a stall of dfr_ready, IRQ_STATUS 0x%08x", irq));
+  expect_group(H, 6, 0, 0);
+
+  // members that stop sending lose alignment at the limit (79 us)
+  reg_write(ADDR_ROUND_LIMIT, 32'h0000_0200);
+  sb_resync_ok[H] = 1'b1;
+  lane_run[2] = 1'b0;
+  lane_run[3] = 1'b0;
+  run_for(50000.0);
+  stops_loss_count(H, loss);
+  if (loss != 0) fail("group lost alignment 50 us after its members stopped, before the round limit of 79 us");
+  run_for(100000.0);
+  stops_loss_count(H, loss);
+  if (loss != 1) fail($sformatf("loss of alignment count %0d 150 us after the members stopped, expected 1", loss));
+  lane_run[2] = 1'b1;
+  lane_run[3] = 1'b1;
+  reg_write(ADDR_ROUND_LIMIT, 32'h0000_1000);
+  wait_running(H, 1.0e6);
+  wait_running(G, 4.0e6);
+  flow_watch(G, 1'b1);
+  run_for(20000.0);
+
+  // disable of a group while the pool holds two free pages
+  check_paged(0, 0, 100, 112);
+  print_free_pages("stops_full");
+  reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  disable_group(H);
+  start = $realtime;
+  do begin
+    run_for(10000.0);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    stops_loss_count(G, loss);
+  end while (irq[2:1] == 2'b00 && loss == 0 && $realtime - start < 300000.0);
+  if (irq[2] !== 1'b0)
+    fail($sformatf("pool exhausted %0.1f us after group %0d was disabled, IRQ_STATUS 0x%08x", ($realtime - start) / 1000.0,
+                   H, irq));
+  if (irq[1] !== 1'b0 || loss != 0)
+    fail($sformatf("disabling group %0d made group %0d lose alignment: IRQ_STATUS 0x%08x, count %0d", H, G, irq, loss));
+  for (int i = 0; i < 6; i++) check_paged(lanes[i], slots[i], 0, 0);
+  check_pool_balance('{member_number(0, 0), member_number(1, 0)}, "group H stopped");
+  expect_group(G, 2, 0, 0);
+
+  // the stop of a paged group returns every page
+  flow_watch(G, 1'b0);
+  disable_group(G);
+  run_for(30000.0);
+  reg_read(ADDR_FREE_PAGES, data);
+  if (data[7:0] != 8'd112)
+    fail($sformatf("%0d pages free after group %0d with paged members was disabled, expected 112", data[7:0], G));
+
+  // H again with one member on lane 3, which is removed, then resets of lane 3
+  command(OP_REMOVE, 3, 21, H, 4, 1'b0, 0);
+  command(OP_REMOVE, 3, 42, H, 5, 1'b0, 0);
+  enable_group(H);
+  wait_running(H, 1.0e6);
+  reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  stops_loss_count(H, loss_before);
+  command(OP_REMOVE, 3, 0, H, 3, 1'b1, 0);
+  wait_done(1.0e6);
+  done_time = $realtime;
+  reg_expect(ADDR_MEMBER_STATUS + 12'(member_number(3, 0)), 32'h0000_3000, 32'h0);
+  for (int pass = 0; pass < 2; pass++) begin
+    run_for((pass == 0 ? 5000.0 : 1.2e6) - ($realtime - done_time));
+    lane_edge(3);
+    lane_rst_n[3] = 1'b0;
+    run_for(20000.0);
+    lane_edge(3);
+    lane_rst_n[3] = 1'b1;
+    run_for(20000.0);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    stops_loss_count(H, loss);
+    if (irq[1] !== 1'b0 || loss != loss_before)
+      fail($sformatf("group %0d lost alignment to reset %0d of lane 3, where it no longer has a member: IRQ_STATUS 0x%08x, count %0d",
+                     H, pass + 1, irq, loss));
+  end
+  expect_group(H, 3, loss_before, loss_before);
 endtask

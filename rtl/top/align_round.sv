@@ -27,6 +27,9 @@ module align_round #(
   output logic                       round_done,
   output logic [5:0]                 done_group,
   output logic [5:0]                 load_group,
+  output logic                       lanes_valid,
+  output logic [5:0]                 lanes_group,
+  output logic [3:0]                 lanes_read,
 
   output logic                       rr_valid,
   input  logic                       rr_ready,
@@ -64,6 +67,7 @@ module align_round #(
   logic [NUM_GROUPS-1:0][1:0] group_flight;
   logic [6:0]  issue_count;
   logic [6:0]  issued;
+  logic        issue_last;
   logic        member_known;
   logic [2:0]  next_outstanding;
   logic        from_order;
@@ -177,6 +181,7 @@ module align_round #(
   end
 
   assign round_start = state == READ_START;
+  assign issue_last = state == READ_ISSUE && rr_valid && rr_ready && issued + 7'd1 == issue_count;
   assign append_waiting = slot_valid == 3'b011 && group_count[round_group] <= 7'd4;
   assign append = state == READ_START
                   && (group_count[round_group] > 7'd32 ? half_busy == 2'b00 : half_busy != 2'b11 || append_waiting);
@@ -260,6 +265,26 @@ module align_round #(
 
       if (order_flush) begin
         order_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Lanes of the members a round read, for the group's lane alarms. A
+  // member that leaves drops out of the next round, so its lane goes with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes_valid <= 1'b0;
+      lanes_group <= '0;
+      lanes_read <= '0;
+    end else begin
+      lanes_valid <= issue_last;
+      if (issue_last) begin
+        lanes_group <= round_group;
+      end
+      if (state == READ_START) begin
+        lanes_read <= '0;
+      end else if (state == READ_ISSUE && rr_valid && rr_ready) begin
+        lanes_read <= lanes_read | (4'b0001 << rr_member[7:6]);
       end
     end
   end

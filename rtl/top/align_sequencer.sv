@@ -23,6 +23,7 @@ module align_sequencer #(
   output logic                       done,
   output logic                       done_armed,
   output logic                       done_retry,
+  output logic                       stopped,
   output logic [11:0]                target,
   output logic [3:0]                 lanes,
 
@@ -144,10 +145,12 @@ module align_sequencer #(
       done <= 1'b0;
       done_armed <= 1'b0;
       done_retry <= 1'b0;
+      stopped <= 1'b0;
     end else begin
       done <= 1'b0;
       done_armed <= 1'b0;
       done_retry <= 1'b0;
+      stopped <= 1'b0;
       case (state)
         IDLE: begin
           if (job_valid) begin
@@ -160,6 +163,7 @@ module align_sequencer #(
             lanes <= '0;
             failed <= 1'b0;
             if (group_count[job_group] == 7'd0) begin
+              stopped <= 1'b1;
               state <= FINISH;
             end else begin
               state <= READ;
@@ -249,6 +253,7 @@ module align_sequencer #(
             end else if (phase == PHASE_STOP) begin
               phase <= PHASE_LOCK;
               newest_valid <= 1'b0;
+              stopped <= 1'b1;
               if (!start) begin
                 state <= FINISH;
               end

@@ -110,7 +110,10 @@ module aligner #(
   // group status to lcas_ctrl
   output logic [NUM_GROUPS-1:0][1:0] group_state,
   output logic [NUM_GROUPS-1:0][7:0] group_loa_count,
-  output logic                       loa_event
+  output logic                       loa_event,
+
+  // groups whose words the page manager drops
+  output logic [NUM_GROUPS-1:0]      group_stop
 );
 
   localparam logic [1:0] GROUP_IDLE = 2'd0;
@@ -143,6 +146,10 @@ module aligner #(
   logic [NUM_GROUPS-1:0]       loa_counted_q;
 
   logic [NUM_GROUPS-1:0]       round_active;
+  logic [NUM_GROUPS-1:0]       round_held;
+  logic                        lanes_valid;
+  logic [5:0]                  lanes_group;
+  logic [3:0]                  lanes_read;
   logic                        round_start;
   logic [5:0]                  round_group;
   logic                        round_done;
@@ -162,6 +169,7 @@ module aligner #(
   logic                        seq_done;
   logic                        seq_done_armed;
   logic                        seq_done_retry;
+  logic                        seq_stopped;
   logic [11:0]                 seq_target;
   logic [3:0]                  seq_lanes;
   logic                        seq_op_valid;
@@ -317,6 +325,9 @@ module aligner #(
     .round_done     (round_done),
     .done_group     (done_group),
     .load_group     (load_group),
+    .lanes_valid    (lanes_valid),
+    .lanes_group    (lanes_group),
+    .lanes_read     (lanes_read),
     .rr_valid       (rr_valid),
     .rr_ready       (rr_ready),
     .rr_member      (rr_member),
@@ -366,6 +377,16 @@ module aligner #(
                      && !(|(round_active & scan_hit));
   assign scan_job_start = |(job_start & scan_hit);
 
+  // A round that is ready or in flight waits for the link, not for its
+  // members, so its time is not counted against the round limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_held <= '0;
+    end else begin
+      round_held <= can_round | round_active;
+    end
+  end
+
   // Round wait limit, one group a cycle. The waited time is registered
   // first, and the group's state is checked again when the limit is applied.
   logic [5:0]            timer_group;
@@ -410,6 +431,7 @@ module aligner #(
     .done        (seq_done),
     .done_armed  (seq_done_armed),
     .done_retry  (seq_done_retry),
+    .stopped     (seq_stopped),
     .target      (seq_target),
     .lanes       (seq_lanes),
     .op_valid    (seq_op_valid),
@@ -513,6 +535,7 @@ module aligner #(
       last_time <= '0;
       group_loa_count <= '0;
       loa_counted_q <= '0;
+      group_stop <= '0;
     end else begin
       loa_counted_q <= loa_counted;
       for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -520,11 +543,24 @@ module aligner #(
           job_pending[g] <= 1'b0;
         end
 
+        // Every job starts with a stop. The group's words are dropped from
+        // its request until the stop has spliced every member, so a member
+        // that its lane still writes takes no page meanwhile.
+        if (seq_stopped && seq_group == 6'(g) && !job_pending[g]) begin
+          group_stop[g] <= 1'b0;
+        end
+
+        // lanes of the members in the last round
+        if (lanes_valid && lanes_group == 6'(g)) begin
+          group_lanes[g] <= lanes_read;
+        end
+
         // sequencer results
         if (seq_done && seq_group == 6'(g)) begin
           if (seq_done_retry) begin
             job_pending[g] <= 1'b1;
             job_start[g] <= 1'b1;
+            group_stop[g] <= 1'b1;
           end else if (seq_done_armed && !job_pending[g] && group_state[g] == GROUP_ALIGNING) begin
             armed[g] <= 1'b1;
             round_mfi[g] <= seq_target;
@@ -545,6 +581,9 @@ module aligner #(
           round_word[g] <= next_word;
           round_mfi[g] <= next_mfi;
         end
+        if (group_state[g] == GROUP_RUNNING && round_held[g]) begin
+          last_time[g] <= time_bin;
+        end
 
         if (lane_mark_valid && lane_mark_group == 6'(g)) begin
           group_lanes[g] <= group_lanes[g] | mark_bit;
@@ -556,6 +595,7 @@ module aligner #(
           armed[g] <= 1'b0;
           job_pending[g] <= 1'b1;
           job_start[g] <= 1'b1;
+          group_stop[g] <= 1'b1;
           if (loa_counted[g] && group_loa_count[g] != 8'hFF) begin
             group_loa_count[g] <= group_loa_count[g] + 8'd1;
           end
@@ -565,6 +605,7 @@ module aligner #(
         if (restart_valid && restart_group == 6'(g)) begin
           armed[g] <= 1'b0;
           job_pending[g] <= 1'b1;
+          group_stop[g] <= 1'b1;
           if (group_enable[g] && group_count[g] != 7'd0) begin
             group_state[g] <= GROUP_ALIGNING;
             job_start[g] <= 1'b1;
@@ -581,11 +622,13 @@ module aligner #(
             armed[g] <= 1'b0;
             job_pending[g] <= 1'b1;
             job_start[g] <= 1'b0;
+            group_stop[g] <= 1'b1;
           end else if (group_state[g] == GROUP_IDLE && group_count[g] != 7'd0) begin
             group_state[g] <= GROUP_ALIGNING;
             armed[g] <= 1'b0;
             job_pending[g] <= 1'b1;
             job_start[g] <= 1'b1;
+            group_stop[g] <= 1'b1;
           end
         end
       end

@@ -355,6 +355,7 @@ module ddc_top #(
   logic [1:0]                 la_lane;
   logic                       exhaust_valid;
   logic [5:0]                 exhaust_group;
+  logic [NUM_GROUPS-1:0]      group_stop;
   logic [7:0]                 free_count;
   logic [7:0]                 pool_enable;
   logic                       pool_write;
@@ -411,6 +412,7 @@ module ddc_top #(
     .la_lane        (la_lane),
     .exhaust_valid  (exhaust_valid),
     .exhaust_group  (exhaust_group),
+    .group_stop     (group_stop),
     .free_count     (free_count),
     .init_done      (init_done),
     .pool_enable    (pool_enable),
@@ -634,7 +636,8 @@ module ddc_top #(
     .cl_cfg_rdata    (cl_cfg_rdata),
     .group_state     (group_state),
     .group_loa_count (group_loa_count),
-    .loa_event       (loa_event)
+    .loa_event       (loa_event),
+    .group_stop      (group_stop)
   );
 
   lcas_ctrl #(

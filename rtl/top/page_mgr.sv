@@ -64,6 +64,9 @@ module page_mgr #(
   output logic                       exhaust_valid,
   output logic [5:0]                 exhaust_group,
 
+  // groups being stopped, whose words are dropped
+  input  logic [NUM_GROUPS-1:0]      group_stop,
+
   // status
   output logic [7:0]                 free_count,
   output logic                       init_done,
@@ -410,9 +413,25 @@ module page_mgr #(
   assign c_table_addr = c_read_ring ? {1'b1, c_member[7:1]} : {1'b0, c_read_pointer[12:6]};
   assign c_read_word = c_read_ring ? {3'b111, c_member, c_read_pointer[1:0]} : c_read_pointer;
 
+  // A word of a group that is being stopped is dropped like one of an idle
+  // member, so a member still written by its lane takes no page before its
+  // splice.
+  logic [NUM_GROUPS-1:0] stop_q;
+  logic                  c_stop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_q <= '0;
+    end else begin
+      stop_q <= group_stop;
+    end
+  end
+
+  assign c_stop = stop_q[c_desc[7:2]];
+
   assign c_idle = c_desc[1:0] == STATE_IDLE;
   assign c_ready = words_ready(c_write_pointer, c_read_pointer);
-  assign c_word = c_valid && c_kind == KIND_WORD && !c_idle;
+  assign c_word = c_valid && c_kind == KIND_WORD && !c_idle && !c_stop;
 
   // Writer wraps a page or fills its ring
   assign c_write_end = !c_write_ring && c_write_pointer[5:0] == 6'd63;
@@ -467,7 +486,7 @@ module page_mgr #(
       d_member <= c_member;
       d_aux <= c_data[25:0];
       d_desc <= c_desc;
-      d_drop <= c_kind == KIND_WORD && (c_idle || c_exhaust);
+      d_drop <= c_kind == KIND_WORD && (c_idle || c_stop || c_exhaust);
       d_exhaust <= c_valid && c_exhaust;
       d_grant <= prefetch_pop;
       d_ring_exit <= c_ring_full;
@@ -1113,8 +1132,15 @@ module page_mgr #(
     end
   end
 
+  // words dropped for a stopping group, in step with wrap_seen
+  bit [2:0] stop_seen = '0;
+
   always @(posedge clk) begin
-    if (f_reset_seen && rst_n && init_done && wrap_seen[3]) begin
+    stop_seen <= {stop_seen[1:0], c_valid && c_kind == KIND_WORD && c_stop};
+  end
+
+  always @(posedge clk) begin
+    if (f_reset_seen && rst_n && init_done && wrap_seen[3] && !stop_seen[2]) begin
       grant_latency: assert (f_exhaust || (desc_write && table_write && desc_addr == wrap_member[3]));
     end
   end
