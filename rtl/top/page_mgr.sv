@@ -427,7 +427,14 @@ module page_mgr #(
     end
   end
 
-  assign c_stop = stop_q[c_desc[7:2]];
+  always_comb begin
+    c_stop = 1'b0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (c_desc[7:2] == 6'(g)) begin
+        c_stop = stop_q[g];
+      end
+    end
+  end
 
   assign c_idle = c_desc[1:0] == STATE_IDLE;
   assign c_ready = words_ready(c_write_pointer, c_read_pointer);
