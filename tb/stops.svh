@@ -12,9 +12,9 @@ endtask
 // aligns, H runs through a 700 us stall of dfr_ready at the reset round
 // limit, and then loses alignment at a short limit once its lanes stop.
 // Once G runs, its leading member holds 110 pages and two are free, and
-// disabling H must leave G running, and disabling G returns every page. H
-// then runs again with one member on lane 3, which is removed, and two
-// resets of lane 3 must not touch H.
+// disabling H must leave G running, and so must a loss of alignment of H.
+// Disabling G then returns every page. H runs again with one member on lane
+// 3, which is removed, and two resets of lane 3 must not touch H.
 task automatic test_stops();
   localparam int G = 1;
   localparam int H = 2;
@@ -24,6 +24,8 @@ task automatic test_stops();
   real done_time;
   int loss;
   int loss_before;
+  int loss_h;
+  real paused;
   int lanes [6];
   int slots [6];
 
@@ -39,7 +41,7 @@ task automatic test_stops();
   lock_members('{0, 1, 2, 2, 2, 3, 3, 3}, '{0, 0, 0, 21, 42, 0, 21, 42}, 50);
   command(OP_ADD, 0, 0, G, 0, 1'b0, 0);
   command(OP_ADD, 1, 0, G, 1, 1'b0, 0);
-  lanes = '{2, 2, 2, 3, 3, 3};
+  lanes = '{3, 3, 3, 2, 2, 2};
   slots = '{0, 21, 42, 0, 21, 42};
   for (int i = 0; i < 6; i++) command(OP_ADD, lanes[i], slots[i], H, i, 1'b0, 0);
   enable_group(H);
@@ -102,7 +104,7 @@ task automatic test_stops();
     run_for(10000.0);
     reg_read(ADDR_IRQ_STATUS, irq);
     stops_loss_count(G, loss);
-  end while (irq[2:1] == 2'b00 && loss == 0 && $realtime - start < 300000.0);
+  end while (irq[2:1] == 2'b00 && loss == 0 && $realtime - start < 200000.0);
   if (irq[2] !== 1'b0)
     fail($sformatf("pool exhausted %0.1f us after group %0d was disabled, IRQ_STATUS 0x%08x", ($realtime - start) / 1000.0,
                    H, irq));
@@ -112,22 +114,64 @@ task automatic test_stops();
   check_pool_balance('{member_number(0, 0), member_number(1, 0)}, "group H stopped");
   expect_group(G, 2, 0, 0);
 
+  // Loss of alignment of a group while the pool holds two free pages. Lane 3
+  // stops with a round limit of 3.7 us, and H's lane 3 members come first in
+  // its list, so its stop waits for three configuration accesses that time
+  // out while its lane 2 members are still written.
+  enable_group(H);
+  wait_running(H, 1.0e6);
+  stops_loss_count(H, loss_before);
+  reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  reg_write(ADDR_ROUND_LIMIT, 32'h0000_0018);
+  sb_resync_ok[H] = 1'b1;
+  lane_run[3] = 1'b0;
+  paused = $realtime;
+  do begin
+    run_for(10000.0);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    stops_loss_count(G, loss);
+  end while (irq[2] === 1'b0 && loss == 0 && $realtime - paused < 200000.0);
+  stops_loss_count(H, loss_h);
+  if (loss_h == loss_before) fail($sformatf("group %0d did not lose alignment with lane 3 stopped", H));
+  if (irq[2] !== 1'b0)
+    fail($sformatf("pool exhausted %0.1f us after lane 3 stopped and group %0d lost alignment, IRQ_STATUS 0x%08x",
+                   ($realtime - paused) / 1000.0, H, irq));
+  if (loss != 0) fail($sformatf("loss of alignment of group %0d made group %0d lose alignment", H, G));
+  for (int i = 0; i < 6; i++) check_paged(lanes[i], slots[i], 0, 0);
+  check_pool_balance('{member_number(0, 0), member_number(1, 0)}, "group H lost alignment");
+  expect_group(G, 2, 0, 0);
+
+  // lane 2 then waits as long as lane 3 did, so the two are in step again
+  disable_group(H);
+  run_for(5000.0);
+  lane_run[3] = 1'b1;
+  paused = $realtime - paused;
+  reg_write(ADDR_ROUND_LIMIT, 32'h0000_1000);
+  run_for(50000.0);
+  lane_run[2] = 1'b0;
+  run_for(paused);
+  lane_run[2] = 1'b1;
+
   // the stop of a paged group returns every page
   flow_watch(G, 1'b0);
   disable_group(G);
-  run_for(30000.0);
-  reg_read(ADDR_FREE_PAGES, data);
+  start = $realtime;
+  do begin
+    run_for(10000.0);
+    reg_read(ADDR_FREE_PAGES, data);
+  end while (data[7:0] != 8'd112 && $realtime - start < 400000.0);
+  note($sformatf("%0d pages free %0.1f us after group %0d was disabled", data[7:0], ($realtime - start) / 1000.0, G));
   if (data[7:0] != 8'd112)
-    fail($sformatf("%0d pages free after group %0d with paged members was disabled, expected 112", data[7:0], G));
+    fail($sformatf("%0d pages free 400 us after group %0d with paged members was disabled, expected 112", data[7:0], G));
 
   // H again with one member on lane 3, which is removed, then resets of lane 3
-  command(OP_REMOVE, 3, 21, H, 4, 1'b0, 0);
-  command(OP_REMOVE, 3, 42, H, 5, 1'b0, 0);
+  command(OP_REMOVE, 3, 21, H, 1, 1'b0, 0);
+  command(OP_REMOVE, 3, 42, H, 2, 1'b0, 0);
   enable_group(H);
   wait_running(H, 1.0e6);
   reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
   stops_loss_count(H, loss_before);
-  command(OP_REMOVE, 3, 0, H, 3, 1'b1, 0);
+  command(OP_REMOVE, 3, 0, H, 0, 1'b1, 0);
   wait_done(1.0e6);
   done_time = $realtime;
   reg_expect(ADDR_MEMBER_STATUS + 12'(member_number(3, 0)), 32'h0000_3000, 32'h0);
