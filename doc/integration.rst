@@ -257,19 +257,16 @@ take its clock from a point balanced to that latency, or add it to its own
 budget. The lane clocks have no register at the top, so the Telecom bus
 counts from the ``lane_clk<i>`` pin.
 
-===================================== ============= =================== ===================
-Ports                                 Clock         Input delay         Output delay
-===================================== ============= =================== ===================
-``tbus<i>_*``                         lane i, fall  -3.144 to 18 ns
-``dfr_ready``                         core          0 to 4.3 ns
-``dfr_data``, ``dfr_group``,          core                              0 to 4.3 ns
-``dfr_valid``
-``reg_req``, ``reg_wr``,              reg           0 to 9 ns
-``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``,           reg                               0 to 9 ns
-``reg_irq``
-``scan_in``, ``scan_out``             own chain     0 to 40% of period  0 to 40% of period
-===================================== ============= =================== ===================
+====================================================== ============= =================== ===================
+Ports                                                  Clock         Input delay         Output delay
+====================================================== ============= =================== ===================
+``tbus<i>_*``                                          lane i, fall  -3.144 to 18 ns
+``dfr_ready``                                          core          0 to 4.3 ns
+``dfr_data``, ``dfr_group``, ``dfr_valid``             core                              0 to 4.3 ns
+``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``   reg           0 to 9 ns
+``reg_ack``, ``reg_rdata``, ``reg_irq``                reg                               0 to 9 ns
+``scan_in``, ``scan_out``                              own chain     0 to 40% of period  0 to 40% of period
+====================================================== ============= =================== ===================
 
 The Telecom bus is launched on the falling edge of the forwarded clock,
 taken at 55% of the period for setup. Its minimum delay is lowered by the
@@ -292,8 +289,9 @@ own. The domain's clock must run for a release to take effect. The resets
 are independent of each other and may be released in any order. Hold
 ``lane_rst_n<i>`` low whenever ``lane_clk<i>`` may stop (for example on loss
 of signal at the framer), because a ``LANE_CFG`` access to a lane whose clock
-has stopped out of reset is never acknowledged and blocks the register port
-(Interface, Clocks and resets).
+has stopped out of reset is never acknowledged and blocks the register port.
+A lane reset must stay low for the least time given in the Interface,
+section "Clocks and resets".
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +307,15 @@ has stopped out of reset is never acknowledged and blocks the register port
        when the first edge comes too close to the rise)
      - The page manager initialises its tables for about 300 core cycles
        (2.9 us). Until then ``pw_ready`` is low and no register access is
-       acknowledged (``STATUS[0]``)
+       acknowledged (``STATUS[0]``). The register front end is reset too and
+       released through its own synchroniser in ``reg_clk``
    * - ``lane_rst_n<i>``
      - Two flops in ``lane_clk<i>`` for the lane logic, two in
-       ``lane_clk<i>`` for the elastic buffer's write side, and two in
-       ``core_clk`` for the lane's running state seen by the core
+       ``lane_clk<i>`` for the elastic buffer's write side, and two-flop
+       synchronisers in ``core_clk`` for the lane's state seen by the core
      - The lane reloads its configuration from ``core_clk`` and locks its
-       MFI again, 4 ms for VC-4 and VC-3 and 32 ms for VC-12
+       MFI again in the times given in the Interface, section "Multiframe
+       indicator"
    * - ``reg_rst_n``
      - Two flops in ``reg_clk`` for the front end, and a copy synchronised
        into ``core_clk`` for the core end of the handshake

@@ -24,6 +24,10 @@ through a two-flop synchroniser in its own clock, so its effect ends two to
 three cycles of that clock after the pin rises. In ``scan_mode`` every
 reset synchroniser is bypassed from its pin.
 
+Either ``core_rst_n`` or ``reg_rst_n`` clears both ends of the register
+handshake. A request in flight at either reset is performed in full or not
+at all, and is never acknowledged once the reset has begun.
+
 Hold ``lane_rst_n<i>`` low whenever ``lane_clk<i>`` may stop (for example on
 loss of signal at the framer). A LANE_CFG access to a lane whose clock has
 stopped while its reset is released is never acknowledged, and the register
@@ -38,9 +42,15 @@ Reset             Effect
                   the elastic buffer's write side and the lane copy of the slot
                   enables and arm state. The lane's configuration (held in
                   ``core_clk``) is kept and reloaded into the lane when the reset
-                  ends. The lane reports a lane alarm on its pool write stream,
-                  and every group with a member on lane i loses alignment. Groups
-                  without a member on lane i keep running without a byte lost.
+                  ends. The pin reaches the lane's core side through a two-flop
+                  synchroniser, so the lane alarm and the configuration port see
+                  the reset two to three ``core_clk`` cycles after the pin falls.
+                  The pin must stay low for at least two ``core_clk`` cycles
+                  (19.3 ns), as ``STATUS`` needs too. The lane reports a lane
+                  alarm on its pool write stream, and every group with a member
+                  on lane i loses alignment (Specification, Loss of alignment,
+                  gives which members count). Groups without a member on lane i
+                  keep running without a byte lost.
 ``core_rst_n``    Clears every ``core_clk`` register at both levels and flushes
                   each lane's elastic buffer. After the reset ends the page
                   manager links pages 0 to 111 into the free list, writes every
@@ -48,14 +58,21 @@ Reset             Effect
                   cycles). Until init is done ``pw_ready`` is low, no ``cfg_``
                   request and no register request is acknowledged. All groups
                   and the LCAS state return to idle. Lane configuration is
-                  cleared, so slots are disabled.
+                  cleared, so slots are disabled, and so are the lanes' member
+                  records (MFI lock, arm, target). ``MEMBER_CTRL`` and
+                  ``MEMBER_STATE`` read 0 until the slot is enabled again. The
+                  register port front end is cleared too, asserted at once and
+                  released through its own synchroniser in ``reg_clk`` two to
+                  three cycles after the pin rises, so ``reg_ack`` falls at
+                  once. A request cut by the reset is never acknowledged. If
+                  the host still holds ``reg_req`` when the front end leaves
+                  reset, the request is taken again and performed once init is
+                  done, on the registers as they are after the reset.
 ``reg_rst_n``     Clears the register port front end and, synchronised into
                   ``core_clk``, the core end of the register handshake. The front
                   end leaves reset only when the core end is idle with its
-                  acknowledge low. A request in flight at the reset is performed
-                  in full or not at all, and is never acknowledged after the
-                  reset, so no late acknowledge can complete the next request. Control and status
-                  registers keep their values.
+                  acknowledge low, so no late acknowledge can complete the next
+                  request. Control and status registers keep their values.
 ================= ================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -116,9 +133,68 @@ Every member has a multiframe indicator (MFI) that spans 512 ms.
   positions 0 to 4, first bit most significant. Every VC-12 multiframe
   (136 bytes, 17 words) is a word boundary.
 
-A member's MFI is locked after two complete sequences agree (two MFI2 cycles
-of 16 frames, or two MFAS cycles). Lock is lost when the MFI read from the
-overhead disagrees with the lane's count twice in a row.
+The lane keeps a count of each member's MFI, which advances by one at every
+J1 or V5, and checks it against the overhead. A complete read is the H4 with
+MFI1 = 1, which gives the whole MFI with the MFI2 high nibble of the frame
+before, or for VC-12 the K4 at MFAS position 10, which ends the MFAS and
+gives the frame count.
+
+A complete read that disagrees with an unlocked count replaces it. The count
+locks at the next complete read if that read agrees and every H4 or K4 in
+between agreed. After a lane reset or a slot enable a VC-12 member needs a
+whole MFAS sequence with its frame count before its first complete read,
+which the second column includes:
+
+========== ========================= ============================================
+Type       Lock after the count      Lock after the slot is enabled or the lane
+           is loaded                 leaves reset
+========== ========================= ============================================
+VC-4, VC-3 16 frames (2 ms)          17 to 34 frames (2.1 to 4.3 ms)
+VC-12      32 multiframes (16 ms)    about 42 to 75 multiframes (21 to 37.5 ms)
+========== ========================= ============================================
+
+Every H4 (once a frame) and every K4 (once a 500 us multiframe) is compared
+with the count:
+
+* VC-4 and VC-3: MFI1 in every frame, MFI2 bits 1 to 4 in the frame with
+  MFI1 = 0, and the whole MFI in the frame with MFI1 = 1.
+* VC-12: K4 bit 1 against the MFAS bit that the count expects, together with
+  the run of ones that it ends, and K4 bit 2 at positions 0 to 4 against the
+  frame count.
+
+A locked member loses its lock on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - VC-4, VC-3
+     - VC-12
+   * - Two checks in a row disagree
+     - at the second H4, 125 us after the first
+     - at the second K4, 500 us after the first
+   * - Two complete reads in a row disagree, even with agreeing checks
+       between them
+     - at the second, 2 ms after the first
+     - at the second, 16 ms after the first
+   * - Missed start: no J1 or V5 within one multiframe after the position
+       where the count expects it, or one exactly a multiframe late
+     - at the next expected position, 125 us after the first missing J1
+     - at the next expected position, 500 us after the first missing V5
+   * - Frame loss on the lane
+     - every member of the lane at once
+     - every member of the lane at once
+
+A J1 or V5 that comes early, or late by less than a multiframe, sets the
+marker's continuity error and advances the count by one. The member keeps its
+lock, the moved start counts as one disagreement, and the H4 (69 us later) or
+K4 (about 375 us later) of the same multiframe decides.
+
+After a missed start or a frame loss the count is kept as a candidate. The
+member locks again at the first complete read that agrees with every check
+since its next start, within 2 ms for VC-4 and VC-3 or 16 ms for VC-12, and
+twice that when the count has to be reloaded. The MFI-locked bit of its
+markers is 0 from the loss of lock until it locks again.
 
 Deframer link
 -------------
@@ -172,14 +248,17 @@ Address  Register         Type Fields
                                alignment, [2] pool exhausted, [3] lane alarm
 0x003    IRQ_ENABLE       RW   Same bits as IRQ_STATUS, reset 0
 0x004    ROUND_LIMIT      RW   [15:0] round wait limit in time base steps,
-                               reset 0x1000 (632 us)
-0x005    FREE_PAGES       RO   [7:0] free pages, [15:8] reserve
+                               reset 0x1000 (632 us). Time with a round
+                               ready or in flight is not counted
+0x005    FREE_PAGES       RO   [7:0] free pages (at most 112, see below),
+                               [15:8] reserve
 0x006    TIME             RO   [15:0] time base, binary
 0x010    CMD              RW   [7:0] member, [13:8] group, [19:14] sequence,
                                [25:24] operation (1 add, 2 remove)
 0x011    CMD_STATUS       RO   [0] busy, [1] done, [2] refused, [7:4] reason,
                                [19:8] boundary MFI
-0x100+g  GROUP_CTRL       RW   [0] enable
+0x100+g  GROUP_CTRL       RW   [0] enable (an enable that the pool cannot
+                               hold has no effect, see Commands)
 0x140+g  GROUP_STATUS     RO   [1:0] state (0 idle, 1 aligning, 2 running),
                                [15:8] members, [23:16] loss of alignment count
 0x200+m  MEMBER_STATUS    RO   [5:0] group, [11:6] sequence, [13:12] state
@@ -198,7 +277,9 @@ Address  Register         Type Fields
 The reserve in FREE_PAGES is the number of paged members of the enabled
 groups, counted from their markers over windows of 500 us, so a listed or
 removed member shows in it at most 1 ms after the command applies. The free
-page count is never above 112.
+page count is never above 112. While a returned chain is being counted,
+FREE_PAGES can read low by that chain's pages, and the count takes two or
+more core cycles per page.
 
 Commands
 ~~~~~~~~
@@ -224,7 +305,9 @@ reasons:
 Code  Reason
 ===== =======================================================================
 1     the boundary has already passed the added member's lane
-2     the pool cannot hold the group's measured skew with the reserve
+2     the pool cannot hold the group's measured skew with the reserve, or
+      the add would give its group a lead beyond 58,624 time base steps
+      (VC-4, VC-3) or 54,272 steps (VC-12)
 3     the member is already in a group, a removed member is not in it, or the
       command's operation code or group number is undefined
 4     the sequence number is already used in the group
@@ -238,11 +321,23 @@ words, eight 0x00 bytes in its place, so every round keeps its 2k words and
 the rounds reach the boundary. If the group is not running, the remove
 applies before it restarts.
 
+A write that sets GROUP_CTRL[0] of a disabled group is acknowledged
+2 x ``NUM_GROUPS`` + 3 core cycles (0.34 us at 16 groups) later than other
+writes. It takes effect only if the group's need and the needs of the enabled
+groups together are at most 112 pages (Specification, Capacity and
+admission). Otherwise GROUP_CTRL[0] reads 0 and GROUP_STATUS shows the group
+idle. No interrupt or status bit reports a refused enable, so the host reads
+GROUP_CTRL back.
+
 Concurrent accesses
 ~~~~~~~~~~~~~~~~~~~
 
 * A host write to GROUP_CTRL and a loss of alignment of the same group in one
   cycle: the write wins. Disabling takes the group to idle and frees its pages.
+* From a GROUP_CTRL write that disables a group, and from a loss of
+  alignment, the group's words are dropped within two ``core_clk`` cycles
+  (19.3 ns) until every member has been spliced. A stopping group takes no
+  page.
 * IRQ_STATUS: a hardware set and a host clear of the same bit in one cycle
   leave the bit set.
 * A host access to LANE_CFG and an arm issued by the block to the same lane
@@ -338,7 +433,7 @@ Address  Word             Type Fields
 0x80+m   MEMBER_CTRL      RW   [15] arm, [11:0] target MFI of local member m
 0xC0+m   MEMBER_STATE     RO   [11:0] last MFI, [12] MFI locked, [13] armed
                                and waiting, [14] writing, [15] continuity
-                               error seen
+                               error seen (see below)
 ======== ================ ==== ================================================
 
 LANE_CTRL and a slot's member field may change only while the slots
@@ -346,9 +441,10 @@ concerned are disabled. A write that changes the member of an enabled slot
 leaves the member unchanged. Slots that LANE_CTRL makes unused are ignored.
 Two enabled slots must not name one member.
 
-MEMBER_STATE[15] is set by the first continuity error after the slot was
-enabled and cleared only by enabling the slot again or by a lane reset, so it
-survives the disarm and re-arm that follow a loss of alignment.
+MEMBER_STATE[15] is set by the first continuity error of a locked member
+after the slot was enabled, and a missed J1 or V5 counts as one. It is
+cleared only by enabling the slot again, by a lane reset or by a core reset,
+so it survives the disarm and re-arm that follow a loss of alignment.
 
 A MEMBER_CTRL write with arm set makes the lane wait for the next multiframe
 whose MFI equals the target and which is a word boundary, and write the

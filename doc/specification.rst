@@ -317,6 +317,8 @@ Lane configuration         core to lane   request and acknowledge through two fl
 Register handshake         reg to core    four-phase, request and acknowledge through two
                                           flops each, address and data held stable
 Resets                     pin to domain  asynchronous assert, two-flop release
+Lane state                 pin to core    each ``lane_rst_n`` sampled as data by two flops in
+                                          ``core_clk``, in the partition and at the top
 ========================== ============== ==================================================
 
 The Gray buses have their own limits, because a Gray code is read correctly
@@ -363,23 +365,26 @@ behind it are these.
   keep receiving, and their elastic buffers absorb 2.9 us x 19.44 Mbyte/s =
   56 entries of their 256.
 * A lane reset clears the lane's ``lane_clk`` state, including MFI lock. Its
-  lane alarm makes every group with a member on that lane lose alignment.
-  The lane keeps its configuration, which lives in ``core_clk``, and reloads
-  it when the reset ends. MFI lock needs two agreeing sequences again, which
-  is 4 ms for VC-4 and VC-3 (2 x 16 frames) and 32 ms for VC-12 (2 x 32
-  multiframes), so those groups can only release after that.
+  lane alarm makes every group with a member on that lane lose alignment
+  (Loss of alignment). The lane keeps its configuration, which lives in
+  ``core_clk``, and reloads it when the reset ends. Its members must lock
+  their MFI again, in the times given in the Interface document, section
+  "Multiframe indicator", so those groups can only release after that.
 * A register reset must not complete the wrong access. Its synchronised
   copy also resets the core end of the handshake, and the front end leaves
-  reset only once the core end is idle with its acknowledge low (R7).
+  reset only once the core end is idle with its acknowledge low (R7). A core
+  reset resets the front end as well, asserted at once, because the front
+  end's acknowledge synchroniser would otherwise still carry an acknowledge
+  from before the reset for two ``reg_clk`` cycles.
 
 Lane partition
 --------------
 
-Each lane keeps about 40 bits of state for each of its 63 members in
-flip-flops (MFI extraction and lock, byte phase, arm state, continuity
-count), which is most of the partition. Configuration (slot structure, slot
-to member map, enables, arm commands) is written by the top over the ``cfg_``
-port in ``core_clk``. Values read in ``lane_clk`` change only while the slots
+Each lane keeps a 50-bit record for each of its 63 members in flip-flops
+(byte phase, MFI count and overhead history, lock, arm target and state,
+continuity flags), which is most of the partition. Configuration (slot
+structure, slot to member map, enables, arm commands) is written by the top
+over the ``cfg_`` port in ``core_clk``. Values read in ``lane_clk`` change only while the slots
 concerned are disabled, and the enables and arm commands cross by the
 request and acknowledge handshake.
 
@@ -512,10 +517,13 @@ page fields are not needed for a page, and they hold the ring position
 instead.
 
 The page table (256x16, rows 0 to 127) holds the next-page link of each page.
-The free list is linked through the same table, with head, tail and count in
+The free list is linked through the same table, with head and tail in
 flip-flops, and a four-entry prefetch FIFO of free pages in flip-flops is
-refilled from the head in idle table cycles. ``FREE_PAGES`` counts the free
-list and the FIFO together.
+refilled from the head in idle table cycles. ``FREE_PAGES`` is a count of
+its own, taken down at every grant and up at every release, and a spliced
+chain is added once a walk of its links has counted its pages. Those pages
+may be refilled into the FIFO before the walk ends, which is why the count
+is not taken from the free list (Interface, Register port).
 
 Page rules
 ~~~~~~~~~~
@@ -638,9 +646,36 @@ and refuses an add (reason 2) when the sum, the new member included, exceeds
 enabled groups, counted from their markers over windows of 500 us. It is a
 status figure and takes no part in admission, so a member that is listed or
 removed shows in it by the end of the window after its listing or removal,
-at most 1 ms later. Adding a member can change which member is
-slowest, so the leads of the whole group are taken as they would be with the
-new member.
+at most 1 ms later.
+
+A disabled group is checked only against the enabled groups, so two groups
+set up while disabled can each fit and not fit together. Enabling is
+therefore checked as well. A write that sets ``GROUP_CTRL[0]`` of a disabled
+group takes effect only if that group's total and the totals of the enabled
+groups are together at most 112 pages. Otherwise the group stays disabled
+and idle. For example, a VC-4 group of two members 3.0 ms apart (111 pages)
+and a VC-3 group of two members 1.0 ms apart (13 pages) are both accepted
+while disabled, and whichever is enabled second stays disabled.
+
+An add whose lead comes out negative lags its group by ``d``. It becomes the
+slowest member and needs no page of its own, and every listed member's lead
+grows by ``d``. Each group keeps, over the same windows as its total, its
+largest lead and the largest lead ``u`` of a member in its ring. The add is
+charged with what the group's total can grow by, and that counts as its
+need:
+
+.. code-block:: text
+
+   growth = min(k, total / 2)     if u + d is at most four word times
+          = k x pages(u + d)      otherwise
+
+Here ``k`` is the number of listed members and ``total`` is the group's last
+total. In the first case no member leaves its ring, and each paged member
+(which holds at least two pages) takes at most one more. For example, three
+VC-3 members on equal paths and an add 32 frames (4.0 ms) behind them give
+3 x 49 = 147 pages, and the add is refused. An add 13 steps behind them is
+accepted with no growth. An accepted add's leads enter its group's figures
+at once.
 
 Counting the extra page for the largest group only is not enough (R12). Two
 VC-12 groups of 30 members leading by 40 words (1.18 ms) hold two pages each
@@ -687,9 +722,27 @@ Worked examples, with the leads measured from markers:
      - accepted with no page spare; a 57th paged member is refused
 
 At full VC-12 load at most 56 members can be paged at all, because each
-needs at least two pages. The table also shows the largest VC-4 lead: with one
-member ahead and the others level, ``ceil(L / 27.35 us) + 1 <= 112`` gives
-3.0 ms.
+needs at least two pages.
+
+A lead is also limited by the release limit of 0xF000 steps (Alignment and
+rounds). The slowest member reaches ``T`` its lead after the leading member
+does. ``T`` lies two MFIs past the newest MFI read at arming, rounded up to a
+word boundary, so the leading member reaches ``T`` within three MFI steps for
+VC-4 and VC-3 (2,430 steps) and two for VC-12 (6,480 steps). That leaves
+59,010 and 54,960 steps. The limits keep 386 and 688 of those steps for the
+first word (9 and 191 steps), the round start, and an MFI step measured one
+step short over the lead's multiframes (up to 73 and 17 steps). An add is
+refused with reason 2 if its lead is above the largest lead of its type. For
+an add that lags, the lead counted is the group's largest lead plus the lag.
+
+======== ======================= =========================================== ============
+Type     Largest lead            Limited by                                  Pages at it
+======== ======================= =========================================== ============
+VC-4     19,492 steps (3.0 ms)   pool (the release limit alone allows        111
+                                 9.05 ms)
+VC-3     58,624 steps (9.05 ms)  release limit (the pool allows 9.40 ms)     108
+VC-12    54,272 steps (8.38 ms)  release limit (the pool allows 209 ms)      6
+======== ======================= =========================================== ============
 
 Each group totals the needs of its members over windows of 4096 steps
 (632 us), longer than a VC-12 multiframe. A member counts once in a window,
@@ -709,7 +762,8 @@ VC-4 and VC-3 take one step more, because their markers arrive sooner than a
 scan of the lane's slots may end. If the bound fits, the member is listed
 with it and counted so until its own markers give the measured need. If not,
 the add waits for the member's next marker and is measured as an add to an
-enabled group. A group that has members but no reference yet, because none
+enabled group, and so does an add whose bound lies behind the reference. A
+group that has members but no reference yet, because none
 of their markers has arrived since they were listed, waits up to 1 ms for
 one.
 
@@ -739,7 +793,22 @@ That is not in the design, so the drain target is open.
 
 At full VC-12 load with small skew the rings hold only four words, so a stall
 longer than about 118 us minus the lead needs one page for every member, 252
-of 112, and ends in pool exhaustion and loss of alignment.
+of 112, and ends in pool exhaustion and loss of alignment. The groups then
+come back one at a time, because the aligner stops and starts one group at a
+time, 63 members each. We measured this in a simulation with the setup of
+run ``vc12``: four VC-12-63v groups at full load, ``dfr_ready`` held low until
+``IRQ_STATUS[2]`` showed the pool exhausted (121 us) and for 100 us more, and
+``GROUP_STATUS`` polled every 10 us, so the figures are good to about 15 us.
+All four groups lost alignment and were released again about 1 ms apart:
+
+=================== ==============================
+Group, in order     Released after the stall ends
+=================== ==============================
+First               1.27 ms
+Second              2.26 ms
+Third               3.26 ms
+Fourth              4.27 ms
+=================== ==============================
 
 Alignment and rounds
 --------------------
@@ -749,11 +818,13 @@ it to aligning. The aligner chooses a target MFI ``T`` at least two
 multiframes past the newest MFI seen from any member, rounded up to a word
 boundary (see Boundary choice below). It resets every member's descriptor to
 its empty ring, sets it armed, and arms every member in its lane for ``T``.
-It then reads each member's state back and confirms that the lane is
-waiting and that the lane's last MFI has not passed ``T``. If any member
+It then reads each member's state back and confirms that the lane is either
+waiting for a ``T`` that it has not passed or already writing. If any member
 fails, it chooses again. A group that has not released within 0xF000 steps
-(9.5 ms) of arming is started again, which covers a member that never
-delivers its first word.
+(61,440 steps, 9.48 ms) of arming is started again, which covers a member
+that never delivers its first word. Admission keeps every lead within the
+largest lead of its type (Capacity and admission), so a group whose members
+were admitted is released before this limit.
 
 The group is released when its last member has landed its first word, which
 is byte 0 of multiframe ``T``. From then on the aligner runs rounds. A round
@@ -784,17 +855,32 @@ A group loses alignment on any of these:
 * a grant of one of its members finds the pool exhausted,
 * a marker of one of its members has the continuity error set or the MFI not
   locked,
-* a lane alarm arrives from a lane with a member in the group,
-* the group is running and its next round has waited more than
-  ``ROUND_LIMIT`` time base steps,
+* a lane alarm arrives from a lane on which the group's last round read a
+  member, or on which a member has been added since (while the group aligns,
+  a lane on which its start found a member),
+* the group is running, and for more than ``ROUND_LIMIT`` time base steps no
+  round has completed while its next round was neither ready nor in flight,
 * the group is armed and has not been released in the time allowed after
   its arming (Alignment and rounds).
 
-The group then splices every member's chain, disarms its members in their
-lanes, counts the event in ``GROUP_STATUS[23:16]``, raises the interrupt and
-starts aligning again. The default limit of 0x1000 steps is
-4096 x 154.32 ns = 632 us, which is 21 VC-12 word times and well above the
-longest normal wait between rounds.
+The group's words are dropped from the loss of alignment on, so no member
+takes a page. The group then disarms its members in their lanes, splices
+every chain, counts the event in ``GROUP_STATUS[23:16]``, raises the
+interrupt and starts aligning again. Dropping ends once the last member is
+spliced, before the members are armed again.
+
+A round is ready once every member holds a word, so time in which
+``dfr_ready`` holds a ready round back is not counted against the round
+limit. A stall therefore ends in loss of alignment only through pool
+exhaustion. A member that stops sending still makes its group lose
+alignment once its words are used up, 632 us later at the reset value. The
+default limit of 0x1000 steps is 4096 x 154.32 ns = 632 us, which is 21
+VC-12 word times and well above the longest normal wait between rounds.
+
+A member removed at a boundary stops counting for lane alarms with the first
+round after the boundary. That round comes at most one word time after
+``CMD_STATUS`` shows done, which is 0.43 us for VC-4, 1.3 us for VC-3 and
+29 us for VC-12.
 
 LCAS commands
 -------------
@@ -844,9 +930,47 @@ VC-12      500 us       250 us after V5 (N2)    n + 4             >= 3 x 500 - 2
 
 With the first boundary past ``n`` instead, a VC-12 command posted between
 the start of multiframe n + 1 and its N2 would get n + 1, which has already
-begun. The arming and the confirming read take one configuration write and one
-read per member, each about 0.25 us (estimate), so even the start of a
-VC-12-63v group on one lane needs about 32 us, well inside the 250 us.
+begun.
+
+A lane performs a configuration operation only in a cycle without a member
+byte, which on a lane full of VC-12 comes in the overhead columns once a row
+(13.9 us). A group start takes four lane operations per member (disarm,
+state read, arm and confirming read), about 5 us each. ``T`` is chosen after
+the state reads and lies at least 500 us ahead, and every arm must go out
+inside that margin. These figures were measured at the specified clocks with
+four full VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Measured
+   * - ``T`` chosen, after the enable
+     - 0.64 ms
+   * - Last arm, after ``T`` is chosen
+     - 0.32 to 0.35 ms
+   * - Group armed, after the enable
+     - about 1.28 ms
+   * - Four such groups enabled together, armed after the enables (one
+       group is started at a time)
+     - 1.4, 2.7, 4.0 and 5.3 ms
+   * - Host read of ``MEMBER_STATE`` (held in the lane) on a full VC-12 lane
+     - 0.39 to 13.25 us, mean 4.3 us
+   * - Host read of ``SLOT`` (held in ``core_clk``)
+     - 150 ns
+   * - Host read of ``ID``
+     - 90 to 110 ns
+
+A member armed after its lane has passed ``T`` would wait for an exact match,
+so the confirming read finds it neither waiting for a newer ``T`` nor writing,
+and the start fails. The aligner then rests about 10 us and starts the group
+again from the beginning: it disarms and splices every member, reads the
+states, chooses a new ``T``, arms and confirms. No loss of alignment is
+counted, no interrupt is raised and no link data is lost, because a group is
+released only once every member has landed its first word. Nothing limits
+the number of attempts. At one operation per row, 63 arms can take up to
+876 us, more than the 500 us minimum, for example with host ``LANE_CFG``
+traffic on the same lane, and such a start may then fail again and again.
 
 The lane arms an added member for ``B`` at once, and the block reads the
 member's state back to confirm that the lane is waiting and has not passed
@@ -1015,9 +1139,10 @@ Testbench runs
 The testbench is self-checking and written from this specification and the
 Interface document. It compares every byte on the deframer link with the
 Python reference model, which builds the Telecom bus frames and the expected
-rounds. Every run that applies a reset makes an access in the first cycle
-after the reset ends. The runs and the findings of the Design review that
-each covers:
+rounds. Runs ``resets`` and ``core_reset`` make an access in the first
+cycle after every reset that they apply, and runs ``mfi`` and ``access``
+make one that is in flight when the reset falls. The runs and the findings
+of the Design review that each covers:
 
 .. list-table::
    :header-rows: 1
@@ -1079,20 +1204,91 @@ each covers:
        loss of alignment by the round limit, remove of a member that stopped
        sending with filler rounds up to the boundary, loss of multiframe
      - R2, R10, R11
+   * - ``mfi``
+     - VC-3-3v on slot 0 of lanes 0 to 2 in brisk mode with ``dfr_ready``
+       high 80% of the time, and a VC-4 member on lane 3 in no group; the
+       continuity flag clear after lock on a clean bus; one member's J1
+       missing for eight frames while H4 runs on, the member unlocked from
+       the second missed J1 on, one loss of alignment, release aligned with
+       fewer than one round of skipped words, and relock on the H4's MFI;
+       lane 3's frame lost by moving the framing byte by 1000 bytes, its
+       member unlocked while the frame is lost and locked again after; three
+       frames of disagreeing H4 lose lock; ``lane_rst_n3`` falling at 20
+       points 0 to 190 ns after a read of lane 3's ``MEMBER_STATE`` is
+       raised, each reset with its lane alarm and each read answered; after
+       a core reset in mid-traffic ``SLOT``, ``MEMBER_CTRL`` and
+       ``MEMBER_STATE`` of the former members read 0
+     - R7, R10
+   * - ``stops``
+     - VC-4-2v with one member 3.0 ms ahead, holding 110 pages, and VC-3-6v
+       running in its rings on two lanes; a 700 us stall of ``dfr_ready`` at
+       the reset round limit, with no loss of alignment and the backlog back
+       in the rings within 200 us; both VC-3 lanes stopped at a 79 us limit,
+       with loss of alignment after the limit and not at 50 us; with two
+       pages free, the VC-3 group disabled, and later losing alignment with
+       one lane stopped at a 3.7 us limit so that its stop waits on
+       configuration timeouts, each time with no pool exhaustion, no page
+       held by its members, a balanced pool, and the VC-4 group running on
+       with every byte checked; the VC-4 group disabled and all 112 pages
+       free within 400 us; the VC-3 group's only lane 3 member removed at a
+       boundary, then lane 3 reset for 20 us at 5 us and at 1.2 ms after the
+       done, with no loss of alignment
+     - R1, R2
+   * - ``admit``
+     - Four VC-3 lanes, lane 3 13 steps behind the others; in a running
+       group of three members on equal paths, an add 32 frames (4.0 ms)
+       behind them refused with reason 2 (3 x 49 = 147 pages), and an add 13
+       steps behind accepted, the group then running with four; an add 74
+       frames (59,940 steps, 111 pages) ahead refused with reason 2; two
+       groups set up while disabled (108 and 13 pages), the second enable
+       without effect and that group idle; the first group, 58,320 steps
+       apart, released within 0xF000 steps, in brisk mode at the specified
+       ratio of lane to core clock
+     - R12
+   * - ``access``
+     - VC-4-4v at full rate with ``dfr_ready`` held low until the pool is
+       exhausted (about 0.77 ms), and ``FREE_PAGES`` read back to back
+       through the stall and for 100 us after it: every read at most 112,
+       the pool reported exhausted, and all 112 pages free after the group
+       is disabled; a host read of ``SLOT`` 0 of lane 1 with ``core_rst_n``
+       falling 1 to 379 ns after ``reg_req`` in 6 ns steps, for 1 to 2 us
+       (64 cases): ``reg_ack`` low at every ``reg_clk`` edge while the reset
+       is low, a read acknowledged before the reset returning the written
+       value and one acknowledged afterwards coming after init with the
+       cleared slot, and both outcomes seen
+     - R7
 
-Each reset alone in mid-traffic, and the access in the first cycle after it:
+Each reset alone in mid-traffic, and the access checked with it:
 
 ================= ============== ================================================
-Reset             Run            First access
+Reset             Run            Access
 ================= ============== ================================================
-``lane_rst_n0``   ``resets``     ``LANE_STATUS`` of lane 0
-``lane_rst_n1``   ``resets``     ``LANE_STATUS`` of lane 1
-``lane_rst_n2``   ``resets``     ``LANE_STATUS`` of lane 2
-``lane_rst_n3``   ``resets``     ``STATUS``, then ``LANE_STATUS`` of lane 3
-``core_rst_n``    ``core_reset`` ``STATUS``, which must show init done
+``lane_rst_n0``   ``resets``     ``LANE_STATUS`` of lane 0, first cycle after
+``lane_rst_n1``   ``resets``     ``LANE_STATUS`` of lane 1, first cycle after
+``lane_rst_n2``   ``resets``     ``LANE_STATUS`` of lane 2, first cycle after
+``lane_rst_n3``   ``resets``     ``STATUS``, then ``LANE_STATUS`` of lane 3,
+                                 first cycle after
+``lane_rst_n3``   ``mfi``        a read of ``MEMBER_STATE`` of lane 3 raised
+                                 0 to 190 ns before the pin falls, which must
+                                 be answered
+``core_rst_n``    ``core_reset`` ``STATUS``, which must show init done, first
+                                 cycle after
+``core_rst_n``    ``access``     a read of ``SLOT`` 0 of lane 1 held across
+                                 the reset, acknowledged before it or after
+                                 init
 ``reg_rst_n``     ``resets``     a write of ``IRQ_ENABLE``, read back, twice
-                                 (core clock running and stopped)
+                                 (core clock running and stopped), first
+                                 cycle after
 ================= ============== ================================================
+
+Run ``mfi`` holds the rule for the lane state synchroniser only. A
+zero-delay simulation samples an asynchronous pin change identically at
+every flop on the next clock edge, with no setup window, skew or
+metastability, so flops in one module never take different cycles' values,
+and the race between the lane alarm edge and the configuration decision
+cannot be produced. Showing it needs a timed gate-level simulation with the
+reset edge inside the flops' skew window, or a synchroniser model that
+injects metastability.
 
 The remove at a page end and at an offset-63 write (R6) is aimed from the
 Telecom bus to the word. The grant of that write cannot be aimed at the
