@@ -45,8 +45,18 @@ set core_height [expr {190 * $row_height}]
 set core_area [expr {($cell_area * $final_growth + $macro_area) / $utilisation}]
 set core_width [expr {max(800.0, $core_area / $core_height)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+
+# The die-area goal caps the width. Cells beyond what 53% of that core holds
+# raise the utilisation instead, and the floorplan says so.
+set die_area_goal 1202000.0
 set die_height [expr {$core_height + 2 * $margin_y}]
+set widest_core [expr {floor(($die_area_goal / $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+if {$core_width > $widest_core} {
+    puts [format "floorplan: %.0f um of core needed for 53%%, %.2f um allowed by the die-area goal, planned utilisation %.1f%%" \
+        $core_width $widest_core [expr {100.0 * ($cell_area * $final_growth + $macro_area) / ($widest_core * $core_height)}]]
+    set core_width $widest_core
+}
+set die_width [expr {$core_width + 2 * $margin_x}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" \
     $cell_area $macro_area $die_width $die_height]
 

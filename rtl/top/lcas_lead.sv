@@ -873,8 +873,45 @@ module lcas_lead #(
   end
 
   // Largest leads, in the same turns, and an add's lead when none of them
-  // takes the cycle
+  // takes the cycle. The group's figures are read once and compared once,
+  // and only the group in turn is written.
   assign stat_done = stat_pending && !count_marker && !window_clear;
+
+  logic [5:0]  update_group;
+  logic [15:0] update_lead;
+  logic [9:0]  update_ring;
+  logic [15:0] held_lead;
+  logic [15:0] held_lead_sum;
+  logic [9:0]  held_ring;
+  logic [9:0]  held_ring_sum;
+  logic        raise_lead;
+  logic        raise_lead_sum;
+  logic        raise_ring;
+  logic        raise_ring_sum;
+
+  assign update_group = count_marker ? s7_group : stat_group;
+  assign update_lead = count_marker ? s7_lead : stat_lead;
+  assign update_ring = count_marker ? s7_lead[9:0] : stat_ring;
+
+  always_comb begin
+    held_lead = '0;
+    held_lead_sum = '0;
+    held_ring = '0;
+    held_ring_sum = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (update_group == 6'(g)) begin
+        held_lead = group_lead[g];
+        held_lead_sum = group_lead_sum[g];
+        held_ring = group_ring_lead[g];
+        held_ring_sum = group_ring_lead_sum[g];
+      end
+    end
+  end
+
+  assign raise_lead = update_lead > held_lead;
+  assign raise_lead_sum = update_lead > held_lead_sum;
+  assign raise_ring = update_ring > held_ring;
+  assign raise_ring_sum = (!count_marker || s7_need == '0) && update_ring > held_ring_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -882,36 +919,25 @@ module lcas_lead #(
       group_lead_sum <= '0;
       group_ring_lead <= '0;
       group_ring_lead_sum <= '0;
-    end else if (count_marker) begin
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (s7_group == 6'(g)) begin
-          if (s7_lead > group_lead_sum[g]) begin
-            group_lead_sum[g] <= s7_lead;
-          end
-          if (s7_need == '0 && s7_lead[9:0] > group_ring_lead_sum[g]) begin
-            group_ring_lead_sum[g] <= s7_lead[9:0];
-          end
-        end
-      end
-    end else if (window_clear) begin
+    end else if (window_clear && !count_marker) begin
       group_lead <= group_lead_sum;
       group_lead_sum <= '0;
       group_ring_lead <= group_ring_lead_sum;
       group_ring_lead_sum <= '0;
-    end else if (stat_pending) begin
+    end else if (count_marker || stat_pending) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (stat_group == 6'(g)) begin
-          if (stat_lead > group_lead[g]) begin
-            group_lead[g] <= stat_lead;
+        if (update_group == 6'(g)) begin
+          if (raise_lead && !count_marker) begin
+            group_lead[g] <= update_lead;
           end
-          if (stat_lead > group_lead_sum[g]) begin
-            group_lead_sum[g] <= stat_lead;
+          if (raise_lead_sum) begin
+            group_lead_sum[g] <= update_lead;
           end
-          if (stat_ring > group_ring_lead[g]) begin
-            group_ring_lead[g] <= stat_ring;
+          if (raise_ring && !count_marker) begin
+            group_ring_lead[g] <= update_ring;
           end
-          if (stat_ring > group_ring_lead_sum[g]) begin
-            group_ring_lead_sum[g] <= stat_ring;
+          if (raise_ring_sum) begin
+            group_ring_lead_sum[g] <= update_ring;
           end
         end
       end
