@@ -104,7 +104,7 @@ Metal1 to TopMetal2 is obstructed over the die except the keep-out. Signals
 are routed up to TopMetal1 and power on TopMetal2, so no chip route may
 cross the block outside the keep-out.
 
-The partition is 1621.44 x 740.88 um and uses the layers up to TopMetal1.
+The partition is 1621.92 x 740.88 um and uses the layers up to TopMetal1.
 Its supply pins are its TopMetal1 straps, which the top joins from
 TopMetal2.
 

@@ -99,12 +99,15 @@ the floorplan scripts size every region from the netlist, and the figures
 below are those of route-7.
 
 The partition's core is sized so that cells and SRAMs fill 53% of it after
-routing. We take the cell area after synthesis (394,850 um2) and grow it by
-1.27, which is what the clock tree, repair, hold buffers and diodes added in
-route-6 (1.25) with a little margin. With the SRAMs (108,010 um2) that gives
-a core of 1601.28 x 718.20 um, which is 1.15 mm2, and a partition of
-1621.44 x 740.88 um (1.20 mm2). The 64x64 is 784.48 um long, so a partition
-never gets narrower than 800 um (R8).
+routing, but never wider than the die-area goal allows. We take the cell
+area after synthesis and grow it by 1.27, which is what the clock tree,
+repair, hold buffers and diodes added in route-6 (1.25) with a little
+margin. With the 409,643 um2 of route-15 and the SRAMs (108,010 um2), 53%
+would need a core 1651 um wide. The goal allows 1601.76 x 718.20 um
+(1.15 mm2), a partition of 1621.92 x 740.88 um (1.20 mm2), so the planned
+utilisation is 54.6%. The MFI checks of every member's record are most of
+the cells above 53%. The 64x64 is 784.48 um long, so a partition never gets
+narrower than 800 um (R8).
 
 The top's die is 3631.20 x 3107.16 um (11.28 mm2), the outline set at RTL
 freeze, which a new floorplan may shrink but never grow. The northeast
@@ -149,11 +152,11 @@ page manager needs to reach them.
      - West column at x = 10.08, lane 0 at the north, 40.32 um channels
      - 4 x 740.88 + 3 x 40.32 = 3084.5 um of the 3084.5 um core height
    * - Top strip
-     - Between the partitions and the pool column, 1154.8 um wide (the
+     - Between the partitions and the pool column, 1154.3 um wide (the
        die-area goal's width less the partition column and the pool column)
-     - The top's cells (1,182,682 um2 after synthesis) grown by 1.15 take
-       53% of the strip's rows, checked by the floorplan script against 55%.
-       After the tree they had grown by 1.32 and took 53.8% (route-13)
+     - The top's cells (1,306,756 um2 after synthesis) grown by 1.15 take
+       59% of the strip's rows, checked by the floorplan script against 60%
+       (route-15). Admission's per-group lead figures are a tenth of them
    * - Page manager SRAMs
      - On the strip's south edge, side by side and mirrored so that their
        pins face north, the descriptor against the pool column's halo
