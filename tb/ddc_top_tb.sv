@@ -2099,6 +2099,26 @@ module ddc_top_tb;
     for (int k = 0; k < 4; k++)
       if (k != 2) expect_group(k, 63, 0, 0);
 
+    // The same jump on lane 3 slot 4 of group 3, with a write of 1 to the
+    // group's GROUP_CTRL, which is enabled already. The delay places the
+    // write a core cycle or two ahead of the marker's loss of alignment, and
+    // only a write in the cycle of the loss itself wins, so group 3 must
+    // still lose alignment once.
+    flow_watch(3, 1'b0);
+    sb_resync_ok[3] = 1'b1;
+    while (tu_position[3][4] >= 100) lane_edge(3);
+    while (tu_position[3][4] < 106) lane_edge(3);
+    pointer[3][4] -= 3;
+    start = $realtime;
+    #361320.0;
+    reg_write(ADDR_GROUP_CTRL + 12'd3, 32'd1);
+    do begin
+      run_for(50000.0);
+      reg_read(ADDR_GROUP_STATUS + 12'd3, status);
+    end while (status[23:16] == 8'd0 && $realtime - start < 1.5e6);
+    if (status[23:16] != 8'd1)
+      fail($sformatf("group 3 GROUP_STATUS 0x%08x after a pointer jump on lane 3 slot 4 and a GROUP_CTRL write just ahead of its loss of alignment, expected one loss of alignment", status));
+
     for (int k = 0; k < 4; k++) flow_watch(k, 1'b0);
     for (int k = 0; k < 4; k++) disable_group(k);
     test_admission();
