@@ -123,11 +123,20 @@ $(LANE)/eco.odb: $(LANE)/eco.stamp
 	$(call run_stage,eco,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(LANE)/eco.log
 
-$(LANE)/final.stamp: $(LANE)/eco.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_lane.sdc sdc/ddc_lane_shift.sdc FORCE
+# SRAM input slew from the ECO database's own extraction
+$(LANE)/eco_slew.stamp: $(LANE)/eco.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco_slew.tcl sdc/ddc_lane.sdc FORCE
+	$(call update_stamp,ddc_lane)
+
+$(LANE)/eco_slew.odb: $(LANE)/eco_slew.stamp
+	$(call run_stage,eco_slew_extract,env DESIGN=ddc_lane OUT=$(LANE) EXTRACT_FROM=eco $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,eco_slew,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/eco_slew.tcl)
+	@grep "eco_slew:" $(LANE)/eco_slew.log
+
+$(LANE)/final.stamp: $(LANE)/eco_slew.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_lane.sdc sdc/ddc_lane_shift.sdc FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/final.odb: $(LANE)/final.stamp
-	$(call run_stage,finish,env DESIGN=ddc_lane OUT=$(LANE) CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env DESIGN=ddc_lane OUT=$(LANE) FINISH_FROM=eco_slew CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(LANE)/final_timing_func.txt

@@ -1,0 +1,93 @@
+# Slew at the SRAM inputs, from the extracted wires of the ECO's database
+#
+# The ECO's repairs see the nets that they make without parasitics, and its
+# hold repair put sg13g2_dlygate4sd3_1 cells in front of SRAM data pins
+# whose wires a delay cell cannot drive within the SRAMs' 0.5952 ns input
+# limit at the slow corner (four pins at 0.599 ns in route-15's partition).
+# This stage reads the ECO database's own extraction, puts an sg13g2_buf_4
+# beside every SRAM input pin whose slew is above 95% of that limit, and
+# routes the changed nets again.
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing_summary.tcl
+
+if {$::env(DESIGN) eq "ddc_lane"} {
+    set_thread_count 8
+    set top_layer Metal5
+} else {
+    set_thread_count 12
+    set top_layer TopMetal1
+}
+
+file delete -force $out/eco_slew_drc.rpt
+read_db $out/eco.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+foreach corner $corners {
+    read_spef -corner $corner $out/eco_slew/$corner.spef
+}
+
+# Pins over 95% of the limit
+set sram_slew_limit 0.5952
+set loads {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.95 * $sram_slew_limit} continue
+    lappend loads [get_full_name $pin] $slew
+}
+
+# Buffers
+# Each buffer stands at its SRAM pin, and the net that fed the pin and the
+# buffer's own net lose their wires, so that only they are routed again.
+set buffers 0
+if {[llength $loads] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set changed {}
+    foreach {name slew} $loads {
+        set pin [get_pins $name]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        lassign [split $name /] instance terminal
+        lassign [[[$block findInst $instance] findITerm $terminal] getAvgXY] found x y
+        set buffer sram_slew_$buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer -net_name $buffer
+        puts [format "eco_slew: %s at %.3f ns, %s put in" $name $slew $buffer]
+        lappend changed $net $buffer
+        incr buffers
+    }
+    detailed_placement -max_displacement {200 100}
+    check_placement -verbose
+    foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/congestion_eco_slew.rpt
+    set route_options [list -output_drc $out/eco_slew_drc.rpt -verbose 1]
+    detailed_route {*}$route_options
+    if {[check_antennas -report_file $out/eco_slew_antennas.txt] > 0} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        global_connect
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $out/eco_slew_antennas.txt
+
+    set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    filler_placement $fillers
+    global_connect
+}
+puts "eco_slew: $buffers buffers"
+
+set markers 0
+if {[file exists $out/eco_slew_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [read [open $out/eco_slew_drc.rpt]]]
+}
+puts "eco_slew: $markers DRC markers"
+
+write_db $out/eco_slew.odb
