@@ -48,22 +48,25 @@ if {[llength $loads] > 0} {
     global_route -start_incremental
     set changed {}
     foreach {name slew} $loads {
-        set pin [get_pins $name]
-        set net [get_full_name [get_nets -of_objects $pin]]
         lassign [split $name /] instance terminal
-        lassign [[[$block findInst $instance] findITerm $terminal] getAvgXY] found x y
+        set iterm [[$block findInst $instance] findITerm $terminal]
+        lassign [$iterm getAvgXY] found x y
+        set old_net [$iterm getNet]
         set buffer sram_slew_$buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $name \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $name \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name $buffer -net_name $buffer
-        puts [format "eco_slew: %s at %.3f ns, %s put in" $name $slew $buffer]
-        lappend changed $net $buffer
+        puts [format "eco_slew: %s at %.3f ns, buffered" $name $slew]
+        lappend changed $old_net [$iterm getNet]
         incr buffers
     }
     detailed_placement -max_displacement {200 100}
     check_placement -verbose
-    foreach name $changed {
-        set wire [[$block findNet $name] getWire]
+
+    # The pin's old net and the buffer's own, whose name insert_buffer
+    # numbers
+    foreach net $changed {
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
