@@ -65,9 +65,16 @@ Open, each in `signoff/pending`:
 ## Known weaknesses
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
-- In a probe copy of run errors `FREE_PAGES` read 128 once, where the Interface says it is never above 112; the bench's own reads do not meet that moment (runs/bench-8).
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
 - Surviving mutants: top 10, 14, 19, 28, 97 and 107 and partition 2, 26, 31 and 91 are traced to the ports, with the reason no port sees them (107 is equivalent; runs/bench-8, runs/mutants-3). Partition 16 (a lane reset that reaches the core while the pool write output and its stage both hold an entry loses the lane alarm) is not caught (runs/bench-8).
+- The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
+- No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
+- Adds posted for the same boundary are each checked by admission without the others' needs, since an add counts once it is listed at its boundary. An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
+- Run admit's add 13 steps behind its group fits under either of admission's charges, so a fault in the ring-lead figure would not be caught.
+- A removed member's lane stays in its group's lane set until the group's next round, so with `dfr_ready` low right after a remove a reset of that lane still makes the group lose alignment.
+- With two pages free, the remove of a member at a boundary from a four-member VC-3 group running in its rings exhausted the pool during the LCAS hold, and that group lost alignment (seen while run stops was written, not mended).
+- A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
+- After a pool exhaustion at full VC-12 load the four groups come back one after another, the last 4.27 ms after the stall (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
 - Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3); sign-off's setup check on the read paths is the only guard.
 - The partition-edge antenna diodes go beside each partition input, and the one on each `lane_clk` net lands up to 457 um from the pin, since no row lies west of the partitions (runs/route-14).
