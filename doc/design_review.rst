@@ -61,7 +61,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - At every marker the lane checks that the MFI advanced by one and that one multiframe of payload (2340, 756 or 136 bytes) was written since the last. Otherwise the marker carries a continuity error and the group loses alignment and restarts.
      - A 50 us path jump and a pointer jump on one member of a running VC-4-4v group, with loss of alignment, restart and every byte after the new release checked.
-     - Passed in bench-2, run errors (J1 moved by four rows). A pointer jump on a VC-12 member is not in the bench.
+     - Passed in bench-2, run errors (J1 moved by four rows). A member whose J1 goes missing for eight frames while H4 runs on loses its MFI lock at the second missed J1, so its group is released aligned (run mfi, bench-10).
    * - R11. A member whose lane has failed never has another word, so no round reaches the boundary of its remove. The wait limit restarts the group with the member still listed, and the group never releases again.
      - high
      - While a remove is pending, rounds take zero filler for the member's missing words and keep their length. A remove for a group that is not running applies at once, before the restart.
@@ -71,7 +71,7 @@ The plan was reviewed before design work, by reading and arithmetic only. Every 
      - high
      - Admission counts one extra page for every paged member of every group.
      - Two VC-12 groups of 30 at 40 words lead, with the 27th paged member of the second refused and no loss of alignment past a page time.
-     - Passed in run vc12 at commit ea5ddd9: with group 0 enabled at 30 paged members, 26 paged adds to the disabled group 4 are admitted and the 27th is refused. Each group now keeps its members' need whether enabled or not. Loss of alignment past a page time is not checked with both groups enabled.
+     - Passed in run vc12 at commit ea5ddd9: with group 0 enabled at 30 paged members, 26 paged adds to the disabled group 4 are admitted and the 27th is refused. Each group keeps its members' need whether enabled or not. Two groups set up while disabled each fit alone, so an enable is checked against the pool as well, and run admit enables the second of two such groups (108 and 13 pages) without effect (bench-10). Loss of alignment past a page time is not checked with both groups enabled.
    * - R13. After a short stall, members with a small lead keep using pages, because their chain is never empty at a page end. At the next wrap 59 such members of a VC-12 group need 118 pages.
      - high
      - A write that takes offset 63 while the member has at most four unread words sends the next write to the empty home ring, and the reader follows after that page.

@@ -206,6 +206,7 @@ module ddc_top_tb;
   int parity_inject [4];
   bit h4_corrupt [4];
   bit j1_missing [4][63];
+  bit k4_corrupt [4][63];
 
   function automatic int lane_frame(int lane);
     return (lane_count[lane] + lane_start[lane]) / FRAME_BYTES;
@@ -364,7 +365,7 @@ module ddc_top_tb;
               data = 8'h0A;
               j1v1 = 1'b1;
             end else if (offset == 105) begin
-              data = k4_byte(mfi);
+              data = k4_corrupt[lane][slot] ? k4_byte(mfi) ^ 8'hC0 : k4_byte(mfi);
             end else if (offset != 35 && offset != 70) begin
               index = offset - 1 - int'(offset > 35) - int'(offset > 70) - int'(offset > 105);
               data = payload_byte(lane * 64 + slot, mfi, index);
@@ -1916,6 +1917,7 @@ module ddc_top_tb;
     real figure;
     real start;
     logic [15:0] state;
+    int count;
     lane_start = '{0, 200, 500, 800};
     lane_ppm = '{5.0, -5.0, 10.0, -10.0};
     lane_duty = '{0.50, 0.45, 0.55, 0.50};
@@ -2122,6 +2124,30 @@ module ddc_top_tb;
     for (int k = 0; k < 4; k++) flow_watch(k, 1'b0);
     for (int k = 0; k < 4; k++) disable_group(k);
     test_admission();
+
+    // A V5 that comes 80 bytes late counts as one disagreement, and the K4
+    // of its multiframe agrees, so lane 0 slot 7 keeps its lock with a
+    // continuity error.
+    count = n2_count[0][7];
+    while (tu_position[0][7] < 106) lane_edge(0);
+    pointer[0][7] += 80;
+    while (n2_count[0][7] < count + 2) lane_edge(0);
+    run_for(10000.0);
+    lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
+    if (state[12] !== 1'b1 || state[15] !== 1'b1)
+      fail($sformatf("MEMBER_STATE of lane 0 slot 7 is 0x%04x after its V5 came 80 bytes late, expected locked with a continuity error", state));
+
+    // K4 of lane 0 slot 7 with both its bits inverted: the MFI lock is lost
+    // at the second disagreeing K4, 500 us after the first (Interface,
+    // Multiframe indicator).
+    lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
+    if (state[12] !== 1'b1) fail($sformatf("MEMBER_STATE of lane 0 slot 7 is 0x%04x before its K4 is corrupted, expected locked", state));
+    k4_corrupt[0][7] = 1'b1;
+    run_for(1.5e6);
+    lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
+    k4_corrupt[0][7] = 1'b0;
+    note($sformatf("lane 0 slot 7 after three multiframes of disagreeing K4: MEMBER_STATE 0x%04x", state));
+    if (state[12] !== 1'b0) fail($sformatf("MEMBER_STATE of lane 0 slot 7 is 0x%04x after three multiframes of disagreeing K4, expected unlocked", state));
   endtask
 
   // VC-3 groups within and across lanes, a mixed TUG-3 lane, random
