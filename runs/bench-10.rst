@@ -104,6 +104,26 @@ workload vc12     vc3   lcas  resets core_reset errors mfi   stops admit access
 Together the eleven runs take about 100 s of one core, and the longest, vc12,
 about 30 s. The bench's 40 s target stays missed.
 
+Mutants
+-------
+
+``signoff run signoff/ddc_top.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the mended RTL at 9a5a974 (before admission's lead figures were
+rewritten at c7f0410) passed: 26 of 30 over all modules and 17 of 20 in
+control logic. Bench 19 of 19 items, the runs taking 105 s, and coverage
+passed. Two control survivors were new. Mutant 100 (``lcas_ctrl.sv``, the
+register bus's idle branch always taken) writes ``GROUP_CTRL`` a second time
+one cycle later, so a one-cycle loss of alignment right after such a write
+is lost; run vc12 now puts a write of 1 to an enabled group's ``GROUP_CTRL``
+a cycle or two ahead of the loss of alignment that a pointer jump causes and
+expects the loss to count (af2c8c4). That check needs the write in one exact
+core cycle, which was found by trial, so a change of the bench's timing
+before it can take its power away. Mutant 98 (``aligner.sv``, the VC-12
+width used for every type in the test of a boundary more than one behind)
+changes the aligner only when a hold's boundary is 512 or more MFI steps from
+the round position, which admission's largest lead and the boundary choice
+never allow; no test was added for it.
+
 Not shown
 ---------
 

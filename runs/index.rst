@@ -594,3 +594,30 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - partition signed off, top not; CI 7 of 7 in 13 min 9 s
+   * - :doc:`bench-10`
+     - 9a5a974
+     - ddc_top
+     - faults at the ports of release 1.0 mended, runs mfi, stops, admit and access, each failing before its mend and passing after
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - eleven runs in 100 s of one core; top mutants 26 of 30 and 17 of 20
+   * - :doc:`route-15`
+     - c7f0410
+     - both
+     - both levels from an empty build folder on the mended RTL; the partition's outline capped at the die-area goal, an SRAM slew stage after its ECO
+     - partition +0.01
+     - partition +0.05
+     - 0
+     - partition 0
+     - 17,010 / 15,719 and 127,581 / 60,800 cells; partition utilisation 54.39%
+   * - :doc:`signoff-lane-14`
+     - c7f0410
+     - ddc_lane
+     - whole sign-off run of route-15's partition at 7c401fe: SIGNOFF FAIL on the mutants (25 of 30), every layout check passing
+     - +0.009 (func, slow)
+     - +0.023
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 17,010 / 15,719 cells; 9.928 mW at typ; mutants 25 of 30 and 19 of 20

@@ -4,22 +4,22 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-14): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: not signed off.** The partition is signed off: its whole run at commit 3c5d879 ends SIGNOFF PASS (signoff-lane-13). The top is routed to GDS with no router marker and hold met everywhere, but its whole run at the same commit ends SIGNOFF FAIL (signoff-top-10): setup misses by 0.100 ns on 13 endpoints, 12 pins miss the slew limit and 3 the capacitance limit, one net is over the antenna ratio, and lvs, drc and levels failed because that run looked for the partition's verdict before the partition's own run had ended. Run again once it had, those three pass. Every open item is in `signoff/pending`.
+**Status: not signed off.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. Both levels were laid out again on the mended RTL (route-15). The partition's whole sign-off run on it ended SIGNOFF FAIL on one mutant short of the bar, every layout check passing (signoff-lane-14); a test for that mutant was added at commit ed5c07a, and the partition's run was started again there (signoff-lane-15). The top's layout on the mended RTL was still in its ECO when this README was written, and no sign-off run of the top was made on it. The last whole run of the top is signoff-top-10, on route-14 and the release 1.0 RTL. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
-Every figure names the run that made it. The release run (runs/release-1) built both levels from an empty build folder and ran `signoff run` on each at commit 3c5d879.
+Every figure names the run that made it. Figures of the top marked signoff-top-10 or route-14 are those of release 1.0 (3c5d879), since the top's layout on the mended RTL (route-15) has had no sign-off run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-10 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-10 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items pass; 49 s on a quiet machine, 66 s in signoff-top-10 beside the partition's run | runs/bench-9, signoff-top-10 |
+| Bench runs | all pass, under 40 s together | 15 of 15 items pass at the partition, eleven runs in 99 s of one core | signoff-lane-14, runs/bench-10 |
 | Coverage, lines and branches | 90% each | check passes; 98.2% and 96.9% when last read out | signoff-top-10, signoff-top-9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; partition 26 of 30, 19 of 20 | signoff-top-10, signoff-lane-13 |
-| Gate-level runs | all pass | 14 of 14 at each level, synthesised and final netlists | signoff-top-10, signoff-lane-13 |
-| Partition setup and hold, routed and extracted | 0 ns | +0.086 ns, +0.019 ns | signoff-lane-13 |
-| Partition DRC, LVS, antennas, routing | clean | all pass, SIGNOFF PASS | signoff-lane-13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 and 19 of 20, one short, and a test for survivor 13 added since (ed5c07a); top 26 of 30 and 17 of 20 on the mended RTL before c7f0410 | signoff-lane-14, runs/bench-10 |
+| Gate-level runs | all pass | partition 22 of 22, synthesised and final netlists; top 14 of 14 on release 1.0 | signoff-lane-14, signoff-top-10 |
+| Partition setup and hold, routed and extracted | 0 ns | +0.009 ns, +0.023 ns | signoff-lane-14 |
+| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-14 |
 | Top setup, routed and extracted | 0 ns | -0.100 ns at slow on 13 of 26,719 endpoints (LCAS command decode); route-11 was -0.582 ns | signoff-top-10 |
 | Top hold | 0 ns | met at every corner and mode | signoff-top-10 |
 | Top routing, DRC | clean | no router marker; the kit's deck passes once the partition's run has passed (density not checked) | signoff-top-10, `--only lvs,drc,levels` at 3c5d879 |
@@ -35,11 +35,11 @@ Every figure names the run that made it. The release run (runs/release-1) built 
 | Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-14 (`scripts/scan_shift.py`) |
 | Four-state run | no unknown control output | pass | runs/route-14 (`tests/xcheck/run.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138%, 0.717%, 0.855%; VSS 0.198%, 0.745%, 0.943% | runs/route-14 (`scripts/ir_drop.sh`) |
-| Partition utilisation | 53% | 52.80% | runs/route-14 (`scripts/check_area.tcl`) |
+| Partition utilisation | 53% | 54.39%, the outline capped by the die-area goal | runs/route-15 (`scripts/check_area.tcl`) |
 | Plain channels at the top | at most 100 um | 379.7 um between partition 0 and banks 6 and 7 | runs/route-14 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,229 partition; 113,449 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 54,051 of them without buffers and ties | signoff-lane-13, signoff-top-10 (size); 54,051 from the size check of signoff-top-9 on the same synthesis |
-| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,290 um2 (1621.44 x 740.88 um); 11,282,700 um2 (3631.20 x 3107.16 um) | signoff-lane-13, signoff-top-10 (goals) |
-| Power, typical corner, run workload | none | 9.48 mW partition; 43.14 mW for the top's own cells, about 81 mW with its four partitions | signoff-lane-13, signoff-top-10 |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 127,581 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 60,800 of them logic cells without buffers | runs/route-15 (synthesis) |
+| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,700 um2 (3631.20 x 3107.16 um) | signoff-lane-14, signoff-top-10 (goals) |
+| Power, typical corner, run workload | none | 9.93 mW partition; 43.14 mW for the top's own cells on release 1.0 | signoff-lane-14, signoff-top-10 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -66,7 +66,7 @@ Open, each in `signoff/pending`:
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
-- Surviving mutants: top 10, 14, 19, 28, 97 and 107 and partition 2, 26, 31 and 91 are traced to the ports, with the reason no port sees them (107 is equivalent; runs/bench-8, runs/mutants-3). Partition 16 (a lane reset that reaches the core while the pool write output and its stage both hold an entry loses the lane alarm) is not caught (runs/bench-8).
+- Surviving mutants: at the top 10, 14, 19 and 28 of the draw over all modules and 98 of the control draw (runs/bench-10, which gives why no port sees 98), and in the partition 2, 17, 27 and 32 and control 91 (runs/signoff-lane-14). Partition survivor 2 needs a frame loss on a member that has just lost its lock to two disagreeing checks, in lane 0, where the runs keep their groups; the check for top mutant 100 depends on one exact core cycle (runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - Adds posted for the same boundary are each checked by admission without the others' needs, since an add counts once it is listed at its boundary. An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
@@ -111,7 +111,7 @@ This runs `signoff run --only lock,design` on both levels and `--only lock,desig
 
 ## RTL freeze
 
-The RTL is frozen at commit ea5ddd9 and changed twice since, each time with its reason in the commit: 37a5897 moves the LCAS adjustment off the aligner's round path (a SAT proof shows the new compare is the same function), and c649e45 takes the OR of the aligner's loss-of-alignment event and the LCAS command-done event after their registers (`scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at 7dbd28f).
+The RTL was frozen at commit ea5ddd9 and changed three times since, each time with its reason in the commit. 37a5897 moves the LCAS adjustment off the aligner's round path (a SAT proof shows the new compare is the same function), and c649e45 takes the OR of the aligner's loss-of-alignment event and the LCAS command-done event after their registers (`scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at 7dbd28f). Commits 6f78dfe to 9a5a974 mend faults found at the ports of release 1.0 (stale MFI lock, round limit under back-pressure, admission of disabled groups, of lagging adds and of leads too long to release, pages taken by a stopping group, a lane alarm after a remove, the lane reset sampled as data, `reg_ack` in a core reset, member records kept over a core reset, the continuity flag and the free page count), each with a run that fails before the mend and passes after it (runs/bench-10). c7f0410 rewrites admission's lead figures for area, sequentially equivalent to the text before it (`scripts/rtl_equiv.sh`, 3,127 cells proven).
 
 ## Release 1.0
 
