@@ -799,7 +799,7 @@ longer than about 118 us minus the lead needs one page for every member, 252
 of 112, and ends in pool exhaustion and loss of alignment. The groups then
 come back one at a time, because the aligner stops and starts one group at a
 time, 63 members each. We measured this in a simulation with the setup of
-run ``vc12``: four VC-12-63v groups at full load, ``dfr_ready`` held low until
+run ``vc12`` (bench-10): four VC-12-63v groups at full load, ``dfr_ready`` held low until
 ``IRQ_STATUS[2]`` showed the pool exhausted (121 us) and for 100 us more, and
 ``GROUP_STATUS`` polled every 10 us, so the figures are good to about 15 us.
 All four groups lost alignment and were released again about 1 ms apart:
@@ -941,7 +941,8 @@ byte, which on a lane full of VC-12 comes in the overhead columns once a row
 state read, arm and confirming read), about 5 us each. ``T`` is chosen after
 the state reads and lies at least 500 us ahead, and every arm must go out
 inside that margin. These figures were measured at the specified clocks with
-four full VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g:
+four full VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g
+(bench-10):
 
 .. list-table::
    :header-rows: 1

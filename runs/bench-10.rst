@@ -124,6 +124,26 @@ changes the aligner only when a hold's boundary is 512 or more MFI steps from
 the round position, which admission's largest lead and the boundary choice
 never allow; no test was added for it.
 
+Probe measurements
+------------------
+
+Two figures of the Specification come from probe copies of the bench, at
+the specified clocks, on the mended RTL, which were not kept since they
+take more simulated time than the bench allows. Both start from four full
+VC-12 lanes with the pointers and MFIs of run vc12, group g on all 63 slots
+of lane g.
+
+* Boundary choice: the time from a ``GROUP_CTRL`` enable's ``reg_ack`` to the
+  sequencer's choice of ``T`` and to the group's arming, read through
+  hierarchical references, and 20 host reads each of ``MEMBER_STATE``,
+  ``SLOT`` and ``ID``, from ``reg_req`` rising to ``reg_ack`` rising. One
+  group was armed 1.28 ms after its enable, four enabled together 1.4, 2.7,
+  4.0 and 5.3 ms after; no start was retried.
+* Back-pressure: ``dfr_ready`` held low until ``IRQ_STATUS[2]`` showed the pool
+  exhausted (121 us, polled every 20 us) and for 100 us more, then
+  ``GROUP_STATUS`` polled every 10 us. All four groups lost alignment and
+  were released again 1.27, 2.26, 3.26 and 4.27 ms after the stall ended.
+
 Not shown
 ---------
 
