@@ -2,10 +2,10 @@ route-15: both levels on the mended RTL
 ========================================
 
 Both levels were built from an empty build folder on the RTL with the port
-faults mended (bench-10), the partition at commit 7c401fe and the top at
-commit c7f0410 with the flow of 7c401fe (no top script changed after
-c7f0410 except the floorplan's density limit, 7d13da1). 4 threads, 8 in the
-partition's detailed routing and 12 in the top's detailed routing and ECO.
+faults mended (bench-10) and admission's lead figures rewritten (c7f0410),
+with the flow of commit 7c401fe (the top's scripts are unchanged since
+7d13da1). 4 threads, 8 in the partition's detailed routing and 12 in the
+top's detailed routing and ECO.
 
 The partition
 -------------
@@ -62,3 +62,39 @@ The partition's final timing in the flow: core_clk setup +0.01 ns at slow,
 hold +0.05 ns at fast, lane_clk +2.15 ns and +0.04 ns, no slew or
 capacitance miss, one fanout miss (10 against 8, as in route-14), no
 router marker. GDS sha256 ``a3acaf35...``.
+
+The top
+-------
+
+Synthesis gave 127,581 cells, 60,800 of them logic cells without buffers
+(route-14: 113,449 and 54,051). Admission's per-group lead figures are most
+of the growth: 1,089 flops and their compare logic, after their rewrite at
+c7f0410 had taken lcas_lead from 23,868 to 19,050 generic cells. The die
+cannot widen, so the floorplan's strip limit is 60%, and the strip holds the
+cells at 59%:
+
+.. code-block:: text
+
+   floorplan: cells 1306756 um2, strip 1154.3 um, density 0.59, die 3631.20 x 3107.16 um
+
+Placement ended at +0.03 ns of core_clk setup with ideal clocks, and global
+routing with no overflow and -0.21 ns on 5 endpoints after its repair.
+Detailed routing took 53 minutes to 113 markers. The partition's SRAM slew
+stage then changed the partition's Liberty views, which the top's clock
+tree stamp includes, so the top ran again from its clock tree. Global
+routing came out 32 bytes different, and detailed routing ran again, with
+the same marker count. Before the ECO, with extracted wires:
+
+.. code-block:: text
+
+   core_clk     setup slow wns -1.53 tns -76.130 failing 299
+   core_clk     hold  fast wns -0.03 tns -0.080 failing 3
+   slew         violations 26
+   capacitance  violations 4
+
+The worst paths end at the pool's read data register ``u_page_mgr.rr_data``
+(an ``sg13g2_a21oi_1`` driving 0.25 pF, 3.27 ns of slew), the LCAS register
+read data ``u_lcas_ctrl.ereg_rdata`` and a clock gate's enable. The ECO's own
+repair ended at -0.41 ns by its estimate, with 52 router markers left for
+the reroute stage. The session ended while the reroute ran, so the top has
+no final timing, GDS or sign-off run on route-15.

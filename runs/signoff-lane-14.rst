@@ -48,8 +48,7 @@ and the partition's mutants are drawn in lane 0, whose members run mfi keeps
 in its group; it stays a survivor. The other survivors are those of
 signoff-lane-13 under new numbers (17 and 27 were 16 and 26 there, 32 was 31).
 
-Figures of the run (the partition's row in ``runs/signoff.csv`` is
-replaced by signoff-lane-15's):
+Figures of the run, which are the partition's rows in ``runs/signoff.csv``:
 
 ============== ========================= =========================
 Check          signoff-lane-13 (3c5d879)  signoff-lane-14 (7c401fe)
@@ -63,3 +62,7 @@ power, typ     9.478 mW                   9.928 mW
 cells          16,229                     17,010
 die area       1,201,290 um2              1,201,648 um2
 ============== ========================= =========================
+
+The same command was started again at ed5c07a (signoff-lane-15) and was
+still running, at its gate-level runs, when the session ended, so it has no
+result.

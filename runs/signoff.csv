@@ -1,7 +1,7 @@
 name,figure,value
 ddc_lane,bench_admission_second_accepted,26
 ddc_lane,bench_drain_us,59.8
-ddc_lane,bench_free_pages_admission_first,18
+ddc_lane,bench_free_pages_admission_first,112
 ddc_lane,bench_free_pages_admission_running,30
 ddc_lane,bench_free_pages_admission_second,82
 ddc_lane,bench_free_pages_after_stall,66
@@ -10,6 +10,7 @@ ddc_lane,bench_free_pages_lcas_admitted,89
 ddc_lane,bench_free_pages_lcas_five,100
 ddc_lane,bench_free_pages_lcas_removed,85
 ddc_lane,bench_free_pages_lcas_start,87
+ddc_lane,bench_free_pages_stops_full,1
 ddc_lane,bench_free_pages_vc12_end,106
 ddc_lane,bench_free_pages_vc12_start,106
 ddc_lane,bench_free_pages_vc3,85
@@ -24,26 +25,27 @@ ddc_lane,bench_reserve_lcas_admitted,4
 ddc_lane,bench_reserve_lcas_five,2
 ddc_lane,bench_reserve_lcas_removed,4
 ddc_lane,bench_reserve_lcas_start,2
+ddc_lane,bench_reserve_stops_full,1
 ddc_lane,bench_reserve_vc12_end,5
 ddc_lane,bench_reserve_vc12_start,4
 ddc_lane,bench_reserve_vc3,6
 ddc_lane,bench_reserve_workload,3
 ddc_lane,bench_vc12_payload_mbps,548.35
-ddc_lane,bench_window_end_ns,1.78758e+06
-ddc_lane,bench_window_start_ns,1.28758e+06
-ddc_lane,cell_area_um2,499214
-ddc_lane,core_area_um2,1.15004e+06
-ddc_lane,die_area_um2,1.20129e+06
-ddc_lane,excepted_endpoints,651
+ddc_lane,bench_window_end_ns,1.78786e+06
+ddc_lane,bench_window_start_ns,1.28786e+06
+ddc_lane,cell_area_um2,517715
+ddc_lane,core_area_um2,1.15038e+06
+ddc_lane,die_area_um2,1.20165e+06
+ddc_lane,excepted_endpoints,655
 ddc_lane,exceptions,12
-ddc_lane,hold_slack_ns,0.018723
+ddc_lane,hold_slack_ns,0.02345
 ddc_lane,max_delays_ns,8
 ddc_lane,period_ns,9.645
-ddc_lane,power_mw,9.47809
-ddc_lane,setup_slack_ns,0.086481
-ddc_lane,synth_cells,16229
-ddc_lane,timed_endpoints,24619
-ddc_lane,wire_length_um,1.4725e+06
+ddc_lane,power_mw,9.92763
+ddc_lane,setup_slack_ns,0.008646
+ddc_lane,synth_cells,17010
+ddc_lane,timed_endpoints,25259
+ddc_lane,wire_length_um,1.55668e+06
 ddc_top,bench_admission_second_accepted,26
 ddc_top,bench_drain_us,59.8
 ddc_top,bench_free_pages_admission_first,18

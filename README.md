@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-14): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: not signed off.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. Both levels were laid out again on the mended RTL (route-15). The partition's whole sign-off run on it ended SIGNOFF FAIL on one mutant short of the bar, every layout check passing (signoff-lane-14); a test for that mutant was added at commit ed5c07a, and the partition's run was started again there (signoff-lane-15). The top's layout on the mended RTL was still in its ECO when this README was written, and no sign-off run of the top was made on it. The last whole run of the top is signoff-top-10, on route-14 and the release 1.0 RTL. Every open item is in `signoff/pending`.
+**Status: not signed off.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. Both levels were laid out again on the mended RTL (route-15). The partition's whole sign-off run on it ended SIGNOFF FAIL on one mutant short of the bar, every layout check passing (signoff-lane-14); a test for that mutant was added at commit ed5c07a, and the partition's run started again there (signoff-lane-15) had not ended when the session did. The top's layout on the mended RTL had reached its reroute stage when the session ended, with setup at -1.53 ns on 299 endpoints before its ECO, and no sign-off run of the top was made on it. The last whole run of the top is signoff-top-10, on route-14 and the release 1.0 RTL. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
