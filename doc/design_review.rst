@@ -108,9 +108,9 @@ placed and tree databases of route-13's first tree.
      - Result
    * - C1. The read return from the pool has no budget in the plan. From ``u_page_mgr.g_read_bank[0]`` through the eight-way bank select to ``u_page_mgr.rr_data[34]`` the select travels to the north pair and the data comes back in one cycle, -0.061 ns after the tree with placement estimates.
      - high
-     - None in the RTL, which is frozen. The flow's repair at global routing takes the path, and sign-off times it. A select within each pool pair, registered before the last multiplexer, is the fix if it misses.
+     - The bank select is gone from the path: each bank's read register is zero except in the cycle after its own read, and the page manager takes the round data as the OR of the eight banks (``rtl/top/pool.sv``, ``rtl/top/page_mgr.sv``). Before that, the flow's repair took the path.
      - core_clk setup at global routing and in sign-off.
-     - route-13: core_clk +0.08 ns after the global-route stage. Route-14: ``u_page_mgr.rr_data[34]`` -1.13 ns extracted before the ECO, met after it; the worst path in the final timing is the LCAS control's (-0.11 ns).
+     - route-13: core_clk +0.08 ns after the global-route stage. Route-14: ``u_page_mgr.rr_data[34]`` -1.13 ns extracted before the ECO, met after it. Route-15, with the select: ``u_page_mgr.rr_data[36]`` -1.53 ns extracted before the ECO, the worst path of the top.
    * - C2. R15 does not hold on the reviewed tree. The 39 link registers launch at 4.31 to 4.57 ns and no early branch was built, because the skid buffer's clock gate itself passes the clock at 3.92 ns. The skid buffer also lies 1.1 to 1.9 mm from the east pins.
      - high
      - ``flow/early_branch.tcl`` hangs a link register's clock gate from a tree net higher up when the gate is too late for a branch (5253733). The skid buffer's position is left to the placer.

@@ -311,6 +311,62 @@ module lcas_ctrl #(
   logic [6:0] enable_wait;
   logic       enable_fits;
 
+  // Address decode, a cycle ahead
+  // The register port sets ereg_addr and ereg_wr in the cycle before it
+  // raises ereg_req and holds them until the acknowledge, so the decode is
+  // registered from the address every cycle and is the current address's
+  // whenever ereg_req is high (assertion ereg_addr_held). The read data
+  // then starts from these flops instead of from the register port's.
+  logic                  addr_limit;
+  logic                  addr_free;
+  logic                  addr_cmd;
+  logic                  addr_cmd_status;
+  logic                  addr_ctrl;
+  logic                  addr_status;
+  logic                  addr_member_read;
+  logic [NUM_GROUPS-1:0] addr_group;
+  logic [31:0]           ctrl_word;
+  logic [31:0]           status_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_limit <= 1'b0;
+      addr_free <= 1'b0;
+      addr_cmd <= 1'b0;
+      addr_cmd_status <= 1'b0;
+      addr_ctrl <= 1'b0;
+      addr_status <= 1'b0;
+      addr_member_read <= 1'b0;
+      addr_group <= '0;
+    end else begin
+      addr_limit <= ereg_addr == 12'h004;
+      addr_free <= ereg_addr == 12'h005;
+      addr_cmd <= ereg_addr == 12'h010;
+      addr_cmd_status <= ereg_addr == 12'h011;
+      addr_ctrl <= ereg_addr[11:6] == 6'b000100;
+      addr_status <= ereg_addr[11:6] == 6'b000101;
+      addr_member_read <= ereg_addr[11:8] == 4'h2 && !ereg_wr && ereg_addr[5:0] != 6'd63;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        addr_group[g] <= ereg_addr[5:0] == 6'(g);
+      end
+    end
+  end
+
+  ereg_addr_held : assert property (@(posedge clk) disable iff (!rst_n)
+                                    ereg_req |-> $stable(ereg_addr) && $stable(ereg_wr));
+
+  // GROUP_CTRL and GROUP_STATUS words of the addressed group, as the OR of
+  // the groups under the one-hot decode
+  always_comb begin
+    ctrl_word = '0;
+    status_word = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      ctrl_word = ctrl_word | {31'd0, addr_group[g] & group_enable[g]};
+      status_word = status_word | ({32{addr_group[g]}}
+                    & {8'd0, group_loa_count[g], 1'b0, group_count[g], 6'd0, group_state[g]});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     logic [31:0] data;
     logic [5:0]  index;
@@ -344,14 +400,14 @@ module lcas_ctrl #(
             data = '0;
             bus_state <= BUS_RELEASE;
             ereg_ack <= 1'b1;
-            if (ereg_addr == 12'h004) begin
+            if (addr_limit) begin
               data = {16'd0, round_limit};
               if (ereg_wr) begin
                 round_limit <= ereg_wdata[15:0];
               end
-            end else if (ereg_addr == 12'h005) begin
+            end else if (addr_free) begin
               data = {16'd0, total_paged > 9'd255 ? 8'hFF : total_paged[7:0], free_count};
-            end else if (ereg_addr == 12'h010) begin
+            end else if (addr_cmd) begin
               data = {6'd0, cmd_operation, 4'd0, cmd_sequence, cmd_group, cmd_member};
               // a command written while one is busy is ignored
               if (ereg_wr && !cmd_busy) begin
@@ -361,12 +417,12 @@ module lcas_ctrl #(
                 cmd_operation <= ereg_wdata[25:24];
                 cmd_posted <= 1'b1;
               end
-            end else if (ereg_addr == 12'h011) begin
+            end else if (addr_cmd_status) begin
               data = {12'd0, cmd_boundary, cmd_reason, 1'b0, cmd_refused, cmd_done, cmd_busy};
-            end else if (ereg_addr[11:6] == 6'b000100) begin
+            end else if (addr_ctrl) begin
+              data = ctrl_word;
               for (int g = 0; g < NUM_GROUPS; g++) begin
-                if (index == 6'(g)) begin
-                  data = {31'd0, group_enable[g]};
+                if (addr_group[g]) begin
                   if (ereg_wr && ereg_wdata[0] && !group_enable[g]) begin
                     ereg_ack <= 1'b0;
                     enable_index <= index;
@@ -379,13 +435,9 @@ module lcas_ctrl #(
                   end
                 end
               end
-            end else if (ereg_addr[11:6] == 6'b000101) begin
-              for (int g = 0; g < NUM_GROUPS; g++) begin
-                if (index == 6'(g)) begin
-                  data = {8'd0, group_loa_count[g], 1'b0, group_count[g], 6'd0, group_state[g]};
-                end
-              end
-            end else if (ereg_addr[11:8] == 4'h2 && !ereg_wr && ereg_addr[5:0] != 6'd63) begin
+            end else if (addr_status) begin
+              data = status_word;
+            end else if (addr_member_read) begin
               // MEMBER_STATUS needs the descriptor
               ereg_ack <= 1'b0;
               reg_op_request <= 1'b1;
@@ -590,18 +642,16 @@ module lcas_ctrl #(
     enable_of_cmd = 1'b0;
     head_of_edit = '0;
     count_of_edit = '0;
+    // One group matches at most, so each word is the OR of the groups'
+    // words under their match, with no priority between them.
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (cmd_group == 6'(g)) begin
-        head_of_cmd = group_head[g];
-        count_of_cmd = group_count[g];
-        type_of_cmd = group_type[g];
-        state_of_cmd = group_state[g];
-        enable_of_cmd = group_enable[g];
-      end
-      if (edit_group == 6'(g)) begin
-        head_of_edit = group_head[g];
-        count_of_edit = group_count[g];
-      end
+      head_of_cmd = head_of_cmd | ({8{cmd_group == 6'(g)}} & group_head[g]);
+      count_of_cmd = count_of_cmd | ({7{cmd_group == 6'(g)}} & group_count[g]);
+      type_of_cmd = type_of_cmd | ({2{cmd_group == 6'(g)}} & group_type[g]);
+      state_of_cmd = state_of_cmd | ({2{cmd_group == 6'(g)}} & group_state[g]);
+      enable_of_cmd = enable_of_cmd | (cmd_group == 6'(g) && group_enable[g]);
+      head_of_edit = head_of_edit | ({8{edit_group == 6'(g)}} & group_head[g]);
+      count_of_edit = count_of_edit | ({7{edit_group == 6'(g)}} & group_count[g]);
     end
   end
 

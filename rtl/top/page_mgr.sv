@@ -1016,29 +1016,27 @@ module page_mgr #(
     end
   end
 
-  // Bank of each read in flight, to pick its data one cycle after stage F
-  logic [2:0] d_read_bank;
-  logic [2:0] e_read_bank;
-  logic [2:0] f_read_bank;
-  logic [2:0] g_read_bank;
+  // Round read one cycle after stage F. Each bank's read register is zero
+  // but in the cycle after its own read, and one bank at most is read in a
+  // cycle, so the round data is the OR of the banks.
   logic       g_round;
   logic       g_filler;
+  logic [63:0] pool_read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_read_bank <= '0;
-      e_read_bank <= '0;
-      f_read_bank <= '0;
-      g_read_bank <= '0;
       g_round <= 1'b0;
       g_filler <= 1'b0;
     end else begin
-      d_read_bank <= c_read_word[8:6];
-      e_read_bank <= d_read_bank;
-      f_read_bank <= e_read_bank;
-      g_read_bank <= f_read_bank;
       g_round <= f_valid && f_kind == KIND_ROUND;
       g_filler <= f_filler;
+    end
+  end
+
+  always_comb begin
+    pool_read_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      pool_read_word = pool_read_word | pool_rdata[b];
     end
   end
 
@@ -1074,7 +1072,7 @@ module page_mgr #(
       free_count <= '0;
     end else begin
       rr_data_valid <= g_round;
-      rr_data <= g_filler ? 64'd0 : pool_rdata[g_read_bank];
+      rr_data <= g_filler ? 64'd0 : pool_read_word;
 
       op_done <= (f_valid && f_kind[2] && !(f_kind == KIND_READ && f_chain_return)) || (walk_done && !walk_splice);
       if (f_valid && f_kind[2]) begin

@@ -43,17 +43,17 @@ module pool (
     .rdata  (sram_rdata)
   );
 
-  // The macro output has about 1.2 ns of slack left, so it goes straight
-  // into this register with no logic in front of it.
+  // The read register holds a word for the one cycle after its read and is
+  // zero otherwise, so that the page manager takes the round data as the OR
+  // of the eight banks, with no bank select across the die. The macro output
+  // passes one AND gate on its way in.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
       rdata <= '0;
     end else begin
       read_done <= enable_q && !write_q;
-      if (read_done) begin
-        rdata <= sram_rdata;
-      end
+      rdata <= sram_rdata & {64{read_done}};
     end
   end
 
