@@ -1042,8 +1042,18 @@ hold at the fast corner as well.
    * - 1024x64 read
      - clock to ``A_DOUT`` 7.27 to 7.44 ns, 7.81 ns with derate:
        9.645 - 0.3 - 7.81 = 1.53 ns, less setup and the wire to the register
-     - about 1.2 ns, so ``A_DOUT`` goes straight into a register at the bank.
-       The bank clock may be early, never late.
+     - about 1.2 ns, so ``A_DOUT`` passes one AND gate into a register at
+       the bank. The bank clock may be early, never late.
+   * - Round data, bank read register to ``rr_data``
+     - each bank's read register is zero but in the cycle after its own
+       read, so the eight banks are ORed with no select
+     - one cycle of wire across the pool and three OR levels
+   * - LCAS register read
+     - the port holds ``ereg_addr`` from the cycle before ``ereg_req`` until
+       the acknowledge (assertion ``ereg_addr_held``), so the address decode
+       is registered a cycle ahead
+     - one cycle from the decode flops through the 48-way OR to
+       ``ereg_rdata``
    * - 64x64, 256x16, 256x48 reads
      - clock to output 5.0 to 5.4 ns, 5.7 ns with derate
      - about 3.6 ns of logic after the read
