@@ -45,15 +45,22 @@ module pool (
 
   // The read register holds a word for the one cycle after its read and is
   // zero otherwise, so that the page manager takes the round data as the OR
-  // of the eight banks, with no bank select across the die. The macro output
-  // passes one AND gate on its way in.
+  // of the eight banks, with no bank select across the die. It loads only at
+  // a read and in the cycle after, to clear, so that it stays behind a clock
+  // gate. Without the gate its clock came 0.8 ns before the bank's.
+  logic        read_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
+      read_held <= 1'b0;
       rdata <= '0;
     end else begin
       read_done <= enable_q && !write_q;
-      rdata <= sram_rdata & {64{read_done}};
+      read_held <= read_done;
+      if (read_done || read_held) begin
+        rdata <= sram_rdata & {64{read_done}};
+      end
     end
   end
 
