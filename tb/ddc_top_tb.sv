@@ -2125,6 +2125,13 @@ module ddc_top_tb;
     for (int k = 0; k < 4; k++) disable_group(k);
     test_admission();
 
+    // Lanes 1 to 3 lose their frames here to take lane 0's phase and
+    // pointers, for the lane 0 reset at the end.
+    for (int k = 1; k < 4; k++) begin
+      lane_start[k] = lane_count[0] + lane_start[0] - lane_count[k];
+      for (int s = 0; s < 63; s++) pointer[k][s] = pointer[0][s];
+    end
+
     // A V5 that comes 80 bytes late counts as one disagreement, and the K4
     // of its multiframe agrees, so lane 0 slot 7 keeps its lock with a
     // continuity error.
@@ -2148,6 +2155,24 @@ module ddc_top_tb;
     k4_corrupt[0][7] = 1'b0;
     note($sformatf("lane 0 slot 7 after three multiframes of disagreeing K4: MEMBER_STATE 0x%04x", state));
     if (state[12] !== 1'b0) fail($sformatf("MEMBER_STATE of lane 0 slot 7 is 0x%04x after three multiframes of disagreeing K4, expected unlocked", state));
+
+    // Lane 0 reset while its pool write stream waits
+    // Lanes 1 to 3 took lane 0's frame phase and pointers above, so the N2
+    // of the members come in the same 63 bus bytes on all four lanes. Their
+    // markers come faster than the page manager takes them, so lane 0 holds
+    // a marker at its port with the next one behind it when its reset comes
+    // in the middle of that burst. The reset must still send its lane alarm.
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    count = n2_count[0][31];
+    while (n2_count[0][31] == count) lane_edge(0);
+    lane_rst_n[0] = 1'b0;
+    run_for(500.0);
+    lane_edge(0);
+    lane_rst_n[0] = 1'b1;
+    run_for(2000.0);
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("no lane alarm for a reset of lane 0 during a burst of markers, IRQ_STATUS 0x%08x", status));
   endtask
 
   // VC-3 groups within and across lanes, a mixed TUG-3 lane, random

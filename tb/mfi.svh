@@ -155,6 +155,34 @@ task automatic test_mfi();
     run_for(2000.0);
   end
 
+  // Start gap on an unlocked member
+  // Lane 0's member loses its lock to two disagreeing H4 and then misses
+  // two J1. Its H4 stand still over the gap, so the count agrees again from
+  // the returning J1 on. Checks since the last complete read disagreed, so
+  // the next complete read may only confirm the count and must not lock it
+  // (Interface, Multiframe indicator).
+  disable_group(0);
+  lane_cfg_read(0, CFG_MEMBER_STATE + 0, state);
+  if (state[12] !== 1'b1)
+    fail($sformatf("member %0d unlocked before its start gap: MEMBER_STATE 0x%04x", member_number(0, 0), state));
+  wait_frame(0);
+  while (!((member_mfi(0, 0, lane_frame(0)) & 15) inside {[2:13]})) wait_frame(0);
+  h4_corrupt[0] = 1'b1;
+  wait_frame(0);
+  wait_frame(0);
+  h4_corrupt[0] = 1'b0;
+  j1_missing[0][0] = 1'b1;
+  wait_frame(0);
+  wait_frame(0);
+  j1_missing[0][0] = 1'b0;
+  mfi_offset[0][0] -= 2;
+  while ((member_mfi(0, 0, lane_frame(0)) & 15) != 2) wait_frame(0);
+  lane_cfg_read(0, CFG_MEMBER_STATE + 0, state);
+  carried = member_mfi(0, 0, lane_frame(0) - 1);
+  if (state[12] !== 1'b0)
+    fail($sformatf("member %0d locked at the first complete read after two disagreeing H4 and a start gap: MEMBER_STATE 0x%04x, that H4 carried MFI %0d",
+                   member_number(0, 0), state, carried));
+
   // Member records after a core reset
   // A core reset clears the lane configuration, so the former members
   // must read neither arm nor state.
