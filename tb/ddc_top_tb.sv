@@ -2294,6 +2294,8 @@ module ddc_top_tb;
     int words;
     real lag;
     logic [31:0] status;
+    int count_lanes [8] = '{0, 1, 3, 3, 3, 0, 2, 2};
+    int count_slots [8] = '{0, 0, 0, 21, 42, 21, 21, 42};
     for (int i = 0; i < 4; i++) begin
       lane_vc4[i] = 1'b0;
       lane_tu12[i] = 3'b000;
@@ -2308,6 +2310,23 @@ module ddc_top_tb;
     lane_duty = '{0.50, 0.53, 0.47, 0.55};
     bring_up();
     lock_members('{0, 1, 2, 3, 3, 3, 1, 1, 0}, '{0, 0, 0, 0, 21, 42, 21, 42, 42}, 50);
+
+    // Member count of group 12 up to eight, the first count with bit 3
+    // set. The eight members on MFI 300 are listed and removed while the
+    // group is disabled, so every edit applies at once.
+    lock_members('{0, 2, 2}, '{21, 21, 42}, 50);
+    for (int i = 0; i < 8; i++) command(OP_ADD, count_lanes[i], count_slots[i], 12, i, 1'b0, 0);
+    reg_read(ADDR_GROUP_STATUS + 12'd12, status);
+    if (status[15:8] !== 8'd8)
+      fail($sformatf("group 12 lists %0d members after eight adds, GROUP_STATUS 0x%08x", status[15:8], status));
+    for (int i = 0; i < 8; i++) begin
+      command(OP_REMOVE, count_lanes[i], count_slots[i], 12, i, 1'b0, 0);
+      reg_read(ADDR_GROUP_STATUS + 12'd12, status);
+      if (int'(status[15:8]) != 7 - i)
+        fail($sformatf("group 12 lists %0d members after %0d of its eight were removed, GROUP_STATUS 0x%08x",
+                       status[15:8], i + 1, status));
+    end
+
     command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
     command(OP_ADD, 1, 0, 0, 6, 1'b0, 0);
     command(OP_ADD, 2, 0, 0, 2, 1'b0, 0);
