@@ -621,3 +621,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc, lvs and routing pass)
      - 17,010 / 15,719 cells; 9.928 mW at typ; mutants 25 of 30 and 19 of 20
+   * - :doc:`signoff-lane-15`
+     - c7f0410
+     - ddc_lane
+     - whole sign-off run of route-15's partition at 9e0fc72: SIGNOFF PASS
+     - +0.009 (func, slow)
+     - +0.023
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 17,010 / 15,719 cells; 9.928 mW at typ; mutants 26 of 30 and 19 of 20
