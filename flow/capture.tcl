@@ -76,6 +76,27 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 puts "capture: [expr {[llength $moves] / 3}] registers to move"
 
+# Nets that the stage before left with markers
+# The reroute stage's marker nets can end short of a pin, which stops the
+# incremental global route (GRT-0703), so they lose their wires and are
+# routed again here.
+set marked {}
+set report [open $out/${from}_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL" || [$net isSpecial] || $name in $marked} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend marked $name
+    }
+}
+close $report
+puts "capture: [llength $marked] marked nets to route again"
+
 # Connections before the moves, as in the ECO
 proc net_pins {net} {
     set pins {}
@@ -89,7 +110,7 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-if {[llength $moves] > 0} {
+if {[llength $moves] > 0 || [llength $marked] > 0} {
     set before {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
