@@ -117,9 +117,6 @@ if {[llength $moves] > 0 || [llength $marked] > 0} {
         dict set before [$net getName] [net_pins $net]
     }
     remove_fillers
-    if {![info exists ::env(CAPTURE_TRIAL)]} {
-        global_route -start_incremental
-    }
 
     # Moves
     set dropped {}
@@ -174,6 +171,11 @@ if {[llength $moves] > 0 || [llength $marked] > 0} {
         dict set nets $name 1
     }
     puts "capture: [dict size $nets] nets to route again"
+
+    # The incremental global route starts only now, with every net whose
+    # pins moved already cut, since a net whose wires miss a moved pin stops
+    # it (GRT-0703).
+    global_route -start_incremental
     global_route -end_incremental -congestion_report_file $out/congestion_capture.rpt
     set route_options [list -output_drc $out/capture_drc.rpt -verbose 1 -droute_end_iter 10]
     detailed_route {*}$route_options
