@@ -77,9 +77,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
 puts "capture: [expr {[llength $moves] / 3}] registers to move"
 
 # Nets that the stage before left with markers
-# The reroute stage's marker nets can end short of a pin, which stops the
-# incremental global route (GRT-0703), so they lose their wires and are
-# routed again here.
+# They lose their wires and are routed again with the rest (route-16's
+# reroute stage left six shorts on one net).
 set marked {}
 set report [open $out/${from}_drc.rpt]
 foreach line [split [read $report] "\n"] {
