@@ -4,13 +4,14 @@
 # its pin channel, but the placer takes them towards the page manager: in
 # the north banks (4 to 7) they stood 364 to 735 um from their A_DOUT pins
 # on average, and the read of bank 6, whose clock also comes 0.84 ns after
-# its registers', missed setup by 0.43 ns at global routing. This stage
-# moves each register that stands more than capture_reach from its pin to
-# the pin, with the single-load cells between the pin and its D input,
-# drops the repair buffers among those, and puts an sg13g2_buf_4 beside the
-# register to drive the register's old wire to the round data OR. Tree
-# buffers left away from their moved registers follow them as in the clock
-# tree stage, and every net whose pins changed or moved is routed again.
+# its registers', missed setup by 0.43 ns at global routing. With
+# capture_move set, this stage moves each register that stands more than
+# capture_reach from its pin to the pin, with the single-load cells between
+# the pin and its D input, drops the repair buffers among those, and puts an
+# sg13g2_buf_4 beside the register to drive the register's old wire to the
+# round data OR. Tree buffers left away from their moved registers follow
+# them as in the clock tree stage, and every net whose pins changed or moved
+# is routed again, with the nets that the stage before left with markers.
 source [file dirname [info script]]/setup.tcl
 
 set_thread_count 12
@@ -24,6 +25,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set capture_reach 100.0
+
+# Moves are off. With them on, route-16 moved 246 registers of banks 4 to
+# 7 and routed 3,764 nets again, and detailed routing still stood at 813
+# markers after seven iterations: the channels have no room for the
+# registers without the macros' pin access suffering. The stage then only
+# routes the marked nets again.
+set capture_move 0
 set reach_dbu [expr {round($capture_reach * [$block getDbUnitsPerMicron])}]
 set gap_dbu [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set row_height [[lindex [$block getRows] 0] getSite]
@@ -58,7 +66,7 @@ proc read_path_cells {inst {pins {}}} {
 
 # Registers away from their pins
 set moves {}
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {$capture_move && $bank < 8} {incr bank} {
     set macro [$block findInst u_pool$bank.u_bank.u_macro]
     set box [$macro getBBox]
     foreach inst [$block getInsts] {
