@@ -155,9 +155,11 @@ if {[llength $moves] > 0 || [llength $marked] > 0} {
         remove_buffers {*}$dropped
     }
     puts "capture: $buffers buffers added, [llength $dropped] read path buffers removed"
-    source [file dirname [info script]]/clock_pull.tcl
-    detailed_placement -max_displacement {500 200}
-    check_placement -verbose
+    if {$buffers > 0} {
+        source [file dirname [info script]]/clock_pull.tcl
+        detailed_placement -max_displacement {500 200}
+        check_placement -verbose
+    }
 
     if {[info exists ::env(CAPTURE_TRIAL)]} {
         estimate_parasitics -placement
