@@ -120,7 +120,7 @@ placed and tree databases of route-13's first tree.
      - medium
      - The plan's bank window now ends at the earliest of the bank's capture registers. The flow does not enforce it yet.
      - The pool read paths in sign-off's setup check.
-     - Open in the flow.
+     - Open in the flow. Route-16: bank 6's clock at 4.50 ns against 3.66 ns for its capture registers at global routing, and bank 6's read the worst path there (-0.43 ns).
    * - C4. The bank window of 3.0 to 4.6 ns allows 1.6 ns of skew, against 0.8 ns.
      - medium
      - Window narrowed to 3.8 ns up to the earliest capture register.

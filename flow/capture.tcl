@@ -184,8 +184,19 @@ if {[llength $moves] > 0 || [llength $marked] > 0} {
     # The incremental global route starts only now, with every net whose
     # pins moved already cut, since a net whose wires miss a moved pin stops
     # it (GRT-0703).
+    # Metal4 over the SRAMs
+    # The macros' upright Metal4 supply pins leave gaps that the global
+    # router counts as room, and route-16's reroute stage left net22001 on
+    # Metal4 across bank 6, shorted to VSS. The nets routed here keep off
+    # Metal4 over every SRAM, where earlier wires may already overflow.
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
+    }
     global_route -start_incremental
-    global_route -end_incremental -congestion_report_file $out/congestion_capture.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_capture.rpt
     set route_options [list -output_drc $out/capture_drc.rpt -verbose 1 -droute_end_iter 10]
     detailed_route {*}$route_options
     if {[check_antennas -report_file $out/capture_antennas.txt] > 0} {
