@@ -630,3 +630,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 (drc, lvs and routing pass)
      - 17,010 / 15,719 cells; 9.928 mW at typ; mutants 26 of 30 and 19 of 20
+   * - :doc:`route-16`
+     - 2f9da45
+     - ddc_top
+     - the top from synthesis on RTL with the pool's round data as an OR of the banks, the LCAS register decode a cycle ahead and one-hot group words; capture stage after the reroute, its register moves tried and turned off
+     - -0.28 / -4.380 on 62 (func, slow)
+     - +0.03
+     - 0
+     - 6 shorts of net22001 to VSS on Metal4 over bank 6
+     - 128,895 / 61,267 cells; top mutants 26 of 30 and 19 of 20

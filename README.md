@@ -2,7 +2,7 @@
 
 Mundilfari-DDC is the paged differential-delay compensation buffer of a four-port STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2 at 103.68 MHz (`core_clk`, 9.645 ns). Four identical hardened lane partitions (`ddc_lane`) take the Telecom buses, map time slots to VC-4, VC-3 and VC-12 members and write each member's payload as 64-bit words. The top (`ddc_top`) holds the shared page pool of eight 1024x64 SRAMs, the page manager with its descriptor and page table SRAMs, the read aligner that releases each group in sequence order to the GFP deframer, and the LCAS control behind a register port.
 
-![ddc_top routed (route-14): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
+![ddc_top routed (route-16): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
 **Status: not signed off.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. Both levels were laid out again on the mended RTL (route-15). The partition's whole sign-off run on it ended SIGNOFF FAIL on one mutant short of the bar, every layout check passing (signoff-lane-14); a test for that mutant was added at commit ed5c07a, and the partition's run started again there (signoff-lane-15) had not ended when the session did. The top's layout on the mended RTL had reached its reroute stage when the session ended, with setup at -1.53 ns on 299 endpoints before its ECO, and no sign-off run of the top was made on it. The last whole run of the top is signoff-top-10, on route-14 and the release 1.0 RTL. Every open item is in `signoff/pending`.
 
@@ -66,7 +66,7 @@ Open, each in `signoff/pending`:
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
-- Surviving mutants: at the top 10, 14, 19 and 28 of the draw over all modules and 98 of the control draw (runs/bench-10, which gives why no port sees 98), and in the partition 2, 17, 27 and 32 and control 91 (runs/signoff-lane-14). Partition survivor 2 needs a frame loss on a member that has just lost its lock to two disagreeing checks, in lane 0, where the runs keep their groups; the check for top mutant 100 depends on one exact core cycle (runs/bench-10).
+- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 98 of the control draw, and in the partition 27 and 32 and control 91. Each was analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/bench-10 for top 98, runs/signoff-lane-15 for the partition's, runs/route-16 for the top's others). Partition mutants 2 and 17 got checks at 6c08a8c that have not been through a partition sign-off run yet. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - Adds posted for the same boundary are each checked by admission without the others' needs, since an add counts once it is listed at its boundary. An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
@@ -76,7 +76,7 @@ Open, each in `signoff/pending`:
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
 - After a pool exhaustion at full VC-12 load the four groups come back one after another, the last 4.27 ms after the stall (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
-- Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3); sign-off's setup check on the read paths is the only guard.
+- Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3), and the placer takes the capture registers of banks 4 to 7 hundreds of microns from their pins. In route-16 bank 6's clock came 0.84 ns after its registers'. `flow/capture.tcl` can move the registers to their pins, but with the moves on the detailed route stood at 813 markers after seven iterations, so they are off; sign-off's setup check on the read paths is the only guard.
 - The partition-edge antenna diodes go beside each partition input, and the one on each `lane_clk` net lands up to 457 um from the pin, since no row lies west of the partitions (runs/route-14).
 - In the flow's own SDC `scan_en` is bounded at 20 ns from the top's port, since the partitions' views cannot meet 8 ns; both sign-off modes hold `scan_en` by case analysis.
 
@@ -89,7 +89,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones, ECO and reroute included |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones, ECO, reroute and capture stages included |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
