@@ -187,8 +187,9 @@ if {[llength $moves] > 0 || [llength $marked] > 0} {
     # Metal4 over the SRAMs
     # The macros' upright Metal4 supply pins leave gaps that the global
     # router counts as room, and route-16's reroute stage left net22001 on
-    # Metal4 across bank 6, shorted to VSS. The nets routed here keep off
-    # Metal4 over every SRAM, where earlier wires may already overflow.
+    # Metal4 across bank 6, shorted to VSS. The nets routed here see no
+    # Metal4 room over the SRAMs, where earlier wires may already overflow.
+    # In route-16 net22001 still took the same wire.
     foreach inst [$block getInsts] {
         if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]

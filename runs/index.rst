@@ -639,3 +639,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 6 shorts of net22001 to VSS on Metal4 over bank 6
      - 128,895 / 61,267 cells; top mutants 26 of 30 and 19 of 20
+   * - :doc:`signoff-top-11`
+     - 2f9da45
+     - ddc_top
+     - whole sign-off run of route-16 at 174a11c: SIGNOFF FAIL (antenna on a stale pending row; open: slack, electrical)
+     - -0.260 / on 60 endpoints (func, slow)
+     - +0.033
+     - 0
+     - drc, lvs and routing pass; the router's six shorts over bank 6 are not seen
+     - 128,895 cells; 87.56 mW at typ; mutants 26 of 30 and 19 of 20

@@ -128,3 +128,8 @@ so every read is unchanged when it is used. Mutant 14 leaves
 ``request_wdata`` without a reset, and it is always loaded before any
 request that reads it. No check was added for them, and the tool's own
 proofs did not settle them.
+
+After the run, comments were corrected in ``rtl/top/pool.sv`` and
+``flow/capture.tcl`` at the landing commit. Stamps follow content, so the
+next ``make gds_top`` runs synthesis and the capture stage again, and
+everything after the capture stage.

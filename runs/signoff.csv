@@ -48,7 +48,7 @@ ddc_lane,timed_endpoints,25259
 ddc_lane,wire_length_um,1.55668e+06
 ddc_top,bench_admission_second_accepted,26
 ddc_top,bench_drain_us,59.8
-ddc_top,bench_free_pages_admission_first,18
+ddc_top,bench_free_pages_admission_first,112
 ddc_top,bench_free_pages_admission_running,30
 ddc_top,bench_free_pages_admission_second,82
 ddc_top,bench_free_pages_after_stall,66
@@ -57,6 +57,7 @@ ddc_top,bench_free_pages_lcas_admitted,89
 ddc_top,bench_free_pages_lcas_five,100
 ddc_top,bench_free_pages_lcas_removed,85
 ddc_top,bench_free_pages_lcas_start,87
+ddc_top,bench_free_pages_stops_full,1
 ddc_top,bench_free_pages_vc12_end,106
 ddc_top,bench_free_pages_vc12_start,106
 ddc_top,bench_free_pages_vc3,85
@@ -70,24 +71,25 @@ ddc_top,bench_reserve_errors_start,1
 ddc_top,bench_reserve_lcas_admitted,4
 ddc_top,bench_reserve_lcas_five,2
 ddc_top,bench_reserve_lcas_removed,4
-ddc_top,bench_reserve_lcas_start,2
+ddc_top,bench_reserve_lcas_start,4
+ddc_top,bench_reserve_stops_full,1
 ddc_top,bench_reserve_vc12_end,5
 ddc_top,bench_reserve_vc12_start,4
 ddc_top,bench_reserve_vc3,6
 ddc_top,bench_reserve_workload,3
 ddc_top,bench_vc12_payload_mbps,548.35
-ddc_top,bench_window_end_ns,1.78758e+06
-ddc_top,bench_window_start_ns,1.28758e+06
-ddc_top,cell_area_um2,1.58135e+06
+ddc_top,bench_window_end_ns,1.78786e+06
+ddc_top,bench_window_start_ns,1.28786e+06
+ddc_top,cell_area_um2,1.75324e+06
 ddc_top,core_area_um2,1.11382e+07
 ddc_top,die_area_um2,1.12827e+07
-ddc_top,excepted_endpoints,354
+ddc_top,excepted_endpoints,358
 ddc_top,exceptions,12
-ddc_top,hold_slack_ns,0.016138
+ddc_top,hold_slack_ns,0.032898
 ddc_top,max_delays_ns,8
 ddc_top,period_ns,9.645
-ddc_top,power_mw,43.1412
-ddc_top,setup_slack_ns,-0.100018
-ddc_top,synth_cells,113449
-ddc_top,timed_endpoints,61298
-ddc_top,wire_length_um,5.92229e+06
+ddc_top,power_mw,87.559
+ddc_top,setup_slack_ns,-0.260126
+ddc_top,synth_cells,128895
+ddc_top,timed_endpoints,67255
+ddc_top,wire_length_um,6.7185e+06

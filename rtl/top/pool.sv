@@ -46,8 +46,8 @@ module pool (
   // The read register holds a word for the one cycle after its read and is
   // zero otherwise, so that the page manager takes the round data as the OR
   // of the eight banks, with no bank select across the die. It loads only at
-  // a read and in the cycle after, to clear, so that it stays behind a clock
-  // gate. Without the gate its clock came 0.8 ns before the bank's.
+  // a read and in the cycle after, to clear, so that it idles behind its
+  // clock gate.
   logic        read_held;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,28 +4,28 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-16): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: not signed off.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. Both levels were laid out again on the mended RTL (route-15). The partition's whole sign-off run on it ended SIGNOFF FAIL on one mutant short of the bar, every layout check passing (signoff-lane-14); a test for that mutant was added at commit ed5c07a, and the partition's run started again there (signoff-lane-15) had not ended when the session did. The top's layout on the mended RTL had reached its reroute stage when the session ended, with setup at -1.53 ns on 299 endpoints before its ECO, and no sign-off run of the top was made on it. The last whole run of the top is signoff-top-10, on route-14 and the release 1.0 RTL. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. The partition's layout on the mended RTL (route-15) passes its whole sign-off run (signoff-lane-15, SIGNOFF PASS). The top was laid out again (route-16) after its worst read paths were mended in the RTL, and its whole sign-off run (signoff-top-11) fails on setup by 0.26 ns in admission's clock-gate enables, on three pins over the capacitance limit and on a pending row that no longer fails; see the table. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
-Every figure names the run that made it. Figures of the top marked signoff-top-10 or route-14 are those of release 1.0 (3c5d879), since the top's layout on the mended RTL (route-15) has had no sign-off run yet.
+Every figure names the run that made it. Figures marked signoff-top-10 or route-14 are those of release 1.0 (3c5d879), where no later run measured them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-10 (bench) |
-| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-10 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items pass at the partition, eleven runs in 99 s of one core | signoff-lane-14, runs/bench-10 |
-| Coverage, lines and branches | 90% each | check passes; 98.2% and 96.9% when last read out | signoff-top-10, signoff-top-9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 and 19 of 20, one short, and a test for survivor 13 added since (ed5c07a); top 26 of 30 and 17 of 20 on the mended RTL before c7f0410 | signoff-lane-14, runs/bench-10 |
-| Gate-level runs | all pass | partition 22 of 22, synthesised and final netlists; top 14 of 14 on release 1.0 | signoff-lane-14, signoff-top-10 |
-| Partition setup and hold, routed and extracted | 0 ns | +0.009 ns, +0.023 ns | signoff-lane-14 |
-| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-14 |
-| Top setup, routed and extracted | 0 ns | -0.100 ns at slow on 13 of 26,719 endpoints (LCAS command decode); route-11 was -0.582 ns | signoff-top-10 |
-| Top hold | 0 ns | met at every corner and mode | signoff-top-10 |
-| Top routing, DRC | clean | no router marker; the kit's deck passes once the partition's run has passed (density not checked) | signoff-top-10, `--only lvs,drc,levels` at 3c5d879 |
-| Top LVS | clean | 13 of 13 pass once the partition's run has passed (in signoff-top-10 itself lvs stopped at the partition, whose run had not yet ended) | `--only lvs,drc,levels` at 3c5d879, runs/signoff-top-10 |
-| Top antennas | no net over the ratio | 1 net (492 against 200 on Metal3, a pool write-data net) | signoff-top-10 |
-| Top slew, capacitance | within the cells' limits | 12 slew and 3 capacitance misses, worst the write data bit 24 broadcast to all eight banks from one sg13g2_buf_2 (1.1 pF) | signoff-top-10 |
+| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-11 (bench) |
+| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-11 (bench) |
+| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 104 s and 129 s together | signoff-lane-15, signoff-top-11 |
+| Coverage, lines and branches | 90% each | 98.4% and 97.2% | signoff-top-11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-15, signoff-top-11 |
+| Gate-level runs | all pass | partition 22 of 22, top 22 of 22, synthesised and final netlists | signoff-lane-15, signoff-top-11 |
+| Partition setup and hold, routed and extracted | 0 ns | +0.009 ns, +0.023 ns | signoff-lane-15 |
+| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-15 |
+| Top setup, routed and extracted | 0 ns | -0.260 ns at slow on 60 of 29,115 endpoints (admission's clock-gate enables); route-14 was -0.100 ns | signoff-top-11 |
+| Top hold | 0 ns | met at every corner and mode, +0.033 ns | signoff-top-11 |
+| Top routing, DRC | clean | routing and the kit's deck pass (density not checked, SRAMs read as black boxes); the router's report holds six shorts of net22001 to VSS over bank 6, which the run does not see | signoff-top-11, runs/route-16 |
+| Top LVS | clean | 13 of 13 pass | signoff-top-11 |
+| Top antennas | no net over the ratio | none over (the check fails only on route-14's stale pending row, now removed) | signoff-top-11 |
+| Top slew, capacitance | within the cells' limits | no slew miss; 3 capacitance misses, pool read registers at 305.5 and 303.3 fF against 300 and bank 4's A_DOUT[14] at 66.3 against 64 fF | signoff-top-11 |
 | Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass (reg_clk tree 0.84 to 0.90 ns after the tree) | signoff-top-10, runs/route-14 |
 | core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.409 ns, skew 0.814 ns at slow; 1.799 ns, 0.307 ns at fast | runs/route-14 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
@@ -37,9 +37,9 @@ Every figure names the run that made it. Figures of the top marked signoff-top-1
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138%, 0.717%, 0.855%; VSS 0.198%, 0.745%, 0.943% | runs/route-14 (`scripts/ir_drop.sh`) |
 | Partition utilisation | 53% | 54.39%, the outline capped by the die-area goal | runs/route-15 (`scripts/check_area.tcl`) |
 | Plain channels at the top | at most 100 um | 379.7 um between partition 0 and banks 6 and 7 | runs/route-14 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 127,581 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 60,800 of them logic cells without buffers | runs/route-15 (synthesis) |
-| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,700 um2 (3631.20 x 3107.16 um) | signoff-lane-14, signoff-top-10 (goals) |
-| Power, typical corner, run workload | none | 9.93 mW partition; 43.14 mW for the top's own cells on release 1.0 | signoff-lane-14, signoff-top-10 |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 128,895 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 61,267 of them logic cells without buffers | runs/route-15, runs/route-16 (synthesis) |
+| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-15, signoff-top-11 (goals) |
+| Power, typical corner, run workload | none | 9.93 mW partition; 87.56 mW top, each partition counted with its own 9.928 mW | signoff-lane-15, signoff-top-11 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -55,12 +55,12 @@ Closed in this release:
 
 Open, each in `signoff/pending`:
 
-- Top setup -0.100 ns on 13 endpoints in the LCAS control, 12 slew and 3 capacitance misses, and one net over the antenna ratio (signoff-top-10). The planned fix is a last scripted ECO stage on the routed top with a setup margin, stronger fan-out buffering and one more antenna round.
+- Top setup -0.260 ns on 60 endpoints at admission's clock-gate enables, and 3 capacitance misses at the pool's read registers and bank 4's output (signoff-top-11 on route-16).
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14).
 - core_clk skew across the hierarchy, 0.814 ns against 0.8 ns at slow (`scripts/clock_tree.sh`).
 - The 379.7 um channel between partition 0 and banks 6 and 7, after three floorplans (runs/route-14).
-- The bench's 49 s against 40 s, after three attempts (runs/bench-9).
-- `signoff run --release` was run on the partition (SIGNOFF PASS) but not on the top.
+- The bench's 104 to 129 s against 40 s (signoff-lane-15, signoff-top-11).
+- `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
 ## Known weaknesses
 
@@ -76,6 +76,7 @@ Open, each in `signoff/pending`:
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
 - After a pool exhaustion at full VC-12 load the four groups come back one after another, the last 4.27 ms after the stall (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
+- Route-16's top GDS holds a short that sign-off does not see: six router markers on `net22001` (pool 6's write data bit 27), whose wire runs on Metal4 across bank 6 on the SRAM's upright VSS pin. Sign-off's drc and lvs read the kit's SRAMs as black boxes and pass. Routing the net again, also with Metal4 over the SRAMs taken out of the global router's capacity, gave the same shorts (runs/route-16).
 - Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3), and the placer takes the capture registers of banks 4 to 7 hundreds of microns from their pins. In route-16 bank 6's clock came 0.84 ns after its registers'. `flow/capture.tcl` can move the registers to their pins, but with the moves on the detailed route stood at 813 markers after seven iterations, so they are off; sign-off's setup check on the read paths is the only guard.
 - The partition-edge antenna diodes go beside each partition input, and the one on each `lane_clk` net lands up to 457 um from the pin, since no row lies west of the partitions (runs/route-14).
 - In the flow's own SDC `scan_en` is bounded at 20 ns from the top's port, since the partitions' views cannot meet 8 ns; both sign-off modes hold `scan_en` by case analysis.
@@ -111,7 +112,7 @@ This runs `signoff run --only lock,design` on both levels and `--only lock,desig
 
 ## RTL freeze
 
-The RTL was frozen at commit ea5ddd9 and changed three times since, each time with its reason in the commit. 37a5897 moves the LCAS adjustment off the aligner's round path (a SAT proof shows the new compare is the same function), and c649e45 takes the OR of the aligner's loss-of-alignment event and the LCAS command-done event after their registers (`scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at 7dbd28f). Commits 6f78dfe to 9a5a974 mend faults found at the ports of release 1.0 (stale MFI lock, round limit under back-pressure, admission of disabled groups, of lagging adds and of leads too long to release, pages taken by a stopping group, a lane alarm after a remove, the lane reset sampled as data, `reg_ack` in a core reset, member records kept over a core reset, the continuity flag and the free page count), each with a run that fails before the mend and passes after it (runs/bench-10). c7f0410 rewrites admission's lead figures for area, sequentially equivalent to the text before it (`scripts/rtl_equiv.sh`, 3,127 cells proven).
+The RTL was frozen at commit ea5ddd9 and has changed since, each time with its reason in the commit. 37a5897 moves the LCAS adjustment off the aligner's round path (a SAT proof shows the new compare is the same function), and c649e45 takes the OR of the aligner's loss-of-alignment event and the LCAS command-done event after their registers (`scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at 7dbd28f). Commits 6f78dfe to 9a5a974 mend faults found at the ports of release 1.0 (stale MFI lock, round limit under back-pressure, admission of disabled groups, of lagging adds and of leads too long to release, pages taken by a stopping group, a lane alarm after a remove, the lane reset sampled as data, `reg_ack` in a core reset, member records kept over a core reset, the continuity flag and the free page count), each with a run that fails before the mend and passes after it (runs/bench-10). c7f0410 rewrites admission's lead figures for area, sequentially equivalent to the text before it (`scripts/rtl_equiv.sh`, 3,127 cells proven). bebdf16 and 2f9da45 take the pool's round data as the OR of the banks, decode the LCAS register address a cycle ahead (assertion `ereg_addr_held`) and turn the command engine's group words into ORs (that part proven equivalent, 7,343 cells), for the top's timing (runs/route-16).
 
 ## Release 1.0
 
