@@ -158,9 +158,11 @@ with the count:
 
 * VC-4 and VC-3: MFI1 in every frame, MFI2 bits 1 to 4 in the frame with
   MFI1 = 0, and the whole MFI in the frame with MFI1 = 1.
-* VC-12: K4 bit 1 against the MFAS bit that the count expects, together with
-  the run of ones that it ends, and K4 bit 2 at positions 0 to 4 against the
-  frame count.
+* VC-12: K4 bit 1 where G.707 fixes its value, that is the MFAS at
+  positions 0 to 10, together with the run of ones that it ends, and the 0 at
+  position 19, and K4 bit 2 at positions 0 to 4 against the frame count. The
+  extended signal label (positions 11 to 18) and the reserved bits
+  (positions 20 to 31) are not compared.
 
 A locked member loses its lock on any of these:
 

@@ -53,12 +53,24 @@ def h4_byte(mfi):
     return mfi1
 
 
-def k4_byte(mfi):
+def k4_label(slot):
+    """Extended signal label that the bench's framer sends for a VC-12 slot"""
+    return [0xAC, 0xB1, 0x91, 0xFF][slot % 4]
+
+
+def k4_byte(slot, mfi):
+    # K4 bit 1: MFAS at positions 0 to 10, extended signal label at 11 to 18
+    # (first bit the most significant), 0 at 19, reserved bits (0) after it
     position = mfi & 31
     frame_count = mfi >> 5
-    mfas = MFAS_BITS[position] if position < len(MFAS_BITS) else 0
+    if position < len(MFAS_BITS):
+        bit1 = MFAS_BITS[position]
+    elif position <= 18:
+        bit1 = (k4_label(slot) >> (18 - position)) & 1
+    else:
+        bit1 = 0
     count_bit = (frame_count >> (4 - position)) & 1 if position < 5 else 0
-    return (mfas << 7) | (count_bit << 6)
+    return (bit1 << 7) | (count_bit << 6)
 
 
 class Lane:
@@ -155,7 +167,7 @@ class Lane:
         if offset in (35, 70):
             return 0x00, 0
         if offset == 105:
-            return k4_byte(mfi), 0
+            return k4_byte(slot, mfi), 0
         index = offset - 1 - (offset > 35) - (offset > 70) - (offset > 105)
         return payload_byte(self.lane * 64 + slot, mfi, index), 0
 
@@ -349,7 +361,7 @@ def selftest():
         if first:
             mfi = first[0]
             check(payload[k] == [payload_byte(94, mfi, i) for i in range(136)], "VC-12 payload bytes")
-            check(overhead[k][2] == k4_byte(mfi), "VC-12 K4")
+            check(overhead[k][2] == k4_byte(30, mfi), "VC-12 K4")
 
     vc4_lane = Lane(0, start=0)
     vc4_lane.mfi_offset[0] = 4094
@@ -372,12 +384,16 @@ def selftest():
 
     # MFI decode from K4 over a 32-multiframe sequence
     mfi = 0x2A0
-    k4 = [k4_byte(mfi + i) for i in range(32)]
+    k4 = [k4_byte(30, mfi + i) for i in range(32)]
     count = 0
     for i in range(5):
         count = count << 1 | (k4[i] >> 6 & 1)
     check(count == mfi >> 5, "K4 frame count")
     check([k >> 7 for k in k4[:11]] == MFAS_BITS, "K4 MFAS")
+    label = 0
+    for i in range(11, 19):
+        label = label << 1 | (k4[i] >> 7)
+    check(label == k4_label(30) and k4[19] >> 7 == 0, "K4 extended signal label")
 
     members = [Member(3, 0, VC4, 0), Member(0, 0, VC4, 1), Member(1, 0, VC4, 2)]
     words = group_words(members, 10, 3)

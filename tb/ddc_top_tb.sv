@@ -235,17 +235,32 @@ module ddc_top_tb;
     return 8'(mfi1);
   endfunction
 
-  // K4 bit 1 carries the G.707 MFAS 0111 1111 110 at positions 0 to 10
-  function automatic logic [7:0] k4_byte(int mfi);
+  // K4 bit 1 carries the G.707 MFAS 0111 1111 110 at positions 0 to 10,
+  // the extended signal label at positions 11 to 18 (first bit the most
+  // significant), a 0 at position 19 and reserved bits after it. The label
+  // differs between slots, so that runs of ones in it meet the MFAS search.
+  function automatic logic [7:0] k4_label(int slot);
+    case (slot % 4)
+      0: return 8'hAC;
+      1: return 8'hB1;
+      2: return 8'h91;
+      default: return 8'hFF;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] k4_byte(int slot, int mfi);
     int position;
     int count;
-    logic mfas;
+    logic bit1;
     logic count_bit;
+    logic [7:0] label;
     position = mfi & 31;
     count = mfi >> 5;
-    mfas = position >= 1 && position <= 9;
+    label = k4_label(slot);
+    if (position >= 11 && position <= 18) bit1 = label[18 - position];
+    else bit1 = position >= 1 && position <= 9;
     count_bit = position < 5 ? count[4 - position] : 1'b0;
-    return {mfas, count_bit, 6'b0};
+    return {bit1, count_bit, 6'b0};
   endfunction
 
   function automatic logic [8:0] path_overhead(int lane, int slot, int frame, int row);
@@ -365,7 +380,7 @@ module ddc_top_tb;
               data = 8'h0A;
               j1v1 = 1'b1;
             end else if (offset == 105) begin
-              data = k4_corrupt[lane][slot] ? k4_byte(mfi) ^ 8'hC0 : k4_byte(mfi);
+              data = k4_corrupt[lane][slot] ? k4_byte(slot, mfi) ^ 8'hC0 : k4_byte(slot, mfi);
             end else if (offset != 35 && offset != 70) begin
               index = offset - 1 - int'(offset > 35) - int'(offset > 70) - int'(offset > 105);
               data = payload_byte(lane * 64 + slot, mfi, index);

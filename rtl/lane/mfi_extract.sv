@@ -162,8 +162,10 @@ module mfi_extract (
 
   // Count check
   // Every H4 is compared with the count in each field it carries. A K4 is
-  // compared through the MFAS run that it ends, which places positions 1 to
-  // 10 exactly, and through the frame count bit at positions 0 to 4.
+  // compared where G.707 fixes K4 bit 1: through the MFAS run that it ends,
+  // which places positions 1 to 10 exactly, the 0 at positions 0 and 19, and
+  // the frame count bit at positions 0 to 4. The extended signal label
+  // (positions 11 to 18) and the reserved bits (20 to 31) are not compared.
   logic [4:0] position;
   logic       mfas_expected;
   logic       count_bit;
@@ -179,8 +181,10 @@ module mfi_extract (
         check_agrees = read_complete && read_mfi == current.mfi;
       end else if (mfas_expected) begin
         check_agrees = map_data[7] && {1'b0, run} == position - 5'd1;
-      end else begin
+      end else if (position == 5'd0 || position == 5'd19) begin
         check_agrees = !map_data[7];
+      end else begin
+        check_agrees = 1'b1;
       end
       if (position < 5'd5 && map_data[6] != count_bit) begin
         check_agrees = 1'b0;
