@@ -190,7 +190,10 @@ A locked member loses its lock on any of these:
 A J1 or V5 that comes early, or late by less than a multiframe, sets the
 marker's continuity error and advances the count by one. The member keeps its
 lock, the moved start counts as one disagreement, and the H4 (69 us later) or
-K4 (about 375 us later) of the same multiframe decides.
+K4 (about 375 us later) of the same multiframe decides. If the move also
+shifted that H4 or K4, as a pointer jump between the start and the H4 or K4
+does, the member loses its lock. A lock lost to disagreeing checks comes back
+in the times of the lock table's last column (after a slot enable).
 
 After a missed start or a frame loss the count is kept as a candidate. The
 member locks again at the first complete read that agrees with every check
@@ -329,7 +332,9 @@ writes. It takes effect only if the group's need and the needs of the enabled
 groups together are at most 112 pages (Specification, Capacity and
 admission). Otherwise GROUP_CTRL[0] reads 0 and GROUP_STATUS shows the group
 idle. No interrupt or status bit reports a refused enable, so the host reads
-GROUP_CTRL back.
+GROUP_CTRL back. An enable written within two windows (1.3 ms) of an add to
+the group is judged with the adds' bounds and can be refused for a group that
+fits. Read GROUP_CTRL back and write it again after that time.
 
 Concurrent accesses
 ~~~~~~~~~~~~~~~~~~~

@@ -801,8 +801,8 @@ come back one at a time, because the aligner stops and starts one group at a
 time, 63 members each. We measured this in a simulation with the setup of
 run ``vc12`` (bench-10): four VC-12-63v groups at full load, ``dfr_ready`` held low until
 ``IRQ_STATUS[2]`` showed the pool exhausted (121 us) and for 100 us more, and
-``GROUP_STATUS`` polled every 10 us, so the figures are good to about 15 us.
-All four groups lost alignment and were released again about 1 ms apart:
+``GROUP_STATUS`` polled every 10 us. All four groups lost alignment and were
+released again about 1 ms apart:
 
 =================== ==============================
 Group, in order     Released after the stall ends
@@ -812,6 +812,11 @@ Second              2.26 ms
 Third               3.26 ms
 Fourth              4.27 ms
 =================== ==============================
+
+These are one run's figures. The times vary with where the lanes'
+multiframes stand when the stall ends: at the same load with a 250 us stall
+the groups came back 1 to 1.5 ms apart, the fourth 5.0 to 5.4 ms after the
+stall. Allow about 5.5 ms for the last group.
 
 Alignment and rounds
 --------------------
