@@ -986,6 +986,15 @@ between two rounds: an added member's first word is byte 0 of multiframe ``B``, 
 a removed member leaves the list and its chain is spliced. No byte of another
 member is skipped or repeated.
 
+The rounds are held at ``B`` only for the list edits and the splices, which
+are member operations of the page manager. In run ``stops`` the hold lasts
+about 1.0 us for a remove or an add in a VC-3 group of six members, short
+against the four word times of a ring (5.3 us at VC-3). A removed member's
+later words are dropped from its splice on, and its lane is disarmed after
+the rounds have gone on. A lane can take up to a row (13.9 us) for a
+configuration operation, so a disarm under the hold would make every member
+of the group leave its ring.
+
 Removing a failed member
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1239,7 +1248,9 @@ of the Design review that each covers:
        the reset round limit, with no loss of alignment and the backlog back
        in the rings within 200 us; both VC-3 lanes stopped at a 79 us limit,
        with loss of alignment after the limit and not at 50 us; with two
-       pages free, the VC-3 group disabled, and later losing alignment with
+       pages free, a remove and an add of a VC-3 member at boundaries with
+       both groups running on and the pool never exhausted, the VC-3 group
+       disabled, and later losing alignment with
        one lane stopped at a 3.7 us limit so that its stop waits on
        configuration timeouts, each time with no pool exhaustion, no page
        held by its members, a balanced pool, and the VC-4 group running on
@@ -1306,14 +1317,13 @@ injects metastability.
 
 The remove at a page end and at an offset-63 write (R6) is aimed from the
 Telecom bus to the word. The grant of that write cannot be aimed at the
-splice from the ports. The LCAS control, and the aligner after a loss of
-alignment, splice a member only after its lane has acknowledged the disarm,
-which stops the member's words at once, so the member's last word has
-reached the page manager long before the splice (770 ns, about 80 core
-cycles, in run ``lcas``), and a grant is in flight for five cycles at most.
-A copy of the design whose splice does not wait passed run ``lcas`` with the
-offset-63 write moved in 26 steps from 12 ns to 1.56 us after the slowest
-member's last word. The race is covered by both models only.
+splice from the ports. An LCAS remove splices the member at ``B`` while its
+lane still writes it, so a grant of that member can be in flight at the
+splice, and the splice's wait keeps the page in one place. Run ``lcas``
+checks the pool balance after that remove. After a loss of alignment the
+aligner splices a member only once its lane has acknowledged the disarm,
+which stops the member's words at once, so there a grant is in flight for
+five cycles at most. The race is covered by both models only.
 
 The reserve read just after member 210's add in run ``vc12`` may be four
 or five, since the field is counted over 500 us windows (Capacity and

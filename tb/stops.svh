@@ -11,7 +11,8 @@ endtask
 // and group H six VC-3 members on lanes 2 and 3 with equal paths. While G
 // aligns, H runs through a 700 us stall of dfr_ready at the reset round
 // limit, and then loses alignment at a short limit once its lanes stop.
-// Once G runs, its leading member holds 110 pages and two are free, and
+// Once G runs, its leading member holds 110 pages and two are free. A
+// remove and an add in H at boundaries must leave both groups running, and
 // disabling H must leave G running, and so must a loss of alignment of H.
 // Disabling G then returns every page. H runs again with one member on lane
 // 3, which is removed, and two resets of lane 3 must not touch H.
@@ -97,6 +98,26 @@ task automatic test_stops();
   // disable of a group while the pool holds two free pages
   check_paged(0, 0, 100, 112);
   print_free_pages("stops_full");
+
+  // A remove of an H member and its add again at boundaries, with the pool
+  // as full. H's members are in their rings, so the edits must not hold its
+  // rounds for four word times, or they take pages that admission never
+  // counted and the pool runs out.
+  reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  stops_loss_count(H, loss_before);
+  for (int pass = 0; pass < 2; pass++) begin
+    command(pass == 0 ? OP_REMOVE : OP_ADD, 2, 42, H, 5, 1'b1, 0);
+    wait_done(1.0e6);
+    run_for(50000.0);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    stops_loss_count(H, loss);
+    if (irq[2:1] !== 2'b00 || loss != loss_before)
+      fail($sformatf("group %0d lost alignment to the %s of member %0d with two pages free: IRQ_STATUS 0x%08x, count %0d",
+                     H, pass == 0 ? "remove" : "add", member_number(2, 42), irq, loss));
+    expect_group(H, pass == 0 ? 5 : 6, loss_before, loss_before);
+    expect_group(G, 2, 0, 0);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  end
   reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
   disable_group(H);
   start = $realtime;

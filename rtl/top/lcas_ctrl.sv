@@ -202,6 +202,7 @@ module lcas_ctrl #(
   logic [PENDING-1:0]      pend_silent;
   logic [PENDING-1:0][15:0] pend_marker_time;
   logic [PENDING-1:0]      pend_failed;
+  logic [PENDING-1:0]      disarm_due;
   logic [5:0]              pend_group;
   logic [11:0]             pend_boundary;
   logic [1:0]              pend_type;
@@ -590,10 +591,11 @@ module lcas_ctrl #(
     C_UNLINK_STEP,
     C_UNLINK_OWN,
     C_UNLINK_LINK,
-    C_UNLINK_DISARM,
     C_UNLINK_SPLICE,
     C_UNLINK_CLEAR,
+    C_UNLINK_DISARM,
     C_EDIT_DONE,
+    C_SET_DISARM,
     C_FINISH
   } cmd_state_t;
 
@@ -839,6 +841,7 @@ module lcas_ctrl #(
       pend_group <= '0;
       pend_boundary <= '0;
       pend_type <= '0;
+      disarm_due <= '0;
       group_head <= '0;
       group_count <= '0;
       group_type <= '0;
@@ -1324,7 +1327,7 @@ module lcas_ctrl #(
         // unlink: find the member before it
         C_UNLINK_READ: begin
           if (walk_left == 7'd0) begin
-            state <= C_UNLINK_DISARM;
+            state <= C_UNLINK_SPLICE;
           end else begin
             op_call(OP_READ, walk_member, '0, '0, '0, '0, 4'd0, C_UNLINK_STEP);
           end
@@ -1344,27 +1347,36 @@ module lcas_ctrl #(
         C_UNLINK_OWN: begin
           set_head(edit_group, read_next);
           add_count(1'b0);
-          state <= C_UNLINK_DISARM;
+          state <= C_UNLINK_SPLICE;
         end
 
         C_UNLINK_LINK: begin
           add_count(1'b0);
-          op_call(OP_WRITE, pred_member, '0, '0, read_next, '0, MASK_NEXT, C_UNLINK_DISARM);
+          op_call(OP_WRITE, pred_member, '0, '0, read_next, '0, MASK_NEXT, C_UNLINK_SPLICE);
         end
 
-        C_UNLINK_DISARM: begin
-          member_listed[edit_member] <= 1'b0;
-          cfg_call_lane(edit_member[7:6], 1'b1, {2'b10, edit_member[5:0]}, 16'd0, C_UNLINK_SPLICE);
-        end
-
+        // The splice comes first, so that the member's later words are
+        // dropped. The lane disarm of a boundary set waits until the rounds
+        // go on, because a lane takes a configuration access only once a
+        // row and the hold must stay well within a ring's four words.
         C_UNLINK_SPLICE: begin
+          member_listed[edit_member] <= 1'b0;
           op_call(OP_SPLICE, edit_member, '0, '0, '0, '0, 4'd0, C_UNLINK_CLEAR);
         end
 
         C_UNLINK_CLEAR: begin
           clear_valid <= 1'b1;
           clear_group <= edit_group;
-          state <= C_EDIT_DONE;
+          if (pend_any) begin
+            disarm_due[edit_index] <= 1'b1;
+            state <= C_EDIT_DONE;
+          end else begin
+            state <= C_UNLINK_DISARM;
+          end
+        end
+
+        C_UNLINK_DISARM: begin
+          cfg_call_lane(edit_member[7:6], 1'b1, {2'b10, edit_member[5:0]}, 16'd0, C_EDIT_DONE);
         end
 
         // next entry, or the end of the edit
@@ -1385,17 +1397,29 @@ module lcas_ctrl #(
               end
               restart_valid <= !(enable_at(edit_group) && state_at(edit_group) == GROUP_RUNNING)
                                || count_of_edit == 7'd0;
-              if (cmd_busy) begin
-                state <= C_BEGIN;
-              end else begin
-                state <= C_IDLE;
-              end
+              edit_index <= '0;
+              state <= C_SET_DISARM;
             end else begin
               restart_valid <= enable_at(edit_group);
               cmd_done <= 1'b1;
               cmd_busy <= 1'b0;
               state <= C_IDLE;
             end
+          end
+        end
+
+        // lane disarms of the set's removed members
+        C_SET_DISARM: begin
+          if (disarm_due[edit_index]) begin
+            disarm_due[edit_index] <= 1'b0;
+            cfg_call_lane(pend_member[edit_index][7:6], 1'b1, {2'b10, pend_member[edit_index][5:0]}, 16'd0,
+                          C_SET_DISARM);
+          end else if (edit_index != 2'(PENDING - 1)) begin
+            edit_index <= edit_index + 2'd1;
+          end else if (cmd_busy) begin
+            state <= C_BEGIN;
+          end else begin
+            state <= C_IDLE;
           end
         end
 
