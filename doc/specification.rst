@@ -858,9 +858,7 @@ A group loses alignment on any of these:
 * a grant of one of its members finds the pool exhausted,
 * a marker of one of its members has the continuity error set or the MFI not
   locked,
-* a lane alarm arrives from a lane on which the group's last round read a
-  member, or on which a member has been added since (while the group aligns,
-  a lane on which its start found a member),
+* a lane alarm arrives from a lane in the group's lane set (see below),
 * the group is running, and for more than ``ROUND_LIMIT`` time base steps no
   round has completed while its next round was neither ready nor in flight,
 * the group is armed and has not been released in the time allowed after
@@ -880,10 +878,13 @@ alignment once its words are used up, 632 us later at the reset value. The
 default limit of 0x1000 steps is 4096 x 154.32 ns = 632 us, which is 21
 VC-12 word times and well above the longest normal wait between rounds.
 
-A member removed at a boundary stops counting for lane alarms with the first
-round after the boundary. That round comes at most one word time after
-``CMD_STATUS`` shows done, which is 0.43 us for VC-4, 1.3 us for VC-3 and
-29 us for VC-12.
+The lane set holds the lanes on which the group's last round read a member.
+While the group aligns, it holds the lanes on which its start found a member.
+When an LCAS set applies at its boundary, the lane set is loaded with the
+lanes of the members that stay, which each command collects while it walks
+the list, and every added member adds its own lane. A removed member's lane
+therefore leaves the set before ``CMD_STATUS`` shows done, however long the
+next round waits for the link.
 
 LCAS commands
 -------------
@@ -1207,7 +1208,11 @@ of the Design review that each covers:
        rounds use filler up to it; a paged member removed at the boundary
        where its last read takes offset 63 of a page and its writer takes
        offset 63 in the same word time, its bytes checked to the boundary
-       and the pool balanced after it, and added again
+       and the pool balanced after it, and added again; with the group at
+       seven members, its only lane 0 member removed with ``dfr_ready``
+       high one cycle in 40 from 21 rounds before the boundary and lane 0
+       reset for 20 us as soon as the remove shows done, with no loss of
+       alignment
      - R5, R6, R11, R14
    * - ``resets``
      - each lane reset alone in mid-traffic, each with its own lane alarm

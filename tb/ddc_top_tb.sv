@@ -670,6 +670,10 @@ module ddc_top_tb;
   bit ready_stall;
   int ready_percent;
 
+  // dfr_ready high one cycle in ready_period, when above 0
+  int ready_period;
+  int ready_phase;
+
   // Round-robin window. While every group in rr_groups has a backlog, each
   // change of group on the link must go to the next of them by group
   // number. The first rr_skip changes are not checked, because their rounds
@@ -1054,7 +1058,10 @@ module ddc_top_tb;
                        hold_word[37:32], hold_word[31:0], dfr_valid, dfr_group, dfr_data));
       hold_pending <= dfr_valid === 1'b1 && dfr_ready !== 1'b1;
       if (ready_stall) dfr_ready <= 1'b0;
-      else if (ready_percent >= 100) dfr_ready <= 1'b1;
+      else if (ready_period > 0) begin
+        dfr_ready <= ready_phase == 0;
+        ready_phase = (ready_phase + 1) % ready_period;
+      end else if (ready_percent >= 100) dfr_ready <= 1'b1;
       else dfr_ready <= ($urandom % 100) < ready_percent;
       hold_word <= {dfr_group, dfr_data};
       if (dfr_valid === 1'b1 && dfr_ready === 1'b1) begin
@@ -2288,6 +2295,7 @@ module ddc_top_tb;
   // group
   task automatic test_lcas();
     int boundary;
+    int last_round;
     int start_mfi;
     int target;
     int first;
@@ -2463,6 +2471,38 @@ module ddc_top_tb;
     expect_group(0, 5, 0, 0);
     expect_group(1, 2, 0, 0);
     expect_member(1, 0, 0, 6);
+
+    // Group 0 grows to seven members, and its only lane 0 member is
+    // removed with the link slow from about 28 us before the boundary, so
+    // that the first round after it waits for a half of the staging buffer.
+    // Lane 0 is reset as soon as the remove shows done, and the group must
+    // run on.
+    command(OP_ADD, 2, 21, 0, 1, 1'b1, 0);
+    command(OP_ADD, 2, 42, 0, 2, 1'b1, 0);
+    wait_done(4.0e6);
+    run_for(50000.0);
+    expect_group(0, 7, 0, 0);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    command(OP_REMOVE, 0, 0, 0, 0, 1'b1, 0);
+    boundary = int'(cmd_status[19:8]);
+    tl_load(0);
+    last_round = tl_round_of(boundary) - 21;
+    while (sb_round[0] < last_round) run_for(100.0);
+    ready_period = 40;
+    wait_done(1.0e6);
+    lane_edge(0);
+    lane_rst_n[0] = 1'b0;
+    run_for(20000.0);
+    lane_edge(0);
+    lane_rst_n[0] = 1'b1;
+    ready_period = 0;
+    run_for(50000.0);
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[1] !== 1'b0)
+      fail($sformatf("group 0 lost alignment to a reset of lane 0 at the done of its remove with the link slow, IRQ_STATUS 0x%08x",
+                     status));
+    expect_group(0, 6, 0, 0);
+    expect_group(1, 2, 0, 0);
   endtask
 
   // Each lane reset alone in mid-traffic, removal of a member whose lane
@@ -2924,7 +2964,7 @@ module ddc_top_tb;
       "workload": return 2200.0;
       "vc12": return 26000.0;
       "vc3": return 1900.0;
-      "lcas": return 6200.0;
+      "lcas": return 8400.0;
       "resets": return 2600.0;
       "core_reset": return 3800.0;
       "errors": return 9100.0;
@@ -2952,6 +2992,8 @@ module ddc_top_tb;
     if (!$value$plusargs("brisk_core_ns=%f", brisk_core_ns)) brisk_core_ns = 5.0;
     reg_timeout_ns = 60000;
     ready_percent = 100;
+    ready_period = 0;
+    ready_phase = 0;
     pace_group = -1;
     rr_left = 0;
     for (int i = 0; i < 4; i++) begin

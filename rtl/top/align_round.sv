@@ -269,8 +269,7 @@ module align_round #(
     end
   end
 
-  // Lanes of the members a round read, for the group's lane alarms. A
-  // member that leaves drops out of the next round, so its lane goes with it.
+  // lanes of the members a round read, for the group's lane alarms
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lanes_valid <= 1'b0;

@@ -83,7 +83,8 @@ module aligner #(
   input  logic [6:0]                 adjust_delta,
   input  logic                       lane_mark_valid,
   input  logic [5:0]                 lane_mark_group,
-  input  logic [1:0]                 lane_mark_lane,
+  input  logic                       lane_mark_load,
+  input  logic [3:0]                 lane_mark_lanes,
   input  logic [5:0]                 query_group,
   output logic [11:0]                query_mfi,
 
@@ -189,7 +190,6 @@ module aligner #(
   logic                        scan_job_start;
   logic                        unused_marker_bits;
   logic [3:0]                  lane_bit;
-  logic [3:0]                  mark_bit;
   logic                        block_now;
   logic                        reached;
   logic                        timer_loa;
@@ -453,7 +453,6 @@ module aligner #(
   assign unused_marker_bits = ^{mk_data[23:22], mk_data[20:0]};
 
   assign lane_bit = 4'b0001 << la_lane;
-  assign mark_bit = 4'b0001 << lane_mark_lane;
 
   // loss of alignment sources
   always_comb begin
@@ -585,8 +584,9 @@ module aligner #(
           last_time[g] <= time_bin;
         end
 
+        // an LCAS set loads the lanes of the members that stay, an add marks its own
         if (lane_mark_valid && lane_mark_group == 6'(g)) begin
-          group_lanes[g] <= group_lanes[g] | mark_bit;
+          group_lanes[g] <= lane_mark_load ? lane_mark_lanes : group_lanes[g] | lane_mark_lanes;
         end
 
         // loss of alignment restarts the group

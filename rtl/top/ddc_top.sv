@@ -524,7 +524,8 @@ module ddc_top #(
   logic [6:0]                 adjust_delta;
   logic                       lane_mark_valid;
   logic [5:0]                 lane_mark_group;
-  logic [1:0]                 lane_mark_lane;
+  logic                       lane_mark_load;
+  logic [3:0]                 lane_mark_lanes;
   logic [5:0]                 query_group;
   logic [11:0]                query_mfi;
   logic                       cl_op_valid;
@@ -613,7 +614,8 @@ module ddc_top #(
     .adjust_delta    (adjust_delta),
     .lane_mark_valid (lane_mark_valid),
     .lane_mark_group (lane_mark_group),
-    .lane_mark_lane  (lane_mark_lane),
+    .lane_mark_load  (lane_mark_load),
+    .lane_mark_lanes (lane_mark_lanes),
     .query_group     (query_group),
     .query_mfi       (query_mfi),
     .cl_op_valid     (cl_op_valid),
@@ -696,7 +698,8 @@ module ddc_top #(
     .adjust_delta      (adjust_delta),
     .lane_mark_valid   (lane_mark_valid),
     .lane_mark_group   (lane_mark_group),
-    .lane_mark_lane    (lane_mark_lane),
+    .lane_mark_load    (lane_mark_load),
+    .lane_mark_lanes   (lane_mark_lanes),
     .query_group       (query_group),
     .query_mfi         (query_mfi),
     .cl_op_valid       (cl_op_valid),

@@ -71,7 +71,8 @@ module lcas_ctrl #(
   output logic [6:0]                 adjust_delta,
   output logic                       lane_mark_valid,
   output logic [5:0]                 lane_mark_group,
-  output logic [1:0]                 lane_mark_lane,
+  output logic                       lane_mark_load,
+  output logic [3:0]                 lane_mark_lanes,
   output logic [5:0]                 query_group,
   input  logic [11:0]                query_mfi,
 
@@ -204,6 +205,7 @@ module lcas_ctrl #(
   logic [PENDING-1:0]      pend_failed;
   logic [PENDING-1:0]      disarm_due;
   logic [5:0]              pend_group;
+  logic [3:0]              pend_lanes;
   logic [11:0]             pend_boundary;
   logic [1:0]              pend_type;
   logic                    pend_any;
@@ -607,6 +609,8 @@ module lcas_ctrl #(
   logic [11:0] boundary;
   logic [7:0]  walk_member;
   logic [6:0]  walk_left;
+  logic        walk_stays;
+  logic [3:0]  walk_lanes;
   logic [15:0] marker_start;
   logic [6:0]  cmd_need;
   logic [3:0]  lane_mode;
@@ -788,6 +792,8 @@ module lcas_ctrl #(
       boundary <= '0;
       walk_member <= '0;
       walk_left <= '0;
+      walk_stays <= 1'b0;
+      walk_lanes <= '0;
       marker_start <= '0;
       cmd_need <= '0;
       lane_mode <= '0;
@@ -839,6 +845,7 @@ module lcas_ctrl #(
       pend_silent <= '0;
       pend_marker_time <= '0;
       pend_group <= '0;
+      pend_lanes <= '0;
       pend_boundary <= '0;
       pend_type <= '0;
       disarm_due <= '0;
@@ -850,7 +857,8 @@ module lcas_ctrl #(
       restart_group <= '0;
       lane_mark_valid <= 1'b0;
       lane_mark_group <= '0;
-      lane_mark_lane <= '0;
+      lane_mark_load <= 1'b0;
+      lane_mark_lanes <= '0;
       ev_refused <= 1'b0;
       ev_edited <= 1'b0;
     end else begin
@@ -939,6 +947,7 @@ module lcas_ctrl #(
           newest <= query_mfi;
           walk_member <= head_of_cmd;
           walk_left <= count_of_cmd;
+          walk_lanes <= '0;
           cmd_need <= '0;
           if (cmd_group >= 6'(NUM_GROUPS) || cmd_operation == 2'd0 || cmd_operation == 2'd3) begin
             refuse(REASON_MEMBERSHIP);
@@ -1102,8 +1111,10 @@ module lcas_ctrl #(
           end
         end
 
-        // walk the list: sequence check, and newest MFI when running
+        // Walk the list: sequence check, newest MFI when running, and the
+        // lanes of the members that stay after the pending set
         C_WALK: begin
+          walk_stays <= walk_member != cmd_member && !pending_member(walk_member);
           if (walk_left == 7'd0) begin
             state <= C_DECIDE;
           end else begin
@@ -1130,6 +1141,9 @@ module lcas_ctrl #(
         end
 
         C_WALK_NEXT: begin
+          if (walk_stays) begin
+            walk_lanes[walk_member[7:6]] <= 1'b1;
+          end
           walk_member <= read_next;
           walk_left <= walk_left - 7'd1;
           state <= C_WALK;
@@ -1222,6 +1236,7 @@ module lcas_ctrl #(
           pend_sequence[edit_index] <= cmd_sequence;
           pend_need[edit_index] <= cmd_need;
           pend_group <= cmd_group;
+          pend_lanes <= walk_lanes;
           pend_boundary <= boundary;
           if (cmd_operation == 2'd1) begin
             pend_type <= probe_type;
@@ -1246,9 +1261,17 @@ module lcas_ctrl #(
           end
         end
 
-        // apply the pending set, one entry after the other
+        // Apply the pending set, one entry after the other. The group's lane
+        // set for lane alarms is loaded first with the lanes of the members
+        // that stay, and added members mark their lanes as they are listed.
         C_APPLY: begin
           edit_group <= pend_group;
+          if (edit_index == 2'd0) begin
+            lane_mark_valid <= 1'b1;
+            lane_mark_group <= pend_group;
+            lane_mark_load <= 1'b1;
+            lane_mark_lanes <= pend_lanes;
+          end
           if (pend_valid[edit_index]) begin
             edit_member <= pend_member[edit_index];
             edit_add <= pend_add[edit_index];
@@ -1321,7 +1344,8 @@ module lcas_ctrl #(
           end
           lane_mark_valid <= 1'b1;
           lane_mark_group <= edit_group;
-          lane_mark_lane <= edit_member[7:6];
+          lane_mark_load <= 1'b0;
+          lane_mark_lanes <= 4'b0001 << edit_member[7:6];
         end
 
         // unlink: find the member before it

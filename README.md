@@ -71,7 +71,6 @@ Open, each in `signoff/pending`:
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - Adds posted for the same boundary are each checked by admission without the others' needs, since an add counts once it is listed at its boundary. An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
 - Run admit's add 13 steps behind its group fits under either of admission's charges, so a fault in the ring-lead figure would not be caught.
-- A removed member's lane stays in its group's lane set until the group's next round, so with `dfr_ready` low right after a remove a reset of that lane still makes the group lose alignment.
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
 - After a pool exhaustion at full VC-12 load the four groups come back one after another, the last 4.27 ms after the stall (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
