@@ -863,9 +863,7 @@ A group loses alignment on any of these:
 * a grant of one of its members finds the pool exhausted,
 * a marker of one of its members has the continuity error set or the MFI not
   locked,
-* a lane alarm arrives from a lane on which the group's last round read a
-  member, or on which a member has been added since (while the group aligns,
-  a lane on which its start found a member),
+* a lane alarm arrives from a lane in the group's lane set (see below),
 * the group is running, and for more than ``ROUND_LIMIT`` time base steps no
   round has completed while its next round was neither ready nor in flight,
 * the group is armed and has not been released in the time allowed after
@@ -885,10 +883,13 @@ alignment once its words are used up, 632 us later at the reset value. The
 default limit of 0x1000 steps is 4096 x 154.32 ns = 632 us, which is 21
 VC-12 word times and well above the longest normal wait between rounds.
 
-A member removed at a boundary stops counting for lane alarms with the first
-round after the boundary. That round comes at most one word time after
-``CMD_STATUS`` shows done, which is 0.43 us for VC-4, 1.3 us for VC-3 and
-29 us for VC-12.
+The lane set holds the lanes on which the group's last round read a member.
+While the group aligns, it holds the lanes on which its start found a member.
+When an LCAS set applies at its boundary, the lane set is loaded with the
+lanes of the members that stay, which each command collects while it walks
+the list, and every added member adds its own lane. A removed member's lane
+therefore leaves the set before ``CMD_STATUS`` shows done, however long the
+next round waits for the link.
 
 LCAS commands
 -------------
@@ -990,6 +991,15 @@ apply together. When the rounds reach ``B`` they change their sequence list
 between two rounds: an added member's first word is byte 0 of multiframe ``B``, and
 a removed member leaves the list and its chain is spliced. No byte of another
 member is skipped or repeated.
+
+The rounds are held at ``B`` only for the list edits and the splices, which
+are member operations of the page manager. In run ``stops`` the hold lasts
+about 1.0 us for a remove or an add in a VC-3 group of six members, short
+against the four word times of a ring (5.3 us at VC-3). A removed member's
+later words are dropped from its splice on, and its lane is disarmed after
+the rounds have gone on. A lane can take up to a row (13.9 us) for a
+configuration operation, so a disarm under the hold would make every member
+of the group leave its ring.
 
 Removing a failed member
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1203,7 +1213,11 @@ of the Design review that each covers:
        rounds use filler up to it; a paged member removed at the boundary
        where its last read takes offset 63 of a page and its writer takes
        offset 63 in the same word time, its bytes checked to the boundary
-       and the pool balanced after it, and added again
+       and the pool balanced after it, and added again; with the group at
+       seven members, its only lane 0 member removed with ``dfr_ready``
+       high one cycle in 40 from 21 rounds before the boundary and lane 0
+       reset for 20 us as soon as the remove shows done, with no loss of
+       alignment
      - R5, R6, R11, R14
    * - ``resets``
      - each lane reset alone in mid-traffic, each with its own lane alarm
@@ -1244,7 +1258,9 @@ of the Design review that each covers:
        the reset round limit, with no loss of alignment and the backlog back
        in the rings within 200 us; both VC-3 lanes stopped at a 79 us limit,
        with loss of alignment after the limit and not at 50 us; with two
-       pages free, the VC-3 group disabled, and later losing alignment with
+       pages free, a remove and an add of a VC-3 member at boundaries with
+       both groups running on and the pool never exhausted, the VC-3 group
+       disabled, and later losing alignment with
        one lane stopped at a 3.7 us limit so that its stop waits on
        configuration timeouts, each time with no pool exhaustion, no page
        held by its members, a balanced pool, and the VC-4 group running on
@@ -1311,14 +1327,13 @@ injects metastability.
 
 The remove at a page end and at an offset-63 write (R6) is aimed from the
 Telecom bus to the word. The grant of that write cannot be aimed at the
-splice from the ports. The LCAS control, and the aligner after a loss of
-alignment, splice a member only after its lane has acknowledged the disarm,
-which stops the member's words at once, so the member's last word has
-reached the page manager long before the splice (770 ns, about 80 core
-cycles, in run ``lcas``), and a grant is in flight for five cycles at most.
-A copy of the design whose splice does not wait passed run ``lcas`` with the
-offset-63 write moved in 26 steps from 12 ns to 1.56 us after the slowest
-member's last word. The race is covered by both models only.
+splice from the ports. An LCAS remove splices the member at ``B`` while its
+lane still writes it, so a grant of that member can be in flight at the
+splice, and the splice's wait keeps the page in one place. Run ``lcas``
+checks the pool balance after that remove. After a loss of alignment the
+aligner splices a member only once its lane has acknowledged the disarm,
+which stops the member's words at once, so there a grant is in flight for
+five cycles at most. The race is covered by both models only.
 
 The reserve read just after member 210's add in run ``vc12`` may be four
 or five, since the field is counted over 500 us windows (Capacity and
