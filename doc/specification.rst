@@ -472,6 +472,15 @@ MFI difference is taken modulo the MFI range. A lead is therefore unambiguous up
 far beyond what the pool holds. A member whose lead comes out negative becomes
 the new reference.
 
+Markers are measured in the order they arrive, each against the reference
+that the markers before it left. A marker reads the reference three core
+cycles before a marker can write it, so each of the up to three markers
+ahead of it that moves its group's reference passes on its lead over the
+reference before it, and the marker subtracts these leads from its own. Two
+members whose markers arrive a few cycles apart, as with framers timed by one
+network clock, therefore keep their true leads. An add's measurement waits
+while a marker of its group is still on its way to the reference.
+
 Page pool
 ---------
 

@@ -98,4 +98,27 @@ task automatic test_admit();
     fail($sformatf("largest lead: group %0d, whose members lead by 58,320 steps, not released within the release limit, GROUP_STATUS 0x%08x",
                    G, data));
   disable_group(G);
+
+  // Members in phase. Lane 1's clock runs 8 ns behind lane 0's, so the
+  // markers of members 0 and 64 reach admission two core cycles apart.
+  // Member 0 is listed again once member 64 alone has been the reference
+  // for two windows, and its marker, the first of each pair, must take the
+  // reference over. Group 3 then shows in the reserve and keeps member 192
+  // (13 pages) out of group 4.
+  lane_skew_ns[1] = 8.0;
+  warm_end();
+  command(OP_REMOVE, 0, 0, G, 0, 1'b0, 0);
+  run_for(1.5e6);
+  command(OP_ADD, 0, 0, G, 0, 1'b0, 0);
+  enable_group(G);
+  run_for(2.0e6);
+  reg_read(ADDR_FREE_PAGES, data);
+  if (data[15:8] != 8'd1)
+    fail($sformatf("members in phase: FREE_PAGES 0x%04x, though member 64 of group %0d is paged", data[15:0], G));
+  command(OP_REMOVE, 3, 0, H, 1, 1'b0, 0);
+  command(OP_ADD, 3, 0, H, 1, 1'b0, -1);
+  if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
+    fail($sformatf("members in phase: member 192 added to group %0d (CMD_STATUS 0x%08x) beside group %0d, though they need 13 + 108 pages",
+                   H, cmd_status, G));
+  disable_group(G);
 endtask

@@ -201,6 +201,8 @@ module ddc_top_tb;
   int j1_row [4];
   real lane_ppm [4];
   real lane_duty [4];
+  // delay of a lane clock behind the others, from a resync to the specified clocks
+  real lane_skew_ns [4];
   bit lane_run [4];
   int lane_count [4];
   int parity_inject [4];
@@ -426,6 +428,7 @@ module ddc_top_tb;
   real warm_next;
   real lane_next [4];
   bit lane_on [4];
+  bit lane_late [4];
 
   // Falling edges of the core and register clocks, signalled only while a
   // process waits for one. An @(negedge) on either clock would cost every
@@ -483,6 +486,7 @@ module ddc_top_tb;
     for (int i = 0; i < 4; i++) begin
       lane_next[i] = 1.0;
       lane_on[i] = 1'b0;
+      lane_late[i] = 1'b0;
     end
     forever begin
       next = core_next < reg_next ? core_next : reg_next;
@@ -490,7 +494,7 @@ module ddc_top_tb;
         if (warm_next < next) next = warm_next;
       end else begin
         for (int i = 0; i < 4; i++)
-          if (lane_on[i] && lane_next[i] < next) next = lane_next[i];
+          if ((lane_on[i] || (lane_late[i] && lane_run[i])) && lane_next[i] < next) next = lane_next[i];
       end
       // Edges that round to this time step start now rather than after a
       // wait that rounds to #0. After a #0 the simulator updates a clock
@@ -505,7 +509,8 @@ module ddc_top_tb;
         reg_next = start;
         warm_next = start;
         for (int i = 0; i < 4; i++) begin
-          lane_next[i] = start;
+          lane_late[i] = !warm_mode && lane_skew_ns[i] > 0.0;
+          lane_next[i] = lane_late[i] ? start + lane_skew_ns[i] : start;
           lane_on[i] = 1'b0;
         end
         continue;
@@ -537,6 +542,8 @@ module ddc_top_tb;
             lane_clk[i] = 1'b0;
             lane_on[i] = 1'b0;
           end else if (!lane_on[i]) begin
+            if (lane_late[i] && lane_next[i] > next + 0.0005) continue;
+            lane_late[i] = 1'b0;
             lane_on[i] = 1'b1;
             lane_clk[i] = 1'b1;
             lane_next[i] = next + lane_period_ns(i) * lane_duty[i];
@@ -2930,7 +2937,7 @@ module ddc_top_tb;
       "errors": return 9100.0;
       "mfi": return 5000.0;
       "stops": return 5000.0;
-      "admit": return 5000.0;
+      "admit": return 11000.0;
       "access": return 5000.0;
       default: return 1000.0;
     endcase
@@ -2961,6 +2968,7 @@ module ddc_top_tb;
       j1_row[i] = 0;
       lane_ppm[i] = 0.0;
       lane_duty[i] = 0.5;
+      lane_skew_ns[i] = 0.0;
       for (int s = 0; s < 63; s++) begin
         mfi_offset[i][s] = 0;
         pointer[i][s] = 0;

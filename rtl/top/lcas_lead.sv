@@ -82,7 +82,11 @@ module lcas_lead #(
   logic [1:0]  s1_type;
   logic [15:0] s1_time;
 
-  assign probe_ready = !mk_valid;
+  // A probe waits while a marker of its group is on its way to the
+  // reference write, so that it reads the reference that marker leaves.
+  logic probe_wait;
+
+  assign probe_ready = !mk_valid && !probe_wait;
 
   logic mk_enabled;
 
@@ -117,7 +121,7 @@ module lcas_lead #(
       s1_type <= mk_type;
       s1_time <= mk_time;
     end else begin
-      s1_valid <= probe_valid;
+      s1_valid <= probe_valid && !probe_wait;
       s1_counts <= 1'b0;
       s1_probe <= 1'b1;
       s1_bound <= probe_bound;
@@ -224,7 +228,28 @@ module lcas_lead #(
   logic [15:0]        s3_time;
   logic signed [20:0] s3_low;
   logic signed [20:0] s3_high;
-  logic signed [16:0] s3_time_diff;
+  logic signed [24:0] s3_offset;
+
+  assign probe_wait = (s1_valid && !s1_probe && s1_group == probe_group)
+                      || (s2_valid && !s2_probe && s2_group == probe_group)
+                      || (s3_valid && !s3_probe && s3_group == probe_group);
+
+  // A marker reads the reference three cycles before the reference is
+  // written, so up to three markers ahead of it may still move the
+  // reference. Each of them that does carries its lead over the reference
+  // before it, and the marker's own lead drops by the sum. Two are known
+  // here and the third in stage 4.
+  logic               s4_new_ref;
+  logic [5:0]         s4_group;
+  logic signed [24:0] s4_signed_lead;
+  logic               s5_new_ref;
+  logic [5:0]         s5_group;
+  logic signed [24:0] s5_signed_lead;
+  logic               moved_by_s4;
+  logic               moved_by_s5;
+
+  assign moved_by_s4 = s4_new_ref && s4_group == s2_group;
+  assign moved_by_s5 = s5_new_ref && s5_group == s2_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [12:0]       step;
@@ -246,7 +271,7 @@ module lcas_lead #(
       s3_time <= '0;
       s3_low <= '0;
       s3_high <= '0;
-      s3_time_diff <= '0;
+      s3_offset <= '0;
     end else begin
       if (s2_type == TYPE_VC12) begin
         step = step_vc12;
@@ -261,7 +286,7 @@ module lcas_lead #(
       s3_counts <= s2_counts;
       s3_probe <= s2_probe;
       s3_bound <= s2_bound;
-      s3_replace <= s2_replace;
+      s3_replace <= s2_replace && !moved_by_s4 && !moved_by_s5;
       s3_member <= s2_member;
       s3_group <= s2_group;
       s3_mfi <= s2_mfi;
@@ -269,7 +294,7 @@ module lcas_lead #(
       s3_time <= s2_time;
       s3_low <= 21'(s2_mfi_diff) * 21'(step_low);
       s3_high <= 21'(s2_mfi_diff) * 21'(step_high);
-      s3_time_diff <= s2_time_diff;
+      s3_offset <= 25'(s2_time_diff) - (moved_by_s4 ? s4_signed_lead : '0) - (moved_by_s5 ? s5_signed_lead : '0);
     end
   end
 
@@ -354,17 +379,20 @@ module lcas_lead #(
   logic               s4_behind;
   logic [1:0]         s4_type;
   logic [23:0]        s4_lead;
-  logic signed [24:0] s4_signed_lead;
-  logic               s4_new_ref;
   logic               s4_known;
   logic [7:0]         s4_member;
-  logic [5:0]         s4_group;
   logic [11:0]        s4_mfi;
   logic [15:0]        s4_time;
 
+  logic moved_by_s4_late;
+
+  assign moved_by_s4_late = s4_new_ref && s4_group == s3_group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     logic signed [24:0] lead;
+    logic               replace;
     lead = '0;
+    replace = 1'b0;
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_counts <= 1'b0;
@@ -381,21 +409,22 @@ module lcas_lead #(
       s4_mfi <= '0;
       s4_time <= '0;
     end else begin
-      lead = 25'(s3_low) + (25'(s3_high) <<< 7) + 25'(s3_time_diff);
+      lead = 25'(s3_low) + (25'(s3_high) <<< 7) + s3_offset - (moved_by_s4_late ? s4_signed_lead : '0);
+      replace = s3_replace && !moved_by_s4_late;
       s4_valid <= s3_valid;
       s4_counts <= s3_counts;
       s4_probe <= s3_probe;
       s4_bound <= s3_bound;
-      s4_behind <= !s3_replace && lead < 0;
+      s4_behind <= !replace && lead < 0;
       s4_type <= s3_type;
       s4_signed_lead <= lead;
-      if (s3_replace || lead < 0) begin
+      if (replace || lead < 0) begin
         s4_lead <= '0;
       end else begin
         s4_lead <= lead[23:0];
       end
-      s4_new_ref <= s3_valid && !s3_probe && (s3_replace || lead < 0);
-      s4_known <= !s3_replace;
+      s4_new_ref <= s3_valid && !s3_probe && (replace || lead < 0);
+      s4_known <= !replace;
       s4_member <= s3_member;
       s4_group <= s3_group;
       s4_mfi <= s3_mfi;
@@ -483,7 +512,6 @@ module lcas_lead #(
   logic        s5_far;
   logic        s5_known;
   logic [7:0]  s5_member;
-  logic [5:0]  s5_group;
   logic [1:0]  s5_type;
   logic [23:0] s5_lead;
   logic        stat_held;
@@ -514,6 +542,8 @@ module lcas_lead #(
       s5_known <= 1'b0;
       s5_member <= '0;
       s5_group <= '0;
+      s5_new_ref <= 1'b0;
+      s5_signed_lead <= '0;
       s5_type <= '0;
       s5_lead <= '0;
       stat_held <= 1'b0;
@@ -540,6 +570,8 @@ module lcas_lead #(
       s5_known <= s4_known;
       s5_member <= s4_member;
       s5_group <= s4_group;
+      s5_new_ref <= s4_new_ref;
+      s5_signed_lead <= s4_signed_lead;
       s5_type <= s4_type;
       if (!lagging) begin
         s5_lead <= s4_lead;
