@@ -297,9 +297,10 @@ reached that boundary waits until the pending set has applied and then gets a
 boundary of its own, and reason 1 is given only when the lane has passed the
 add's boundary by the time the member is armed. Busy drops when the command is
 scheduled, with the boundary in [19:8], and done is set when it applies.
-Commands for one boundary apply together. A set still pending when its group
-stops running (disabled, or loss of alignment) applies at once. Refusal
-reasons:
+Commands for one boundary apply together. An add counts against the pool
+from the moment it is accepted, so a later add for the same boundary is
+checked with it. A set still pending when its group stops running (disabled,
+or loss of alignment) applies at once. Refusal reasons:
 
 ===== =======================================================================
 Code  Reason
@@ -323,10 +324,10 @@ applies before it restarts.
 
 A write that sets GROUP_CTRL[0] of a disabled group is acknowledged
 2 x ``NUM_GROUPS`` + 3 core cycles (0.34 us at 16 groups) later than other
-writes. It takes effect only if the group's need and the needs of the enabled
-groups together are at most 112 pages (Specification, Capacity and
-admission). Otherwise GROUP_CTRL[0] reads 0 and GROUP_STATUS shows the group
-idle. No interrupt or status bit reports a refused enable, so the host reads
+writes. It takes effect only if the group's need, the needs of the enabled
+groups and those of accepted adds not yet applied are together at most 112
+pages (Specification, Capacity and admission). Otherwise GROUP_CTRL[0] reads
+0 and GROUP_STATUS shows the group idle. No interrupt or status bit reports a refused enable, so the host reads
 GROUP_CTRL back.
 
 Concurrent accesses

@@ -653,7 +653,8 @@ disabled:
                  = 0                               otherwise
 
 and refuses an add (reason 2) when the sum, the new member included, exceeds
-112. A listing counts in admission at once, so that the next add sees it.
+112. An accepted add counts in admission at once, also while it waits for
+its boundary, so that the next add sees it.
 ``FREE_PAGES[15:8]`` shows the reserve, the number of paged members of the
 enabled groups, counted from their markers over windows of 500 us. It is a
 status figure and takes no part in admission, so a member that is listed or
@@ -760,10 +761,15 @@ Each group totals the needs of its members over windows of 4096 steps
 (632 us), longer than a VC-12 multiframe. A member counts once in a window,
 with its measured need at its first marker, or with the need it was admitted
 with when it is listed in that window. Its listing also adds that need to the
-group's last total, which admission reads, so the next add sees it at once. The last totals of the
-enabled groups are summed one group per cycle, and the total of the group of
-the add is added when that group is disabled. A removed member still counts
-until the window after next, which errs towards refusal.
+group's last total, which admission reads. Between its acceptance and its
+listing the need is held apart from the groups' totals, and the held needs
+count with the enabled groups in every add and enable. An add that is refused
+after its acceptance, or checked again from the start because another set
+had to apply first, gives its need back. The held needs and the last totals
+of the enabled groups are summed one group per cycle, and the total of the
+group of the add is added when that group is disabled. An add counts for one
+cycle both as held and as listed, and a removed member still counts until the
+window after next, both of which err towards refusal.
 
 An add to a disabled group is checked first with an upper bound on its lead,
 so that it does not wait for a marker. The bound comes from the MFI that the

@@ -8,6 +8,7 @@ task automatic test_admit();
   localparam int G = 3;
   localparam int H = 4;
   logic [31:0] data;
+  real start;
   for (int i = 0; i < 4; i++) begin
     lane_vc4[i] = 1'b0;
     lane_tu12[i] = 3'b000;
@@ -19,7 +20,9 @@ task automatic test_admit();
   mfi_offset[2][0] = 100;
   mfi_offset[3][0] = 108;
   mfi_offset[3][21] = 268;
-  mfi_offset[1][42] = 374;
+  mfi_offset[0][42] = 339;
+  mfi_offset[1][42] = 413;
+  mfi_offset[2][42] = 339;
   bring_up();
   lock_members('{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3}, '{0, 0, 0, 0, 21, 21, 21, 21, 42, 42, 42, 42}, 50);
 
@@ -45,8 +48,25 @@ task automatic test_admit();
   wait_done(2.0e6);
   run_for(50000.0);
   expect_group(K, 4, 0, 0);
+
+  // Two adds for one boundary. Members 42 and 170 lead group 1 by 39
+  // frames (4.9 ms) and need 59 pages each, so the second must see the
+  // first, which is still pending, and be refused.
+  command(OP_ADD, 0, 42, K, 5, 1'b1, 0);
+  command(OP_ADD, 2, 42, K, 6, 1'b1, -1);
+  if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
+    fail($sformatf("adds for one boundary: member 170 not refused for the pool (CMD_STATUS 0x%08x), though it and pending member 42 need 59 + 59 pages",
+                   cmd_status));
+  start = $realtime;
+  do begin
+    run_for(20000.0);
+    reg_read(ADDR_GROUP_STATUS + 12'(K), data);
+  end while (data[15:8] != 8'd5 && $realtime - start < 8.0e6);
+  run_for(50000.0);
+  expect_group(K, 5, 0, 0);
   flow_watch(K, 1'b0);
   disable_group(K);
+  command(OP_REMOVE, 0, 42, K, 5, 1'b0, 0);
 
   // Lead beyond the release limit. Member 106 leads member 42 by 74 frames,
   // 59,940 steps and 111 pages, which the pool holds. The group would wait

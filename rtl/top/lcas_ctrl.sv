@@ -507,6 +507,9 @@ module lcas_ctrl #(
   logic [7:0]  commit_member;
   logic [5:0]  commit_group;
   logic [6:0]  commit_need;
+  logic        drop_valid;
+  logic [6:0]  drop_need;
+  logic        cmd_taken;
   logic        clear_valid;
   logic [5:0]  clear_group;
 
@@ -540,6 +543,8 @@ module lcas_ctrl #(
     .commit_member (commit_member),
     .commit_group  (commit_group),
     .commit_need   (commit_need),
+    .drop_valid    (drop_valid),
+    .drop_need     (drop_need),
     .clear_valid   (clear_valid),
     .clear_group   (clear_group),
     .enable_group  (enable_index),
@@ -802,6 +807,9 @@ module lcas_ctrl #(
       commit_member <= '0;
       commit_group <= '0;
       commit_need <= '0;
+      drop_valid <= 1'b0;
+      drop_need <= '0;
+      cmd_taken <= 1'b0;
       clear_valid <= 1'b0;
       clear_group <= '0;
       edit_index <= '0;
@@ -890,6 +898,7 @@ module lcas_ctrl #(
       clear_valid <= 1'b0;
       commit_valid <= 1'b0;
       probe_taken <= 1'b0;
+      drop_valid <= 1'b0;
 
       case (state)
         C_IDLE: begin
@@ -932,6 +941,7 @@ module lcas_ctrl #(
 
         // checks that need nothing but the registers
         C_BEGIN: begin
+          drop_taken();
           cmd_vc12 <= type_of_cmd == TYPE_VC12;
           newest <= query_mfi;
           walk_member <= head_of_cmd;
@@ -1063,6 +1073,7 @@ module lcas_ctrl #(
             end else begin
               cmd_need <= probe_need;
               probe_taken <= 1'b1;
+              cmd_taken <= 1'b1;
               state <= C_WALK;
             end
           end
@@ -1081,6 +1092,7 @@ module lcas_ctrl #(
             end else begin
               cmd_need <= probe_need;
               probe_taken <= 1'b1;
+              cmd_taken <= 1'b1;
               // newest so far: the new member's marker and the round position
               if (state_of_cmd == GROUP_RUNNING && mfi_newer(probe_mfi, newest, cmd_vc12)) begin
                 newest <= cmd_vc12 ? {2'b00, probe_mfi[9:0]} : probe_mfi;
@@ -1218,6 +1230,7 @@ module lcas_ctrl #(
           pend_add[edit_index] <= cmd_operation == 2'd1;
           pend_sequence[edit_index] <= cmd_sequence;
           pend_need[edit_index] <= cmd_need;
+          cmd_taken <= 1'b0;
           pend_group <= cmd_group;
           pend_boundary <= boundary;
           if (cmd_operation == 2'd1) begin
@@ -1313,6 +1326,9 @@ module lcas_ctrl #(
           commit_member <= edit_member;
           commit_group <= edit_group;
           commit_need <= applying && pend_any ? pend_need[edit_index] : cmd_need;
+          if (!(applying && pend_any)) begin
+            cmd_taken <= 1'b0;
+          end
           if (count_of_edit == 7'd0) begin
             set_type(edit_group, applying && pend_any ? pend_type : probe_type);
           end
@@ -1439,7 +1455,16 @@ module lcas_ctrl #(
     end
   endfunction
 
+  // An add taken for admission and then refused or checked again gives back
+  // its need.
+  task automatic drop_taken();
+    drop_valid <= cmd_taken;
+    drop_need <= cmd_need;
+    cmd_taken <= 1'b0;
+  endtask
+
   task automatic refuse(input logic [3:0] reason);
+    drop_taken();
     cmd_refused <= 1'b1;
     cmd_reason <= reason;
     cmd_busy <= 1'b0;

@@ -40,6 +40,10 @@ module lcas_lead #(
   input  logic [5:0]            commit_group,
   input  logic [6:0]            commit_need,
 
+  // a taken add that was not listed
+  input  logic                  drop_valid,
+  input  logic [6:0]            drop_need,
+
   // a member left the group
   input  logic                  clear_valid,
   input  logic [5:0]            clear_group,
@@ -904,6 +908,23 @@ module lcas_lead #(
     end
   end
 
+  // Needs of the adds that are taken and not yet listed. A listing leaves
+  // here a cycle after its need enters its group's figures, and a taken add
+  // that is never listed is dropped.
+  logic [9:0] held_need;
+  logic       listed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_need <= '0;
+      listed <= 1'b0;
+    end else begin
+      listed <= commit_apply;
+      held_need <= held_need + (probe_taken ? 10'(probe_need) : 10'd0)
+                   - (listed ? 10'(pending_need) : 10'd0) - (drop_valid ? 10'(drop_need) : 10'd0);
+    end
+  end
+
   // Largest leads, in the same turns, and an add's lead when none of them
   // takes the cycle. The group's figures are read once and compared once,
   // and only the group in turn is written.
@@ -976,7 +997,8 @@ module lcas_lead #(
     end
   end
 
-  // The enabled groups' total is summed one group per cycle.
+  // The enabled groups' total is summed one group per cycle, on top of the
+  // needs held for adds.
   logic [5:0]  scan_group;
   logic [12:0] scan_sum;
   logic [12:0] scan_need;
@@ -1022,7 +1044,7 @@ module lcas_lead #(
       end
       if (scan_group == 6'(NUM_GROUPS - 1)) begin
         scan_group <= '0;
-        scan_sum <= '0;
+        scan_sum <= 13'(held_need);
         enabled_need <= next[12:0];
       end else begin
         scan_group <= scan_group + 6'd1;
