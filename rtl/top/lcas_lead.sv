@@ -669,10 +669,11 @@ module lcas_lead #(
     end
   end
 
-  // stage 7: ceiling and the wrap reserve
-  logic        s7_valid;
-  logic        s7_counts;
-  logic        s7_probe;
+  // stage 7: ceiling and the wrap reserve. The kinds of entry are decoded a
+  // stage early, because they enable the loads of the figures below.
+  logic        s7_marker;
+  logic        s7_report;
+  logic        s7_tally;
   logic        s7_lagging;
   logic        s7_far;
   logic        s7_known;
@@ -685,9 +686,9 @@ module lcas_lead #(
     logic [9:0] pages;
     pages = '0;
     if (!rst_n) begin
-      s7_valid <= 1'b0;
-      s7_counts <= 1'b0;
-      s7_probe <= 1'b0;
+      s7_marker <= 1'b0;
+      s7_report <= 1'b0;
+      s7_tally <= 1'b0;
       s7_lagging <= 1'b0;
       s7_far <= 1'b0;
       s7_known <= 1'b0;
@@ -703,9 +704,9 @@ module lcas_lead #(
       end else begin
         pages = 10'((s6_product + 25'h003FFF) >> 14);
       end
-      s7_valid <= s6_valid;
-      s7_counts <= s6_counts;
-      s7_probe <= s6_probe;
+      s7_marker <= s6_valid && !s6_probe;
+      s7_report <= s6_valid && s6_probe;
+      s7_tally <= s6_valid && !s6_probe && s6_counts && s6_paged;
       s7_lagging <= s6_lagging;
       s7_far <= s6_far;
       s7_known <= s6_known;
@@ -747,8 +748,8 @@ module lcas_lead #(
       end else begin
         growth = members_need[6:0];
       end
-      probe_done <= s7_valid && s7_probe;
-      if (s7_valid && s7_probe) begin
+      probe_done <= s7_report;
+      if (s7_report) begin
         if (s7_far) begin
           probe_need <= 7'd127;
         end else if (s7_lagging) begin
@@ -781,8 +782,8 @@ module lcas_lead #(
       total_paged <= '0;
     end else begin
       paged_next = paged_sum;
-      if (s7_valid && !s7_probe && s7_counts) begin
-        paged_next = paged_sum + 9'(s7_need != '0);
+      if (s7_tally) begin
+        paged_next = paged_sum + 9'd1;
         if (paged_next < paged_sum) begin
           paged_next = 9'h1FF;
         end
@@ -825,7 +826,7 @@ module lcas_lead #(
 
   // The counted bit is looked up a stage early. A window end or a listing
   // in that cycle is forwarded.
-  assign count_marker = s7_valid && !s7_probe && !seen;
+  assign count_marker = s7_marker && !seen;
   assign window_clear = window_due && !count_marker;
   assign commit_apply = commit_pending && !commit_valid && !window_due && !count_marker;
 
@@ -978,20 +979,16 @@ module lcas_lead #(
       group_ring_lead <= group_ring_lead_sum;
       group_ring_lead_sum <= '0;
     end else if (count_marker || stat_pending) begin
+      // The group in turn is written with the larger figure, so that the
+      // compare stays out of the load enable.
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (update_group == 6'(g)) begin
-          if (raise_lead && !count_marker) begin
-            group_lead[g] <= update_lead;
+          if (!count_marker) begin
+            group_lead[g] <= raise_lead ? update_lead : held_lead;
+            group_ring_lead[g] <= raise_ring ? update_ring : held_ring;
           end
-          if (raise_lead_sum) begin
-            group_lead_sum[g] <= update_lead;
-          end
-          if (raise_ring && !count_marker) begin
-            group_ring_lead[g] <= update_ring;
-          end
-          if (raise_ring_sum) begin
-            group_ring_lead_sum[g] <= update_ring;
-          end
+          group_lead_sum[g] <= raise_lead_sum ? update_lead : held_lead_sum;
+          group_ring_lead_sum[g] <= raise_ring_sum ? update_ring : held_ring_sum;
         end
       end
     end
