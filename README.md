@@ -69,7 +69,7 @@ Open, each in `signoff/pending`:
 - Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 98 of the control draw, and in the partition 27 and 32 and control 91. Each was analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/bench-10 for top 98, runs/signoff-lane-15 for the partition's, runs/route-16 for the top's others). Partition mutants 2 and 17 got checks at 6c08a8c that have not been through a partition sign-off run yet. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
-- Adds posted for the same boundary are each checked by admission without the others' needs, since an add counts once it is listed at its boundary. An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
+- An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
 - Run admit's add 13 steps behind its group fits under either of admission's charges, so a fault in the ring-lead figure would not be caught.
 - A removed member's lane stays in its group's lane set until the group's next round, so with `dfr_ready` low right after a remove a reset of that lane still makes the group lose alignment.
 - With two pages free, the remove of a member at a boundary from a four-member VC-3 group running in its rings exhausted the pool during the LCAS hold, and that group lost alignment (seen while run stops was written, not mended).
