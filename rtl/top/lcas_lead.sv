@@ -40,6 +40,10 @@ module lcas_lead #(
   input  logic [5:0]            commit_group,
   input  logic [6:0]            commit_need,
 
+  // a taken add that was not listed
+  input  logic                  drop_valid,
+  input  logic [6:0]            drop_need,
+
   // a member left the group
   input  logic                  clear_valid,
   input  logic [5:0]            clear_group,
@@ -82,7 +86,11 @@ module lcas_lead #(
   logic [1:0]  s1_type;
   logic [15:0] s1_time;
 
-  assign probe_ready = !mk_valid;
+  // A probe waits while a marker of its group is on its way to the
+  // reference write, so that it reads the reference that marker leaves.
+  logic probe_wait;
+
+  assign probe_ready = !mk_valid && !probe_wait;
 
   logic mk_enabled;
 
@@ -117,7 +125,7 @@ module lcas_lead #(
       s1_type <= mk_type;
       s1_time <= mk_time;
     end else begin
-      s1_valid <= probe_valid;
+      s1_valid <= probe_valid && !probe_wait;
       s1_counts <= 1'b0;
       s1_probe <= 1'b1;
       s1_bound <= probe_bound;
@@ -224,7 +232,28 @@ module lcas_lead #(
   logic [15:0]        s3_time;
   logic signed [20:0] s3_low;
   logic signed [20:0] s3_high;
-  logic signed [16:0] s3_time_diff;
+  logic signed [24:0] s3_offset;
+
+  assign probe_wait = (s1_valid && !s1_probe && s1_group == probe_group)
+                      || (s2_valid && !s2_probe && s2_group == probe_group)
+                      || (s3_valid && !s3_probe && s3_group == probe_group);
+
+  // A marker reads the reference three cycles before the reference is
+  // written, so up to three markers ahead of it may still move the
+  // reference. Each of them that does carries its lead over the reference
+  // before it, and the marker's own lead drops by the sum. Two are known
+  // here and the third in stage 4.
+  logic               s4_new_ref;
+  logic [5:0]         s4_group;
+  logic signed [24:0] s4_signed_lead;
+  logic               s5_new_ref;
+  logic [5:0]         s5_group;
+  logic signed [24:0] s5_signed_lead;
+  logic               moved_by_s4;
+  logic               moved_by_s5;
+
+  assign moved_by_s4 = s4_new_ref && s4_group == s2_group;
+  assign moved_by_s5 = s5_new_ref && s5_group == s2_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [12:0]       step;
@@ -246,7 +275,7 @@ module lcas_lead #(
       s3_time <= '0;
       s3_low <= '0;
       s3_high <= '0;
-      s3_time_diff <= '0;
+      s3_offset <= '0;
     end else begin
       if (s2_type == TYPE_VC12) begin
         step = step_vc12;
@@ -261,7 +290,7 @@ module lcas_lead #(
       s3_counts <= s2_counts;
       s3_probe <= s2_probe;
       s3_bound <= s2_bound;
-      s3_replace <= s2_replace;
+      s3_replace <= s2_replace && !moved_by_s4 && !moved_by_s5;
       s3_member <= s2_member;
       s3_group <= s2_group;
       s3_mfi <= s2_mfi;
@@ -269,7 +298,7 @@ module lcas_lead #(
       s3_time <= s2_time;
       s3_low <= 21'(s2_mfi_diff) * 21'(step_low);
       s3_high <= 21'(s2_mfi_diff) * 21'(step_high);
-      s3_time_diff <= s2_time_diff;
+      s3_offset <= 25'(s2_time_diff) - (moved_by_s4 ? s4_signed_lead : '0) - (moved_by_s5 ? s5_signed_lead : '0);
     end
   end
 
@@ -354,17 +383,20 @@ module lcas_lead #(
   logic               s4_behind;
   logic [1:0]         s4_type;
   logic [23:0]        s4_lead;
-  logic signed [24:0] s4_signed_lead;
-  logic               s4_new_ref;
   logic               s4_known;
   logic [7:0]         s4_member;
-  logic [5:0]         s4_group;
   logic [11:0]        s4_mfi;
   logic [15:0]        s4_time;
 
+  logic moved_by_s4_late;
+
+  assign moved_by_s4_late = s4_new_ref && s4_group == s3_group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     logic signed [24:0] lead;
+    logic               replace;
     lead = '0;
+    replace = 1'b0;
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_counts <= 1'b0;
@@ -381,21 +413,22 @@ module lcas_lead #(
       s4_mfi <= '0;
       s4_time <= '0;
     end else begin
-      lead = 25'(s3_low) + (25'(s3_high) <<< 7) + 25'(s3_time_diff);
+      lead = 25'(s3_low) + (25'(s3_high) <<< 7) + s3_offset - (moved_by_s4_late ? s4_signed_lead : '0);
+      replace = s3_replace && !moved_by_s4_late;
       s4_valid <= s3_valid;
       s4_counts <= s3_counts;
       s4_probe <= s3_probe;
       s4_bound <= s3_bound;
-      s4_behind <= !s3_replace && lead < 0;
+      s4_behind <= !replace && lead < 0;
       s4_type <= s3_type;
       s4_signed_lead <= lead;
-      if (s3_replace || lead < 0) begin
+      if (replace || lead < 0) begin
         s4_lead <= '0;
       end else begin
         s4_lead <= lead[23:0];
       end
-      s4_new_ref <= s3_valid && !s3_probe && (s3_replace || lead < 0);
-      s4_known <= !s3_replace;
+      s4_new_ref <= s3_valid && !s3_probe && (replace || lead < 0);
+      s4_known <= !replace;
       s4_member <= s3_member;
       s4_group <= s3_group;
       s4_mfi <= s3_mfi;
@@ -483,7 +516,6 @@ module lcas_lead #(
   logic        s5_far;
   logic        s5_known;
   logic [7:0]  s5_member;
-  logic [5:0]  s5_group;
   logic [1:0]  s5_type;
   logic [23:0] s5_lead;
   logic        stat_held;
@@ -514,6 +546,8 @@ module lcas_lead #(
       s5_known <= 1'b0;
       s5_member <= '0;
       s5_group <= '0;
+      s5_new_ref <= 1'b0;
+      s5_signed_lead <= '0;
       s5_type <= '0;
       s5_lead <= '0;
       stat_held <= 1'b0;
@@ -540,6 +574,8 @@ module lcas_lead #(
       s5_known <= s4_known;
       s5_member <= s4_member;
       s5_group <= s4_group;
+      s5_new_ref <= s4_new_ref;
+      s5_signed_lead <= s4_signed_lead;
       s5_type <= s4_type;
       if (!lagging) begin
         s5_lead <= s4_lead;
@@ -633,10 +669,11 @@ module lcas_lead #(
     end
   end
 
-  // stage 7: ceiling and the wrap reserve
-  logic        s7_valid;
-  logic        s7_counts;
-  logic        s7_probe;
+  // stage 7: ceiling and the wrap reserve. The kinds of entry are decoded a
+  // stage early, because they enable the loads of the figures below.
+  logic        s7_marker;
+  logic        s7_report;
+  logic        s7_tally;
   logic        s7_lagging;
   logic        s7_far;
   logic        s7_known;
@@ -649,9 +686,9 @@ module lcas_lead #(
     logic [9:0] pages;
     pages = '0;
     if (!rst_n) begin
-      s7_valid <= 1'b0;
-      s7_counts <= 1'b0;
-      s7_probe <= 1'b0;
+      s7_marker <= 1'b0;
+      s7_report <= 1'b0;
+      s7_tally <= 1'b0;
       s7_lagging <= 1'b0;
       s7_far <= 1'b0;
       s7_known <= 1'b0;
@@ -667,9 +704,9 @@ module lcas_lead #(
       end else begin
         pages = 10'((s6_product + 25'h003FFF) >> 14);
       end
-      s7_valid <= s6_valid;
-      s7_counts <= s6_counts;
-      s7_probe <= s6_probe;
+      s7_marker <= s6_valid && !s6_probe;
+      s7_report <= s6_valid && s6_probe;
+      s7_tally <= s6_valid && !s6_probe && s6_counts && s6_paged;
       s7_lagging <= s6_lagging;
       s7_far <= s6_far;
       s7_known <= s6_known;
@@ -711,8 +748,8 @@ module lcas_lead #(
       end else begin
         growth = members_need[6:0];
       end
-      probe_done <= s7_valid && s7_probe;
-      if (s7_valid && s7_probe) begin
+      probe_done <= s7_report;
+      if (s7_report) begin
         if (s7_far) begin
           probe_need <= 7'd127;
         end else if (s7_lagging) begin
@@ -745,8 +782,8 @@ module lcas_lead #(
       total_paged <= '0;
     end else begin
       paged_next = paged_sum;
-      if (s7_valid && !s7_probe && s7_counts) begin
-        paged_next = paged_sum + 9'(s7_need != '0);
+      if (s7_tally) begin
+        paged_next = paged_sum + 9'd1;
         if (paged_next < paged_sum) begin
           paged_next = 9'h1FF;
         end
@@ -789,7 +826,7 @@ module lcas_lead #(
 
   // The counted bit is looked up a stage early. A window end or a listing
   // in that cycle is forwarded.
-  assign count_marker = s7_valid && !s7_probe && !seen;
+  assign count_marker = s7_marker && !seen;
   assign window_clear = window_due && !count_marker;
   assign commit_apply = commit_pending && !commit_valid && !window_due && !count_marker;
 
@@ -872,6 +909,23 @@ module lcas_lead #(
     end
   end
 
+  // Needs of the adds that are taken and not yet listed. A listing leaves
+  // here a cycle after its need enters its group's figures, and a taken add
+  // that is never listed is dropped.
+  logic [9:0] held_need;
+  logic       listed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_need <= '0;
+      listed <= 1'b0;
+    end else begin
+      listed <= commit_apply;
+      held_need <= held_need + (probe_taken ? 10'(probe_need) : 10'd0)
+                   - (listed ? 10'(pending_need) : 10'd0) - (drop_valid ? 10'(drop_need) : 10'd0);
+    end
+  end
+
   // Largest leads, in the same turns, and an add's lead when none of them
   // takes the cycle. The group's figures are read once and compared once,
   // and only the group in turn is written.
@@ -925,26 +979,23 @@ module lcas_lead #(
       group_ring_lead <= group_ring_lead_sum;
       group_ring_lead_sum <= '0;
     end else if (count_marker || stat_pending) begin
+      // The group in turn is written with the larger figure, so that the
+      // compare stays out of the load enable.
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (update_group == 6'(g)) begin
-          if (raise_lead && !count_marker) begin
-            group_lead[g] <= update_lead;
+          if (!count_marker) begin
+            group_lead[g] <= raise_lead ? update_lead : held_lead;
+            group_ring_lead[g] <= raise_ring ? update_ring : held_ring;
           end
-          if (raise_lead_sum) begin
-            group_lead_sum[g] <= update_lead;
-          end
-          if (raise_ring && !count_marker) begin
-            group_ring_lead[g] <= update_ring;
-          end
-          if (raise_ring_sum) begin
-            group_ring_lead_sum[g] <= update_ring;
-          end
+          group_lead_sum[g] <= raise_lead_sum ? update_lead : held_lead_sum;
+          group_ring_lead_sum[g] <= raise_ring_sum ? update_ring : held_ring_sum;
         end
       end
     end
   end
 
-  // The enabled groups' total is summed one group per cycle.
+  // The enabled groups' total is summed one group per cycle, on top of the
+  // needs held for adds.
   logic [5:0]  scan_group;
   logic [12:0] scan_sum;
   logic [12:0] scan_need;
@@ -990,7 +1041,7 @@ module lcas_lead #(
       end
       if (scan_group == 6'(NUM_GROUPS - 1)) begin
         scan_group <= '0;
-        scan_sum <= '0;
+        scan_sum <= 13'(held_need);
         enabled_need <= next[12:0];
       end else begin
         scan_group <= scan_group + 6'd1;
