@@ -41,4 +41,60 @@ if {$regions == 0} {
     error "fence: no region in the floorplan"
 }
 
+# Bank cells at their pins
+# Scaled into a pin channel, a bank's registers and read gates keep the
+# arrangement that the placer gave them away from the bank, up to 400 um
+# from their pins. Each cell that meets a bank pin, or shares a two- or
+# three-pin net with such a cell, is put at that pin's x on the bank's side
+# of the channel instead.
+proc bank_pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 3} continue
+        lappend nets $net
+    }
+    return $nets
+}
+set pinned 0
+foreach region [$block getRegions] {
+    if {![string match pool_pair* [$region getName]]} continue
+    set box [lindex [$region getBoundaries] 0]
+    set targets {}
+    foreach inst [$region getRegionInsts] {
+        foreach net [bank_pin_nets $inst] {
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {![[$other getMaster] isBlock]} continue
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                if {$pin_y < [$box yMin]} {
+                    dict set targets $inst [list $pin_x [$box yMin]]
+                } else {
+                    dict set targets $inst [list $pin_x [expr {[$box yMax] - 3780}]]
+                }
+            }
+        }
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        foreach inst [$region getRegionInsts] {
+            if {[dict exists $targets $inst]} continue
+            foreach net [bank_pin_nets $inst] {
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {$other ne $inst && [dict exists $targets $other]} {
+                        dict set targets $inst [dict get $targets $other]
+                    }
+                }
+            }
+        }
+    }
+    dict for {inst target} $targets {
+        lassign $target x y
+        set x [expr {max([$box xMin], min($x, [$box xMax] - [[$inst getMaster] getWidth]))}]
+        $inst setLocation $x $y
+        incr pinned
+    }
+}
+puts "fence: $pinned bank cells put at their pins"
+
 write_db $out/global_place.odb

@@ -226,6 +226,70 @@ if {$front_cells == 0} {
 }
 puts [format "floorplan: %d register front end cells fenced at x %.2f to %.2f, y %.2f to %.2f um" $front_cells {*}[lmap {i} {0 2 1 3} {lindex $front_box $i}]]
 
+# Bank cells in their pin channels
+# The input and read capture registers of each bank are fenced into its
+# pair's pin channel. Left to the placer, the capture registers of banks 4
+# to 7 stood a mean 364 to 735 um from their A_DOUT pins, drawn towards the
+# round data OR, and the long A_DOUT wires broke the SRAM's load limit and
+# the read's setup (route-16).
+set pool_cells 0
+foreach {lower upper} $banks pair {0 1 2 3} {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    set halo_dbu [expr {round($halo * $dbu)}]
+    set channel_box [list [$lower_box xMin] [expr {[$lower_box yMax] + $halo_dbu}] \
+        [$lower_box xMax] [expr {[$upper_box yMin] - $halo_dbu}]]
+    set pair_region [odb::dbRegion_create $block pool_pair$pair]
+    odb::dbBox_create $pair_region {*}$channel_box
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[string match u_pool[expr {2 * $pair}].* $name] || [string match u_pool[expr {2 * $pair + 1}].* $name]} {
+            $pair_region addInst $inst
+            incr pool_cells
+        }
+    }
+
+    # The read path's gates between A_DOUT and the capture register carry no
+    # instance name of the bank, so they join the fence too: each A_DOUT
+    # load, and from it each cell that is the single load of the one before.
+    foreach bank [list $lower $upper] {
+        foreach iterm [$bank getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set path {}
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    lappend path [$load getInst]
+                }
+            }
+            while {[llength $path] > 0} {
+                set path [lassign $path inst]
+                if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
+                $pair_region addInst $inst
+                incr pool_cells
+                foreach output [$inst getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    set loads {}
+                    foreach load [[$output getNet] getITerms] {
+                        if {$load ne $output} {
+                            lappend loads [$load getInst]
+                        }
+                    }
+                    if {[llength $loads] == 1} {
+                        lappend path [lindex $loads 0]
+                    }
+                }
+            }
+        }
+    }
+}
+if {$pool_cells == 0} {
+    error "floorplan: no pool bank cells for the pin channels"
+}
+puts "floorplan: $pool_cells pool bank cells fenced into the pin channels"
+
 # Rows under the keep-out
 # The global placer does not honour the keep-out's placement blockage, so
 # the rows that reach into it are cut back to its halo.
