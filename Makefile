@@ -255,19 +255,19 @@ $(TOP)/reroute.odb: $(TOP)/reroute.stamp
 	$(call run_stage,reroute,env $(TOP_ENV) $(OPENROAD) flow/reroute.tcl)
 	@grep "DRC markers" $(TOP)/reroute.log
 
-# The pool's read capture registers go to their banks' pin channels.
-$(TOP)/capture.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/capture.tcl flow/clock_pull.tcl sdc/ddc_top.sdc FORCE
-	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+# Nets left with markers are routed again with their neighbours.
+$(TOP)/clear.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/clear.tcl FORCE
+	$(call update_stamp,ddc_top)
 
-$(TOP)/capture.odb: $(TOP)/capture.stamp
-	$(call run_stage,capture,env $(TOP_ENV) SDC=sdc/ddc_top.sdc CAPTURE_FROM=reroute $(OPENROAD) flow/capture.tcl)
-	@grep "capture:" $(TOP)/capture.log
+$(TOP)/clear.odb: $(TOP)/clear.stamp
+	$(call run_stage,clear,env $(TOP_ENV) $(OPENROAD) flow/clear.tcl)
+	@grep "clear:" $(TOP)/clear.log
 
-$(TOP)/final.stamp: $(TOP)/capture.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+$(TOP)/final.stamp: $(TOP)/clear.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=capture CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=clear CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt

@@ -71,8 +71,10 @@ Open, each in `signoff/pending`:
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
 - Run admit's add 13 steps behind its group fits under either of admission's charges, so a fault in the ring-lead figure would not be caught.
+- The LCAS hold is short only when the command engine is free as the rounds reach the boundary. If it is still busy with another command of the same group (a list walk, with a `MEMBER_STATE` read of up to 13.9 us a member, or an add's lane arm and its read back), the hold lasts until that work ends, longer than a ring's four words, and members in their rings can take pages that admission did not count (found by reading the RTL, not tested).
+- Just after a group's reference is cleared, a lead forwarded between markers in flight is taken against the old stored reference. The two cancel unless that reference is very old, and then one marker can get a wrong lead for one window (found by reading the RTL, not tested).
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
-- After a pool exhaustion at full VC-12 load the four groups come back one after another, the last 4.27 ms after the stall (Specification, Back-pressure).
+- After a pool exhaustion at full VC-12 load the four groups come back one after another, 1 to 1.5 ms apart, and the last takes about 5 ms (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
 - Route-16's top GDS holds a short that sign-off does not see: six router markers on `net22001` (pool 6's write data bit 27), whose wire runs on Metal4 across bank 6 on the SRAM's upright VSS pin. Sign-off's drc and lvs read the kit's SRAMs as black boxes and pass. Routing the net again, also with Metal4 over the SRAMs taken out of the global router's capacity, gave the same shorts (runs/route-16).
 - Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3), and the placer takes the capture registers of banks 4 to 7 hundreds of microns from their pins. In route-16 bank 6's clock came 0.84 ns after its registers'. `flow/capture.tcl` can move the registers to their pins, but with the moves on the detailed route stood at 813 markers after seven iterations, so they are off; sign-off's setup check on the read paths is the only guard.
