@@ -648,3 +648,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - drc, lvs and routing pass; the router's six shorts over bank 6 are not seen
      - 128,895 cells; 87.56 mW at typ; mutants 26 of 30 and 19 of 20
+   * - :doc:`bench-11`
+     - b9f66ae
+     - ddc_top
+     - VC-12 signal label, adds for one boundary, markers in phase, the LCAS hold and the lane set mended, each check failing before its mend and passing after
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - eleven runs in 151 s of one core
