@@ -355,8 +355,20 @@ module lcas_ctrl #(
     end
   end
 
-  ereg_addr_held : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The check starts once the reset has acted, since a simulation of a
+  // netlist may start the request and address registers at random.
+  bit f_reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_reset_seen <= 1'b1;
+    end
+  end
+
+  ereg_addr_held : assert property (@(posedge clk) disable iff (!rst_n || !f_reset_seen)
                                     ereg_req |-> $stable(ereg_addr) && $stable(ereg_wr));
+`endif
 
   // GROUP_CTRL and GROUP_STATUS words of the addressed group, as the OR of
   // the groups under the one-hot decode
