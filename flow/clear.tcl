@@ -27,7 +27,10 @@ proc read_markers {path} {
     foreach line [split [read $report] "\n"] {
         if {[regexp {^\s*srcs:} $line]} {
             foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-                set net [$block findNet [string map {\\ {}} $name]]
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
                 if {$net eq "NULL"} {
                     error "clear: net $name of $path is not in the database"
                 }
