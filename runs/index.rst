@@ -657,3 +657,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - eleven runs in 151 s of one core
+   * - :doc:`route-17`
+     - b9f66ae
+     - both
+     - partition to GDS; top to the clear stage, with the pool's bank cells fenced into their pin channels
+     - partition +0.03; top -0.14 / -4.34 at global route
+     - partition +0.05; top +0.03 at global route
+     - 0
+     - partition 0 router markers; top 202 after detailed routing, 522 after the ECO
+     - 130,625 / 62,397 top cells

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-16): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. They are mended, each with a run that fails before the mend and passes after it (runs/bench-10), and the Specification and Interface state the new rules. The partition's layout on the mended RTL (route-15) passes its whole sign-off run (signoff-lane-15, SIGNOFF PASS). The top was laid out again (route-16) after its worst read paths were mended in the RTL, and its whole sign-off run (signoff-top-11) fails on setup by 0.26 ns in admission's clock-gate enables, on three pins over the capacitance limit and on a pending row that no longer fails; see the table. Every open item is in `signoff/pending`.
+**Status: neither level signed off on the present RTL.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's last whole sign-off run (signoff-lane-15, SIGNOFF PASS) was on route-15, before the VC-12 label mend. Its layout on the present RTL (route-17) passed 26 checks of its sign-off run, among them slack, drc, lvs, bench and coverage, and the run was stopped in gatesim and mutants at the session's end. The top's last sign-off run (signoff-top-11, on route-16 and the RTL before bench-11) fails setup by 0.26 ns and three capacitance limits. Its new layout on the present RTL (route-17) fences the pool's bank cells into their pin channels and reached global routing at -0.14 ns, but the detailed router left hundreds of shorts over the banks, and it has had no sign-off run; see runs/route-17. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138%, 0.717%, 0.855%; VSS 0.198%, 0.745%, 0.943% | runs/route-14 (`scripts/ir_drop.sh`) |
 | Partition utilisation | 53% | 54.39%, the outline capped by the die-area goal | runs/route-15 (`scripts/check_area.tcl`) |
 | Plain channels at the top | at most 100 um | 379.7 um between partition 0 and banks 6 and 7 | runs/route-14 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 128,895 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 61,267 of them logic cells without buffers | runs/route-15, runs/route-16 (synthesis) |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 130,625 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,397 of them logic cells without buffers | runs/route-15, runs/route-17 (synthesis) |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-15, signoff-top-11 (goals) |
 | Power, typical corner, run workload | none | 9.93 mW partition; 87.56 mW top, each partition counted with its own 9.928 mW | signoff-lane-15, signoff-top-11 |
 
@@ -53,13 +53,14 @@ Closed in this release:
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
 - `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending` or in runs/route-17:
 
+- Neither level's layout on the present RTL (route-17) has a finished sign-off run. The top's route-17 ends with router shorts over the east column's banks on the nets that join two pin channels across a bank (runs/route-17).
 - Top setup -0.260 ns on 60 endpoints at admission's clock-gate enables, and 3 capacitance misses at the pool's read registers and bank 4's output (signoff-top-11 on route-16).
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14).
 - core_clk skew across the hierarchy, 0.814 ns against 0.8 ns at slow (`scripts/clock_tree.sh`).
 - The 379.7 um channel between partition 0 and banks 6 and 7, after three floorplans (runs/route-14).
-- The bench's 104 to 129 s against 40 s (signoff-lane-15, signoff-top-11).
+- The bench's 104 to 129 s against 40 s (signoff-lane-15, signoff-top-11), and 151 s of one core with the checks of bench-11 (runs/bench-11).
 - `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
 ## Known weaknesses
@@ -76,8 +77,8 @@ Open, each in `signoff/pending`:
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
 - After a pool exhaustion at full VC-12 load the four groups come back one after another, 1 to 1.5 ms apart, and the last takes about 5 ms (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
-- Route-16's top GDS holds a short that sign-off does not see: six router markers on `net22001` (pool 6's write data bit 27), whose wire runs on Metal4 across bank 6 on the SRAM's upright VSS pin. Sign-off's drc and lvs read the kit's SRAMs as black boxes and pass. Routing the net again, also with Metal4 over the SRAMs taken out of the global router's capacity, gave the same shorts (runs/route-16).
-- Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3), and the placer takes the capture registers of banks 4 to 7 hundreds of microns from their pins. In route-16 bank 6's clock came 0.84 ns after its registers'. `flow/capture.tcl` can move the registers to their pins, but with the moves on the detailed route stood at 813 markers after seven iterations, so they are off; sign-off's setup check on the read paths is the only guard.
+- The top's router leaves shorts that sign-off does not see, since its drc and lvs read the kit's SRAMs as black boxes. Route-16's GDS has six markers on `net22001` (pool 6's write data bit 27), a Metal4 wire across bank 6 on the SRAM's upright VSS pin. On route-16's database the new clear stage (`flow/clear.tcl`), which routes a marked net again with every net whose global route passes within 10 um of its markers, ended at 0 markers. Route-17, with the bank cells fenced into the pin channels, left Metal4 shorts over the east column's banks on 21 nets that join two channels across a bank (runs/route-17).
+- Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3). In route-16 bank 6's clock came 0.84 ns after its registers'. Route-17 places the capture registers at their pins, which no sign-off run has measured yet. `flow/capture.tcl`, which moved the registers after routing, is outside the build since route-17 and last ran at 478830b.
 - The partition-edge antenna diodes go beside each partition input, and the one on each `lane_clk` net lands up to 457 um from the pin, since no row lies west of the partitions (runs/route-14).
 - In the flow's own SDC `scan_en` is bounded at 20 ns from the top's port, since the partitions' views cannot meet 8 ns; both sign-off modes hold `scan_en` by case analysis.
 
