@@ -666,3 +666,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - partition 0 router markers; top 202 after detailed routing, 522 after the ECO
      - 130,625 / 62,397 top cells
+   * - :doc:`signoff-lane-16`
+     - e84ef19
+     - ddc_lane
+     - whole sign-off run of route-17's partition: SIGNOFF PASS
+     - +0.044
+     - +0.046
+     - 0
+     - drc, lvs, routing and antenna pass
+     - 16,175 cells; 9.86 mW at typ; mutants 28 of 30 and 19 of 20

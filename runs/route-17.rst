@@ -17,13 +17,8 @@ Its sign-off run at b655cfe (``-j 6``) failed gatesim on every run started
 from ones: the top's RTL registers around the partition's netlist start at
 ones, and the register port's assertion ``ereg_addr_held`` fired at 5 ns,
 before the core reset reached ``lcas_ctrl``. 17d66e9 starts the check once
-the reset has acted, as ``page_mgr``'s checks do. The run again at e84ef19
-(``signoff run signoff/ddc_lane.toml -j 6 --record``) passed 26 checks,
-among them slack, electrical, drc, lvs, antenna, routing, equiv, bench (15
-of 15, the runs 139 s in all), coverage, power and ir. It was stopped in
-gatesim and mutants at the session's end, so it gives no verdict and wrote
-no figures to ``runs/signoff.csv``. The bench's run admit, now 16.5 ms of
-simulated time, took over 20 minutes in gatesim.
+the reset has acted, as ``page_mgr``'s checks do. The run again at e84ef19 is
+signoff-lane-16, SIGNOFF PASS.
 
 Top floorplan
 -------------

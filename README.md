@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-16): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: neither level signed off on the present RTL.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's last whole sign-off run (signoff-lane-15, SIGNOFF PASS) was on route-15, before the VC-12 label mend. Its layout on the present RTL (route-17) passed 26 checks of its sign-off run, among them slack, drc, lvs, bench and coverage, and the run was stopped in gatesim and mutants at the session's end. The top's last sign-off run (signoff-top-11, on route-16 and the RTL before bench-11) fails setup by 0.26 ns and three capacitance limits. Its new layout on the present RTL (route-17) fences the pool's bank cells into their pin channels and reached global routing at -0.14 ns, but the detailed router left hundreds of shorts over the banks, and it has had no sign-off run; see runs/route-17. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on the present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's last sign-off run (signoff-top-11, on route-16 and the RTL before bench-11) fails setup by 0.26 ns and three capacitance limits. Its new layout on the present RTL (route-17) fences the pool's bank cells into their pin channels and reached global routing at -0.14 ns, but the detailed router left hundreds of shorts over the banks, and it has had no sign-off run; see runs/route-17. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,12 +14,12 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-11 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-11 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 104 s and 129 s together | signoff-lane-15, signoff-top-11 |
+| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 139 s and 129 s together | signoff-lane-16, signoff-top-11 |
 | Coverage, lines and branches | 90% each | 98.4% and 97.2% | signoff-top-11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-15, signoff-top-11 |
-| Gate-level runs | all pass | partition 22 of 22, top 22 of 22, synthesised and final netlists | signoff-lane-15, signoff-top-11 |
-| Partition setup and hold, routed and extracted | 0 ns | +0.009 ns, +0.023 ns | signoff-lane-15 |
-| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-15 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-16, signoff-top-11 |
+| Gate-level runs | all pass | partition 22 of 22, top 22 of 22, synthesised and final netlists | signoff-lane-16, signoff-top-11 |
+| Partition setup and hold, routed and extracted | 0 ns | +0.044 ns, +0.046 ns | signoff-lane-16 |
+| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-16 |
 | Top setup, routed and extracted | 0 ns | -0.260 ns at slow on 60 of 29,115 endpoints (admission's clock-gate enables); route-14 was -0.100 ns | signoff-top-11 |
 | Top hold | 0 ns | met at every corner and mode, +0.033 ns | signoff-top-11 |
 | Top routing, DRC | clean | routing and the kit's deck pass (density not checked, SRAMs read as black boxes); the router's report holds six shorts of net22001 to VSS over bank 6, which the run does not see | signoff-top-11, runs/route-16 |
@@ -38,8 +38,8 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Partition utilisation | 53% | 54.39%, the outline capped by the die-area goal | runs/route-15 (`scripts/check_area.tcl`) |
 | Plain channels at the top | at most 100 um | 379.7 um between partition 0 and banks 6 and 7 | runs/route-14 (`scripts/check_area.tcl`) |
 | Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 130,625 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,397 of them logic cells without buffers | runs/route-15, runs/route-17 (synthesis) |
-| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-15, signoff-top-11 (goals) |
-| Power, typical corner, run workload | none | 9.93 mW partition; 87.56 mW top, each partition counted with its own 9.928 mW | signoff-lane-15, signoff-top-11 |
+| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-11 (goals) |
+| Power, typical corner, run workload | none | 9.86 mW partition; 87.56 mW top, each partition counted with its own 9.928 mW of route-15 | signoff-lane-16, signoff-top-11 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -47,7 +47,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed in this release:
 
-- The partition's whole sign-off run passes (signoff-lane-13), on the layout that signoff-lane-12 passed, byte for byte.
+- The partition's whole sign-off run passes on its layout of the present RTL (signoff-lane-16 on route-17).
 - The top's floorplan puts the page manager's SRAMs on the south edge with their pins toward its logic. That ended route-11's 153 router markers, its drc and lvs faults and its -0.58 ns write arbiter path.
 - The top's clock slew and `reg_clk` port skew pass, and hold is met everywhere.
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
@@ -55,19 +55,19 @@ Closed in this release:
 
 Open, each in `signoff/pending` or in runs/route-17:
 
-- Neither level's layout on the present RTL (route-17) has a finished sign-off run. The top's route-17 ends with router shorts over the east column's banks on the nets that join two pin channels across a bank (runs/route-17).
+- The top's layout on the present RTL (route-17) has had no sign-off run, and it ends with router shorts over the east column's banks on the nets that join two pin channels across a bank (runs/route-17).
 - Top setup -0.260 ns on 60 endpoints at admission's clock-gate enables, and 3 capacitance misses at the pool's read registers and bank 4's output (signoff-top-11 on route-16).
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14).
 - core_clk skew across the hierarchy, 0.814 ns against 0.8 ns at slow (`scripts/clock_tree.sh`).
 - The 379.7 um channel between partition 0 and banks 6 and 7, after three floorplans (runs/route-14).
-- The bench's 104 to 129 s against 40 s (signoff-lane-15, signoff-top-11), and 151 s of one core with the checks of bench-11 (runs/bench-11).
+- The bench's 129 to 139 s against 40 s (signoff-top-11, signoff-lane-16), and 151 s of one core with the checks of bench-11 (runs/bench-11).
 - `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
 ## Known weaknesses
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
-- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 98 of the control draw, and in the partition 27 and 32 and control 91. Each was analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/bench-10 for top 98, runs/signoff-lane-15 for the partition's, runs/route-16 for the top's others). Partition mutants 2 and 17 got checks at 6c08a8c that have not been through a partition sign-off run yet. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
+- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 98 of the control draw, and in the partition 27 and 32 and control 91. Each was analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/bench-10 for top 98, runs/signoff-lane-15 for the partition's, runs/route-16 for the top's others). The checks for partition mutants 2 and 17 caught them in signoff-lane-16. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
