@@ -87,3 +87,25 @@ database, whose six markers lay on ``net22001``. It took the net and 32
 neighbours up, and detailed routing went from 226 markers to 0 in seven
 iterations. One round of diodes then left one net over the antenna ratio, so
 the stage now repairs up to three times.
+
+On route-17's reroute database (21 nets, 290 markers) the clear stage took
+17 marked nets and 497 neighbours up. Detailed routing went from 4,234
+markers to 295 in eleven iterations and was still running when the session
+ended, so route-17's top has no final database, GDS or timing report.
+
+Not run
+-------
+
+The top's sign-off run, the project's own checks (clock tree, flat timing,
+Gray buses, IR drop, channels) and the release runs were not made on
+route-17. CI was not run on these commits.
+
+Next
+----
+
+The nets that join two pin channels across a bank must not need a wire
+over the bank: the round data OR's first gates can stand at the channels'
+west mouths or with the capture registers of their own banks, and the
+write data fanout can be split per channel. The registered largest-lead
+update of 2802bf4 takes the tree's worst paths out of the gated branch's
+skew.
