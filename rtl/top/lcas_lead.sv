@@ -819,6 +819,12 @@ module lcas_lead #(
   logic                        seen;
   logic                        count_marker;
   logic                        window_clear;
+  logic                        update_valid;
+  logic                        update_marker;
+  logic                        update_ring_sum;
+  logic [5:0]                  update_group;
+  logic [15:0]                 update_lead;
+  logic [9:0]                  update_ring;
   logic                        commit_apply;
   logic [12:0]                 marker_sum;
   logic [12:0]                 commit_sum;
@@ -827,7 +833,7 @@ module lcas_lead #(
   // The counted bit is looked up a stage early. A window end or a listing
   // in that cycle is forwarded.
   assign count_marker = s7_marker && !seen;
-  assign window_clear = window_due && !count_marker;
+  assign window_clear = window_due && !count_marker && !update_valid;
   assign commit_apply = commit_pending && !commit_valid && !window_due && !count_marker;
 
   function automatic logic [12:0] add_need(input logic [12:0] sum, input logic [6:0] need);
@@ -927,13 +933,30 @@ module lcas_lead #(
   end
 
   // Largest leads, in the same turns, and an add's lead when none of them
-  // takes the cycle. The group's figures are read once and compared once,
-  // and only the group in turn is written.
+  // takes the cycle. Each update is registered first and applied in the
+  // next cycle, where the group's figures are read once and compared once,
+  // and only the group in turn is written. A window end waits for an update
+  // in flight, which belongs to the window that ends.
   assign stat_done = stat_pending && !count_marker && !window_clear;
 
-  logic [5:0]  update_group;
-  logic [15:0] update_lead;
-  logic [9:0]  update_ring;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_marker <= 1'b0;
+      update_ring_sum <= 1'b0;
+      update_group <= '0;
+      update_lead <= '0;
+      update_ring <= '0;
+    end else begin
+      update_valid <= count_marker || stat_done;
+      update_marker <= count_marker;
+      update_ring_sum <= !count_marker || s7_need == '0;
+      update_group <= count_marker ? s7_group : stat_group;
+      update_lead <= count_marker ? s7_lead : stat_lead;
+      update_ring <= count_marker ? s7_lead[9:0] : stat_ring;
+    end
+  end
+
   logic [15:0] held_lead;
   logic [15:0] held_lead_sum;
   logic [9:0]  held_ring;
@@ -942,10 +965,6 @@ module lcas_lead #(
   logic        raise_lead_sum;
   logic        raise_ring;
   logic        raise_ring_sum;
-
-  assign update_group = count_marker ? s7_group : stat_group;
-  assign update_lead = count_marker ? s7_lead : stat_lead;
-  assign update_ring = count_marker ? s7_lead[9:0] : stat_ring;
 
   always_comb begin
     held_lead = '0;
@@ -965,7 +984,7 @@ module lcas_lead #(
   assign raise_lead = update_lead > held_lead;
   assign raise_lead_sum = update_lead > held_lead_sum;
   assign raise_ring = update_ring > held_ring;
-  assign raise_ring_sum = (!count_marker || s7_need == '0) && update_ring > held_ring_sum;
+  assign raise_ring_sum = update_ring_sum && update_ring > held_ring_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -973,17 +992,17 @@ module lcas_lead #(
       group_lead_sum <= '0;
       group_ring_lead <= '0;
       group_ring_lead_sum <= '0;
-    end else if (window_clear && !count_marker) begin
+    end else if (window_clear) begin
       group_lead <= group_lead_sum;
       group_lead_sum <= '0;
       group_ring_lead <= group_ring_lead_sum;
       group_ring_lead_sum <= '0;
-    end else if (count_marker || stat_pending) begin
+    end else if (update_valid) begin
       // The group in turn is written with the larger figure, so that the
       // compare stays out of the load enable.
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (update_group == 6'(g)) begin
-          if (!count_marker) begin
+          if (!update_marker) begin
             group_lead[g] <= raise_lead ? update_lead : held_lead;
             group_ring_lead[g] <= raise_ring ? update_ring : held_ring;
           end
