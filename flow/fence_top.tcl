@@ -97,4 +97,74 @@ foreach region [$block getRegions] {
 }
 puts "fence: $pinned bank cells put at their pins"
 
+# Gates between pin channels
+# A gate that joins the cells of two pairs, or that stands in one pair's
+# channel while joined to another's only, is put at the column's west
+# edge, level with its cells. In route-17 the round data OR's first gates
+# stood in one pair's channel with inputs from the next, and their nets
+# crossed the bank between.
+set channel_boxes {}
+foreach region [$block getRegions] {
+    if {[string match pool_pair* [$region getName]]} {
+        dict set channel_boxes $region [lindex [$region getBoundaries] 0]
+    }
+}
+set strip_margin [expr {16 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set joined {}
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 8} continue
+        foreach other [$net getITerms] {
+            set region [[$other getInst] getRegion]
+            if {$region eq "NULL" || ![dict exists $channel_boxes $region]} continue
+            if {$region ni $joined} {
+                lappend joined $region
+            }
+            incr sum_y [lindex [[$other getInst] getLocation] 1]
+            incr count
+        }
+    }
+    if {[llength $joined] == 0} continue
+    lassign [$inst getLocation] x y
+    set inside ""
+    dict for {region box} $channel_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set inside $region
+        }
+    }
+    if {[llength $joined] < 2 && ($inside eq "" || $inside in $joined)} continue
+    set edge inf
+    foreach region $joined {
+        set edge [expr {min($edge, [[dict get $channel_boxes $region] xMin])}]
+    }
+    $inst setLocation [expr {$edge - $strip_margin - [[$inst getMaster] getWidth]}] [expr {$sum_y / $count}]
+    incr moved
+}
+puts "fence: $moved gates between pin channels put at the column's west edge"
+
+# TopMetal1 over the SRAMs
+# Global routing blocks Metal4 and Metal5 over the SRAMs and leaves
+# TopMetal1 open, so nets that joined two pin channels crossed the bank
+# between them there. In route-17, 112 nets did, and the detailed router
+# left 202 markers on 14 of them, Metal4 shorts to the banks' supply pins
+# where it dropped into the channels. TopMetal1 is blocked over every SRAM,
+# 1 um inside its edge, and such nets go round through the strip. The
+# power grid is built by now, so its straps over the SRAMs stay.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set dbu [$block getDbUnitsPerMicron]
+set blocked 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set sram_box [$inst getBBox]
+    odb::dbObstruction_create $block $tm1 [expr {[$sram_box xMin] + $dbu}] [expr {[$sram_box yMin] + $dbu}] \
+        [expr {[$sram_box xMax] - $dbu}] [expr {[$sram_box yMax] - $dbu}]
+    incr blocked
+}
+puts "fence: TopMetal1 blocked over $blocked SRAMs"
+
 write_db $out/global_place.odb
