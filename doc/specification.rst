@@ -1290,7 +1290,10 @@ of the Design review that each covers:
        behind them refused with reason 2 (3 x 49 = 147 pages), and an add 13
        steps behind accepted, the group then running with four; an add 74
        frames (59,940 steps, 111 pages) ahead refused with reason 2; two
-       groups set up while disabled (108 and 13 pages), the second enable
+       groups set up while disabled (108 and 13 pages); in one window, an
+       add 57,523 steps behind taken for another group (106 pages), and the
+       add 13 steps behind made again, with the 108-page group enabled,
+       accepted with no growth; the second enable of the two groups
        without effect and that group idle; the first group, 58,320 steps
        apart, released within 0xF000 steps, in brisk mode at the specified
        ratio of lane to core clock

@@ -3,12 +3,14 @@
 // Admission of adds. Every lane carries three VC-3 members, and lane 3 runs
 // 40 bus bytes (13 time base steps) behind the others.
 task automatic test_admit();
-  localparam int K = 1;
+  localparam int K = 10;
   localparam int P = 2;
   localparam int G = 3;
   localparam int H = 4;
   logic [31:0] data;
   real start;
+  real removal;
+  int enabled_groups [2] = '{G, K};
   for (int i = 0; i < 4; i++) begin
     lane_vc4[i] = 1'b0;
     lane_tu12[i] = 3'b000;
@@ -27,7 +29,7 @@ task automatic test_admit();
   lock_members('{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3}, '{0, 0, 0, 0, 21, 21, 21, 21, 42, 42, 42, 42}, 50);
 
   // Lagging add to a running group. Member 213 runs 32 frames (4.0 ms)
-  // behind the three members of group 1, so with it each of them needs
+  // behind the three members of group K, so with it each of them needs
   // ceil(4000 / 84.66) + 1 = 49 pages, 147 in all.
   command(OP_ADD, 0, 21, K, 0, 1'b0, 0);
   command(OP_ADD, 1, 21, K, 1, 1'b0, 0);
@@ -49,7 +51,7 @@ task automatic test_admit();
   run_for(50000.0);
   expect_group(K, 4, 0, 0);
 
-  // Two adds for one boundary. Members 42 and 170 lead group 1 by 39
+  // Two adds for one boundary. Members 42 and 170 lead group K by 39
   // frames (4.9 ms) and need 59 pages each, so the second must see the
   // first, which is still pending, and be refused.
   command(OP_ADD, 0, 42, K, 5, 1'b1, 0);
@@ -67,6 +69,7 @@ task automatic test_admit();
   flow_watch(K, 1'b0);
   disable_group(K);
   command(OP_REMOVE, 0, 42, K, 5, 1'b0, 0);
+  removal = $realtime;
 
   // Lead beyond the release limit. Member 106 leads member 42 by 74 frames,
   // 59,940 steps and 111 pages, which the pool holds. The group would wait
@@ -85,6 +88,41 @@ task automatic test_admit();
   command(OP_ADD, 1, 0, G, 1, 1'b0, 0);
   command(OP_ADD, 2, 0, H, 0, 1'b0, 0);
   command(OP_ADD, 3, 0, H, 1, 1'b0, 0);
+
+  // Ring leads of one group. Member 213 joins group P 57,523 steps (71
+  // frames and 13 steps, 106 pages) behind member 42, far outside the
+  // ring. In the same window, member 234 is added to group K again, 13
+  // steps behind its three members, with group G's 108 pages enabled.
+  // Group K's own ring lead is 13 steps, 26 with the lag, so the add grows
+  // no need and must be accepted. We enter the window early, because a
+  // window end renews every group's figures, and only once member 42 has
+  // been out of group K's total for two windows. Group K is enabled for the
+  // add, so that it is measured from its marker and not from a bound.
+  command(OP_REMOVE, 3, 42, K, 4, 1'b0, 0);
+  command(OP_ADD, 0, 42, P, 0, 1'b0, 0);
+  run_for(130000.0);
+  reg_read(ADDR_TIME, data);
+  while ($realtime - removal < 1.3e6 || data[11:0] >= 12'd1024) begin
+    run_for(20000.0);
+    reg_read(ADDR_TIME, data);
+  end
+  command(OP_ADD, 3, 21, P, 1, 1'b0, 0);
+  enable_group(G);
+  enable_group(K);
+  foreach (enabled_groups[i]) begin
+    reg_read(ADDR_GROUP_CTRL + 12'(enabled_groups[i]), data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("ring leads of one group: group %0d not enabled (GROUP_CTRL 0x%08x), though groups %0d and %0d need 108 pages",
+                     enabled_groups[i], data, G, K));
+  end
+  command(OP_ADD, 3, 42, K, 4, 1'b1, -1);
+  if (cmd_status[2] === 1'b1)
+    fail($sformatf("ring leads of one group: member 234, 13 steps behind group %0d, refused (CMD_STATUS 0x%08x) beside group %0d, though the add grows no need",
+                   K, cmd_status, G));
+  disable_group(K);
+  disable_group(G);
+  command(OP_REMOVE, 3, 21, P, 1, 1'b0, 0);
+  command(OP_REMOVE, 0, 42, P, 0, 1'b0, 0);
 
   // Group 3's lead is just inside the largest that admission accepts
   // (58,624 steps), and the group must be released before the limit of
