@@ -2154,8 +2154,11 @@ module ddc_top_tb;
     for (int k = 0; k < 4; k++) disable_group(k);
     test_admission();
 
-    // Lanes 1 to 3 lose their frames here to take lane 0's phase and
-    // pointers, for the lane 0 reset at the end.
+    // The lane checks below run in warm-up, since every group is
+    // disabled and only the members' MFI states are read. Lanes 1 to 3
+    // lose their frames here to take lane 0's phase and pointers, for the
+    // lane 0 reset at the end.
+    warm(1'b1);
     for (int k = 1; k < 4; k++) begin
       lane_start[k] = lane_count[0] + lane_start[0] - lane_count[k];
       for (int s = 0; s < 63; s++) pointer[k][s] = pointer[0][s];
@@ -2179,7 +2182,7 @@ module ddc_top_tb;
     lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
     if (state[12] !== 1'b1) fail($sformatf("MEMBER_STATE of lane 0 slot 7 is 0x%04x before its K4 is corrupted, expected locked", state));
     k4_corrupt[0][7] = 1'b1;
-    run_for(1.5e6);
+    run_for(lane_time(1.5e6));
     lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
     k4_corrupt[0][7] = 1'b0;
     note($sformatf("lane 0 slot 7 after three multiframes of disagreeing K4: MEMBER_STATE 0x%04x", state));
@@ -2191,6 +2194,8 @@ module ddc_top_tb;
     // markers come faster than the page manager takes them, so lane 0 holds
     // a marker at its port with the next one behind it when its reset comes
     // in the middle of that burst. The reset must still send its lane alarm.
+    // The burst is made at the specified clocks.
+    warm_end();
     reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
     count = n2_count[0][31];
     while (n2_count[0][31] == count) lane_edge(0);
@@ -2984,7 +2989,7 @@ module ddc_top_tb;
   function automatic real run_length_us(string name);
     case (name)
       "workload": return 2200.0;
-      "vc12": return 26000.0;
+      "vc12": return 24500.0;
       "vc3": return 1900.0;
       "lcas": return 8400.0;
       "resets": return 2600.0;
