@@ -45,7 +45,10 @@ task automatic test_admit();
   // Member 234 lags by 13 steps only, so every member stays in its ring.
   // Admission decides at the specified clocks, and the waits for the
   // boundaries after it run in brisk mode, which group K's lanes can carry
-  // at 15 ns with member 42 added.
+  // at 15 ns with member 42 added. Its members lead one another by 40 bus
+  // bytes or by 39 frames, far from four word times either way, so the
+  // other ratio of lane to core clock moves no member between its ring and
+  // pages.
   command(OP_ADD, 3, 42, K, 4, 1'b1, 0);
   if (cmd_status[2] === 1'b1)
     fail($sformatf("lagging add: member 234, 13 steps behind group %0d, refused (CMD_STATUS 0x%08x), though no member needs a page",

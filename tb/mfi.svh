@@ -45,6 +45,12 @@ task automatic test_mfi();
   command(OP_ADD, 0, 0, 0, 0, 1'b0, 0);
   command(OP_ADD, 1, 0, 0, 1, 1'b0, 0);
   command(OP_ADD, 2, 0, 0, 2, 1'b0, 0);
+
+  // Every lane carries one VC-3 member at most, so brisk mode can run the
+  // core at 9 ns, which takes fewer core cycles a frame. The members lead
+  // one another by a frame or so, far beyond four word times, so the other
+  // ratio of lane to core clock moves no member between its ring and pages.
+  brisk_core_ns = 9.0;
   brisk(1'b1);
   enable_group(0);
   wait_running(0, lane_time(3.0e6));
@@ -128,6 +134,8 @@ task automatic test_mfi();
   h4_corrupt[3] = 1'b0;
 
   // Lane reset during a configuration read
+  // The sweep below is set for a 5 ns core clock.
+  brisk_core_ns = 5.0;
   // lane_rst_n of lane 3 falls 0 to 190 ns after a read of its MEMBER_STATE
   // is raised, in steps of 10 ns, so that it meets the request before,
   // during and after the lane's handshake. Every reset
