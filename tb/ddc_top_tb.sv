@@ -3005,7 +3005,7 @@ module ddc_top_tb;
       "errors": return 9100.0;
       "mfi": return 5000.0;
       "stops": return 9000.0;
-      "admit": return 18000.0;
+      "admit": return 14500.0;
       "access": return 5000.0;
       default: return 1000.0;
     endcase
