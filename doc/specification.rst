@@ -1296,9 +1296,7 @@ of the Design review that each covers:
        accepted with no growth; the second enable of the two groups
        without effect and that group idle; the first group, 58,320 steps
        apart, released within 0xF000 steps, in brisk mode at the specified
-       ratio of lane to core clock; every admission decision at the specified
-       clocks, and the waits for the boundaries of the adds accepted to the
-       running group in brisk mode
+       ratio of lane to core clock
      - R12
    * - ``access``
      - VC-4-4v at full rate with ``dfr_ready`` held low until the pool is

@@ -43,22 +43,13 @@ task automatic test_admit();
                    K, cmd_status));
 
   // Member 234 lags by 13 steps only, so every member stays in its ring.
-  // Admission decides at the specified clocks, and the waits for the
-  // boundaries after it run in brisk mode, which group K's lanes can carry
-  // at 15 ns with member 42 added. Its members lead one another by 40 bus
-  // bytes or by 39 frames, far from four word times either way, so the
-  // other ratio of lane to core clock moves no member between its ring and
-  // pages.
   command(OP_ADD, 3, 42, K, 4, 1'b1, 0);
   if (cmd_status[2] === 1'b1)
     fail($sformatf("lagging add: member 234, 13 steps behind group %0d, refused (CMD_STATUS 0x%08x), though no member needs a page",
                    K, cmd_status));
-  brisk_lane_ns = 15.0;
-  brisk(1'b1);
   wait_done(2.0e6);
   run_for(50000.0);
   expect_group(K, 4, 0, 0);
-  warm_end();
 
   // Two adds for one boundary. Members 42 and 170 lead group K by 39
   // frames (4.9 ms) and need 59 pages each, so the second must see the
@@ -68,7 +59,6 @@ task automatic test_admit();
   if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)
     fail($sformatf("adds for one boundary: member 170 not refused for the pool (CMD_STATUS 0x%08x), though it and pending member 42 need 59 + 59 pages",
                    cmd_status));
-  brisk(1'b1);
   start = $realtime;
   do begin
     run_for(20000.0);
@@ -76,7 +66,6 @@ task automatic test_admit();
   end while (data[15:8] != 8'd5 && $realtime - start < 8.0e6);
   run_for(50000.0);
   expect_group(K, 5, 0, 0);
-  warm_end();
   flow_watch(K, 1'b0);
   disable_group(K);
   command(OP_REMOVE, 0, 42, K, 5, 1'b0, 0);

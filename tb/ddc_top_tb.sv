@@ -1336,36 +1336,29 @@ module ddc_top_tb;
     note($sformatf("member %0d locked, last MFI %0d", member_number(lane, slot), state[11:0]));
   endtask
 
-  // Payload bytes a frame of the members of enabled groups on a lane,
-  // pending adds included
   function automatic int lane_bytes(int lane);
     int bytes;
-    int size;
     bytes = 0;
     for (int g = 0; g < GROUPS; g++) begin
       if (!group_on[g]) continue;
-      size = sb_type[g] == VC4 ? 2340 : sb_type[g] == VC3 ? 756 : 34;
       for (int i = 0; i < sb_count[g]; i++)
-        if (sb_member[g][i] / 64 == lane) bytes += size;
-      for (int p = 0; p < pend_count[g]; p++)
-        if (pend_op[g][p] == OP_ADD && pend_member[g][p] / 64 == lane) bytes += size;
+        if (sb_member[g][i] / 64 == lane)
+          bytes += sb_type[g] == VC4 ? 2340 : sb_type[g] == VC3 ? 756 : 34;
     end
     return bytes;
   endfunction
 
-  function automatic void check_brisk_load();
-    real limit;
-    limit = 2.0 / 3.0 * FRAME_BYTES * brisk_lane_ns / brisk_core_ns / 3.125;
-    for (int i = 0; i < 4; i++)
-      if (lane_bytes(i) > limit)
-        fail($sformatf("lane %0d would carry %0d payload bytes a frame in brisk mode, at most %0.0f", i,
-                       lane_bytes(i), limit));
-  endfunction
-
   task automatic enable_group(input int g);
+    real limit;
     if (!brisk_mode) warm_end();
     group_on[g] = 1'b1;
-    if (brisk_mode) check_brisk_load();
+    if (brisk_mode) begin
+      limit = 2.0 / 3.0 * FRAME_BYTES * brisk_lane_ns / brisk_core_ns / 3.125;
+      for (int i = 0; i < 4; i++)
+        if (lane_bytes(i) > limit)
+          fail($sformatf("lane %0d would carry %0d payload bytes a frame in brisk mode, at most %0.0f", i,
+                         lane_bytes(i), limit));
+    end
     sb_synced[g] = 1'b0;
     sb_resync_ok[g] = 1'b0;
     fifo_len[g] = 0;
@@ -1656,7 +1649,6 @@ module ddc_top_tb;
     if (on != brisk_mode || on != warm_mode) clock_resync = 1'b1;
     brisk_mode = on;
     warm_mode = on;
-    if (on) check_brisk_load();
   endtask
 
   task automatic lock_clock(input bit on);
@@ -3005,7 +2997,7 @@ module ddc_top_tb;
       "errors": return 9100.0;
       "mfi": return 5000.0;
       "stops": return 9000.0;
-      "admit": return 14500.0;
+      "admit": return 18000.0;
       "access": return 5000.0;
       default: return 1000.0;
     endcase

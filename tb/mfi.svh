@@ -48,8 +48,9 @@ task automatic test_mfi();
 
   // Every lane carries one VC-3 member at most, so brisk mode can run the
   // core at 9 ns, which takes fewer core cycles a frame. The members lead
-  // one another by a frame or so, far beyond four word times, so the other
-  // ratio of lane to core clock moves no member between its ring and pages.
+  // one another by 930 bus bytes or more, far beyond four word times, so
+  // the other ratio of lane to core clock moves no member into its ring.
+  // No command is made in brisk mode or after it.
   brisk_core_ns = 9.0;
   brisk(1'b1);
   enable_group(0);
