@@ -675,3 +675,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - drc, lvs, routing and antenna pass
      - 16,175 cells; 9.86 mW at typ; mutants 28 of 30 and 19 of 20
+   * - :doc:`bench-12`
+     - 35d071b
+     - ddc_top
+     - bench runs vc12 and mfi shortened with every check kept; bench and mutant checks pass
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - eleven runs in about 129 s of one core; top mutants 26 of 30 and 19 of 20

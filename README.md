@@ -60,14 +60,14 @@ Open, each in `signoff/pending` or in runs/route-17:
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14).
 - core_clk skew across the hierarchy, 0.814 ns against 0.8 ns at slow (`scripts/clock_tree.sh`).
 - The 379.7 um channel between partition 0 and banks 6 and 7, after three floorplans (runs/route-14).
-- The bench's 129 to 139 s against 40 s (signoff-top-11, signoff-lane-16), and 151 s of one core with the checks of bench-11 (runs/bench-11).
+- The bench's eleven runs take about 129 s of one core against 40 s (median on a loaded machine, runs/bench-12). Their length is mostly set by lock times, leads near the pool's size and waits counted in time base steps, which runs/bench-12 lists per run.
 - `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
 ## Known weaknesses
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
-- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 98 of the control draw, and in the partition 27 and 32 and control 91. Each was analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/bench-10 for top 98, runs/signoff-lane-15 for the partition's, runs/route-16 for the top's others). The checks for partition mutants 2 and 17 caught them in signoff-lane-16. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
+- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 97 of the control draw (runs/bench-12), and in the partition 27 and 32 and control 91. The top's 10, 14, 18 and 28 and the partition's were each analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/signoff-lane-15 for the partition's, runs/route-16 for the top's). Top mutant 97 has not been analysed. The checks for partition mutants 2 and 17 caught them in signoff-lane-16. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
