@@ -110,11 +110,19 @@ detailed_route {*}$route_options
 # one iteration is wrong when the wires come from detailed routing
 # (GRT-0121), and route-8's top, with one round of three, went from 183
 # nets over the ratio to 36 once the diodes' nets were routed again.
+# The top takes jumpers only. In route-18 its 168 nets over the ratio got
+# 322 diodes, the router then met 11,566 markers, and one of its workers
+# had not ended after 50 minutes. The jumper repair then changed nothing,
+# so those nets stay over the ratio (eco_antennas.txt).
 set antenna_rounds 2
 set antenna_iterations 1
+set antenna_options {}
+if {$design eq "ddc_top"} {
+    set antenna_options -jumper_only
+}
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
-    repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10 {*}$antenna_options
     global_connect
     detailed_route {*}$route_options
 }
