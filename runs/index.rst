@@ -684,3 +684,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - eleven runs in about 129 s of one core; top mutants 26 of 30 and 19 of 20
+   * - :doc:`route-18`
+     - 312413b
+     - ddc_top
+     - top to GDS with no net across a bank: gates between pin channels at the column's edge, TopMetal1 blocked over the SRAMs, the ECO's antenna round with jumpers only
+     - -0.24 / -3.39 (final, func)
+     - +0.03
+     - 0
+     - 0 router markers after detailed routing, the ECO, reroute and clear; 168 nets over the antenna ratio
+     - 130,820 / 62,381 cells

@@ -2,9 +2,9 @@
 
 Mundilfari-DDC is the paged differential-delay compensation buffer of a four-port STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2 at 103.68 MHz (`core_clk`, 9.645 ns). Four identical hardened lane partitions (`ddc_lane`) take the Telecom buses, map time slots to VC-4, VC-3 and VC-12 members and write each member's payload as 64-bit words. The top (`ddc_top`) holds the shared page pool of eight 1024x64 SRAMs, the page manager with its descriptor and page table SRAMs, the read aligner that releases each group in sequence order to the GFP deframer, and the LCAS control behind a register port.
 
-![ddc_top routed (route-16): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
+![ddc_top routed (route-18): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on the present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's last sign-off run (signoff-top-11, on route-16 and the RTL before bench-11) fails setup by 0.26 ns and three capacitance limits. Its new layout on the present RTL (route-17) fences the pool's bank cells into their pin channels and reached global routing at -0.14 ns, but the detailed router left hundreds of shorts over the banks, and it has had no sign-off run; see runs/route-17. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on the present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's layout on the present RTL (route-18) ends with no router marker, since no net may now cross a bank, and its sign-off run (signoff-top-12) misses setup by 0.216 ns, 168 nets over the antenna ratio, 9 slew and 9 capacitance limits and one clock pin's slew; see runs/route-18. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,30 +14,30 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-11 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-11 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 139 s and 129 s together | signoff-lane-16, signoff-top-11 |
+| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 139 s and 136 s together | signoff-lane-16, signoff-top-12 |
 | Coverage, lines and branches | 90% each | 98.4% and 97.2% | signoff-top-11 |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-16, signoff-top-11 |
 | Gate-level runs | all pass | partition 22 of 22, top 22 of 22, synthesised and final netlists | signoff-lane-16, signoff-top-11 |
 | Partition setup and hold, routed and extracted | 0 ns | +0.044 ns, +0.046 ns | signoff-lane-16 |
 | Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-16 |
-| Top setup, routed and extracted | 0 ns | -0.260 ns at slow on 60 of 29,115 endpoints (admission's clock-gate enables); route-14 was -0.100 ns | signoff-top-11 |
+| Top setup, routed and extracted | 0 ns | -0.216 ns at slow on 45 of 29,314 endpoints (the LCAS command registers into admission's probe and stage 7 into `group_sum`); route-14 was -0.100 ns | signoff-top-12 |
 | Top hold | 0 ns | met at every corner and mode, +0.033 ns | signoff-top-11 |
-| Top routing, DRC | clean | routing and the kit's deck pass (density not checked, SRAMs read as black boxes); the router's report holds six shorts of net22001 to VSS over bank 6, which the run does not see | signoff-top-11, runs/route-16 |
-| Top LVS | clean | 13 of 13 pass | signoff-top-11 |
-| Top antennas | no net over the ratio | none over (the check fails only on route-14's stale pending row, now removed) | signoff-top-11 |
-| Top slew, capacitance | within the cells' limits | no slew miss; 3 capacitance misses, pool read registers at 305.5 and 303.3 fF against 300 and bank 4's A_DOUT[14] at 66.3 against 64 fF | signoff-top-11 |
-| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass (reg_clk tree 0.84 to 0.90 ns after the tree) | signoff-top-10, runs/route-14 |
-| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.409 ns, skew 0.814 ns at slow; 1.799 ns, 0.307 ns at fast | runs/route-14 (`scripts/clock_tree.sh`) |
+| Top routing, DRC | clean | no router marker after detailed routing, the ECO, reroute and clear; routing passes; the drc deck had not ended when this row was written | runs/route-18, signoff-top-12 |
+| Top LVS | clean | 13 of 13 pass | signoff-top-12 |
+| Top antennas | no net over the ratio | 168 nets over, worst net9517 at 537.63 against 200 on Metal3, after the ECO routed 1,337 nets again | signoff-top-12 |
+| Top slew, capacitance | within the cells' limits | 9 slew misses at slow, worst on pool 6's write data register at 3.567 ns against 2.507; 9 capacitance misses, worst fanout21909 at 1,090 fF against 600 | signoff-top-12 |
+| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | clock slew 274.97 ps at `u_pool7.write_q`, 1 of 13,969 clock pins; port skew passes | signoff-top-12 |
+| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.517 ns, skew 0.688 ns at slow; 1.800 ns, 0.221 ns at fast | runs/route-18 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
-| lane_clk in the partition | 2.7 ns, 0.5 ns skew | 1.849 ns, 0.231 ns | runs/route-14 (`scripts/clock_tree.sh`) |
-| Flat timing across the hierarchy | met | setup -0.111 ns (the same LCAS paths), hold met | runs/route-14 (`scripts/flat_timing.sh`) |
+| lane_clk in the partition | 2.7 ns, 0.5 ns skew | 2.033 ns, 0.438 ns at slow | route-17's partition (`scripts/clock_tree.sh`, runs/route-18) |
+| Flat timing across the hierarchy | met | setup -0.243 ns at `probe_half_need[0]`, hold met (+0.031 ns) | runs/route-18 (`scripts/flat_timing.sh`) |
 | Gray buses, flat | 8 ns, 1.5 ns spread | latest 4.446 ns, spread 0.572 ns at slow, all twelve pass | runs/gray-2 |
-| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-14 (`scripts/scan_shift.py`) |
-| Four-state run | no unknown control output | pass | runs/route-14 (`tests/xcheck/run.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.138%, 0.717%, 0.855%; VSS 0.198%, 0.745%, 0.943% | runs/route-14 (`scripts/ir_drop.sh`) |
-| Partition utilisation | 53% | 54.39%, the outline capped by the die-area goal | runs/route-15 (`scripts/check_area.tcl`) |
-| Plain channels at the top | at most 100 um | 379.7 um between partition 0 and banks 6 and 7 | runs/route-14 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 130,625 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,397 of them logic cells without buffers | runs/route-15, runs/route-17 (synthesis) |
+| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-18 (`scripts/scan_shift.py`) |
+| Four-state run | no unknown control output | pass | runs/route-18 (`tests/xcheck/run.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.103%, 0.850%, 0.953%; VSS 0.083%, 0.599%, 0.682% | runs/route-18 (`scripts/ir_drop.sh`) |
+| Partition utilisation | 53% | 54.60%, the outline capped by the die-area goal | route-17's partition (`scripts/check_area.tcl`, runs/route-18) |
+| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-18 (`scripts/check_area.tcl`) |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 130,820 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,381 of them logic cells without buffers | runs/route-15, runs/route-18 (synthesis) |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-11 (goals) |
 | Power, typical corner, run workload | none | 9.86 mW partition; 87.56 mW top, each partition counted with its own 9.928 mW of route-15 | signoff-lane-16, signoff-top-11 |
 
@@ -48,18 +48,19 @@ Every miss stands in `signoff/pending` with its figure and cause.
 Closed in this release:
 
 - The partition's whole sign-off run passes on its layout of the present RTL (signoff-lane-16 on route-17).
+- The top's layout ends with no router marker: gates that join two pin channels stand at the pool column's west edge, and TopMetal1 is blocked over the SRAMs, so no net crosses a bank (runs/route-18). Route-16's GDS had six shorts to VSS over bank 6, and route-17's router left hundreds.
+- core_clk across the hierarchy is within its insertion and skew limits (0.688 ns against 0.8 ns at slow, route-18).
 - The top's floorplan puts the page manager's SRAMs on the south edge with their pins toward its logic. That ended route-11's 153 router markers, its drc and lvs faults and its -0.58 ns write arbiter path.
-- The top's clock slew and `reg_clk` port skew pass, and hold is met everywhere.
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
 - `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
 
-Open, each in `signoff/pending` or in runs/route-17:
+Open, each in `signoff/pending` or in runs/route-18:
 
-- The top's layout on the present RTL (route-17) has had no sign-off run, and it ends with router shorts over the east column's banks on the nets that join two pin channels across a bank (runs/route-17).
-- Top setup -0.260 ns on 60 endpoints at admission's clock-gate enables, and 3 capacitance misses at the pool's read registers and bank 4's output (signoff-top-11 on route-16).
-- One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14).
-- core_clk skew across the hierarchy, 0.814 ns against 0.8 ns at slow (`scripts/clock_tree.sh`).
-- The 379.7 um channel between partition 0 and banks 6 and 7, after three floorplans (runs/route-14).
+- Top setup -0.216 ns on 45 endpoints, from the LCAS command registers and admission's stage 7 (signoff-top-12 on route-18), against the -0.100 ns that release 1.0 listed.
+- 168 nets over the antenna ratio after the top's ECO. Its diode round led the router into a worker that had not ended after 50 minutes, and the jumper round that replaced it changed nothing (runs/route-18).
+- 9 slew and 9 capacitance misses at the top, on write data nets that now go round the banks through the strip and on the pool's read registers, and one clock pin's slew, `u_pool7.write_q` at 274.97 ps against 150 at typ (signoff-top-12).
+- One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
+- The 379.2 um channel between partition 0 and banks 6 and 7, after three floorplans (route-18).
 - The bench's eleven runs take about 129 s of one core against 40 s (median on a loaded machine, runs/bench-12). Their length is mostly set by lock times, leads near the pool's size and waits counted in time base steps, which runs/bench-12 lists per run.
 - `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
@@ -67,7 +68,7 @@ Open, each in `signoff/pending` or in runs/route-17:
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
-- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 97 of the control draw (runs/bench-12), and in the partition 27 and 32 and control 91. The top's 10, 14, 18 and 28 and the partition's were each analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/signoff-lane-15 for the partition's, runs/route-16 for the top's). Top mutant 97 has not been analysed. The checks for partition mutants 2 and 17 caught them in signoff-lane-16. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
+- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 97 of the control draw (runs/bench-12), and in the partition 27 and 32 and control 91. The top's 10, 14, 18 and 28 and the partition's were each analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/signoff-lane-15 for the partition's, runs/route-16 for the top's). Top mutant 97 changes `reached` only when a hold boundary lies 512 or more MFIs (64 ms) from the round's position, while admission and the pool keep that gap below about 160 MFIs (read from the RTL, not proven). The checks for partition mutants 2 and 17 caught them in signoff-lane-16. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
@@ -77,8 +78,8 @@ Open, each in `signoff/pending` or in runs/route-17:
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
 - After a pool exhaustion at full VC-12 load the four groups come back one after another, 1 to 1.5 ms apart, and the last takes about 5 ms (Specification, Back-pressure).
 - `dfr_ready` reaches a clock-gate enable through three gates before any register (review finding C10); the input has 1.8 ns of slack.
-- The top's router leaves shorts that sign-off does not see, since its drc and lvs read the kit's SRAMs as black boxes. Route-16's GDS has six markers on `net22001` (pool 6's write data bit 27), a Metal4 wire across bank 6 on the SRAM's upright VSS pin. On route-16's database the new clear stage (`flow/clear.tcl`), which routes a marked net again with every net whose global route passes within 10 um of its markers, ended at 0 markers. Route-17, with the bank cells fenced into the pin channels, left Metal4 shorts over the east column's banks on 21 nets that join two channels across a bank (runs/route-17).
-- Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3). In route-16 bank 6's clock came 0.84 ns after its registers'. Route-17 places the capture registers at their pins, which no sign-off run has measured yet. `flow/capture.tcl`, which moved the registers after routing, is outside the build since route-17 and last ran at 478830b.
+- Sign-off's drc and lvs read the kit's SRAMs as black boxes, so a router short over a bank does not fail them. Route-16's GDS had six markers on `net22001` over bank 6 that passed both. Route-18 ends with no router marker, and the router's own marker count after each routing stage is what shows a short over an SRAM.
+- Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3). In route-16 bank 6's clock came 0.84 ns after its registers'. Route-17 and route-18 place the capture registers at their pins, and route-18's sign-off run passes hold at every corner, but the bank's arrival against its registers was not measured on its own. `flow/capture.tcl`, which moved the registers after routing, is outside the build since route-17 and last ran at 478830b.
 - The partition-edge antenna diodes go beside each partition input, and the one on each `lane_clk` net lands up to 457 um from the pin, since no row lies west of the partitions (runs/route-14).
 - In the flow's own SDC `scan_en` is bounded at 20 ns from the top's port, since the partitions' views cannot meet 8 ns; both sign-off modes hold `scan_en` by case analysis.
 
@@ -91,7 +92,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones, ECO, reroute and capture stages included |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones, ECO, reroute and clear stages included |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
@@ -109,7 +110,7 @@ The project needs the installed `signoff` command, which is its sign-off; only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. In a fresh clone with an empty HOME, CI passed 7 of 7 in 13 min 9 s at commit f200a29, beside the top's sign-off run (runs/release-1).
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. CI passed 7 of 7 in a fresh clone with an empty HOME in 13 min 9 s at commit f200a29 (runs/release-1). Its last run on record, at 9df0de3, failed the top's mutant check with 25 of 30 and took 1,606 s, 1,602 s of them in that check at 12 jobs. At 312413b, which brings back the registered largest-lead update, the same check here at 6 jobs caught 26 of 30 and 18 of 20 in 2,118 s, and with run admit's check of ring leads 26 of 30 and 19 of 20 (runs/bench-12). CI now gives that check 14 jobs and runs the partition's part at lower priority; it has not been timed since.
 
 ## RTL freeze
 
