@@ -693,3 +693,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 0 router markers after detailed routing, the ECO, reroute and clear; 168 nets over the antenna ratio
      - 130,820 / 62,381 cells
+   * - :doc:`signoff-top-12`
+     - 312413b
+     - ddc_top
+     - whole sign-off run of route-18 at ea6ba8e: SIGNOFF FAIL (gatesim, clocks, levels; open: antenna, slack, electrical)
+     - -0.216 / on 45 endpoints (func, slow)
+     - +0.030
+     - 0
+     - drc, lvs and routing pass, and the router left no marker; 168 nets over the antenna ratio
+     - 130,820 cells; 91.02 mW at typ; mutants 26 of 30 and 19 of 20

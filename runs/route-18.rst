@@ -79,7 +79,19 @@ same as before (the hash in its next stage's stamp).
 Sign-off
 --------
 
-signoff-top-12 is the whole sign-off run of this layout at ea6ba8e.
+signoff-top-12 is the whole sign-off run of this layout at ea6ba8e:
+SIGNOFF FAIL, with setup -0.216 ns on 45 endpoints, the 168 antenna nets,
+9 slew and 9 capacitance misses and one clock pin's slew, run admit failing
+at gate level from two of its four starts, and the partition's verdict not
+counted since the top's RTL changed. drc, lvs and routing pass.
+
+The own checks on the final databases (``make -k own_checks``): scan shift
+passes on 2 partition and 11 top chains, core_clk across the hierarchy is
+4.517 ns with 0.688 ns of skew at slow, flat timing misses setup by 0.243
+ns at ``probe_half_need[0]`` and meets hold, the partition's Gray buses and
+IR drop (VDD 0.953%, VSS 0.682% summed) pass, the four-state run passes,
+the partition's utilisation reads 54.60% and the channel between partition
+0 and banks 6 and 7 379.2 um.
 
 Not run
 -------

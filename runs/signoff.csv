@@ -54,7 +54,7 @@ ddc_top,bench_free_pages_admission_second,82
 ddc_top,bench_free_pages_after_stall,66
 ddc_top,bench_free_pages_errors_start,21
 ddc_top,bench_free_pages_lcas_admitted,89
-ddc_top,bench_free_pages_lcas_five,100
+ddc_top,bench_free_pages_lcas_five,101
 ddc_top,bench_free_pages_lcas_removed,85
 ddc_top,bench_free_pages_lcas_start,87
 ddc_top,bench_free_pages_stops_full,1
@@ -80,16 +80,16 @@ ddc_top,bench_reserve_workload,3
 ddc_top,bench_vc12_payload_mbps,548.35
 ddc_top,bench_window_end_ns,1.78786e+06
 ddc_top,bench_window_start_ns,1.28786e+06
-ddc_top,cell_area_um2,1.75324e+06
+ddc_top,cell_area_um2,1.7666e+06
 ddc_top,core_area_um2,1.11382e+07
 ddc_top,die_area_um2,1.12827e+07
 ddc_top,excepted_endpoints,358
 ddc_top,exceptions,12
-ddc_top,hold_slack_ns,0.032898
+ddc_top,hold_slack_ns,0.029777
 ddc_top,max_delays_ns,8
 ddc_top,period_ns,9.645
-ddc_top,power_mw,87.559
-ddc_top,setup_slack_ns,-0.260126
-ddc_top,synth_cells,128895
-ddc_top,timed_endpoints,67255
-ddc_top,wire_length_um,6.7185e+06
+ddc_top,power_mw,91.0179
+ddc_top,setup_slack_ns,-0.216237
+ddc_top,synth_cells,130820
+ddc_top,timed_endpoints,67768
+ddc_top,wire_length_um,7.24942e+06

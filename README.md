@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-18): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on the present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's layout on the present RTL (route-18) ends with no router marker, since no net may now cross a bank, and its sign-off run (signoff-top-12) misses setup by 0.216 ns, 168 nets over the antenna ratio, 9 slew and 9 capacitance limits and one clock pin's slew; see runs/route-18. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on the present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's layout on the present RTL (route-18) ends with no router marker, since no net may now cross a bank, and its sign-off run (signoff-top-12, SIGNOFF FAIL) misses setup by 0.216 ns, has 168 nets over the antenna ratio, 9 slew and 9 capacitance misses and one clock pin's slew, fails run admit at gate level from two of its four starts, and no longer counts the partition's verdict, since the top's RTL changed after it; see runs/route-18. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -12,17 +12,17 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-11 (bench) |
-| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-11 (bench) |
+| Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-12 (bench) |
+| Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-12 (bench) |
 | Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 139 s and 136 s together | signoff-lane-16, signoff-top-12 |
-| Coverage, lines and branches | 90% each | 98.4% and 97.2% | signoff-top-11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-16, signoff-top-11 |
-| Gate-level runs | all pass | partition 22 of 22, top 22 of 22, synthesised and final netlists | signoff-lane-16, signoff-top-11 |
+| Coverage, lines and branches | 90% each | 98.4% and 97.3% | signoff-top-12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-16, signoff-top-12 |
+| Gate-level runs | all pass | partition 22 of 22; top 20 of 22, run admit failing from seed 1 and from ones on both netlists (and on the RTL from seed 1) | signoff-lane-16, signoff-top-12 |
 | Partition setup and hold, routed and extracted | 0 ns | +0.044 ns, +0.046 ns | signoff-lane-16 |
 | Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-16 |
 | Top setup, routed and extracted | 0 ns | -0.216 ns at slow on 45 of 29,314 endpoints (the LCAS command registers into admission's probe and stage 7 into `group_sum`); route-14 was -0.100 ns | signoff-top-12 |
-| Top hold | 0 ns | met at every corner and mode, +0.033 ns | signoff-top-11 |
-| Top routing, DRC | clean | no router marker after detailed routing, the ECO, reroute and clear; routing passes; the drc deck had not ended when this row was written | runs/route-18, signoff-top-12 |
+| Top hold | 0 ns | met at every corner and mode, +0.030 ns | signoff-top-12 |
+| Top routing, DRC | clean | no router marker after detailed routing, the ECO, reroute and clear; routing and the kit's deck pass (density not checked, SRAMs and partitions read as black boxes) | runs/route-18, signoff-top-12 |
 | Top LVS | clean | 13 of 13 pass | signoff-top-12 |
 | Top antennas | no net over the ratio | 168 nets over, worst net9517 at 537.63 against 200 on Metal3, after the ECO routed 1,337 nets again | signoff-top-12 |
 | Top slew, capacitance | within the cells' limits | 9 slew misses at slow, worst on pool 6's write data register at 3.567 ns against 2.507; 9 capacitance misses, worst fanout21909 at 1,090 fF against 600 | signoff-top-12 |
@@ -38,8 +38,8 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Partition utilisation | 53% | 54.60%, the outline capped by the die-area goal | route-17's partition (`scripts/check_area.tcl`, runs/route-18) |
 | Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-18 (`scripts/check_area.tcl`) |
 | Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 130,820 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,381 of them logic cells without buffers | runs/route-15, runs/route-18 (synthesis) |
-| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-11 (goals) |
-| Power, typical corner, run workload | none | 9.86 mW partition; 87.56 mW top, each partition counted with its own 9.928 mW of route-15 | signoff-lane-16, signoff-top-11 |
+| Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-12 (goals) |
+| Power, typical corner, run workload | none | 9.86 mW partition; 91.02 mW top, each partition counted with its own 9.86 mW | signoff-lane-16, signoff-top-12 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -58,6 +58,8 @@ Open, each in `signoff/pending` or in runs/route-18:
 
 - Top setup -0.216 ns on 45 endpoints, from the LCAS command registers and admission's stage 7 (signoff-top-12 on route-18), against the -0.100 ns that release 1.0 listed.
 - 168 nets over the antenna ratio after the top's ECO. Its diode round led the router into a worker that had not ended after 50 minutes, and the jumper round that replaced it changed nothing (runs/route-18).
+- Run admit fails at gate level from seed 1 and from ones, and on the RTL from seed 1, since its check of ring leads of one group (15a4c47); the cause was not found (signoff-top-12).
+- The partition's sign-off run must be repeated for the top's levels check, since the partition's design lists `rtl/top/lcas_lead.sv`, which changed after signoff-lane-16.
 - 9 slew and 9 capacitance misses at the top, on write data nets that now go round the banks through the strip and on the pool's read registers, and one clock pin's slew, `u_pool7.write_q` at 274.97 ps against 150 at typ (signoff-top-12).
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
 - The 379.2 um channel between partition 0 and banks 6 and 7, after three floorplans (route-18).
