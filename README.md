@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-18): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on the present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's layout on the present RTL (route-18) ends with no router marker, since no net may now cross a bank, and its sign-off run (signoff-top-12, SIGNOFF FAIL) misses setup by 0.216 ns, has 168 nets over the antenna ratio, 9 slew and 9 capacitance misses and one clock pin's slew, fails run admit at gate level from two of its four starts, and no longer counts the partition's verdict, since the top's RTL changed after it; see runs/route-18. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on its present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's layout on the present RTL (route-18) ends with no router marker, since no net may now cross a bank, and its sign-off run (signoff-top-12, SIGNOFF FAIL) misses setup by 0.216 ns, has 168 nets over the antenna ratio, 9 slew and 9 capacitance misses and one clock pin's slew, fails run admit at gate level from two of its four starts, and no longer counts the partition's verdict, since the top's RTL changed after it; see runs/route-18. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed in this release:
 
-- The partition's whole sign-off run passes on its layout of the present RTL (signoff-lane-16 on route-17).
+- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-16 on route-17). The top's levels check no longer counts it, since a top RTL file that the partition's design lists changed after it.
 - The top's layout ends with no router marker: gates that join two pin channels stand at the pool column's west edge, and TopMetal1 is blocked over the SRAMs, so no net crosses a bank (runs/route-18). Route-16's GDS had six shorts to VSS over bank 6, and route-17's router left hundreds.
 - core_clk across the hierarchy is within its insertion and skew limits (0.688 ns against 0.8 ns at slow, route-18).
 - The top's floorplan puts the page manager's SRAMs on the south edge with their pins toward its logic. That ended route-11's 153 router markers, its drc and lvs faults and its -0.58 ns write arbiter path.
