@@ -826,6 +826,8 @@ module lcas_lead #(
   logic [15:0]                 update_lead;
   logic [9:0]                  update_ring;
   logic                        commit_apply;
+  logic [12:0]                 marker_base;
+  logic [12:0]                 base_next;
   logic [12:0]                 marker_sum;
   logic [12:0]                 commit_sum;
   logic [12:0]                 commit_total;
@@ -843,21 +845,37 @@ module lcas_lead #(
   endfunction
 
   always_comb begin
-    marker_sum = '0;
     commit_sum = '0;
     commit_total = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (s7_group == 6'(g)) begin
-        marker_sum = group_sum[g];
-      end
       if (pending_group == 6'(g)) begin
         commit_sum = group_sum[g];
         commit_total = group_need[g];
       end
     end
-    marker_sum = add_need(marker_sum, s7_need);
+    marker_sum = add_need(marker_base, s7_need);
     commit_sum = add_need(commit_sum, pending_need);
     commit_total = add_need(commit_total, pending_need);
+  end
+
+  // The marker's group total is read a stage early, from stage 6's group,
+  // so that the 48-way read stays off the adder's path. The total written
+  // in the same cycle is forwarded, with the turns of the block below.
+  always_comb begin
+    base_next = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (s6_group == 6'(g)) begin
+        if (count_marker && s7_group == 6'(g)) begin
+          base_next = marker_sum;
+        end else if (window_clear) begin
+          base_next = '0;
+        end else if (commit_apply && pending_group == 6'(g)) begin
+          base_next = commit_sum;
+        end else begin
+          base_next = group_sum[g];
+        end
+      end
+    end
   end
 
   // A marker's count, the window end and a listing take turns, in this order.
@@ -865,6 +883,7 @@ module lcas_lead #(
     if (!rst_n) begin
       group_sum <= '0;
       group_need <= '0;
+      marker_base <= '0;
       counted <= '0;
       seen <= 1'b0;
       group_steps <= '0;
@@ -884,6 +903,7 @@ module lcas_lead #(
         pending_need <= commit_need;
       end
 
+      marker_base <= base_next;
       seen <= !window_clear && (counted[s6_member] || (commit_apply && pending_member == s6_member));
 
       if (count_marker) begin
