@@ -300,9 +300,13 @@ reached it, and a later remove joins while the boundary is at least two
 multiframes past the newest MFI. An add whose member's lane has already
 reached that boundary waits until the pending set has applied and then gets a
 boundary of its own, and reason 1 is given only when the lane has passed the
-add's boundary by the time the member is armed. Busy drops when the command is
-scheduled, with the boundary in [19:8], and done is set when it applies.
-Commands for one boundary apply together. An add counts against the pool
+add's boundary by the time the member is armed, or the group's rounds reach it
+first. Busy drops when the command is scheduled, with the boundary in [19:8],
+and done is set when it applies. CMD_STATUS shows the last command written. A
+set scheduled before it sets IRQ_STATUS[0] when it applies, but no done in
+CMD_STATUS. Commands for one boundary apply together. When the rounds reach a
+pending set's boundary, the set applies within a few core cycles, whatever
+command is being checked, and that command is checked again afterwards. An add counts against the pool
 from the moment it is accepted, so a later add for the same boundary is
 checked with it. A set still pending when its group stops running (disabled,
 or loss of alignment) applies at once. Refusal reasons:

@@ -1016,6 +1016,17 @@ the rounds have gone on. A lane can take up to a row (13.9 us) for a
 configuration operation, so a disarm under the hold would make every member
 of the group leave its ring.
 
+For the same reason the set does not wait for other command work. The
+rounds can reach ``B`` while the block is checking a later command, for
+example walking a group's list with a lane read of each member's
+``MEMBER_STATE``. The set then applies within a few core cycles, and the
+later command is checked again from the start, so it joins no boundary that
+has passed and gets one of its own. A lane read left in flight ends in the
+aligner, and its result is dropped. An add that was being armed for ``B``
+has missed it, so its arm is cleared, its descriptor returned to idle and the
+command refused with reason 1. Only a page manager operation or an add's
+probe already under way is waited for, which takes a few cycles.
+
 Removing a failed member
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

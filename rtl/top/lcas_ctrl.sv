@@ -596,6 +596,7 @@ module lcas_ctrl #(
     C_ARM_LANE,
     C_ARM_CONFIRM,
     C_ARM_CHECK,
+    C_UNDO_LANE,
     C_UNDO_SPLICE,
     C_UNDO_DONE,
     C_LEAVE_READ,
@@ -647,7 +648,9 @@ module lcas_ctrl #(
 
   logic        capture_ready;
   logic        cfg_sent;
+  logic        cfg_orphan;
   logic [15:0] cfg_result;
+  logic        resume_undo;
 
   logic [7:0]  head_of_cmd;
   logic [6:0]  count_of_cmd;
@@ -789,7 +792,43 @@ module lcas_ctrl #(
   assign adjust_valid = pend_any;
   assign adjust_group = pend_group;
 
-  assign cl_cfg_valid = (state == C_CFG_CALL) && !cfg_sent;
+  assign cl_cfg_valid = (state == C_CFG_CALL) && !cfg_sent && !cfg_orphan;
+
+  // A pending set whose hold is taken applies within a few cycles, whatever
+  // the engine is doing, because members in their rings take pages while
+  // the rounds are held. A command that is still being checked is dropped
+  // and checked again from the start after the set. An add that is arming
+  // for this boundary has missed it, so it is undone and refused. A lane
+  // access left in flight is finished by the aligner, and its done is
+  // dropped before the engine's next access. Page manager operations and
+  // the probe are waited for, since they take a few cycles.
+  function automatic logic checking(input cmd_state_t at);
+    case (at)
+      C_IDLE, C_BEGIN, C_ADD_STATE, C_ADD_LANE_MODE, C_ADD_SLOT_READ, C_ADD_SLOT_CHECK, C_ADD_MARKER,
+      C_ADD_BOUND, C_REMOVE_READ, C_WALK, C_WALK_READ, C_WALK_STATE, C_WALK_NEXT, C_DECIDE,
+      C_WAIT_PENDING: checking = 1'b1;
+      default: checking = 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic arming(input cmd_state_t at);
+    case (at)
+      C_ARM_LANE, C_ARM_DESC, C_ARM_CONFIRM, C_ARM_CHECK, C_UNDO_LANE: arming = 1'b1;
+      default: arming = 1'b0;
+    endcase
+  endfunction
+
+  logic set_due;
+  logic set_undo;
+
+  always_comb begin
+    set_undo = arming(state) || (state == C_CFG_CALL && (arming(return_state) || return_state == C_UNDO_SPLICE));
+    set_due = pend_any && hold_taken && !applying
+              && (checking(state) || set_undo || (state == C_CFG_CALL && !cl_cfg_done && checking(return_state)));
+    if (state == C_CFG_CALL && cl_cfg_done) begin
+      set_due = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [11:0] candidate_mfi;
@@ -850,7 +889,9 @@ module lcas_ctrl #(
       cmd_op_mask <= '0;
       capture_ready <= 1'b0;
       cfg_sent <= 1'b0;
+      cfg_orphan <= 1'b0;
       cfg_result <= '0;
+      resume_undo <= 1'b0;
       cl_cfg_lane <= '0;
       cl_cfg_wr <= 1'b0;
       cl_cfg_addr <= '0;
@@ -923,13 +964,22 @@ module lcas_ctrl #(
       probe_taken <= 1'b0;
       drop_valid <= 1'b0;
 
-      case (state)
+      if (cfg_orphan && cl_cfg_done) begin
+        cfg_orphan <= 1'b0;
+      end
+
+      if (set_due) begin
+        applying <= 1'b1;
+        edit_index <= '0;
+        resume_undo <= set_undo;
+        if (state == C_CFG_CALL) begin
+          cfg_sent <= 1'b0;
+          cfg_orphan <= cfg_orphan || cfg_sent || (cl_cfg_valid && cl_cfg_ready);
+        end
+        state <= C_APPLY;
+      end else case (state)
         C_IDLE: begin
-          if (pend_any && hold_taken) begin
-            applying <= 1'b1;
-            edit_index <= '0;
-            state <= C_APPLY;
-          end else if (cmd_busy && !cmd_posted) begin
+          if (cmd_busy && !cmd_posted) begin
             state <= C_BEGIN;
           end
         end
@@ -955,7 +1005,7 @@ module lcas_ctrl #(
           if (cl_cfg_valid && cl_cfg_ready) begin
             cfg_sent <= 1'b1;
           end
-          if (cl_cfg_done) begin
+          if (cl_cfg_done && !cfg_orphan) begin
             cfg_sent <= 1'b0;
             cfg_result <= cl_cfg_rdata;
             state <= return_state;
@@ -1045,11 +1095,7 @@ module lcas_ctrl #(
         // The wait can reach 1 ms, so a pending set whose boundary comes up
         // meanwhile is applied first and the command is checked again.
         C_ADD_MARKER: begin
-          if (pend_any && hold_taken) begin
-            applying <= 1'b1;
-            edit_index <= '0;
-            state <= C_APPLY;
-          end else if (mk_valid && mk_member == cmd_member) begin
+          if (mk_valid && mk_member == cmd_member) begin
             probe_mfi <= mk_data[11:0];
             probe_type <= mk_data[23:22];
             probe_time <= mk_time;
@@ -1076,15 +1122,9 @@ module lcas_ctrl #(
         // An add whose bound does not fit waits for its marker and is
         // measured, and a group with members but no reference waits for one.
         C_ADD_BOUND: begin
-          if (pend_any && hold_taken) begin
-            applying <= 1'b1;
-            edit_index <= '0;
-            state <= C_APPLY;
-          end else begin
-            probe_valid <= 1'b1;
-            probe_bound <= 1'b1;
-            state <= C_ADD_BOUND_WAIT;
-          end
+          probe_valid <= 1'b1;
+          probe_bound <= 1'b1;
+          state <= C_ADD_BOUND_WAIT;
         end
 
         C_ADD_BOUND_WAIT: begin
@@ -1208,10 +1248,6 @@ module lcas_ctrl #(
         C_WAIT_PENDING: begin
           if (!pend_any) begin
             state <= C_BEGIN;
-          end else if (hold_taken) begin
-            applying <= 1'b1;
-            edit_index <= '0;
-            state <= C_APPLY;
           end
         end
 
@@ -1236,8 +1272,13 @@ module lcas_ctrl #(
           if (cfg_result[14] || (cfg_result[13] && mfi_newer(boundary, candidate_mfi, cmd_vc12))) begin
             state <= C_FINISH;
           end else begin
-            cfg_call(1'b1, {2'b10, cmd_member[5:0]}, 16'd0, C_UNDO_SPLICE);
+            state <= C_UNDO_LANE;
           end
+        end
+
+        C_UNDO_LANE: begin
+          resume_undo <= 1'b0;
+          cfg_call(1'b1, {2'b10, cmd_member[5:0]}, 16'd0, C_UNDO_SPLICE);
         end
 
         C_UNDO_SPLICE: begin
@@ -1469,7 +1510,7 @@ module lcas_ctrl #(
           end else if (edit_index != 2'(PENDING - 1)) begin
             edit_index <= edit_index + 2'd1;
           end else if (cmd_busy) begin
-            state <= C_BEGIN;
+            state <= resume_undo ? C_UNDO_LANE : C_BEGIN;
           end else begin
             state <= C_IDLE;
           end
