@@ -90,7 +90,7 @@ $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call run_stage,place,env DESIGN=ddc_lane OUT=$(LANE) SDC=sdc/ddc_lane.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(LANE)/place_timing.txt
 
-$(LANE)/cts.stamp: $(LANE)/place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_group.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
+$(LANE)/cts.stamp: $(LANE)/place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_group.tcl flow/repair_design.tcl flow/timing_summary.tcl sdc/ddc_lane.sdc FORCE
 	$(call update_stamp,ddc_lane)
 
 $(LANE)/cts.odb: $(LANE)/cts.stamp
@@ -217,7 +217,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,place,env $(TOP_EARLY_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/place.tcl)
 	@cat $(TOP)/place_timing.txt
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/clock_group.tcl flow/clock_span.tcl flow/early_branch.tcl flow/gate_balance.tcl flow/clock_pull.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/views/ddc_lane.lef $(OPENROAD_SETUP) flow/cts.tcl flow/clock_group.tcl flow/repair_design.tcl flow/clock_span.tcl flow/early_branch.tcl flow/gate_balance.tcl flow/clock_pull.tcl flow/timing_summary.tcl sdc/ddc_top.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp

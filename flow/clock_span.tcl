@@ -119,3 +119,48 @@ foreach net [$block getNets] {
     incr span_split
 }
 puts "cts: $span_split long or distant clock nets split by place"
+
+# Far registers on tree nets
+# The nets above that also feed tree buffers can carry a register far
+# from the rest. In route-18 the builder hung u_pool7.write_q, beside
+# bank 7, on a net of the register tree 770 um away from its driver and
+# other loads, and its clock pin saw 275 ps of slew at the typical corner
+# against 150 ps. Each register clock pin more than far_limit (Manhattan)
+# from the driver of such a net gets a buffer of the driver's type at its
+# place.
+set far_limit 400.0
+set far_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+            lappend registers $iterm
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            incr buffers
+        }
+    }
+    if {$driver eq "" || $buffers == 0} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$driver_master getName]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set index 0
+    foreach register $registers {
+        lassign [[$register getInst] getLocation] x y
+        set distance [clock_span_um [expr {abs($x - $dx) + abs($y - $dy)}]]
+        if {$distance <= $far_limit} continue
+        clock_group_buffer $block $net $driver_master [$net getName]_far_$index [list [list $x $y $register]]
+        puts [format "cts: %s on %s gets a buffer at its place, %.0f um from the driver" \
+            [[$register getInst] getName] [$net getName] $distance]
+        incr index
+        incr far_moved
+    }
+}
+puts "cts: $far_moved far registers on tree nets behind buffers of their own"

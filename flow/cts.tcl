@@ -1,6 +1,7 @@
 # Clock tree, timing repair on the built tree and legalisation
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_group.tcl
+source [file dirname [info script]]/repair_design.tcl
 
 read_db $out/place.odb
 source $platform/setRC.tcl
@@ -15,14 +16,25 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most eight sinks and the tree uses the plain buffers (there are
-# no clock buffers in the kit). Only the two largest serve, and a buffer
-# every 200 um on the root wires, which took 0.19 ns off the partition's
-# core_clk insertion against buf_4 and 100 um.
-set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# no clock buffers in the kit), with a buffer every 200 um on the root
+# wires, which took 0.19 ns off the partition's core_clk insertion against
+# buf_4 and 100 um. The top's tree takes the two largest. Given both, the
+# builder took sg13g2_buf_16 for 1,392 of the partition's 1,406 tree
+# buffers (63,141 um2, route-17), and the partition's tree is built from
+# sg13g2_buf_8 alone: on route-17's placement that took 31,000 um2 off
+# the partition's cells, with core_clk setup +0.03 ns against +0.02 ns and
+# skew 0.33 ns against 0.19 ns at the slow corner after the tree.
+if {$design eq "ddc_lane"} {
+    set clock_buffers {sg13g2_buf_8}
+    set root_buffer sg13g2_buf_8
+} else {
+    set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+    set root_buffer sg13g2_buf_16
+}
 repair_clock_inverters
 clock_tree_synthesis \
     -buf_list $clock_buffers \
-    -root_buf sg13g2_buf_16 \
+    -root_buf $root_buffer \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
@@ -100,6 +112,7 @@ estimate_parasitics -placement
 # cost hours.
 repair_design
 repair_timing -setup -repair_tns 10 -max_passes 10
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement -max_displacement {1000 500}
 optimize_mirroring

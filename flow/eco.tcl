@@ -67,14 +67,22 @@ foreach net [$block getNets] {
 # keeps to ten passes an endpoint, and route-5's top, which took only the
 # worst tenth, left 158 endpoints failing.
 # Fillers come out so that new and resized cells find room.
+# The top takes the margins of its global route stage: route-18's ECO, at
+# 10% and 20%, left 9 slew and 9 capacitance misses on nets that it routed
+# again round the banks.
 remove_fillers
 global_route -start_incremental
-repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
+if {$design eq "ddc_top"} {
+    repair_design_free_scan_mode -slew_margin 30 -cap_margin 30
+} else {
+    repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
+}
 if {$design eq "ddc_lane"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 } else {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
 }
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose

@@ -64,7 +64,8 @@ if {$design eq "ddc_top"} {
 # lay over that bank (1,956 on Metal4, 626 on Metal5, 291 on TopMetal1).
 # Metal4 and Metal5 are now blocked over every bank, 1 um inside its edge
 # so that the pins on its edge keep their access, and nets reach the pin
-# channels from their open ends or cross the banks on TopMetal1. The page
+# channels from their open ends. TopMetal1 is closed over the SRAMs too,
+# from the fence stage on (flow/fence_top.tcl), so no net crosses one. The page
 # manager SRAMs are blocked alike: in route-7, 163 of the 192 markers left
 # after detailed routing were Metal4 and Metal5 shorts over the descriptor.
 if {$design eq "ddc_top"} {
@@ -163,6 +164,7 @@ if {$design eq "ddc_top"} {
 repair_design_free_scan_mode {*}$design_margins
 if {$design eq "ddc_top"} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+    remove_rebuffer_chains
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 
@@ -176,7 +178,14 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 # At the top a diode can find no free site beside a full pin channel, and
 # the repair stops in its own legalisation. The cells are then legalised
 # with a wider search and their nets routed again.
-if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+# The top takes diodes only. In route-18 this repair mended 354 of its 377
+# nets with jumpers in the guides, and 151 nets were over the ratio after
+# detailed routing.
+set antenna_options {}
+if {$design eq "ddc_top"} {
+    set antenna_options -diode_only
+}
+if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$antenna_options} message]} {
     puts "global_route: antenna repair stopped ($message)"
     global_route -start_incremental
     detailed_placement -max_displacement {1000 500}

@@ -270,6 +270,7 @@ detailed_placement -max_displacement {1000 500}
 # are ideal here.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+remove_rebuffer_chains
 detailed_placement -max_displacement {1000 500}
 optimize_mirroring
 check_placement -verbose
