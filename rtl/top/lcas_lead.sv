@@ -865,16 +865,17 @@ module lcas_lead #(
     base_next = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       if (s6_group == 6'(g)) begin
-        if (count_marker && s7_group == 6'(g)) begin
-          base_next = marker_sum;
-        end else if (window_clear) begin
-          base_next = '0;
-        end else if (commit_apply && pending_group == 6'(g)) begin
-          base_next = commit_sum;
-        end else begin
-          base_next = group_sum[g];
-        end
+        base_next = group_sum[g];
       end
+    end
+    if (s6_group >= 6'(NUM_GROUPS)) begin
+      base_next = '0;
+    end else if (count_marker && s7_group == s6_group) begin
+      base_next = marker_sum;
+    end else if (window_clear) begin
+      base_next = '0;
+    end else if (commit_apply && pending_group == s6_group) begin
+      base_next = commit_sum;
     end
   end
 
