@@ -996,6 +996,10 @@ released only once every member has landed its first word. Nothing limits
 the number of attempts. At one operation per row, 63 arms can take up to
 876 us, more than the 500 us minimum, for example with host ``LANE_CFG``
 traffic on the same lane, and such a start may then fail again and again.
+A start also fails when a lane does not answer, for example while its clock
+is stopped. Only a group that is still aligning is started again. A group
+disabled while its start runs gets the stop of its disable instead, which
+disarms and splices its members, so a disabled group never takes a page.
 
 The lane arms an added member for ``B`` at once, and the block reads the
 member's state back to confirm that the lane is waiting and has not passed
@@ -1296,7 +1300,9 @@ of the Design review that each covers:
        accepted with no growth; the second enable of the two groups
        without effect and that group idle; the first group, 58,320 steps
        apart, released within 0xF000 steps, in brisk mode at the specified
-       ratio of lane to core clock
+       ratio of lane to core clock; the group of three disabled while its
+       start is under way, and its members idle with no page held after that
+       start has failed on the stopped lanes
      - R12
    * - ``access``
      - VC-4-4v at full rate with ``dfr_ready`` held low until the pool is

@@ -11,6 +11,8 @@ task automatic test_admit();
   real start;
   real removal;
   int enabled_groups [2] = '{G, K};
+  int disabled_members [4] = '{21, 85, 149, 234};
+  real disabled_at;
   for (int i = 0; i < 4; i++) begin
     lane_vc4[i] = 1'b0;
     lane_tu12[i] = 3'b000;
@@ -120,6 +122,7 @@ task automatic test_admit();
     fail($sformatf("ring leads of one group: member 234, 13 steps behind group %0d, refused (CMD_STATUS 0x%08x) beside group %0d, though the add grows no need",
                    K, cmd_status, G));
   disable_group(K);
+  disabled_at = $realtime;
   disable_group(G);
   command(OP_REMOVE, 3, 21, P, 1, 1'b0, 0);
   command(OP_REMOVE, 0, 42, P, 0, 1'b0, 0);
@@ -173,6 +176,17 @@ task automatic test_admit();
   reg_read(ADDR_FREE_PAGES, data);
   if (data[15:8] != 8'd1)
     fail($sformatf("members in phase: FREE_PAGES 0x%04x, though member 64 of group %0d is paged", data[15:0], G));
+
+  // Group K was disabled while the start that followed the add of member
+  // 234 was still running, and that start then failed on the stopped lanes.
+  // The group must stay idle, so its members are neither armed again nor
+  // holding pages.
+  foreach (disabled_members[i]) begin
+    reg_read(ADDR_MEMBER_STATUS + 12'(disabled_members[i]), data);
+    if (data[13:12] !== 2'd0 || data[23:16] != 8'd0)
+      fail($sformatf("disabled group: member %0d of group %0d not idle (MEMBER_STATUS 0x%08x) %0.0f us after the group was disabled",
+                     disabled_members[i], K, data, ($realtime - disabled_at) / 1000.0));
+  end
   command(OP_REMOVE, 3, 0, H, 1, 1'b0, 0);
   command(OP_ADD, 3, 0, H, 1, 1'b0, -1);
   if (cmd_status[2] !== 1'b1 || int'(cmd_status[7:4]) != 2)

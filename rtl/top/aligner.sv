@@ -555,10 +555,13 @@ module aligner #(
         end
 
         // sequencer results
+        // A start that fails is tried again only while the group still
+        // aligns. A group disabled while its start was running keeps the stop
+        // job of the disable, or its members would be armed and take pages.
         if (seq_done && seq_group == 6'(g)) begin
           if (seq_done_retry) begin
             job_pending[g] <= 1'b1;
-            job_start[g] <= 1'b1;
+            job_start[g] <= group_state[g] == GROUP_ALIGNING;
             group_stop[g] <= 1'b1;
           end else if (seq_done_armed && !job_pending[g] && group_state[g] == GROUP_ALIGNING) begin
             armed[g] <= 1'b1;
