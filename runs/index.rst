@@ -702,3 +702,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - drc, lvs and routing pass, and the router left no marker; 168 nets over the antenna ratio
      - 130,820 cells; 91.02 mW at typ; mutants 26 of 30 and 19 of 20
+   * - :doc:`bench-14`
+     - f44187a
+     - ddc_top
+     - run admit's gatesim failure traced to a disabled group started again after a failed start; the aligner's retry mended and a check of the disabled group's members added; every run passes on the RTL, normal and from seeds 1 to 3 and ones
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - eleven runs in 88 s of one core

@@ -58,7 +58,7 @@ Open, each in `signoff/pending` or in runs/route-18:
 
 - Top setup -0.216 ns on 45 endpoints, from the LCAS command registers and admission's stage 7 (signoff-top-12 on route-18), against the -0.100 ns that release 1.0 listed.
 - 168 nets over the antenna ratio after the top's ECO. Its diode round led the router into a worker that had not ended after 50 minutes, and the jumper round that replaced it changed nothing (runs/route-18).
-- Run admit fails at gate level from seed 1 and from ones, and on the RTL from seed 1, since its check of ring leads of one group (15a4c47); the cause was not found (signoff-top-12).
+- Run admit fails at gate level from seed 1 and from ones (signoff-top-12). The cause was a disabled group started again after a failed start, which delayed group 3's start and let the disabled group take pages. The aligner is mended at f44187a, and every run passes on the RTL from seeds 1 to 3 and from ones (runs/bench-14), but the netlists predate the mend.
 - The partition's sign-off run must be repeated for the top's levels check, since the partition's design lists `rtl/top/lcas_lead.sv`, which changed after signoff-lane-16.
 - 9 slew and 9 capacitance misses at the top, on write data nets that now go round the banks through the strip and on the pool's read registers, and one clock pin's slew, `u_pool7.write_q` at 274.97 ps against 150 at typ (signoff-top-12).
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
