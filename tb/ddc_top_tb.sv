@@ -2996,7 +2996,7 @@ module ddc_top_tb;
       "core_reset": return 3800.0;
       "errors": return 9100.0;
       "mfi": return 5000.0;
-      "stops": return 9000.0;
+      "stops": return 16000.0;
       "admit": return 18000.0;
       "access": return 5000.0;
       default: return 1000.0;

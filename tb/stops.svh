@@ -7,15 +7,88 @@ task automatic stops_loss_count(input int g, output int count);
   count = int'(data[23:16]);
 endtask
 
+// Time at which a VC-3 member sends the J1 of a multiframe, from its lane's
+// byte count now
+function automatic real stops_j1_time(int member, int mfi);
+  int lane;
+  int slot;
+  int frame;
+  int count;
+  lane = member / 64;
+  slot = member % 64;
+  frame = lane_frame(lane) + wrap(mfi - member_mfi(lane, slot, lane_frame(lane)) + 2048, 4096) - 2048;
+  count = frame * FRAME_BYTES + 15 + slot / 21 - lane_start[lane];
+  return $realtime + real'(count - lane_count[lane]) * lane_period_ns(lane);
+endfunction
+
+// A remove written shortly before the J1 of the boundary MFI of group h's
+// pending set at h's slowest member, so that the rounds of h reach the
+// boundary while the engine checks the remove (for a remove in h, a walk
+// with a lane read of each member). The set must apply at its boundary
+// with h running on and `members` listed, and the remove must then get a
+// boundary of its own.
+task automatic stops_late_remove(input int h, input int boundary, input real before_ns, input int members,
+                                 input int lane, input int slot, input int g, input int seq,
+                                 output int next_boundary);
+  logic [31:0] irq;
+  logic [31:0] status;
+  int loss_before;
+  int slowest;
+  real j1;
+  real access;
+  real start;
+
+  stops_loss_count(h, loss_before);
+  slowest = -1;
+  j1 = 0.0;
+  for (int i = 0; i < sb_count[h]; i++) begin
+    if (stops_j1_time(sb_member[h][i], boundary) > j1) begin
+      j1 = stops_j1_time(sb_member[h][i], boundary);
+      slowest = sb_member[h][i];
+    end
+  end
+
+  // The CMD write is taken about one and a half register accesses after
+  // the command starts, behind a read of CMD_STATUS.
+  start = $realtime;
+  reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+  access = $realtime - start;
+  if (j1 - before_ns - 1.5 * access < $realtime) begin
+    fail($sformatf("J1 of MFI %0d at member %0d is %0.1f us away, too close for a remove %0.1f us before it", boundary,
+                   slowest, (j1 - $realtime) / 1000.0, before_ns / 1000.0));
+    next_boundary = boundary;
+    return;
+  end
+  run_for(j1 - before_ns - 1.5 * access - $realtime);
+  note($sformatf("remove of member %0d goes out %0.1f us before the J1 of MFI %0d at member %0d",
+                 member_number(lane, slot), before_ns / 1000.0, boundary, slowest));
+  command(OP_REMOVE, lane, slot, g, seq, 1'b1, 0);
+  next_boundary = int'(cmd_status[19:8]);
+
+  reg_read(ADDR_IRQ_STATUS, irq);
+  reg_read(ADDR_GROUP_STATUS + 12'(h), status);
+  if (irq[2:1] !== 2'b00 || int'(status[23:16]) != loss_before)
+    fail($sformatf("group %0d lost alignment at boundary %0d with a remove in group %0d written %0.1f us before its J1: IRQ_STATUS 0x%08x, GROUP_STATUS 0x%08x",
+                   h, boundary, g, before_ns / 1000.0, irq, status));
+  else if (irq[0] !== 1'b1 || int'(status[15:8]) != members)
+    fail($sformatf("set of group %0d for boundary %0d not applied before the later remove was scheduled: IRQ_STATUS 0x%08x, GROUP_STATUS 0x%08x",
+                   h, boundary, irq, status));
+  if (cmd_status[2:0] !== 3'b000 || (g == h && wrap(next_boundary - boundary, 4096) inside {0, [2048:4095]}))
+    fail($sformatf("remove written %0.1f us before boundary %0d: CMD_STATUS 0x%08x, expected a later boundary and no done",
+                   before_ns / 1000.0, boundary, cmd_status));
+endtask
+
 // Group G has two VC-4 members, lane 0 24 frames (3.0 ms) ahead of lane 1,
 // and group H six VC-3 members on lanes 2 and 3 with equal paths. While G
 // aligns, H runs through a 700 us stall of dfr_ready at the reset round
 // limit, and then loses alignment at a short limit once its lanes stop.
 // Once G runs, its leading member holds 110 pages and two are free. A
-// remove and an add in H at boundaries must leave both groups running, and
-// disabling H must leave G running, and so must a loss of alignment of H.
-// Disabling G then returns every page. H runs again with one member on lane
-// 3, which is removed, and two resets of lane 3 must not touch H.
+// remove and an add in H at boundaries must leave both groups running, also
+// with a later remove checked as the rounds reach the boundary. Disabling H
+// must leave G running, and so must a loss of alignment of H. Disabling G
+// then returns every page. Both groups run again for a remove in G checked
+// as H's rounds reach a boundary. H runs again with one member on lane 3,
+// which is removed, and two resets of lane 3 must not touch H.
 task automatic test_stops();
   localparam int G = 1;
   localparam int H = 2;
@@ -29,6 +102,9 @@ task automatic test_stops();
   real paused;
   int lanes [6];
   int slots [6];
+  int boundary;
+  int next_boundary;
+  real late_ns [4] = '{18000.0, 2000.0, 10000.0, 30000.0};
 
   lane_vc4 = '{1'b1, 1'b1, 1'b0, 1'b0};
   lane_tu12 = '{3'b000, 3'b000, 3'b000, 3'b000};
@@ -118,6 +194,32 @@ task automatic test_stops();
     expect_group(G, 2, 0, 0);
     reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
   end
+
+  // Removes in H written 18, 2, 10 and 30 us before the J1 of the pending
+  // remove's boundary at H's slowest member. Each late remove is the
+  // pending remove for the next offset, and the member removed before it is
+  // added back at that boundary, so H keeps five or six members.
+  stops_loss_count(H, loss_before);
+  command(OP_REMOVE, lanes[0], slots[0], H, 0, 1'b1, 0);
+  boundary = int'(cmd_status[19:8]);
+  for (int k = 0; k < 4; k++) begin
+    stops_late_remove(H, boundary, late_ns[k], 5, lanes[k + 1], slots[k + 1], H, k + 1, next_boundary);
+    boundary = next_boundary;
+    command(OP_ADD, lanes[k], slots[k], H, k, 1'b1, 0);
+    if (int'(cmd_status[19:8]) != boundary)
+      fail($sformatf("add of member %0d got boundary %0d, expected the pending %0d", member_number(lanes[k], slots[k]),
+                     cmd_status[19:8], boundary));
+  end
+  wait_done(1.0e6);
+  command(OP_ADD, lanes[4], slots[4], H, 4, 1'b1, 0);
+  wait_done(1.0e6);
+  run_for(50000.0);
+  reg_read(ADDR_IRQ_STATUS, irq);
+  stops_loss_count(H, loss);
+  if (irq[2:1] !== 2'b00 || loss != loss_before)
+    fail($sformatf("group %0d lost alignment to its late removes: IRQ_STATUS 0x%08x, count %0d", H, irq, loss));
+  expect_group(H, 6, loss_before, loss_before);
+  expect_group(G, 2, 0, 0);
   reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
   disable_group(H);
   start = $realtime;
@@ -184,6 +286,41 @@ task automatic test_stops();
   note($sformatf("%0d pages free %0.1f us after group %0d was disabled", data[7:0], ($realtime - start) / 1000.0, G));
   if (data[7:0] != 8'd112)
     fail($sformatf("%0d pages free 400 us after group %0d with paged members was disabled, expected 112", data[7:0], G));
+
+  // A remove in H and, 2 us before the J1 of its boundary at H's slowest
+  // member, a remove of G's leading member, whose check walks G's list with
+  // a lane read on each VC-4 lane. G runs again for this, so that the pool
+  // is as full as before. G's remove waits 3.5 ms for its own boundary, so
+  // it is still pending when G is disabled and applies then.
+  enable_group(G);
+  enable_group(H);
+  wait_running(H, 1.0e6);
+  wait_running(G, 4.0e6);
+  flow_watch(G, 1'b1);
+  run_for(20000.0);
+  reg_read(ADDR_FREE_PAGES, data);
+  note($sformatf("group %0d running again, %0d pages free", G, data[7:0]));
+  stops_loss_count(H, loss_before);
+  command(OP_REMOVE, 2, 21, H, 4, 1'b1, 0);
+  stops_late_remove(H, int'(cmd_status[19:8]), 2000.0, 5, 0, 0, G, 0, boundary);
+  run_for(50000.0);
+  reg_read(ADDR_IRQ_STATUS, irq);
+  stops_loss_count(H, loss);
+  if (irq[2:1] !== 2'b00 || loss != loss_before)
+    fail($sformatf("group %0d lost alignment after the remove in group %0d: IRQ_STATUS 0x%08x, count %0d", H, G, irq, loss));
+  expect_group(H, 5, loss_before, loss_before);
+  expect_group(G, 2, 0, 0);
+  disable_group(H);
+  flow_watch(G, 1'b0);
+  disable_group(G);
+  start = $realtime;
+  do begin
+    run_for(10000.0);
+    reg_read(ADDR_FREE_PAGES, data);
+  end while (data[7:0] != 8'd112 && $realtime - start < 400000.0);
+  if (data[7:0] != 8'd112)
+    fail($sformatf("%0d pages free 400 us after group %0d was disabled with a remove pending, expected 112", data[7:0], G));
+  command(OP_ADD, 2, 21, H, 4, 1'b0, 0);
 
   // H again with one member on lane 3, which is removed, then resets of lane 3
   command(OP_REMOVE, 3, 21, H, 1, 1'b0, 0);
