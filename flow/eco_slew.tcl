@@ -39,11 +39,51 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] 
     lappend loads [get_full_name $pin] $slew
 }
 
+# Fanout over the limit
+# The ECO's antenna rounds add diodes to nets that its repair had brought
+# to the fanout limit of 8. In route-19's partition fanout4841 drove seven
+# gates and three diodes. The gates farthest from such a driver move behind
+# a buffer of their own, enough of them to bring both nets within the limit.
+set fanout_limit 8
+set spread {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set gates {}
+    set inputs 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        incr inputs
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend gates $iterm
+        }
+    }
+    if {$driver eq "" || $inputs <= $fanout_limit} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set keyed {}
+    foreach gate $gates {
+        lassign [$gate getAvgXY] found x y
+        lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $gate]
+    }
+    set keyed [lsort -integer -decreasing -index 0 $keyed]
+    set moved [expr {$inputs - $fanout_limit + 1}]
+    set pins {}
+    foreach entry [lrange $keyed 0 [expr {$moved - 1}]] {
+        set gate [lindex $entry 1]
+        lappend pins [[$gate getInst] getName]/[[$gate getMTerm] getName]
+    }
+    lappend spread [$net getName] $pins
+}
+
 # Buffers
-# Each buffer stands at its SRAM pin, and the net that fed the pin and the
-# buffer's own net lose their wires, so that only they are routed again.
+# Each buffer stands at its SRAM pin, or at the centre of the gates that
+# it takes from an over-fanout net, and the old net and the buffer's own
+# lose their wires, so that only they are routed again.
 set buffers 0
-if {[llength $loads] > 0} {
+if {[llength $loads] > 0 || [llength $spread] > 0} {
     remove_fillers
     global_route -start_incremental
     set changed {}
@@ -58,6 +98,26 @@ if {[llength $loads] > 0} {
             -buffer_name $buffer -net_name $buffer
         puts [format "eco_slew: %s at %.3f ns, buffered" $name $slew]
         lappend changed $old_net [$iterm getNet]
+        incr buffers
+    }
+    foreach {name pins} $spread {
+        set old_net [$block findNet $name]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [split $pin /] instance terminal
+            lassign [[[$block findInst $instance] findITerm $terminal] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer fanout_split_$buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
+            -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+                [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]] \
+            -buffer_name $buffer -net_name $buffer
+        puts [format "eco_slew: %s over the fanout limit, %d gates behind %s" $name [llength $pins] $buffer]
+        lassign [split [lindex $pins 0] /] instance terminal
+        lappend changed $old_net [[[$block findInst $instance] findITerm $terminal] getNet]
         incr buffers
     }
     detailed_placement -max_displacement {200 100}
