@@ -127,7 +127,8 @@ puts "cts: $span_split long or distant clock nets split by place"
 # other loads, and its clock pin saw 275 ps of slew at the typical corner
 # against 150 ps. Each register clock pin more than far_limit (Manhattan)
 # from the driver of such a net gets a buffer of the driver's type at its
-# place.
+# place. Partitions and SRAMs are left to the tree: a partition's place is
+# its corner, not its clock pin.
 set far_limit 400.0
 set far_moved 0
 foreach net [$block getNets] {
@@ -141,6 +142,7 @@ foreach net [$block getNets] {
             continue
         }
         set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
         if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
             lappend registers $iterm
         } elseif {[string match sg13g2_buf_* [$master getName]]} {
