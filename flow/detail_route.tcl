@@ -47,12 +47,15 @@ foreach inst [$block getInsts] {
 }
 
 # Router effort
-# Routing ends after ten rounds at the top, where a few thousand markers
+# Routing ends after six rounds at the top, where a few thousand markers
 # that it cannot clear would otherwise cost two minutes a round up to its
-# limit of 64. The partition's router converges in four.
+# limit of 64. In route-19 the sixth round ended with 90 markers in 37
+# minutes, and a worker of the seventh had not ended 14 minutes later; the
+# ECO, reroute and clear stages take up what is left. The partition's
+# router converges in four.
 set route_options [list -output_drc $out/route_drc.rpt -verbose 1]
 if {$design eq "ddc_top"} {
-    lappend route_options -droute_end_iter 10
+    lappend route_options -droute_end_iter 6
 }
 
 # Filler cells
