@@ -106,7 +106,7 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
 if {$design eq "ddc_top"} {
-    lappend route_options -droute_end_iter 10
+    lappend route_options -droute_end_iter 6
 }
 detailed_route {*}$route_options
 
