@@ -75,7 +75,7 @@ Open, each in `signoff/pending` or in runs/route-18:
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
 - Run admit's add 13 steps behind its group fits under either of admission's charges, so a fault in the ring-lead figure would not be caught.
-- The LCAS hold is short only when the command engine is free as the rounds reach the boundary. If it is still busy with another command of the same group (a list walk, with a `MEMBER_STATE` read of up to 13.9 us a member, or an add's lane arm and its read back), the hold lasts until that work ends, longer than a ring's four words, and members in their rings can take pages that admission did not count (found by reading the RTL, not tested).
+- When the rounds reach a pending set's boundary, the set waits for a page manager operation or an add's probe already under way, a few core cycles, and for nothing else. Run stops checks the hold with a later command written 2 to 30 us before the boundary's J1 (0.44 to 1.76 us of hold); it does not aim the boundary at an add's lane arm, whose undo follows the same path as a passed boundary.
 - Just after a group's reference is cleared, a lead forwarded between markers in flight is taken against the old stored reference. The two cancel unless that reference is very old, and then one marker can get a wrong lead for one window (found by reading the RTL, not tested).
 - A group start whose arming does not end inside the margin before T is retried from the beginning with no limit on attempts; at one lane operation per row, 63 arms can take up to 876 us, more than the 500 us margin (not tested).
 - After a pool exhaustion at full VC-12 load the four groups come back one after another, 1 to 1.5 ms apart, and the last takes about 5 ms (Specification, Back-pressure).
@@ -116,7 +116,7 @@ This runs `signoff run --only lock,design` on both levels and `--only lock,desig
 
 ## RTL freeze
 
-The RTL was frozen at commit ea5ddd9 and has changed since, each time with its reason in the commit. 37a5897 moves the LCAS adjustment off the aligner's round path (a SAT proof shows the new compare is the same function), and c649e45 takes the OR of the aligner's loss-of-alignment event and the LCAS command-done event after their registers (`scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at 7dbd28f). Commits 6f78dfe to 9a5a974 mend faults found at the ports of release 1.0 (stale MFI lock, round limit under back-pressure, admission of disabled groups, of lagging adds and of leads too long to release, pages taken by a stopping group, a lane alarm after a remove, the lane reset sampled as data, `reg_ack` in a core reset, member records kept over a core reset, the continuity flag and the free page count), each with a run that fails before the mend and passes after it (runs/bench-10). c7f0410 rewrites admission's lead figures for area, sequentially equivalent to the text before it (`scripts/rtl_equiv.sh`, 3,127 cells proven). bebdf16 and 2f9da45 take the pool's round data as the OR of the banks, decode the LCAS register address a cycle ahead (assertion `ereg_addr_held`) and turn the command engine's group words into ORs (that part proven equivalent, 7,343 cells), for the top's timing (runs/route-16).
+The RTL was frozen at commit ea5ddd9 and has changed since, each time with its reason in the commit. 37a5897 moves the LCAS adjustment off the aligner's round path (a SAT proof shows the new compare is the same function), and c649e45 takes the OR of the aligner's loss-of-alignment event and the LCAS command-done event after their registers (`scripts/rtl_equiv.sh` proves both modules sequentially equivalent to their text at 7dbd28f). Commits 6f78dfe to 9a5a974 mend faults found at the ports of release 1.0 (stale MFI lock, round limit under back-pressure, admission of disabled groups, of lagging adds and of leads too long to release, pages taken by a stopping group, a lane alarm after a remove, the lane reset sampled as data, `reg_ack` in a core reset, member records kept over a core reset, the continuity flag and the free page count), each with a run that fails before the mend and passes after it (runs/bench-10). c7f0410 rewrites admission's lead figures for area, sequentially equivalent to the text before it (`scripts/rtl_equiv.sh`, 3,127 cells proven). bebdf16 and 2f9da45 take the pool's round data as the OR of the banks, decode the LCAS register address a cycle ahead (assertion `ereg_addr_held`) and turn the command engine's group words into ORs (that part proven equivalent, 7,343 cells), for the top's timing (runs/route-16). 5f79607 and a4dc4f3 read admission's group total a stage early, for the top's timing, sequentially equivalent to the text before them (`scripts/rtl_equiv.sh`, 3,267 cells at 16 groups and 6,947 at 48). ca1d0db applies a pending set as soon as the rounds reach its boundary, whatever command the engine is checking, with run stops' check of that case (cbfddf4), and f44187a tries a failed group start again only while the group aligns (runs/bench-14).
 
 ## Release 1.0
 
