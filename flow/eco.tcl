@@ -67,16 +67,13 @@ foreach net [$block getNets] {
 # keeps to ten passes an endpoint, and route-5's top, which took only the
 # worst tenth, left 158 endpoints failing.
 # Fillers come out so that new and resized cells find room.
-# The top takes the margins of its global route stage: route-18's ECO, at
-# 10% and 20%, left 9 slew and 9 capacitance misses on nets that it routed
-# again round the banks.
+# Route-19's top took its global route margins (30%) here: the repair
+# inserted 346 buffers, 3,710 nets were left to route again, and their
+# incremental global route had not ended after 21 minutes. Both levels
+# repair at 10% and 20%, which in route-18 left 1,337 nets to route.
 remove_fillers
 global_route -start_incremental
-if {$design eq "ddc_top"} {
-    repair_design_free_scan_mode -slew_margin 30 -cap_margin 30
-} else {
-    repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
-}
+repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
 if {$design eq "ddc_lane"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 } else {
@@ -118,15 +115,15 @@ detailed_route {*}$route_options
 # one iteration is wrong when the wires come from detailed routing
 # (GRT-0121), and route-8's top, with one round of three, went from 183
 # nets over the ratio to 36 once the diodes' nets were routed again.
-# The top takes jumpers only. In route-18 its 168 nets over the ratio got
-# 322 diodes, the router then met 11,566 markers, and one of its workers
-# had not ended after 50 minutes. The jumper repair then changed nothing,
-# so those nets stay over the ratio (eco_antennas.txt).
+# The top takes no round. In route-18 its 168 nets over the ratio got 322
+# diodes, the router then met 11,566 markers, and one of its workers had
+# not ended after 50 minutes, while a jumper round changed nothing. Those
+# nets stay over the ratio (eco_antennas.txt).
 set antenna_rounds 2
 set antenna_iterations 1
 set antenna_options {}
 if {$design eq "ddc_top"} {
-    set antenna_options -jumper_only
+    set antenna_rounds 0
 }
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
