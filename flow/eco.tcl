@@ -101,9 +101,12 @@ puts "eco: $changed nets to route again"
 # Routing
 # Only the nets found above are routed again, globally and in detail.
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+# The top's router stops after its fourth round: in route-19 a worker of
+# the fifth had not ended ten minutes after the others, with 45 markers
+# left, and the reroute and clear stages take up what remains.
 set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
 if {$design eq "ddc_top"} {
-    lappend route_options -droute_end_iter 6
+    lappend route_options -droute_end_iter 4
 }
 detailed_route {*}$route_options
 
