@@ -711,3 +711,39 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - eleven runs in 88 s of one core
+   * - :doc:`bench-13`
+     - 9a75a73
+     - ddc_top
+     - three attempts at a shorter bench: runs errors and mfi 1.6 s shorter with every check kept, shorter vc3 and vc12 dropped for control mutants 95 and 100; none of it taken into this release's bench
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - eleven runs in 85.5 s of one core, 85.8 s before at the same load
+   * - :doc:`signoff-lane-17`
+     - 277011a
+     - ddc_lane
+     - whole sign-off run of route-19's partition: SIGNOFF PASS, 29 passed
+     - +0.064
+     - +0.045
+     - 0
+     - drc, lvs, routing and antenna pass
+     - 16,175 cells; 7.94 mW at typ; mutants 27 of 30 and 19 of 20
+   * - :doc:`route-19`
+     - 2ec3834
+     - both
+     - both levels to GDS on the mended RTL: the partition's tree from buf_8 (51.91%), rebuffer chains removed, admission's group total read a stage early, far tree registers buffered, diodes at the top's global route; the top's detailed route and ECO cut short after router workers did not end
+     - partition +0.03 / 0; top -0.78 / -42.06 (final, func)
+     - +0.04, +0.03
+     - 0
+     - partition 0 router markers; top 0 after reroute and clear, 177 nets over the antenna ratio
+     - 17,508 / 16,177 and 131,459 / 62,595 cells
+   * - :doc:`route-19`
+     - 2ec3834
+     - ddc_top
+     - signoff-top-13, a partial sign-off run of route-19's top (antenna, electrical, slack, clocks, levels and the structural checks): SIGNOFF FAIL, clock slew and levels now pass
+     - -0.773 / on 157 endpoints (func, slow)
+     - +0.031
+     - 0
+     - 177 nets over the antenna ratio; 8 slew, 12 capacitance and 1 fanout misses
+     - 131,459 cells

@@ -33,19 +33,19 @@ ddc_lane,bench_reserve_workload,3
 ddc_lane,bench_vc12_payload_mbps,548.35
 ddc_lane,bench_window_end_ns,1.78786e+06
 ddc_lane,bench_window_start_ns,1.28786e+06
-ddc_lane,cell_area_um2,520052
+ddc_lane,cell_area_um2,489182
 ddc_lane,core_area_um2,1.15038e+06
 ddc_lane,die_area_um2,1.20165e+06
 ddc_lane,excepted_endpoints,655
 ddc_lane,exceptions,12
-ddc_lane,hold_slack_ns,0.045944
+ddc_lane,hold_slack_ns,0.044834
 ddc_lane,max_delays_ns,8
 ddc_lane,period_ns,9.645
-ddc_lane,power_mw,9.85972
-ddc_lane,setup_slack_ns,0.044009
+ddc_lane,power_mw,7.93792
+ddc_lane,setup_slack_ns,0.064424
 ddc_lane,synth_cells,17508
 ddc_lane,timed_endpoints,25259
-ddc_lane,wire_length_um,1.55574e+06
+ddc_lane,wire_length_um,1.51147e+06
 ddc_top,bench_admission_second_accepted,26
 ddc_top,bench_drain_us,59.8
 ddc_top,bench_free_pages_admission_first,112

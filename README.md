@@ -2,9 +2,9 @@
 
 Mundilfari-DDC is the paged differential-delay compensation buffer of a four-port STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2 at 103.68 MHz (`core_clk`, 9.645 ns). Four identical hardened lane partitions (`ddc_lane`) take the Telecom buses, map time slots to VC-4, VC-3 and VC-12 members and write each member's payload as 64-bit words. The top (`ddc_top`) holds the shared page pool of eight 1024x64 SRAMs, the page manager with its descriptor and page table SRAMs, the read aligner that releases each group in sequence order to the GFP deframer, and the LCAS control behind a register port.
 
-![ddc_top routed (route-18): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
+![ddc_top routed (route-19): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, and a removed member's lane stayed in its group's lane set. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11), and the Specification and Interface state the new rules. The partition's layout on its present RTL (route-17) passes its whole sign-off run (signoff-lane-16, SIGNOFF PASS). The top's layout on the present RTL (route-18) ends with no router marker, since no net may now cross a bank, and its sign-off run (signoff-top-12, SIGNOFF FAIL) misses setup by 0.216 ns, has 168 nets over the antenna ratio, 9 slew and 9 capacitance misses and one clock pin's slew, fails run admit at gate level from two of its four starts, and no longer counts the partition's verdict, since the top's RTL changed after it; see runs/route-18. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels were laid out again on the present RTL (route-19). The partition, whose clock tree is now built from smaller buffers, passes its whole sign-off run (signoff-lane-17, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. The top's layout ends with no router marker and passes the clock slew limit, but misses setup by 0.773 ns on 157 endpoints, has 177 nets over the antenna ratio and 8 slew, 12 capacitance and one fanout misses, in a partial sign-off run (signoff-top-13); its whole sign-off run was not made. See runs/route-19. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,19 +14,19 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-12 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-12 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, 19 of 19 at the top, the runs taking 139 s and 136 s together | signoff-lane-16, signoff-top-12 |
-| Coverage, lines and branches | 90% each | 98.4% and 97.3% | signoff-top-12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-16, signoff-top-12 |
-| Gate-level runs | all pass | partition 22 of 22; top 20 of 22, run admit failing from seed 1 and from ones on both netlists (and on the RTL from seed 1) | signoff-lane-16, signoff-top-12 |
-| Partition setup and hold, routed and extracted | 0 ns | +0.044 ns, +0.046 ns | signoff-lane-16 |
-| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-16 |
-| Top setup, routed and extracted | 0 ns | -0.216 ns at slow on 45 of 29,314 endpoints (the LCAS command registers into admission's probe and stage 7 into `group_sum`); route-14 was -0.100 ns | signoff-top-12 |
-| Top hold | 0 ns | met at every corner and mode, +0.030 ns | signoff-top-12 |
-| Top routing, DRC | clean | no router marker after detailed routing, the ECO, reroute and clear; routing and the kit's deck pass (density not checked, SRAMs and partitions read as black boxes) | runs/route-18, signoff-top-12 |
-| Top LVS | clean | 13 of 13 pass | signoff-top-12 |
-| Top antennas | no net over the ratio | 168 nets over, worst net9517 at 537.63 against 200 on Metal3, after the ECO routed 1,337 nets again | signoff-top-12 |
-| Top slew, capacitance | within the cells' limits | 9 slew misses at slow, worst on pool 6's write data register at 3.567 ns against 2.507; 9 capacitance misses, worst fanout21909 at 1,090 fF against 600 | signoff-top-12 |
-| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | clock slew 274.97 ps at `u_pool7.write_q`, 1 of 13,969 clock pins; port skew passes | signoff-top-12 |
+| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, the runs taking 93 s together; at the top 19 of 19 and 136 s on route-18's bench (not run on route-19's); three attempts at a shorter bench in runs/bench-13 | signoff-lane-17, signoff-top-12 |
+| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.4% and 97.3% on route-18's RTL | signoff-lane-17, signoff-top-12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 on route-18's RTL | signoff-lane-17, signoff-top-12 |
+| Gate-level runs | all pass | partition 22 of 22; top 20 of 22 on route-18's netlists, run admit failing from seed 1 and from ones (mended at f44187a, not run on route-19's netlists) | signoff-lane-17, signoff-top-12 |
+| Partition setup and hold, routed and extracted | 0 ns | +0.064 ns, +0.045 ns | signoff-lane-17 |
+| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-17 |
+| Top setup, routed and extracted | 0 ns | -0.773 ns at slow on 157 of 29,366 endpoints, the LCAS command's group decode into admission's `admit_need`; route-18 was -0.216 ns on 45 and route-14 -0.100 ns on 13 | signoff-top-13 (partial), signoff-top-12 |
+| Top hold | 0 ns | met at every corner and mode, +0.031 ns | signoff-top-13 (partial) |
+| Top routing, DRC | clean | no router marker after the reroute and clear stages (90 after detailed routing, 49 after the ECO); routing and DRC checked by sign-off on route-18 only | runs/route-19, signoff-top-12 |
+| Top LVS | clean | 13 of 13 pass on route-18 | signoff-top-12 |
+| Top antennas | no net over the ratio | 177 nets over, worst net12921 at 285.22 against 200 on Metal4; route-18 had 168, worst 537.63 | signoff-top-13 (partial) |
+| Top slew, capacitance, fanout | within the cells' limits | 8 slew misses at slow, worst wire14938/A at 2.791 ns against 2.507; 12 capacitance misses, worst fanout21939 at 784.9 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-13 (partial) |
+| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass; route-18's `u_pool7.write_q` (274.97 ps) now has a buffer at its place | signoff-top-13 (partial) |
 | core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.517 ns, skew 0.688 ns at slow; 1.800 ns, 0.221 ns at fast | runs/route-18 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
 | lane_clk in the partition | 2.7 ns, 0.5 ns skew | 2.033 ns, 0.438 ns at slow | route-17's partition (`scripts/clock_tree.sh`, runs/route-18) |
@@ -35,11 +35,11 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-18 (`scripts/scan_shift.py`) |
 | Four-state run | no unknown control output | pass | runs/route-18 (`tests/xcheck/run.sh`) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.103%, 0.850%, 0.953%; VSS 0.083%, 0.599%, 0.682% | runs/route-18 (`scripts/ir_drop.sh`) |
-| Partition utilisation | 53% | 54.60%, the outline capped by the die-area goal | route-17's partition (`scripts/check_area.tcl`, runs/route-18) |
+| Partition utilisation | 53% | 51.91% (597,192 um2 of a 1,150,384 um2 core), the tree built from `sg13g2_buf_8`; route-17 read 54.60% | route-19's partition (`scripts/check_area.tcl`) |
 | Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-18 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 17,010 partition; 130,820 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,381 of them logic cells without buffers | runs/route-15, runs/route-18 (synthesis) |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,175 partition; 131,459 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,595 of them logic cells without buffers | signoff-lane-17 (size), runs/route-19 (synthesis) |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-12 (goals) |
-| Power, typical corner, run workload | none | 9.86 mW partition; 91.02 mW top, each partition counted with its own 9.86 mW | signoff-lane-16, signoff-top-12 |
+| Power, typical corner, run workload | none | 7.94 mW partition; 91.02 mW top on route-18, each partition counted with its 9.86 mW of then | signoff-lane-17, signoff-top-12 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -47,23 +47,25 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed in this release:
 
-- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-16 on route-17). The top's levels check no longer counts it, since a top RTL file that the partition's design lists changed after it.
-- The top's layout ends with no router marker: gates that join two pin channels stand at the pool column's west edge, and TopMetal1 is blocked over the SRAMs, so no net crosses a bank (runs/route-18). Route-16's GDS had six shorts to VSS over bank 6, and route-17's router left hundreds.
-- core_clk across the hierarchy is within its insertion and skew limits (0.688 ns against 0.8 ns at slow, route-18).
-- The top's floorplan puts the page manager's SRAMs on the south edge with their pins toward its logic. That ended route-11's 153 router markers, its drc and lvs faults and its -0.58 ns write arbiter path.
+- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-17 on route-19), and the top's levels check counts it (signoff-top-13).
+- The partition's utilisation is 51.91% against 53%, since its clock tree is built from `sg13g2_buf_8` alone (route-19; route-17 read 54.60%).
+- The LCAS hold no longer waits for other command work: a pending set applies within a few cycles when the rounds reach its boundary (ca1d0db, run stops).
+- A group disabled during its start is no longer started again after the start fails (f44187a, runs/bench-14).
+- The top's clock pins are within the clock slew limit (signoff-top-13): a register far from its tree net's driver gets a buffer at its place.
+- The top's layout ends with no router marker, and no net crosses a bank (runs/route-18, runs/route-19).
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
 - `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
 
-Open, each in `signoff/pending` or in runs/route-18:
+Open, each in `signoff/pending` or in runs/route-19:
 
-- Top setup -0.216 ns on 45 endpoints, from the LCAS command registers and admission's stage 7 (signoff-top-12 on route-18), against the -0.100 ns that release 1.0 listed.
-- 168 nets over the antenna ratio after the top's ECO. Its diode round led the router into a worker that had not ended after 50 minutes, and the jumper round that replaced it changed nothing (runs/route-18).
-- Run admit fails at gate level from seed 1 and from ones (signoff-top-12). The cause was a disabled group started again after a failed start, which delayed group 3's start and let the disabled group take pages. The aligner is mended at f44187a, and every run passes on the RTL from seeds 1 to 3 and from ones (runs/bench-14), but the netlists predate the mend.
-- The partition's sign-off run must be repeated for the top's levels check, since the partition's design lists `rtl/top/lcas_lead.sv`, which changed after signoff-lane-16.
-- 9 slew and 9 capacitance misses at the top, on write data nets that now go round the banks through the strip and on the pool's read registers, and one clock pin's slew, `u_pool7.write_q` at 274.97 ps against 150 at typ (signoff-top-12).
+- Top setup -0.773 ns on 157 endpoints (signoff-top-13, partial run on route-19), against the -0.100 ns that release 1.0 listed. The worst paths run from the LCAS command's group register through fanout buffers that the ECO's slew and capacitance repair put on its decode, into admission's `admit_need`. The ECO's own estimate was +0.016 ns.
+- 177 nets over the antenna ratio at the top, worst 285.22 against 200 (signoff-top-13). Diodes at global route did not lower the count after detailed routing, and a diode round after routing leaves the router with a worker that does not end (runs/route-18, runs/route-19).
+- 8 slew, 12 capacitance and one fanout misses at the top (signoff-top-13).
+- The top's whole sign-off run was not made on route-19, so its drc, lvs, routing, bench, coverage, mutant, gate-level and power figures are route-18's (signoff-top-12), where run admit failed at gate level from two of its four starts before the aligner's mend.
+- Partition mutant 17 survives again in signoff-lane-17; its check needs one exact timing of lane 0's output stage, and no better test was written.
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
-- The 379.2 um channel between partition 0 and banks 6 and 7, after three floorplans (route-18).
-- The bench's eleven runs take about 129 s of one core against 40 s (median on a loaded machine, runs/bench-12). Their length is mostly set by lock times, leads near the pool's size and waits counted in time base steps, which runs/bench-12 lists per run.
+- The channel between partition 0 and banks 6 and 7 (runs/route-19, `scripts/check_area.tcl`), after three floorplans.
+- The bench's eleven runs take 93 s together in signoff-lane-17 against 40 s. Three attempts at a shorter bench saved 1.6 s with every check kept and are not in this release (runs/bench-13).
 - `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
 ## Known weaknesses
