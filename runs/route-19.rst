@@ -124,3 +124,40 @@ the partition's fanout mend (``eco_slew.tcl``) was not needed for sign-off.
 The top's whole run was not made: finishing the top took until 21:50, and
 a whole run takes about 66 minutes here.
 
+
+Own checks
+----------
+
+``make -k own_checks`` on the final databases of both levels:
+
+.. code-block:: text
+
+   scan shift             2 partition and 11 top chains shift their length exactly
+   flat timing            core_clk setup -0.776 ns at u_lcas_ctrl.u_lead.admit_need[9]; hold met (+0.031 ns)
+   core_clk, hierarchy    4.438 ns, skew 0.738 ns at slow (limits 5.10 and 0.80); 1.846 ns, 0.321 ns at fast
+   lane_clk, partition    1.897 ns, skew 0.350 ns at slow (limits 2.70 and 0.50)
+   Gray buses             every bus within its spread and arrival limits (partition)
+   utilisation            51.91% (limit 53%)
+   channels               lane 0 to banks 6 and 7 379.2 um (limit 100 um), as in route-18
+   IR drop                VDD 0.078% partition, 1.875% top, 1.953% summed; VSS 0.085%, 1.458%, 1.543%
+   four-state run         pass
+
+The top's static drop on VDD is 1.875% against its 2.0% budget, where
+route-18 read 0.850%. Why it rose was not traced in this session.
+
+Not run
+-------
+
+The top's whole sign-off run (drc, lvs, routing, gatesim, power, mutants
+on the layout) and the release runs were not made. No timing ECO on the
+routed top was tried.
+
+Next
+----
+
+The top's setup needs the ECO's repair kept off the LCAS command decode,
+or a timing ECO on the routed database that sizes the decode's fanout
+trees. The antenna nets need a repair whose diodes the router can finish,
+since neither diodes at global route nor a diode round after routing has
+served at the top.
+

@@ -27,16 +27,16 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Top antennas | no net over the ratio | 177 nets over, worst net12921 at 285.22 against 200 on Metal4; route-18 had 168, worst 537.63 | signoff-top-13 (partial) |
 | Top slew, capacitance, fanout | within the cells' limits | 8 slew misses at slow, worst wire14938/A at 2.791 ns against 2.507; 12 capacitance misses, worst fanout21939 at 784.9 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-13 (partial) |
 | Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass; route-18's `u_pool7.write_q` (274.97 ps) now has a buffer at its place | signoff-top-13 (partial) |
-| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.517 ns, skew 0.688 ns at slow; 1.800 ns, 0.221 ns at fast | runs/route-18 (`scripts/clock_tree.sh`) |
+| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.438 ns, skew 0.738 ns at slow; 1.846 ns, 0.321 ns at fast | runs/route-19 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
-| lane_clk in the partition | 2.7 ns, 0.5 ns skew | 2.033 ns, 0.438 ns at slow | route-17's partition (`scripts/clock_tree.sh`, runs/route-18) |
-| Flat timing across the hierarchy | met | setup -0.243 ns at `probe_half_need[0]`, hold met (+0.031 ns) | runs/route-18 (`scripts/flat_timing.sh`) |
+| lane_clk in the partition | 2.7 ns, 0.5 ns skew | 1.897 ns, 0.350 ns at slow | route-19's partition (`scripts/clock_tree.sh`, runs/route-19) |
+| Flat timing across the hierarchy | met | setup -0.776 ns at `admit_need[9]`, hold met (+0.031 ns) | runs/route-19 (`scripts/flat_timing.sh`) |
 | Gray buses, flat | 8 ns, 1.5 ns spread | latest 4.446 ns, spread 0.572 ns at slow, all twelve pass | runs/gray-2 |
-| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-18 (`scripts/scan_shift.py`) |
-| Four-state run | no unknown control output | pass | runs/route-18 (`tests/xcheck/run.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.103%, 0.850%, 0.953%; VSS 0.083%, 0.599%, 0.682% | runs/route-18 (`scripts/ir_drop.sh`) |
+| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-19 (`scripts/scan_shift.py`) |
+| Four-state run | no unknown control output | pass | runs/route-19 (`tests/xcheck/run.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.078%, 1.875%, 1.953%; VSS 0.085%, 1.458%, 1.543% (route-18: top VDD 0.850%) | runs/route-19 (`scripts/ir_drop.sh`) |
 | Partition utilisation | 53% | 51.91% (597,192 um2 of a 1,150,384 um2 core), the tree built from `sg13g2_buf_8`; route-17 read 54.60% | route-19's partition (`scripts/check_area.tcl`) |
-| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-18 (`scripts/check_area.tcl`) |
+| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-19 (`scripts/check_area.tcl`) |
 | Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,175 partition; 131,459 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,595 of them logic cells without buffers | signoff-lane-17 (size), runs/route-19 (synthesis) |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-12 (goals) |
 | Power, typical corner, run workload | none | 7.94 mW partition; 91.02 mW top on route-18, each partition counted with its 9.86 mW of then | signoff-lane-17, signoff-top-12 |
@@ -53,6 +53,7 @@ Closed in this release:
 - A group disabled during its start is no longer started again after the start fails (f44187a, runs/bench-14).
 - The top's clock pins are within the clock slew limit (signoff-top-13): a register far from its tree net's driver gets a buffer at its place.
 - The top's layout ends with no router marker, and no net crosses a bank (runs/route-18, runs/route-19).
+- core_clk across the hierarchy is within its insertion and skew limits (0.738 ns of skew against 0.8 ns at slow, runs/route-19).
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
 - `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
 
