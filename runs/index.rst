@@ -747,3 +747,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - 177 nets over the antenna ratio; 8 slew, 12 capacitance and 1 fanout misses
      - 131,459 cells
+   * - :doc:`route-19`
+     - 2ec3834
+     - ddc_top
+     - signoff-top-14, the top's function check as CI runs it (lock, design, bench, coverage, mutants): 5 passed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - bench 19 of 19 (142 s); coverage 98.6% and 97.3%; mutants 26 of 30 and 19 of 20

@@ -117,6 +117,13 @@ signoff-top-13 is a partial run of the top at 2ec3834
    FAIL  levels       nothing fails under the pending row ddc_top:levels: remove the row
    ERROR goals        this run measured no figure bench_payload_mbps
 
+signoff-top-14 is the top's function check at 2ec3834, as CI runs it
+(``--only lock,design,bench,coverage,mutants -j 12 --out build/so/top_mut19``):
+SIGNOFF PARTIAL with 5 passed. The bench passed 19 of 19 (the runs took 142
+s), coverage 98.6% of lines and 97.3% of branches, and mutants 26 of 30 and
+19 of 20 in 1,326 s, with the survivors of signoff-top-12 (10, 14, 18, 28
+and control 97).
+
 The clock slew and levels rows are removed from ``signoff/pending``, and
 goals reads the bench's figures, which a partial run does not make. Its
 note says that antenna diodes count as capacitance and not as fanout, so

@@ -14,9 +14,9 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-12 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-12 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, the runs taking 93 s together; at the top 19 of 19 and 136 s on route-18's bench (not run on route-19's); three attempts at a shorter bench in runs/bench-13 | signoff-lane-17, signoff-top-12 |
-| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.4% and 97.3% on route-18's RTL | signoff-lane-17, signoff-top-12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 on route-18's RTL | signoff-lane-17, signoff-top-12 |
+| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, the runs taking 93 s together; 19 of 19 at the top, 142 s; three attempts at a shorter bench in runs/bench-13 | signoff-lane-17, signoff-top-14 (partial) |
+| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.6% and 97.3% | signoff-lane-17, signoff-top-14 (partial) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-17, signoff-top-14 (partial) |
 | Gate-level runs | all pass | partition 22 of 22; top 20 of 22 on route-18's netlists, run admit failing from seed 1 and from ones (mended at f44187a, not run on route-19's netlists) | signoff-lane-17, signoff-top-12 |
 | Partition setup and hold, routed and extracted | 0 ns | +0.064 ns, +0.045 ns | signoff-lane-17 |
 | Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-17 |
@@ -73,7 +73,7 @@ Open, each in `signoff/pending` or in runs/route-19:
 
 - R6, the remove's splice while a page grant for the same member is in flight, cannot be aimed from the ports: a copy whose splice does not wait passed run lcas at 26 positions of the offset-63 write (runs/bench-8). The race rests on the two models.
 - One group can disturb another through the pool: a grant that finds the pool empty makes its own group lose alignment, and admission keeps no pages apart per group (Specification, Capacity and admission). Run errors checks only that a group whose members stay in their rings runs on.
-- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 97 of the control draw (runs/bench-12), and in the partition 27 and 32 and control 91. The top's 10, 14, 18 and 28 and the partition's were each analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/signoff-lane-15 for the partition's, runs/route-16 for the top's). Top mutant 97 changes `reached` only when a hold boundary lies 512 or more MFIs (64 ms) from the round's position, while admission and the pool keep that gap below about 160 MFIs (read from the RTL, not proven). The checks for partition mutants 2 and 17 caught them in signoff-lane-16. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
+- Surviving mutants: at the top 10, 14, 18 and 28 of the draw over all modules and 97 of the control draw (runs/bench-12), and in the partition 27 and 32 and control 91. The top's 10, 14, 18 and 28 and the partition's were each analysed from the RTL as changing nothing at the ports, which no proof has settled (runs/signoff-lane-15 for the partition's, runs/route-16 for the top's). Top mutant 97 changes `reached` only when a hold boundary lies 512 or more MFIs (64 ms) from the round's position, while admission and the pool keep that gap below about 160 MFIs (read from the RTL, not proven). The check for partition mutant 2 caught it in signoff-lane-17; the one for mutant 17 caught it in signoff-lane-16 but not in signoff-lane-17, where 17 survives beside 27, 32 and control 91. The check for partition mutant 17 needs lane 0's output stage to be full at one reset, and the one for top mutant 100 one exact core cycle, which each run's timing gives (runs/signoff-lane-15, runs/bench-10).
 - The lane reset's race between the alarm edge and the configuration decision, mended with a lane state synchroniser, cannot be shown in a zero-delay simulation; run mfi only holds the rule (Specification, Testbench runs).
 - No run has a VC-12 MFI step or reaches the VC-12 lead limit, since VC-12 lock takes up to 37.5 ms; the K4 checks run only in run vc12, and no run shows a K4 disagreement that ends in loss of lock.
 - An add refused for its sequence number or a passed boundary (reasons 4 and 1) after admission leaves its leads in its group's figures for up to 1.26 ms, which errs towards refusal. A refused enable raises no interrupt, so the host reads `GROUP_CTRL` back.
@@ -115,7 +115,7 @@ The project needs the installed `signoff` command, which is its sign-off; only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. CI passed 7 of 7 in a fresh clone with an empty HOME in 13 min 9 s at commit f200a29 (runs/release-1). Its last run on record, at 9df0de3, failed the top's mutant check with 25 of 30 and took 1,606 s, 1,602 s of them in that check at 12 jobs. At 312413b, which brings back the registered largest-lead update, the same check here at 6 jobs caught 26 of 30 and 18 of 20 in 2,118 s, and with run admit's check of ring leads 26 of 30 and 19 of 20 (runs/bench-12). CI now gives that check 14 jobs and runs the partition's part at lower priority. `.ci/run` at 167b237, here with an empty HOME but a warm build folder, passed 7 of 7 in about 21 minutes, the mutant check (26 of 30, 19 of 20) taking 1,012 s.
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. CI passed 7 of 7 in a fresh clone with an empty HOME in 13 min 9 s at commit f200a29 (runs/release-1). Its last run on record, at 9df0de3, failed the top's mutant check with 25 of 30 and took 1,606 s, 1,602 s of them in that check at 12 jobs. At 312413b, which brings back the registered largest-lead update, the same check here at 6 jobs caught 26 of 30 and 18 of 20 in 2,118 s, and with run admit's check of ring leads 26 of 30 and 19 of 20 (runs/bench-12). CI now gives that check 14 jobs and runs the partition's part at lower priority. `.ci/run` at 167b237, here with an empty HOME but a warm build folder, passed 7 of 7 in about 21 minutes, the mutant check (26 of 30, 19 of 20) taking 1,012 s. On the present RTL the same function check of the top (signoff-top-14, `--only lock,design,bench,coverage,mutants -j 12` at 2ec3834) passed, with 26 of 30 and 19 of 20 in 1,326 s; `.ci/run` itself was not run on it.
 
 ## RTL freeze
 
