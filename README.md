@@ -62,7 +62,7 @@ Open, each in `signoff/pending` or in runs/route-19:
 - Top setup -0.773 ns on 157 endpoints (signoff-top-13, partial run on route-19), against the -0.100 ns that release 1.0 listed. The worst paths run from the LCAS command's group register through fanout buffers that the ECO's slew and capacitance repair put on its decode, into admission's `admit_need`. The ECO's own estimate was +0.016 ns.
 - 177 nets over the antenna ratio at the top, worst 285.22 against 200 (signoff-top-13). Diodes at global route did not lower the count after detailed routing, and a diode round after routing leaves the router with a worker that does not end (runs/route-18, runs/route-19).
 - 8 slew, 12 capacitance and one fanout misses at the top (signoff-top-13).
-- The top's whole sign-off run was not made on route-19, so its drc, lvs, routing, bench, coverage, mutant, gate-level and power figures are route-18's (signoff-top-12), where run admit failed at gate level from two of its four starts before the aligner's mend.
+- The top's whole sign-off run was not made on route-19, so its drc, lvs, routing, gate-level and power figures are route-18's (signoff-top-12), where run admit failed at gate level from two of its four starts before the aligner's mend. Its bench, coverage and mutant checks pass on the present RTL (signoff-top-14).
 - Partition mutant 17 survives again in signoff-lane-17; its check needs one exact timing of lane 0's output stage, and no better test was written.
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
 - The channel between partition 0 and banks 6 and 7 (runs/route-19, `scripts/check_area.tcl`), after three floorplans.
