@@ -263,11 +263,36 @@ $(TOP)/clear.odb: $(TOP)/clear.stamp
 	$(call run_stage,clear,env $(TOP_ENV) $(OPENROAD) flow/clear.tcl)
 	@grep "clear:" $(TOP)/clear.log
 
-$(TOP)/final.stamp: $(TOP)/clear.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+# A second ECO pass sizes cells on the cleared database's own extraction.
+$(TOP)/eco_sizing.stamp: $(TOP)/clear.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/eco_sizing.odb: $(TOP)/eco_sizing.stamp
+	$(call run_stage,eco_sizing_extract,env $(TOP_ENV) EXTRACT_FROM=clear EXTRACT_DIR=eco_sizing $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,eco_sizing,env $(TOP_ENV) SDC=sdc/ddc_top.sdc ECO_PASS=sizing $(OPENROAD) flow/eco.tcl)
+	@grep "DRC markers" $(TOP)/eco_sizing.log
+
+# Antenna diodes in free sites, then the nets left with markers and their
+# neighbours routed again.
+$(TOP)/antenna.stamp: $(TOP)/eco_sizing.odb $(OPENROAD_SETUP) flow/antenna.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/antenna.odb: $(TOP)/antenna.stamp
+	$(call run_stage,antenna,env $(TOP_ENV) ANTENNA_FROM=eco_sizing $(OPENROAD) flow/antenna.tcl)
+	@grep "antenna:" $(TOP)/antenna.log | tail -1
+
+$(TOP)/tidy.stamp: $(TOP)/antenna.odb $(OPENROAD_SETUP) flow/clear.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/tidy.odb: $(TOP)/tidy.stamp
+	$(call run_stage,tidy,env $(TOP_ENV) CLEAR_FROM=antenna CLEAR_TO=tidy $(OPENROAD) flow/clear.tcl)
+	@grep "clear:" $(TOP)/tidy.log
+
+$(TOP)/final.stamp: $(TOP)/tidy.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=clear CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=tidy CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt

@@ -10,7 +10,15 @@
 source [file dirname [info script]]/setup.tcl
 
 set_thread_count 12
-read_db $out/reroute.odb
+# The stage after the antenna diodes takes their database and markers
+# (CLEAR_FROM antenna, CLEAR_TO tidy).
+set clear_from reroute
+set clear_to clear
+if {[info exists ::env(CLEAR_FROM)]} {
+    set clear_from $::env(CLEAR_FROM)
+    set clear_to $::env(CLEAR_TO)
+}
+read_db $out/$clear_from.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
@@ -47,7 +55,7 @@ proc read_markers {path} {
     return [list $nets $boxes]
 }
 
-set report $out/reroute_drc.rpt
+set report $out/${clear_from}_drc.rpt
 for {set round 1} {$round <= $clear_rounds} {incr round} {
     lassign [read_markers $report] marked boxes
     if {[llength $marked] == 0 && [llength $boxes] > 0} {
@@ -84,14 +92,17 @@ for {set round 1} {$round <= $clear_rounds} {incr round} {
     puts "clear: round $round, [llength $marked] marked nets and [expr {[llength $cleared] - [llength $marked]}] neighbours to route again"
 
     global_route -start_incremental
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_clear.rpt
-    set report $out/clear_drc.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_$clear_to.rpt
+    set report $out/${clear_to}_drc.rpt
     set route_options [list -output_drc $report -verbose 1 -droute_end_iter 20]
     detailed_route {*}$route_options
 
     # On route-16's reroute database one round of diodes left one net over
-    # the ratio, so the repair runs up to three times.
-    for {set repair 0} {$repair < 3 && [check_antennas -report_file $out/clear_antennas.txt] > 0} {incr repair} {
+    # the ratio, so the repair runs up to three times. After the antenna
+    # stage the diodes are placed without moving other cells, so there is
+    # no such repair.
+    set repairs [expr {$clear_from eq "antenna" ? 0 : 3}]
+    for {set repair 0} {$repair < $repairs && [check_antennas -report_file $out/${clear_to}_antennas.txt] > 0} {incr repair} {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         global_connect
@@ -100,12 +111,12 @@ for {set round 1} {$round <= $clear_rounds} {incr round} {
         global_connect
     }
 }
-check_antennas -report_file $out/clear_antennas.txt
-if {$report ne "$out/clear_drc.rpt"} {
-    file copy -force $report $out/clear_drc.rpt
+check_antennas -report_file $out/${clear_to}_antennas.txt
+if {$report ne "$out/${clear_to}_drc.rpt"} {
+    file copy -force $report $out/${clear_to}_drc.rpt
 }
 
-set markers [regexp -all -line {^\s*violation type:} [read [open $out/clear_drc.rpt]]]
+set markers [regexp -all -line {^\s*violation type:} [read [open $out/${clear_to}_drc.rpt]]]
 puts "clear: $markers DRC markers"
 
-write_db $out/clear.odb
+write_db $out/$clear_to.odb

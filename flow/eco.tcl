@@ -10,7 +10,18 @@ if {$::env(DESIGN) eq "ddc_lane"} {
     set_thread_count 12
 }
 
-read_db $out/route.odb
+# The ECO takes the routed database. The top's second pass (ECO_PASS
+# sizing) takes the cleared database after the first and writes
+# eco_sizing.odb: see the repair below.
+set eco_from route
+set eco_to eco
+set sizing_only 0
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "sizing"} {
+    set eco_from clear
+    set eco_to eco_sizing
+    set sizing_only 1
+}
+read_db $out/$eco_from.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -27,10 +38,28 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 # eco_extract.tcl has extracted the routed database in a session of its
 # own, since extraction drops the router's patches from the database that
 # is routed again here.
-foreach corner $corners {
-    read_spef -corner $corner $out/eco/$corner.spef
+# A net that the repair makes or splits has no extracted wires, and with
+# no estimate behind the extraction the resizer times it with none (EST-0027):
+# in route-19's top the ECO's new fanout buffers were sg13g2_buf_2 on nets
+# of 150 to 785 fF, the ECO read +0.016 ns and the routed result -0.776 ns
+# at admit_need[9], with 12 capacitance misses on those buffers. The top
+# therefore estimates every net from placement first and reads the
+# extraction over it, so that only changed nets take the estimate. On the
+# 18 nets of route-19's worst path the extracted wire capacitance was a
+# median 1.27 times the estimate, so the estimate's wire R and C are scaled
+# by 1.25. The fillers come out before the estimate, since removing them
+# after it leaves the estimator inconsistent (EST-0104). The partition
+# keeps the ECO with which it was signed off.
+set estimated [expr {$design eq "ddc_top"}]
+if {$estimated} {
+    remove_fillers
+    set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.25}] -capacitance [expr {1.73072e-4 * 1.25}]
+    estimate_parasitics -placement
 }
-timing_summary $out/eco_before.txt
+foreach corner $corners {
+    read_spef -corner $corner $out/$eco_to/$corner.spef
+}
+timing_summary $out/${eco_to}_before.txt
 
 # sg13g2_buf_1 stays out of this repair as out of placement's (see the
 # electrical repair in flow/place.tcl): rerouted, its repeaters on the top's
@@ -71,18 +100,38 @@ foreach net [$block getNets] {
 # inserted 346 buffers, 3,710 nets were left to route again, and their
 # incremental global route had not ended after 21 minutes. Both levels
 # repair at 10% and 20%, which in route-18 left 1,337 nets to route.
-remove_fillers
-global_route -start_incremental
-repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
-if {$design eq "ddc_lane"} {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100
+# The second pass only sizes cells for setup: every net then keeps its
+# extracted wires or, once its driver is resized, the estimate.
+# The top repairs with no incremental global route open: with one open,
+# the estimate of a changed net asked the router for a route that it did
+# not have yet (GRT-0703). Its changed nets are marked for the router
+# below. Pin swaps stay out of the top's repair, since one without the
+# router's nets crashed OpenROAD in GlobalRouter::addDirtyNet.
+if {$estimated} {
+    set setup_options {-skip_pin_swap}
 } else {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
+    remove_fillers
+    global_route -start_incremental
+    set setup_options {}
 }
-remove_rebuffer_chains
+if {$sizing_only} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -sequence "sizeup"
+} else {
+    repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
+    if {$design eq "ddc_lane"} {
+        repair_timing -setup -setup_margin 0.02 -repair_tns 100
+    } else {
+        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10 {*}$setup_options
+    }
+    remove_rebuffer_chains
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
+timing_summary $out/${eco_to}_after.txt
+if {$estimated} {
+    global_route -start_incremental
+}
 
 # Nets to route again
 set changed 0
@@ -94,17 +143,26 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    # A pin taken off and put back marks the net for the incremental
+    # global route, which the top opened after its repair.
+    if {$estimated} {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
     incr changed
 }
 puts "eco: $changed nets to route again"
 
 # Routing
 # Only the nets found above are routed again, globally and in detail.
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_$eco_to.rpt
 # The top's router stops after its fourth round: in route-19 a worker of
 # the fifth had not ended ten minutes after the others, with 45 markers
 # left, and the reroute and clear stages take up what remains.
-set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
+set route_options [list -output_drc $out/${eco_to}_drc.rpt -verbose 1]
 if {$design eq "ddc_top"} {
     lappend route_options -droute_end_iter 4
 }
@@ -129,12 +187,12 @@ if {$design eq "ddc_top"} {
     set antenna_rounds 0
 }
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {[check_antennas -report_file $out/eco_antennas.txt] == 0} break
+    if {[check_antennas -report_file $out/${eco_to}_antennas.txt] == 0} break
     repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10 {*}$antenna_options
     global_connect
     detailed_route {*}$route_options
 }
-check_antennas -report_file $out/eco_antennas.txt
+check_antennas -report_file $out/${eco_to}_antennas.txt
 
 # Fillers
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -142,9 +200,9 @@ filler_placement $fillers
 global_connect
 
 set markers 0
-if {[file exists $out/eco_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [read [open $out/eco_drc.rpt]]]
+if {[file exists $out/${eco_to}_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [read [open $out/${eco_to}_drc.rpt]]]
 }
 puts "eco: $markers DRC markers"
 
-write_db $out/eco.odb
+write_db $out/$eco_to.odb

@@ -9,6 +9,10 @@ if {[info exists ::env(EXTRACT_FROM)]} {
     set extract_from $::env(EXTRACT_FROM)
     set folder eco_slew
 }
+# The top's second ECO pass names its own folder (EXTRACT_DIR).
+if {[info exists ::env(EXTRACT_DIR)]} {
+    set folder $::env(EXTRACT_DIR)
+}
 read_db $out/$extract_from.odb
 source $platform/setRC.tcl
 

@@ -1,8 +1,8 @@
 # Final database, DEF, netlists and extracted parasitics per corner
 source [file dirname [info script]]/setup.tcl
 
-# The top's last routing stage is the reroute of the ECO's marked nets, and
-# the partition's the SRAM slew stage.
+# The top's last routing stage is the tidy stage after the antenna diodes,
+# and the partition's the SRAM slew stage.
 set finish_from eco
 if {[info exists ::env(FINISH_FROM)]} {
     set finish_from $::env(FINISH_FROM)

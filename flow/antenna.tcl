@@ -1,0 +1,258 @@
+# Antenna diodes in free sites of the routed top
+#
+# repair_antennas legalises its diodes by moving the cells around them, and
+# on a routed database the moved cells' wires stay where they were: in
+# route-18's ECO one such round left the router 11,566 markers. Here each
+# gate pin that breaks an antenna rule gets an sg13g2_antennanp in the
+# nearest free sites of its own or a nearby row, where the fillers were,
+# and no other cell moves. Only the nets that get a diode are routed again,
+# globally and in detail. A gate in a region gets its diode inside that
+# region, and a gate outside every region gets it outside them all.
+source [file dirname [info script]]/setup.tcl
+
+set_thread_count 12
+set from $::env(ANTENNA_FROM)
+read_db $out/$from.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# rows searched above and below the gate's row, and the reach along a row
+set row_reach 6
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set x_reach [expr {round(100.0 * $dbu)}]
+set antenna_rounds 3
+
+# Gate pins over an antenna ratio, from a check_antennas report
+proc violating_pins {path} {
+    set pins {}
+    set net ""
+    set pin ""
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$net eq "" || $pin eq ""} {
+                error "antenna: a violation in $path names no net or pin"
+            }
+            if {[list $net $pin] ni $pins} {
+                lappend pins [list $net $pin]
+            }
+        }
+    }
+    close $report
+    return $pins
+}
+
+proc find_by_name {kind name} {
+    global block
+    set object [$block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$block find$kind [string map {\\ {}} $name]]
+    }
+    if {$object eq "NULL"} {
+        error "antenna: [string tolower $kind] $name is not in the database"
+    }
+    return $object
+}
+
+# Occupied sites: every placed cell, and the hard blockages
+proc build_rows {} {
+    global block rows
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set row_ys [lmap row $rows {lindex $row 0}]
+    foreach box $blocked {
+        lassign $box lx ly ux uy
+        set index [row_at $ly]
+        for {} {$index < [llength $rows]} {incr index} {
+            set row [lindex $rows $index]
+            if {[lindex $row 0] >= $uy} break
+            if {[lindex $row 1] <= $ly} continue
+            lset rows $index 6 [concat [lindex $row 6] [list [list $lx $ux]]]
+        }
+    }
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        lset rows $index 6 [lsort -integer -index 0 [lindex $rows $index 6]]
+    }
+}
+
+# Index of the first row whose top edge lies above y
+proc row_at {y} {
+    global rows
+    set low 0
+    set high [llength $rows]
+    while {$low < $high} {
+        set mid [expr {($low + $high) / 2}]
+        if {[lindex $rows $mid 1] <= $y} {
+            set low [expr {$mid + 1}]
+        } else {
+            set high $mid
+        }
+    }
+    return $low
+}
+
+# Free x nearest to x0 for a width in one row, inside box, or "" if none
+proc free_x {index x0 width box} {
+    global rows x_reach
+    lassign [lindex $rows $index] ry0 ry1 rx0 rx1 site orient used
+    lassign $box bx0 by0 bx1 by1
+    if {$ry0 < $by0 || $ry1 > $by1} {
+        return ""
+    }
+    set lo [expr {max($rx0, $bx0, $x0 - $x_reach)}]
+    set hi [expr {min($rx1, $bx1, $x0 + $x_reach)}]
+    set best ""
+    set gap_start $rx0
+    foreach interval [concat $used [list [list $rx1 $rx1]]] {
+        lassign $interval ux0 ux1
+        # the gap [gap_start, ux0) on the site grid
+        set g0 [expr {max($gap_start, $lo)}]
+        set g1 [expr {min($ux0, $hi)}]
+        set g0 [expr {$rx0 + (($g0 - $rx0 + $site - 1) / $site) * $site}]
+        if {$g1 - $g0 >= $width} {
+            set x [expr {$rx0 + (($x0 - $rx0) / $site) * $site}]
+            set x [expr {max($g0, min($x, $g1 - $width))}]
+            set x [expr {$rx0 + (($x - $rx0) / $site) * $site}]
+            if {$x < $g0} {
+                set x [expr {$x + $site}]
+            }
+            if {$x + $width <= $g1 && ($best eq "" || abs($x - $x0) < abs($best - $x0))} {
+                set best $x
+            }
+        }
+        set gap_start [expr {max($gap_start, $ux1)}]
+    }
+    return $best
+}
+
+proc region_box {region} {
+    set box [lindex [$region getBoundaries] 0]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc outside_regions {index x width} {
+    global rows region_boxes
+    lassign [lindex $rows $index] ry0 ry1
+    foreach box $region_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x + $width > $bx0 && $ry0 < $by1 && $ry1 > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set region_boxes [lmap region [$block getRegions] {region_box $region}]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+set diodes 0
+set unplaced 0
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set report $out/antenna_round$round.txt
+    if {[check_antennas -report_file $report] == 0} break
+    set pins [violating_pins $report]
+    if {[llength $pins] == 0} {
+        error "antenna: check_antennas found violations that $report does not show"
+    }
+    remove_fillers
+    build_rows
+    global_route -start_incremental
+    set nets {}
+    foreach item $pins {
+        lassign $item net_name pin_name
+        set net [find_by_name Net $net_name]
+        set split [string last / $pin_name]
+        set inst [find_by_name Inst [string range $pin_name 0 [expr {$split - 1}]]]
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "antenna: pin $pin_name is not in the database"
+        }
+        lassign [$iterm getAvgXY] ok px py
+        if {!$ok} {
+            lassign [[$iterm getInst] getLocation] px py
+        }
+        set region [[$iterm getInst] getRegion]
+        set box [expr {$region eq "NULL" ? $die_box : [region_box $region]}]
+
+        # nearest free sites in the rows within reach, by distance
+        set found ""
+        set best 0
+        set reach_y [expr {$row_reach * $row_height}]
+        for {set index [row_at [expr {$py - $reach_y}]]} {$index < [llength $rows]} {incr index} {
+            set row_y [lindex $rows $index 0]
+            if {$row_y > $py + $reach_y} break
+            set x [free_x $index $px $diode_width $box]
+            if {$x eq ""} continue
+            if {$region eq "NULL" && ![outside_regions $index $x $diode_width]} continue
+            set distance [expr {abs($x - $px) + abs($row_y - $py)}]
+            if {$found eq "" || $distance < $best} {
+                set found [list $index $x]
+                set best $distance
+            }
+        }
+        if {$found eq ""} {
+            puts "antenna: no free site near $pin_name"
+            incr unplaced
+            continue
+        }
+        lassign $found index x
+        set name "antenna_eco_${round}_$diodes"
+        set diode [odb::dbInst_create $block $diode_master $name]
+        $diode setOrient [lindex $rows $index 5]
+        $diode setLocation $x [lindex $rows $index 0]
+        $diode setPlacementStatus PLACED
+        if {$region ne "NULL"} {
+            $region addInst $diode
+        }
+        [$diode findITerm A] connect $net
+        lset rows $index 6 [lsort -integer -index 0 [concat [lindex $rows $index 6] [list [list $x [expr {$x + $diode_width}]]]]]
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+        incr diodes
+    }
+    global_connect
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "antenna: round $round, [llength $pins] pins over the ratio, $diodes diodes so far, [llength $nets] nets to route again"
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $out/congestion_antenna.rpt
+    detailed_route -output_drc $out/antenna_drc.rpt -verbose 1 -droute_end_iter 10
+    filler_placement $fillers
+    global_connect
+}
+if {![file exists $out/antenna_drc.rpt]} {
+    close [open $out/antenna_drc.rpt w]
+}
+set left [check_antennas -report_file $out/antenna_antennas.txt]
+set markers [regexp -all -line {^\s*violation type:} [read [open $out/antenna_drc.rpt]]]
+puts "antenna: $diodes diodes, $unplaced pins with no free site, $left nets over the ratio, $markers DRC markers"
+
+write_db $out/antenna.odb
