@@ -7,7 +7,8 @@
 # nearest free sites of its own or a nearby row, where the fillers were,
 # and no other cell moves. Only the nets that get a diode are routed again,
 # globally and in detail. A gate in a region gets its diode inside that
-# region, and a gate outside every region gets it outside them all.
+# region. Other cells may stand in a region's box, as the legaliser left
+# repair buffers in the bank pairs' boxes, and so may their diodes.
 source [file dirname [info script]]/setup.tcl
 
 set_thread_count 12
@@ -152,19 +153,6 @@ proc region_box {region} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc outside_regions {index x width} {
-    global rows region_boxes
-    lassign [lindex $rows $index] ry0 ry1
-    foreach box $region_boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x < $bx1 && $x + $width > $bx0 && $ry0 < $by1 && $ry1 > $by0} {
-            return 0
-        }
-    }
-    return 1
-}
-
-set region_boxes [lmap region [$block getRegions] {region_box $region}]
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
@@ -206,7 +194,6 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
             if {$row_y > $py + $reach_y} break
             set x [free_x $index $px $diode_width $box]
             if {$x eq ""} continue
-            if {$region eq "NULL" && ![outside_regions $index $x $diode_width]} continue
             set distance [expr {abs($x - $px) + abs($row_y - $py)}]
             if {$found eq "" || $distance < $best} {
                 set found [list $index $x]
