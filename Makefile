@@ -288,11 +288,20 @@ $(TOP)/tidy.odb: $(TOP)/tidy.stamp
 	$(call run_stage,tidy,env $(TOP_ENV) CLEAR_FROM=antenna CLEAR_TO=tidy $(OPENROAD) flow/clear.tcl)
 	@grep "clear:" $(TOP)/tidy.log
 
-$(TOP)/final.stamp: $(TOP)/tidy.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+# A last sizing pass on the extraction after the diodes.
+$(TOP)/eco_last.stamp: $(TOP)/tidy.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
+	$(call run_stage,eco_last_extract,env $(TOP_ENV) EXTRACT_FROM=tidy EXTRACT_DIR=eco_last $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,eco_last,env $(TOP_ENV) SDC=sdc/ddc_top.sdc ECO_PASS=last $(OPENROAD) flow/eco.tcl)
+	@grep "DRC markers" $(TOP)/eco_last.log
+
+$(TOP)/final.stamp: $(TOP)/eco_last.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=tidy CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=eco_last CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt

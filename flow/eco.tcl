@@ -13,13 +13,23 @@ if {$::env(DESIGN) eq "ddc_lane"} {
 # The ECO takes the routed database. The top's second pass (ECO_PASS
 # sizing) takes the cleared database after the first and writes
 # eco_sizing.odb: see the repair below.
+# The last pass (ECO_PASS last) sizes cells again on the database after
+# the antenna diodes and writes eco_last.odb. Its setup margin is 0.10 ns:
+# in route-20 the sizing pass's estimate read +0.064 ns at 0.05 ns of
+# margin and the routed result -0.06 ns.
 set eco_from route
 set eco_to eco
 set sizing_only 0
+set sizing_margin 0.05
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "sizing"} {
     set eco_from clear
     set eco_to eco_sizing
     set sizing_only 1
+} elseif {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"} {
+    set eco_from tidy
+    set eco_to eco_last
+    set sizing_only 1
+    set sizing_margin 0.10
 }
 read_db $out/$eco_from.odb
 source $platform/setRC.tcl
@@ -115,7 +125,7 @@ if {$estimated} {
     set setup_options {}
 }
 if {$sizing_only} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -sequence "sizeup"
+    repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -max_passes 10 -sequence "sizeup"
 } else {
     repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
     if {$design eq "ddc_lane"} {

@@ -1,7 +1,7 @@
 # Final database, DEF, netlists and extracted parasitics per corner
 source [file dirname [info script]]/setup.tcl
 
-# The top's last routing stage is the tidy stage after the antenna diodes,
+# The top's last routing stage is the last ECO pass after the antenna diodes,
 # and the partition's the SRAM slew stage.
 set finish_from eco
 if {[info exists ::env(FINISH_FROM)]} {
