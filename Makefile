@@ -239,7 +239,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@grep "DRC markers" $(TOP)/detail_route.log
 
 # Timing ECO on the routed database
-$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl flow/unrouted.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
@@ -256,32 +256,23 @@ $(TOP)/reroute.odb: $(TOP)/reroute.stamp
 	@grep "DRC markers" $(TOP)/reroute.log
 
 # Nets left with markers are routed again with their neighbours.
-$(TOP)/clear.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/clear.tcl FORCE
+$(TOP)/clear.stamp: $(TOP)/reroute.odb $(OPENROAD_SETUP) flow/clear.tcl flow/unrouted.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/clear.odb: $(TOP)/clear.stamp
 	$(call run_stage,clear,env $(TOP_ENV) $(OPENROAD) flow/clear.tcl)
 	@grep "clear:" $(TOP)/clear.log
 
-# A second ECO pass sizes cells on the cleared database's own extraction.
-$(TOP)/eco_sizing.stamp: $(TOP)/clear.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
-	$(call update_stamp,ddc_top)
-
-$(TOP)/eco_sizing.odb: $(TOP)/eco_sizing.stamp
-	$(call run_stage,eco_sizing_extract,env $(TOP_ENV) EXTRACT_FROM=clear EXTRACT_DIR=eco_sizing $(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,eco_sizing,env $(TOP_ENV) SDC=sdc/ddc_top.sdc ECO_PASS=sizing $(OPENROAD) flow/eco.tcl)
-	@grep "DRC markers" $(TOP)/eco_sizing.log
-
 # Antenna diodes in free sites, then the nets left with markers and their
 # neighbours routed again.
-$(TOP)/antenna.stamp: $(TOP)/eco_sizing.odb $(OPENROAD_SETUP) flow/antenna.tcl FORCE
+$(TOP)/antenna.stamp: $(TOP)/clear.odb $(OPENROAD_SETUP) flow/antenna.tcl flow/unrouted.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/antenna.odb: $(TOP)/antenna.stamp
-	$(call run_stage,antenna,env $(TOP_ENV) ANTENNA_FROM=eco_sizing $(OPENROAD) flow/antenna.tcl)
+	$(call run_stage,antenna,env $(TOP_ENV) ANTENNA_FROM=clear $(OPENROAD) flow/antenna.tcl)
 	@grep "antenna:" $(TOP)/antenna.log | tail -1
 
-$(TOP)/tidy.stamp: $(TOP)/antenna.odb $(OPENROAD_SETUP) flow/clear.tcl FORCE
+$(TOP)/tidy.stamp: $(TOP)/antenna.odb $(OPENROAD_SETUP) flow/clear.tcl flow/unrouted.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/tidy.odb: $(TOP)/tidy.stamp
@@ -289,7 +280,7 @@ $(TOP)/tidy.odb: $(TOP)/tidy.stamp
 	@grep "clear:" $(TOP)/tidy.log
 
 # A last sizing pass on the extraction after the diodes.
-$(TOP)/eco_last.stamp: $(TOP)/tidy.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl FORCE
+$(TOP)/eco_last.stamp: $(TOP)/tidy.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/repair_design.tcl flow/unrouted.tcl FORCE
 	$(call update_stamp,ddc_top)
 
 $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp

@@ -10,6 +10,7 @@
 # region. Other cells may stand in a region's box, as the legaliser left
 # repair buffers in the bank pairs' boxes, and so may their diodes.
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/unrouted.tcl
 
 set_thread_count 12
 set from $::env(ANTENNA_FROM)
@@ -242,4 +243,5 @@ set left [check_antennas -report_file $out/antenna_antennas.txt]
 set markers [regexp -all -line {^\s*violation type:} [read [open $out/antenna_drc.rpt]]]
 puts "antenna: $diodes diodes, $unplaced pins with no free site, $left nets over the ratio, $markers DRC markers"
 
+check_unrouted antenna
 write_db $out/antenna.odb

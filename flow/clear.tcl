@@ -8,6 +8,7 @@
 # wires too, and all are routed again together, in up to clear_rounds
 # rounds while markers remain.
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/unrouted.tcl
 
 set_thread_count 12
 # The stage after the antenna diodes takes their database and markers
@@ -119,4 +120,5 @@ if {$report ne "$out/${clear_to}_drc.rpt"} {
 set markers [regexp -all -line {^\s*violation type:} [read [open $out/${clear_to}_drc.rpt]]]
 puts "clear: $markers DRC markers"
 
+check_unrouted $clear_to
 write_db $out/$clear_to.odb

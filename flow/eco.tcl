@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/repair_design.tcl
+source [file dirname [info script]]/unrouted.tcl
 
 # The incremental detailed route takes as many threads as detail_route.tcl.
 if {$::env(DESIGN) eq "ddc_lane"} {
@@ -10,26 +11,18 @@ if {$::env(DESIGN) eq "ddc_lane"} {
     set_thread_count 12
 }
 
-# The ECO takes the routed database. The top's second pass (ECO_PASS
-# sizing) takes the cleared database after the first and writes
-# eco_sizing.odb: see the repair below.
-# The last pass (ECO_PASS last) sizes cells again on the database after
-# the antenna diodes and writes eco_last.odb. Its setup margin is 0.10 ns:
-# in route-20 the sizing pass's estimate read +0.064 ns at 0.05 ns of
-# margin and the routed result -0.06 ns.
+# The ECO takes the routed database. The top's last pass (ECO_PASS last)
+# only sizes cells, on the database after the antenna diodes, and writes
+# eco_last.odb. Its setup margin is 0.10 ns: in route-20 a sizing pass's
+# estimate read +0.064 ns at 0.05 ns of margin and the routed result
+# after the diodes -0.06 ns.
 set eco_from route
 set eco_to eco
 set sizing_only 0
-set sizing_margin 0.05
-if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "sizing"} {
-    set eco_from clear
-    set eco_to eco_sizing
-    set sizing_only 1
-} elseif {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"} {
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"} {
     set eco_from tidy
     set eco_to eco_last
     set sizing_only 1
-    set sizing_margin 0.10
 }
 read_db $out/$eco_from.odb
 source $platform/setRC.tcl
@@ -110,13 +103,13 @@ foreach net [$block getNets] {
 # inserted 346 buffers, 3,710 nets were left to route again, and their
 # incremental global route had not ended after 21 minutes. Both levels
 # repair at 10% and 20%, which in route-18 left 1,337 nets to route.
-# The second pass only sizes cells for setup: every net then keeps its
+# The last pass only sizes cells for setup: every net then keeps its
 # extracted wires or, once its driver is resized, the estimate.
 # The top repairs with no incremental global route open: with one open,
 # the estimate of a changed net asked the router for a route that it did
-# not have yet (GRT-0703). Its changed nets are marked for the router
-# below. Pin swaps stay out of the top's repair, since one without the
-# router's nets crashed OpenROAD in GlobalRouter::addDirtyNet.
+# not have yet (GRT-0703). Pin swaps stay out of the top's repair, since
+# one without the router's nets crashed OpenROAD in
+# GlobalRouter::addDirtyNet.
 if {$estimated} {
     set setup_options {-skip_pin_swap}
 } else {
@@ -125,7 +118,7 @@ if {$estimated} {
     set setup_options {}
 }
 if {$sizing_only} {
-    repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -max_passes 10 -sequence "sizeup"
+    repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 10 -sequence "sizeup"
 } else {
     repair_design_free_scan_mode -slew_margin 10 -cap_margin 20
     if {$design eq "ddc_lane"} {
@@ -139,9 +132,6 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 timing_summary $out/${eco_to}_after.txt
-if {$estimated} {
-    global_route -start_incremental
-}
 
 # Nets to route again
 set changed 0
@@ -153,22 +143,25 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    # A pin taken off and put back marks the net for the incremental
-    # global route, which the top opened after its repair.
-    if {$estimated} {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
     incr changed
 }
 puts "eco: $changed nets to route again"
 
 # Routing
-# Only the nets found above are routed again, globally and in detail.
-global_route -end_incremental -congestion_report_file $out/congestion_$eco_to.rpt
+# Only the nets found above are routed again in detail. The partition's
+# incremental global route takes them up. The top routes globally anew:
+# an incremental route opened after its repair gave the nets that the
+# repair had made no guide, and the detailed router left all of them
+# unrouted (400 open nets in route-20's first sign-off run). The top's
+# layer adjustments are those of flow/global_route.tcl.
+if {$estimated} {
+    dict for {layer adjustment} {Metal2 0.3 Metal3 0.0 Metal4 0.1 Metal5 0.0 TopMetal1 0.0} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $out/congestion_$eco_to.rpt -congestion_iterations 50
+} else {
+    global_route -end_incremental -congestion_report_file $out/congestion_$eco_to.rpt
+}
 # The top's router stops after its fourth round: in route-19 a worker of
 # the fifth had not ended ten minutes after the others, with 45 markers
 # left, and the reroute and clear stages take up what remains.
@@ -208,6 +201,9 @@ check_antennas -report_file $out/${eco_to}_antennas.txt
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 global_connect
+
+# Every signal net with two or more pins has wires.
+check_unrouted $eco_to
 
 set markers 0
 if {[file exists $out/${eco_to}_drc.rpt]} {
