@@ -110,8 +110,15 @@ foreach net [$block getNets] {
 # not have yet (GRT-0703). Pin swaps stay out of the top's repair, since
 # one without the router's nets crashed OpenROAD in
 # GlobalRouter::addDirtyNet.
+# The last pass opens and closes an incremental global route first: in
+# route-20 its first cell sized up without one crashed OpenROAD in
+# GlobalRouter::addDirtyNet, called from swapMaster.
 if {$estimated} {
     set setup_options {-skip_pin_swap}
+    if {$sizing_only} {
+        global_route -start_incremental
+        global_route -end_incremental
+    }
 } else {
     remove_fillers
     global_route -start_incremental
