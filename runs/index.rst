@@ -756,3 +756,30 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - bench 19 of 19 (142 s); coverage 98.6% and 97.3%; mutants 26 of 30 and 19 of 20
+   * - :doc:`route-20`
+     - 2ec3834
+     - ddc_top
+     - route-19's top from its detailed route, with new ECO stages: estimated wires under the extraction, antenna diodes in free sites, a last sizing pass, a stop on unrouted nets; a first chain left 400 nets unrouted
+     - +0.08 / 0 (final, func)
+     - +0.02
+     - 0
+     - 0 router markers, 2 nets over the antenna ratio (238 diodes)
+     - 131,459 / 62,595 cells
+   * - :doc:`route-20`
+     - 2ec3834
+     - ddc_top
+     - signoff-top-15, whole sign-off run of route-20's first chain at fefdf8a, stopped after its routing check: 400 of 89,955 signal nets open
+     - not taken
+     - not taken
+     - 0
+     - 400 open nets
+     - 131,459 cells
+   * - :doc:`route-20`
+     - 2ec3834
+     - ddc_top
+     - signoff-top-16, whole sign-off run of route-20's top at 76c2876: SIGNOFF FAIL, 26 passed, slack and gatesim failing only on pending rows to remove, antenna and electrical open
+     - +0.092 / 0 (func, slow)
+     - +0.024
+     - 0
+     - DRC 0, LVS 13 of 13, routing 6 of 6; 2 nets over the antenna ratio; 9 slew, 2 capacitance and 1 fanout misses
+     - 131,459 cells, 83.56 mW

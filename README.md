@@ -2,9 +2,9 @@
 
 Mundilfari-DDC is the paged differential-delay compensation buffer of a four-port STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2 at 103.68 MHz (`core_clk`, 9.645 ns). Four identical hardened lane partitions (`ddc_lane`) take the Telecom buses, map time slots to VC-4, VC-3 and VC-12 members and write each member's payload as 64-bit words. The top (`ddc_top`) holds the shared page pool of eight 1024x64 SRAMs, the page manager with its descriptor and page table SRAMs, the read aligner that releases each group in sequence order to the GFP deframer, and the LCAS control behind a register port.
 
-![ddc_top routed (route-19): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
+![ddc_top routed (route-20): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels were laid out again on the present RTL (route-19). The partition, whose clock tree is now built from smaller buffers, passes its whole sign-off run (signoff-lane-17, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. The top's layout ends with no router marker and passes the clock slew limit, but misses setup by 0.773 ns on 157 endpoints, has 177 nets over the antenna ratio and 8 slew, 12 capacitance and one fanout misses, in a partial sign-off run (signoff-top-13); its whole sign-off run was not made. See runs/route-19. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels were laid out again on the present RTL (route-19). The partition, whose clock tree is now built from smaller buffers, passes its whole sign-off run (signoff-lane-17, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. The top was taken again from route-19's detailed route through new ECO stages (route-20): its ECO now times the nets that it makes with estimated wires, antenna diodes go into free sites without moving other cells, and a last pass sizes cells on the final extraction. Its whole sign-off run (signoff-top-16) meets setup (+0.092 ns) and hold (+0.024 ns) and passes routing, DRC, LVS, the gate-level runs, mutants and levels, and leaves 2 nets over the antenna ratio and 9 slew, 2 capacitance and one fanout misses open. See runs/route-20. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,31 +15,31 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-12 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-12 (bench) |
 | Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, the runs taking 93 s together; 19 of 19 at the top, 142 s; three attempts at a shorter bench in runs/bench-13 | signoff-lane-17, signoff-top-14 (partial) |
-| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.6% and 97.3% | signoff-lane-17, signoff-top-14 (partial) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-17, signoff-top-14 (partial) |
-| Gate-level runs | all pass | partition 22 of 22; top 20 of 22 on route-18's netlists, run admit failing from seed 1 and from ones (mended at f44187a, not run on route-19's netlists) | signoff-lane-17, signoff-top-12 |
+| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.6% and 97.3% | signoff-lane-17, signoff-top-16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-17, signoff-top-16 |
+| Gate-level runs | all pass | partition 22 of 22; top all pass on route-20's synthesised and final netlists, run admit included | signoff-lane-17, signoff-top-16 |
 | Partition setup and hold, routed and extracted | 0 ns | +0.064 ns, +0.045 ns | signoff-lane-17 |
 | Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-17 |
-| Top setup, routed and extracted | 0 ns | -0.773 ns at slow on 157 of 29,366 endpoints, the LCAS command's group decode into admission's `admit_need`; route-18 was -0.216 ns on 45 and route-14 -0.100 ns on 13 | signoff-top-13 (partial), signoff-top-12 |
-| Top hold | 0 ns | met at every corner and mode, +0.031 ns | signoff-top-13 (partial) |
-| Top routing, DRC | clean | no router marker after the reroute and clear stages (90 after detailed routing, 49 after the ECO); routing and DRC checked by sign-off on route-18 only | runs/route-19, signoff-top-12 |
-| Top LVS | clean | 13 of 13 pass on route-18 | signoff-top-12 |
-| Top antennas | no net over the ratio | 177 nets over, worst net12921 at 285.22 against 200 on Metal4; route-18 had 168, worst 537.63 | signoff-top-13 (partial) |
-| Top slew, capacitance, fanout | within the cells' limits | 8 slew misses at slow, worst wire14938/A at 2.791 ns against 2.507; 12 capacitance misses, worst fanout21939 at 784.9 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-13 (partial) |
-| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass; route-18's `u_pool7.write_q` (274.97 ps) now has a buffer at its place | signoff-top-13 (partial) |
-| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.438 ns, skew 0.738 ns at slow; 1.846 ns, 0.321 ns at fast | runs/route-19 (`scripts/clock_tree.sh`) |
+| Top setup, routed and extracted | 0 ns | +0.092 ns at slow; route-19 was -0.773 ns on 157, route-18 -0.216 ns on 45, route-14 -0.100 ns on 13 | signoff-top-16, signoff-top-13, signoff-top-12 |
+| Top hold | 0 ns | met at every corner and mode, +0.024 ns | signoff-top-16 |
+| Top routing, DRC | clean | routing 6 of 6, no open net; DRC 0 violations | signoff-top-16 |
+| Top LVS | clean | 13 of 13 pass | signoff-top-16 |
+| Top antennas | no net over the ratio | 2 nets over, worst net17969 at 234.14 against 200 on Metal3, after 238 diodes in free sites; route-19 had 177, worst 285.22 | signoff-top-16 |
+| Top slew, capacitance, fanout | within the cells' limits | 9 slew misses at slow, worst `_166688_/A` at 3.329 ns against 2.507; 2 capacitance misses, worst fanout21943 at 775.8 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-16 |
+| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass; route-18's `u_pool7.write_q` (274.97 ps) now has a buffer at its place | signoff-top-16 |
+| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.512 ns, skew 0.751 ns at slow; 1.861 ns, 0.314 ns at fast | runs/route-20 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
 | lane_clk in the partition | 2.7 ns, 0.5 ns skew | 1.897 ns, 0.350 ns at slow | route-19's partition (`scripts/clock_tree.sh`, runs/route-19) |
-| Flat timing across the hierarchy | met | setup -0.776 ns at `admit_need[9]`, hold met (+0.031 ns) | runs/route-19 (`scripts/flat_timing.sh`) |
+| Flat timing across the hierarchy | met | met in every mode and corner: core_clk setup +0.085 ns at slow, hold +0.022 ns at fast | runs/route-20 (`scripts/flat_timing.sh`) |
 | Gray buses, flat | 8 ns, 1.5 ns spread | latest 4.446 ns, spread 0.572 ns at slow, all twelve pass | runs/gray-2 |
-| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-19 (`scripts/scan_shift.py`) |
-| Four-state run | no unknown control output | pass | runs/route-19 (`tests/xcheck/run.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.078%, 1.875%, 1.953%; VSS 0.085%, 1.458%, 1.543% (route-18: top VDD 0.850%) | runs/route-19 (`scripts/ir_drop.sh`) |
+| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-20 (`scripts/scan_shift.py`) |
+| Four-state run | no unknown control output | pass | runs/route-20 (`tests/xcheck/run.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.078%, 1.875%, 1.953%; VSS 0.085%, 1.458%, 1.543% (route-18: top VDD 0.850%) | runs/route-20 (`scripts/ir_drop.sh`) |
 | Partition utilisation | 53% | 51.91% (597,192 um2 of a 1,150,384 um2 core), the tree built from `sg13g2_buf_8`; route-17 read 54.60% | route-19's partition (`scripts/check_area.tcl`) |
-| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-19 (`scripts/check_area.tcl`) |
+| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-20 (`scripts/check_area.tcl`) |
 | Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,175 partition; 131,459 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,595 of them logic cells without buffers | signoff-lane-17 (size), runs/route-19 (synthesis) |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-12 (goals) |
-| Power, typical corner, run workload | none | 7.94 mW partition; 91.02 mW top on route-18, each partition counted with its 9.86 mW of then | signoff-lane-17, signoff-top-12 |
+| Power, typical corner, run workload | none | 7.94 mW partition; 83.56 mW top, each partition counted with its view | signoff-lane-17, signoff-top-16 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -47,22 +47,22 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed in this release:
 
-- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-17 on route-19), and the top's levels check counts it (signoff-top-13).
+- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-17 on route-19), and the top's levels check counts it (signoff-top-16).
 - The partition's utilisation is 51.91% against 53%, since its clock tree is built from `sg13g2_buf_8` alone (route-19; route-17 read 54.60%).
 - The LCAS hold no longer waits for other command work: a pending set applies within a few cycles when the rounds reach its boundary (ca1d0db, run stops).
-- A group disabled during its start is no longer started again after the start fails (f44187a, runs/bench-14).
-- The top's clock pins are within the clock slew limit (signoff-top-13): a register far from its tree net's driver gets a buffer at its place.
-- The top's layout ends with no router marker, and no net crosses a bank (runs/route-18, runs/route-19).
+- A group disabled during its start is no longer started again after the start fails (f44187a, runs/bench-14); every gate-level run of the top passes on route-20's netlists (signoff-top-16).
+- The top's clock pins are within the clock slew limit (signoff-top-16): a register far from its tree net's driver gets a buffer at its place.
+- Top setup and hold are met at every corner and mode (signoff-top-16 on route-20), where route-19 missed setup by 0.773 ns: the ECO now times the nets that its repair makes with estimated wires, and a last pass sizes cells on the final extraction.
+- The top has 2 nets over the antenna ratio where route-19 had 177: each gate pin over the ratio gets a diode in free sites, with no other cell moved (runs/route-20).
+- The top's layout ends with no router marker and no unrouted net, and no net crosses a bank (runs/route-18, runs/route-20); every routing stage of the top stops on a net without wires.
 - core_clk across the hierarchy is within its insertion and skew limits (0.738 ns of skew against 0.8 ns at slow, runs/route-19).
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
 - `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
 
-Open, each in `signoff/pending` or in runs/route-19:
+Open, each in `signoff/pending` or in runs/route-20:
 
-- Top setup -0.773 ns on 157 endpoints (signoff-top-13, partial run on route-19), against the -0.100 ns that release 1.0 listed. The worst paths run from the LCAS command's group register through fanout buffers that the ECO's slew and capacitance repair put on its decode, into admission's `admit_need`. The ECO's own estimate was +0.016 ns.
-- 177 nets over the antenna ratio at the top, worst 285.22 against 200 (signoff-top-13). Diodes at global route did not lower the count after detailed routing, and a diode round after routing leaves the router with a worker that does not end (runs/route-18, runs/route-19).
-- 8 slew, 12 capacitance and one fanout misses at the top (signoff-top-13).
-- The top's whole sign-off run was not made on route-19, so its drc, lvs, routing, gate-level and power figures are route-18's (signoff-top-12), where run admit failed at gate level from two of its four starts before the aligner's mend. Its bench, coverage and mutant checks pass on the present RTL (signoff-top-14).
+- 2 nets over the antenna ratio at the top, worst net17969 at 234.14 against 200, whose gate pin found no free site for a diode (signoff-top-16).
+- 9 slew, 2 capacitance and one fanout misses at the top, worst `_166688_/A` at 3.329 ns against 2.507 and fanout21943 at 775.8 fF against 600 (signoff-top-16). The ECO's estimate read none of them, and the last pass sizes for setup only.
 - Partition mutant 17 survives again in signoff-lane-17; its check needs one exact timing of lane 0's output stage, and no better test was written.
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
 - The channel between partition 0 and banks 6 and 7 (runs/route-19, `scripts/check_area.tcl`), after three floorplans.
@@ -97,7 +97,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones, ECO, reroute and clear stages included |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage and a last sizing pass, each stopping on an unrouted net |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
@@ -105,7 +105,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | `make ci_flow` | the partition through global placement and its floorplan check |
 | `make sim TEST=name` | builds the bench with Verilator and runs one of its runs |
 
-Build output goes to `build/`, which starts empty. A stage reruns when the content of its inputs changes. Flow stages use 4 threads, detailed routing and the ECO 8 in the partition and 12 at the top. From an empty folder the partition takes about 15 minutes to GDS and the top 1 h 45 min (runs/route-14).
+Build output goes to `build/`, which starts empty. A stage reruns when the content of its inputs changes. Flow stages use 4 threads, detailed routing and the ECO 8 in the partition and 12 at the top. From an empty folder the partition takes about 15 minutes to GDS and the top 1 h 45 min (runs/route-14); the top's stages after detailed routing took about 75 minutes in route-20.
 
 ## Tools
 
