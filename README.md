@@ -54,7 +54,7 @@ Closed in this release:
 - The top's clock pins are within the clock slew limit (signoff-top-16): a register far from its tree net's driver gets a buffer at its place.
 - Top setup and hold are met at every corner and mode (signoff-top-16 on route-20), where route-19 missed setup by 0.773 ns: the ECO now times the nets that its repair makes with estimated wires, and a last pass sizes cells on the final extraction.
 - The top has 2 nets over the antenna ratio where route-19 had 177: each gate pin over the ratio gets a diode in free sites, with no other cell moved (runs/route-20).
-- The top's layout ends with no router marker and no unrouted net, and no net crosses a bank (runs/route-18, runs/route-20); every routing stage of the top stops on a net without wires.
+- The top's layout ends with no router marker and no unrouted net, and no net crosses a bank (runs/route-18, runs/route-20); the top's ECO, clear, antenna, tidy and last ECO stages stop on a net without wires.
 - core_clk across the hierarchy is within its insertion and skew limits (0.738 ns of skew against 0.8 ns at slow, runs/route-19).
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
 - `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
@@ -97,7 +97,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage and a last sizing pass, each stopping on an unrouted net |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage and a last sizing pass, each but the reroute stopping on an unrouted net |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
