@@ -1320,7 +1320,10 @@ of the Design review that each covers:
        exhausted (about 0.77 ms), and ``FREE_PAGES`` read back to back
        through the stall and for 100 us after it: every read at most 112,
        the pool reported exhausted, and all 112 pages free after the group
-       is disabled; a host read of ``SLOT`` 0 of lane 1 with ``core_rst_n``
+       is disabled; lane 1 taken from VC-4 to three VC-3s while it runs,
+       its VC-4 slot disabled first and ``LANE_CTRL`` written before only
+       slot 21 is enabled, whose member must lock its MFI within 50 frames;
+       a host read of ``SLOT`` 0 of lane 1 with ``core_rst_n``
        falling 1 to 379 ns after ``reg_req`` in 6 ns steps, for 1 to 2 us
        (64 cases): ``reg_ack`` low at every ``reg_clk`` edge while the reset
        is low, a read acknowledged before the reset returning the written

@@ -783,3 +783,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - DRC 0, LVS 13 of 13, routing 6 of 6; 2 nets over the antenna ratio; 9 slew, 2 capacitance and 1 fanout misses
      - 131,459 cells, 83.56 mW
+   * - :doc:`bench-15`
+     - efc022d
+     - both
+     - a LANE_CTRL write kept from the lane while it runs passed every run; run access now changes lane 1's mode while it runs and waits for the new member's lock, which fails with the fault and passes on the RTL
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - run access 4.7 s of one core

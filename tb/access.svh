@@ -73,6 +73,22 @@ task automatic access_free_pages();
   if (data[7:0] != 8'd112) fail($sformatf("FREE_PAGES reads %0d 200 us after the group is disabled, expected 112", data[7:0]));
 endtask
 
+// LANE_CTRL written while the lane runs. Lane 1's VC-4 slot is disabled
+// first, as the Interface asks (Configuration port), the bus then carries
+// three VC-3s, LANE_CTRL selects them, and only TUG-3 1's slot (21) is
+// enabled after it. No write to word 0 of any area follows the LANE_CTRL
+// write, so member 21 can lock only if that write itself reached the lane.
+task automatic access_lane_mode();
+  lane_cfg_write(1, CFG_SLOT + 0, 16'h0000);
+  wait_frame(1);
+  lane_vc4[1] = 1'b0;
+  lane_tu12[1] = 3'b000;
+  lane_cfg_write(1, CFG_LANE_CTRL, 16'h0000);
+  lane_cfg_write(1, CFG_SLOT + 21, 16'h8000 | 16'd21);
+  lock_members('{1}, '{21}, 50);
+  warm_end();
+endtask
+
 // A read of SLOT 0 of lane 1 with the core reset falling 1 to 379 ns after
 // reg_req rose, in steps of 6 ns, for 1 to 2 us. The read either completes
 // before the reset with the value written before it, or after init with the
@@ -156,5 +172,6 @@ endtask
 
 task automatic test_access();
   access_free_pages();
+  access_lane_mode();
   access_core_reset();
 endtask
