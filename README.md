@@ -97,7 +97,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage and a last sizing pass, each but the reroute stopping on an unrouted net |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage, a last sizing pass and a stage that brings core_clk's port registers within 0.40 ns of the clock's mean arrival (`flow/port_balance.tcl`), each but the reroute stopping on an unrouted net |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
