@@ -288,7 +288,7 @@ $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call run_stage,eco_last,env $(TOP_ENV) SDC=sdc/ddc_top.sdc ECO_PASS=last $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(TOP)/eco_last.log
 
-# Port registers of core_clk within 0.40 ns of the clock's mean arrival, on
+# Port registers of core_clk within 0.30 ns of the clock's mean arrival, on
 # the extraction of the last ECO pass (flow/port_balance.tcl).
 $(TOP)/balance.stamp: $(TOP)/eco_last.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/port_balance.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/unrouted.tcl FORCE
 	$(call update_stamp,ddc_top)

@@ -10,13 +10,16 @@
 # This stage reads the last ECO pass's database and its extraction and
 # measures each port register's arrival against the mean, as sign-off
 # does (the latency midway between early and late, with macros left out).
-# While a port register lies more than BALANCE_MARGIN (0.40 ns) from the
+# While a port register lies more than BALANCE_MARGIN (0.30 ns) from the
 # mean at any corner, the lowest tree buffer above it whose sinks are all
 # port registers is hung one level higher or lower on the tree:
 #   late:  its input moves from its parent's output net to the net that
 #          feeds its parent, which takes one buffer out of its path;
 #   early: its input moves to the output net of a sibling buffer that
 #          drives other tree buffers, which adds one.
+# The margin is 0.30 ns and not 0.5: on route-21's tidy database this
+# measure read dfr_group[0] +0.480 ns from the mean, where sign-off read
+# +0.558 ns on the same flow's final database, about 0.08 ns more.
 # A net takes at most eight loads, the kit's fanout limit. A buffer left
 # with no load is removed. Setup is then sized up as in the last ECO pass,
 # hold repaired, and only the changed nets are routed again.
@@ -25,7 +28,7 @@ source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/unrouted.tcl
 set_thread_count 12
 
-set margin 0.40
+set margin 0.30
 if {[info exists ::env(BALANCE_MARGIN)]} {
     set margin $::env(BALANCE_MARGIN)
 }
