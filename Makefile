@@ -288,22 +288,11 @@ $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call run_stage,eco_last,env $(TOP_ENV) SDC=sdc/ddc_top.sdc ECO_PASS=last $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(TOP)/eco_last.log
 
-# Port registers of core_clk within 0.30 ns of the clock's mean arrival, on
-# the extraction of the last ECO pass (flow/port_balance.tcl).
-$(TOP)/balance.stamp: $(TOP)/eco_last.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/port_balance.tcl flow/timing_summary.tcl sdc/ddc_top.sdc flow/unrouted.tcl FORCE
-	$(call update_stamp,ddc_top)
-
-$(TOP)/balance.odb: $(TOP)/balance.stamp
-	$(call run_stage,balance_extract,env $(TOP_ENV) EXTRACT_FROM=eco_last EXTRACT_DIR=balance $(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,balance,env $(TOP_ENV) SDC=sdc/ddc_top.sdc $(OPENROAD) flow/port_balance.tcl)
-	@grep "port_balance: .* buffers moved\|DRC markers" $(TOP)/balance.log
-	@head -1 $(TOP)/balance_ports_after.txt
-
-$(TOP)/final.stamp: $(TOP)/balance.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+$(TOP)/final.stamp: $(TOP)/eco_last.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=balance CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=eco_last CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt

@@ -7,6 +7,11 @@
 # deframer link's registers, on an early branch aimed at 4.2 ns, came to
 # 4.26 ns against a mean of 3.70 ns at the slow corner once routed.
 #
+# Not in the flow yet. Run whole on route-21's tidy database and its
+# extraction, it moved three span buffers and then stopped in its setup
+# repair with EST-0104 (inconsistent parasitics state), after the moves had
+# been made on the database directly; the moves alone (BALANCE_DRY) run.
+#
 # This stage reads the last ECO pass's database and its extraction and
 # measures each port register's arrival against the mean, as sign-off
 # does (the latency midway between early and late, with macros left out).

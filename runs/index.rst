@@ -792,3 +792,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - run access 4.7 s of one core
+   * - :doc:`route-21`
+     - efc022d
+     - both
+     - both levels from an empty build folder: every stage reached gives route-19's and route-20's figures; core_clk's port registers measured on the routed extraction, and a port balance stage tried on the top's tidy database; the partition's sign-off run and the top's later stages had not ended when the session closed
+     - top +0.02 / 0 (global route)
+     - +0.03
+     - 0
+     - top 90 markers after detailed routing, 54 after the ECO, 238 diodes and 2 nets over the antenna ratio, 0 after the last ECO pass (as route-20)
+     - 17,508 / 16,177 and 131,459 / 62,595 cells

@@ -4,7 +4,7 @@ Mundilfari-DDC is the paged differential-delay compensation buffer of a four-por
 
 ![ddc_top routed (route-20): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels were laid out again on the present RTL (route-19). The partition, whose clock tree is now built from smaller buffers, passes its whole sign-off run (signoff-lane-17, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. The top was taken again from route-19's detailed route through new ECO stages (route-20): its ECO now times the nets that it makes with estimated wires, antenna diodes go into free sites without moving other cells, and a last pass sizes cells on the final extraction. Its whole sign-off run (signoff-top-16) meets setup (+0.092 ns) and hold (+0.024 ns) and passes routing, DRC, LVS, the gate-level runs, mutants and levels, and leaves 2 nets over the antenna ratio and 9 slew, 2 capacitance and one fanout misses open. See runs/route-20. Every open item is in `signoff/pending`.
+**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels were laid out again on the present RTL (route-19). The partition, whose clock tree is now built from smaller buffers, passes its whole sign-off run (signoff-lane-17, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. The top was taken again from route-19's detailed route through new ECO stages (route-20): its ECO now times the nets that it makes with estimated wires, antenna diodes go into free sites without moving other cells, and a last pass sizes cells on the final extraction. Its whole sign-off run (signoff-top-16) meets setup (+0.092 ns) and hold (+0.024 ns) and passes routing, DRC, LVS, the gate-level runs, mutants and levels, and leaves 2 nets over the antenna ratio and 9 slew, 2 capacitance and one fanout misses open. See runs/route-20. A build of this flow from an empty folder (route-21) gave route-19's and route-20's figures at every stage that it reached, to the last ECO pass; a sign-off run of efc022d from a clean checkout found core_clk's port registers 0.558 ns from the mean arrival and 362 excepted endpoints against the 406 on record, both now pending rows. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,6 +27,7 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 | Top antennas | no net over the ratio | 2 nets over, worst net17969 at 234.14 against 200 on Metal3, after 238 diodes in free sites; route-19 had 177, worst 285.22 | signoff-top-16 |
 | Top slew, capacitance, fanout | within the cells' limits | 9 slew misses at slow, worst `_166688_/A` at 3.329 ns against 2.507; 2 capacitance misses, worst fanout21943 at 775.8 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-16 |
 | Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass; route-18's `u_pool7.write_q` (274.97 ps) now has a buffer at its place | signoff-top-16 |
+| core_clk port registers against the mean arrival | 0.5 ns at every corner | a sign-off run of efc022d from a clean checkout: 0.558 ns at slow (`u_aligner.u_skid.dfr_group[0]` at 4.26 ns, mean 3.702 ns, 4 of 44 over); route-21's routed extraction before the ECO stages: +0.491 ns (`flow/port_balance.tcl`'s measure); `flow/port_balance.tcl`, not yet in the flow, moves the far span buffers up the tree (dry run: +0.357 ns) | route-21 |
 | core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.512 ns, skew 0.751 ns at slow; 1.861 ns, 0.314 ns at fast | runs/route-20 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
 | lane_clk in the partition | 2.7 ns, 0.5 ns skew | 1.897 ns, 0.350 ns at slow | route-19's partition (`scripts/clock_tree.sh`, runs/route-19) |
@@ -63,6 +64,8 @@ Open, each in `signoff/pending` or in runs/route-20:
 
 - 2 nets over the antenna ratio at the top, worst net17969 at 234.14 against 200, whose gate pin found no free site for a diode (signoff-top-16).
 - 9 slew, 2 capacitance and one fanout misses at the top, worst `_166688_/A` at 3.329 ns against 2.507 and fanout21943 at 775.8 fF against 600 (signoff-top-16). The ECO's estimate read none of them, and the last pass sizes for setup only.
+- core_clk's port registers: a sign-off run of efc022d from a clean checkout read `u_aligner.u_skid.dfr_group[0]` 0.558 ns after the clock's mean arrival, against 0.5 ns. `flow/port_balance.tcl` moves the deframer link's far span buffers up the tree (a dry run on route-21's routed extraction left +0.357 ns), but run whole on route-21's tidy database it stopped in its setup repair with EST-0104, so the flow does not run it yet.
+- runs/signoff.csv holds 406 excepted endpoints for the top from signoff-top-16, and the clean-checkout run read 362 on a layout that the committed flow rebuilds with route-20's figures at every stage that route-21 reached (to the last ECO pass); the top's figures are recorded again only by its next whole run with `--record`.
 - Partition mutant 17 survives again in signoff-lane-17; its check needs one exact timing of lane 0's output stage, and no better test was written.
 - One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
 - The channel between partition 0 and banks 6 and 7 (runs/route-19, `scripts/check_area.tcl`), after three floorplans.
@@ -97,7 +100,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage, a last sizing pass and a stage that brings core_clk's port registers within 0.40 ns of the clock's mean arrival (`flow/port_balance.tcl`), each but the reroute stopping on an unrouted net |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage and a last sizing pass, each but the reroute stopping on an unrouted net |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
