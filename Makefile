@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth_lane place_lane route_lane gds_lane views_lane synth_top place_top \
         route_top gds_top fill_lane fill_top signoff signoff_lane signoff_top ci_flow check_lane check_top model sim clean FORCE \
-        own_checks scan_shift flat_timing clock_tree gray_skew check_area ir_drop xcheck
+        own_checks scan_shift flat_timing clock_tree gray_skew check_area ir_drop xcheck port_skew_check
 
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
@@ -288,14 +288,60 @@ $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call run_stage,eco_last,env $(TOP_ENV) SDC=sdc/ddc_top.sdc ECO_PASS=last $(OPENROAD) flow/eco.tcl)
 	@grep "DRC markers" $(TOP)/eco_last.log
 
-$(TOP)/final.stamp: $(TOP)/eco_last.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
+# Antenna rounds again after the last ECO pass
+# A round's detailed route also reroutes neighbouring nets, which can end
+# over the ratio after the last round, and so can the last ECO pass's
+# routing. The antenna stage runs again on that pass's database, in a
+# folder of its own.
+$(TOP)/antenna_last.stamp: $(TOP)/eco_last.odb $(OPENROAD_SETUP) flow/antenna.tcl flow/unrouted.tcl FORCE
+	$(call update_stamp,ddc_top)
+
+$(TOP)/antenna_last.odb: $(TOP)/antenna_last.stamp
+	@mkdir -p $(TOP)/antenna_last
+	cp $(TOP)/eco_last.odb $(TOP)/antenna_last/eco_last.odb
+	$(call run_stage,antenna_last,env $(TOP_ENV) OUT=$(TOP)/antenna_last ANTENNA_FROM=eco_last $(OPENROAD) flow/antenna.tcl)
+	@grep "antenna:" $(TOP)/antenna_last.log | tail -1
+	mv $(TOP)/antenna_last/antenna.odb $@
+	rm $(TOP)/antenna_last/eco_last.odb
+
+# Port registers brought toward their clock's mean arrival, on the routed
+# database's own extraction; only the tree nets that change are routed again.
+$(TOP)/balance.stamp: $(TOP)/antenna_last.odb $(OPENROAD_SETUP) flow/eco_extract.tcl flow/port_balance.tcl flow/port_skew.tcl flow/unrouted.tcl sdc/ddc_top.sdc FORCE
+	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
+
+$(TOP)/balance.odb: $(TOP)/balance.stamp
+	$(call run_stage,balance_extract,env $(TOP_ENV) EXTRACT_FROM=antenna_last EXTRACT_DIR=balance $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,balance,env $(TOP_ENV) SDC=sdc/ddc_top.sdc BALANCE_FROM=antenna_last BALANCE_SPEF=balance $(OPENROAD) flow/port_balance.tcl)
+	@grep "port_balance:" $(TOP)/balance.log
+
+# The final stage stops when a port register lies beyond sign-off's bound
+# from its clock's mean arrival, in either mode at any corner.
+$(TOP)/final.stamp: $(TOP)/balance.odb $(OPENROAD_SETUP) flow/finish.tcl flow/final_timing.tcl flow/port_skew_check.tcl flow/port_skew.tcl sdc/ddc_top.sdc sdc/ddc_top_shift.sdc FORCE
 	$(call update_stamp,ddc_top,$(LANE)/views/ddc_lane_*.lib)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=eco_last CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,env $(TOP_ENV) FINISH_FROM=balance CORNERS="slow typ fast" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final_timing_func,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=func $(OPENROAD) flow/final_timing.tcl)
 	$(call run_stage,final_timing_shift,env $(TOP_ENV) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=shift $(OPENROAD) flow/final_timing.tcl)
 	@cat $(TOP)/final_timing_func.txt
+	$(call port_skew_check,$(TOP))
+
+# Port skew of a final database: each mode and corner in a session of its
+# own, the six side by side
+define port_skew_check
+@pids=""; for mode in func shift; do for corner in slow typ fast; do \
+    env $(TOP_ENV) OUT=$(1) SDC=sdc/ddc_top.sdc SIGNOFF_MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/port_skew_check.tcl \
+        > $(1)/port_skew_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+for mode in func shift; do for corner in slow typ fast; do \
+    log=$(1)/port_skew_$${mode}_$$corner.log; \
+    grep -h "port_skew_check:" $$log || { echo "port_skew_check: $$mode $$corner ended without a verdict:"; tail -5 $$log; failed=1; }; \
+done; done; exit $$failed
+endef
+
+# The port skew check alone, on the final database of TOP_DIR
+port_skew_check:
+	$(call port_skew_check,$(or $(TOP_DIR),$(TOP)))
 
 # The partition's GDS is read last and replaces its abstract.
 $(TOP)/ddc_top.gds: $(TOP)/final.odb $(LANE)/ddc_lane.gds flow/gds.py

@@ -9,6 +9,19 @@
 # globally and in detail. A gate in a region gets its diode inside that
 # region. Other cells may stand in a region's box, as the legaliser left
 # repair buffers in the bank pairs' boxes, and so may their diodes.
+#
+# Two causes left nets over the ratio after three rounds (route-21):
+# - A gate with no free site within reach: fanout17972/A, a repair buffer
+#   in the pool's register rows, where the gaps are one or two sites and a
+#   diode takes three. Where no gap within reach is wide enough, the
+#   nearest single-row cell whose gaps on either side add up to a diode's
+#   width slides against one neighbour, which joins the two gaps, and its
+#   nets are routed again with the diode's.
+# - A long net whose diode moved the violation to another of its gates:
+#   net14843 runs on Metal4 from the pool's pair 0 to pair 2, and each
+#   round's diodes at the reported flops left the next flops over the
+#   ratio. From the second round on, a net that is still over the ratio
+#   gets a diode at every gate pin that has none within diode_near.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/unrouted.tcl
 
@@ -27,6 +40,7 @@ set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set x_reach [expr {round(100.0 * $dbu)}]
 set antenna_rounds 3
+set diode_near [expr {round(10.0 * $dbu)}]
 
 # Gate pins over an antenna ratio, from a check_antennas report
 proc violating_pins {path} {
@@ -76,22 +90,24 @@ proc build_rows {} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set box [$inst getBBox]
-        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
     }
     foreach blockage [$block getBlockages] {
         if {[$blockage isSoft]} continue
         set box [$blockage getBBox]
-        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]
     }
     set row_ys [lmap row $rows {lindex $row 0}]
     foreach box $blocked {
-        lassign $box lx ly ux uy
+        lassign $box lx ly ux uy inst
         set index [row_at $ly]
         for {} {$index < [llength $rows]} {incr index} {
             set row [lindex $rows $index]
             if {[lindex $row 0] >= $uy} break
             if {[lindex $row 1] <= $ly} continue
-            lset rows $index 6 [concat [lindex $row 6] [list [list $lx $ux]]]
+            # A cell that spans one row only may slide (room_x below).
+            set single [expr {$inst ne "" && [$inst getPlacementStatus] eq "PLACED" && $uy - $ly == [lindex $row 1] - [lindex $row 0]}]
+            lset rows $index 6 [concat [lindex $row 6] [list [list $lx $ux [expr {$single ? $inst : ""}]]]]
         }
     }
     for {set index 0} {$index < [llength $rows]} {incr index} {
@@ -149,6 +165,87 @@ proc free_x {index x0 width box} {
     return $best
 }
 
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Room in one row by sliding one cell: {diode_x inst inst_x} nearest to
+# x0 inside box, or "" if none. The cell is in the gate's region or in
+# none, as the gate, and no clock net reaches it. The cell's gaps to its neighbours (or the
+# row's ends) must add up to the width, and it slides against one of them.
+proc room_x {index x0 width box region} {
+    global rows x_reach
+    lassign [lindex $rows $index] ry0 ry1 rx0 rx1 site orient used
+    lassign $box bx0 by0 bx1 by1
+    if {$ry0 < $by0 || $ry1 > $by1} {
+        return ""
+    }
+    set best ""
+    set count [llength $used]
+    for {set at 0} {$at < $count} {incr at} {
+        lassign [lindex $used $at] cx0 cx1 inst
+        if {$inst eq "" || abs($cx0 - $x0) > $x_reach || [$inst getRegion] ne $region || [on_clock $inst]} continue
+        set left [expr {$at == 0 ? $rx0 : [lindex $used [expr {$at - 1}] 1]}]
+        set right [expr {$at == $count - 1 ? $rx1 : [lindex $used [expr {$at + 1}] 0]}]
+        set left [expr {max($left, $bx0)}]
+        set right [expr {min($right, $bx1)}]
+        # an overlapping neighbour or a gap off the site grid is left alone
+        if {$left > $cx0 || $right < $cx1 || ($left - $rx0) % $site || ($right - $rx0) % $site} continue
+        if {($right - $left) - ($cx1 - $cx0) < $width} continue
+        # the cell against its left neighbour, the gap on its right; or the reverse
+        foreach {cell_x gap0 gap1} [list $left [expr {$left + $cx1 - $cx0}] $right \
+                                         [expr {$right - ($cx1 - $cx0)}] $left [expr {$right - ($cx1 - $cx0)}]] {
+            set x [expr {$rx0 + (($x0 - $rx0) / $site) * $site}]
+            set x [expr {max($gap0, min($x, $gap1 - $width))}]
+            if {$best eq "" || abs($x - $x0) < abs([lindex $best 0] - $x0)} {
+                set best [list $x $inst $cell_x]
+            }
+        }
+    }
+    return $best
+}
+
+# Gate pins of a net that have no diode of the net within diode_near
+proc bare_gates {net} {
+    global diode_master diode_near
+    set diodes {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] eq $diode_master} {
+            lappend diodes [$inst getLocation]
+        } elseif {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
+            lappend gates $iterm
+        }
+    }
+    set bare {}
+    foreach iterm $gates {
+        lassign [[$iterm getInst] getLocation] gx gy
+        set near 0
+        foreach location $diodes {
+            lassign $location dx dy
+            if {abs($dx - $gx) + abs($dy - $gy) <= $diode_near} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend bare $iterm
+        }
+    }
+    return $bare
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc region_box {region} {
     set box [lindex [$region getBoundaries] 0]
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -159,6 +256,7 @@ set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
 set diodes 0
 set unplaced 0
+set slid 0
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set report $out/antenna_round$round.txt
     if {[check_antennas -report_file $report] == 0} break
@@ -170,6 +268,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     build_rows
     global_route -start_incremental
     set nets {}
+    # The reported pins, and from the second round every bare gate of their nets
+    set targets {}
     foreach item $pins {
         lassign $item net_name pin_name
         set net [find_by_name Net $net_name]
@@ -179,6 +279,20 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         if {$iterm eq "NULL"} {
             error "antenna: pin $pin_name is not in the database"
         }
+        if {[list $net $iterm] ni $targets} {
+            lappend targets [list $net $iterm]
+        }
+        if {$round > 1} {
+            foreach gate [bare_gates $net] {
+                if {[list $net $gate] ni $targets} {
+                    lappend targets [list $net $gate]
+                }
+            }
+        }
+    }
+    foreach item $targets {
+        lassign $item net iterm
+        set pin_name [iterm_name $iterm]
         lassign [$iterm getAvgXY] ok px py
         if {!$ok} {
             lassign [[$iterm getInst] getLocation] px py
@@ -202,13 +316,55 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
             }
         }
         if {$found eq ""} {
-            puts "antenna: no free site near $pin_name"
-            incr unplaced
-            continue
+            # No gap: the nearest cell that can slide to make one
+            set slide ""
+            for {set index [row_at [expr {$py - $reach_y}]]} {$index < [llength $rows]} {incr index} {
+                set row_y [lindex $rows $index 0]
+                if {$row_y > $py + $reach_y} break
+                set room [room_x $index $px $diode_width $box $region]
+                if {$room eq ""} continue
+                set distance [expr {abs([lindex $room 0] - $px) + abs($row_y - $py)}]
+                if {$slide eq "" || $distance < $best} {
+                    set slide [list $index {*}$room]
+                    set best $distance
+                }
+            }
+            if {$slide eq ""} {
+                puts "antenna: no free site near $pin_name, and no cell to slide"
+                incr unplaced
+                continue
+            }
+            lassign $slide index x cell cell_x
+            lassign [$cell getLocation] old_x cell_y
+            $cell setLocation $cell_x $cell_y
+            set cell_box [$cell getBBox]
+            set used {}
+            foreach interval [lindex $rows $index 6] {
+                if {[lindex $interval 2] eq $cell} {
+                    set interval [list [$cell_box xMin] [$cell_box xMax] $cell]
+                }
+                lappend used $interval
+            }
+            lset rows $index 6 [lsort -integer -index 0 $used]
+            foreach cell_pin [$cell getITerms] {
+                set cell_net [$cell_pin getNet]
+                if {$cell_net ne "NULL" && ![$cell_net isSpecial] && $cell_net ni $nets} {
+                    lappend nets $cell_net
+                }
+            }
+            incr slid
+            puts [format "antenna: no free site near %s, %s slid by %.2f um" $pin_name [$cell getName] \
+                [expr {($cell_x - $old_x) / double($dbu)}]]
+            set found [list $index $x]
         }
         lassign $found index x
-        set name "antenna_eco_${round}_$diodes"
+        # named after the database it starts from, since a database that
+        # has been through this stage already holds its first names
+        set name "antenna_${from}_${round}_$diodes"
         set diode [odb::dbInst_create $block $diode_master $name]
+        if {$diode eq "NULL"} {
+            error "antenna: diode $name could not be made"
+        }
         $diode setOrient [lindex $rows $index 5]
         $diode setLocation $x [lindex $rows $index 0]
         $diode setPlacementStatus PLACED
@@ -241,7 +397,7 @@ if {![file exists $out/antenna_drc.rpt]} {
 }
 set left [check_antennas -report_file $out/antenna_antennas.txt]
 set markers [regexp -all -line {^\s*violation type:} [read [open $out/antenna_drc.rpt]]]
-puts "antenna: $diodes diodes, $unplaced pins with no free site, $left nets over the ratio, $markers DRC markers"
+puts "antenna: $diodes diodes, $slid cells slid to make room, $unplaced pins with no room, $left nets over the ratio, $markers DRC markers"
 
 check_unrouted antenna
 write_db $out/antenna.odb

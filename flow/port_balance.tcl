@@ -1,52 +1,42 @@
 # Port registers' clock arrival at the top, on the routed database
 #
-# Sign-off holds every register on a port path of core_clk within 0.5 ns
-# of the clock's mean arrival over all its registers, at every corner
-# (Specification limits, clocks). The tree is built and balanced with
-# placement parasitics, and the routed tree can end further apart: the
-# deframer link's registers, on an early branch aimed at 4.2 ns, came to
-# 4.26 ns against a mean of 3.70 ns at the slow corner once routed.
+# Sign-off holds every register on a port path within a bound of its
+# clock's mean arrival at every corner (flow/port_skew.tcl). The tree is
+# built and balanced with placement parasitics, and once routed the
+# deframer link's registers, on their early branch, lie furthest after
+# core_clk's mean.
 #
-# Not in the flow yet. Run whole on route-21's tidy database and its
-# extraction, it moved three span buffers and then stopped in its setup
-# repair with EST-0104 (inconsistent parasitics state), after the moves had
-# been made on the database directly; the moves alone (BALANCE_DRY) run.
-#
-# This stage reads the last ECO pass's database and its extraction and
-# measures each port register's arrival against the mean, as sign-off
-# does (the latency midway between early and late, with macros left out).
-# While a port register lies more than BALANCE_MARGIN (0.30 ns) from the
-# mean at any corner, the lowest tree buffer above it whose sinks are all
-# port registers is hung one level higher or lower on the tree:
+# This stage reads the routed database named by BALANCE_FROM (the last
+# antenna rounds' in the flow) and its own extraction named by
+# BALANCE_SPEF, and measures each clock's port registers against the
+# clock's mean. While a port register lies further from the mean than its
+# bound less BALANCE_MARGIN (0.20 ns) at any corner, the lowest tree
+# buffer above it whose sinks are all port registers is hung one level
+# higher or lower on the tree:
 #   late:  its input moves from its parent's output net to the net that
 #          feeds its parent, which takes one buffer out of its path;
 #   early: its input moves to the output net of a sibling buffer that
 #          drives other tree buffers, which adds one.
-# The margin is 0.30 ns and not 0.5: on route-21's tidy database this
-# measure read dfr_group[0] +0.480 ns from the mean, where sign-off read
-# +0.558 ns on the same flow's final database, about 0.08 ns more.
-# A net takes at most eight loads, the kit's fanout limit. A buffer left
-# with no load is removed. Setup is then sized up as in the last ECO pass,
-# hold repaired, and only the changed nets are routed again.
+# A moved net takes the placement estimate, scaled as in the top's ECO,
+# until it is routed. A net takes at most eight loads, the kit's fanout
+# limit, and a buffer left with no load is removed. The changed nets are
+# then routed again and nothing else changes: no cell is sized or added,
+# since the resizer stops (EST-0104) on parasitics that direct database
+# edits have left behind. The final stage's port skew check
+# (flow/port_skew_check.tcl) judges the result on its extraction.
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/unrouted.tcl
+source [file dirname [info script]]/port_skew.tcl
 set_thread_count 12
 
-set margin 0.30
+set margin 0.20
 if {[info exists ::env(BALANCE_MARGIN)]} {
     set margin $::env(BALANCE_MARGIN)
 }
 
-
-# BALANCE_FROM and BALANCE_SPEF name another database and extraction, and
-# BALANCE_DRY stops after the moves, for a look at an earlier stage.
-set balance_from eco_last
-set spef_dir balance
-if {[info exists ::env(BALANCE_FROM)]} {
-    set balance_from $::env(BALANCE_FROM)
-    set spef_dir $::env(BALANCE_SPEF)
-}
+# BALANCE_DRY stops after the moves, for a look at the offsets.
+set balance_from $::env(BALANCE_FROM)
+set spef_dir $::env(BALANCE_SPEF)
 read_db $out/$balance_from.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -61,91 +51,8 @@ remove_fillers
 set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.25}] -capacitance [expr {1.73072e-4 * 1.25}]
 set_wire_rc -clock -resistance [expr {2.07259e-3 * 1.25}] -capacitance [expr {1.73072e-4 * 1.25}]
 estimate_parasitics -placement
-if {$spef_dir ne ""} {
-    foreach corner $corners {
-        read_spef -corner $corner $out/$spef_dir/$corner.spef
-    }
-}
-timing_summary $out/balance_before.txt
-
-# Registers on port paths
-# Every data port but the test controls, whose case analysis holds them in
-# the functional mode; the registers are those that the clock reaches.
-proc port_registers {clock} {
-    set ports {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {[string match *clk* $name] || $name in {scan_en scan_mode}} continue
-        lappend ports $port
-    }
-    set pins {}
-    foreach port $ports {
-        set ends {}
-        if {[get_property $port direction] eq "input"} {
-            foreach path [find_timing_paths -from $port -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-                lappend ends [get_property $path endpoint]
-            }
-        } else {
-            foreach path [find_timing_paths -to $port -path_delay max -group_path_count 10000 -endpoint_path_count 10000 \
-                              -unique_paths_to_endpoint] {
-                lappend ends [get_property $path startpoint]
-            }
-        }
-        foreach pin $ends {
-            if {[get_property $pin is_port]} continue
-            set cell [get_cells -of_objects $pin]
-            foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-                dict set pins [get_full_name $clock_pin] 1
-            }
-        }
-    }
-    return [dict keys $pins]
-}
-
-# {pin {corner ns}} of the port registers and {corner ns} of the mean
-proc measure_ports {clock names} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set found {}
-    dict for {pin corners} $pins {
-        set full [get_full_name $pin]
-        if {$full ni $names} continue
-        dict for {corner time} $corners {
-            dict set found $full $corner [expr {$time * 1e9}]
-        }
-    }
-    return [list $found [dict map {corner time} $means {expr {$time * 1e9}}]]
-}
-
-proc report_ports {file names found means margin} {
-    set report [open $file w]
-    set over 0
-    dict for {corner mean} $means {
-        set rows {}
-        dict for {pin corners} $found {
-            if {[dict exists $corners $corner]} {
-                lappend rows [list [dict get $corners $corner] $pin]
-            }
-        }
-        set rows [lsort -real -index 0 $rows]
-        set worst 0.0
-        foreach row $rows {
-            set offset [expr {[lindex $row 0] - $mean}]
-            if {abs($offset) > abs($worst)} {
-                set worst $offset
-            }
-            if {abs($offset) > $margin} {
-                incr over
-            }
-        }
-        puts $report [format "%-5s mean %.3f ns, %d port registers, %.3f to %.3f ns, worst offset %+.3f ns" \
-            $corner $mean [llength $rows] [lindex $rows 0 0] [lindex $rows end 0] $worst]
-        foreach row $rows {
-            puts $report [format "    %.3f %+.3f %s" [lindex $row 0] [expr {[lindex $row 0] - $mean}] [lindex $row 1]]
-        }
-    }
-    close $report
-    puts [exec head -1 $file]
-    return $over
+foreach corner $corners {
+    read_spef -corner $corner $out/$spef_dir/$corner.spef
 }
 
 proc clock_driver {net} {
@@ -226,25 +133,72 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
 }
 
-# The SDC sets a variable of its own named clock, so this name is set after it.
-set port_clock core_clk
-set names [port_registers $port_clock]
-lassign [measure_ports $port_clock $names] found means
-set over [report_ports $out/balance_ports_before.txt $names $found $means $margin]
+# {clock {pin {corner ns}}} and {clock {corner ns}} of every clock's port
+# registers
+set names [port_registers]
+set clocks [register_clocks]
+proc measure_all {names clocks} {
+    set found {}
+    set means {}
+    foreach clock_name $clocks {
+        lassign [measure_ports $clock_name $names] pins mean
+        if {[dict size $pins] == 0} continue
+        dict set found $clock_name $pins
+        dict set means $clock_name $mean
+    }
+    return [list $found $means]
+}
+
+# Registers and corners beyond the balancing target, written to a file
+proc report_all {file found means margin} {
+    set channel [open $file w]
+    set over 0
+    dict for {clock_name pins} $found {
+        set target [expr {[port_skew_limit $clock_name] - $margin}]
+        incr over [report_ports $channel $clock_name $pins [dict get $means $clock_name] $target]
+    }
+    close $channel
+    puts [exec grep -v "^    " $file]
+    return $over
+}
+
+proc count_over {found means margin} {
+    set over 0
+    dict for {clock_name pins} $found {
+        set target [expr {[port_skew_limit $clock_name] - $margin}]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                if {abs($time - [dict get $means $clock_name $corner]) > $target} {
+                    incr over
+                }
+            }
+        }
+    }
+    return $over
+}
+
+lassign [measure_all $names $clocks] found means
+set over [report_all $out/balance_ports_before.txt $found $means $margin]
 set moves 0
 set removed 0
 set tried {}
 for {set round 0} {$round < 12 && $over > 0} {incr round} {
-    # The port register furthest from the mean, at the corner where it is
+    # The port register furthest beyond its target, at the corner where it is
     set worst_pin ""
     set worst 0.0
-    dict for {pin corners} $found {
-        if {$pin in $tried} continue
-        dict for {corner time} $corners {
-            set offset [expr {$time - [dict get $means $corner]}]
-            if {abs($offset) > $margin && abs($offset) > abs($worst)} {
-                set worst $offset
-                set worst_pin $pin
+    set worst_excess 0.0
+    dict for {clock_name pins} $found {
+        set target [expr {[port_skew_limit $clock_name] - $margin}]
+        dict for {pin corners} $pins {
+            if {$pin in $tried} continue
+            dict for {corner time} $corners {
+                set offset [expr {$time - [dict get $means $clock_name $corner]}]
+                set excess [expr {abs($offset) - $target}]
+                if {$excess > $worst_excess} {
+                    set worst_excess $excess
+                    set worst $offset
+                    set worst_pin $pin
+                }
             }
         }
     }
@@ -298,33 +252,14 @@ for {set round 0} {$round < 12 && $over > 0} {incr round} {
     }
     # The moved nets lose their extraction and take the estimate at the
     # next timing query.
-    lassign [measure_ports $port_clock $names] found means
-    set over 0
-    dict for {pin corners} $found {
-        dict for {corner time} $corners {
-            if {abs($time - [dict get $means $corner]) > $margin} {
-                incr over
-            }
-        }
-    }
+    lassign [measure_all $names $clocks] found means
+    set over [count_over $found $means $margin]
 }
 puts "port_balance: $moves buffers moved, $removed removed"
-report_ports $out/balance_ports_after.txt $names $found $means $margin
+report_all $out/balance_ports_after.txt $found $means $margin
 if {[info exists ::env(BALANCE_DRY)]} {
     exit
 }
-
-# Setup and hold
-# As in the last ECO pass (flow/eco.tcl): sizing only for setup, with an
-# incremental global route opened and closed first, then hold.
-global_route -start_incremental
-global_route -end_incremental
-set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 10 -sequence "sizeup"
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-detailed_placement -max_displacement {1000 500}
-check_placement -verbose
-timing_summary $out/balance_after.txt
 
 # Nets to route again
 set changed 0
@@ -348,7 +283,7 @@ dict for {layer adjustment} {Metal2 0.3 Metal3 0.0 Metal4 0.1 Metal5 0.0 TopMeta
 }
 global_route -congestion_report_file $out/congestion_balance.rpt -congestion_iterations 50
 detailed_route -output_drc $out/balance_drc.rpt -verbose 1 -droute_end_iter 4
-check_antennas -report_file $out/balance_antennas.txt
+set antennas [check_antennas -report_file $out/balance_antennas.txt]
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -358,5 +293,5 @@ set markers 0
 if {[file exists $out/balance_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read [open $out/balance_drc.rpt]]]
 }
-puts "port_balance: $markers DRC markers"
+puts "port_balance: $markers DRC markers, $antennas nets over the antenna ratio"
 write_db $out/balance.odb
