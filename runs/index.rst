@@ -801,3 +801,39 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - top 90 markers after detailed routing, 54 after the ECO, 238 diodes and 2 nets over the antenna ratio, 0 after the last ECO pass (as route-20)
      - 17,508 / 16,177 and 131,459 / 62,595 cells
+   * - :doc:`route-22`
+     - 953a4e6
+     - both
+     - both levels from an empty build folder (3 h 36 min): antenna rounds again after the last ECO pass, port balance stage, port skew check in the final stage
+     - top +0.06 / 0 (final, routed and extracted)
+     - +0.02
+     - 0
+     - 0 markers after every stage from the last ECO pass on; 291 diodes, 0 nets over the antenna ratio
+     - 17,508 / 16,177 and 131,459 / 62,595 cells
+   * - :doc:`signoff-lane-18`
+     - 953a4e6
+     - ddc_lane
+     - whole sign-off run of route-22's partition from a clean checkout: SIGNOFF PASS, 29 passed, figures as on record
+     - +0.064
+     - +0.045
+     - 0
+     - drc, lvs, routing and antenna pass
+     - 16,175 cells; 7.94 mW at typ; mutants 27 of 30 and 19 of 20
+   * - :doc:`gray-3`
+     - 8bbabf8
+     - ddc_top
+     - ``make gray_report`` on route-22, timed flat, slow and fast
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 Gray buses pass at both corners: latest 4.821 ns, spread 0.750 ns at slow
+   * - :doc:`signoff-top-17`
+     - 8bbabf8
+     - ddc_top
+     - whole sign-off run of route-22's top from a clean checkout, with --record: SIGNOFF OPEN, 29 passed, electrical open
+     - +0.072
+     - +0.024
+     - 0
+     - routing, DRC (0), LVS and antenna (0 nets) pass; core_clk port skew 0.367 ns at slow
+     - 83.55 mW at typ; mutants 26 of 30 and 19 of 20; 406 excepted endpoints

@@ -96,7 +96,27 @@ The balancing stage no longer repairs timing after its moves (route-21's
 trial stopped there with EST-0104); the final timing above is what the
 routed moves gave.
 
-Not done here
--------------
+Sign-off and own checks
+-----------------------
 
-- The top's whole sign-off run on this layout is signoff-top-17.
+signoff-top-17 is the whole sign-off run of this layout from a clean
+checkout: SIGNOFF OPEN, with electrical (4 slew, 2 capacitance and 1
+fanout misses at slow) its only open check; antenna, clocks (core_clk port
+skew 0.367 ns at slow against 0.5) and every other check pass.
+signoff-lane-18 is the partition's: SIGNOFF PASS.
+
+``make handoff`` wrote the 22 views with their checksums, and its model
+check passed (``view_compare``). ``make gray_report`` is gray-3. ``make -k
+own_checks OWN_STAGE=final`` on both final databases:
+
+.. code-block:: text
+
+   scan_shift    pass: 2 partition and 11 top chains shift their length
+   flat_timing   pass in every mode and corner: core_clk setup +0.064 ns at slow, hold +0.022 ns at fast
+   clock_tree    pass: core_clk 4.507 ns, skew 0.746 ns at slow (1.861 ns, 0.313 ns at fast);
+                 lane_clk 1.897 ns, skew 0.350 ns at slow
+   gray_skew     pass: the partition's three buses
+   check_area    partition utilisation 51.91% (limit 53%); FAIL on the top's channel from
+                 partition 0 to banks 6 and 7, 379.2 um (limit 100 um), its pending row
+   ir_drop       pass: VDD 0.078%, 1.875%, sum 1.953%; VSS 0.085%, 1.458%, sum 1.543%
+   xcheck        pass

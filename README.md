@@ -2,9 +2,9 @@
 
 Mundilfari-DDC is the paged differential-delay compensation buffer of a four-port STM-1 Ethernet-over-SDH mapper, built in IHP SG13G2 at 103.68 MHz (`core_clk`, 9.645 ns). Four identical hardened lane partitions (`ddc_lane`) take the Telecom buses, map time slots to VC-4, VC-3 and VC-12 members and write each member's payload as 64-bit words. The top (`ddc_top`) holds the shared page pool of eight 1024x64 SRAMs, the page manager with its descriptor and page table SRAMs, the read aligner that releases each group in sequence order to the GFP deframer, and the LCAS control behind a register port.
 
-![ddc_top routed (route-20): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
+![ddc_top routed (route-22): partitions in the west column, the pool banks on the east edge and the north pair, the page manager SRAMs on the south edge, the keep-out in white; top cells by unit: aligner blue, LCAS control orange, page manager green, write arbiter red, register interface purple, pool registers cyan, time base magenta](doc/images/ddc_top_units.png)
 
-**Status: partition signed off, top not.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels were laid out again on the present RTL (route-19). The partition, whose clock tree is now built from smaller buffers, passes its whole sign-off run (signoff-lane-17, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. The top was taken again from route-19's detailed route through new ECO stages (route-20): its ECO now times the nets that it makes with estimated wires, antenna diodes go into free sites without moving other cells, and a last pass sizes cells on the final extraction. Its whole sign-off run (signoff-top-16) meets setup (+0.092 ns) and hold (+0.024 ns) and passes routing, DRC, LVS, the gate-level runs, mutants and levels, and leaves 2 nets over the antenna ratio and 9 slew, 2 capacitance and one fanout misses open. See runs/route-20. A build of this flow from an empty folder (route-21) gave route-19's and route-20's figures at every stage that it reached, to the last ECO pass; a sign-off run of efc022d from a clean checkout found core_clk's port registers 0.558 ns from the mean arrival and 362 excepted endpoints against the 406 on record, both now pending rows. Every open item is in `signoff/pending`.
+**Status: partition signed off; top open on electrical alone.** The RTL of release 1.0 had faults at the ports: a stale MFI lock after a missing J1, loss of alignment in a long `dfr_ready` stall, groups and adds that admission let overcommit the pool, pages taken by a stopping group, a lane alarm counted for a removed member, the lane reset sampled as data, `reg_ack` during a core reset, and some smaller ones. After their mends, tests at the ports found more: VC-12 members whose K4 carries an extended signal label never locked, two adds for one boundary were admitted without each other, markers of two members in phase both measured a lead of 0, the LCAS hold made members take pages that admission never counted, also while the command engine checked a later command, a removed member's lane stayed in its group's lane set, and a group disabled during its start was started again. All are mended, each with a check that fails before its mend and passes after it (runs/bench-10, runs/bench-11, runs/bench-14, run stops), and the Specification and Interface state the new rules. Both levels are built by `make gds_top` from an empty folder (route-22). The partition passes its whole sign-off run (signoff-lane-18, SIGNOFF PASS) at 51.91% utilisation, and the top's levels check counts it. After its detailed route the top's flow runs an ECO that times the nets it makes with estimated wires, antenna diodes in free sites (a neighbour slides where no gap is free), a last sizing pass, the antenna rounds again on that pass's result, a stage that hangs the deframer link's far clock buffers one level higher on the tree, and a final stage that stops when a port register lies beyond sign-off's bound from its clock's mean arrival. The top's whole sign-off run from a clean checkout (signoff-top-17) ends SIGNOFF OPEN: setup +0.072 ns and hold +0.024 ns, no net over the antenna ratio, core_clk's port registers within 0.367 ns of the mean, and every check passing but electrical, where 4 slew, 2 capacitance and 1 fanout misses remain. See runs/route-22 and runs/signoff-top-17. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,33 +14,33 @@ Every figure names the run that made it. Figures marked signoff-top-10 or route-
 |---|---|---|---|
 | Payload on the deframer link | at least 595 Mbit/s | 599.04 Mbit/s | signoff-top-12 (bench) |
 | Backlog of a 200 us stall drained | about 60 us (finding R1) | 59.8 us | signoff-top-12 (bench) |
-| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, the runs taking 93 s together; 19 of 19 at the top, 142 s; three attempts at a shorter bench in runs/bench-13 | signoff-lane-17, signoff-top-14 (partial) |
-| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.6% and 97.3% | signoff-lane-17, signoff-top-16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-17, signoff-top-16 |
-| Gate-level runs | all pass | partition 22 of 22; top all pass on route-20's synthesised and final netlists, run admit included | signoff-lane-17, signoff-top-16 |
-| Partition setup and hold, routed and extracted | 0 ns | +0.064 ns, +0.045 ns | signoff-lane-17 |
-| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-17 |
-| Top setup, routed and extracted | 0 ns | +0.092 ns at slow; route-19 was -0.773 ns on 157, route-18 -0.216 ns on 45, route-14 -0.100 ns on 13 | signoff-top-16, signoff-top-13, signoff-top-12 |
-| Top hold | 0 ns | met at every corner and mode, +0.024 ns | signoff-top-16 |
-| Top routing, DRC | clean | routing 6 of 6, no open net; DRC 0 violations | signoff-top-16 |
-| Top LVS | clean | 13 of 13 pass | signoff-top-16 |
-| Top antennas | no net over the ratio | 2 nets over, worst net17969 at 234.14 against 200 on Metal3, after 238 diodes in free sites; route-19 had 177, worst 285.22 | signoff-top-16 |
-| Top slew, capacitance, fanout | within the cells' limits | 9 slew misses at slow, worst `_166688_/A` at 3.329 ns against 2.507; 2 capacitance misses, worst fanout21943 at 775.8 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-16 |
-| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | pass; route-18's `u_pool7.write_q` (274.97 ps) now has a buffer at its place | signoff-top-16 |
-| core_clk port registers against the mean arrival | 0.5 ns at every corner | a sign-off run of efc022d from a clean checkout: 0.558 ns at slow (`u_aligner.u_skid.dfr_group[0]` at 4.26 ns, mean 3.702 ns, 4 of 44 over); route-21's routed extraction before the ECO stages: +0.491 ns (`flow/port_balance.tcl`'s measure); `flow/port_balance.tcl`, not yet in the flow, moves the far span buffers up the tree (dry run: +0.357 ns) | route-21 |
-| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.512 ns, skew 0.751 ns at slow; 1.861 ns, 0.314 ns at fast | runs/route-20 (`scripts/clock_tree.sh`) |
+| Bench runs | all pass, under 40 s together | 15 of 15 items at the partition, the runs taking 134 s together; 19 of 19 at the top, 150 s; three attempts at a shorter bench in runs/bench-13 | signoff-lane-18, signoff-top-17 |
+| Coverage, lines and branches | 90% each | partition 99.2% and 97.4%; top 98.6% and 97.3% | signoff-lane-18, signoff-top-17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | signoff-lane-18, signoff-top-17 |
+| Gate-level runs | all pass | partition 22 of 22; top 22 of 22 on route-22's synthesised and final netlists | signoff-lane-18, signoff-top-17 |
+| Partition setup and hold, routed and extracted | 0 ns | +0.064 ns, +0.045 ns | signoff-lane-18 |
+| Partition DRC, LVS, antennas, routing, slew | clean | all pass | signoff-lane-18 |
+| Top setup, routed and extracted | 0 ns | +0.072 ns at slow | signoff-top-17 |
+| Top hold | 0 ns | met at every corner and mode, +0.024 ns | signoff-top-17 |
+| Top routing, DRC | clean | routing 6 of 6, no open net; DRC 0 violations | signoff-top-17 |
+| Top LVS | clean | 13 of 13 pass | signoff-top-17 |
+| Top antennas | no net over the ratio | no net over, after 291 diodes in free sites (282 after detailed routing, 9 after the last ECO pass) | signoff-top-17, route-22 |
+| Top slew, capacitance, fanout | within the cells' limits | 4 slew misses at slow, worst `_166688_/A` at 3.037 ns against 2.507; 2 capacitance misses, worst fanout21943 at 722.3 fF against 600; one fanout miss, wire14125 at 10 against 8 | signoff-top-17 |
+| Clock slew, reg_clk port skew | 150 ps at typ, 0.6 ns | 128.42 ps; 0.030 ns | signoff-top-17 |
+| core_clk port registers against the mean arrival | 0.5 ns at every corner | 0.367 ns at slow (`u_aligner.u_skid.dfr_group[5]` at 4.136 ns, mean 3.769 ns), 0.213 ns at typ, 0.121 ns at fast; the flow's own check read +0.372 ns at slow | signoff-top-17, route-22 |
+| core_clk across the hierarchy | 5.1 ns, 0.8 ns skew | 4.507 ns, skew 0.746 ns at slow; 1.861 ns, 0.313 ns at fast | runs/route-22 (`scripts/clock_tree.sh`) |
 | Link registers of R15 | at most 4.2 ns | 4.01 to 4.22 ns at slow, one register 23 ps late | runs/route-14 (`scripts/clock_groups.tcl`) |
-| lane_clk in the partition | 2.7 ns, 0.5 ns skew | 1.897 ns, 0.350 ns at slow | route-19's partition (`scripts/clock_tree.sh`, runs/route-19) |
-| Flat timing across the hierarchy | met | met in every mode and corner: core_clk setup +0.085 ns at slow, hold +0.022 ns at fast | runs/route-20 (`scripts/flat_timing.sh`) |
-| Gray buses, flat | 8 ns, 1.5 ns spread | latest 4.446 ns, spread 0.572 ns at slow, all twelve pass | runs/gray-2 |
-| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-20 (`scripts/scan_shift.py`) |
-| Four-state run | no unknown control output | pass | runs/route-20 (`tests/xcheck/run.sh`) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.078%, 1.875%, 1.953%; VSS 0.085%, 1.458%, 1.543% (route-18: top VDD 0.850%) | runs/route-20 (`scripts/ir_drop.sh`) |
-| Partition utilisation | 53% | 51.91% (597,192 um2 of a 1,150,384 um2 core), the tree built from `sg13g2_buf_8`; route-17 read 54.60% | route-19's partition (`scripts/check_area.tcl`) |
-| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-20 (`scripts/check_area.tcl`) |
-| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,175 partition; 131,459 top at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 62,595 of them logic cells without buffers | signoff-lane-17 (size), runs/route-19 (synthesis) |
+| lane_clk in the partition | 2.7 ns, 0.5 ns skew | 1.897 ns, 0.350 ns at slow | runs/route-22 (`scripts/clock_tree.sh`) |
+| Flat timing across the hierarchy | met | met in every mode and corner: core_clk setup +0.064 ns at slow, hold +0.022 ns at fast | runs/route-22 (`scripts/flat_timing.sh`) |
+| Gray buses, flat | 8 ns, 1.5 ns spread | latest 4.821 ns, spread 0.750 ns at slow (1.920 ns, 0.284 ns at fast), all twelve pass on the handed-over layout | runs/gray-3 (`make gray_report`) |
+| Scan shift | every chain shifts its length | 2 partition and 11 top chains pass | runs/route-22 (`scripts/scan_shift.py`) |
+| Four-state run | no unknown control output | pass | runs/route-22 (`tests/xcheck/run.sh`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | VDD 0.078%, 1.875%, 1.953%; VSS 0.085%, 1.458%, 1.543% | runs/route-22 (`scripts/ir_drop.sh`) |
+| Partition utilisation | 53% | 51.91% (597,192 um2 of a 1,150,384 um2 core), the tree built from `sg13g2_buf_8` | runs/route-22 (`scripts/check_area.tcl`) |
+| Plain channels at the top | at most 100 um | 379.2 um between partition 0 and banks 6 and 7 | runs/route-22 (`scripts/check_area.tcl`) |
+| Cells | 30,000 partition, 110,000 top, buffers and ties aside | 16,175 partition; 62,518 top (buffers and ties aside) at NUM_GROUPS 16 (32 planned, 16 to 48 accepted), 131,459 from synthesis | signoff-lane-18, signoff-top-17 (size), runs/route-22 (synthesis) |
 | Die area | 1,202,000 um2 partition, 11,283,000 um2 top | 1,201,648 um2 (1621.92 x 740.88 um); 11,282,719 um2 (3631.20 x 3107.16 um) | signoff-lane-16, signoff-top-12 (goals) |
-| Power, typical corner, run workload | none | 7.94 mW partition; 83.56 mW top, each partition counted with its view | signoff-lane-17, signoff-top-16 |
+| Power, typical corner, run workload | none | 7.94 mW partition; 83.55 mW top, each partition counted with its own run's power | signoff-lane-18, signoff-top-17 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -48,28 +48,28 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed in this release:
 
-- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-17 on route-19), and the top's levels check counts it (signoff-top-16).
-- The partition's utilisation is 51.91% against 53%, since its clock tree is built from `sg13g2_buf_8` alone (route-19; route-17 read 54.60%).
+- The partition's whole sign-off run passes on its layout of its present RTL (signoff-lane-18 on route-22), and the top's levels check counts it (signoff-top-17).
+- The partition's utilisation is 51.91% against 53%, since its clock tree is built from `sg13g2_buf_8` alone (route-22).
 - The LCAS hold no longer waits for other command work: a pending set applies within a few cycles when the rounds reach its boundary (ca1d0db, run stops).
-- A group disabled during its start is no longer started again after the start fails (f44187a, runs/bench-14); every gate-level run of the top passes on route-20's netlists (signoff-top-16).
-- The top's clock pins are within the clock slew limit (signoff-top-16): a register far from its tree net's driver gets a buffer at its place.
-- Top setup and hold are met at every corner and mode (signoff-top-16 on route-20), where route-19 missed setup by 0.773 ns: the ECO now times the nets that its repair makes with estimated wires, and a last pass sizes cells on the final extraction.
-- The top has 2 nets over the antenna ratio where route-19 had 177: each gate pin over the ratio gets a diode in free sites, with no other cell moved (runs/route-20).
-- The top's layout ends with no router marker and no unrouted net, and no net crosses a bank (runs/route-18, runs/route-20); the top's ECO, clear, antenna, tidy and last ECO stages stop on a net without wires.
-- core_clk across the hierarchy is within its insertion and skew limits (0.738 ns of skew against 0.8 ns at slow, runs/route-19).
+- A group disabled during its start is no longer started again after the start fails (f44187a, runs/bench-14); every gate-level run of the top passes on route-22's netlists (signoff-top-17).
+- The top's clock pins are within the clock slew limit (128.42 ps against 150 ps at typ, signoff-top-17): a register far from its tree net's driver gets a buffer at its place.
+- Top setup and hold are met at every corner and mode (+0.072 ns and +0.024 ns, signoff-top-17): the ECO times the nets that its repair makes with estimated wires, and a last pass sizes cells on the final extraction.
+- No net of the top is over the antenna ratio (signoff-top-17): a gate pin with no free site for its diode gets one by sliding a neighbour, and the antenna rounds run again after the last ECO pass (runs/route-22).
+- core_clk's port registers lie within 0.367 ns of the clock's mean arrival at slow, against 0.5 ns (signoff-top-17): a stage hangs the deframer link's far clock buffers one level higher on the tree, and the final stage stops when a port register lies beyond the bound in either mode at any corner (`flow/port_skew_check.tcl`, which failed on the bad input `tests/cases/port_skew_late.tcl`).
+- runs/signoff.csv holds the figures of the top's whole run with `--record` on its present layout (signoff-top-17, signoff 1.6d), 406 excepted endpoints among them.
+- The top's layout ends with no router marker and no unrouted net, and no net crosses a bank (runs/route-18, runs/route-22); the top's ECO, clear, antenna, tidy, last ECO, antenna_last and balance stages stop on a net without wires.
+- core_clk across the hierarchy is within its insertion and skew limits (0.746 ns of skew against 0.8 ns at slow, runs/route-22).
 - Both GDS are written without time stamps, so a rebuild gives the same bytes.
-- `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout.
+- `make handoff` and `make gray_report` build the views and the Gray-bus report from a clean checkout; both ran on route-22 (runs/gray-3).
 
-Open, each in `signoff/pending` or in runs/route-20:
+Open, each in `signoff/pending` or in the run records:
 
-- 2 nets over the antenna ratio at the top, worst net17969 at 234.14 against 200, whose gate pin found no free site for a diode (signoff-top-16).
-- 9 slew, 2 capacitance and one fanout misses at the top, worst `_166688_/A` at 3.329 ns against 2.507 and fanout21943 at 775.8 fF against 600 (signoff-top-16). The ECO's estimate read none of them, and the last pass sizes for setup only.
-- core_clk's port registers: a sign-off run of efc022d from a clean checkout read `u_aligner.u_skid.dfr_group[0]` 0.558 ns after the clock's mean arrival, against 0.5 ns. `flow/port_balance.tcl` moves the deframer link's far span buffers up the tree (a dry run on route-21's routed extraction left +0.357 ns), but run whole on route-21's tidy database it stopped in its setup repair with EST-0104, so the flow does not run it yet.
-- runs/signoff.csv holds 406 excepted endpoints for the top from signoff-top-16, and the clean-checkout run read 362 on a layout that the committed flow rebuilds with route-20's figures at every stage that route-21 reached (to the last ECO pass); the top's figures are recorded again only by its next whole run with `--record`.
-- Partition mutant 17 survives again in signoff-lane-17; its check needs one exact timing of lane 0's output stage, and no better test was written.
-- One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured since).
-- The channel between partition 0 and banks 6 and 7 (runs/route-19, `scripts/check_area.tcl`), after three floorplans.
-- The bench's eleven runs take 93 s together in signoff-lane-17 against 40 s. Three attempts at a shorter bench saved 1.6 s with every check kept and are not in this release (runs/bench-13).
+- 4 slew, 2 capacitance and one fanout misses at the top, worst `_166688_/A` at 3.037 ns against 2.507 and fanout21943 at 722.3 fF against 600 (signoff-top-17). The ECO's estimate read none of them, and the last pass sizes for setup only.
+- A clean-checkout run of efc022d outside this project's runs read 362 excepted endpoints for the top, where signoff-top-16 and signoff-top-17 read 406; no run here has read 362, and the cause was not found.
+- Partition mutant 17 survives again in signoff-lane-18; its check needs one exact timing of lane 0's output stage, and no better test was written.
+- One link register of R15 (`u_aligner.u_skid.dfr_group[4]`) gets its clock at 4.223 ns at slow, 23 ps after the plan's 4.2 ns (flat, route-14; not measured flat since).
+- The channel between partition 0 and banks 6 and 7 (379.2 um, runs/route-22, `scripts/check_area.tcl`), after three floorplans.
+- The bench's eleven runs take 134 s together in signoff-lane-18 against 40 s. Three attempts at a shorter bench saved 1.6 s with every check kept and are not in this release (runs/bench-13).
 - `signoff run --release` was run on the partition (SIGNOFF PASS) at release 1.0 but not on the top.
 
 ## Known weaknesses
@@ -89,6 +89,7 @@ Open, each in `signoff/pending` or in runs/route-20:
 - Sign-off's drc and lvs read the kit's SRAMs as black boxes, so a router short over a bank does not fail them. Route-16's GDS had six markers on `net22001` over bank 6 that passed both. Route-18 ends with no router marker, and the router's own marker count after each routing stage is what shows a short over an SRAM.
 - Nothing in the flow keeps a pool bank's clock from arriving after its capture registers' clock (review finding C3). In route-16 bank 6's clock came 0.84 ns after its registers'. Route-17 and route-18 place the capture registers at their pins, and route-18's sign-off run passes hold at every corner, but the bank's arrival against its registers was not measured on its own. `flow/capture.tcl`, which moved the registers after routing, is outside the build since route-17 and last ran at 478830b.
 - The partition-edge antenna diodes go beside each partition input, and the one on each `lane_clk` net lands up to 457 um from the pin, since no row lies west of the partitions (runs/route-14).
+- The port balance stage moves clock tree buffers on the routed top and sizes or repairs nothing after the moves, so the data paths of the moved registers are judged only by the final stage's timing and by sign-off (route-22: setup +0.072 ns, hold +0.024 ns). Its measure takes 52 core_clk port registers, the reset synchronisers behind the reset ports among them, where sign-off takes 44, and read +0.372 ns at slow where sign-off read 0.367 ns.
 - In the flow's own SDC `scan_en` is bounded at 20 ns from the top's port, since the partitions' views cannot meet 8 ns; both sign-off modes hold `scan_en` by case analysis.
 
 ## Documents
@@ -100,7 +101,8 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | Command | What it does |
 |---|---|
 | `make gds_lane`, `make views_lane` | the partition to GDS, and its LEF and one Liberty view per corner, each in a session of its own |
-| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage and a last sizing pass, each but the reroute stopping on an unrouted net |
+| `make gds_top` | the top to GDS, placed against the partition's clock-tree views and routed against its final ones; after detailed routing the ECO, reroute and clear stages, antenna diodes in free sites, a tidy stage, a last sizing pass, the antenna rounds again (antenna_last), the port balance stage, and the final stage with its port skew check; the ECO, clear, antenna, tidy, last ECO, antenna_last and balance stages stop on an unrouted net |
+| `make port_skew_check TOP_DIR=dir` | the final stage's port skew check alone, on the final database and SPEF in `dir` |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks |
 | `make own_checks` | scan shift, flat timing, clock insertion and skew, the partition's Gray buses, utilisation and channels, IR drop, the four-state run |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per corner of both levels, in `build/handoff` |
@@ -108,7 +110,7 @@ The specification (`doc/specification.rst`) derives the pool, page and admission
 | `make ci_flow` | the partition through global placement and its floorplan check |
 | `make sim TEST=name` | builds the bench with Verilator and runs one of its runs |
 
-Build output goes to `build/`, which starts empty. A stage reruns when the content of its inputs changes. Flow stages use 4 threads, detailed routing and the ECO 8 in the partition and 12 at the top. From an empty folder the partition takes about 15 minutes to GDS and the top 1 h 45 min (runs/route-14); the top's stages after detailed routing took about 75 minutes in route-20.
+Build output goes to `build/`, which starts empty. A stage reruns when the content of its inputs changes. Flow stages use 4 threads, detailed routing and the ECO 8 in the partition and 12 at the top. From an empty folder `make -j2 gds_top` took 3 h 36 min in route-22, the partition's part 33 minutes and the top's detailed routing 59 minutes of it.
 
 ## Tools
 
