@@ -120,7 +120,7 @@ The project needs the installed `signoff` command, which is its sign-off; only S
 
     bash .ci/run
 
-This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. CI passed 7 of 7 in a fresh clone with an empty HOME in 13 min 9 s at commit f200a29 (runs/release-1). Its last run on record, at 9df0de3, failed the top's mutant check with 25 of 30 and took 1,606 s, 1,602 s of them in that check at 12 jobs. At 312413b, which brings back the registered largest-lead update, the same check here at 6 jobs caught 26 of 30 and 18 of 20 in 2,118 s, and with run admit's check of ring leads 26 of 30 and 19 of 20 (runs/bench-12). CI now gives that check 14 jobs and runs the partition's part at lower priority. `.ci/run` at 167b237, here with an empty HOME but a warm build folder, passed 7 of 7 in about 21 minutes, the mutant check (26 of 30, 19 of 20) taking 1,012 s. On the present RTL the same function check of the top (signoff-top-14, `--only lock,design,bench,coverage,mutants -j 12` at 2ec3834) passed, with 26 of 30 and 19 of 20 in 1,326 s; `.ci/run` itself was not run on it.
+This runs `signoff run --only lock,design` on both levels and `--only lock,design,bench,coverage,mutants` on the top, the partition through global placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels, the top against views of the placed partition. `.ci/run` at 0c544ee, in a fresh clone with an empty HOME on this machine, passed 7 of 7 in 20 min 41 s, the top's mutant check (26 of 30, 19 of 20) taking 1,240 s at 14 jobs while the partition's part runs at lower priority.
 
 ## RTL freeze
 
