@@ -3,6 +3,9 @@
 // every member's MEMBER_STATE, picks the target MFI two multiframes past the
 // newest one seen (rounded up to a word boundary), resets and arms every
 // descriptor and lane, and reads MEMBER_STATE again to confirm the lanes wait.
+// The group is armed for its rounds once its last member's lane is armed
+// (arm_done), so that the rounds can release it while the confirming reads
+// run; confirming is high for the rest of a start that has not failed.
 module align_sequencer #(
   parameter int NUM_GROUPS = 32
 ) (
@@ -20,8 +23,9 @@ module align_sequencer #(
   input  logic [NUM_GROUPS-1:0][6:0] group_count,
   input  logic [NUM_GROUPS-1:0][1:0] group_type,
 
+  output logic                       arm_done,
+  output logic                       confirming,
   output logic                       done,
-  output logic                       done_armed,
   output logic                       done_retry,
   output logic                       stopped,
   output logic [11:0]                target,
@@ -89,6 +93,7 @@ module align_sequencer #(
 
   assign unused_state_bit = cfg_rdata[15];
   assign busy = state != IDLE;
+  assign confirming = state != IDLE && state != PAUSE && phase == PHASE_CONFIRM && !failed;
   assign job_take = state == IDLE && job_valid;
   assign mfi_mask = vc12 ? 12'h3FF : 12'hFFF;
   assign last_mfi = cfg_rdata[11:0] & mfi_mask;
@@ -142,13 +147,13 @@ module align_sequencer #(
       pause_count <= '0;
       op_valid <= 1'b0;
       cfg_valid <= 1'b0;
+      arm_done <= 1'b0;
       done <= 1'b0;
-      done_armed <= 1'b0;
       done_retry <= 1'b0;
       stopped <= 1'b0;
     end else begin
+      arm_done <= 1'b0;
       done <= 1'b0;
-      done_armed <= 1'b0;
       done_retry <= 1'b0;
       stopped <= 1'b0;
       case (state)
@@ -261,6 +266,7 @@ module align_sequencer #(
               state <= CHOOSE;
             end else if (phase == PHASE_ARM) begin
               phase <= PHASE_CONFIRM;
+              arm_done <= 1'b1;
             end else begin
               state <= FINISH;
             end
@@ -280,7 +286,6 @@ module align_sequencer #(
 
         FINISH: begin
           done <= 1'b1;
-          done_armed <= start && !failed && phase == PHASE_CONFIRM;
           done_retry <= failed;
           pause_count <= '0;
           if (failed) begin

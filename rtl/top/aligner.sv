@@ -1,6 +1,7 @@
 // Aligner: per-group alignment state, rounds and the deframer link. A group
 // that is enabled with members is stopped and started by the sequencer, then
-// released by its first round once every member has landed a word. Rounds
+// released by its first round once every member has landed a word, which can
+// come while the sequencer still reads the members' states to confirm. Rounds
 // run while every listed member has a word ready and advance the group's
 // round position (MFI and word index), at which LCAS changes are held. Loss
 // of alignment from markers, lane alarms, pool exhaustion or a round that
@@ -167,8 +168,9 @@ module aligner #(
   logic                        job_take;
   logic                        seq_busy;
   logic [5:0]                  seq_group;
+  logic                        seq_arm_done;
+  logic                        seq_confirming;
   logic                        seq_done;
-  logic                        seq_done_armed;
   logic                        seq_done_retry;
   logic                        seq_stopped;
   logic [11:0]                 seq_target;
@@ -298,14 +300,17 @@ module aligner #(
   end
 
 
+  // A group's rounds may run while the sequencer confirms its start, since
+  // its lanes write from T on and the confirming reads take up to a lane
+  // operation per member; in every other step of a job they wait.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       candidate[g] = can_round[g]
                      && !(block_now && hold_group == 6'(g))
-                     && !(seq_busy && seq_group == 6'(g));
+                     && !(seq_busy && !seq_confirming && seq_group == 6'(g));
       candidate_deep[g] = can_deep[g]
                           && !(hold_valid && hold_group == 6'(g))
-                          && !(seq_busy && seq_group == 6'(g));
+                          && !(seq_busy && !seq_confirming && seq_group == 6'(g));
     end
   end
 
@@ -428,8 +433,9 @@ module aligner #(
     .group_head  (group_head),
     .group_count (group_count),
     .group_type  (group_type),
+    .arm_done    (seq_arm_done),
+    .confirming  (seq_confirming),
     .done        (seq_done),
-    .done_armed  (seq_done_armed),
     .done_retry  (seq_done_retry),
     .stopped     (seq_stopped),
     .target      (seq_target),
@@ -555,21 +561,26 @@ module aligner #(
         end
 
         // sequencer results
-        // A start that fails is tried again only while the group still
-        // aligns. A group disabled while its start was running keeps the stop
-        // job of the disable, or its members would be armed and take pages.
-        if (seq_done && seq_group == 6'(g)) begin
-          if (seq_done_retry) begin
-            job_pending[g] <= 1'b1;
-            job_start[g] <= group_state[g] == GROUP_ALIGNING;
-            group_stop[g] <= 1'b1;
-          end else if (seq_done_armed && !job_pending[g] && group_state[g] == GROUP_ALIGNING) begin
-            armed[g] <= 1'b1;
-            round_mfi[g] <= seq_target;
-            round_word[g] <= '0;
-            last_time[g] <= time_bin;
-            group_lanes[g] <= seq_lanes;
-          end
+        // A group is armed once the last of its lanes is armed. A start whose
+        // confirming reads fail is tried again only while the group still
+        // aligns; a group that its rounds released meanwhile has had a word
+        // from every member and runs on. A group disabled while its start
+        // was running keeps the stop job of the disable, or its members would
+        // be armed and take pages.
+        if (seq_arm_done && seq_group == 6'(g) && !job_pending[g] && group_state[g] == GROUP_ALIGNING) begin
+          armed[g] <= 1'b1;
+          round_mfi[g] <= seq_target;
+          round_word[g] <= '0;
+          last_time[g] <= time_bin;
+          group_lanes[g] <= seq_lanes;
+        end
+        if (seq_done && seq_done_retry && seq_group == 6'(g)
+            && !(group_state[g] == GROUP_RUNNING && !job_pending[g])
+            && !(round_start && round_group == 6'(g) && armed[g])) begin
+          armed[g] <= 1'b0;
+          job_pending[g] <= 1'b1;
+          job_start[g] <= group_state[g] == GROUP_ALIGNING;
+          group_stop[g] <= 1'b1;
         end
 
         // release and round position
