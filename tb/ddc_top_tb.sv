@@ -290,6 +290,7 @@ module ddc_top_tb;
   int near_n2_label [GROUPS];
   int n2_seen [4][63];
   int n2_count [4][63];
+  int tu_mfi_of [4][63];
 
   function automatic bit label_newer(int label, int than);
     int step;
@@ -300,6 +301,7 @@ module ddc_top_tb;
   function automatic void vc12_track(int lane, int slot, int offset, int mfi);
     int g;
     tu_position[lane][slot] = offset;
+    tu_mfi_of[lane][slot] = mfi;
     if (offset == OFFSET_N2) n2_count[lane][slot]++;
     g = watch_group[lane][slot];
     if (g < 0) return;
@@ -1851,7 +1853,22 @@ module ddc_top_tb;
   // pages. Group 0 keeps the first of them and 30 more members, and is
   // enabled. Group 4 is built from the second while disabled, and its 27th
   // paged member would make 60 + 54 = 114 pages of 112.
+  //
+  // A start beside them. Group 2 is rebuilt while disabled from 50 members
+  // of lane 3 and 13 of lane 2, none of them a leader or member 210, so
+  // that all 63 lead by less than four word times and admission counts 0
+  // pages for it. Its start walks its members four times at about 6.4 us
+  // a lane operation, 0.4 ms a walk. It is enabled 350 us after an N2 of
+  // its members, so that T is chosen late in its multiframe and the members
+  // land while the confirming reads still run. It is started with the
+  // pool's 112 pages admitted to groups 0 and 4, while the host reads lane
+  // 3's MEMBER_STATE words back to back. Its rounds must release it as its
+  // last member lands, so that no member leaves its ring and no grant finds
+  // the pool empty. Its one loss of alignment is the pointer jump's.
   task automatic test_admission();
+    logic [31:0] status;
+    real enabled_at;
+    int polls;
     int reference_a;
     int reference_b;
     int idle_count;
@@ -1892,6 +1909,33 @@ module ddc_top_tb;
         end
       end
 
+    // Group 2 rebuilt. It keeps lane 3's slots 3 mod 4 and lane 2's slots
+    // 0 mod 4 below 52, at their sequence numbers, and takes lane 3's other
+    // slots but 18, and those 1 mod 4 that group 4 takes below, at the
+    // sequence numbers left. Removed members count until the window after
+    // next, long before group 2 is enabled below.
+    for (int s = 0; s < 63; s++) begin
+      if (s % 4 == 2) command(OP_REMOVE, 0, s, 2, s, 1'b0, 0);
+      if (s % 4 == 1) command(OP_REMOVE, 1, s, 2, s, 1'b0, 0);
+      if (s % 4 == 0 && s >= 52) command(OP_REMOVE, 2, s, 2, s, 1'b0, 0);
+      if (s % 4 == 2 && s != 18) command(OP_REMOVE, 3, s, 1, s, 1'b0, 0);
+      if (s % 4 == 0) command(OP_REMOVE, 3, s, 3, s, 1'b0, 0);
+    end
+    m = 0;
+    for (int s = 0; s < 63; s++) begin
+      if (s % 4 == 2 && s != 18 || s % 4 == 1 && s >= 49) command(OP_ADD, 3, s, 2, s, 1'b0, 0);
+      if (s % 4 == 1 && s < 49 || s == 18 || s % 4 == 0 && s >= 52) begin
+        command(OP_ADD, 3, 4 * m, 2, s, 1'b0, 0);
+        m++;
+      end
+    end
+    for (int s = 0; s < 63; s++) begin
+      watch_group[0][s] = watch_group[0][s] == 2 ? -1 : watch_group[0][s];
+      watch_group[1][s] = watch_group[1][s] == 2 ? -1 : watch_group[1][s];
+      watch_group[2][s] = s % 4 == 0 && s < 52 ? 2 : watch_group[2][s];
+      watch_group[3][s] = s % 4 == 1 && s < 49 || s == 18 ? watch_group[3][s] : 2;
+    end
+
     // The repeated bytes bring one more N2 before the next V5, and the
     // markers of both members follow the N2 after it. Group 0 counts the
     // new needs from its members' first markers in a window of 632 us, so
@@ -1924,10 +1968,40 @@ module ddc_top_tb;
     expect_group(0, 31, 0, 0);
     expect_group(4, 27, 0, 0);
     print_free_pages("admission_running");
+
+    // group 2's start under host reads of lane 3
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    polls = n2_label[2];
+    while (n2_label[2] == polls) lane_edge(0);
+    run_for(350000.0);
+    enable_group(2);
+    enabled_at = $realtime;
+    reg_read(ADDR_GROUP_CTRL + 12'd2, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("group 2 with no paged member not enabled beside groups 0 and 4 (GROUP_CTRL 0x%08x)", status));
+    polls = 0;
+    do begin
+      for (int k = 0; k < 4; k++) lane_cfg_read(3, CFG_MEMBER_STATE + 4 * k, state);
+      reg_read(ADDR_GROUP_STATUS + 12'd2, status);
+      polls++;
+    end while (status[1:0] !== 2'd2 && $realtime - enabled_at < 4.0e6);
+    note($sformatf("group 2 running %0.1f us after its enable, %0d rounds of host reads", ($realtime - enabled_at) / 1000.0, polls));
+    wait_running(2, 1.0e6);
+    for (int s = 0; s < 63; s++) begin
+      if (s % 4 == 0 && s < 52) check_paged(2, s, 0, 0);
+      if (!(s % 4 == 1 && s < 49 || s == 18)) check_paged(3, s, 0, 0);
+    end
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("IRQ_STATUS 0x%08x after group 2's start beside groups 0 and 4, expected no loss of alignment and no exhausted pool", status));
+    expect_group(0, 31, 0, 0);
+    expect_group(4, 27, 0, 0);
+    expect_group(2, 63, 1, 1);
     flow_watch(0, 1'b0);
     flow_watch(4, 1'b0);
     disable_group(0);
     disable_group(4);
+    disable_group(2);
   endtask
 
   // 4 x 63 VC-12 at full load in four groups across the lanes, small skew,
@@ -2167,9 +2241,9 @@ module ddc_top_tb;
     // A V5 that comes 80 bytes late counts as one disagreement, and the K4
     // of its multiframe agrees, so lane 0 slot 7 keeps its lock with a
     // continuity error.
-    count = n2_count[0][7];
     while (tu_position[0][7] < 106) lane_edge(0);
     pointer[0][7] += 80;
+    count = n2_count[0][7];
     while (n2_count[0][7] < count + 2) lane_edge(0);
     run_for(10000.0);
     lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
@@ -2178,9 +2252,11 @@ module ddc_top_tb;
 
     // K4 of lane 0 slot 7 with both its bits inverted: the MFI lock is lost
     // at the second disagreeing K4, 500 us after the first (Interface,
-    // Multiframe indicator).
+    // Multiframe indicator). K4 is compared at MFAS positions 0 to 10 and
+    // 19 only, so the corruption starts after the K4 of position 31.
     lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
     if (state[12] !== 1'b1) fail($sformatf("MEMBER_STATE of lane 0 slot 7 is 0x%04x before its K4 is corrupted, expected locked", state));
+    while (tu_mfi_of[0][7] % 32 != 31 || tu_position[0][7] <= 105) lane_edge(0);
     k4_corrupt[0][7] = 1'b1;
     run_for(lane_time(1.5e6));
     lane_cfg_read(0, CFG_MEMBER_STATE + 7, state);
@@ -2989,7 +3065,7 @@ module ddc_top_tb;
   function automatic real run_length_us(string name);
     case (name)
       "workload": return 2200.0;
-      "vc12": return 24500.0;
+      "vc12": return 28500.0;
       "vc3": return 1900.0;
       "lcas": return 8400.0;
       "resets": return 2600.0;
