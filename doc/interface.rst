@@ -342,6 +342,13 @@ two windows (1.3 ms) of an add to the group is judged with the adds' bounds
 and can be refused for a group that fits. Read GROUP_CTRL back and write it
 again after that time.
 
+An enabled group shows aligning in GROUP_STATUS until its rounds release it,
+when its last member has landed its first word, and running from then on
+(Specification, Alignment and rounds). The start's confirming reads of its
+members' states can still be under way at the release. Host accesses to
+LANE_CFG on the group's lanes lengthen the start's lane operations, so
+they can delay the release only until the last arm has been sent.
+
 Concurrent accesses
 ~~~~~~~~~~~~~~~~~~~
 

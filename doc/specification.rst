@@ -841,16 +841,25 @@ it to aligning. The aligner chooses a target MFI ``T`` at least two
 multiframes past the newest MFI seen from any member, rounded up to a word
 boundary (see Boundary choice below). It resets every member's descriptor to
 its empty ring, sets it armed, and arms every member in its lane for ``T``.
-It then reads each member's state back and confirms that the lane is either
-waiting for a ``T`` that it has not passed or already writing. If any member
-fails, it chooses again. A group that has not released within 0xF000 steps
-(61,440 steps, 9.48 ms) of arming is started again, which covers a member
-that never delivers its first word. Admission keeps every lead within the
+The group is armed once its last member's arm has been sent, and from then
+on its rounds may release it. The aligner then reads each member's state back
+and confirms that the lane is either waiting for a ``T`` that it has not
+passed or already writing. If any member fails, the group is no longer
+armed and the aligner chooses again, unless the rounds have released the
+group meanwhile. A member that fails never lands, so a group that has been
+released has landed a word from every member, and it runs on. A group that
+has not released within 0xF000 steps (61,440 steps, 9.48 ms) of arming is
+started again, which covers a member that never delivers its first word. Admission keeps every lead within the
 largest lead of its type (Capacity and admission), so a group whose members
 were admitted is released before this limit.
 
 The group is released when its last member has landed its first word, which
-is byte 0 of multiframe ``T``. From then on the aligner runs rounds. A round
+is byte 0 of multiframe ``T``, also while its confirming reads still run.
+They take up to a lane operation for each member, and the members' lanes
+write from ``T`` on, so a group that waited for them would leave its members'
+words unread, and members within four word times of each other would leave
+their rings and take pages that admission does not count. From then on the
+aligner runs rounds. A round
 reads one word from every member of the group in sequence order into a
 staging buffer of 64 rows of 64 bits, walking the descriptor's next field from
 the group's first member. It then sends byte ``j`` of every member in
@@ -961,9 +970,11 @@ byte, which on a lane full of VC-12 comes in the overhead columns once a row
 (13.9 us). A group start takes four lane operations per member (disarm,
 state read, arm and confirming read), about 5 us each. ``T`` is chosen after
 the state reads and lies at least 500 us ahead, and every arm must go out
-inside that margin. These figures were measured at the specified clocks with
-four full VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g
-(bench-10):
+inside that margin. The confirming reads can end after the members have
+landed (bench-16), and the group's rounds may then release it before they
+end (Alignment and rounds). These figures were measured at the specified clocks with four full
+VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g
+(bench-10). The group is armed when its last arm is sent:
 
 .. list-table::
    :header-rows: 1
@@ -974,10 +985,10 @@ four full VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g
      - 0.64 ms
    * - Last arm, after ``T`` is chosen
      - 0.32 to 0.35 ms
-   * - Group armed, after the enable
+   * - Confirming reads ended, after the enable
      - about 1.28 ms
-   * - Four such groups enabled together, armed after the enables (one
-       group is started at a time)
+   * - Four such groups enabled together, confirming reads ended after the
+       enables (one group is started at a time)
      - 1.4, 2.7, 4.0 and 5.3 ms
    * - Host read of ``MEMBER_STATE`` (held in the lane) on a full VC-12 lane
      - 0.39 to 13.25 us, mean 4.3 us
@@ -985,6 +996,13 @@ four full VC-12 lanes as in run ``vc12``, group g on all 63 slots of lane g
      - 150 ns
    * - Host read of ``ID``
      - 90 to 110 ns
+
+In run ``vc12``'s start beside a full pool (bench-16), a group of 50
+members on lane 3 and 13 on lane 2 was started while the host read lane 3's
+``MEMBER_STATE`` words back to back. Its four walks took 417, 403, 404 and
+316 us, its members landed 1.43 to 1.48 ms after the enable, and its rounds
+released it 48 ns after the last of them, 63 us before its confirming reads
+ended. No member took a page.
 
 A member armed after its lane has passed ``T`` would wait for an exact match,
 so the confirming read finds it neither waiting for a newer ``T`` nor writing,

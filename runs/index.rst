@@ -837,3 +837,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 0
      - routing, DRC (0), LVS and antenna (0 nets) pass; core_clk port skew 0.367 ns at slow
      - 83.55 mW at typ; mutants 26 of 30 and 19 of 20; 406 excepted endpoints
+   * - :doc:`bench-16`
+     - 7fb7328
+     - ddc_top
+     - a group start held its release until its confirming reads ended; run vc12 now starts a VC-12 group of 63 unpaged members beside a full pool while the host reads its lane, which fails on 05638a0's RTL (pool empty) and passes on 7fb7328's
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - run vc12 ends at 28 ms instead of 24 ms; 11 of 11 runs pass
