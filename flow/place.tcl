@@ -52,10 +52,12 @@ proc chain_flops {net} {
 }
 
 # A chain must not end on a synchroniser's first stage, whose output may be
-# metastable. Both synchroniser wrappers name that stage stage1. If the
-# chain ends there, its last other flop is moved to the end.
+# metastable. Both synchroniser wrappers name that stage stage1, which
+# synthesis may follow with a bit index or with its cell type
+# (stage1$_DFF_PN0_). If the chain ends there, its last other flop is
+# moved to the end.
 proc first_stage {inst} {
-    return [regexp {(^|\.)stage1(\\\[|$)} [$inst getName]]
+    return [regexp {(^|\.)stage1(\\\[|\$|$)} [$inst getName]]
 }
 
 set clock_of {}
