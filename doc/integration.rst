@@ -429,13 +429,13 @@ its bits, the latest bit and a verdict. It fails on any bus or bit that it
 cannot find or time, and on any line of its own report it cannot read.
 
 =================== ========= ==================== ====================
-Figure              Limit     Route-22, slow       Route-22, fast
+Figure              Limit     Route-23, slow       Route-23, fast
 =================== ========= ==================== ====================
-Latest arrival      8 ns      4.821 ns             1.920 ns
-Largest spread      1.5 ns    0.750 ns             0.284 ns
+Latest arrival      8 ns      4.926 ns             1.970 ns
+Largest spread      1.5 ns    0.760 ns             0.288 ns
 =================== ========= ==================== ====================
 
-All twelve buses pass at both corners (runs/gray-3). The latest bit and the
-largest spread are those of partition 2's time base at both corners. All buses start and end inside a partition, so the chip
+All twelve buses pass at both corners (runs/gray-4). The latest bit and the
+largest spread are those of partition 1's time base at both corners. All buses start and end inside a partition, so the chip
 cannot change them. The report is part of the hand-off as evidence for the
 chip's clock-domain crossing review.

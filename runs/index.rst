@@ -846,3 +846,30 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - run vc12 ends at 28 ms instead of 24 ms; 11 of 11 runs pass
+   * - :doc:`signoff-lane-19`
+     - 7fb7328
+     - ddc_lane
+     - whole sign-off run of route-23's partition from a clean checkout: SIGNOFF PASS, 30 passed, its record check equal to runs/signoff.csv
+     - +0.064
+     - +0.045
+     - 0
+     - drc, lvs, routing and antenna pass
+     - 16,175 cells; 7.94 mW at typ; mutants 27 of 30 and 19 of 20
+   * - :doc:`gray-4`
+     - a9364d2
+     - ddc_top
+     - ``make gray_report`` on route-23, timed flat, slow and fast
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 Gray buses pass at both corners: latest 4.926 ns, spread 0.760 ns at slow
+   * - :doc:`route-23`
+     - 7fb7328
+     - both
+     - both levels from an empty build folder on the RTL whose group starts release at the last landing (the partition 30 minutes, the top 3 h 30 min); the scan chain of scan_out[9] ends on a synchroniser's first stage
+     - top +0.07 / 0 (final, routed and extracted)
+     - +0.03
+     - 0
+     - 0 markers after every stage from the last ECO pass on; 279 diodes, 0 nets over the antenna ratio
+     - 17,508 / 16,177 and 131,613 / 62,832 cells
