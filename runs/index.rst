@@ -846,6 +846,15 @@ cells and logic cells without buffers, from the level's synthesis.
      - not routed
      - not routed
      - run vc12 ends at 28 ms instead of 24 ms; 11 of 11 runs pass
+   * - :doc:`route-23`
+     - 7fb7328
+     - both
+     - both levels from an empty build folder on the RTL whose group starts release at the last landing (the partition 30 minutes, the top 3 h 30 min); the scan chain of scan_out[9] ends on a synchroniser's first stage
+     - top +0.07 / 0 (final, routed and extracted)
+     - +0.03
+     - 0
+     - 0 markers after every stage from the last ECO pass on; 279 diodes, 0 nets over the antenna ratio
+     - 17,508 / 16,177 and 131,613 / 62,832 cells
    * - :doc:`signoff-lane-19`
      - 7fb7328
      - ddc_lane
@@ -864,12 +873,12 @@ cells and logic cells without buffers, from the level's synthesis.
      - 
      - 
      - 12 of 12 Gray buses pass at both corners: latest 4.926 ns, spread 0.760 ns at slow
-   * - :doc:`route-23`
-     - 7fb7328
-     - both
-     - both levels from an empty build folder on the RTL whose group starts release at the last landing (the partition 30 minutes, the top 3 h 30 min); the scan chain of scan_out[9] ends on a synchroniser's first stage
-     - top +0.07 / 0 (final, routed and extracted)
-     - +0.03
+   * - :doc:`signoff-top-18`
+     - a9364d2
+     - ddc_top
+     - whole sign-off run of route-23's top from a clean checkout, with --record: SIGNOFF FAIL, 26 passed, crossings (scan chain end), gatesim (vc12 from seed 2) and mutants (25 of 30) failing, electrical open
+     - +0.077
+     - +0.031
      - 0
-     - 0 markers after every stage from the last ECO pass on; 279 diodes, 0 nets over the antenna ratio
-     - 17,508 / 16,177 and 131,613 / 62,832 cells
+     - routing, DRC (0), LVS and antenna (0 nets) pass; core_clk port skew 0.296 ns at slow
+     - 83.73 mW at typ; mutants 25 of 30 and 18 of 20; 362 excepted endpoints

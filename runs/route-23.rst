@@ -65,11 +65,17 @@ Sign-off and own checks
 -----------------------
 
 signoff-top-18 is the whole sign-off run of this layout from a clean
-checkout of a9364d2. It fails crossings on the chain end above, and its
-electrical check is open with more misses than route-22's (12 slew pins,
-worst 2.701 ns against 2.507, and 5 capacitance pins, worst 762.3 fF
-against 600, at slow; no fanout miss). signoff-lane-19 is the partition's:
-SIGNOFF PASS.
+checkout of a9364d2: SIGNOFF FAIL. It fails crossings on the chain end
+above, gatesim on run vc12 from seed 2 (an add refused for the pool on
+both netlists) and mutants (25 of 30), and its electrical check is open
+with more misses than route-22's (12 slew pins, worst 2.701 ns against
+2.507, and 5 capacitance pins, worst 762.3 fF against 600, at slow; no
+fanout miss). Setup +0.077 ns, hold +0.031 ns, antenna, DRC, LVS, routing
+and clocks pass. signoff-lane-19 is the partition's: SIGNOFF PASS.
+
+``make handoff`` wrote the 22 views with their checksums, and its model
+check passed (``view_compare``; largest difference -0.223 ns at
+``scan_en``, fast). ``make gray_report`` is gray-4.
 
 ``make -k own_checks OWN_STAGE=final`` on both final databases, beside
 signoff-top-18:

@@ -80,16 +80,16 @@ ddc_top,bench_reserve_workload,3
 ddc_top,bench_vc12_payload_mbps,548.35
 ddc_top,bench_window_end_ns,1.78786e+06
 ddc_top,bench_window_start_ns,1.28786e+06
-ddc_top,cell_area_um2,1.78505e+06
+ddc_top,cell_area_um2,1.783e+06
 ddc_top,core_area_um2,1.11382e+07
 ddc_top,die_area_um2,1.12827e+07
-ddc_top,excepted_endpoints,406
+ddc_top,excepted_endpoints,362
 ddc_top,exceptions,12
-ddc_top,hold_slack_ns,0.024231
+ddc_top,hold_slack_ns,0.031331
 ddc_top,max_delays_ns,8
 ddc_top,period_ns,9.645
-ddc_top,power_mw,83.5505
-ddc_top,setup_slack_ns,0.071538
-ddc_top,synth_cells,131459
-ddc_top,timed_endpoints,67865
-ddc_top,wire_length_um,7.37966e+06
+ddc_top,power_mw,83.7279
+ddc_top,setup_slack_ns,0.076771
+ddc_top,synth_cells,131613
+ddc_top,timed_endpoints,67843
+ddc_top,wire_length_um,7.28232e+06
