@@ -45,8 +45,11 @@ Failures:
   status 0x00000024``. The add is the 26th of group 4 in the admission
   part, which the RTL run accepts. The bench of a9364d2 reaches these adds
   about 1.7 ms later than before, after rebuilding group 2
-  (runs/bench-16). Whether the refusal comes from the bench's timing
-  against the admission windows or from a fault was not looked into.
+  (runs/bench-16). The RTL run with seed 2 and random reset values
+  (``+verilator+seed+2 +verilator+rand+reset+2``) fails the same way on the
+  bench of a9364d2 and passes on the bench of 7fb7328, where the add comes
+  at 19,688.7 us. Whether the refusal comes from the bench's timing against
+  the admission windows or from a fault was not looked into.
 * mutants: 25 of 30, against 85%. The survivors of the draw over all
   modules are 10, 14, 18 and 28, as in signoff-top-17, and 7
   (``aligner.sv:531``, bit 5 of group 3's ``round_word`` stuck at 0). The

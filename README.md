@@ -67,7 +67,7 @@ Open, each in `signoff/pending` or in the run records:
 
 - The top's crossings check fails on route-23: the scan chain of `scan_out[9]` ends on `u_core_rst_sync.stage1` (signoff-top-18). `flow/place.tcl` missed single-bit first stages; 3cdfc20 mends the test, and no layout has been built with it. Route-22's chains passed.
 - 12 slew and 5 capacitance misses at the top, worst `u_pool5.wdata_q[40]/D` at 2.701 ns against 2.507 and fanout21753 at 762.3 fF against 600 (signoff-top-18), more than route-22's 4 slew, 2 capacitance and 1 fanout misses. The ECO's estimate read none of them, and the last pass sizes for setup only.
-- The top's gate-level run vc12 fails from seed 2 on both of route-23's netlists: the 26th add to group 4 in the admission part is refused for the pool (signoff-top-18). The bench reaches that add about 1.7 ms later than before the start check of runs/bench-16, and whether the refusal is the bench's timing or a fault was not looked into.
+- The top's gate-level run vc12 fails from seed 2 on both of route-23's netlists: the 26th add to group 4 in the admission part is refused for the pool (signoff-top-18). The RTL run with the same seed and random reset values fails the same way, and passes on the bench of 7fb7328, before the start check of runs/bench-16 rebuilt group 2 ahead of those adds; whether the refusal is the bench's timing against admission's windows or a fault was not looked into.
 - The top's mutant check fails at 25 of 30 (signoff-top-18): new survivors 7 (a bit of group 3's round position stuck at 0), control 91 (the new arm condition inverted in the round position's logic) and control 98 (the hold's type test stuck at VC-12), beside 10, 14, 18 and 28. No better test has been written for them.
 - So route-23 does not keep every target that route-22 met (crossings, gatesim, mutants), and its electrical misses grew past route-22's figures: the top is not signed off on the mended RTL. Route-22 (953a4e6) is the last layout whose sign-off run failed on electrical alone, and its RTL holds the start fault of runs/bench-16.
 - signoff-top-18 counted 362 excepted endpoints on route-23, the figure that a clean-checkout run of efc022d outside this project's runs had read, where signoff-top-16 and signoff-top-17 read 406 on route-20 and route-22; why the count differs between layouts was not looked into.
